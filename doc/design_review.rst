@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who received only the requirements and the plan. Each finding below is a
+failing case worked through the plan, with the fix taken and the test or run
+that covers it. A second review of the plan gave the cases marked S1 to S5.
+Findings of the protocol models are marked M and are described in *Protocol
+models*.
+
+Test names are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one merged retire port, eight clusters that each dispatch one
+       descriptor a cycle retire only once in eight cycles. Dispatch falls to
+       about 150 to 190 per 1,000 cycles and the peak workload never occurs.
+     - high
+     - Each cluster has its own egress port beside its processor ports.
+     - ``workload`` (dispatch_per_kcycle with every cluster retiring);
+       ``backpressure``
+   * - R2
+     - Stage 1 pops two picks before stage 2 refuses the first. With a full
+       queue the intake overwrites the freed slots, or the second pick
+       overtakes the first of the same flow, and priority keeps picking the
+       blocked queue.
+     - high
+     - Read pointer and free count are committed at stage 2. A refusal
+       flushes later picks of the queue, rewinds it and blocks it on (bucket,
+       sequence) until R reaches that sequence. Stage 1 skips blocked queues.
+     - ``refuse``; pipeline model
+   * - R3
+     - The retire of (b, s) searches the window for (b, s + 1) in the cycle in
+       which stage 2 of (b, s + 1), still seeing the old R, reserves an entry.
+       The entry never retires, and after 32 such cases issue stops.
+     - high
+     - Stage 2 bypasses the R write of the same cycle, and the retire search
+       also matches the entry being reserved in that cycle.
+     - pipeline model; ``align``; assertion that every reserved entry retires
+       within a bound
+   * - R4
+     - After power-up or a core reset, D and R hold random or stale counts, so
+       a bucket is refused for ever or takes window entries that never
+       retire. Scan and BIST corrupt the tables the same way. A reset flop
+       behind a disabled clock gate is not reset.
+     - high
+     - A sweep writes zero to D and R after every core reset while no port
+       accepts a transfer. A core reset is required after ``shift`` and
+       ``mbist``. The clock-gate wrapper is enabled during reset.
+     - ``reset_core``; gate-level runs from random starts; four-state
+       simulation after reset
+   * - R5
+     - With ``core_rst_n`` alone asserted, a waiting AHB write lands after the
+       reset. With ``hresetn`` alone, a stale acknowledge returns the previous
+       read's data in the first cycle after reset. The BIST control between
+       ``tck`` and ``core_clk`` fails the same way.
+     - high
+     - Four-phase handshake, each side cleared on a synchronized copy of the
+       other side's reset, ERROR response while the core is in reset, minimum
+       reset lengths from the round trip.
+     - ``reset_core``, ``reset_fabric``, ``reset_min``
+   * - R6
+     - A victim whose ports accept one descriptor in ten cycles holds committed
+       local work in stages 2 and 3, so the first stolen descriptor arrives
+       about 30 cycles after the request.
+     - medium
+     - Stage 1 picks local work only with a free dispatcher slot counted over
+       stages 1 to 3, and batches have their own output register.
+     - ``steal`` (status counter 7 at most 12 with stalled victim ports)
+   * - R7
+     - A chained retire and an arriving head completion both want to retire
+       in one cycle, which needs two R writes and two egress slots.
+     - medium
+     - One retire per cycle. The chained retire wins and the head completion
+       waits. Chains wait only on the retire port and on completions already
+       in the window.
+     - pipeline model; ``align``; assertion of at most one retire per cycle
+   * - R8
+     - With alternating bumps at 50 um, each rail's bump feeds about
+       5,000 um2, and the top alone comes near 2.2% against a 1.55% share.
+     - high
+     - Split of 0.40% for the partition and 1.75% for the top (2.15% of
+       0.7 V at 1.0 times power). M8 and M9 straps sized from a grid-only IR
+       run on the floorplan.
+     - grid-only IR run; signoff ``ir`` at both levels; the summed IR script
+   * - R9
+     - The macro's Liberty carries 1.345 pJ per clock edge, and signoff adds
+       the 2.0 mW estimate on top, so each SRAM counts 6.8 mW.
+     - medium
+     - A run-time copy of the Liberty with internal power zeroed, named under
+       ``[[macro]]`` at both levels, built by make.
+     - signoff ``power`` report (2.0 mW for each SRAM)
+   * - R10
+     - The spine was sized at 60 um on M4 and M6, but the buses run on M6
+       along the spine, which needs over 130 um at 60% use.
+     - medium
+     - One broadcast intake bus; crossbar bisection on M6 at 80% use; no M6
+       straps in the spine.
+     - top global route and congestion map; floorplan check script
+   * - R11
+     - The named storage alone is about 5,400 scan flops, which leaves no
+       area for logic in the first estimate.
+     - medium
+     - 3,500 um2 of cells per partition until measured area fixes the outline
+       at RTL freeze.
+     - cell area at first synthesis and after scan insertion (run table)
+   * - S1
+     - Power-up with ``tck`` idle: a pulse on ``trst_n`` cannot reset a TAP
+       with synchronous reset, and a BIST request flop that came up at 1
+       starts BIST during traffic.
+     - high
+     - The TAP and the ``tck`` side of the BIST control are reset
+       asynchronously by ``trst_n``. After a core reset a BIST request is
+       ignored until it has been seen low.
+     - ``reset_tap``
+   * - S2
+     - After a core reset, a processor that was not reset returns the
+       completion of old work, which is matched to the tag of new work.
+     - medium
+     - The processors must be reset with ``core_rst_n`` (interface
+       specification, Resets). A completion at a port with an empty tracking
+       FIFO is dropped and counted in status counter 6. The case with newer
+       work outstanding cannot be detected.
+     - ``reset_core``
+   * - S3
+     - A refused steal marks the victim's queue blocked, so the victim stops
+       dispatching its own flow until its work retires.
+     - medium
+     - A refused steal only ends the batch and rewinds the queue. Only a local
+       refusal blocks the queue.
+     - ``refuse``
+   * - S4
+     - The 65% port budgets do not say from which clock arrival they count.
+     - medium
+     - Port budgets count from the mean clock arrival at the port registers,
+       and the integration notes state the clock latency that processors
+       must be aligned to.
+     - signoff ``timing`` (port budgets, clocks)
+   * - S5
+     - Out-of-order completions take two retire slots, so a cluster sustains
+       only 667 completions per 1,000 cycles.
+     - high
+     - A non-head arrival only fills its window entry and can enter in the
+       same cycle as a chained retire. Head completions that lose the retire
+       slot wait in a small queue.
+     - ``order`` at sustained rate; pipeline model

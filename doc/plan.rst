@@ -1,0 +1,182 @@
+Nene-WSS design plan
+====================
+
+Nene-WSS schedules packet descriptors onto the 32 packet processors of a
+SmartNIC. Descriptors enter at one per cycle, are steered by flow hash to one
+of eight cluster partitions, wait in class ready queues, and are dispatched to
+the four processors of their cluster. An idle cluster steals batches of work
+from a loaded one. Completions return to the flow's home cluster and retire
+there in flow order. The block is built in ASAP7 at 900 MHz as two hardened
+levels. The ports, registers and ordering rules are given in the *Nene-WSS
+interface specification*. This document gives the units, the pipeline, the
+floorplan, the clocks and the power grid, and derives their sizes.
+
+Levels
+------
+
+==========  ===============  =========  ==================  ======
+level       module           instances  planned cells       SRAMs
+==========  ===============  =========  ==================  ======
+partition   ``wss_cluster``  8          21,000 each         6
+top         ``wss_top``      1          18,000 of its own   0
+==========  ===============  =========  ==================  ======
+
+Every SRAM is the kit's ``fakeregfile_128x64`` (1R1W, 128 x 64, bit write mask,
+8.36 x 33.6 um, every signal pin on its west edge on M4), behind the wrapper
+``wss_sram_128x64``, which also holds the memory BIST collar. The kit's timing
+view of this macro is a single typical view, so every timing figure through
+an SRAM pin is an estimate.
+
+The locked limits give the partition 42,000 planned cells and the top 36,000,
+which is twice the customer's estimates of 21,000 and 18,000. The limits are
+kept unchanged, and the difference is listed as a pending item.
+
+Clocks and modes
+----------------
+
+==========  ============  ===============================================
+clock       period        domain
+==========  ============  ===============================================
+core_clk    1.111 ns      every scheduling unit, both levels
+hclk        2.0 ns        AHB-Lite slave
+tck         20 ns         test access port
+==========  ============  ===============================================
+
+The three clocks are asynchronous. Two crossings exist: the register
+handshake between ``hclk`` and ``core_clk``, and the memory BIST control
+between ``tck`` and ``core_clk``. Both are four-phase request and acknowledge
+handshakes through two-stage synchronizers, with data held stable while the
+request is high. Each reset is synchronized in its own domain. Flip-flops use
+synchronous reset, because the ASAP7 scan flop has none. The TAP and the
+``tck`` side of the BIST control are the exception: IEEE 1149.1 requires
+``trst_n`` to act without ``tck`` edges, so those flip-flops are reset
+asynchronously and are kept out of the scan chains.
+
+The modes are ``func``, ``shift`` (scan shift at 100 MHz on every clock, with
+``scan_en`` and ``test_mode`` high) and ``mbist`` (the BIST engines own the
+SRAM ports at core speed). Timing is signed off at SS (0.63 V, 100 C) for
+setup and FF for hold, with 5% OCV derates, 33 ps setup and 8 ps hold
+uncertainty.
+
+Partition units
+---------------
+
+Class ready queues
+~~~~~~~~~~~~~~~~~~
+
+Four queues of 128 descriptors, one SRAM each. The intake writes the tail and
+the issue pipeline reads the head through a short prefetch, so that a queue
+can be picked in consecutive cycles. A queue's read pointer and free count are
+committed only when issue stage 2 accepts a descriptor, so a refused pick never
+frees a slot that the intake could overwrite.
+
+Flow-order tables
+~~~~~~~~~~~~~~~~~
+
+Two SRAMs, two buckets a word, written through the bit mask so that no write
+needs a read first. The issue table D holds each bucket's owner (3 bits) and
+next issue sequence (10 bits). The retire table R holds the next retire
+sequence (10 bits). The in-flight count of a bucket is D's sequence minus R's,
+modulo 1,024. Only the issue pipeline reads the tables, so each SRAM has one
+reader and one writer. After every core reset a sweep writes zero to all 128
+words of both tables, and no port accepts a transfer until it ends.
+
+Issue pipeline
+~~~~~~~~~~~~~~
+
+One descriptor leaves the queues per cycle, to the dispatcher or into an
+outgoing steal batch.
+
+=======  ===================================================================
+stage    work
+=======  ===================================================================
+1        pick: a granted steal first, then the lowest class that is not
+         blocked; local work only with a free dispatcher slot (a credit that
+         counts stages 1 to 3) and a free window entry; read D and R
+2        in-flight count with bypasses (the previous stage-2 write of D; the
+         R writes of the current and the previous cycle); ownership rule;
+         window reservation when the count is not zero; write D; commit the
+         queue pointer
+3        the dispatcher's local register or the batch output register
+=======  ===================================================================
+
+Ownership rule: a descriptor of bucket b may be issued to cluster C only when
+the in-flight count of b is zero or the owner of b is C. D then records C as
+the owner, so all in-flight work of a flow is on its owner.
+
+A local refusal in stage 2 flushes the picks behind it from the same queue,
+rewinds the queue to the refused entry, and blocks it on the bucket and the
+sequence that its work must retire to. Stage 1 skips a blocked queue until the
+retire pipeline writes that sequence to R. A refusal of a batch descriptor only
+ends the batch, so that a steal request never stops the victim's own dispatch.
+
+Dispatcher
+~~~~~~~~~~
+
+Four processor ports with an 8-entry tracking FIFO of tags each, because a
+processor returns completions in the order it received descriptors. Stolen
+descriptors from the two incoming batch buffers go before local work. Ports
+are served round robin among those that can take a descriptor.
+
+Steal engine
+~~~~~~~~~~~~
+
+The partition reports a registered load level. A cluster below STEAL_LOW with
+a free batch buffer raises a request. As victim it fills a batch of up to
+eight descriptors from the head of its fullest class queue, through the issue
+pipeline, and ends it at the first refusal.
+
+Completion sequencer
+~~~~~~~~~~~~~~~~~~~~
+
+Completions from the four ports and from the completion crossbar enter the
+retire pipeline, which retires one completion per cycle and can take one
+arriving completion in the same cycle. A head completion retires at once. Any
+other completion fills the window entry that issue reserved for it. On each
+retire of (b, s) the pipeline writes s + 1 to R and searches the window for
+(b, s + 1), including the entry that issue stage 2 reserves in the same cycle.
+An entry that holds its completion retires next; one that does not is marked
+to retire on arrival. A chained retire takes the retire slot before an
+arriving head completion, which waits in a small queue while non-head arrivals
+keep filling the window. The window has 32 entries.
+
+Top units
+---------
+
+* Intake steering: west-edge input register, home decode, one descriptor bus
+  broadcast along the spine with a valid and a ready for each cluster, and a
+  skid buffer beside each cluster.
+* Steal arbiter: registered load levels and requests, one victim choice per
+  cycle by a round-robin pointer, one outstanding steal per thief and per
+  victim.
+* Batch crossbar (8 x 8, two register stages) and completion crossbar (8 x 8,
+  two register stages, round robin for each destination, with back-pressure).
+* Egress: each cluster's retire stream leaves on its own port beside its
+  processor ports.
+* AHB-Lite slave (``hclk``) and register file (``core_clk``), joined by the
+  four-phase handshake.
+* JTAG TAP, BIST control, reset synchronizers and scan ports.
+
+Steal loop budget
+-----------------
+
+The requirement is 12 cycles from a thief's request to its first stolen
+descriptor, without contention.
+
+=====  ==============================================
+cycle  register
+=====  ==============================================
+1      thief request output
+2      top request input
+3      victim choice
+4      victim grant input
+5      victim issue stage 1 (SRAM read)
+6      victim issue stage 2 (check, reserve, D write)
+7      victim batch output
+8      crossbar stage 1
+9      crossbar stage 2
+10     thief batch input
+11     thief batch buffer write
+=====  ==============================================
+
+Later descriptors of the batch follow one per cycle.
