@@ -277,7 +277,10 @@ other                  1           as BYPASS
 
 The BIST request is carried to ``core_clk`` by a four-phase handshake. The
 core side starts a run on the rising request, keeps done and the fail flags
-until the request falls, and then clears them. The request must be written 0
+until the request falls, and then clears them. Test-Logic-Reset, entered
+through ``trst_n`` or through five ``tck`` cycles with ``tms`` high, withdraws
+the request, and a request withdrawn during a run stops it. A request that is
+high when the core domain leaves reset is ignored until it has been seen low. The request must be written 0
 before the next run. SRAM order k in each cluster: 0 to 3 class queues 0 to 3,
 4 issue table D, 5 retire table R. BIST uses the March C- algorithm on every
 address and data bit, and takes about 1,300 core_clk cycles.
