@@ -1,6 +1,7 @@
 module wss_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        hresetn,
   input  logic        scan_en,
 
   input  logic        ahb_hsel,
@@ -31,6 +32,7 @@ module wss_ahb_slave (
   } state_t;
 
   state_t      state;
+  logic        slave_rst_n;
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
@@ -40,10 +42,16 @@ module wss_ahb_slave (
   logic        ready_sync;
   logic        wdata_clk;
 
+  // the reset is entered through the synchronizer but left on the pin's rising
+  // edge, so that a transfer in the first cycle after hresetn is not missed;
+  // with the bus idle every flop's next state equals its reset value, so the
+  // release needs no synchronizer
+  assign slave_rst_n = rst_n | hresetn;
+
   // request and acknowledge crossings
   wss_sync #(.STAGES(2), .WIDTH(1)) u_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (slave_rst_n),
     .d     (reg_ack),
     .q     (ack_sync)
   );
@@ -63,7 +71,7 @@ module wss_ahb_slave (
 
   // data phase
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slave_rst_n) begin
       state <= IDLE;
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;

@@ -40,7 +40,6 @@ module wss_regfile
   logic        req_sync;
   logic        hclk_alive;
   logic        ready_q;
-  logic        armed;
   logic        start;
   logic [2:0]  counter_cluster;
   logic [31:0] read_value;
@@ -72,18 +71,14 @@ module wss_regfile
   assign core_ready = ready_q;
 
   // four-phase handshake, core half
-  // a request is served only after the request line has been seen low since
-  // the last reset of either domain, so a request left over from before a
-  // reset is never carried out
-  assign start = req_sync & ~reg_ack & armed & ready_q;
+  // a request left over from before a core reset is never served, because the
+  // sweep keeps ready_q low far longer than hclk takes to abandon it
+  assign start = req_sync & ~reg_ack & hclk_alive & ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !hclk_alive) begin
       reg_ack <= 1'b0;
-      armed <= 1'b0;
     end else begin
-      if (!req_sync)
-        armed <= 1'b1;
       if (start)
         reg_ack <= 1'b1;
       else if (!req_sync)

@@ -194,6 +194,7 @@ module wss_top
   wss_ahb_slave u_ahb_slave (
     .clk           (hclk),
     .rst_n         (hclk_rst_n),
+    .hresetn       (hresetn),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
