@@ -34,7 +34,9 @@ module wss_batch_xbar
 
   // stage 1, one register per victim
   for (genvar v = 0; v < CLUSTERS; v++) begin : g_source
-    logic source_clk;
+    logic              source_clk;
+    logic [DESC_W-1:0] data_q;
+    logic [TAG_W-1:0]  tag_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -63,9 +65,12 @@ module wss_batch_xbar
     );
 
     always_ff @(posedge source_clk) begin
-      source_data[v] <= bout_data[v];
-      source_tag[v] <= bout_tag[v];
+      data_q <= bout_data[v];
+      tag_q <= bout_tag[v];
     end
+
+    assign source_data[v] = data_q;
+    assign source_tag[v] = tag_q;
 
     // beats of one batch come in consecutive cycles
     always_ff @(posedge clk) begin
@@ -83,6 +88,8 @@ module wss_batch_xbar
     logic [HOME_W-1:0]   next_home;
     logic [DESC_W-1:0]   next_data;
     logic [TAG_W-1:0]    next_tag;
+    logic [DESC_W-1:0]   data_q;
+    logic [TAG_W-1:0]    tag_q;
 
     always_comb begin
       for (int v = 0; v < CLUSTERS; v++)
@@ -127,9 +134,12 @@ module wss_batch_xbar
     );
 
     always_ff @(posedge sink_clk) begin
-      bin_data[t] <= next_data;
-      bin_tag[t] <= next_tag;
+      data_q <= next_data;
+      tag_q <= next_tag;
     end
+
+    assign bin_data[t] = data_q;
+    assign bin_tag[t] = tag_q;
 
     assign thief_done[t] = bin_valid[t] & bin_last[t];
 

@@ -36,6 +36,7 @@ module wss_cpl_xbar
     logic                  skid_valid;
     logic [HOME_W-1:0]     skid_home;
     logic [PAYLOAD_W-1:0]  skid_payload;
+    logic [PAYLOAD_W-1:0]  payload_q;
     logic                  accept;
     logic                  move;
     logic                  load;
@@ -77,8 +78,10 @@ module wss_cpl_xbar
     );
 
     always_ff @(posedge main_clk) begin
-      source_payload[s] <= skid_valid ? skid_payload : {cx_out_tag[s], cx_out_data[s]};
+      payload_q <= skid_valid ? skid_payload : {cx_out_tag[s], cx_out_data[s]};
     end
+
+    assign source_payload[s] = payload_q;
 
     wss_clock_gate u_skid_gate (
       .clk       (clk),
