@@ -1,0 +1,33 @@
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/$::env(BLOCK)/setup.tcl
+
+open_block floorplan
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# port buffers; ports under case analysis are skipped by buffer_ports and get theirs by name
+remove_buffers
+buffer_ports -inputs -outputs
+set port_buffer BUFx2_ASAP7_75t_[kit_flavour_tag [lindex $flavours 0]]
+foreach port $case_ports {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer
+}
+
+# timing-driven global placement
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_padding -pad_right $place_padding
+estimate_parasitics -placement
+
+# electrical and setup repair at the slow corner, then legal placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_paths_by_unit [stage_path reports/place_paths.txt]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [stage_path reports/place_checks.txt]
+report_stage place
+save_block place

@@ -1,0 +1,143 @@
+# shared steps of the openroad stages; the block's setup.tcl is sourced first
+
+proc stage_path {name} {
+  return $::env(BLOCK_BUILD)/$name
+}
+
+# kit, the synthesized netlist or a saved stage, and the main constraints
+proc open_block {stage {roles {slow fast}}} {
+  global flavours macros design sdc_main
+  set_thread_count $::env(THREADS)
+  read_kit_liberty $flavours $macros $roles
+  if {$stage eq "synth"} {
+    read_kit_lefs $flavours $macros
+    read_verilog [stage_path synth.v]
+    link_design $design
+  } else {
+    read_db [stage_path $stage.odb]
+  }
+  read_sdc $sdc_main
+  kit_wire_rc
+}
+
+proc save_block {stage} {
+  write_db [stage_path $stage.odb]
+}
+
+# instance paths to RTL module names, from the module and instance statements of the sources
+proc rtl_hierarchy {files} {
+  set bodies {}
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach {all name body} [regexp -all -inline {\mmodule\s+(\w+)(.*?)\mendmodule\M} $text] {
+      dict set bodies $name $body
+    }
+  }
+  set children {}
+  dict for {name body} $bodies {
+    dict set children $name {}
+    foreach {all child instance} [regexp -all -inline {\m(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(} $body] {
+      if {[dict exists $bodies $child]} {
+        dict set children $name $instance $child
+      }
+    }
+  }
+  return $children
+}
+
+# the RTL modules that hold a flattened instance or register, outermost first
+proc rtl_modules_of {hierarchy top name} {
+  set module $top
+  set modules {}
+  foreach part [split [string map {\\ ""} $name] .] {
+    if {[dict exists $hierarchy $module $part]} {
+      set module [dict get $hierarchy $module $part]
+      lappend modules $module
+    }
+  }
+  return $modules
+}
+
+proc pin_owner {pin} {
+  set name [get_full_name $pin]
+  if {[llength [get_ports -quiet $name]]} {
+    return "port"
+  }
+  return [get_full_name [$pin instance]]
+}
+
+# worst setup paths, and their endpoints grouped by the RTL unit that holds the endpoint
+proc report_paths_by_unit {file {count 400}} {
+  global design
+  set hierarchy [rtl_hierarchy $::env(RTL)]
+  set units {}
+  set lines {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set start_units [rtl_modules_of $hierarchy $design [pin_owner $start]]
+    set end_units [rtl_modules_of $hierarchy $design [pin_owner $end]]
+    set unit [expr {[llength $end_units] ? [lindex $end_units 0] : ([pin_owner $end] eq "port" ? "port" : $design)}]
+    if {![dict exists $units $unit]} {
+      dict set units $unit [list $slack 0]
+    }
+    if {$slack < 0} {
+      dict set units $unit [list [lindex [dict get $units $unit] 0] [expr {[lindex [dict get $units $unit] 1] + 1}]]
+    }
+    if {[llength $lines] < 40} {
+      lappend lines [format "%9.1f  %-40s -> %-40s  %s" $slack \
+        [join [list {*}$start_units [get_full_name $start]] " "] \
+        [join [list {*}$end_units [get_full_name $end]] " "] ""]
+    }
+  }
+  set channel [open $file w]
+  puts $channel "worst setup slack (ps) and failing endpoints of the $count worst, by unit of the endpoint"
+  puts $channel [format "%-28s %10s %8s" unit slack failing]
+  foreach {unit figures} [lsort -stride 2 -real -index {1 0} $units] {
+    puts $channel [format "%-28s %10.1f %8d" $unit {*}$figures]
+  }
+  puts $channel "\nworst paths: slack, start (units and pin), end (units and pin)"
+  puts $channel [join $lines \n]
+  close $channel
+}
+
+# cell count, area, utilization and slow-corner slack of the block as it stands
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set slvt 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match ENDCAP* [$master getType]]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set summary [dict create stage $stage cells $cells cell_area_um2 [format %.1f $cell_area] \
+    macro_area_um2 [format %.1f $macro_area] slvt_pct [format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]]
+  if {$core_area > 0} {
+    dict set summary utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  }
+  dict set summary wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  dict set summary tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  set channel [open [stage_path reports/${stage}_summary.txt] w]
+  dict for {key value} $summary {
+    puts $channel [format "%-16s %s" $key $value]
+  }
+  close $channel
+  return $summary
+}

@@ -1,0 +1,63 @@
+# design
+set design wss_cluster
+set macros {fakeregfile_128x64}
+set sdc_modes {func shift mbist}
+set sdc_main constraints/wss_cluster.func.sdc
+
+# cells: the first flavour gives the flops and the clock buffers
+set flavours {LVT RVT SLVT}
+set slvt_share_max 0.32
+
+# synthesis
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN*, which the scan step swaps to SDFH*.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set synth_corner SS
+set synth_adders 0
+set synth_flatten 1
+
+# floorplan
+# Utilization counts cells after scan insertion plus the SRAMs over the core. The outline keeps the
+# top at 2:1 with four partitions across, 12 um channels and a 100 um spine, so its width exceeds
+# its height by (2 x spine - 3 x channel) / 4.
+set utilization 0.54
+set utilization_tolerance 0.02
+set spine_height 100.0
+set channel_width 12.0
+set core_margin 1.08
+
+# SRAMs in a row across the middle, in this order from west to east. The western three are
+# mirrored so that every pin edge faces the centre, where issue and retire sit.
+set sram_slots {
+  {g_queue\[0\]} MY
+  {g_queue\[1\]} MY
+  {u_table_d}    MY
+  {u_table_r}    R0
+  {g_queue\[2\]} R0
+  {g_queue\[3\]} R0
+}
+set sram_halo 1.0
+
+# pins: processor ports and egress on the north (outer) edge, spine ports on the south edge
+set pin_layer_horizontal_edge M5
+
+# power grid straps; the M6 straps are the supply pins that the top's M7 straps land on
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 4.32
+set m5_strap_offset 1.08
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 1.35
+
+# placement
+set case_ports {scan_en test_mode}
+set place_density 0.65
+set place_padding 1
+set setup_margin 10
+set repair_max_utilization 80
+
+# routing: the partition keeps M7 and above for the top
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M6

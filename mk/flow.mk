@@ -1,0 +1,81 @@
+# physical flow of the cluster partition: each stage saves a database under $(BUILD)/wss_cluster
+# and runs again only when the content of its inputs changes
+
+KIT := $(BUILD)/kit
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_FLAVOURS := LVT RVT SLVT
+KIT_CORNERS := SS TT FF
+
+CLUSTER := wss_cluster
+CLUSTER_BUILD := $(BUILD)/$(CLUSTER)
+CLUSTER_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(CLUSTER).json"))["files"]))' 2>/dev/null)
+CLUSTER_SDC := $(wildcard constraints/$(CLUSTER).*.sdc)
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# $(call content_stamp,STAMP,FILES): rewrite STAMP only when the hash of FILES changes
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call run_stage,BLOCK,STAGE,COMMAND): run a stage tool with its log under the block's folder
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "== $(1) $(2)"
+	@cd $(CURDIR) && BLOCK=$(1) BLOCK_BUILD=$(abspath $(BUILD)/$(1)) KIT=$(abspath $(KIT)) THREADS=$(THREADS) \
+	  RTL="$(CLUSTER_RTL)" $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
+endef
+
+.PHONY: FORCE kit synth floorplan place views ci-place
+FORCE:
+
+# kit: unpacked liberty, and the SRAM view without internal power for signoff's power check
+kit: $(KIT)/kit.stamp
+
+$(KIT)/kit.stamp: scripts/liberty_no_internal_power.py
+	@mkdir -p $(KIT)
+	@for flavour in $(KIT_FLAVOURS); do for corner in $(KIT_CORNERS); do \
+	  for lib in $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$${flavour}_$${corner}_nldm_*.lib*; do \
+	    name=$$(basename $$lib .gz); \
+	    case $$lib in *.gz) gzip -dc $$lib > $(KIT)/$$name ;; *) cp $$lib $(KIT)/$$name ;; esac; \
+	  done; done; done
+	@python3 scripts/liberty_no_internal_power.py $(KIT_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/fakeregfile_128x64.signoff.lib
+	@touch $@
+
+# synthesis
+synth: $(CLUSTER_BUILD)/reports/synth_summary.txt
+
+$(CLUSTER_BUILD)/synth.hash: FORCE
+	@test -n "$(CLUSTER_RTL)" || { echo "no RTL list: designs/$(CLUSTER).json or CLUSTER_RTL"; exit 1; }
+	$(call content_stamp,$@,$(CLUSTER_RTL) $(FLOW_LIB) flow/$(CLUSTER)/setup.tcl constraints/$(CLUSTER).func.sdc)
+
+$(CLUSTER_BUILD)/synth.v: $(CLUSTER_BUILD)/synth.hash $(KIT)/kit.stamp
+	$(call run_stage,$(CLUSTER),synth,yosys -c flow/lib/synth.tcl)
+
+$(CLUSTER_BUILD)/reports/synth_summary.txt: $(CLUSTER_BUILD)/synth.v
+	$(call run_stage,$(CLUSTER),synth_timing,$(OPENROAD) flow/lib/synth_timing.tcl)
+	@cat $@
+
+# floorplan: outline, SRAMs, pins, taps and power grid
+floorplan: $(CLUSTER_BUILD)/floorplan.odb
+
+$(CLUSTER_BUILD)/floorplan.hash: $(CLUSTER_BUILD)/synth.v FORCE
+	$(call content_stamp,$@,$< $(FLOW_LIB) flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/floorplan.tcl $(CLUSTER_SDC))
+
+$(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/floorplan.hash
+	$(call run_stage,$(CLUSTER),floorplan,$(OPENROAD) flow/$(CLUSTER)/floorplan.tcl)
+	@cat $(CLUSTER_BUILD)/reports/floorplan_summary.txt
+
+# placement: port buffers, timing-driven global placement, repair and legal placement
+place: $(CLUSTER_BUILD)/place.odb
+
+$(CLUSTER_BUILD)/place.hash: $(CLUSTER_BUILD)/floorplan.odb FORCE
+	$(call content_stamp,$@,$< $(FLOW_LIB) flow/$(CLUSTER)/setup.tcl $(CLUSTER_SDC))
+
+$(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/place.hash
+	$(call run_stage,$(CLUSTER),place,$(OPENROAD) flow/lib/place.tcl)
+	@cat $(CLUSTER_BUILD)/reports/place_summary.txt
