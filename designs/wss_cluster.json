@@ -1,0 +1,81 @@
+{
+ "top": "wss_cluster",
+ "files": [
+  "rtl/wss_pkg.sv",
+  "rtl/wss_sync.sv",
+  "rtl/wss_reset_sync.sv",
+  "rtl/wss_clock_gate.sv",
+  "rtl/wss_sram_128x64.sv",
+  "rtl/wss_bist_engine.sv",
+  "rtl/wss_class_queue.sv",
+  "rtl/wss_queues.sv",
+  "rtl/wss_issue.sv",
+  "rtl/wss_input_buffer.sv",
+  "rtl/wss_output_buffer.sv",
+  "rtl/wss_dispatch.sv",
+  "rtl/wss_retire.sv",
+  "rtl/wss_steal_request.sv",
+  "rtl/wss_status.sv",
+  "rtl/wss_cluster.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "wss_tb",
+  "files": [
+   "rtl/wss_intake.sv",
+   "rtl/wss_steal_arbiter.sv",
+   "rtl/wss_batch_xbar.sv",
+   "rtl/wss_cpl_xbar.sv",
+   "rtl/wss_ahb_slave.sv",
+   "rtl/wss_regfile.sv",
+   "rtl/wss_tap.sv",
+   "rtl/wss_bist_control.sv",
+   "rtl/wss_top.sv",
+   "tb/wss_ahb_master.sv",
+   "tb/wss_classifier.sv",
+   "tb/wss_jtag.sv",
+   "tb/wss_processors.sv",
+   "tb/wss_scoreboard.sv",
+   "tb/wss_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_cluster_0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/wss_model.py",
+ "macros": [
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/wss_cluster/setup.tcl",
+  "sdc": [
+   "constraints/wss_cluster.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_dispatch_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
