@@ -55,7 +55,10 @@ These are the rules that a testbench can check at the top's ports.
    1,024) for each completion of the bucket.
 3. A descriptor of a flow is never presented on a processor port of cluster Y
    while a descriptor of the same flow that was presented on a cluster other
-   than Y has not yet left on the egress port (ownership rule).
+   than Y has not yet retired (ownership rule). A completion retires when it
+   enters the home's egress stage, which holds at most two retired words, so
+   at the moment of that presentation every such earlier descriptor is among
+   the next two words that its home's egress port sends.
 4. A cluster with queued descriptors and ready processors dispatches one
    descriptor per cycle, and the intake accepts one descriptor per cycle when
    no cluster's intake buffer is full.
