@@ -45,7 +45,7 @@ module wss_dispatch
 );
 
   localparam int WORK_W = DESC_W + TAG_W;
-  localparam int TRACK_W = HOME_W + TAG_W;
+  localparam int TRACK_W = 1 + HOME_W + TAG_W;
   localparam int LOCAL_DEPTH = 4;
   localparam int TRACK_PTR_W = $clog2(TRACK_DEPTH);
   localparam int BATCH_PTR_W = $clog2(BATCH_MAX);
@@ -311,7 +311,7 @@ module wss_dispatch
       );
 
       always_ff @(posedge gated_clk) begin
-        value <= {send_home, send_work[TAG_W-1:0]};
+        value <= {send_home == cluster_id, send_home, send_work[TAG_W-1:0]};
       end
     end
 
@@ -350,7 +350,8 @@ module wss_dispatch
   for (genvar p = 0; p < PORTS; p++) begin : g_route
     logic home_here;
 
-    assign home_here   = track_head[p][TRACK_W-1 -: HOME_W] == cluster_id;
+    // the home test is made when the entry is written, to keep it off the completion path
+    assign home_here   = track_head[p][TRACK_W-1];
     assign drop[p]     = cpl_in_valid[p] & ~track_valid[p];
     assign cpl_valid[p] = cpl_in_valid[p] & track_valid[p] & home_here;
     assign remote[p]   = cpl_in_valid[p] & track_valid[p] & ~home_here;
@@ -385,7 +386,7 @@ module wss_dispatch
     for (int p = 0; p < PORTS; p++) begin
       if (remote_grant[p]) begin
         cx_push = 1'b1;
-        cx_home = track_head[p][TRACK_W-1 -: HOME_W];
+        cx_home = track_head[p][TAG_W +: HOME_W];
         cx_tag  = track_head[p][TAG_W-1:0];
         cx_data = cpl_in_data[p];
       end

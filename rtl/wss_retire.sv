@@ -71,6 +71,8 @@ module wss_retire
   logic [SOURCES-1:0]            source_grant;
   logic [SOURCE_W-1:0]           source_pointer;
   logic                          head_room;
+  logic [SOURCES-1:0]            source_head_bits;
+  logic                          head_pop;
 
   logic             arrival_valid;
   logic [TAG_W-1:0] arrival_tag;
@@ -80,17 +82,19 @@ module wss_retire
   logic [HEAD_PTR_W:0] head_write_ptr;
   logic [HEAD_PTR_W:0] head_read_ptr;
   logic [HEAD_PTR_W:0] head_count;
+  logic [HEAD_PTR_W:0] head_load;
+  logic [HEAD_PTR_W:0] head_load_next;
+  logic                source_head;
 
   assign source_valid = {cx_valid, cpl_valid};
   assign source_tag   = {cx_tag, cpl_tag};
   assign source_data  = {cx_data, cpl_data};
 
-  // a head completion is taken only if the head queue surely has room for it
   assign head_count = head_write_ptr - head_read_ptr;
-  assign head_room  = (head_count + (HEAD_PTR_W + 1)'(arrival_valid & arrival_head)) < (HEAD_PTR_W + 1)'(HEAD_DEPTH);
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_request
-    assign source_request[s] = source_valid[s] & (~source_tag[s][TAG_HEAD_BIT] | head_room);
+    assign source_head_bits[s] = source_tag[s][TAG_HEAD_BIT];
+    assign source_request[s]   = source_valid[s] & (~source_head_bits[s] | head_room);
   end
 
   always_comb begin
@@ -113,6 +117,21 @@ module wss_retire
 
   assign cpl_take = source_grant[PORTS-1:0];
   assign cx_pop   = source_grant[PORTS];
+
+  // head completions in the queue or in the arrival register; a head completion is taken
+  // only while this leaves the queue room for it
+  assign source_head    = (source_grant & source_head_bits) != '0;
+  assign head_load_next = head_load + (HEAD_PTR_W + 1)'(source_head) - (HEAD_PTR_W + 1)'(head_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_load <= '0;
+      head_room <= 1'b1;
+    end else begin
+      head_load <= head_load_next;
+      head_room <= head_load_next < (HEAD_PTR_W + 1)'(HEAD_DEPTH);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,7 +171,6 @@ module wss_retire
   // head completions waiting for the retire slot
   logic [KEY_W+CPL_W-1:0] head_entry [HEAD_DEPTH];
   logic                   head_push;
-  logic                   head_pop;
   logic                   head_valid;
   logic [BUCKET_W-1:0]    head_bucket;
   logic [SEQ_W-1:0]       head_seq;
@@ -245,6 +263,8 @@ module wss_retire
   logic [WINDOW_SIZE-1:0]  entry_direct;
   logic [WINDOW_SIZE-1:0]  entry_pending;
   logic [WINDOW_SIZE-1:0]  pending_first;
+  logic [WINDOW_SIZE-1:0]  pending_pick;
+  logic                    pending_valid;
   logic [WINDOW_SIZE-1:0]  entry_select;
   logic [WINDOW_SIZE-1:0]  window_select;
 
@@ -316,7 +336,7 @@ module wss_retire
     found         = 1'b0;
     pending_first = '0;
     for (int e = 0; e < WINDOW_SIZE; e++) begin
-      if (!found && entry_pending[e]) begin
+      if (!found && entry_pending[e] && !pending_pick[e]) begin
         found            = 1'b1;
         pending_first[e] = 1'b1;
       end
@@ -337,20 +357,32 @@ module wss_retire
   assign egress_room    = ({1'b0, egress_occupancy} + 3'(retire_valid)) <= 3'(EGRESS_DEPTH);
   assign direct_any     = entry_direct != '0;
   assign take_direct    = egress_room & direct_any;
-  assign take_pending   = egress_room & ~direct_any & (entry_pending != '0);
-  assign take_head      = egress_room & ~direct_any & (entry_pending == '0) & head_valid;
+  assign take_pending   = egress_room & ~direct_any & pending_valid;
+  assign take_head      = egress_room & ~direct_any & ~pending_valid & head_valid;
   assign head_pop       = take_head;
   assign direct_arrival = (entry_direct & entry_arriving) != '0;
 
+  // A waiting chain is picked one cycle ahead, so that the priority search stays off the retire path.
+  // The picked entry stays pending until it retires, because only this path selects a pending entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_pick  <= '0;
+      pending_valid <= 1'b0;
+    end else if (take_pending | ~pending_valid) begin
+      pending_pick  <= pending_first;
+      pending_valid <= pending_first != '0;
+    end
+  end
+
   // the data mux does not wait for the egress check
-  assign window_select = entry_direct | (pending_first & {WINDOW_SIZE{~direct_any}});
+  assign window_select = entry_direct | (pending_pick & {WINDOW_SIZE{~direct_any}});
   assign entry_select  = window_select & {WINDOW_SIZE{egress_room}};
 
   always_comb begin
     window_key  = '0;
     window_data = '0;
     for (int e = 0; e < WINDOW_SIZE; e++) begin
-      window_key  = window_key | (entry_key[e] & {KEY_W{pending_first[e]}});
+      window_key  = window_key | (entry_key[e] & {KEY_W{pending_pick[e]}});
       window_data = window_data | (entry_data[e] & {CPL_W{window_select[e]}});
     end
   end
@@ -470,6 +502,8 @@ module wss_retire
       assert ((entry_select & (entry_select - 1'b1)) == '0);
       assert ((source_grant & (source_grant - 1'b1)) == '0);
       assert (!head_push || head_count != (HEAD_PTR_W + 1)'(HEAD_DEPTH));
+      assert ((pending_pick & ~entry_pending) == '0);
+      assert (head_load == head_count + (HEAD_PTR_W + 1)'(arrival_valid & arrival_head));
     end
   end
 
