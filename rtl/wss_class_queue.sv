@@ -41,10 +41,11 @@ module wss_class_queue
   logic out_taken;
   logic head_load;
   logic rd_en;
+  logic head_loaded_next;
+  logic out_loaded_next;
 
   assign unread = write_ptr - read_ptr;
 
-  assign head_valid   = head_loaded | out_loaded;
   assign head_pending = !head_loaded && !out_loaded && unread != '0;
   assign head_data    = head_loaded ? head_reg : rd_data;
 
@@ -53,8 +54,12 @@ module wss_class_queue
   assign head_load = out_loaded && (head_loaded == pop);
   assign rd_en     = unread != '0 && (!out_loaded || out_taken);
 
+  assign head_loaded_next = !rewind && (head_loaded ? (!pop || out_loaded) : (out_loaded && !pop));
+  assign out_loaded_next  = !rewind && (rd_en || (out_loaded && !out_taken));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_valid  <= 1'b0;
       write_ptr   <= '0;
       commit_ptr  <= '0;
       read_ptr    <= '0;
@@ -69,15 +74,15 @@ module wss_class_queue
       count <= count + {{QUEUE_PTR_W{1'b0}}, wr_valid} - {{QUEUE_PTR_W{1'b0}}, commit};
 
       // a refusal restarts the prefetch at the refused entry
-      if (rewind) begin
-        read_ptr    <= commit_ptr;
-        head_loaded <= 1'b0;
-        out_loaded  <= 1'b0;
-      end else begin
-        read_ptr    <= read_ptr + {{QUEUE_PTR_W{1'b0}}, rd_en};
-        head_loaded <= head_loaded ? (!pop || out_loaded) : (out_loaded && !pop);
-        out_loaded  <= rd_en || (out_loaded && !out_taken);
-      end
+      if (rewind)
+        read_ptr <= commit_ptr;
+      else
+        read_ptr <= read_ptr + {{QUEUE_PTR_W{1'b0}}, rd_en};
+      head_loaded <= head_loaded_next;
+      out_loaded  <= out_loaded_next;
+
+      // own copy for the pick logic, so that the pick does not wait on the wide head mux select
+      head_valid  <= head_loaded_next || out_loaded_next;
     end
   end
 
@@ -113,6 +118,7 @@ module wss_class_queue
       assert (!wr_valid || count != (QUEUE_PTR_W+1)'(QUEUE_DEPTH));
       assert (count == write_ptr - commit_ptr);
       assert (read_ptr - commit_ptr <= count);
+      assert (head_valid == (head_loaded || out_loaded));
     end
 
 endmodule

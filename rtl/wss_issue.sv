@@ -172,11 +172,12 @@ module wss_issue
   logic [ENTRY_W-1:0]  d_entry;
   logic [SEQ_W-1:0]    r_entry;
   logic                d_written;
-  logic [BUCKET_W-1:0] d_written_bucket;
+  logic                d_same;
+  logic                d_hit;
   logic [HOME_W-1:0]   d_written_owner;
   logic [SEQ_W-1:0]    d_written_seq;
-  logic                rt_prev_valid;
-  logic [BUCKET_W-1:0] rt_prev_bucket;
+  logic                rt_now_hit;
+  logic                rt_prev_hit;
   logic [SEQ_W-1:0]    rt_prev_seq;
   logic [SEQ_W-1:0]    d_seq;
   logic [HOME_W-1:0]   d_owner;
@@ -194,8 +195,11 @@ module wss_issue
   assign r_entry = half ? r_rd_data[HALF_W +: SEQ_W] : r_rd_data[0 +: SEQ_W];
 
   // bypass of writes that the stage 1 read could not see
+  assign d_hit      = d_written && d_same;
+  assign rt_now_hit = rt_wr_valid && rt_wr_bucket == bucket;
+
   always_comb begin
-    if (d_written && d_written_bucket == bucket) begin
+    if (d_hit) begin
       d_seq   = d_written_seq;
       d_owner = d_written_owner;
     end else begin
@@ -203,9 +207,9 @@ module wss_issue
       d_owner = d_entry[OWNER_LSB +: HOME_W];
     end
 
-    if (rt_wr_valid && rt_wr_bucket == bucket)
+    if (rt_now_hit)
       r_seq = rt_wr_seq;
-    else if (rt_prev_valid && rt_prev_bucket == bucket)
+    else if (rt_prev_hit)
       r_seq = rt_prev_seq;
     else
       r_seq = r_entry;
@@ -295,19 +299,20 @@ module wss_issue
   );
 
   // bypass registers
+  // The bucket matches of the next stage 2 are compared here in stage 1, to keep the
+  // comparators off the path from the table read to the ownership check.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d_written     <= 1'b0;
-      rt_prev_valid <= 1'b0;
+      d_written   <= 1'b0;
+      rt_prev_hit <= 1'b0;
     end else begin
-      d_written     <= accept;
-      rt_prev_valid <= rt_wr_valid;
+      d_written   <= accept;
+      rt_prev_hit <= rt_wr_valid && rt_wr_bucket == s1_desc[BUCKET_LSB +: BUCKET_W];
     end
-    d_written_bucket <= bucket;
-    d_written_owner  <= s2_owner;
-    d_written_seq    <= next_seq;
-    rt_prev_bucket   <= rt_wr_bucket;
-    rt_prev_seq      <= rt_wr_seq;
+    d_same          <= s1_desc[BUCKET_LSB +: BUCKET_W] == bucket;
+    d_written_owner <= s2_owner;
+    d_written_seq   <= next_seq;
+    rt_prev_seq     <= rt_wr_seq;
   end
 
   // stage 1 to stage 2
@@ -374,7 +379,9 @@ module wss_issue
         blocked[c] <= 1'b1;
       else if (rt_wr_valid && rt_wr_bucket == blocked_bucket[c] && rt_wr_seq == blocked_seq[c])
         blocked[c] <= 1'b0;
-      if (refuse && !s2_batch && s2_class == CLASS_W'(c)) begin
+
+      // captured in every cycle until the queue blocks, to keep the refusal off a wide load enable
+      if (!blocked[c]) begin
         blocked_bucket[c] <= bucket;
         blocked_seq[c]    <= d_seq;
       end
@@ -389,7 +396,7 @@ module wss_issue
       loc_valid  <= accept && !s2_batch;
       ev_refused <= refuse && !s2_batch;
     end
-    if (accept && !s2_batch) begin
+    if (s2_valid && !s2_batch) begin
       loc_desc <= s2_desc;
       loc_tag  <= tag;
     end
@@ -421,7 +428,7 @@ module wss_issue
       stl_bout_empty <= b3_valid && b3_empty;
       ev_batch_desc  <= b3_valid && !b3_empty;
     end
-    if (accept && s2_batch) begin
+    if (s2_valid && s2_batch) begin
       b3_desc <= s2_desc;
       b3_tag  <= tag;
     end
@@ -440,6 +447,7 @@ module wss_issue
       assert (init_done || !(s1_valid || rt_wr_valid || loc_credit_return));
       assert (!win_reserve || win_free_count != '0);
       assert ((pop & ~head_valid) == '0);
+      assert (!(refuse && !s2_batch && blocked[s2_class]));
     end
 
 endmodule
