@@ -124,6 +124,8 @@ module wss_issue
   assign batch_queue = batch_active ? batch_class : fullest_class;
   assign batch_first = !(batch_active && batch_started);
 
+  // A returned credit is spent in the cycle it arrives. The loop from pick to return is
+  // then four cycles, which four credits cover at one local issue per cycle.
   assign window_ok = s2_valid ? win_free_count > (WIN_IDX_W+1)'(1) : win_free_count != '0;
   assign credit_ok = credits != '0 || loc_credit_return;
 
@@ -298,7 +300,6 @@ module wss_issue
     .bist_fail    (bist_fail[1])
   );
 
-  // bypass registers
   // The bucket matches of the next stage 2 are compared here in stage 1, to keep the
   // comparators off the path from the table read to the ownership check.
   always_ff @(posedge clk) begin
