@@ -11,7 +11,6 @@ CLUSTER_BUILD := $(BUILD)/$(CLUSTER)
 CLUSTER_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(CLUSTER).json"))["files"]))' 2>/dev/null)
 CLUSTER_SDC := $(wildcard constraints/$(CLUSTER).*.sdc)
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # $(call content_stamp,STAMP,FILES): rewrite STAMP only when the hash of FILES changes
@@ -30,7 +29,7 @@ define run_stage
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 endef
 
-.PHONY: FORCE kit synth floorplan place views ci-place
+.PHONY: FORCE kit synth floorplan place views image check-place check-floorplan check-floorplan-fault ci-place ci-floorplan ci-early-cluster
 FORCE:
 
 # kit: unpacked liberty, and the SRAM view without internal power for signoff's power check
@@ -51,12 +50,12 @@ synth: $(CLUSTER_BUILD)/reports/synth_summary.txt
 
 $(CLUSTER_BUILD)/synth.hash: FORCE
 	@test -n "$(CLUSTER_RTL)" || { echo "no RTL list: designs/$(CLUSTER).json or CLUSTER_RTL"; exit 1; }
-	$(call content_stamp,$@,$(CLUSTER_RTL) $(FLOW_LIB) flow/$(CLUSTER)/setup.tcl constraints/$(CLUSTER).func.sdc)
+	$(call content_stamp,$@,$(CLUSTER_RTL) flow/lib/kit.tcl flow/lib/synth.tcl flow/$(CLUSTER)/setup.tcl constraints/$(CLUSTER).func.sdc)
 
 $(CLUSTER_BUILD)/synth.v: $(CLUSTER_BUILD)/synth.hash $(KIT)/kit.stamp
 	$(call run_stage,$(CLUSTER),synth,yosys -c flow/lib/synth.tcl)
 
-$(CLUSTER_BUILD)/reports/synth_summary.txt: $(CLUSTER_BUILD)/synth.v
+$(CLUSTER_BUILD)/reports/synth_summary.txt: $(CLUSTER_BUILD)/synth.v flow/lib/synth_timing.tcl flow/lib/stage.tcl
 	$(call run_stage,$(CLUSTER),synth_timing,$(OPENROAD) flow/lib/synth_timing.tcl)
 	@cat $@
 
@@ -64,7 +63,7 @@ $(CLUSTER_BUILD)/reports/synth_summary.txt: $(CLUSTER_BUILD)/synth.v
 floorplan: $(CLUSTER_BUILD)/floorplan.odb
 
 $(CLUSTER_BUILD)/floorplan.hash: $(CLUSTER_BUILD)/synth.v FORCE
-	$(call content_stamp,$@,$< $(FLOW_LIB) flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/floorplan.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/pins.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/floorplan.tcl $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/floorplan.hash
 	$(call run_stage,$(CLUSTER),floorplan,$(OPENROAD) flow/$(CLUSTER)/floorplan.tcl)
@@ -74,8 +73,60 @@ $(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/floorplan.hash
 place: $(CLUSTER_BUILD)/place.odb
 
 $(CLUSTER_BUILD)/place.hash: $(CLUSTER_BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$@,$< $(FLOW_LIB) flow/$(CLUSTER)/setup.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/place.tcl flow/$(CLUSTER)/setup.tcl $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/place.hash
 	$(call run_stage,$(CLUSTER),place,$(OPENROAD) flow/lib/place.tcl)
 	@cat $(CLUSTER_BUILD)/reports/place_summary.txt
+
+# views for the top, one corner a session, from the SDC without port drivers, which the top's
+# own drivers replace
+CLUSTER_VIEWS := $(CLUSTER_BUILD)/views
+VIEW_COMMAND = VIEW_STAGE=place VIEW_SDC=$(CLUSTER_VIEWS)/$(CLUSTER).views.sdc $(OPENROAD) flow/lib/views.tcl
+views: $(CLUSTER_VIEWS)/$(CLUSTER).lef
+
+$(CLUSTER_VIEWS)/$(CLUSTER).views.sdc: constraints/$(CLUSTER).func.sdc
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(CLUSTER_BUILD)/views.hash: $(CLUSTER_BUILD)/place.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc FORCE
+	$(call content_stamp,$@,$(CLUSTER_BUILD)/place.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(CLUSTER)/setup.tcl)
+
+$(CLUSTER_VIEWS)/$(CLUSTER).lef: $(CLUSTER_BUILD)/views.hash
+	$(call run_stage,$(CLUSTER),views_slow,VIEW_CORNER=slow $(VIEW_COMMAND))
+	$(call run_stage,$(CLUSTER),views_typical,VIEW_CORNER=typical $(VIEW_COMMAND))
+	$(call run_stage,$(CLUSTER),views_fast,VIEW_CORNER=fast $(VIEW_COMMAND))
+	@ls $(CLUSTER_VIEWS)
+
+# layout picture of the placed partition
+image: $(CLUSTER_BUILD)/reports/place.png
+
+$(CLUSTER_BUILD)/reports/place.png: $(CLUSTER_BUILD)/place.odb scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(CLUSTER_BUILD)/place.def -rd out=$@ -rd width=640
+
+# checks of the placed partition
+check-place: $(CLUSTER_BUILD)/place.odb
+	$(call run_stage,$(CLUSTER),check_place,CHECK_STAGE=place $(OPENROAD) flow/lib/checks.tcl)
+	@tail -n 1 $(CLUSTER_BUILD)/logs/check_place.log
+
+check-floorplan: $(CLUSTER_BUILD)/place.odb
+	python3 scripts/check_floorplan.py --db $<
+
+# the floorplan check must refuse a database with faults and a wrong setting
+check-floorplan-fault: $(CLUSTER_BUILD)/place.odb
+	$(call run_stage,$(CLUSTER),floorplan_fault,FAULT_INPUT=$(abspath $<) FAULT_OUTPUT=$(abspath $(CLUSTER_BUILD)/fault.odb) $(OPENROAD) tests/cases/floorplan_fault.tcl)
+	@if python3 scripts/check_floorplan.py --db $(CLUSTER_BUILD)/fault.odb --setup tests/cases/floorplan_fault_setup.tcl \
+	    > $(CLUSTER_BUILD)/reports/floorplan_fault.txt; then \
+	  echo "check_floorplan.py passed a faulty database"; exit 1; fi
+	@for expected in "slot asks for R0" "egr_valid is not on the north edge" "lie in the keep-out" "max_routing_layer M7"; do \
+	  grep -q "$$expected" $(CLUSTER_BUILD)/reports/floorplan_fault.txt \
+	    || { cat $(CLUSTER_BUILD)/reports/floorplan_fault.txt; echo "fault not reported: $$expected"; exit 1; }; done
+	@echo "check_floorplan.py refused the faulty database as expected"
+
+# continuous integration: the partition through global placement, its gate checks and early signoff
+ci-place: check-place
+
+ci-floorplan: check-floorplan check-floorplan-fault
+
+ci-early-cluster: $(CLUSTER_BUILD)/place.odb kit
+	signoff run signoff/$(CLUSTER).toml --early $< -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(CLUSTER).early

@@ -25,6 +25,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 report_paths_by_unit [stage_path reports/place_paths.txt]

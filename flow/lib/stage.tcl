@@ -4,9 +4,12 @@ proc stage_path {name} {
   return $::env(BLOCK_BUILD)/$name
 }
 
-# kit, the synthesized netlist or a saved stage, and the main constraints
-proc open_block {stage {roles {slow fast}}} {
+# kit, the synthesized netlist or a saved stage, and the main constraints or others
+proc open_block {stage {roles {slow fast}} {sdc ""}} {
   global flavours macros design sdc_main
+  if {$sdc eq ""} {
+    set sdc $sdc_main
+  }
   set_thread_count $::env(THREADS)
   read_kit_liberty $flavours $macros $roles
   if {$stage eq "synth"} {
@@ -16,11 +19,12 @@ proc open_block {stage {roles {slow fast}}} {
   } else {
     read_db [stage_path $stage.odb]
   }
-  read_sdc $sdc_main
+  read_sdc $sdc
   kit_wire_rc
 }
 
 proc save_block {stage} {
+  write_def [stage_path $stage.def]
   write_db [stage_path $stage.odb]
 }
 
