@@ -40,7 +40,7 @@ module wss_retire
   localparam int KEY_W = BUCKET_W + SEQ_W;
   localparam int HEAD_DEPTH = 4;
   localparam int HEAD_PTR_W = $clog2(HEAD_DEPTH);
-  localparam int EGRESS_DEPTH = 2;
+  localparam int EGRESS_DEPTH = 1;
   localparam int FREE_PTR_W = $clog2(WINDOW_SIZE);
 
   // crossbar input
@@ -215,6 +215,9 @@ module wss_retire
 
   // retire register
   logic                retire_valid;
+  logic                retire_fire;
+  logic                retire_slot;
+  logic [1:0]          egress_occupancy;
   logic [BUCKET_W-1:0] retire_bucket;
   logic [SEQ_W-1:0]    retire_seq;
   logic [SEQ_W-1:0]    retire_next;
@@ -238,7 +241,7 @@ module wss_retire
       previous_valid <= 1'b0;
     end else begin
       reserve_valid  <= win_reserve;
-      previous_valid <= retire_valid;
+      previous_valid <= retire_fire;
     end
     reserve_index   <= win_free_index;
     reserve_bucket  <= win_reserve_bucket;
@@ -249,7 +252,7 @@ module wss_retire
 
   assign reserve_ready = reserve_valid &
                          ((previous_valid & ({previous_bucket, previous_next} == {reserve_bucket, reserve_seq})) |
-                          (retire_valid & ({retire_bucket, retire_next} == {reserve_bucket, reserve_seq})));
+                          (retire_fire & ({retire_bucket, retire_next} == {reserve_bucket, reserve_seq})));
 
   // reorder window
   logic [WINDOW_SIZE-1:0]  entry_reserved;
@@ -279,7 +282,7 @@ module wss_retire
 
     assign entry_write[e]    = reserve_valid & (reserve_index == WIN_IDX_W'(e));
     assign entry_arriving[e] = arrival_fill & (arrival_index == WIN_IDX_W'(e));
-    assign entry_match[e]    = retire_valid & entry_reserved[e] & (entry_key[e] == {retire_bucket, retire_next});
+    assign entry_match[e]    = retire_fire & entry_reserved[e] & (entry_key[e] == {retire_bucket, retire_next});
     assign entry_direct[e]   = entry_match[e] & (entry_arrived[e] | entry_arriving[e]);
     assign entry_pending[e]  = entry_ready[e] & entry_arrived[e];
 
@@ -344,8 +347,6 @@ module wss_retire
   end
 
   // retire slot: chain from this retire, then a waiting chain, then a head completion
-  logic [1:0]       egress_occupancy;
-  logic             egress_room;
   logic             take_direct;
   logic             take_pending;
   logic             take_head;
@@ -354,11 +355,14 @@ module wss_retire
   logic [KEY_W-1:0] window_key;
   logic [CPL_W-1:0] window_data;
 
-  assign egress_room    = ({1'b0, egress_occupancy} + 3'(retire_valid)) <= 3'(EGRESS_DEPTH);
+  // The word in the retire register retires (writes R, searches, enters the egress stage) only
+  // while at most one word is ahead of it, so a retired word is always among the next two sent.
+  assign retire_fire    = retire_valid & (egress_occupancy <= 2'd1);
+  assign retire_slot    = ~retire_valid | retire_fire;
   assign direct_any     = entry_direct != '0;
-  assign take_direct    = egress_room & direct_any;
-  assign take_pending   = egress_room & ~direct_any & pending_valid;
-  assign take_head      = egress_room & ~direct_any & ~pending_valid & head_valid;
+  assign take_direct    = retire_slot & direct_any;
+  assign take_pending   = retire_slot & ~direct_any & pending_valid;
+  assign take_head      = retire_slot & ~direct_any & ~pending_valid & head_valid;
   assign head_pop       = take_head;
   assign direct_arrival = (entry_direct & entry_arriving) != '0;
 
@@ -374,9 +378,9 @@ module wss_retire
     end
   end
 
-  // the data mux does not wait for the egress check
+  // the data mux does not wait for the slot check
   assign window_select = entry_direct | (pending_pick & {WINDOW_SIZE{~direct_any}});
-  assign entry_select  = window_select & {WINDOW_SIZE{egress_room}};
+  assign entry_select  = window_select & {WINDOW_SIZE{retire_slot}};
 
   always_comb begin
     window_key  = '0;
@@ -391,7 +395,7 @@ module wss_retire
     if (!rst_n) begin
       retire_valid <= 1'b0;
     end else begin
-      retire_valid <= take_direct | take_pending | take_head;
+      retire_valid <= take_direct | take_pending | take_head | (retire_valid & ~retire_fire);
     end
     if (take_direct) begin
       retire_seq  <= retire_next;
@@ -410,7 +414,7 @@ module wss_retire
     end
   end
 
-  assign rt_wr_valid  = retire_valid;
+  assign rt_wr_valid  = retire_fire;
   assign rt_wr_bucket = retire_bucket;
   assign rt_wr_seq    = retire_next;
 
@@ -477,7 +481,7 @@ module wss_retire
   ) u_egress (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (retire_valid),
+    .in_valid  (retire_fire),
     .in_data   ({retire_seq, retire_bucket, retire_data}),
     .occupancy (egress_occupancy),
     .out_valid (egr_valid),
