@@ -238,8 +238,11 @@ index  counts
 4      local issues refused by the ownership rule
 5      steal requests raised (as thief)
 6      completions dropped because their port had no outstanding work
-7      the longest steal time seen, in cycles, from request to first
-       descriptor in the batch buffer (batches with no descriptor aside)
+7      the longest steal time seen, in cycles, counting the cycle in which
+       ``stl_req`` is high as 1, up to the first cycle in which the first
+       descriptor is held in the batch buffer (batches with no descriptor
+       aside). A request waits at the arbiter until a victim can be chosen,
+       and that wait is counted. An uncontended steal reads 10.
 =====  =================================================================
 
 Steal control
@@ -254,7 +257,8 @@ a batch of up to eight descriptors taken from the head of its class queue that
 holds most descriptors (the lower class on a tie). The batch ends early at the
 first descriptor that the ownership rule refuses, or when the queue runs
 empty. A batch with no descriptor is sent as an empty reply. A request waits
-until a victim can be chosen. Victims are chosen by a round-robin pointer over
+until a victim can be chosen. With steal enabled, as after reset, an idle
+cluster raises its request as soon as its sweep ends. Victims are chosen by a round-robin pointer over
 the eight clusters, one choice per cycle, with one outstanding steal per thief
 and per victim.
 
@@ -305,7 +309,7 @@ port                    dir    width   use
 ``cfg_steal_low``       in     10      STEAL_LOW
 ``cfg_steal_high``      in     10      STEAL_HIGH
 ``sts_sel``             in     3       status counter select
-``sts_data``            out    32      selected counter, one cycle after ``sts_sel``
+``sts_data``            out    32      selected counter, two cycles after ``sts_sel``
 ``sts_init_done``       out    1       the sweep has ended
 ``in_desc_data``        in     64      descriptor from intake steering
 ``in_desc_valid``       in     1
@@ -380,7 +384,11 @@ Where requests meet
 case                                                   outcome
 =====================================================  ==========================================================
 a granted steal and local work in the same cycle       the steal is picked first
-two or more classes with work                          the lowest class number is picked, unless it is blocked
+two or more classes with work                          the lowest class number whose head is loaded is picked,
+                                                       unless it is blocked. Up to four picked descriptors wait
+                                                       in the dispatcher and are presented in pick order, so a
+                                                       higher class picked earlier can be presented after a
+                                                       lower class arrives
 a local issue refused by the ownership rule            the class queue is blocked until the owner's work of that
                                                        bucket has retired, and other classes are served meanwhile
 a batch descriptor refused by the ownership rule       the batch ends; the queue is not blocked for local issue
