@@ -28,7 +28,7 @@ package wss_pkg;
   localparam int TRACK_DEPTH = 8;
   localparam int BATCH_MAX = 8;
   localparam int BATCH_BUFFERS = 2;
-  localparam int WINDOW = 32;
+  localparam int WINDOW = 24;
 
   // status
   localparam int STS_W = 32;
