@@ -1,0 +1,1863 @@
+`timescale 1ns/1ps
+
+module wss_tb;
+
+  localparam int CLUSTERS = 8;
+  localparam int PROCESSORS = 32;
+
+  // registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STEAL_LOW = 12'h008;
+  localparam logic [11:0] REG_STEAL_HIGH = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_COUNTER_SELECT = 12'h014;
+  localparam logic [11:0] REG_COUNTER_VALUE = 12'h018;
+  localparam logic [11:0] REG_BIST_FAIL = 12'h01C;
+  localparam logic [31:0] ID_VALUE = 32'h57535301;
+
+  // status counters
+  localparam int PRESENTED = 0;
+  localparam int RETIRED = 1;
+  localparam int RECEIVED = 2;
+  localparam int SENT = 3;
+  localparam int REFUSED = 4;
+  localparam int REQUESTS = 5;
+  localparam int DROPPED = 6;
+  localparam int STEAL_TIME = 7;
+
+  // test access port
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_BIST_CTRL = 4'h8;
+  localparam logic [3:0] IR_BIST_STATUS = 4'h9;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+  localparam logic [31:0] IDCODE = 32'h1057E001;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
+
+  localparam byte NEVER = 0;
+  localparam byte ALWAYS = 1;
+  localparam byte RANDOM = 2;
+  localparam byte ONE_IN = 3;
+  localparam logic [7:0] HOLD_HINT = 8'hFF;
+
+  localparam int UNIFORM = 0;
+  localparam int PERMUTED = 1;
+  localparam int HOT = 2;
+  localparam int POOL = 3;
+
+  localparam int STEAL_LIMIT = 12;
+  localparam int SWEEP_LIMIT = 160;
+  localparam int GOAL_PER_KCYCLE = 995;
+
+  // clocks and resets
+  logic core_clk;
+  logic hclk;
+  logic tck;
+  bit tck_run;
+  real core_period;
+  real core_high;
+  logic core_rst_n;
+  logic hresetn;
+  logic trst_n;
+
+  // design ports
+  logic [63:0] cls_desc_data;
+  logic cls_desc_valid;
+  logic cls_desc_ready;
+  logic [2047:0] pp_desc_data;
+  logic [31:0] pp_desc_valid;
+  logic [31:0] pp_desc_ready;
+  logic [1535:0] pp_cpl_data;
+  logic [31:0] pp_cpl_valid;
+  logic [31:0] pp_cpl_ready;
+  logic [527:0] egr_data;
+  logic [7:0] egr_valid;
+  logic [7:0] egr_ready;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic scan_en;
+  logic test_mode;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  wss_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cls_desc_data(cls_desc_data),
+    .cls_desc_valid(cls_desc_valid),
+    .cls_desc_ready(cls_desc_ready),
+    .pp_desc_data(pp_desc_data),
+    .pp_desc_valid(pp_desc_valid),
+    .pp_desc_ready(pp_desc_ready),
+    .pp_cpl_data(pp_cpl_data),
+    .pp_cpl_valid(pp_cpl_valid),
+    .pp_cpl_ready(pp_cpl_ready),
+    .egr_data(egr_data),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  wss_classifier u_classifier (
+    .core_clk(core_clk),
+    .cls_desc_data(cls_desc_data),
+    .cls_desc_valid(cls_desc_valid),
+    .cls_desc_ready(cls_desc_ready)
+  );
+
+  wss_processors u_processors (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pp_desc_data(pp_desc_data),
+    .pp_desc_valid(pp_desc_valid),
+    .pp_desc_ready(pp_desc_ready),
+    .pp_cpl_data(pp_cpl_data),
+    .pp_cpl_valid(pp_cpl_valid),
+    .pp_cpl_ready(pp_cpl_ready)
+  );
+
+  wss_scoreboard u_scoreboard (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cls_desc_data(cls_desc_data),
+    .cls_desc_valid(cls_desc_valid),
+    .cls_desc_ready(cls_desc_ready),
+    .pp_desc_data(pp_desc_data),
+    .pp_desc_valid(pp_desc_valid),
+    .pp_desc_ready(pp_desc_ready),
+    .pp_cpl_data(pp_cpl_data),
+    .pp_cpl_valid(pp_cpl_valid),
+    .pp_cpl_ready(pp_cpl_ready),
+    .egr_data(egr_data),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready)
+  );
+
+  wss_ahb_master u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  wss_jtag u_jtag (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  string test_name;
+  int cluster_count;
+  int unsigned seed;
+  int unsigned errors;
+  longint unsigned random_state;
+  real watchdog_ns;
+
+  // traffic shape
+  bit traffic_on;
+  int shape;
+  int hot_cluster;
+  int unsigned hot_percent;
+  int unsigned hot_buckets;
+  int unsigned hot_first_bucket;
+  int unsigned rotate_period;
+  int unsigned pool_percent;
+  logic [10:0] pool [$];
+  logic [7:0] traffic_hint;
+  int unsigned permute_index;
+
+  byte egress_mode [CLUSTERS];
+  int unsigned egress_percent [CLUSTERS];
+
+  longint unsigned reset_assert_cycle;
+  longint unsigned reset_release_cycle;
+
+  initial begin
+    core_clk = 1'b0;
+    hclk = 1'b0;
+    tck = 1'b0;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    egr_ready = '0;
+    errors = 0;
+    cluster_count = CLUSTERS;
+    traffic_on = 1'b0;
+    shape = UNIFORM;
+    hot_cluster = 0;
+    hot_percent = 0;
+    hot_buckets = 0;
+    hot_first_bucket = 0;
+    rotate_period = 0;
+    pool_percent = 0;
+    pool.delete();
+    traffic_hint = 8'd0;
+    permute_index = 0;
+    reset_assert_cycle = 0;
+    reset_release_cycle = 0;
+    status_poll = 1'b0;
+    status_polling = 1'b0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      egress_mode[c] = ALWAYS;
+      egress_percent[c] = 100;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.111;
+    core_high = real'(int'(core_period * 500.0)) / 1000.0;
+    random_state = 64'hA0761D6478BD642F ^ (64'(seed) << 32) ^ 64'(seed);
+    u_classifier.seed(seed);
+    u_processors.seed(seed);
+    tck_run = (test_name != "reset_tap");
+    watchdog_ns = 40000.0;
+
+    fork
+      forever begin
+        #(core_period - core_high) core_clk = 1'b1;
+        #(core_high) core_clk = 1'b0;
+      end
+      begin
+        #0.37;
+        forever #1.0 hclk = ~hclk;
+      end
+      begin
+        #3.1;
+        forever begin
+          #10.0;
+          if (tck_run)
+            tck = 1'b1;
+          #10.0;
+          tck = 1'b0;
+        end
+      end
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    $display("run %s seed %0d core_clk period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "steal": test_steal();
+      "random": test_random();
+      "blocked": test_blocked();
+      "alignment": test_alignment();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "bist": test_bist();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "reset_tap": test_reset_tap();
+      "directed": test_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // common services
+
+  function automatic void fail(input string what);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR %0.3f ns %s: %s", $realtime, test_name, what);
+  endfunction
+
+  function automatic void note(input string what);
+    $display("%0.3f ns %s: %s", $realtime, test_name, what);
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return (limit == 0) ? 0 : int'((random_state >> 11) % 64'(limit));
+  endfunction
+
+  function automatic longint unsigned now();
+    return u_scoreboard.cycle;
+  endfunction
+
+  function automatic logic [10:0] hash_of(input int cluster, input int bucket);
+    return {bucket[7:0], cluster[2:0]};
+  endfunction
+
+  task automatic finish_run();
+    int unsigned total;
+    total = errors + u_scoreboard.errors + u_processors.errors + u_ahb.errors + u_jtag.errors
+            + u_classifier.errors;
+    $display("FIGURE cycles %0d", now());
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic cycles(input int unsigned count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // egress ready
+  always @(negedge core_clk) begin
+    for (int c = 0; c < cluster_count; c++) begin
+      case (egress_mode[c])
+        ALWAYS: egr_ready[c] = 1'b1;
+        RANDOM: egr_ready[c] = random_below(100) < egress_percent[c];
+        default: egr_ready[c] = 1'b0;
+      endcase
+    end
+  end
+
+  function automatic void set_egress(input logic [7:0] clusters, input byte mode, input int unsigned percent);
+    for (int c = 0; c < cluster_count; c++) begin
+      if (clusters[c]) begin
+        egress_mode[c] = mode;
+        egress_percent[c] = percent;
+      end
+    end
+  endfunction
+
+  function automatic logic [10:0] next_hash();
+    logic [10:0] hash;
+    case (shape)
+      PERMUTED: begin
+        hash = 11'((permute_index * 1237 + 91) % 2048);
+        permute_index++;
+      end
+      HOT: begin
+        if (random_below(100) < hot_percent)
+          hash = hash_of(hot_cluster, (hot_buckets == 0) ? random_below(256)
+                                      : (hot_first_bucket + random_below(hot_buckets)) % 256);
+        else
+          hash = 11'(random_below(2048));
+      end
+      POOL: begin
+        if (pool.size() > 0 && random_below(100) < pool_percent)
+          hash = pool[random_below(pool.size())];
+        else
+          hash = 11'(random_below(2048));
+      end
+      default: hash = 11'(random_below(2048));
+    endcase
+    return hash;
+  endfunction
+
+  // background traffic and the rotating hot cluster
+  always @(posedge core_clk) begin
+    if (traffic_on) begin
+      while (u_classifier.depth() < 3)
+        void'(u_classifier.push(next_hash(), traffic_hint));
+    end
+    if (rotate_period != 0 && now() % rotate_period == 0)
+      hot_cluster = (hot_cluster + 1) % CLUSTERS;
+  end
+
+  task automatic send(input logic [10:0] hash, input logic [7:0] hint);
+    while (u_classifier.depth() >= 3)
+      @(posedge core_clk);
+    void'(u_classifier.push(hash, hint));
+  endtask
+
+  task automatic send_shaped(input int unsigned count);
+    for (int unsigned i = 0; i < count; i++)
+      send(next_hash(), traffic_hint);
+  endtask
+
+  task automatic wait_intake(input int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while (u_classifier.depth() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("intake still holds %0d descriptors after %0d cycles", u_classifier.depth(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // registers, served one access at a time by the process below
+
+  localparam int READ = 0;
+  localparam int WRITE = 1;
+  localparam int EXPECT = 2;
+  localparam int COUNTER = 3;
+  bit register_request;
+  int register_kind;
+  logic [11:0] register_address;
+  logic [31:0] register_value;
+  logic [31:0] register_reply;
+  string register_what;
+
+  initial begin
+    register_request = 1'b0;
+    register_kind = READ;
+    register_address = '0;
+    register_value = '0;
+    register_reply = '0;
+    forever begin
+      int response;
+      logic [31:0] data;
+      wait (register_request);
+      if (register_kind == COUNTER) begin
+        u_ahb.transfer(1'b1, REG_COUNTER_SELECT, 3'd2, register_value, data, response);
+        if (response != OKAY)
+          fail($sformatf("write of COUNTER_SELECT got %s", u_ahb.response_name(response)));
+        register_address = REG_COUNTER_VALUE;
+      end
+      u_ahb.transfer(register_kind == WRITE, register_address, 3'd2, register_value, data, response);
+      if (response != OKAY)
+        fail($sformatf("%s of %03h got %s", (register_kind == WRITE) ? "write" : "read", register_address,
+                       u_ahb.response_name(response)));
+      else if (register_kind == EXPECT && data !== register_value)
+        fail($sformatf("%s: register %03h reads %08h, expected %08h", register_what, register_address, data,
+                       register_value));
+      register_reply = data;
+      register_request = 1'b0;
+    end
+  end
+
+  task automatic register_access(input int kind, input logic [11:0] address, input logic [31:0] value,
+                                 input string what, output logic [31:0] reply);
+    register_kind = kind;
+    register_address = address;
+    register_value = value;
+    register_what = what;
+    register_request = 1'b1;
+    wait (!register_request);
+    reply = register_reply;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    register_access(READ, address, 32'd0, "", data);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(WRITE, address, data, "", unused);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] unused;
+    register_access(EXPECT, address, expected, what, unused);
+  endtask
+
+  task automatic counter(input int cluster, input int index, output logic [31:0] value);
+    register_access(COUNTER, 12'h0, 32'((cluster << 4) | index), "", value);
+  endtask
+
+  task automatic configure(input bit enable, input int unsigned low, input int unsigned high);
+    reg_write(REG_CONTROL, 32'(enable));
+    reg_write(REG_STEAL_LOW, 32'(low));
+    reg_write(REG_STEAL_HIGH, 32'(high));
+    reg_expect(REG_CONTROL, 32'(enable), "configure");
+    reg_expect(REG_STEAL_LOW, 32'(low), "configure");
+    reg_expect(REG_STEAL_HIGH, 32'(high), "configure");
+  endtask
+
+  // poll STATUS until every cluster has finished its sweep
+  task automatic wait_sweep();
+    logic [31:0] data;
+    int response;
+    for (int n = 0; n < 100; n++) begin
+      u_ahb.transfer(1'b0, REG_STATUS, 3'd2, 32'd0, data, response);
+      if (response == OKAY && data[7:0] == 8'hFF)
+        return;
+      if (response == OKAY)
+        fail($sformatf("STATUS read OKAY as %08h before every cluster finished its sweep", data));
+    end
+    fail("STATUS never showed the sweep finished");
+  endtask
+
+  // resets
+
+  task automatic core_reset(input int unsigned length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reset_assert_cycle = now();
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reset_release_cycle = now();
+  endtask
+
+  task automatic ahb_reset(input int unsigned length);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (length) @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic tap_reset(input real length);
+    trst_n = 1'b0;
+    #(length);
+    trst_n = 1'b1;
+  endtask
+
+  // every reset is low from time zero; minimum lengths for the reset runs
+  task automatic startup(input bit minimum);
+    fork
+      begin
+        repeat (minimum ? 16 : 24) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reset_release_cycle = now();
+      end
+      begin
+        repeat (minimum ? 8 : 12) @(negedge hclk);
+        hresetn = 1'b1;
+      end
+      begin
+        #(minimum ? 20.0 : 40.0);
+        trst_n = 1'b1;
+      end
+    join
+    wait_sweep();
+  endtask
+
+  // end of traffic: every accepted descriptor must leave
+  task automatic drain(input int unsigned limit);
+    traffic_on = 1'b0;
+    rotate_period = 0;
+    u_classifier.paused = 1'b0;
+    u_classifier.gap_percent = 0;
+    wait_intake(limit);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.hold = 1'b0;
+    set_egress(8'hFF, ALWAYS, 100);
+    for (int unsigned n = 0; n < limit; n++) begin
+      @(negedge core_clk);
+      if (u_scoreboard.outstanding() == 0 && u_processors.busy_count() == 0) begin
+        cycles(4);
+        return;
+      end
+    end
+    fail($sformatf("%0d descriptors did not retire within %0d cycles of the end of traffic",
+                   u_scoreboard.outstanding(), limit));
+    u_scoreboard.report_stuck(8);
+  endtask
+
+  // status counters against what was seen at the ports since the last core reset
+  task automatic audit_counters();
+    logic [31:0] value;
+    logic [31:0] received_total;
+    logic [31:0] sent_total;
+    received_total = 0;
+    sent_total = 0;
+    for (int c = 0; c < cluster_count; c++) begin
+      counter(c, PRESENTED, value);
+      if (value != u_scoreboard.presented_on[c])
+        fail($sformatf("cluster %0d counter 0 is %0d, %0d descriptors were presented", c, value, u_scoreboard.presented_on[c]));
+      counter(c, RETIRED, value);
+      if (value != u_scoreboard.retired_on[c])
+        fail($sformatf("cluster %0d counter 1 is %0d, %0d completions left its egress", c, value, u_scoreboard.retired_on[c]));
+      counter(c, RECEIVED, value);
+      received_total += value;
+      if (value != u_scoreboard.stolen_on[c])
+        fail($sformatf("cluster %0d counter 2 is %0d, it presented %0d stolen descriptors", c, value, u_scoreboard.stolen_on[c]));
+      counter(c, SENT, value);
+      sent_total += value;
+      if (value != u_scoreboard.sent_away[c])
+        fail($sformatf("cluster %0d counter 3 is %0d, %0d of its descriptors were presented elsewhere", c, value, u_scoreboard.sent_away[c]));
+      counter(c, DROPPED, value);
+      if (value != u_scoreboard.strays_on[c])
+        fail($sformatf("cluster %0d counter 6 is %0d, %0d completions came with no outstanding work", c, value, u_scoreboard.strays_on[c]));
+    end
+    if (received_total != sent_total)
+      fail($sformatf("descriptors received in batches %0d, sent in batches %0d", received_total, sent_total));
+    note($sformatf("counters agree: %0d accepted, %0d stolen", u_scoreboard.accepted, received_total));
+  endtask
+
+  task automatic print_steal_counters();
+    logic [31:0] refused;
+    logic [31:0] requests;
+    logic [31:0] longest;
+    for (int c = 0; c < cluster_count; c++) begin
+      counter(c, REFUSED, refused);
+      counter(c, REQUESTS, requests);
+      counter(c, STEAL_TIME, longest);
+      note($sformatf("cluster %0d: presented %0d, stolen %0d, refused issues %0d, steal requests %0d, longest steal %0d cycles",
+                     c, u_scoreboard.presented_on[c], u_scoreboard.stolen_on[c], refused, requests, longest));
+    end
+  endtask
+
+  // dispatch rate of the slowest cluster while every cluster has queued work
+  task automatic measure_dispatch(input int unsigned floor, output int unsigned rate,
+                                  output longint unsigned first, output longint unsigned last);
+    int unsigned start_count [CLUSTERS];
+    int unsigned lowest;
+    bit started;
+    rate = 0;
+    first = 0;
+    last = 0;
+    for (int c = 0; c < cluster_count; c++)
+      start_count[c] = u_scoreboard.presented_on[c];
+    started = 1'b0;
+    for (int n = 0; n < 400 && !started; n++) begin
+      @(negedge core_clk);
+      started = 1'b1;
+      for (int c = 0; c < cluster_count; c++)
+        if (u_scoreboard.presented_on[c] == start_count[c])
+          started = 1'b0;
+    end
+    if (!started) begin
+      fail("some cluster presented nothing within 400 cycles of the processors becoming ready");
+      return;
+    end
+    first = now();
+    for (int c = 0; c < cluster_count; c++)
+      start_count[c] = u_scoreboard.presented_on[c];
+    forever begin
+      bit ended;
+      @(negedge core_clk);
+      ended = 1'b0;
+      for (int c = 0; c < cluster_count; c++)
+        if (u_scoreboard.accepted_for[c] - u_scoreboard.presented_for[c] < floor)
+          ended = 1'b1;
+      if (ended)
+        break;
+    end
+    last = now();
+    lowest = '1;
+    for (int c = 0; c < cluster_count; c++)
+      if (u_scoreboard.presented_on[c] - start_count[c] < lowest)
+        lowest = u_scoreboard.presented_on[c] - start_count[c];
+    if (last > first)
+      rate = int'(64'(lowest) * 1000 / (last - first));
+    note($sformatf("dispatch window %0d cycles, slowest cluster presented %0d", last - first, lowest));
+  endtask
+
+  // run 1: sustained workload, throughput and the power window
+
+  task automatic test_workload();
+    longint unsigned intake_first;
+    longint unsigned release_cycle;
+    real release_time;
+    real power_end;
+    int unsigned intake_base;
+    int unsigned dispatch_rate;
+    int unsigned intake_rate;
+    longint unsigned window_first;
+    longint unsigned window_last;
+    int unsigned stolen_base [CLUSTERS];
+    int unsigned presented_base [CLUSTERS];
+    int unsigned retired_base [CLUSTERS];
+    bit covered;
+
+    startup(1'b0);
+    configure(1'b1, 8, 32);
+    u_processors.set_ready(8'hFF, NEVER, 0, 1);
+    u_processors.set_latency(8'hFF, 16, 16);
+
+    // fill every cluster evenly while the processors wait
+    shape = PERMUTED;
+    permute_index = random_below(2048);
+    traffic_on = 1'b1;
+    while (u_classifier.sent == 0)
+      @(negedge core_clk);
+    intake_first = now();
+    intake_base = u_classifier.sent;
+    while (u_classifier.sent < 3072)
+      @(negedge core_clk);
+    note($sformatf("fill: intake stalled %0d cycles", u_scoreboard.intake_stalls));
+
+    // release the processors
+    shape = UNIFORM;
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    @(negedge core_clk);
+    release_cycle = now();
+    release_time = $realtime;
+    for (int c = 0; c < cluster_count; c++) begin
+      stolen_base[c] = u_scoreboard.stolen_on[c];
+      presented_base[c] = u_scoreboard.presented_on[c];
+      retired_base[c] = u_scoreboard.retired_on[c];
+    end
+    measure_dispatch(24, dispatch_rate, window_first, window_last);
+    note($sformatf("dispatch window: intake stalled %0d cycles so far", u_scoreboard.intake_stalls));
+
+    // a rotating hot cluster with longer service times leaves a backlog for the others to steal
+    shape = HOT;
+    hot_percent = 87;
+    hot_buckets = 0;
+    hot_cluster = 0;
+    rotate_period = 256;
+    u_processors.set_latency(8'hFF, 64, 64);
+    covered = 1'b0;
+    while (!covered) begin
+      @(negedge core_clk);
+      if (now() >= release_cycle + 2000) begin
+        covered = 1'b1;
+        for (int c = 0; c < cluster_count; c++)
+          if (u_scoreboard.stolen_on[c] - stolen_base[c] < 8
+              || u_scoreboard.presented_on[c] == presented_base[c]
+              || u_scoreboard.retired_on[c] == retired_base[c])
+            covered = 1'b0;
+      end
+      if (now() > release_cycle + 8000) begin
+        fail("no window in which every cluster dispatches, steals and retires");
+        for (int c = 0; c < cluster_count; c++)
+          note($sformatf("cluster %0d since release: stolen %0d, presented %0d, retired %0d", c,
+                         u_scoreboard.stolen_on[c] - stolen_base[c], u_scoreboard.presented_on[c] - presented_base[c],
+                         u_scoreboard.retired_on[c] - retired_base[c]));
+        break;
+      end
+    end
+    power_end = $realtime;
+    note($sformatf("power window: intake stalled %0d cycles so far", u_scoreboard.intake_stalls));
+    while (now() < release_cycle + 2400)
+      @(negedge core_clk);
+
+    traffic_on = 1'b0;
+    @(negedge core_clk);
+    intake_rate = int'(64'(u_classifier.sent - intake_base) * 1000 / (now() - intake_first));
+    drain(20000);
+    print_steal_counters();
+    audit_counters();
+
+    $display("FIGURE intake_per_kcycle %0d", intake_rate);
+    $display("FIGURE dispatch_per_kcycle %0d", dispatch_rate);
+    $display("FIGURE power_from_ns %0d", int'(release_time));
+    $display("FIGURE power_to_ns %0d", int'(power_end));
+    if (intake_rate < GOAL_PER_KCYCLE)
+      fail($sformatf("intake accepted %0d descriptors per 1000 cycles, goal %0d", intake_rate, GOAL_PER_KCYCLE));
+    if (dispatch_rate < GOAL_PER_KCYCLE)
+      fail($sformatf("slowest cluster dispatched %0d per 1000 cycles, goal %0d", dispatch_rate, GOAL_PER_KCYCLE));
+  endtask
+
+  // run 2: skewed hashes, ownership and steal latency
+
+  task automatic steal_latency(input int thief, input string what);
+    logic [31:0] received;
+    logic [31:0] longest;
+    counter(thief, RECEIVED, received);
+    counter(thief, STEAL_TIME, longest);
+    note($sformatf("%s: thief %0d received %0d descriptors, longest steal %0d cycles", what, thief, received, longest));
+    if (received == 0)
+      fail($sformatf("%s: thief %0d received no batch", what, thief));
+    else if (longest == 0 || longest > STEAL_LIMIT)
+      fail($sformatf("%s: longest steal of thief %0d is %0d cycles, limit %0d", what, thief, longest, STEAL_LIMIT));
+  endtask
+
+  // requests raised at the end of the sweep wait for a victim; a victim whose head flow it owns
+  // answers them with empty replies, which the steal time leaves aside
+  task automatic retire_startup_requests(input int victim);
+    logic [31:0] value;
+    logic [31:0] received;
+    configure(1'b0, 4, 16);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    for (int k = 0; k < 120; k++)
+      send(hash_of(victim, 200), 8'd100);
+    drain(4000);
+    received = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      counter(c, RECEIVED, value);
+      received += value;
+    end
+    if (received != 0)
+      fail($sformatf("%0d descriptors of a flow in flight on its home were sent in batches", received));
+  endtask
+
+  task automatic test_steal();
+    startup(1'b0);
+    retire_startup_requests(0);
+
+    // clusters 2 to 7 sit at level 2, cluster 0 is the only victim, cluster 1 the only thief
+    configure(1'b0, 4, 64);
+    u_processors.set_ready(8'hFD, NEVER, 0, 1);
+    u_processors.set_ready(8'h02, ALWAYS, 100, 1);
+    u_processors.set_latency(8'hFF, 8, 8);
+    for (int c = 2; c < CLUSTERS; c++)
+      for (int k = 0; k < 40; k++)
+        send(hash_of(c, k), 8'd0);
+    for (int k = 0; k < 200; k++)
+      send(hash_of(0, k), 8'd0);
+    wait_intake(1000);
+    cycles(20);
+
+    // uncontended steal with the victim dispatching
+    u_processors.set_ready(8'h01, ALWAYS, 100, 1);
+    reg_write(REG_CONTROL, 32'd1);
+    cycles(30);
+    reg_write(REG_CONTROL, 32'd0);
+    cycles(40);
+    steal_latency(1, "victim dispatching");
+
+    // uncontended steal with the victim's ports taking one descriptor in ten cycles
+    u_processors.set_ready(8'h02, NEVER, 0, 1);
+    for (int k = 0; k < 40; k++)
+      send(hash_of(1, k), 8'd0);
+    u_processors.set_ready(8'h04, ALWAYS, 100, 1);
+    u_processors.set_ready(8'h01, ONE_IN, 0, 10);
+    for (int k = 0; k < 200; k++)
+      send(hash_of(0, (200 + k) % 256), 8'd0);
+    wait_intake(2000);
+    cycles(40);
+    reg_write(REG_CONTROL, 32'd1);
+    cycles(60);
+    reg_write(REG_CONTROL, 32'd0);
+    cycles(40);
+    steal_latency(2, "victim ports stalled");
+
+    // contention: most traffic on a few flows of cluster 0
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_ready(8'h01, ONE_IN, 0, 8);
+    u_processors.set_latency(8'hFF, 4, 40);
+    configure(1'b1, 8, 24);
+    pool.delete();
+    for (int k = 0; k < 8; k++)
+      pool.push_back(hash_of(0, 3 + 29 * k));
+    shape = POOL;
+    pool_percent = 55;
+    traffic_on = 1'b1;
+    cycles(1500);
+    shape = HOT;
+    hot_cluster = 0;
+    hot_percent = 60;
+    hot_buckets = 12;
+    hot_first_bucket = 40;
+    cycles(1500);
+    drain(20000);
+    print_steal_counters();
+    audit_counters();
+  endtask
+
+  // run 3: random latencies and ready, younger completions first
+
+  task automatic test_random();
+    int unsigned rate;
+    longint unsigned first;
+    longint unsigned last;
+
+    startup(1'b0);
+    configure(1'b1, 4, 16);
+
+    // pairs of one flow, the younger one completing a cycle before the older one
+    u_processors.set_ready(8'hFF, NEVER, 0, 1);
+    for (int r = 0; r < 128; r++) begin
+      for (int c = 0; c < cluster_count; c++) begin
+        send(hash_of(c, r), 8'd14);
+        send(hash_of(c, r), 8'd12);
+      end
+    end
+    wait_intake(4000);
+    cycles(10);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    measure_dispatch(24, rate, first, last);
+    note($sformatf("younger-first completions: slowest cluster dispatched %0d per 1000 cycles", rate));
+    if (rate < GOAL_PER_KCYCLE)
+      fail($sformatf("with younger completions first the slowest cluster dispatched %0d per 1000 cycles", rate));
+    drain(5000);
+
+    // random service, flows that spread over processors and clusters
+    pool.delete();
+    for (int k = 0; k < 48; k++)
+      pool.push_back(11'(random_below(2048)));
+    shape = POOL;
+    pool_percent = 80;
+    u_processors.set_latency(8'hFF, 1, 48);
+    u_classifier.gap_percent = 5;
+    traffic_on = 1'b1;
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int c = 0; c < cluster_count; c++)
+        u_processors.set_ready(8'(1 << c), RANDOM, 40 + random_below(61), 1);
+      cycles(300);
+    end
+    drain(20000);
+    print_steal_counters();
+    audit_counters();
+  endtask
+
+  // run 4: a full class queue behind a head owned by a thief, and a refused steal
+
+  task automatic test_blocked();
+    logic [10:0] owned;
+    logic [10:0] single;
+    int thief;
+    int unsigned waited;
+    int unsigned class1_base;
+    int unsigned class2_base;
+    logic [31:0] value;
+    logic [31:0] received_before;
+    logic [31:0] requests_before;
+    logic [31:0] received_after;
+    logic [31:0] requests_after;
+
+    startup(1'b0);
+    configure(1'b0, 4, 16);
+    u_processors.hold = 1'b1;
+    u_processors.set_ready(8'h01, NEVER, 0, 1);
+    u_processors.set_latency(8'hFF, 8, 8);
+
+    // class 3 work fills what cluster 0 can take past its queues while its processors wait
+    for (int k = 0; k < 20; k++)
+      send(hash_of(0, 3 + 4 * k), 8'd0);
+    cycles(30);
+
+    // a thief takes the first descriptors of a class 0 flow and holds them
+    owned = hash_of(0, 4);
+    for (int k = 0; k < 48; k++)
+      send(owned, HOLD_HINT);
+    wait_intake(200);
+    cycles(10);
+    reg_write(REG_CONTROL, 32'd1);
+    waited = 0;
+    while (u_scoreboard.presented_for[0] < 8 && waited < 600) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    reg_write(REG_CONTROL, 32'd0);
+
+    // requests still outstanding end on the owned head
+    cycles(150);
+    if (u_scoreboard.presented_for[0] == 0) begin
+      fail("no thief took the class 0 flow; the blocked queue case did not run");
+      return;
+    end
+    thief = u_scoreboard.flow_owner[owned];
+    note($sformatf("flow %03h is held on thief %0d with %0d descriptors", owned, thief, u_scoreboard.flow_busy[owned]));
+
+    // other classes first, then class 0 beyond the queue's depth
+    // the intake stalls once the class 0 queue is full, so these are queued without waiting
+    for (int k = 0; k < 20; k++)
+      void'(u_classifier.push(hash_of(0, 5 + 4 * k), 8'd0));
+    for (int k = 0; k < 20; k++)
+      void'(u_classifier.push(hash_of(0, 6 + 4 * k), 8'd0));
+    for (int k = 0; k < 140; k++)
+      void'(u_classifier.push(hash_of(0, 8 + 4 * (k % 60)), 8'd0));
+    cycles(300);
+    if (u_classifier.depth() == 0)
+      fail("the class 0 queue of cluster 0 never filled");
+    class1_base = u_scoreboard.class_presented_for[0][1];
+    class2_base = u_scoreboard.class_presented_for[0][2];
+
+    // the blocked class must not stop classes 1 and 2
+    u_processors.set_ready(8'h01, ALWAYS, 100, 1);
+    cycles(300);
+    if (u_scoreboard.class_presented_for[0][1] - class1_base != 20 || u_scoreboard.class_presented_for[0][2] - class2_base != 20)
+      fail($sformatf("with class 0 blocked, %0d of 20 class 1 and %0d of 20 class 2 descriptors of cluster 0 were presented",
+                     u_scoreboard.class_presented_for[0][1] - class1_base, u_scoreboard.class_presented_for[0][2] - class2_base));
+    if (u_scoreboard.flow_busy[owned] == 0 || u_scoreboard.flow_owner[owned] == 0)
+      fail("the class 0 head flow was no longer held by its thief; the blocked queue case did not run");
+    u_processors.hold = 1'b0;
+    drain(5000);
+
+    // a refused steal must not stop the victim dispatching its own flow
+    u_processors.set_ready(8'h01, NEVER, 0, 1);
+    single = hash_of(0, 33);
+    for (int k = 0; k < 120; k++)
+      send(single, 8'd16);
+    wait_intake(400);
+    received_before = 0;
+    requests_before = 0;
+    for (int c = 1; c < cluster_count; c++) begin
+      counter(c, RECEIVED, value);
+      received_before += value;
+      counter(c, REQUESTS, value);
+      requests_before += value;
+    end
+    u_processors.set_ready(8'h01, ALWAYS, 100, 1);
+    cycles(8);
+    reg_write(REG_CONTROL, 32'd1);
+    u_scoreboard.restart_gaps();
+    waited = 0;
+    while (u_scoreboard.accepted_for[0] - u_scoreboard.presented_for[0] >= 16 && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    note($sformatf("victim's longest gap between dispatches while refusing steals: %0d cycles", u_scoreboard.longest_gap[0]));
+    if (u_scoreboard.longest_gap[0] > STEAL_LIMIT)
+      fail($sformatf("cluster 0 stopped dispatching its own flow for %0d cycles while steals were refused",
+                     u_scoreboard.longest_gap[0]));
+    reg_write(REG_CONTROL, 32'd0);
+    drain(2000);
+    received_after = 0;
+    requests_after = 0;
+    for (int c = 1; c < cluster_count; c++) begin
+      counter(c, RECEIVED, value);
+      received_after += value;
+      counter(c, REQUESTS, value);
+      requests_after += value;
+    end
+    if (requests_after == requests_before)
+      fail("no steal request was raised against the victim's owned flow");
+    if (received_after != received_before)
+      fail($sformatf("%0d descriptors of a flow in flight on its home were stolen", received_after - received_before));
+    audit_counters();
+  endtask
+
+  // run 5: alignments between retire and issue, and the protocol model cases
+
+  task automatic play(input logic [10:0] hashes [$], input logic [7:0] hints [$], input int offsets [$]);
+    longint unsigned base;
+    base = now();
+    for (int i = 0; i < hashes.size(); i++) begin
+      while (now() < base + 64'(offsets[i]))
+        @(posedge core_clk);
+      void'(u_classifier.push(hashes[i], hints[i]));
+    end
+  endtask
+
+  // a retire of (b, s) in the cycle in which s + 1 reserves its window entry
+  task automatic reserve_against_retire();
+    logic [10:0] hashes [$];
+    logic [7:0] hints [$];
+    int offsets [$];
+    for (int round = 0; round < 10; round++) begin
+      hashes.delete();
+      hints.delete();
+      offsets.delete();
+      for (int c = 0; c < cluster_count; c++) begin
+        hashes.push_back(hash_of(c, 40 + round));
+        hints.push_back(8'(2 + (round % 5) * 8 + c));
+        offsets.push_back(c);
+      end
+      for (int c = 0; c < cluster_count; c++) begin
+        hashes.push_back(hash_of(c, 40 + round));
+        hints.push_back(8'd3);
+        offsets.push_back(24 + c);
+      end
+      for (int c = 0; c < CLUSTERS && round >= 5; c++) begin
+        hashes.push_back(hash_of(c, 40 + round));
+        hints.push_back(8'd3);
+        offsets.push_back(32 + c);
+      end
+      play(hashes, hints, offsets);
+      cycles(80);
+    end
+  endtask
+
+  // a chained retire from the window against an arriving head completion
+  task automatic chain_against_head();
+    logic [10:0] hashes [$];
+    logic [7:0] hints [$];
+    int offsets [$];
+    for (int round = 0; round < 2; round++) begin
+      hashes.delete();
+      hints.delete();
+      offsets.delete();
+      for (int c = 0; c < cluster_count; c++) begin
+        hashes.push_back(hash_of(c, 80 + round));
+        hints.push_back(8'd20);
+        offsets.push_back(3 * c);
+        hashes.push_back(hash_of(c, 80 + round));
+        hints.push_back(8'd16);
+        offsets.push_back(3 * c + 1);
+        hashes.push_back(hash_of(c, 90 + round));
+        hints.push_back(8'(10 + round * 8 + c));
+        offsets.push_back(3 * c + 2);
+      end
+      play(hashes, hints, offsets);
+      cycles(80);
+    end
+  endtask
+
+  // counterexamples of the protocol models, one case each
+  task automatic protocol_model_cases();
+    // window pressure: non-head descriptors of many flows, some of them stolen
+    configure(1'b1, 4, 8);
+    u_processors.set_ready(8'h08, NEVER, 0, 1);
+    for (int k = 0; k < 30; k++)
+      for (int n = 0; n < 3; n++)
+        send(hash_of(3, 100 + k), 8'd60);
+    wait_intake(400);
+    u_processors.set_ready(8'h08, ALWAYS, 100, 1);
+    cycles(400);
+    configure(1'b0, 4, 16);
+  endtask
+
+  task automatic test_alignment();
+    startup(1'b0);
+    configure(1'b0, 4, 16);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    reserve_against_retire();
+    chain_against_head();
+    protocol_model_cases();
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // run 6: egress and completion crossbar back-pressure
+
+  task automatic test_backpressure();
+    startup(1'b0);
+    configure(1'b1, 8, 24);
+    u_processors.set_latency(8'hFF, 4, 24);
+
+    // cluster 0's egress stops while thieves hold its flows
+    shape = HOT;
+    hot_cluster = 0;
+    hot_percent = 70;
+    hot_buckets = 0;
+    set_egress(8'h01, NEVER, 0);
+    set_egress(8'hFE, RANDOM, 60);
+    traffic_on = 1'b1;
+    cycles(1000);
+    if (u_scoreboard.stolen_on[1] + u_scoreboard.stolen_on[2] + u_scoreboard.stolen_on[3] + u_scoreboard.stolen_on[4]
+        + u_scoreboard.stolen_on[5] + u_scoreboard.stolen_on[6] + u_scoreboard.stolen_on[7] == 0)
+      fail("no flow of cluster 0 was stolen while its egress was stalled");
+    set_egress(8'h01, ALWAYS, 100);
+    cycles(800);
+
+    // every egress and processor toggles
+    shape = HOT;
+    hot_percent = 50;
+    rotate_period = 200;
+    set_egress(8'hFF, RANDOM, 30);
+    u_processors.set_ready(8'hFF, RANDOM, 70, 1);
+    cycles(1500);
+
+    // every egress stops
+    set_egress(8'hFF, NEVER, 0);
+    cycles(400);
+    set_egress(8'hFF, ALWAYS, 100);
+    cycles(200);
+    drain(20000);
+    print_steal_counters();
+    audit_counters();
+  endtask
+
+  // run 7: AHB registers
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    int response;
+    u_ahb.transfer(write, address, size, 32'hFFFF_FFFF, data, response);
+    if (response != ERROR)
+      fail($sformatf("%s (%s of %03h, size %0d) got %s", what, write ? "write" : "read", address, size,
+                     u_ahb.response_name(response)));
+  endtask
+
+  task automatic check_defaults(input string what);
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_CONTROL, 32'h1, what);
+    reg_expect(REG_STEAL_LOW, 32'h4, what);
+    reg_expect(REG_STEAL_HIGH, 32'h10, what);
+    reg_expect(REG_COUNTER_SELECT, 32'h0, what);
+    reg_expect(REG_BIST_FAIL, 32'h0, what);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] data1;
+    logic [31:0] earlier;
+    int response;
+    int response1;
+    logic [11:0] unmapped [$];
+
+    startup(1'b0);
+
+    // reset values
+    check_defaults("reset value");
+    reg_expect(REG_STATUS, 32'h0000_00FF, "reset value");
+    reg_expect(REG_COUNTER_VALUE, 32'h0, "reset value");
+
+    // read and write, fields only
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL");
+    for (int r = 0; r < 2; r++) begin
+      logic [11:0] address;
+      address = (r == 0) ? REG_STEAL_LOW : REG_STEAL_HIGH;
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, 32'h3FF, "steal threshold");
+      reg_write(address, 32'h0000_0155);
+      reg_expect(address, 32'h155, "steal threshold");
+      reg_write(address, 32'hFFFF_FEAA);
+      reg_expect(address, 32'h2AA, "steal threshold");
+      reg_write(address, 32'h0);
+      reg_expect(address, 32'h0, "steal threshold");
+    end
+    reg_write(REG_COUNTER_SELECT, 32'hFFFF_FFFF);
+    reg_expect(REG_COUNTER_SELECT, 32'h77, "COUNTER_SELECT");
+    reg_write(REG_COUNTER_SELECT, 32'h25);
+    reg_expect(REG_COUNTER_SELECT, 32'h25, "COUNTER_SELECT");
+    reg_write(REG_COUNTER_SELECT, 32'h52);
+    reg_expect(REG_COUNTER_SELECT, 32'h52, "COUNTER_SELECT");
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_STEAL_LOW, 32'h4);
+    reg_write(REG_STEAL_HIGH, 32'h10);
+    reg_write(REG_COUNTER_SELECT, 32'h0);
+
+    // writes to read-only registers are ignored
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'h0);
+    reg_write(REG_COUNTER_VALUE, 32'h1234_5678);
+    reg_write(REG_BIST_FAIL, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "read-only");
+    reg_expect(REG_STATUS, 32'h0000_00FF, "read-only");
+    reg_expect(REG_COUNTER_VALUE, 32'h0, "read-only");
+    reg_expect(REG_BIST_FAIL, 32'h0, "read-only");
+
+    // size and alignment
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error(1'b0, REG_ID, 3'(size), "bad size");
+        expect_error(1'b1, REG_STEAL_LOW, 3'(size), "bad size");
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1'b0, REG_ID + 12'(offset), 3'd2, "unaligned");
+      expect_error(1'b1, REG_STEAL_LOW + 12'(offset), 3'd2, "unaligned");
+      expect_error(1'b1, 12'hFFC + 12'(offset), 3'd2, "unaligned");
+    end
+    check_defaults("after ERROR responses");
+
+    // addresses outside the map
+    unmapped = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h104, 12'h108, 12'h204,
+                 12'h404, 12'h7FC, 12'h800, 12'h804, 12'hC10, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_expect(unmapped[i], 32'h0, "unmapped");
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'h0, "unmapped");
+    end
+    check_defaults("after writes outside the map");
+
+    // bus cycles that are not transfers
+    u_ahb.unselected(2'b10, 1'b0, REG_CONTROL, 32'h0);
+    u_ahb.unselected(2'b00, 1'b1, REG_CONTROL, 32'h0);
+    u_ahb.unselected(2'b01, 1'b1, REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h1, "no transfer");
+
+    // pipelined transfers keep AHB order
+    u_ahb.pipelined(1'b1, REG_STEAL_LOW, 32'h7, 1'b0, REG_STEAL_LOW, 32'h0, data, response, data1, response1);
+    if (response != OKAY || response1 != OKAY || data1 != 32'h7)
+      fail($sformatf("write then read of STEAL_LOW back to back: %s, %s with %08h",
+                     u_ahb.response_name(response), u_ahb.response_name(response1), data1));
+    u_ahb.pipelined(1'b0, REG_ID, 32'h0, 1'b0, REG_STEAL_HIGH, 32'h0, data, response, data1, response1);
+    if (response != OKAY || response1 != OKAY || data != ID_VALUE || data1 != 32'h10)
+      fail($sformatf("two reads back to back gave %08h and %08h", data, data1));
+    u_ahb.pipelined(1'b1, REG_STEAL_HIGH, 32'h21, 1'b1, REG_STEAL_LOW, 32'h9, data, response, data1, response1);
+    reg_expect(REG_STEAL_HIGH, 32'h21, "back-to-back writes");
+    reg_expect(REG_STEAL_LOW, 32'h9, "back-to-back writes");
+
+    // an address phase waiting behind another slave
+    u_ahb.behind_wait(1'b1, REG_STEAL_HIGH, 32'h33, 3, data, response);
+    if (response != OKAY)
+      fail("write behind wait states of another slave failed");
+    reg_expect(REG_STEAL_HIGH, 32'h33, "write behind wait states");
+    u_ahb.behind_wait(1'b0, REG_ID, 32'h0, 5, data, response);
+    if (response != OKAY || data != ID_VALUE)
+      fail($sformatf("read behind wait states of another slave gave %08h", data));
+    reg_write(REG_STEAL_LOW, 32'h4);
+    reg_write(REG_STEAL_HIGH, 32'h10);
+
+    // every counter starts at zero but the request raised after the sweep
+    for (int c = 0; c < cluster_count; c++)
+      for (int k = 0; k < 8; k++) begin
+        counter(c, k, data);
+        if (data != ((k == REQUESTS) ? 1 : 0))
+          fail($sformatf("counter %0d of cluster %0d is %0d after reset", k, c, data));
+      end
+
+    // the counter is read at the access
+    u_processors.set_latency(8'hFF, 2, 20);
+    shape = UNIFORM;
+    traffic_on = 1'b1;
+    cycles(100);
+    counter(5, PRESENTED, earlier);
+    cycles(200);
+    reg_read(REG_COUNTER_VALUE, data);
+    if (data <= earlier)
+      fail($sformatf("counter 0 of cluster 5 went from %0d to %0d during traffic", earlier, data));
+    drain(4000);
+    audit_counters();
+
+    // every transfer during a core reset and its sweep gets ERROR
+    reg_write(REG_STEAL_LOW, 32'h6);
+    fork
+      core_reset(40);
+      begin
+        cycles(20);
+        expect_error(1'b0, REG_ID, 3'd2, "read during core reset");
+        expect_error(1'b1, REG_STEAL_LOW, 3'd2, "write during core reset");
+      end
+    join
+    cycles(12);
+    expect_error(1'b0, REG_STATUS, 3'd2, "read during the sweep");
+    wait_sweep();
+    check_defaults("after core reset");
+  endtask
+
+  // run 8: memory BIST through the TAP
+
+  task automatic bist_status(output logic [49:0] status);
+    logic [3:0] captured;
+    logic [63:0] out;
+    u_jtag.shift_ir(IR_BIST_STATUS, captured);
+    u_jtag.shift_dr(50, 64'h0, out);
+    status = out[49:0];
+  endtask
+
+  task automatic bist_request(input bit value, output bit previous);
+    logic [3:0] captured;
+    logic [63:0] out;
+    u_jtag.shift_ir(IR_BIST_CTRL, captured);
+    u_jtag.shift_dr(1, 64'(value), out);
+    previous = out[0];
+  endtask
+
+  task automatic idcode_check(input string what);
+    logic [63:0] out;
+    u_jtag.shift_dr(32, 64'h0, out);
+    if (out[31:0] != IDCODE)
+      fail($sformatf("%s: IDCODE reads %08h", what, out[31:0]));
+  endtask
+
+  // full run of memory BIST, checked on the TAP and the STATUS register
+  task automatic run_bist(input string what);
+    logic [49:0] status;
+    logic [31:0] data;
+    bit previous;
+    bit running_seen;
+    longint unsigned started;
+    int polls;
+
+    bist_request(1'b1, previous);
+    if (previous)
+      fail($sformatf("%s: BIST_CTRL captured a request that was not written", what));
+    started = now();
+    reg_read(REG_STATUS, data);
+    running_seen = data[8];
+    polls = 0;
+    status = '0;
+    while (!status[0] && polls < 12) begin
+      bist_status(status);
+      reg_read(REG_STATUS, data);
+      running_seen |= data[8];
+      polls++;
+    end
+    note($sformatf("%s: BIST ended after about %0d core cycles", what, now() - started));
+    if (!status[0])
+      fail($sformatf("%s: BIST did not finish", what));
+    if (status[1])
+      fail($sformatf("%s: BIST reports done and running together", what));
+    if (status[49:2] != '0)
+      fail($sformatf("%s: BIST failed SRAMs %012h", what, status[49:2]));
+    if (!running_seen)
+      fail($sformatf("%s: STATUS never showed BIST running", what));
+    reg_read(REG_STATUS, data);
+    if (data[10:8] != 3'b010)
+      fail($sformatf("%s: STATUS after BIST is %08h", what, data));
+    reg_expect(REG_BIST_FAIL, 32'h0, what);
+
+    // the request must fall before the next run; done clears then
+    bist_request(1'b0, previous);
+    if (!previous)
+      fail($sformatf("%s: BIST_CTRL did not capture the request bit", what));
+    u_jtag.idle(4);
+    bist_status(status);
+    if (status[1:0] != 2'b00)
+      fail($sformatf("%s: BIST_STATUS %0b after the request fell", what, status[1:0]));
+    reg_read(REG_STATUS, data);
+    if (data[10:8] != 3'b000)
+      fail($sformatf("%s: STATUS %08h after the request fell", what, data));
+  endtask
+
+  task automatic test_bist();
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [49:0] status;
+
+    startup(1'b0);
+    u_jtag.to_idle();
+    idcode_check("after trst_n");
+    u_jtag.shift_ir(IR_IDCODE, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("Capture-IR loaded %04b", captured));
+    idcode_check("IDCODE");
+    u_jtag.shift_ir(IR_BYPASS, captured);
+    u_jtag.shift_dr(16, 64'hA5C3, out);
+    if (out[15:0] != 16'h4B86)
+      fail($sformatf("BYPASS shifted %04h out of A5C3", out[15:0]));
+    u_jtag.shift_ir(4'h3, captured);
+    u_jtag.shift_dr(16, 64'h3C5A, out);
+    if (out[15:0] != 16'h78B4)
+      fail($sformatf("an unused instruction shifted %04h out of 3C5A", out[15:0]));
+    bist_status(status);
+    if (status != '0)
+      fail($sformatf("BIST_STATUS before any run is %013h", status));
+
+    run_bist("first run");
+    run_bist("second run");
+
+    // BIST leaves the SRAMs dirty, so traffic follows a core reset
+    core_reset(24);
+    wait_sweep();
+    u_processors.set_latency(8'hFF, 2, 30);
+    shape = UNIFORM;
+    traffic_on = 1'b1;
+    cycles(1500);
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // runs 9 to 11: resets
+
+  // STATUS is read without pause across a core reset; OKAY only before it or after the sweep
+  bit status_poll;
+  bit status_polling;
+  task automatic poll_status();
+    logic [31:0] data;
+    int response;
+    longint unsigned start;
+    bit in_reset;
+    int unsigned errors_seen;
+    status_polling = 1'b1;
+    errors_seen = 0;
+    while (status_poll) begin
+      start = now();
+      in_reset = !core_rst_n && start >= reset_assert_cycle + 16;
+      u_ahb.transfer(1'b0, REG_STATUS, 3'd2, 32'd0, data, response);
+      if (response == ERROR)
+        errors_seen++;
+      if (response == OKAY && in_reset)
+        fail($sformatf("STATUS read OKAY %0d cycles into a core reset", start - reset_assert_cycle));
+      if (response == OKAY && data[7:0] != 8'hFF)
+        fail($sformatf("STATUS read OKAY as %08h across a core reset", data));
+    end
+    if (errors_seen == 0)
+      fail("no register read got ERROR across a core reset");
+    status_polling = 1'b0;
+  endtask
+
+  task automatic background_traffic();
+    u_processors.set_ready(8'hFF, RANDOM, 90, 1);
+    u_processors.set_latency(8'hFF, 2, 30);
+    shape = HOT;
+    hot_percent = 40;
+    hot_buckets = 16;
+    hot_first_bucket = random_below(256);
+    rotate_period = 300;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic core_reset_mid_traffic(input int unsigned length);
+    status_poll = 1'b1;
+    fork
+      poll_status();
+    join_none
+    core_reset(length);
+    cycles(SWEEP_LIMIT + 10);
+    status_poll = 1'b0;
+    while (status_polling)
+      @(posedge hclk);
+    wait_sweep();
+    check_defaults($sformatf("after a core reset of %0d cycles", length));
+    configure(1'b1, 6, 20);
+  endtask
+
+  // a register transfer with a minimum core reset starting k cycles after its address phase
+  task automatic core_reset_in_transfer(input bit write, input int unsigned offset);
+    logic [31:0] data;
+    logic [31:0] earlier_value;
+    int response;
+    int unsigned transfers;
+    earlier_value = 32'h2B + offset;
+    reg_write(REG_STEAL_HIGH, earlier_value);
+    transfers = u_ahb.transfers;
+    fork
+      u_ahb.transfer(write, write ? REG_STEAL_LOW : REG_STEAL_HIGH, 3'd2, 32'h155 + offset, data, response);
+      begin
+        while (u_ahb.transfers == transfers)
+          @(negedge core_clk);
+        repeat (offset) @(negedge core_clk);
+        core_reset(16);
+      end
+    join
+    if (response != OKAY && response != ERROR)
+      fail($sformatf("%s with a core reset %0d cycles after its address phase: %s",
+                     write ? "write" : "read", offset, u_ahb.response_name(response)));
+    if (!write && response == OKAY && data != earlier_value)
+      fail($sformatf("read with a core reset %0d cycles after its address phase returned %08h, expected %08h",
+                     offset, data, earlier_value));
+    wait_sweep();
+    reg_expect(REG_STEAL_LOW, 32'h4, $sformatf("%s with a core reset at %0d cycles", write ? "write" : "read", offset));
+    reg_expect(REG_STEAL_HIGH, 32'h10, $sformatf("%s with a core reset at %0d cycles", write ? "write" : "read", offset));
+  endtask
+
+  task automatic test_reset_core();
+    startup(1'b1);
+    configure(1'b1, 6, 20);
+    background_traffic();
+    cycles(400);
+    core_reset_mid_traffic(16);
+    for (int i = 0; i < 3; i++) begin
+      cycles(200 + random_below(300));
+      core_reset_mid_traffic(16 + random_below(40));
+    end
+    for (int offset = 0; offset < 24; offset++) begin
+      core_reset_in_transfer(1'b1, offset);
+      core_reset_in_transfer(1'b0, offset);
+    end
+    drain(20000);
+    audit_counters();
+  endtask
+
+  // hresetn of minimum length starting k hclk cycles after an address phase
+  task automatic ahb_reset_in_transfer(input bit write, input int unsigned offset, inout logic [31:0] low);
+    logic [31:0] data;
+    logic [31:0] seen;
+    int response;
+    int unsigned transfers;
+    transfers = u_ahb.transfers;
+    fork
+      u_ahb.transfer(write, write ? REG_STEAL_LOW : REG_ID, 3'd2, 32'h100 + offset, data, response);
+      begin
+        while (u_ahb.transfers == transfers)
+          @(negedge hclk);
+        repeat (offset) @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (8) @(negedge hclk);
+      end
+    join
+    if (!write && response == OKAY && data != ID_VALUE)
+      fail($sformatf("read of ID with hresetn %0d cycles after its address phase returned %08h", offset, data));
+
+    // the first access starts in the cycle in which hresetn rises
+    hresetn = 1'b1;
+    u_ahb.transfer_now(1'b0, REG_STEAL_HIGH, 3'd2, 32'h0, data, response);
+    if (response == OKAY && data != 32'd19)
+      fail($sformatf("first read after hresetn (%0d cycles into a %s) returned %08h, expected 00000013",
+                     offset, write ? "write" : "read", data));
+    if (response != OKAY && response != ERROR)
+      fail($sformatf("first read after hresetn got %s", u_ahb.response_name(response)));
+
+    // a write that was abandoned is never carried out later
+    reg_read(REG_STEAL_LOW, seen);
+    if (seen != low && !(write && seen == 32'h100 + offset))
+      fail($sformatf("STEAL_LOW is %08h after hresetn %0d cycles into a %s", seen, offset, write ? "write" : "read"));
+    cycles(60);
+    reg_expect(REG_STEAL_LOW, seen, "an abandoned write landed later");
+    low = 32'h200 + offset;
+    reg_write(REG_STEAL_LOW, low);
+    reg_expect(REG_STEAL_LOW, low, "write after hresetn");
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL kept across hresetn");
+    reg_expect(REG_STEAL_HIGH, 32'd19, "STEAL_HIGH kept across hresetn");
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] low;
+    startup(1'b1);
+    low = 32'd5;
+    configure(1'b1, 5, 19);
+    background_traffic();
+    cycles(300);
+    for (int offset = 0; offset < 14; offset++) begin
+      ahb_reset_in_transfer(1'b0, offset, low);
+      ahb_reset_in_transfer(1'b1, offset, low);
+    end
+
+    // hresetn alone at random times and lengths
+    for (int i = 0; i < 4; i++) begin
+      cycles(50 + random_below(200));
+      ahb_reset(8 + random_below(16));
+      reg_expect(REG_STEAL_LOW, low, "hresetn alone");
+    end
+    drain(20000);
+    audit_counters();
+  endtask
+
+  task automatic tap_reset_in_shift(input bit stop_clock, input int unsigned bits);
+    logic [3:0] captured;
+    bit unused;
+    u_jtag.shift_ir(IR_BYPASS, captured);
+    u_jtag.enter_shift_dr(bits);
+    if (stop_clock) begin
+      @(negedge tck);
+      tck_run = 1'b0;
+      #(7.0);
+      tap_reset(20.0);
+      #(13.0);
+      tck_run = 1'b1;
+    end else begin
+      #(real'(random_below(20000)) / 1000.0);
+      tap_reset(20.0);
+    end
+
+    // the first tck edge after the reset leaves Test-Logic-Reset
+    u_jtag.step(1'b0, 1'b0, unused);
+    idcode_check(stop_clock ? "trst_n with tck stopped" : "trst_n during a shift");
+  endtask
+
+  // trst_n starting k core cycles after the BIST request was written
+  task automatic tap_reset_in_bist(input int unsigned offset);
+    logic [31:0] data;
+    bit previous;
+    bit running;
+    bist_request(1'b1, previous);
+    repeat (offset) @(negedge core_clk);
+    tap_reset(20.0);
+    running = 1'b1;
+    for (int n = 0; n < 20 && running; n++) begin
+      reg_read(REG_STATUS, data);
+      running = data[8];
+    end
+    if (running)
+      fail($sformatf("BIST still running after trst_n %0d cycles into its request", offset));
+    if (data[9])
+      fail($sformatf("BIST reports done after trst_n %0d cycles into its request", offset));
+    u_jtag.to_idle();
+  endtask
+
+  task automatic test_reset_tap();
+    logic [31:0] data;
+
+    // power-up with tck stopped, so trst_n alone must reset the TAP
+    startup(1'b1);
+    configure(1'b1, 6, 20);
+    background_traffic();
+    cycles(300);
+    reg_read(REG_STATUS, data);
+    if (data[8])
+      fail("BIST runs after trst_n with tck stopped");
+    cycles(300);
+    reg_read(REG_STATUS, data);
+    if (data[8])
+      fail("BIST runs after trst_n with tck stopped");
+    tck_run = 1'b1;
+    u_jtag.to_idle();
+    idcode_check("tck started after power-up");
+
+    // trst_n in the middle of a shift, with and without tck
+    tap_reset_in_shift(1'b1, 5);
+    for (int i = 0; i < 4; i++)
+      tap_reset_in_shift(1'b0, 1 + random_below(20));
+    drain(20000);
+    audit_counters();
+
+    // trst_n across the BIST request handshake withdraws the request
+    for (int offset = 0; offset < 30; offset += 3)
+      tap_reset_in_bist(offset);
+    run_bist("after the withdrawn requests");
+
+    // every reset at its minimum length together, during traffic and transfers
+    core_reset(24);
+    wait_sweep();
+    background_traffic();
+    cycles(200 + random_below(200));
+    fork
+      begin
+        logic [63:0] out;
+        u_jtag.shift_dr(32, 64'h0, out);
+      end
+      begin
+        logic [31:0] unused;
+        int response;
+        u_ahb.transfer(1'b0, REG_ID, 3'd2, 32'h0, unused, response);
+      end
+      begin
+        #(real'(random_below(30000)) / 1000.0);
+        fork
+          core_reset(16);
+          ahb_reset(8);
+          tap_reset(20.0);
+        join
+      end
+    join
+    wait_sweep();
+    check_defaults("after every reset together");
+    u_jtag.to_idle();
+    idcode_check("after every reset together");
+    configure(1'b1, 6, 20);
+    cycles(500);
+    drain(20000);
+    audit_counters();
+  endtask
+
+  // run 12: class priority, batch buffers first, strays and steal control
+
+  task automatic test_directed();
+    logic [31:0] value;
+    logic [31:0] requests_start [CLUSTERS];
+    int unsigned class0_base;
+    int unsigned class3_base;
+    int unsigned stolen_base;
+    int unsigned own [4];
+    int unsigned waiting;
+    logic [31:0] received;
+    int unsigned waited;
+
+    startup(1'b0);
+
+    // a completion with no outstanding work is dropped and counted
+    u_processors.stray[22] = 1'b1;
+    u_processors.stray[0] = 1'b1;
+    u_processors.stray[31] = 1'b1;
+    cycles(40);
+    u_processors.stray[22] = 1'b1;
+    cycles(40);
+
+    // class 0 goes ahead of class 3 that arrived first; no cluster is a victim meanwhile
+    configure(1'b0, 4, 1023);
+    u_processors.hold = 1'b1;
+    for (int k = 0; k < 32; k++)
+      send(hash_of(3, 128 + k), HOLD_HINT);
+    cycles(120);
+    if (u_scoreboard.presented_on[3] != 32)
+      fail($sformatf("cluster 3 presented %0d descriptors to four held processors, expected 32", u_scoreboard.presented_on[3]));
+    for (int k = 0; k < 20; k++)
+      send(hash_of(3, 161 + 4 * (k / 2) + (k % 2)), 8'd0);
+    cycles(40);
+    for (int k = 0; k < 8; k++)
+      send(hash_of(3, 3 + 4 * k), 8'd0);
+    for (int k = 0; k < 8; k++)
+      send(hash_of(3, 4 * k), 8'd0);
+    cycles(100);
+    class0_base = u_scoreboard.class_presented[3][0];
+    class3_base = u_scoreboard.class_presented[3][3];
+    u_processors.hold = 1'b0;
+    waited = 0;
+    while (u_scoreboard.class_presented[3][3] - class3_base < 8 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+      if (u_scoreboard.class_presented[3][3] != class3_base && u_scoreboard.class_presented[3][0] - class0_base < 8) begin
+        fail("a class 3 descriptor was presented while class 0 had queued work");
+        break;
+      end
+    end
+    drain(2000);
+
+    // a thief dispatches its batch buffers ahead of its own queue
+    configure(1'b0, 24, 32);
+    u_processors.hold = 1'b1;
+    for (int k = 0; k < 32; k++)
+      send(hash_of(6, 128 + k), HOLD_HINT);
+    waited = 0;
+    while (u_scoreboard.presented_on[6] < 32 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    for (int k = 0; k < 16; k++)
+      send(hash_of(6, 160 + k), 8'd0);
+    cycles(30);
+    for (int k = 0; k < 4; k++)
+      own[k] = u_classifier.push(hash_of(6, k), 8'd0);
+    u_processors.set_ready(8'h04, NEVER, 0, 1);
+    for (int k = 0; k < 100; k++)
+      send(hash_of(2, k), 8'd0);
+    wait_intake(400);
+    cycles(20);
+    reg_write(REG_CONTROL, 32'd1);
+    cycles(300);
+    reg_write(REG_CONTROL, 32'd0);
+    counter(6, RECEIVED, received);
+    waiting = received - u_scoreboard.stolen_on[6];
+    if (waiting == 0) begin
+      fail("no batch waited at cluster 6; the batch order case did not run");
+    end else begin
+      stolen_base = u_scoreboard.stolen_on[6];
+      u_processors.hold = 1'b0;
+      waited = 0;
+      while (u_scoreboard.stolen_on[6] - stolen_base < waiting && waited < 400) begin
+        @(negedge core_clk);
+        waited++;
+        for (int k = 0; k < 4; k++)
+          if (u_scoreboard.state_of[own[k]] >= 2) begin
+            fail($sformatf("cluster 6 presented its own queued descriptor %0d before %0d of %0d waiting batch descriptors",
+                           own[k], u_scoreboard.stolen_on[6] - stolen_base, waiting));
+            waited = 400;
+          end
+      end
+    end
+    u_processors.hold = 1'b0;
+    drain(2000);
+
+    // no request while steal is off, no batch without a victim over STEAL_HIGH
+    for (int c = 0; c < cluster_count; c++)
+      counter(c, REQUESTS, requests_start[c]);
+    u_processors.set_ready(8'h02, NEVER, 0, 1);
+    for (int k = 0; k < 60; k++)
+      send(hash_of(1, k), 8'd0);
+    cycles(200);
+    for (int c = 0; c < cluster_count; c++) begin
+      counter(c, REQUESTS, value);
+      if (value != requests_start[c])
+        fail($sformatf("cluster %0d raised %0d steal requests with steal disabled", c, value - requests_start[c]));
+    end
+    received = 0;
+    for (int c = 0; c < cluster_count; c++) begin
+      counter(c, RECEIVED, value);
+      received += value;
+    end
+    reg_write(REG_STEAL_HIGH, 32'h3FF);
+    reg_write(REG_CONTROL, 32'd1);
+    cycles(200);
+    value = 0;
+    for (int c = 0; c < cluster_count; c++) begin
+      logic [31:0] one;
+      counter(c, RECEIVED, one);
+      value += one;
+    end
+    if (value != received)
+      fail($sformatf("%0d descriptors were stolen with STEAL_HIGH above every queue", value - received));
+    reg_write(REG_STEAL_HIGH, 32'd16);
+    cycles(200);
+    value = 0;
+    for (int c = 0; c < cluster_count; c++) begin
+      logic [31:0] one;
+      counter(c, RECEIVED, one);
+      value += one;
+    end
+    if (value == received)
+      fail("no steal from a cluster with 60 queued descriptors once STEAL_HIGH was 16");
+    drain(2000);
+    audit_counters();
+  endtask
+
+endmodule
