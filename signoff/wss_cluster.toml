@@ -1,0 +1,81 @@
+include = "signoff/wss_cluster.limits.toml"
+design = "designs/wss_cluster.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/wss_cluster/synth.v"
+odb = "$build/wss_cluster/final.odb"
+gds = "$build/wss_cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wss_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wss_cluster.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/wss_cluster.mbist.sdc"]
+
+# Port budgets of the partition, as shares of the clock period so that one entry serves every
+# mode: the top's 720 ps plus its 20 ps wire at the outer edge, and 600 ps for a spine register
+# and its run along the spine.
+[[timing.port]]
+name = "pp_*"
+input_pct = [0.0, 66.6]
+output_pct = [0.0, 66.6]
+
+[[timing.port]]
+name = "egr_*"
+input_pct = [0.0, 66.6]
+output_pct = [0.0, 66.6]
+
+[[timing.port]]
+name = "in_*"
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+[[timing.port]]
+name = "stl_*"
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+[[timing.port]]
+name = "cx_*"
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0.0, 54.0]
+
+[[timing.port]]
+name = "sts_*"
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+[[timing.port]]
+name = "bist_*"
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+[[timing.port]]
+name = "core_rst_n"
+input_pct = [0.0, 54.0]
+
+# The kit's view with its internal power set to zero (make kit), so that power counts each SRAM
+# once, at the 2.0 mW of the limits; its timing is the kit's typical view unchanged.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$build/kit/fakeregfile_128x64.signoff.lib", typical = "$build/kit/fakeregfile_128x64.signoff.lib", fast = "$build/kit/fakeregfile_128x64.signoff.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
