@@ -16,8 +16,8 @@ create_clock -name core_clk -period 1111 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Every partition's port flops are clocked 300 ps after the top's core_clk pin, and the processors
-# are aligned to that point. The top's tree takes 150 ps of it up to this pin.
+# Every partition's port flops are clocked 400 ps after the top's core_clk pin, and the processors
+# are aligned to that point. The top's tree takes 150 ps of it up to this pin, this tree 250 ps.
 set_clock_latency -source 150 [get_clocks core_clk]
 
 # functional mode: scan off, so the scan muxes pass functional data

@@ -29,7 +29,7 @@ define run_stage
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 endef
 
-.PHONY: FORCE kit synth floorplan place views image check-place check-floorplan check-floorplan-fault ci-place ci-floorplan ci-early-cluster
+.PHONY: FORCE kit synth floorplan place cts views image check-place check-floorplan check-floorplan-fault ci-place ci-floorplan ci-early-cluster
 FORCE:
 
 # kit: unpacked liberty, and the SRAM view without internal power for signoff's power check
@@ -79,6 +79,16 @@ $(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/place.hash
 	$(call run_stage,$(CLUSTER),place,$(OPENROAD) flow/lib/place.tcl)
 	@cat $(CLUSTER_BUILD)/reports/place_summary.txt
 
+# clock tree, with the port budgets read again from the built tree, and repair
+cts: $(CLUSTER_BUILD)/cts.odb
+
+$(CLUSTER_BUILD)/cts.hash: $(CLUSTER_BUILD)/place.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/clock.tcl $(CLUSTER_SDC))
+
+$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/cts.hash
+	$(call run_stage,$(CLUSTER),cts,$(OPENROAD) flow/$(CLUSTER)/clock.tcl)
+	@cat $(CLUSTER_BUILD)/reports/cts_summary.txt
+
 # views for the top, one corner a session, from the SDC without port drivers, which the top's
 # own drivers replace
 CLUSTER_VIEWS := $(CLUSTER_BUILD)/views
@@ -107,6 +117,8 @@ $(CLUSTER_BUILD)/reports/place.png: $(CLUSTER_BUILD)/place.odb scripts/layout_im
 # checks of the placed partition
 check-place: $(CLUSTER_BUILD)/place.odb
 	$(call run_stage,$(CLUSTER),check_place,CHECK_STAGE=place $(OPENROAD) flow/lib/checks.tcl)
+	@! grep -E "STA-[0-9]+\].* not found" $(CLUSTER_BUILD)/logs/check_place.log \
+	  || { echo "a constraint names an object that does not exist"; exit 1; }
 	@tail -n 1 $(CLUSTER_BUILD)/logs/check_place.log
 
 check-floorplan: $(CLUSTER_BUILD)/place.odb

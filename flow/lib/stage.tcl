@@ -4,16 +4,19 @@ proc stage_path {name} {
   return $::env(BLOCK_BUILD)/$name
 }
 
-# kit, the synthesized netlist or a saved stage, and the main constraints or others
+# Kit, the synthesized netlist or a saved stage, and the main constraints or others. A level
+# with hardened blocks names their views in its setup as block_lefs and block_libs (%CORNER%).
 proc open_block {stage {roles {slow fast}} {sdc ""}} {
   global flavours macros design sdc_main
+  set block_lefs [expr {[info exists ::block_lefs] ? $::block_lefs : {}}]
+  set block_libs [expr {[info exists ::block_libs] ? $::block_libs : {}}]
   if {$sdc eq ""} {
     set sdc $sdc_main
   }
   set_thread_count $::env(THREADS)
-  read_kit_liberty $flavours $macros $roles
+  read_kit_liberty $flavours $macros $roles $block_libs
   if {$stage eq "synth"} {
-    read_kit_lefs $flavours $macros
+    read_kit_lefs $flavours $macros $block_lefs
     read_verilog [stage_path synth.v]
     link_design $design
   } else {

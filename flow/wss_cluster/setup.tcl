@@ -61,3 +61,6 @@ set repair_max_utilization 80
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M6
+
+# clock tree
+set hold_margin 10
