@@ -1,0 +1,168 @@
+import random
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import wss_model as model  # noqa: E402
+
+
+def make_stream(rng, count, flows):
+    stream = []
+    for index in range(count):
+        flow = rng.choice(flows)
+        cls = (flow >> 3) % model.CLASSES
+        stream.append((index + 1) << 13 | cls << 11 | flow)
+    return stream
+
+
+def skewed_flows(rng, count):
+    # most flows on two homes, so that the other clusters steal
+    flows = set()
+    while len(flows) < count:
+        home = rng.choice([0, 0, 0, 1, 1, rng.randrange(model.CLUSTERS)])
+        flows.add(rng.randrange(model.BUCKETS) << 3 | home)
+    return sorted(flows)
+
+
+def random_processors(rng, ready_rate, done_rate):
+    def events(step):
+        ready = [rng.random() < ready_rate for _ in range(model.CLUSTERS * model.PORTS)]
+        done = {p for p in range(model.CLUSTERS * model.PORTS) if rng.random() < done_rate}
+        return ready, done, ()
+    return events
+
+
+# ordering and delivery rules, checked on the port events alone
+
+def check_rules(trace, stream):
+    by_data = {model.default_completion(desc): desc for desc in stream}
+    assert len(by_data) == len(stream)
+
+    accepted = [event[3] for event in trace.events if event[1] == "intake"]
+    assert accepted == stream, "intake order"
+
+    presented = Counter(event[3] for event in trace.events if event[1] == "present")
+    assert presented == Counter(stream), "rule 1: presented exactly once"
+
+    left = Counter()
+    expected_seq = defaultdict(int)
+    for cluster, words in enumerate(trace.egress):
+        for word in words:
+            data, bucket, seq = model.split_egress(word)
+            desc = by_data[data]
+            assert model.home_of(desc) == cluster, "rule 1: egress port of the home"
+            assert model.bucket_of(desc) == bucket, "egress bucket"
+            assert seq == expected_seq[model.flow_of(desc)], "rule 2: retire sequence"
+            expected_seq[model.flow_of(desc)] = (seq + 1) % model.SEQ_MOD
+            left[desc] += 1
+    assert left == Counter(stream), "rule 1: left exactly once"
+
+    intake_order = defaultdict(list)
+    for desc in stream:
+        intake_order[model.flow_of(desc)].append(desc)
+    egress_order = defaultdict(list)
+    for words in trace.egress:
+        for word in words:
+            desc = by_data[model.split_egress(word)[0]]
+            egress_order[model.flow_of(desc)].append(desc)
+    assert egress_order == intake_order, "rule 2: flow order"
+
+    in_flight = defaultdict(dict)
+    for event in trace.events:
+        if event[1] == "present":
+            cluster = event[2] // model.PORTS
+            flow = model.flow_of(event[3])
+            for elsewhere in in_flight[flow].values():
+                assert elsewhere == cluster, "rule 3: ownership"
+            in_flight[flow][event[3]] = cluster
+        elif event[1] == "egress":
+            desc = by_data[model.split_egress(event[3])[0]]
+            del in_flight[model.flow_of(desc)][desc]
+
+
+def stealing_run(seed, count=500):
+    rng = random.Random(seed)
+    stream = make_stream(rng, count, skewed_flows(rng, 12))
+    scheduler = model.Scheduler(steal_low=2, steal_high=3)
+    trace = model.run(stream, random_processors(rng, 0.7, 0.12), scheduler=scheduler)
+    return stream, trace, scheduler
+
+
+@pytest.mark.parametrize("seed", range(12))
+def test_rules_on_random_streams(seed):
+    stream, trace, scheduler = stealing_run(seed)
+    check_rules(trace, stream)
+    stolen = sum(cluster.counters[2] for cluster in scheduler.clusters)
+    assert stolen > 0
+
+
+def test_random_streams_meet_refusals_and_small_window():
+    refused = 0
+    for seed in range(4):
+        rng = random.Random(100 + seed)
+        stream = make_stream(rng, 400, skewed_flows(rng, 4))
+        scheduler = model.Scheduler(window=4, steal_low=2, steal_high=3)
+        trace = model.run(stream, random_processors(rng, 0.5, 0.1), scheduler=scheduler)
+        check_rules(trace, stream)
+        refused += sum(cluster.counters[4] for cluster in scheduler.clusters)
+    assert refused > 0
+
+
+def test_dispatch_and_intake_one_per_cycle():
+    flows = [bucket << 3 for bucket in range(64)]
+    stream = [(index + 1) << 13 | flows[index % 64] for index in range(2000)]
+    scheduler = model.Scheduler(steal_enable=False)
+
+    def events(step):
+        return [True] * (model.CLUSTERS * model.PORTS), set(range(model.PORTS)), ()
+
+    trace = model.run(stream, events, scheduler=scheduler)
+    check_rules(trace, stream)
+    intake_steps = Counter(event[0] for event in trace.events if event[1] == "intake")
+    present_steps = Counter(event[0] for event in trace.events if event[1] == "present")
+    assert all(intake_steps[step] == 1 for step in range(2000))
+    assert all(present_steps[step] == 1 for step in range(10, 2000))
+
+
+def test_refused_steal_leaves_local_dispatch_running():
+    flow = 0x5 << 3
+    stream = [(index + 1) << 13 | flow for index in range(3)]
+
+    def events(step):
+        ready = [True] * (model.CLUSTERS * model.PORTS)
+        done = {0, 1, 2, 3} if step >= 20 else set()
+        grants = [(5, 0)] if step == 2 else ()
+        return ready, done, grants
+
+    scheduler = model.Scheduler(steal_enable=False)
+    trace = model.run(stream, events, scheduler=scheduler)
+    check_rules(trace, stream)
+    home_presented = [event for event in trace.events if event[1] == "present"]
+    assert all(event[2] // model.PORTS == 0 for event in home_presented)
+    assert all(event[0] < 20 for event in home_presented)
+    assert scheduler.clusters[0].counters[4] == 0
+
+
+# planted faults must be caught
+
+def test_rule_check_catches_a_missing_ownership_check(monkeypatch):
+    monkeypatch.setattr(model.Cluster, "allowed", lambda self, bucket, target: True)
+    caught = 0
+    for seed in range(6):
+        stream, trace, _ = stealing_run(seed)
+        try:
+            check_rules(trace, stream)
+        except AssertionError as failure:
+            assert "rule 3" in str(failure)
+            caught += 1
+    assert caught > 0
+
+
+def test_lost_wake_up_never_drains(monkeypatch):
+    monkeypatch.setattr(model.Cluster, "search", lambda self, bucket, seq: None)
+    with pytest.raises(RuntimeError, match="not drained"):
+        stealing_run(0, count=200)
