@@ -118,30 +118,32 @@ Counterexamples
 
 ``make model-fault`` applies each patch in ``tests/cases/wss_*_fault_*.patch``
 to a copy of its model and requires the checker to report the error named in
-the patch. Each run ends in under a second.
+the patch. Each run ends in under a second with a trace of four to seven steps.
+The length can vary between runs, because the checker's threads explore in a
+different order.
 
-=====  ====================  =========================================  ========================================================
-id     fault                 error reported                             step sequence
-=====  ====================  =========================================  ========================================================
-M1     no R bypass of the    oldest window entry is ready (5 cycles)    Descriptors d0 and d1 of one flow enter on consecutive
-       current cycle, no                                                cycles. d0 is issued as head, completes and enters the
-       reservation match                                                retire register while stage 1 reads R for d1. In the
-                                                                        next cycle d0 retires and writes R, while stage 2 of
-                                                                        d1 sees the old R, counts one in flight and reserves
-                                                                        an entry that the search of that cycle missed.
-M2     no R bypass of the    blocked queue waits on work in flight      A thief steals d0 and d1 of a flow. d0 retires, and d1
-       current cycle         (6 cycles)                                 retires as a chain in the cycle in which stage 2 holds
-                                                                        the local pick of d2. Stage 2 sees R = 1 and the thief
-                                                                        as owner, refuses d2 and blocks its queue on sequence
-                                                                        2, which R reached in that same cycle. The match on the
-                                                                        reservation does not help here.
-M3     no bypass of the      descriptor issued out of intake order      d0 and d1 of one flow enter on consecutive cycles.
-       previous D write      (4 cycles)                                 Stage 1 reads D for d1 in the cycle in which stage 2
-                                                                        writes it for d0, and d1 is issued with d0's sequence.
-M4     batch issue without   ownership (7 steps)                        d0 of a flow is issued to a home processor. A thief is
-       the ownership rule                                               granted a steal and the batch takes d1 of the same
-                                                                        flow while d0 is still in service at the home.
-=====  ====================  =========================================  ========================================================
+=====  ====================  =====================================  ========================================================
+id     fault                 error reported                         step sequence
+=====  ====================  =====================================  ========================================================
+M1     no R bypass of the    oldest window entry is ready           Descriptors d0 and d1 of one flow enter on consecutive
+       current cycle, no                                            cycles. d0 is issued as head, completes and enters the
+       reservation match                                            retire register while stage 1 reads R for d1. In the
+                                                                    next cycle d0 retires and writes R, while stage 2 of d1
+                                                                    sees the old R, counts one in flight and reserves an
+                                                                    entry that the search of that cycle missed.
+M2     no R bypass of the    blocked queue waits on work in flight  A thief steals d0 and d1 of a flow. d0 retires, and d1
+       current cycle                                                retires as a chain in the cycle in which stage 2 holds
+                                                                    the local pick of d2. Stage 2 sees R = 1 and the thief
+                                                                    as owner, refuses d2 and blocks its queue on sequence 2,
+                                                                    which R reached in that same cycle. The match on the
+                                                                    reservation does not help here.
+M3     no bypass of the      descriptor issued out of intake order  d0 and d1 of one flow enter on consecutive cycles. Stage
+       previous D write                                             1 reads D for d1 in the cycle in which stage 2 writes it
+                                                                    for d0, and d1 is issued with d0's sequence.
+M4     batch issue without   ownership                              d0 of a flow is issued to a home processor. A thief is
+       the ownership rule                                           granted a steal and the batch takes d1 of the same flow
+                                                                    while d0 is still in service at the home.
+=====  ====================  =====================================  ========================================================
 
 Findings for the specification
 ------------------------------
