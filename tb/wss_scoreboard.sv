@@ -46,6 +46,8 @@ module wss_scoreboard (
   logic [9:0] flow_seq [FLOWS];
   longint unsigned head_mark [FLOWS];
   longint unsigned mark_of [int unsigned];
+  int unsigned deadline_of [int unsigned];
+  int unsigned egress_words [CLUSTERS];
 
   // counts since the last core reset
   int unsigned accepted;
@@ -63,6 +65,7 @@ module wss_scoreboard (
   longint unsigned longest_gap [CLUSTERS];
   int unsigned resets;
   int unsigned intake_stalls;
+  int unsigned early_moves;
 
   int cluster_count;
   longint unsigned cycle;
@@ -99,6 +102,7 @@ module wss_scoreboard (
     cpl_ready_seen = '0;
     resets = 0;
     intake_stalls = 0;
+    early_moves = 0;
     for (int i = 0; i < IDS; i++) begin
       desc_of[i] = '0;
       state_of[i] = NONE;
@@ -125,6 +129,7 @@ module wss_scoreboard (
       head_mark[f] = 0;
     end
     mark_of.delete();
+    deadline_of.delete();
     accepted = 0;
     retired = 0;
     for (int c = 0; c < CLUSTERS; c++) begin
@@ -135,6 +140,7 @@ module wss_scoreboard (
       sent_away[c] = 0;
       retired_on[c] = 0;
       strays_on[c] = 0;
+      egress_words[c] = 0;
       last_presented[c] = 0;
       longest_gap[c] = 0;
       for (int k = 0; k < 4; k++) begin
@@ -240,6 +246,38 @@ module wss_scoreboard (
     accepted_for[flow % CLUSTERS]++;
   endfunction
 
+  // a flow moves to another cluster only when its earlier work has retired, which puts
+  // every such descriptor among the next two words of its home's egress port
+  function automatic void check_moved(input int unsigned flow, input int cluster, input int unsigned id);
+    int unsigned earlier;
+    int unsigned home;
+    home = flow % CLUSTERS;
+    earlier = flow_head[flow];
+    while (earlier != 0) begin
+      if (state_of[earlier] == PRESENTED) begin
+        fail($sformatf("ownership: flow %03h presented on cluster %0d (id %0d) while id %0d has not completed on cluster %0d",
+                       flow, cluster, id, earlier, port_of[earlier] / 4));
+      end else if (state_of[earlier] == COMPLETED) begin
+        if (!deadline_of.exists(earlier) || deadline_of[earlier] > egress_words[home] + 2)
+          deadline_of[earlier] = egress_words[home] + 2;
+        early_moves++;
+      end
+      earlier = next_of[earlier];
+    end
+  endfunction
+
+  function automatic void check_deadlines(input int unsigned home);
+    foreach (deadline_of[id]) begin
+      if (state_of[id] == RETIRED || state_of[id] == DROPPED) begin
+        deadline_of.delete(id);
+      end else if (desc_of[id][2:0] == home && egress_words[home] >= deadline_of[id]) begin
+        fail($sformatf("ownership: id %0d of flow %03h was not among the next two words of egress %0d when its flow moved to another cluster",
+                       id, desc_of[id][10:0], home));
+        deadline_of.delete(id);
+      end
+    end
+  endfunction
+
   function automatic void take_presented(input int p, input logic [63:0] descriptor);
     int unsigned id;
     int unsigned flow;
@@ -255,8 +293,7 @@ module wss_scoreboard (
     if (descriptor != desc_of[id])
       fail($sformatf("processor %0d got %016h for id %0d, intake took %016h", p, descriptor, id, desc_of[id]));
     if (flow_busy[flow] != 0 && flow_owner[flow] != cluster)
-      fail($sformatf("ownership: flow %03h presented on cluster %0d (id %0d) while %0d of its descriptors are in flight on cluster %0d (%0d of them completed and waiting for egress)",
-                     flow, cluster, id, flow_busy[flow], flow_owner[flow], flow_done[flow]));
+      check_moved(flow, cluster, id);
     flow_owner[flow] = cluster;
     flow_busy[flow]++;
     state_of[id] = PRESENTED;
@@ -322,6 +359,9 @@ module wss_scoreboard (
     head_mark[flow] = ready_cycles;
     retired++;
     retired_on[cluster]++;
+    egress_words[cluster]++;
+    if (deadline_of.num() != 0)
+      check_deadlines(cluster);
   endfunction
 
   // a completion at the head of its flow must leave while the egress ports run

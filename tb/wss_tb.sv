@@ -49,6 +49,7 @@ module wss_tb;
   localparam int POOL = 3;
 
   localparam int STEAL_LIMIT = 12;
+  localparam int UNCONTENDED_STEAL = 10;
   localparam int SWEEP_LIMIT = 160;
   localparam int GOAL_PER_KCYCLE = 995;
 
@@ -292,14 +293,14 @@ module wss_tb;
     case (test_name)
       "workload": test_workload();
       "steal": test_steal();
-      "random": test_random();
-      "blocked": test_blocked();
-      "alignment": test_alignment();
+      "order": test_order();
+      "refuse": test_refuse();
+      "align": test_align();
       "backpressure": test_backpressure();
       "registers": test_registers();
       "bist": test_bist();
       "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
+      "reset_fabric": test_reset_fabric();
       "reset_tap": test_reset_tap();
       "directed": test_directed();
       default: fail($sformatf("unknown test %s", test_name));
@@ -618,7 +619,8 @@ module wss_tb;
     end
     if (received_total != sent_total)
       fail($sformatf("descriptors received in batches %0d, sent in batches %0d", received_total, sent_total));
-    note($sformatf("counters agree: %0d accepted, %0d stolen", u_scoreboard.accepted, received_total));
+    note($sformatf("counters agree: %0d accepted, %0d stolen, %0d flows moved while earlier work waited for egress",
+                   u_scoreboard.accepted, received_total, u_scoreboard.early_moves));
   endtask
 
   task automatic print_steal_counters();
@@ -789,6 +791,9 @@ module wss_tb;
       fail($sformatf("%s: thief %0d received no batch", what, thief));
     else if (longest == 0 || longest > STEAL_LIMIT)
       fail($sformatf("%s: longest steal of thief %0d is %0d cycles, limit %0d", what, thief, longest, STEAL_LIMIT));
+    else if (longest != UNCONTENDED_STEAL)
+      fail($sformatf("%s: longest steal of thief %0d reads %0d, an uncontended steal reads %0d", what, thief, longest,
+                     UNCONTENDED_STEAL));
   endtask
 
   // requests raised at the end of the sweep wait for a victim; a victim whose head flow it owns
@@ -876,7 +881,7 @@ module wss_tb;
 
   // run 3: random latencies and ready, younger completions first
 
-  task automatic test_random();
+  task automatic test_order();
     int unsigned rate;
     longint unsigned first;
     longint unsigned last;
@@ -922,7 +927,7 @@ module wss_tb;
 
   // run 4: a full class queue behind a head owned by a thief, and a refused steal
 
-  task automatic test_blocked();
+  task automatic test_refuse();
     logic [10:0] owned;
     logic [10:0] single;
     int thief;
@@ -1118,7 +1123,7 @@ module wss_tb;
     configure(1'b0, 4, 16);
   endtask
 
-  task automatic test_alignment();
+  task automatic test_align();
     startup(1'b0);
     configure(1'b0, 4, 16);
     u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
@@ -1591,7 +1596,7 @@ module wss_tb;
     reg_expect(REG_STEAL_HIGH, 32'd19, "STEAL_HIGH kept across hresetn");
   endtask
 
-  task automatic test_reset_ahb();
+  task automatic test_reset_fabric();
     logic [31:0] low;
     startup(1'b1);
     low = 32'd5;
@@ -1657,6 +1662,8 @@ module wss_tb;
 
   task automatic test_reset_tap();
     logic [31:0] data;
+    bit previous;
+    bit running;
 
     // power-up with tck stopped, so trst_n alone must reset the TAP
     startup(1'b1);
@@ -1684,6 +1691,39 @@ module wss_tb;
     // trst_n across the BIST request handshake withdraws the request
     for (int offset = 0; offset < 30; offset += 3)
       tap_reset_in_bist(offset);
+
+    // Test-Logic-Reset through tms withdraws the request and stops the run
+    bist_request(1'b1, previous);
+    cycles(200);
+    reg_read(REG_STATUS, data);
+    if (!data[8])
+      fail("BIST not running 200 cycles after its request");
+    u_jtag.to_idle();
+    running = 1'b1;
+    for (int n = 0; n < 20 && running; n++) begin
+      reg_read(REG_STATUS, data);
+      running = data[8];
+    end
+    if (running || data[9])
+      fail($sformatf("STATUS %08h after Test-Logic-Reset through tms during BIST", data));
+
+    // a request that is high when the core domain leaves reset is ignored until seen low
+    fork
+      core_reset(400);
+      begin
+        cycles(20);
+        bist_request(1'b1, previous);
+      end
+    join
+    wait_sweep();
+    for (int n = 0; n < 4; n++) begin
+      cycles(300);
+      reg_read(REG_STATUS, data);
+      if (data[8] || data[9])
+        fail($sformatf("STATUS %08h: BIST started on a request that was high when the core left reset", data));
+    end
+    bist_request(1'b0, previous);
+    u_jtag.idle(4);
     run_bist("after the withdrawn requests");
 
     // every reset at its minimum length together, during traffic and transfers
