@@ -98,7 +98,7 @@ var
   held_count: 0..HELD_DEPTH;
   thieves: array [thief_t] of thief_state_t;
 
--- helpers
+-- flow-order arithmetic
 
 function in_flight(b: bucket_t): seq_t;
 begin
