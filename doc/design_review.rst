@@ -152,3 +152,34 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        same cycle as a chained retire. Head completions that lose the retire
        slot wait in a small queue.
      - ``order`` at sustained rate; pipeline model
+   * - M2
+     - Without the R bypass of the current cycle, a local pick refused in the
+       cycle in which R reaches the blocking sequence blocks its queue on a
+       sequence that has already retired. The reservation match does not
+       help.
+     - high
+     - The stage-2 bypass covers the R write of the current cycle.
+     - pipeline model (fault case); ``alignment`` (M2 scenario)
+   * - M5
+     - With that bypass in place, the retire search's match on a reservation
+       of the same cycle is never used in the plan's timing. The RTL writes a
+       reserved entry one cycle after stage 2, so it matches pending
+       reservations instead, and there the match is needed.
+     - low
+     - Kept in the RTL as the plan states, with the pending-reservation match.
+       Mutants of the unused term may survive.
+     - pipeline model (invariant)
+   * - M6
+     - Batch beats are consecutive, so a batch cannot wait for a window entry
+       after its first beat, and the plan named no such end.
+     - low
+     - A batch also ends when the home's window is full (interface
+       specification, Steal control).
+     - message and pipeline models; ``steal``
+   * - M7
+     - A lost wake-up of a blocked queue clears only when the flow's sequence
+       wraps, so a run that only waits for the drain can miss it.
+     - medium
+     - The testbench bounds the time from the last earlier descriptor of a
+       blocked flow leaving the egress port to the queue being served again.
+     - ``blocked``

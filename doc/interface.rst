@@ -255,8 +255,10 @@ batch buffer and no steal outstanding raises a request. A cluster at level 3
 that is not already serving a steal can be chosen as victim. The victim sends
 a batch of up to eight descriptors taken from the head of its class queue that
 holds most descriptors (the lower class on a tie). The batch ends early at the
-first descriptor that the ownership rule refuses, or when the queue runs
-empty. A batch with no descriptor is sent as an empty reply. A request waits
+first descriptor that the ownership rule refuses, when the queue runs empty,
+or when the home's reorder window has no free entry for the next descriptor
+(beats are in consecutive cycles, so a batch never waits after its first
+beat; its first descriptor waits for a free entry). A batch with no descriptor is sent as an empty reply. A request waits
 until a victim can be chosen. With steal enabled, as after reset, an idle
 cluster raises its request as soon as its sweep ends. Victims are chosen by a round-robin pointer over
 the eight clusters, one choice per cycle, with one outstanding steal per thief
