@@ -76,7 +76,7 @@ proc pin_owner {pin} {
 }
 
 # worst setup paths, and their endpoints grouped by the RTL unit that holds the endpoint
-proc report_paths_by_unit {file {count 400}} {
+proc report_paths_by_unit {file {count 3000}} {
   global design
   set hierarchy [rtl_hierarchy $::env(RTL)]
   set units {}
