@@ -20,10 +20,14 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # are aligned to that point. The top's tree takes 150 ps of it up to this pin, this tree 250 ps.
 set_clock_latency -source 150 [get_clocks core_clk]
 
-# functional mode: scan off, so the scan muxes pass functional data
-set_case_analysis 0 [get_ports scan_en]
-# functional mode: test bypasses off
-set_case_analysis 0 [get_ports test_mode]
+# The flow's own constraints leave both test inputs free (wss_flow_test_free), so that repair
+# also sees the shift paths into the scan flops.
+if {![info exists ::wss_flow_test_free]} {
+  # functional mode: scan off, so the scan muxes pass functional data
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode: test bypasses off
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -79,3 +79,9 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { slow = "$build/kit/fakeregfile_128x64.signoff.lib", typical = "$build/kit/fakeregfile_128x64.signoff.lib", fast = "$build/kit/fakeregfile_128x64.signoff.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the DFFHQN flops after the floorplan, and four chains ordered by placement are stitched after global placement; each scan_out is driven by its chain's last flop in place of the RTL's constant 0"

@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/scan.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 open_block floorplan
@@ -9,14 +10,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # port buffers; ports under case analysis are skipped by buffer_ports and get theirs by name
 remove_buffers
 buffer_ports -inputs -outputs
-set port_buffer BUFx2_ASAP7_75t_[kit_flavour_tag [lindex $flavours 0]]
-foreach port $case_ports {
-  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer
+if {[info exists case_ports]} {
+  set port_buffer BUFx2_ASAP7_75t_[kit_flavour_tag [lindex $flavours 0]]
+  foreach port $case_ports {
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer
+  }
 }
 
 # timing-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
+
+# scan chains ordered by the placement, where the block has them
+if {[info exists scan_chains]} {
+  scan_stitch_chains $scan_chains $scan_edge
+}
 estimate_parasitics -placement
 
 # electrical and setup repair at the slow corner, then legal placement
@@ -31,4 +39,7 @@ estimate_parasitics -placement
 report_paths_by_unit [stage_path reports/place_paths.txt]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > [stage_path reports/place_checks.txt]
 report_stage place
+if {[info exists scan_chains]} {
+  scan_report [stage_path reports/scan_chains.txt] $scan_enable
+}
 save_block place

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 source flow/wss_cluster/setup.tcl
 
 set_thread_count $::env(THREADS)
@@ -8,7 +9,7 @@ read_kit_lefs $flavours $macros
 read_kit_liberty $flavours $macros {slow fast}
 read_verilog [stage_path synth.v]
 link_design $design
-read_sdc $sdc_main
+read_sdc $sdc_flow
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -173,4 +174,6 @@ puts $channel_file [format "cell_area_um2    %.1f (flops as scan flops)" $cell_a
 puts $channel_file [format "sram_area_um2    %.1f" $sram_area]
 puts $channel_file [format "sram_channel_um  %.2f" $channel]
 close $channel_file
+
+scan_replace_flops $scan_enable $scan_clocks
 save_block floorplan

@@ -3,6 +3,8 @@ set design wss_cluster
 set macros {fakeregfile_128x64}
 set sdc_modes {func shift mbist}
 set sdc_main constraints/wss_cluster.func.sdc
+# placement and repair read the functional constraints with the test inputs free
+set sdc_flow constraints/wss_cluster.flow.sdc
 
 # cells: the first flavour gives the flops and the clock buffers
 set flavours {LVT RVT SLVT}
@@ -50,8 +52,14 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 1.35
 
+# scan: flops swapped after the floorplan, four chains on core_clk stitched after global
+# placement, with their ports on the south edge
+set scan_enable scan_en
+set scan_clocks {core_clk}
+set scan_chains {core_clk {0 1 2 3}}
+set scan_edge south
+
 # placement
-set case_ports {scan_en test_mode}
 set place_density 0.65
 set place_padding 1
 set setup_margin 10
@@ -63,4 +71,8 @@ set min_clock_layer M4
 set max_routing_layer M6
 
 # clock tree
+set clock_buffer_sizes {4 8 12}
+set sram_clock_pin_names {wclk rclk}
 set hold_margin 10
+# 8 ps of the constraints plus 25 ps at the SRAM clock pins
+set sram_hold_uncertainty 33
