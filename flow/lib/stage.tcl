@@ -11,7 +11,7 @@ proc open_block {stage {roles {slow fast}} {sdc ""}} {
   set block_lefs [expr {[info exists ::block_lefs] ? $::block_lefs : {}}]
   set block_libs [expr {[info exists ::block_libs] ? $::block_libs : {}}]
   if {$sdc eq ""} {
-    set sdc $sdc_main
+    set sdc [expr {[info exists ::sdc_flow] ? $::sdc_flow : $sdc_main}]
   }
   set_thread_count $::env(THREADS)
   read_kit_liberty $flavours $macros $roles $block_libs
@@ -141,10 +141,66 @@ proc report_stage {stage} {
   }
   dict set summary wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   dict set summary tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  dict set summary hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   set channel [open [stage_path reports/${stage}_summary.txt] w]
   dict for {key value} $summary {
     puts $channel [format "%-16s %s" $key $value]
   }
   close $channel
   return $summary
+}
+
+# Clock arrival at each corner, source latency included, over all registers, the registers on
+# port paths and the given macro clock pins. Inputs in skip (the clock, static test inputs)
+# start no port path.
+proc report_clock_arrival {clock file skip macro_pins {notes {}}} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $skip} {
+      lappend inputs $port
+    }
+  }
+  set port_registers {}
+  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+    if {[llength [get_pins -quiet [get_full_name $pin]]]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[llength [get_pins -quiet [get_full_name $pin]]]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+
+  set groups {}
+  dict for {pin corners} $pins {
+    set group [expr {[dict exists $port_registers [get_full_name [$pin instance]]] ? "port registers" : "other registers"}]
+    dict for {corner time} $corners {
+      dict lappend groups [list $corner "all registers"] $time
+      dict lappend groups [list $corner $group] $time
+    }
+  }
+  foreach pin $macro_pins {
+    dict for {clock_name corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      dict for {corner time} $corners {
+        dict lappend groups [list $corner "macro clock pins"] $time
+      }
+    }
+  }
+
+  set channel [open $file w]
+  puts $channel "clock arrival of $name in ps, source latency included"
+  puts $channel [format "%-8s %-16s %6s %8s %8s %8s %8s" corner group count min mean max spread]
+  foreach key [lsort [dict keys $groups]] {
+    set values [lmap time [dict get $groups $key] {expr {$time * 1e12}}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $channel [format "%-8s %-16s %6d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $values] $low \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
+  }
+  foreach note $notes {
+    puts $channel $note
+  }
+  close $channel
 }
