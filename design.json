@@ -76,7 +76,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=steal +seed=1",
+   "+test=order +seed=2",
+   "+test=refuse +seed=3",
+   "+test=align +seed=4",
+   "+test=backpressure +seed=5",
+   "+test=registers +seed=6",
+   "+test=bist +seed=7",
+   "+test=reset_core +seed=8",
+   "+test=reset_fabric +seed=9",
+   "+test=reset_tap +seed=10",
+   "+test=directed +seed=11"
   ]
  },
  "spec": "doc/interface.rst",
