@@ -162,12 +162,12 @@ proc report_clock_arrival {clock file skip macro_pins {notes {}}} {
     }
   }
   set port_registers {}
-  foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     if {[llength [get_pins -quiet [get_full_name $pin]]]} {
       dict set port_registers [get_full_name [$pin instance]] 1
     }
   }
-  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[llength [get_pins -quiet [get_full_name $pin]]]} {
       dict set port_registers [get_full_name [$pin instance]] 1
     }

@@ -5,19 +5,103 @@ source flow/wss_cluster/setup.tcl
 open_block place
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
 
-# tree from the clock pin in the middle of the south edge, in the first flavour's buffers
+# The tree builder would give the SRAM clock pins a macro tree of their own, clocked well before
+# the flops around them. They are taken off the clock before the tree and hung on the register
+# tree after it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $sram_clock_pin_names {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# register tree from the pin in the middle of the south edge, in the first flavour's buffers
 set tag [kit_flavour_tag [lindex $flavours 0]]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
-  -buf_list [list BUFx4_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag BUFx12_ASAP7_75t_$tag] \
+  -buf_list [lmap size $clock_buffer_sizes {format BUFx%s_ASAP7_75t_%s $size $tag}] \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# each SRAM clock pin on the leaf net of the ungated register tree whose buffer lies nearest to it
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# through buffers only, up to the clock port
+proc reaches_port {net port} {
+  for {set depth 0} {$depth < 50} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops && [reaches_port $net core_clk]} {
+    lappend leaves [list $net {*}[pin_center $driver]]
+  }
+}
+set hung {}
+foreach iterm $sram_clock_pins {
+  lassign [pin_center $iterm] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  lappend hung [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
 estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival at the registers once the tree exists, so the
 # constraints are read again before repair.
 set ::clock_tree_built 1
-read_sdc $sdc_main
+read_sdc $sdc_flow
+
+# The SRAM's view asks 50 ps of hold at every corner from a typical-only model, so its inputs
+# are repaired with a wider margin than other endpoints.
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macros"] -filter "name =~ *clk"]
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clocks
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
@@ -27,6 +111,7 @@ global_connect
 estimate_parasitics -placement
 
 report_clock_skew > [stage_path reports/cts_skew.txt]
+report_clock_arrival core_clk [stage_path reports/cts_arrival.txt] {core_clk scan_en test_mode} $sram_clocks $hung
 report_paths_by_unit [stage_path reports/cts_paths.txt]
 report_stage cts
 save_block cts
