@@ -26,6 +26,8 @@ module wss_scoreboard (
   localparam int RESET_ACT = 8;
   localparam int SWEEP_LIMIT = 160;
   localparam longint RETIRE_BOUND = 2048;
+  localparam int SERVICE_BOUND = 1024;
+  localparam int TRACKING = 8;
 
   localparam byte NONE = 0;
   localparam byte ACCEPTED = 1;
@@ -48,6 +50,10 @@ module wss_scoreboard (
   longint unsigned mark_of [int unsigned];
   int unsigned deadline_of [int unsigned];
   int unsigned egress_words [CLUSTERS];
+  int unsigned class_queue [CLUSTERS * 4][$];
+  int unsigned starved [CLUSTERS * 4];
+  int unsigned served_seen [CLUSTERS * 4];
+  int unsigned port_outstanding [PROCESSORS];
 
   // counts since the last core reset
   int unsigned accepted;
@@ -148,10 +154,17 @@ module wss_scoreboard (
         class_presented_for[c][k] = 0;
       end
     end
-    for (int p = 0; p < PROCESSORS; p++)
+    for (int p = 0; p < PROCESSORS; p++) begin
       desc_hold[p] = 1'b0;
+      port_outstanding[p] = 0;
+    end
     for (int c = 0; c < CLUSTERS; c++)
       egr_hold[c] = 1'b0;
+    for (int q = 0; q < CLUSTERS * 4; q++) begin
+      class_queue[q].delete();
+      starved[q] = 0;
+      served_seen[q] = 0;
+    end
   endfunction
 
   // a core reset drops every queued and in-flight descriptor
@@ -244,6 +257,7 @@ module wss_scoreboard (
       max_id = id;
     accepted++;
     accepted_for[flow % CLUSTERS]++;
+    class_queue[(flow % CLUSTERS) * 4 + descriptor[12:11]].push_back(id);
   endfunction
 
   // a flow moves to another cluster only when its earlier work has retired, which puts
@@ -298,6 +312,7 @@ module wss_scoreboard (
     flow_busy[flow]++;
     state_of[id] = PRESENTED;
     port_of[id] = p;
+    port_outstanding[p]++;
     presented_on[cluster]++;
     presented_for[flow % CLUSTERS]++;
     class_presented[cluster][descriptor[12:11]]++;
@@ -323,6 +338,7 @@ module wss_scoreboard (
       return;
     end
     state_of[id] = COMPLETED;
+    port_outstanding[p]--;
     flow_done[desc_of[id][10:0]]++;
     mark_of[id] = ready_cycles;
   endfunction
@@ -377,6 +393,46 @@ module wss_scoreboard (
                          id, flow, port_of[id], RETIRE_BOUND));
           mark_of[id] = ready_cycles;
         end
+      end
+    end
+  endfunction
+
+  // a class queue whose oldest descriptor has no work in flight elsewhere is served within a
+  // bound, counted over cycles in which its home can dispatch and no lower class waits
+  function automatic void check_class_service(input int unsigned step);
+    for (int home = 0; home < CLUSTERS; home++) begin
+      bit can_dispatch;
+      bit lower_waits;
+      can_dispatch = 1'b0;
+      for (int k = 0; k < 4; k++)
+        if (pp_desc_ready[4 * home + k] && port_outstanding[4 * home + k] < TRACKING)
+          can_dispatch = 1'b1;
+      lower_waits = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        int q;
+        int unsigned oldest;
+        q = home * 4 + k;
+        while (class_queue[q].size() > 0 && state_of[class_queue[q][0]] != ACCEPTED)
+          void'(class_queue[q].pop_front());
+        if (class_presented_for[home][k] != served_seen[q] || class_queue[q].size() == 0) begin
+          served_seen[q] = class_presented_for[home][k];
+          starved[q] = 0;
+        end else begin
+          oldest = class_queue[q][0];
+          if (!can_dispatch || egr_ready != '1 || lower_waits
+              || (flow_busy[desc_of[oldest][10:0]] != 0 && flow_owner[desc_of[oldest][10:0]] != home)) begin
+            starved[q] = 0;
+          end else begin
+            starved[q] += step;
+            if (starved[q] > SERVICE_BOUND) begin
+              fail($sformatf("class %0d of cluster %0d was not served for %0d cycles, oldest id %0d of flow %03h has nothing in flight elsewhere",
+                             k, home, starved[q], oldest, desc_of[oldest][10:0]));
+              starved[q] = 0;
+            end
+          end
+        end
+        if (class_queue[q].size() > 0)
+          lower_waits = 1'b1;
       end
     end
   endfunction
@@ -465,6 +521,8 @@ module wss_scoreboard (
         end
         if (cycle % 256 == 0)
           check_retire_progress();
+        if (cycle % 16 == 0)
+          check_class_service(16);
       end
     end
   end

@@ -1110,8 +1110,185 @@ module wss_tb;
   endtask
 
   // counterexamples of the protocol models, one case each
-  task automatic protocol_model_cases();
-    // window pressure: non-head descriptors of many flows, some of them stolen
+
+  // M1: d0 then d1 of one flow with an intake gap of 0 to 16 cycles, forty times on every cluster
+  task automatic model_gap_sweep();
+    logic [10:0] slot_hash [64];
+    logic [7:0] slot_hint [64];
+    bit slot_used [64];
+    logic [10:0] hashes [$];
+    logic [7:0] hints [$];
+    int offsets [$];
+    int unsigned behind [CLUSTERS];
+
+    configure(1'b1, 1, 2);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    for (int t = 0; t < 40; t++) begin
+      for (int n = 0; n < 64; n++)
+        slot_used[n] = 1'b0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        int gap;
+        int first;
+        gap = (t + 2 * c) % 17;
+        first = 0;
+        while (slot_used[first] || slot_used[first + 1 + gap])
+          first++;
+        slot_used[first] = 1'b1;
+        slot_hash[first] = hash_of(c, 110);
+        slot_hint[first] = 8'd5;
+        slot_used[first + 1 + gap] = 1'b1;
+        slot_hash[first + 1 + gap] = hash_of(c, 110);
+        slot_hint[first + 1 + gap] = 8'd5;
+      end
+      hashes.delete();
+      hints.delete();
+      offsets.delete();
+      for (int n = 0; n < 64; n++) begin
+        if (slot_used[n]) begin
+          hashes.push_back(slot_hash[n]);
+          hints.push_back(slot_hint[n]);
+          offsets.push_back(n);
+        end
+      end
+      play(hashes, hints, offsets);
+      cycles(30);
+    end
+
+    // every cluster still issues a descriptor behind one of its flow in flight
+    for (int c = 0; c < CLUSTERS; c++) begin
+      void'(u_classifier.push(hash_of(c, 120), 8'd60));
+      behind[c] = u_classifier.push(hash_of(c, 120), 8'd1);
+    end
+    cycles(40);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (u_scoreboard.state_of[behind[c]] < 2)
+        fail($sformatf("after the gap sweep cluster %0d no longer issues a descriptor behind one in flight", c));
+    cycles(80);
+  endtask
+
+  // M2: a thief returns d0 and d1 around the cycle in which stage 2 of the home takes d2
+  task automatic model_returned_steal();
+    configure(1'b1, 1, 2);
+    for (int t = 0; t < 32; t++) begin
+      int k;
+      int delay;
+      int home;
+      logic [10:0] flow;
+      int unsigned d0;
+      int unsigned d1;
+      int unsigned d2;
+      int unsigned later;
+      int unsigned waited;
+      longint unsigned returned;
+      k = (t < 16) ? 4 : 8;
+      delay = t % 16;
+      home = t % CLUSTERS;
+      flow = hash_of(home, 132 + 4 * (t / CLUSTERS));
+      cycles(4);
+      u_processors.set_ready(8'(1 << home), NEVER, 0, 1);
+      for (int n = 0; n < 24; n++)
+        send(hash_of(home, 3 + 4 * n), 8'd1);
+      wait_intake(200);
+      cycles(10);
+      d0 = u_classifier.push(flow, 8'd60);
+      d1 = u_classifier.push(flow, 8'(60 + delay));
+      waited = 0;
+      while ((u_scoreboard.state_of[d0] < 2 || u_scoreboard.state_of[d1] < 2) && waited < 600) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (u_scoreboard.state_of[d1] < 2 || u_scoreboard.port_of[d1] / 4 == home) begin
+        fail($sformatf("M2 case %0d: d0 and d1 of flow %03h were not stolen", t, flow));
+        u_processors.set_ready(8'(1 << home), ALWAYS, 100, 1);
+        continue;
+      end
+      // d0 comes back 60 cycles after it was presented and d1 up to 15 cycles later, so that d1 retires
+      // before, in or after the cycle in which stage 2 takes d2. The home's own work drains first, so
+      // that its completions do not delay d1, and no further steal may take d2 out of a queue that
+      // stays blocked.
+      returned = now() + 60;
+      u_processors.set_ready(8'(1 << home), ALWAYS, 100, 1);
+      reg_write(REG_STEAL_HIGH, 32'd1023);
+      while (now() + 64'(k) < returned + 12)
+        @(posedge core_clk);
+      d2 = u_classifier.push(flow, 8'd1);
+      waited = 0;
+      while (u_scoreboard.state_of[d1] != 4 && waited < 600) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      later = u_classifier.push(flow, 8'd1);
+      waited = 0;
+      while ((u_scoreboard.state_of[d2] < 2 || u_scoreboard.state_of[later] < 2) && waited < 64) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (u_scoreboard.state_of[d2] < 2 || u_scoreboard.state_of[later] < 2)
+        fail($sformatf("M2 case %0d: flow %03h was not served within 64 cycles after d1 left egress", t, flow));
+      cycles(40);
+      reg_write(REG_STEAL_HIGH, 32'd2);
+    end
+  endtask
+
+  // M3: eight descriptors of one flow on consecutive intake cycles
+  task automatic model_consecutive();
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_latency(8'hFF, 6, 6);
+    for (int c = 0; c < CLUSTERS; c++)
+      for (int n = 0; n < 8; n++)
+        send(hash_of(c, 150), 8'd0);
+    cycles(80);
+  endtask
+
+  // M4: a steal meets a head whose flow its home owns
+  task automatic model_owned_head();
+    int home;
+    logic [10:0] flow;
+    int unsigned d0;
+    int unsigned d1;
+    int unsigned d2;
+    int unsigned waited;
+    logic [31:0] refused_before;
+    logic [31:0] refused_after;
+
+    home = 5;
+    flow = hash_of(home, 160);
+    configure(1'b1, 1, 2);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.hold = 1'b1;
+    d0 = u_classifier.push(flow, 8'd254);
+    waited = 0;
+    while (u_scoreboard.state_of[d0] < 2 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    for (int n = 0; n < 31; n++)
+      send(hash_of(home, 161 + 4 * n), HOLD_HINT);
+    for (int n = 0; n < 16; n++)
+      send(hash_of(home, 165 + 4 * (31 + n) % 88), 8'd1);
+    wait_intake(200);
+    counter(home, REFUSED, refused_before);
+    d1 = u_classifier.push(flow, 8'd1);
+    d2 = u_classifier.push(flow, 8'd1);
+    cycles(60);
+    u_processors.hold = 1'b0;
+    waited = 0;
+    while ((u_scoreboard.state_of[d1] < 2 || u_scoreboard.state_of[d2] < 2) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_scoreboard.state_of[d1] < 2 || u_scoreboard.state_of[d2] < 2)
+      fail("M4: d1 and d2 were not presented");
+    else if (u_scoreboard.state_of[d0] != 2)
+      fail("M4: d1 and d2 waited for the completion of d0");
+    counter(home, REFUSED, refused_after);
+    if (refused_after != refused_before)
+      fail($sformatf("M4: %0d local issues refused on cluster %0d, which owns the flow", refused_after - refused_before, home));
+    cycles(300);
+  endtask
+
+  // window pressure: non-head descriptors of many flows, some of them stolen
+  task automatic window_pressure();
     configure(1'b1, 4, 8);
     u_processors.set_ready(8'h08, NEVER, 0, 1);
     for (int k = 0; k < 30; k++)
@@ -1120,6 +1297,14 @@ module wss_tb;
     wait_intake(400);
     u_processors.set_ready(8'h08, ALWAYS, 100, 1);
     cycles(400);
+  endtask
+
+  task automatic protocol_model_cases();
+    model_gap_sweep();
+    model_returned_steal();
+    model_consecutive();
+    model_owned_head();
+    window_pressure();
     configure(1'b0, 4, 16);
   endtask
 
