@@ -682,7 +682,7 @@ module wss_tb;
     note($sformatf("dispatch window %0d cycles, slowest cluster presented %0d", last - first, lowest));
   endtask
 
-  // run 1: sustained workload, throughput and the power window
+  // workload: sustained traffic, throughput and the power window
 
   task automatic test_workload();
     longint unsigned intake_first;
@@ -779,7 +779,7 @@ module wss_tb;
       fail($sformatf("slowest cluster dispatched %0d per 1000 cycles, goal %0d", dispatch_rate, GOAL_PER_KCYCLE));
   endtask
 
-  // run 2: skewed hashes, ownership and steal latency
+  // steal: skewed hashes, ownership and steal time
 
   task automatic steal_latency(input int thief, input string what);
     logic [31:0] received;
@@ -879,7 +879,7 @@ module wss_tb;
     audit_counters();
   endtask
 
-  // run 3: random latencies and ready, younger completions first
+  // order: random latencies and ready, younger completions first
 
   task automatic test_order();
     int unsigned rate;
@@ -925,7 +925,7 @@ module wss_tb;
     audit_counters();
   endtask
 
-  // run 4: a full class queue behind a head owned by a thief, and a refused steal
+  // refuse: a full class queue behind a head owned by a thief, and a refused steal
 
   task automatic test_refuse();
     logic [10:0] owned;
@@ -1043,7 +1043,7 @@ module wss_tb;
     audit_counters();
   endtask
 
-  // run 5: alignments between retire and issue, and the protocol model cases
+  // align: alignments between retire and issue, and the protocol model cases
 
   task automatic play(input logic [10:0] hashes [$], input logic [7:0] hints [$], input int offsets [$]);
     longint unsigned base;
@@ -1319,7 +1319,7 @@ module wss_tb;
     audit_counters();
   endtask
 
-  // run 6: egress and completion crossbar back-pressure
+  // backpressure: egress and completion crossbar back-pressure
 
   task automatic test_backpressure();
     startup(1'b0);
@@ -1359,7 +1359,7 @@ module wss_tb;
     audit_counters();
   endtask
 
-  // run 7: AHB registers
+  // registers: AHB register map and responses
 
   task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
     logic [31:0] data;
@@ -1524,7 +1524,7 @@ module wss_tb;
     check_defaults("after core reset");
   endtask
 
-  // run 8: memory BIST through the TAP
+  // bist: memory BIST through the TAP
 
   task automatic bist_status(output logic [49:0] status);
     logic [3:0] captured;
@@ -1637,7 +1637,7 @@ module wss_tb;
     audit_counters();
   endtask
 
-  // runs 9 to 11: resets
+  // reset_core, reset_fabric and reset_tap
 
   // STATUS is read without pause across a core reset; OKAY only before it or after the sweep
   bit status_poll;
@@ -1945,7 +1945,7 @@ module wss_tb;
     audit_counters();
   endtask
 
-  // run 12: class priority, batch buffers first, strays and steal control
+  // directed: class priority, batch buffers first, strays and steal control
 
   task automatic test_directed();
     logic [31:0] value;
