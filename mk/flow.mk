@@ -29,7 +29,7 @@ define run_stage
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 endef
 
-.PHONY: FORCE kit synth floorplan place cts views image check-place check-floorplan check-floorplan-fault ci-place ci-floorplan ci-early-cluster
+.PHONY: FORCE kit synth floorplan place cts grt route final gds views image check-place check-floorplan check-floorplan-fault ci-place ci-floorplan ci-early-cluster
 FORCE:
 
 # kit: unpacked liberty, and the SRAM view without internal power for signoff's power check
@@ -89,18 +89,72 @@ $(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/cts.hash
 	$(call run_stage,$(CLUSTER),cts,$(OPENROAD) flow/$(CLUSTER)/clock.tcl)
 	@cat $(CLUSTER_BUILD)/reports/cts_summary.txt
 
-# views for the top, one corner a session, from the SDC without port drivers, which the top's
-# own drivers replace
+# global route with repair against its wires; detailed route; fill, extraction and the
+# final reports. The router's thread count is pinned on its own.
+ROUTE_THREADS ?= 8
+
+grt: $(CLUSTER_BUILD)/grt.odb
+
+$(CLUSTER_BUILD)/grt.hash: $(CLUSTER_BUILD)/cts.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/global_route.tcl $(CLUSTER_SDC))
+
+$(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/grt.hash
+	$(call run_stage,$(CLUSTER),grt,$(OPENROAD) flow/$(CLUSTER)/global_route.tcl)
+	@cat $(CLUSTER_BUILD)/reports/grt_summary.txt
+
+route: $(CLUSTER_BUILD)/route.odb
+
+$(CLUSTER_BUILD)/route.hash: $(CLUSTER_BUILD)/grt.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/detail_route.tcl)
+
+$(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/route.hash
+	$(call run_stage,$(CLUSTER),route,ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(CLUSTER)/detail_route.tcl)
+	@grep -E "DRT-0199|Number of violations" $(CLUSTER_BUILD)/logs/route.log | tail -n 2
+
+final: $(CLUSTER_BUILD)/final.odb
+
+$(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl $(CLUSTER_SDC))
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.hash
+	$(call run_stage,$(CLUSTER),final,$(OPENROAD) flow/$(CLUSTER)/final.tcl)
+	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
+
+# GDS streamed by KLayout from the final DEF and the cells' GDS. The SRAM has no layout in the
+# kit and stays an empty cell. The LEF paths of the layer file count from the DEF's folder.
+CLUSTER_GDS_CELLS := $(foreach flavour,L R SL,$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CLUSTER_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(KIT_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef
+
+gds: $(CLUSTER_BUILD)/final.gds
+
+$(CLUSTER_BUILD)/klayout.lyt: $(KIT_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CLUSTER_LEFS) --reference-dir $(CLUSTER_BUILD) \
+	  --map-files $(wildcard $(KIT_PLATFORM)/*map)
+
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/klayout.lyt
+	@echo "== $(CLUSTER) gds"
+	@GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(CLUSTER) -rd in_def=$(CLUSTER_BUILD)/final.def \
+	  -rd in_files="$(CLUSTER_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(CLUSTER_BUILD)/klayout.lyt -rd layer_map=$(wildcard $(KIT_PLATFORM)/*map) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(CLUSTER_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -iE "error|warn" $(CLUSTER_BUILD)/logs/gds.log | head -n 5 || true
+
+# views for the top from the routed partition with its extracted parasitics, one corner a
+# session, from the SDC without port drivers, which the top's own drivers replace
 CLUSTER_VIEWS := $(CLUSTER_BUILD)/views
-VIEW_COMMAND = VIEW_STAGE=place VIEW_SDC=$(CLUSTER_VIEWS)/$(CLUSTER).views.sdc $(OPENROAD) flow/lib/views.tcl
+VIEW_COMMAND = VIEW_STAGE=final VIEW_SDC=$(CLUSTER_VIEWS)/$(CLUSTER).views.sdc $(OPENROAD) flow/lib/views.tcl
 views: $(CLUSTER_VIEWS)/$(CLUSTER).lef
 
 $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc: constraints/$(CLUSTER).func.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(CLUSTER_BUILD)/views.hash: $(CLUSTER_BUILD)/place.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc FORCE
-	$(call content_stamp,$@,$(CLUSTER_BUILD)/place.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(CLUSTER)/setup.tcl)
+$(CLUSTER_BUILD)/views.hash: $(CLUSTER_BUILD)/final.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc FORCE
+	$(call content_stamp,$@,$(CLUSTER_BUILD)/final.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(CLUSTER)/setup.tcl)
 
 $(CLUSTER_VIEWS)/$(CLUSTER).lef: $(CLUSTER_BUILD)/views.hash
 	$(call run_stage,$(CLUSTER),views_slow,VIEW_CORNER=slow $(VIEW_COMMAND))

@@ -13,6 +13,8 @@ proc open_block {stage {roles {slow fast}} {sdc ""}} {
   if {$sdc eq ""} {
     set sdc [expr {[info exists ::sdc_flow] ? $::sdc_flow : $sdc_main}]
   }
+  # port budgets count from the built tree in every stage after it
+  set ::clock_tree_built [expr {$stage ni {synth floorplan place}}]
   set_thread_count $::env(THREADS)
   read_kit_liberty $flavours $macros $roles $block_libs
   if {$stage eq "synth"} {

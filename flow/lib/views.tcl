@@ -7,7 +7,11 @@ source flow/$::env(BLOCK)/setup.tcl
 set role $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 open_block $stage [list $role] $::env(VIEW_SDC)
-estimate_parasitics -placement
+if {[file exists [stage_path $stage.spef]]} {
+  read_spef [stage_path $stage.spef]
+} else {
+  estimate_parasitics -placement
+}
 
 set views [stage_path views]
 file mkdir $views

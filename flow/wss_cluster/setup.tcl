@@ -69,6 +69,9 @@ set repair_max_utilization 80
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M6
+set route_adjustment 0.25
+set route_iterations 64
+set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # clock tree
 set clock_buffer_sizes {4 8 12}
