@@ -66,7 +66,7 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - Four-phase handshake, each side cleared on a synchronized copy of the
        other side's reset, ERROR response while the core is in reset, minimum
        reset lengths from the round trip.
-     - ``reset_core``, ``reset_fabric``, ``reset_min``
+     - ``reset_core``, ``reset_fabric``, ``reset_tap`` (all three at minimum length, alone and together)
    * - R6
      - A victim whose ports accept one descriptor in ten cycles holds committed
        local work in stages 2 and 3, so the first stolen descriptor arrives
@@ -129,7 +129,7 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        specification, Resets). A completion at a port with an empty tracking
        FIFO is dropped and counted in status counter 6. The case with newer
        work outstanding cannot be detected.
-     - ``reset_core``
+     - ``reset_core`` (processors reset with the core); ``directed`` (counter 6)
    * - S3
      - A refused steal marks the victim's queue blocked, so the victim stops
        dispatching its own flow until its work retires.
@@ -151,7 +151,7 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - A non-head arrival only fills its window entry and can enter in the
        same cycle as a chained retire. Head completions that lose the retire
        slot wait in a small queue.
-     - ``order`` at sustained rate; pipeline model
+     - ``order`` at sustained rate (1,013 completions per 1,000 cycles); pipeline model
    * - M2
      - Without the R bypass of the current cycle, a local pick refused in the
        cycle in which R reaches the blocking sequence blocks its queue on a
@@ -159,7 +159,7 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        help.
      - high
      - The stage-2 bypass covers the R write of the current cycle.
-     - pipeline model (fault case); ``alignment`` (M2 scenario)
+     - pipeline model (fault case); ``align`` (M2 scenario)
    * - M5
      - With that bypass in place, the retire search's match on a reservation
        of the same cycle is never used in the plan's timing. The RTL writes a
@@ -175,11 +175,11 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - low
      - A batch also ends when the home's window is full (interface
        specification, Steal control).
-     - message and pipeline models; ``steal``
+     - message and pipeline models; ``align`` (window pressure)
    * - M7
      - A lost wake-up of a blocked queue clears only when the flow's sequence
        wraps, so a run that only waits for the drain can miss it.
      - medium
      - The testbench bounds the time from the last earlier descriptor of a
        blocked flow leaving the egress port to the queue being served again.
-     - ``blocked``
+     - ``refuse`` and every run (progress bound of the scoreboard)
