@@ -162,11 +162,11 @@ $(CLUSTER_VIEWS)/$(CLUSTER).lef: $(CLUSTER_BUILD)/views.hash
 	$(call run_stage,$(CLUSTER),views_fast,VIEW_CORNER=fast $(VIEW_COMMAND))
 	@ls $(CLUSTER_VIEWS)
 
-# layout picture of the placed partition
-image: $(CLUSTER_BUILD)/reports/place.png
+# layout pictures of the placed and the routed partition
+image: $(CLUSTER_BUILD)/reports/place.png $(CLUSTER_BUILD)/reports/final.png
 
-$(CLUSTER_BUILD)/reports/place.png: $(CLUSTER_BUILD)/place.odb scripts/layout_image.py
-	klayout -zz -r scripts/layout_image.py -rd def_file=$(CLUSTER_BUILD)/place.def -rd out=$@ -rd width=640
+$(CLUSTER_BUILD)/reports/%.png: $(CLUSTER_BUILD)/%.odb scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(CLUSTER_BUILD)/$*.def -rd out=$@ -rd width=640
 
 # checks of the placed partition
 check-place: $(CLUSTER_BUILD)/place.odb

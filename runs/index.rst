@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for setup and over both
+corners for hold, from the flow's own timer (estimated or global-route parasitics before
+the final stage, extracted after it). Overflow is the global router's total, DRC the
+detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold WNS ps
+     - overflow
+     - DRC count
+     - cell area um2
+     - commit
+   * - 001_cluster_scan_place
+     - wss_cluster
+     - place
+     - +15.6
+     - 0
+     -
+     -
+     -
+     - 5,212.2
+     - c491765
+   * - 002_cluster_clock_tree
+     - wss_cluster
+     - cts
+     - -2.9
+     - -5.9
+     - +4.5
+     -
+     -
+     - 5,950.6
+     - 36bf187
+   * - 003_cluster_global_route
+     - wss_cluster
+     - grt
+     - +10.3
+     - 0
+     - +9.5
+     - 0
+     -
+     - 5,968.9
+     - bc8fe9e
