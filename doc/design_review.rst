@@ -44,8 +44,8 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - high
      - Stage 2 bypasses the R write of the same cycle, and the retire search
        also matches the entry being reserved in that cycle.
-     - pipeline model; ``align``; assertion that every reserved entry retires
-       within a bound
+     - pipeline model; ``align``; the scoreboard's bound on the time until
+       every completion leaves the egress port
    * - R4
      - After power-up or a core reset, D and R hold random or stale counts, so
        a bucket is refused for ever or takes window entries that never
@@ -82,7 +82,8 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - One retire per cycle. The chained retire wins and the head completion
        waits. Chains wait only on the retire port and on completions already
        in the window.
-     - pipeline model; ``align``; assertion of at most one retire per cycle
+     - pipeline model; ``align``; RTL assertion that at most one window
+       entry is selected for retire in a cycle
    * - R8
      - With alternating bumps at 50 um, each rail's bump feeds about
        5,000 um2, and the top alone comes near 2.2% against a 1.55% share.
