@@ -67,6 +67,7 @@ module wss_scoreboard (
   int unsigned strays_on [CLUSTERS];
   int unsigned class_presented [CLUSTERS][4];
   int unsigned class_presented_for [CLUSTERS][4];
+  int unsigned class_stolen_for [CLUSTERS][4];
   longint unsigned last_presented [CLUSTERS];
   longint unsigned longest_gap [CLUSTERS];
   int unsigned resets;
@@ -152,6 +153,7 @@ module wss_scoreboard (
       for (int k = 0; k < 4; k++) begin
         class_presented[c][k] = 0;
         class_presented_for[c][k] = 0;
+        class_stolen_for[c][k] = 0;
       end
     end
     for (int p = 0; p < PROCESSORS; p++) begin
@@ -320,6 +322,7 @@ module wss_scoreboard (
     if (flow % CLUSTERS != cluster) begin
       stolen_on[cluster]++;
       sent_away[flow % CLUSTERS]++;
+      class_stolen_for[flow % CLUSTERS][descriptor[12:11]]++;
     end
     if (cycle - last_presented[cluster] > longest_gap[cluster])
       longest_gap[cluster] = cycle - last_presented[cluster];

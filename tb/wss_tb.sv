@@ -1726,11 +1726,24 @@ module wss_tb;
     configure(1'b1, 6, 20);
     background_traffic();
     cycles(400);
+
+    // every egress stage holds two words when the first reset comes
+    set_egress(8'hFF, NEVER, 0);
+    cycles(100);
     core_reset_mid_traffic(16);
+    set_egress(8'hFF, ALWAYS, 100);
     for (int i = 0; i < 3; i++) begin
       cycles(200 + random_below(300));
       core_reset_mid_traffic(16 + random_below(40));
     end
+
+    // test mode takes the reset pins past their synchronizers; leaving it takes another core reset
+    test_mode = 1'b1;
+    core_reset(16);
+    cycles(20);
+    test_mode = 1'b0;
+    core_reset_mid_traffic(16);
+
     for (int offset = 0; offset < 24; offset++) begin
       core_reset_in_transfer(1'b1, offset);
       core_reset_in_transfer(1'b0, offset);
@@ -1947,6 +1960,79 @@ module wss_tb;
 
   // directed: class priority, batch buffers first, strays and steal control
 
+  // cluster 0 with the given class queue loads sends its batches from the fullest class
+  task automatic steal_from_fullest(input int unsigned queued [4], input int fullest);
+    int unsigned base [4];
+    int unsigned stolen;
+
+    // sixteen class 1 descriptors fill the ports and the dispatcher of cluster 0, whose processors wait
+    configure(1'b0, 4, 1023);
+    u_processors.set_ready(8'h01, NEVER, 0, 1);
+    u_processors.set_ready(8'hFE, ALWAYS, 100, 1);
+    for (int k = 0; k < 16; k++)
+      send(hash_of(0, 1 + 4 * k), 8'd0);
+    wait_intake(200);
+    cycles(20);
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < int'(queued[c]); k++)
+        send(hash_of(0, c + 4 * ((16 + k) % 64)), 8'd0);
+    wait_intake(1000);
+    cycles(20);
+    for (int c = 0; c < 4; c++)
+      base[c] = u_scoreboard.class_stolen_for[0][c];
+
+    // the idle clusters steal while cluster 0 stays above STEAL_HIGH; no more than seven batches
+    // leave, so the fullest queue stays the fullest
+    reg_write(REG_STEAL_HIGH, 32'd32);
+    reg_write(REG_CONTROL, 32'd1);
+    cycles(60);
+    reg_write(REG_CONTROL, 32'd0);
+    reg_write(REG_STEAL_HIGH, 32'd1023);
+    drain(4000);
+    stolen = u_scoreboard.class_stolen_for[0][fullest] - base[fullest];
+    note($sformatf("queues of cluster 0 at %0d, %0d, %0d and %0d: %0d class %0d descriptors stolen",
+                   queued[0], queued[1], queued[2], queued[3], stolen, fullest));
+    if (stolen < 8)
+      fail($sformatf("no full batch left the class %0d queue of cluster 0, which held most descriptors", fullest));
+    for (int c = 0; c < 4; c++)
+      if (c != fullest && u_scoreboard.class_stolen_for[0][c] != base[c])
+        fail($sformatf("%0d class %0d descriptors of cluster 0 were stolen while class %0d held most",
+                       u_scoreboard.class_stolen_for[0][c] - base[c], c, fullest));
+  endtask
+
+  // a load below a STEAL_LOW with bit 7 set is level 1, so cluster 0 raises a request
+  task automatic steal_low_above_127();
+    logic [31:0] requests_before;
+    logic [31:0] requests_after;
+
+    // every waiting request is served first, by cluster 4 as victim while steal is off
+    configure(1'b0, 4, 1023);
+    u_processors.set_ready(8'h10, NEVER, 0, 1);
+    for (int k = 0; k < 100; k++)
+      send(hash_of(4, k), 8'd0);
+    wait_intake(1000);
+    reg_write(REG_STEAL_HIGH, 32'd16);
+    cycles(200);
+    reg_write(REG_STEAL_HIGH, 32'd1023);
+    drain(4000);
+
+    configure(1'b0, 200, 300);
+    u_processors.set_ready(8'h01, NEVER, 0, 1);
+    for (int k = 0; k < 100; k++)
+      send(hash_of(0, k), 8'd0);
+    wait_intake(1000);
+    cycles(10);
+    counter(0, REQUESTS, requests_before);
+    reg_write(REG_CONTROL, 32'd1);
+    cycles(40);
+    reg_write(REG_CONTROL, 32'd0);
+    counter(0, REQUESTS, requests_after);
+    if (requests_after - requests_before != 1)
+      fail($sformatf("cluster 0 with about 88 queued raised %0d steal requests at STEAL_LOW 200, expected 1",
+                     requests_after - requests_before));
+    drain(4000);
+  endtask
+
   task automatic test_directed();
     logic [31:0] value;
     logic [31:0] requests_start [CLUSTERS];
@@ -2082,6 +2168,11 @@ module wss_tb;
     if (value == received)
       fail("no steal from a cluster with 60 queued descriptors once STEAL_HIGH was 16");
     drain(2000);
+
+    // batch source and the load levels at thresholds above 127
+    steal_from_fullest('{100, 0, 30, 0}, 0);
+    steal_from_fullest('{10, 0, 0, 70}, 3);
+    steal_low_above_127();
     audit_counters();
   endtask
 
