@@ -1599,6 +1599,73 @@ module wss_tb;
       fail($sformatf("%s: STATUS %08h after the request fell", what, data));
   endtask
 
+  // Exit1 to Pause, Pause to Exit2 and Exit2 back to Shift or on to Update
+  task automatic pause_and_resume(input bit update);
+    bit sampled;
+    u_jtag.step(1'b0, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(update, 1'b0, sampled);
+  endtask
+
+  // shifts that wait in Pause-DR and Pause-IR, and captures that go straight to Exit1
+  task automatic tap_pauses();
+    bit sampled;
+    logic [3:0] captured;
+    logic [3:0] instruction;
+    logic [31:0] out;
+
+    // IDCODE in two halves
+    u_jtag.shift_ir(IR_IDCODE, captured);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    for (int i = 0; i < 32; i++) begin
+      u_jtag.step(i == 15 || i == 31, 1'b0, sampled);
+      out[i] = sampled;
+      if (i == 15 || i == 31)
+        pause_and_resume(i == 31);
+    end
+    u_jtag.step(1'b0, 1'b0, sampled);
+    if (out != IDCODE)
+      fail($sformatf("IDCODE shifted around Pause-DR reads %08h", out));
+
+    // IDCODE written in two halves from BYPASS
+    u_jtag.shift_ir(IR_BYPASS, captured);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    for (int i = 0; i < 4; i++) begin
+      u_jtag.step(i == 1 || i == 3, IR_IDCODE[i], sampled);
+      instruction[i] = sampled;
+      if (i == 1 || i == 3)
+        pause_and_resume(i == 3);
+    end
+    u_jtag.step(1'b0, 1'b0, sampled);
+    if (instruction != 4'b0001)
+      fail($sformatf("Capture-IR loaded %04b before a shift around Pause-IR", instruction));
+    idcode_check("instruction shifted around Pause-IR");
+
+    // Capture-IR to Exit1-IR updates the captured 0001, which is IDCODE
+    u_jtag.shift_ir(IR_BYPASS, captured);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    idcode_check("Update-IR without a shift");
+
+    // Capture-DR to Exit1-DR leaves the data register as captured
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b1, 1'b0, sampled);
+    u_jtag.step(1'b0, 1'b0, sampled);
+    idcode_check("Update-DR without a shift");
+  endtask
+
   task automatic test_bist();
     logic [3:0] captured;
     logic [63:0] out;
@@ -1622,6 +1689,8 @@ module wss_tb;
     bist_status(status);
     if (status != '0)
       fail($sformatf("BIST_STATUS before any run is %013h", status));
+
+    tap_pauses();
 
     run_bist("first run");
     run_bist("second run");
@@ -1721,6 +1790,30 @@ module wss_tb;
     reg_expect(REG_STEAL_HIGH, 32'h10, $sformatf("%s with a core reset at %0d cycles", write ? "write" : "read", offset));
   endtask
 
+  // a transfer whose address phase comes up to 14 ns after a core reset starts, so that the core
+  // domain's ready can fall in the cycle after the address phase
+  task automatic core_reset_before_transfer(input bit write, input int unsigned delay);
+    logic [31:0] data;
+    logic [31:0] earlier_value;
+    int response;
+    earlier_value = 32'h3B + delay;
+    reg_write(REG_STEAL_HIGH, earlier_value);
+    fork
+      core_reset(16);
+      begin
+        #(real'(delay));
+        u_ahb.transfer(write, write ? REG_STEAL_LOW : REG_STEAL_HIGH, 3'd2, 32'h255 + delay, data, response);
+      end
+    join
+    if (response != OKAY && response != ERROR)
+      fail($sformatf("%s %0d ns into a core reset: %s", write ? "write" : "read", delay, u_ahb.response_name(response)));
+    if (!write && response == OKAY && data != earlier_value)
+      fail($sformatf("read %0d ns into a core reset returned %08h, expected %08h", delay, data, earlier_value));
+    wait_sweep();
+    reg_expect(REG_STEAL_LOW, 32'h4, $sformatf("%s %0d ns into a core reset", write ? "write" : "read", delay));
+    reg_expect(REG_STEAL_HIGH, 32'h10, $sformatf("%s %0d ns into a core reset", write ? "write" : "read", delay));
+  endtask
+
   task automatic test_reset_core();
     startup(1'b1);
     configure(1'b1, 6, 20);
@@ -1748,6 +1841,8 @@ module wss_tb;
       core_reset_in_transfer(1'b1, offset);
       core_reset_in_transfer(1'b0, offset);
     end
+    for (int delay = 0; delay < 15; delay++)
+      core_reset_before_transfer(delay[0], delay);
     drain(20000);
     audit_counters();
   endtask
@@ -1889,6 +1984,10 @@ module wss_tb;
     // trst_n across the BIST request handshake withdraws the request
     for (int offset = 0; offset < 30; offset += 3)
       tap_reset_in_bist(offset);
+
+    // trst_n while the last reads of a run reach the fail flags, about 1,283 cycles after the request
+    tap_reset_in_bist(1283);
+    tap_reset_in_bist(1284);
 
     // Test-Logic-Reset through tms withdraws the request and stops the run
     bist_request(1'b1, previous);
