@@ -5,15 +5,20 @@ source flow/wss_cluster/setup.tcl
 open_block route
 set_propagated_clock [all_clocks]
 
-# filler and decap cells in every gap of the rows
-set tag [kit_flavour_tag [lindex $flavours 0]]
-filler_placement [lmap cell $fill_cells {format %s_ASAP7_75t_%s $cell $tag}]
+# filler and decap cells in every gap of the rows, of each flavour, since a gap takes the
+# implant of its neighbours
+set fillers {}
+foreach flavour $flavours {
+  lappend fillers {*}[lmap cell $fill_cells {format %s_ASAP7_75t_%s $cell [kit_flavour_tag $flavour]}]
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 save_block final
 write_verilog [stage_path final.v]
 
 # extracted parasitics, read for each corner
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef [stage_path final.spef]
 foreach role {slow fast} {
