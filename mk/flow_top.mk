@@ -1,0 +1,92 @@
+# physical flow of the top: the partition is a hardened block, read by its views; each stage
+# saves a database under $(BUILD)/wss_top
+
+TOP := wss_top
+TOP_BUILD := $(BUILD)/$(TOP)
+TOP_RTL ?= $(filter-out rtl/$(CLUSTER).sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+TOP_SDC := $(wildcard constraints/$(TOP).*.sdc)
+TOP_PARTITION_VIEWS ?= $(CLUSTER_VIEWS)
+TOP_VIEWS := $(TOP_PARTITION_VIEWS)/$(CLUSTER).lef $(foreach corner,SS TT FF,$(TOP_PARTITION_VIEWS)/$(CLUSTER)_$(corner).lib)
+TOP_ENV := RTL="$(TOP_RTL)" PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS))
+
+.PHONY: top-synth top-floorplan top-sources top-grid-ir top-place top-image top-check-floorplan top-check-floorplan-fault top-early
+
+# synthesis, the partition a black box from its slow view
+top-synth: $(TOP_BUILD)/reports/synth_summary.txt
+
+$(TOP_BUILD)/synth.hash: $(TOP_PARTITION_VIEWS)/$(CLUSTER).lef FORCE
+	@test -n "$(TOP_RTL)" || { echo "no RTL list: design.json or TOP_RTL"; exit 1; }
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_VIEWS) flow/lib/kit.tcl flow/lib/synth.tcl flow/$(TOP)/setup.tcl constraints/$(TOP).func.sdc)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash $(KIT)/kit.stamp
+	$(call run_stage,$(TOP),synth,$(TOP_ENV) yosys -c flow/lib/synth.tcl)
+
+$(TOP_BUILD)/reports/synth_summary.txt: $(TOP_BUILD)/synth.v flow/lib/synth_timing.tcl flow/lib/stage.tcl
+	$(call run_stage,$(TOP),synth_timing,$(TOP_ENV) $(OPENROAD) flow/lib/synth_timing.tcl)
+	@cat $@
+
+# floorplan: die from the partition outline, partitions, pins, taps and power grid
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/top_bumps.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(TOP_SDC))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash
+	$(call run_stage,$(TOP),floorplan,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/floorplan.tcl)
+	@cat $(TOP_BUILD)/reports/floorplan_summary.txt
+
+# supply sources of signoff: points on the M9 straps under each bump of the floorplan
+top-sources: $(TOP_BUILD)/floorplan.odb scripts/top_power_sources.py
+	python3 scripts/top_power_sources.py $(TOP_BUILD)/floorplan.def --toml signoff/$(TOP).toml --tsv $(TOP_BUILD)/sources.tsv
+
+# drop of the grid alone under the planned current map, which sized the M8 and M9 straps: on the
+# floorplan as it stands, and on a copy whose partition supply pins are cut into pieces, so that
+# the partitions' current enters along their straps as it does through their own grid
+TOP_GRID := $(TOP_BUILD)/grid
+top-grid-ir: $(TOP_BUILD)/floorplan.odb scripts/top_power_sources.py scripts/split_supply_pins.py
+	python3 scripts/top_power_sources.py $(TOP_BUILD)/floorplan.def --tsv $(TOP_BUILD)/sources.tsv
+	$(call run_stage,$(TOP),grid_ir,$(TOP_ENV) SOURCES=$(abspath $(TOP_BUILD)/sources.tsv) $(OPENROAD) flow/$(TOP)/grid_ir.tcl)
+	@mkdir -p $(TOP_GRID)/views $(TOP_GRID)/reports $(TOP_GRID)/logs
+	python3 scripts/split_supply_pins.py $(TOP_PARTITION_VIEWS)/$(CLUSTER).lef $(TOP_GRID)/views/$(CLUSTER).lef
+	@for corner in SS TT FF; do ln -sf $(abspath $(TOP_PARTITION_VIEWS))/$(CLUSTER)_$$corner.lib $(TOP_GRID)/views/; done
+	@ln -sf $(abspath $(TOP_BUILD))/synth.v $(TOP_GRID)/synth.v
+	$(call run_stage,$(TOP),grid_floorplan,$(TOP_ENV) PARTITION_VIEWS=$(abspath $(TOP_GRID))/views BLOCK_BUILD=$(abspath $(TOP_GRID)) $(OPENROAD) flow/$(TOP)/floorplan.tcl)
+	python3 scripts/top_power_sources.py $(TOP_GRID)/floorplan.def --tsv $(TOP_GRID)/sources.tsv
+	$(call run_stage,$(TOP),grid_ir_spread,$(TOP_ENV) BLOCK_BUILD=$(abspath $(TOP_GRID)) SOURCES=$(abspath $(TOP_GRID)/sources.tsv) $(OPENROAD) flow/$(TOP)/grid_ir.tcl)
+	@echo "as the partition's abstract stands:"; grep "grid drop" $(TOP_BUILD)/logs/grid_ir.log
+	@echo "with the partitions' current spread along their supply pins:"; grep "grid drop" $(TOP_BUILD)/logs/grid_ir_spread.log
+
+# placement: port buffers, timing-driven global placement, repair and legal placement
+top-place: $(TOP_BUILD)/place.odb
+
+$(TOP_BUILD)/place.hash: $(TOP_BUILD)/floorplan.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/place.tcl flow/$(TOP)/setup.tcl $(TOP_SDC))
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
+	$(call run_stage,$(TOP),place,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
+	@cat $(TOP_BUILD)/reports/place_summary.txt
+
+# layout picture of the placed top
+top-image: $(TOP_BUILD)/reports/place.png
+
+$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(TOP_BUILD)/place.def -rd out=$@ -rd width=800
+
+# floorplan rules of the top, and a faulty case that the check must refuse
+top-check-floorplan: $(TOP_BUILD)/floorplan.odb
+	python3 scripts/check_top_floorplan.py --db $<
+
+top-check-floorplan-fault: $(TOP_BUILD)/floorplan.odb
+	$(call run_stage,$(TOP),floorplan_fault,FAULT_INPUT=$(abspath $<) FAULT_OUTPUT=$(abspath $(TOP_BUILD)/fault.odb) $(OPENROAD) tests/cases/top_floorplan_fault.tcl)
+	@if python3 scripts/check_top_floorplan.py --db $(TOP_BUILD)/fault.odb --setup tests/cases/top_floorplan_fault_setup.tcl \
+	    > $(TOP_BUILD)/reports/floorplan_fault.txt; then \
+	  echo "check_top_floorplan.py passed a faulty floorplan"; exit 1; fi
+	@for expected in "aspect ratio" "between u_cluster_0 and u_cluster_1 exceeds" "u_cluster_5 is R0" \
+	    "pp_desc_data\[2047\] is on the north edge" "max_routing_layer M8"; do \
+	  grep -q "$$expected" $(TOP_BUILD)/reports/floorplan_fault.txt \
+	    || { cat $(TOP_BUILD)/reports/floorplan_fault.txt; echo "fault not reported: $$expected"; exit 1; }; done
+	@echo "check_top_floorplan.py refused the faulty floorplan as expected"
+
+# constraints and taps of the top before routing, on its synthesized netlist
+top-early: $(TOP_BUILD)/synth.v kit
+	signoff run signoff/$(TOP).toml --early $< -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(TOP).early
