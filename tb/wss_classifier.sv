@@ -32,10 +32,13 @@ module wss_classifier (
     errors = 0;
   end
 
+  // ids start from a base of the seed, so that the high id bits of the payload, which the
+  // completion data carries, are set in some runs; every run stays below 65,536 descriptors
   function automatic void seed(input int unsigned value);
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(value) << 20) ^ 64'h0C1A55;
     if (random_state == 0)
       random_state = 1;
+    next_id = ((value * 32'h6B43) & 32'h2FFFF) | 32'h1;
   endfunction
 
   function automatic int unsigned random_below(input int unsigned limit);

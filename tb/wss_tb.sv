@@ -51,6 +51,9 @@ module wss_tb;
   localparam int STEAL_LIMIT = 12;
   localparam int UNCONTENDED_STEAL = 10;
   localparam int SWEEP_LIMIT = 160;
+  // 1,280 March C- operations, the handshake and the flush, give or take one STATUS read of about 20 cycles
+  localparam int BIST_LOW = 1260;
+  localparam int BIST_HIGH = 1340;
   localparam int GOAL_PER_KCYCLE = 995;
 
   // clocks and resets
@@ -1556,6 +1559,8 @@ module wss_tb;
     bit previous;
     bit running_seen;
     longint unsigned started;
+    longint unsigned running_from;
+    longint unsigned running_time;
     int polls;
 
     bist_request(1'b1, previous);
@@ -1564,6 +1569,23 @@ module wss_tb;
     started = now();
     reg_read(REG_STATUS, data);
     running_seen = data[8];
+
+    // STATUS is read without pause, from the first read that shows BIST running to the first
+    // that shows it done
+    running_from = running_seen ? now() : 0;
+    for (int n = 0; n < 200 && !data[9]; n++) begin
+      reg_read(REG_STATUS, data);
+      if (data[8] && running_from == 0)
+        running_from = now();
+    end
+    running_time = now() - running_from;
+    note($sformatf("%s: STATUS showed BIST running for about %0d core cycles", what, running_time));
+    if (running_from == 0 || !data[9])
+      fail($sformatf("%s: STATUS did not show BIST running and then done", what));
+    else if (running_time < BIST_LOW || running_time > BIST_HIGH)
+      fail($sformatf("%s: BIST ran for about %0d cycles, March C- over 128 addresses takes %0d to %0d",
+                     what, running_time, BIST_LOW, BIST_HIGH));
+    running_seen |= running_from != 0;
     polls = 0;
     status = '0;
     while (!status[0] && polls < 12) begin
@@ -2151,6 +2173,14 @@ module wss_tb;
     u_processors.stray[31] = 1'b1;
     cycles(40);
     u_processors.stray[22] = 1'b1;
+    cycles(40);
+
+    // two and four ports of one cluster drop in the same cycle
+    u_processors.stray[1] = 1'b1;
+    u_processors.stray[2] = 1'b1;
+    cycles(40);
+    for (int p = 4; p < 8; p++)
+      u_processors.stray[p] = 1'b1;
     cycles(40);
 
     // class 0 goes ahead of class 3 that arrived first; no cluster is a victim meanwhile
