@@ -83,7 +83,7 @@
    "+test=align +seed=4",
    "+test=backpressure +seed=5",
    "+test=registers +seed=6",
-   "+test=bist +seed=7",
+   "+test=bist +seed=7 +sram_defect",
    "+test=reset_core +seed=8",
    "+test=reset_fabric +seed=9",
    "+test=reset_tap +seed=10",

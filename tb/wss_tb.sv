@@ -195,6 +195,7 @@ module wss_tb;
   );
 
   string test_name;
+  bit sram_defect;
   int cluster_count;
   int unsigned seed;
   int unsigned errors;
@@ -257,6 +258,7 @@ module wss_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    sram_defect = $test$plusargs("sram_defect");
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
     core_high = real'(int'(core_period * 500.0)) / 1000.0;
@@ -1561,6 +1563,7 @@ module wss_tb;
     longint unsigned started;
     longint unsigned running_from;
     longint unsigned running_time;
+    logic [47:0] expected_fail;
     int polls;
 
     bist_request(1'b1, previous);
@@ -1599,14 +1602,15 @@ module wss_tb;
       fail($sformatf("%s: BIST did not finish", what));
     if (status[1])
       fail($sformatf("%s: BIST reports done and running together", what));
-    if (status[49:2] != '0)
-      fail($sformatf("%s: BIST failed SRAMs %012h", what, status[49:2]));
+    expected_fail = sram_defect ? '1 : '0;
+    if (status[49:2] != expected_fail)
+      fail($sformatf("%s: BIST failed SRAMs %012h, expected %012h", what, status[49:2], expected_fail));
     if (!running_seen)
       fail($sformatf("%s: STATUS never showed BIST running", what));
     reg_read(REG_STATUS, data);
-    if (data[10:8] != 3'b010)
+    if (data[10:8] != {sram_defect, 2'b10})
       fail($sformatf("%s: STATUS after BIST is %08h", what, data));
-    reg_expect(REG_BIST_FAIL, 32'h0, what);
+    reg_expect(REG_BIST_FAIL, sram_defect ? 32'hFF : 32'h0, what);
 
     // the request must fall before the next run; done clears then
     bist_request(1'b0, previous);
@@ -1619,6 +1623,9 @@ module wss_tb;
     reg_read(REG_STATUS, data);
     if (data[10:8] != 3'b000)
       fail($sformatf("%s: STATUS %08h after the request fell", what, data));
+    if (status[49:2] != '0)
+      fail($sformatf("%s: BIST_STATUS keeps fail flags %012h after the request fell", what, status[49:2]));
+    reg_expect(REG_BIST_FAIL, 32'h0, $sformatf("%s, after the request fell", what));
   endtask
 
   // Exit1 to Pause, Pause to Exit2 and Exit2 back to Shift or on to Update
