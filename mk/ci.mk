@@ -1,6 +1,6 @@
 # steps of continuous integration; each one passes or fails on its own
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-lock-cluster ci-lock-top ci-model-tests ci-place ci-early-cluster ci-early-top ci-floorplan
+CI_STEPS := ci-lock-cluster ci-lock-top ci-model-tests ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt
 
 .PHONY: ci $(CI_STEPS)
 ci:
