@@ -628,16 +628,22 @@ module wss_tb;
                    u_scoreboard.accepted, received_total, u_scoreboard.early_moves));
   endtask
 
+  // a thief that received a descriptor has a steal time of at least the uncontended one
   task automatic print_steal_counters();
     logic [31:0] refused;
     logic [31:0] requests;
     logic [31:0] longest;
+    logic [31:0] received;
     for (int c = 0; c < cluster_count; c++) begin
       counter(c, REFUSED, refused);
       counter(c, REQUESTS, requests);
       counter(c, STEAL_TIME, longest);
+      counter(c, RECEIVED, received);
       note($sformatf("cluster %0d: presented %0d, stolen %0d, refused issues %0d, steal requests %0d, longest steal %0d cycles",
                      c, u_scoreboard.presented_on[c], u_scoreboard.stolen_on[c], refused, requests, longest));
+      if (received != 0 && longest < UNCONTENDED_STEAL)
+        fail($sformatf("cluster %0d received %0d descriptors in batches, but its longest steal reads %0d cycles",
+                       c, received, longest));
     end
   endtask
 
