@@ -85,3 +85,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the DFFHQN flops after the floorplan, and four chains ordered by placement are stitched after global placement; each scan_out is driven by its chain's last flop in place of the RTL's constant 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition takes its core reset already synchronized from the top, so it has no reset bypass for test_mode to select; the port is kept so that every partition has the same test ports as the top's scan plan"

@@ -406,9 +406,10 @@ proc scan_stitch_chains {chains edge {synchronizers {^(.*sync)\.stage\[}}} {
       error "scan: no port for chain $index"
     }
 
-    # scan input buffer to the first flop
-    set in_net [odb::dbNet_create $block "scan_in_chain\[$index\]"]
-    scan_port_buffer "scan_in_buffer\[$index\]" $buffer_master $supplies [$in_port getNet] $in_net $in_port
+    # scan input buffer to the first flop; new names carry no brackets, which the netlist and
+    # parasitics writers would take for bus bits
+    set in_net [odb::dbNet_create $block scan_in_chain_$index]
+    scan_port_buffer scan_in_buffer_$index $buffer_master $supplies [$in_port getNet] $in_net $in_port
     set previous $in_net
     foreach flop $flops {
       set si [$flop findITerm SI]
@@ -417,15 +418,19 @@ proc scan_stitch_chains {chains edge {synchronizers {^(.*sync)\.stage\[}}} {
       set previous [[$flop findITerm QN] getNet]
     }
 
-    # scan output off its tie, onto a buffer from the last flop
+    # Scan output off its tie, onto a buffer from the last flop. A tie net that keeps the port's
+    # name and still drives another port is renamed, or the netlist would read it as the port.
     set old [$out_port getNet]
     $out_port disconnect
     if {$old ne "NULL"} {
+      if {[$old getName] eq [$out_port getName]} {
+        $old rename scan_out_constant_$index
+      }
       scan_remove_dead $old
     }
-    set out_net [odb::dbNet_create $block "scan_out_chain\[$index\]"]
+    set out_net [odb::dbNet_create $block scan_out_chain_$index]
     $out_port connect $out_net
-    scan_port_buffer "scan_out_buffer\[$index\]" $buffer_master $supplies $previous $out_net $out_port
+    scan_port_buffer scan_out_buffer_$index $buffer_master $supplies $previous $out_net $out_port
     puts [format "scan: chain %d on %s, %d flops, %s to %s" $index $clock [llength $flops] \
       [scan_plain_name [$first getName]] [scan_plain_name [$last getName]]]
   }
