@@ -1,0 +1,225 @@
+Bench coverage and mutants
+==========================
+
+The testbench drives ``wss_top`` through its ports in twelve runs. The partition level
+(``wss_cluster``) takes the same runs through the top, which holds it eight times. Every
+figure below comes from ``signoff run`` (version 1.6d) with ``--only coverage`` or
+``--only mutants`` on ``signoff/wss_cluster.toml`` or ``signoff/wss_top.toml``, at the
+commit named in each table.
+
+Coverage
+--------
+
+At the start both levels were above the 90% bar. The points left open were a BIST run
+withdrawn while its last reads flush, a core reset in test mode, a BIST compare mismatch,
+the steal timer at its limit and, at the top only, the TAP's pause states, captures that go
+straight to Exit1, and a register transfer whose address phase is taken in the last hclk
+cycle before the core domain's ready falls. Stimulus was added for all of them except two
+points that no input reaches:
+
+* the steal timer saturates only after 2^32 - 1 cycles of one steal, and
+* ``wss_bist_control`` has no fourth phase code, so its ``default`` item is never taken.
+
+These two need ``[[coverage.exclude]]`` entries in the signoff configurations, which do not
+hold them yet. The last column was measured at 0df167b with the entries added to a copy of
+each configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - figure
+     - before (commit)
+     - after (commit)
+     - after, with the two exclusions
+   * - wss_cluster
+     - lines
+     - 99.46% (732 of 736), 1143895
+     - 100% (736 of 736), 34850dc
+     - 100% (734 of 734)
+   * - wss_cluster
+     - branches
+     - 98.82% (335 of 339), 1143895
+     - 99.71% (338 of 339), 34850dc
+     - 100% (337 of 337)
+   * - wss_top
+     - lines
+     - 98.95% (1,128 of 1,140), 94fb2de
+     - 99.91% (1,139 of 1,140), 0df167b
+     - 100% (1,137 of 1,137)
+   * - wss_top
+     - branches
+     - 96.18% (528 of 549), 94fb2de
+     - 99.64% (547 of 549), 0df167b
+     - 100% (546 of 546)
+
+The top was first measured at 94fb2de, because its configuration did not exist before.
+
+The stimulus added for coverage:
+
+* ``bist``: an IDCODE shift and an instruction shift that wait in Pause-DR and Pause-IR
+  between halves, and Capture-IR and Capture-DR that go straight to Exit1. The shifted
+  IDCODE, the captured 0001 and the instruction that results are checked.
+* ``reset_tap``: ``trst_n`` 1,283 and 1,284 cycles after the BIST request, which lands in the
+  four flush cycles at the end of the run.
+* ``reset_core``: a core reset with ``test_mode`` high, then one with it low, and fifteen
+  register transfers whose address phase comes 0 to 14 ns after a core reset starts. Each
+  must end OKAY or ERROR, a read that ends OKAY must return the value from before the reset,
+  and no write may land.
+* ``bist``: the memory model takes ``+sram_defect``, which makes bit 20 of address 127 read 1
+  in every SRAM. The run expects all 48 fail flags in BIST_STATUS, STATUS[10] and BIST_FAIL
+  of 0xFF, and all of them cleared once the request falls. Traffic of that run never reaches
+  a queue's last address, and the flow-order tables leave bit 20 unused.
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, seed
+     - commit
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - survivors
+   * - wss_cluster, 1
+     - 1143895
+     - 26 of 30
+     - 18 of 20
+     - 6
+   * - wss_cluster, 1
+     - 94fb2de
+     - 29 of 30
+     - 19 of 20
+     - 2
+   * - wss_cluster, 1
+     - 34850dc
+     - 29 of 30
+     - 19 of 20
+     - 2
+   * - wss_cluster, 2
+     - 7dfbb26
+     - 26 of 30
+     - 20 of 20
+     - 4
+   * - wss_cluster, 2
+     - 0df167b
+     - 30 of 30
+     - 20 of 20
+     - 0
+   * - wss_top, 1
+     - 0df167b
+     - 25 of 30
+     - 17 of 20
+     - 8
+   * - wss_top, 1
+     - 34850dc
+     - 26 of 30
+     - 18 of 20
+     - 6
+
+Survivors of the first draw and what catches them now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+   * - ``wss_queues.sv:132``, the compare of classes 0 and 1 inverted
+     - ``directed``: cluster 0 holds 100 class 0, 4 class 1 and 30 class 2 descriptors behind
+       its stalled processors while the idle clusters steal. Every stolen descriptor must be
+       of class 0, and at least one full batch must leave.
+   * - ``wss_queues.sv:141``, bit 6 of the lower pair's count inverted
+     - ``directed``: the same with 10 class 0 and 70 class 3 descriptors, where every stolen
+       descriptor must be of class 3.
+   * - ``wss_queues.sv:118``, bit 7 of STEAL_LOW stuck at 0
+     - ``directed``: with STEAL_LOW at 200 and about 88 descriptors queued, cluster 0 must
+       raise exactly one steal request (counter 5). Waiting requests are first served by
+       another victim with steal off, so that none is outstanding.
+   * - ``wss_output_buffer.sv:39``, the reset of the egress write pointer lost
+     - ``reset_core``: every egress port stops for 100 cycles before the first core reset,
+       so every egress stage holds two words when it comes. A word left behind shows as
+       ``egr_valid`` before the first descriptor after the reset.
+   * - a constant bit of ``u_retire.free_list``'s reset value
+     - none. It is the reset value of entry 23, which is dead: the list starts with 23
+       entries in slots 0 to 22 and its write pointer at 23, and a slot is read only after
+       it has been written.
+   * - ``wss_dispatch.sv:161``, ``batch_complete[fill_buffer]`` stuck at 0
+     - none. A buffer is marked complete only together with or after a write into it, and
+       is cleared together with its count, so the fill buffer never reads complete with a
+       count of zero and the term never decides ``batch_buffer_free``.
+
+The second draw left four survivors at 7dfbb26, now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+   * - ``wss_status.sv:61``, bit 1 of counter 6's step left out of its enable
+     - ``directed``: strays on two and on four ports of one cluster in the same cycle, then
+       counter 6 against the strays sent.
+   * - ``wss_cluster.sv:108``, ``bist_fail[2]`` stuck at 0
+     - ``bist`` with ``+sram_defect``, which expects every fail flag.
+   * - ``wss_bist_engine.sv:96``, bit 3 of the descending address stuck at 0
+     - ``bist``: STATUS is read without pause during the run, and the time from running to
+       done must be 1,260 to 1,340 cycles (1,280 March C- operations, the handshake and the
+       flush, give or take one read). Measured: 1,296 and 1,297 cycles; with this fault
+       planted, 1,037.
+   * - ``wss_retire.sv:197``, bit 27 of head queue entry 1 stuck at 0
+     - every run: descriptor ids now start from a base of the seed, so that the high id
+       bits, which the completion data carries in bits 26 to 36, are set in some runs. Before,
+       ids started at 1 in every run, so these bits were seldom set.
+
+At the top, mutants are drawn in single instances (``u_cluster_3`` and not every cluster),
+so a scenario on cluster 0 alone does not reach them. The first top draw missed the bar for
+all modules by one. Two of its survivors took cluster 3's steal time away
+(``sample_valid`` and ``measuring`` of ``wss_steal_request``); every run that prints the steal
+counters now requires a thief that received descriptors to read at least the uncontended
+10 cycles in counter 7. The others are left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``u_cluster_4``, bit 25 of counter 1 stuck at 0
+     - needs 2^25 completions on one egress port
+   * - ``u_cluster_7``, reset value of ``queued_total`` 1
+     - the load level reads 1 and not 0 for the first cycle after reset, while the sweep
+       holds back every request; both levels are thief levels
+   * - ``u_regfile.u_req_sync``, output taken from the first stage
+     - the request is seen one core cycle earlier, well inside the hclk round trip
+   * - ``u_cluster_2``, completion arbiter pointer reset to 4
+     - changes only which source retires first after a reset; order between flows is free
+   * - ``u_cluster_7``, class 1 refusal key captured while blocked
+     - reachable: a refused class 1 issue on cluster 7 with other classes issuing behind it.
+       The refusal case of the ``refuse`` run is on cluster 0, class 0 only.
+   * - ``u_cluster_1``, wrong class in the first pick's wait of a batch
+     - reachable: the victim's fullest class head still loading when the grant comes, which
+       would turn the grant into an empty reply. No run checks for that empty reply.
+
+Every new check was also seen to fail on its fault planted by hand in a copy of the RTL
+outside the repository: both fullest-queue faults, the STEAL_LOW bit, the egress write
+pointer, Exit2-DR leading back to Pause-DR, an ERROR from the START state without its second
+cycle, counter 6's enable, BIST_FAIL bit 2, the BIST address, the head entry bit and the
+steal time sample.
+
+Run time
+--------
+
+``make sim`` at 34850dc ran the twelve runs in 18.8 s together (15.8 s at 0df167b), against
+the 40 s limit, on a machine shared with other jobs (load average near 19). The longest run
+is ``reset_tap`` at about 4 s and 27,500 cycles (30.5 us), below the 40 us watchdog.
+
+Unchecked
+---------
+
+The two surviving mutants of the partition are equivalent to the design on every reachable
+state, but the proof gives up after eight time frames. Of the top's survivors, the refusal
+key of a class other than 0 and an empty reply to a grant that came while the head was
+loading are reachable and not yet tested. The defect plant covers one address and one bit
+of every SRAM; a defect in one SRAM alone, which would show that the flags do not mix, is
+not planted. The planted BIST and reset timings (the flush window and the address phase
+behind a core reset) depend on the current synchronizer depths; a change there leaves the
+runs passing but may leave those points uncovered again.
