@@ -49,3 +49,13 @@ detailed router's count.
      -
      - 5,968.9
      - bc8fe9e
+   * - 005_top_grid_ir
+     - wss_top
+     - floorplan, grid alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - cbd30ec
