@@ -9,7 +9,7 @@ TOP_PARTITION_VIEWS ?= $(CLUSTER_VIEWS)
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/$(CLUSTER).lef $(foreach corner,SS TT FF,$(TOP_PARTITION_VIEWS)/$(CLUSTER)_$(corner).lib)
 TOP_ENV := RTL="$(TOP_RTL)" PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS))
 
-.PHONY: top-synth top-floorplan top-sources top-grid-ir top-place top-image top-check-floorplan top-check-floorplan-fault top-early
+.PHONY: top-synth top-floorplan top-sources top-grid-ir top-place top-cts top-image top-check-floorplan top-check-floorplan-fault top-early
 
 # synthesis, the partition a black box from its slow view
 top-synth: $(TOP_BUILD)/reports/synth_summary.txt
@@ -66,11 +66,22 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 	$(call run_stage,$(TOP),place,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
 	@cat $(TOP_BUILD)/reports/place_summary.txt
 
+# clock tree from the west pin along the spine, the partitions' clock pins on buffers of their own
+top-cts: $(TOP_BUILD)/cts.odb
+
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl $(TOP_SDC))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
+	$(call run_stage,$(TOP),cts,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/clock.tcl)
+	@cat $(TOP_BUILD)/reports/cts_summary.txt
+
 # layout picture of the placed top
 top-image: $(TOP_BUILD)/reports/place.png
 
-$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb scripts/layout_image.py
-	klayout -zz -r scripts/layout_image.py -rd def_file=$(TOP_BUILD)/place.def -rd out=$@ -rd width=800
+$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb flow/$(TOP)/image.tcl
+	BLOCK_BUILD=$(abspath $(TOP_BUILD)) IMAGE=$(abspath $@) IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/$(TOP)/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
 # floorplan rules of the top, and a faulty case that the check must refuse
 top-check-floorplan: $(TOP_BUILD)/floorplan.odb

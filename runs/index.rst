@@ -59,3 +59,13 @@ detailed router's count.
      -
      -
      - cbd30ec
+   * - 006_top_place
+     - wss_top
+     - place
+     - +56.9
+     - 0
+     - +7.6
+     -
+     -
+     - 4,053.3
+     - 7012318
