@@ -59,7 +59,7 @@ detailed router's count.
      -
      -
      - cbd30ec
-   * - 006_top_place
+   * - 007_top_place
      - wss_top
      - place
      - +56.9
