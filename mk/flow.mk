@@ -29,7 +29,7 @@ define run_stage
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
 endef
 
-.PHONY: FORCE kit synth floorplan place cts grt route route_repair final gds views image check-place check-floorplan check-floorplan-fault ci-place ci-floorplan ci-early-cluster
+.PHONY: FORCE kit synth floorplan place cts grt route final gds views image check-place check-floorplan check-floorplan-fault ci-place ci-floorplan ci-early-cluster
 FORCE:
 
 # kit: unpacked liberty, and the SRAM view without internal power for signoff's power check
@@ -111,22 +111,15 @@ $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/route.hash
 	$(call run_stage,$(CLUSTER),route,ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(CLUSTER)/detail_route.tcl)
 	@grep -E "DRT-0199|Number of violations" $(CLUSTER_BUILD)/logs/route.log | tail -n 2
 
-route_repair: $(CLUSTER_BUILD)/route_repair.odb
-
-$(CLUSTER_BUILD)/route_repair.hash: $(CLUSTER_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/route_repair.tcl $(CLUSTER_SDC))
-
-$(CLUSTER_BUILD)/route_repair.odb: $(CLUSTER_BUILD)/route_repair.hash
-	$(call run_stage,$(CLUSTER),route_repair,ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(CLUSTER)/route_repair.tcl)
-	@cat $(CLUSTER_BUILD)/reports/route_summary.txt
-
 final: $(CLUSTER_BUILD)/final.odb
 
-$(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route_repair.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl $(CLUSTER_SDC))
+$(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_hold.tcl $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.hash
 	$(call run_stage,$(CLUSTER),final,$(OPENROAD) flow/$(CLUSTER)/final.tcl)
+	$(call run_stage,$(CLUSTER),final_hold,$(OPENROAD) flow/$(CLUSTER)/final_hold.tcl)
+	@grep "^final hold" $(CLUSTER_BUILD)/logs/final_hold.log | head -n 1
 	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
 
 # GDS streamed by KLayout from the final DEF and the cells' GDS. The SRAM has no layout in the

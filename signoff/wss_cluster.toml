@@ -90,3 +90,8 @@ reason = "Scan flops replace the DFFHQN flops after the floorplan, and four chai
 what = "unread_input"
 names = ["test_mode"]
 reason = "The partition takes its core reset already synchronized from the top, so it has no reset bypass for test_mode to select; the port is kept so that every partition has the same test ports as the top's scan plan"
+
+[[allow]]
+what = "constant_output"
+names = ["stl_bout_tag[24]"]
+reason = "The top bit of the tag's 6-bit window index, which stays 0 while the reorder window has 24 entries; the tag keeps the width for windows of up to 48 entries"

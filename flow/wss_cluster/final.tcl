@@ -2,7 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/wss_cluster/setup.tcl
 
-open_block route_repair
+open_block route
 set_propagated_clock [all_clocks]
 
 # filler and decap cells in every gap of the rows, of each flavour, since a gap takes the
