@@ -6,6 +6,7 @@ open_block place
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # The tree builder would give the SRAM clock pins a macro tree of their own, clocked well before
 # the flops around them. They are taken off the clock before the tree and hung on the register
@@ -76,6 +77,7 @@ foreach net [$block getNets] {
   }
 }
 set hung {}
+set hung_leaves {}
 foreach iterm $sram_clock_pins {
   lassign [pin_center $iterm] x y
   set best ""
@@ -88,8 +90,16 @@ foreach iterm $sram_clock_pins {
     }
   }
   $iterm connect $best
+  dict set hung_leaves [$best getName] $best
   lappend hung [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+
+# Each SRAM adds two clock pins and a wire to its west edge, which took its leaf over the
+# clock slew limit at the typical corner with a BUFx8, so those leaves get the largest buffer.
+set largest_buffer [$db findMaster BUFx[lindex $clock_buffer_sizes end]_ASAP7_75t_$tag]
+dict for {name net} $hung_leaves {
+  [[net_driver $net] getInst] swapMaster $largest_buffer
 }
 estimate_parasitics -placement
 
