@@ -69,3 +69,13 @@ detailed router's count.
      -
      - 4,053.3
      - 7012318
+   * - 008_top_clock_tree
+     - wss_top
+     - cts, failed in repair
+     - -752
+     -
+     - -870
+     -
+     -
+     -
+     - 4fc4697

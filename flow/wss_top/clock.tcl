@@ -26,15 +26,20 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
+# each partition's buffer beside its clock pin, and repeaters on the run from the root along the spine
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set hung {}
 foreach entry $partition_clock_pins {
   lassign $entry iterm net
   $iterm connect $net
   set name [[$iterm getInst] getName]
+  set pin [$iterm getBBox]
+  set location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]]
   insert_buffer -net [$net getName] -load_pins [list $name/core_clk] -buffer_cell BUFx12_ASAP7_75t_$tag \
-    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    -location $location -buffer_name ${name}_clock_buffer -net_name ${name}_clock
   lappend hung "$name/core_clk behind ${name}_clock_buffer"
 }
+repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
@@ -42,6 +47,8 @@ estimate_parasitics -placement
 # constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $sdc_flow
+set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == core_clk"]
+report_clock_arrival core_clk [stage_path reports/cts_tree_arrival.txt] {core_clk scan_en test_mode} $partition_clocks $hung
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
@@ -51,8 +58,7 @@ global_connect
 estimate_parasitics -placement
 
 report_clock_skew > [stage_path reports/cts_skew.txt]
-report_clock_arrival core_clk [stage_path reports/cts_arrival.txt] {core_clk scan_en test_mode} \
-  [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == core_clk"] $hung
+report_clock_arrival core_clk [stage_path reports/cts_arrival.txt] {core_clk scan_en test_mode} $partition_clocks $hung
 report_paths_by_unit [stage_path reports/cts_paths.txt]
 report_stage cts
 save_block cts
