@@ -30,7 +30,7 @@ buffers were left without parasitics. The same names also hid a second fault: th
 that fed ``scan_out[0]`` kept the port's name after the port was moved to its chain, and it
 still drove ``stl_bout_tag[24]``. The written netlist then read
 ``assign stl_bout_tag[24] = scan_out[0]``, which made that output follow the chain and gave
-the tie and the chain buffer one net. Signoff found all three symptoms (run 005).
+the tie and the chain buffer one net. Signoff found all three symptoms (run 009).
 
 The scan step now names these objects ``scan_in_buffer_0``, ``scan_in_chain_0`` and so on,
 and renames a tie net that keeps a scan output's name to ``scan_out_constant_N``. The routed

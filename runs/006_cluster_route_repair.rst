@@ -23,7 +23,6 @@ counted the old routing against the new:
        Completing 40% with 475590 violations.
 
 The run was stopped after ten minutes and the stage was taken out of the flow. The final
-database is built from the detailed route of run 004 without it, so the hold misses on the
-scan inputs stand (run 007). A later attempt must find the split nets by their new buffer's
-input pin, or repair hold with more margin at global route so that no change is needed after
-detailed routing.
+database is built from the detailed route of run 004 without it, and the last hold miss was
+mended by flavour swaps that keep every wire (run 010). A later attempt at buffering after
+detailed routing must find the split nets by their new buffer's input pin.

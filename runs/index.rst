@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner for setup and over both
 corners for hold, from the flow's own timer (estimated or global-route parasitics before
-the final stage, extracted after it). Overflow is the global router's total, DRC the
-detailed router's count.
+the final stage, extracted after it); a signoff row gives signoff's own slack. Overflow is
+the global router's total, DRC the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +79,43 @@ detailed router's count.
      -
      -
      - 4fc4697
+   * - 004_cluster_detail_route
+     - wss_cluster
+     - final
+     - +12.9
+     - 0
+     - -28.1
+     - 0
+     - 0
+     - 5,968.9
+     - 013ccf0
+   * - 006_cluster_route_repair
+     - wss_cluster
+     - route repair, stopped
+     - +12.9
+     - 0
+     - -6.7
+     -
+     - 475,590 at 40%
+     - 5,968.9
+     - 5e7fe08
+   * - 009_cluster_signoff_first
+     - wss_cluster
+     - signoff
+     - +6.8
+     - 0
+     - -4.5
+     - 0
+     - 0
+     - 5,968.9
+     - 5e7fe08
+   * - 010_cluster_final_signoff
+     - wss_cluster
+     - signoff
+     - +6.8
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 5,968.9
+     - 92c1cb3
