@@ -50,7 +50,11 @@ What stays open:
 - Clock slew at the typical corner, 76.6 ps against 60 ps on 34 flops. They share the six
   leaves that also carry the SRAM clock pins. Tried on this routed database, BUFx8 in SLVT
   on those leaves read 70.6 ps and BUFx12 in SLVT 57.4 ps. The tree now gives those leaves
-  a BUFx12 of its own flavour (LVT), which is not yet measured after routing.
+  a BUFx12 of its own flavour (LVT). A rebuild from the placement of this run with that tree
+  reached global route (WNS +10.4 ps, hold +10.0 ps, no overflow), where the typical-corner
+  slew with placement estimates read 55.7 ps and no pin over 60, against 73.7 ps and 34 pins
+  for this database by the same measure. Its detailed route was stopped unfinished, so the
+  fix is not shown after routing or by signoff.
 - IR drop of 0.54% (VDD) and 0.56% (VSS) against the partition's 0.40%, at 20.8 mW, worst in
   the channel between the first two SRAMs. The grid needs denser or wider M5 and M6 straps
   over the SRAM row, which takes a new floorplan.
@@ -59,4 +63,6 @@ What stays open:
   with the synthesized netlist as with the routed one, so the layout is not the cause.
 
 The hold swaps left setup unchanged at +6.8 ps. The views for the top were written again
-from this database.
+from this database. On it, ``make scan-sim`` flushed 256 bits through each of the four chains
+without an error (``SCAN SHIFT PASS``), and ``make xcheck`` on its netlist found all 10
+control outputs known for 400 cycles after reset (``XCHECK PASS``).
