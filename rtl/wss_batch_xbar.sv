@@ -3,6 +3,7 @@ module wss_batch_xbar
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              check_en,
   input  logic                              scan_en,
 
   input  logic [CLUSTERS-1:0][HOME_W-1:0]   route,
@@ -74,7 +75,7 @@ module wss_batch_xbar
 
     // beats of one batch come in consecutive cycles
     always_ff @(posedge clk) begin
-      if (rst_n & batch_open[v])
+      if (check_en & rst_n & batch_open[v])
         assert (bout_valid[v]);
     end
   end
@@ -145,7 +146,7 @@ module wss_batch_xbar
 
     // one victim per thief at a time
     always_ff @(posedge clk) begin
-      if (rst_n)
+      if (check_en & rst_n)
         assert ((select & (select - CLUSTERS'(1))) == '0);
     end
   end

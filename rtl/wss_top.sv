@@ -154,9 +154,12 @@ module wss_top
     .thief_done      (thief_done)
   );
 
+  // the checks wait for the reset pin, since the synchronized reset reaches the crossbar
+  // three cycles after it and a simulation may start from any state
   wss_batch_xbar u_batch_xbar (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .check_en    (core_rst_n),
     .scan_en     (scan_en),
     .route       (stl_grant_thief),
     .bout_valid  (stl_bout_valid),
