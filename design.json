@@ -93,7 +93,8 @@
  "spec": "doc/interface.rst",
  "model": "model/wss_model.py",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "wss_cluster"
  ],
  "platform": "asap7",
  "flow": {

@@ -43,8 +43,11 @@ view is typical only, so every figure through an SRAM pin is an estimate.
 ## Status
 
 RTL is not yet frozen, and nothing is signed off. The partition is routed and
-has had a whole sign-off run: 24 of its checks pass, and `gatesim`, `ir` and
-`clocks` stay open with their figures in `signoff/pending`. The top is synthesized
+has had a whole sign-off run: 24 of its checks passed, and `gatesim`, `ir` and
+`clocks` failed. The gate-level runs (`gatesim`) were stopped by a testbench-time
+assertion in the top's RTL, which is fixed: all 24 pass on the same routed
+database (`signoff run --only gatesim` on commit ce3d571). `ir` and `clocks` stay
+open with their figures in `signoff/pending`. The top is synthesized
 and placed, with its floorplan, power grid and bump sources; its clock tree,
 routing, GDS and sign-off are not done. The project's own checks for flat timing
 across the levels, the summed IR drop at 1.25 times power and port-register skew
