@@ -1,0 +1,74 @@
+Integration notes
+=================
+
+These notes are for the chip team that places Nene-WSS in the SmartNIC. The
+ports, registers and protocols are given in the *Nene-WSS interface
+specification*, and the floorplan in *Top level floorplan, power grid and
+constraints*.
+
+Clock alignment of the processors
+---------------------------------
+
+The processor and egress port budgets (720 ps in and out, 65% of the core
+period) count from the mean clock arrival at the port registers of the
+partitions, not from the ``core_clk`` pin. Every partition's port registers
+are clocked 400 ps after the ``core_clk`` pin of the top: the top's spine tree
+takes 150 ps up to the partition's clock pin and the partition's own tree
+250 ps. The processors must be clocked at that same point, 400 ps after the
+``core_clk`` pin, at every corner.
+
+A processor clocked at the pin itself would lose the 400 ps on every
+descriptor and completion path, and its inputs could miss hold. The routed
+partition places its port registers 217 ps after its clock pin at SS (367 ps
+after the top's pin) and 130 ps after it at FF, with 17 ps of skew among them.
+These are the partition's own figures. The top's tree is not built yet, so the
+alignment across both levels has not been measured.
+
+The classifier intake (500 ps) and the AHB-Lite port (1.0 ns on ``hclk``)
+count in the same way from the mean arrival at the top's own west-edge
+registers.
+
+Resets
+------
+
+* The processors must be reset with ``core_rst_n`` and must discard every
+  accepted descriptor and pending completion while it is low. A completion
+  for which a port has no outstanding work is dropped and counted (status
+  counter 6), but a stale completion that arrives while newer work is
+  outstanding cannot be told apart.
+* ``core_rst_n`` must be low for at least 16 ``core_clk`` cycles, ``hresetn``
+  for 8 ``hclk`` cycles and ``trst_n`` for 20 ns. ``trst_n`` acts without
+  ``tck`` edges.
+* After ``core_rst_n`` rises, no port accepts a transfer until the flow-order
+  sweep ends, at most 160 cycles later.
+* A core reset is required after scan shift and after memory BIST, because
+  both destroy the SRAM contents.
+
+Test
+----
+
+The scan chains run on ``scan_in[35:0]`` and ``scan_out[35:0]``: chains 0 to
+31 through the partitions (four each, cluster c on chains 4c to 4c + 3), 32 to
+34 through the top's ``core_clk`` registers and 35 through its ``hclk``
+registers. The scan flop of the kit has only an inverted output, so a pattern
+is inverted at every stage of a chain. ``scan_en`` is also the test enable of
+every clock gate. Memory BIST of all 48 SRAMs is started and read through the
+TAP (instructions BIST_CTRL and BIST_STATUS).
+
+Power
+-----
+
+The block is fed from a VDD/VSS bump array at a 50 um pitch, the bumps
+alternating between the rails, onto an M8 and M9 mesh that carries power only.
+Signals of the top use M1 to M7. The IR-drop limit of 19 mV at 1.25 times the
+peak workload's power is shared as 0.40% of 0.7 V for the partition and 1.75%
+for the top, at 1.0 times power.
+
+Views
+-----
+
+``make views`` writes the partition's abstract LEF (supply pins on M6) and its
+Liberty for the slow, typical and fast corners, each written in a session of
+its own from constraints without a driving cell. The kit's SRAM has a typical
+timing view only, so timing through SRAM pins is an estimate. The top's views
+are not built yet.
