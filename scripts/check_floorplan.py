@@ -39,7 +39,7 @@ def box(b):
     return [b.xMin() / dbu, b.yMin() / dbu, b.xMax() / dbu, b.yMax() / dbu]
 facts = {"die": box(block.getDieArea()), "core": box(block.getCoreArea()), "grid": db.getTech().getManufacturingGrid() / dbu,
          "macros": [], "cells": [], "ports": [], "rows": [box(row.getBBox()) for row in block.getRows()],
-         "masters": {}, "wire_layers": [], "scan": []}
+         "masters": {}, "wire_layers": [], "scan": [], "repeaters": []}
 for library in db.getLibs():
     for master in library.getMasters():
         facts["masters"][master.getName()] = master.getWidth() * master.getHeight() / dbu / dbu
@@ -55,6 +55,9 @@ for inst in block.getInsts():
     if master.getName().startswith("SDF"):
         pins = {term.getMTerm().getName(): (term.getNet().getName() if term.getNet() else None) for term in inst.getITerms()}
         facts["scan"].append({"name": inst.getName(), "in": pins.get("SI"), "out": pins.get("QN", pins.get("Q"))})
+    elif master.getName().startswith(("BUF", "HB", "INV")):
+        pins = {term.getMTerm().getName(): (term.getNet().getName() if term.getNet() else None) for term in inst.getITerms()}
+        facts["repeaters"].append({"in": pins.get("A"), "out": pins.get("Y")})
 for bterm in block.getBTerms():
     shapes = [[box(shape), shape.getTechLayer().getName()] for pin in bterm.getBPins() for shape in pin.getBoxes()]
     facts["ports"].append({"name": bterm.getName(), "sig": bterm.getSigType(), "io": bterm.getIoType(),
@@ -215,16 +218,36 @@ def check(facts, settings, interpreter, limits):
     if facts["scan"]:
         following = {flop["in"]: flop for flop in facts["scan"]}
         port_nets = {port["name"]: port["net"] for port in facts["ports"]}
+        repeated = {}
+        for repeater in facts.get("repeaters", []):
+            repeated.setdefault(repeater["in"], []).append(repeater["out"])
+
+        # the nets that a net reaches through buffers and inverters, the net itself first
+        def through_repeaters(net):
+            seen = [net]
+            for current in seen:
+                for out in repeated.get(current, []):
+                    if out not in seen:
+                        seen.append(out)
+            return seen
+
         reached = set()
         chains = 0
         for index in range(SCAN_CHAINS):
             net = port_nets.get(f"scan_in[{index}]")
+            scan_out = port_nets.get(f"scan_out[{index}]")
             length = 0
-            while net in following and following[net]["name"] not in reached:
-                reached.add(following[net]["name"])
-                net = following[net]["out"]
+            ended = False
+            while True:
+                nets = through_repeaters(net)
+                flop = next((following[n] for n in nets if n in following), None)
+                if flop is None or flop["name"] in reached:
+                    ended = scan_out in nets
+                    break
+                reached.add(flop["name"])
+                net = flop["out"]
                 length += 1
-            if length and net == port_nets.get(f"scan_out[{index}]"):
+            if length and ended:
                 chains += 1
             notes.append(f"scan chain {index}: {length} flops")
         if chains != SCAN_CHAINS:

@@ -3,7 +3,8 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
-open_block $::env(CHECK_STAGE)
+# the signoff constraints, which hold scan_en and test_mode by case analysis
+open_block $::env(CHECK_STAGE) {slow fast} $sdc_main
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures {}
