@@ -53,7 +53,12 @@ routing, GDS and sign-off are not done. The project's own checks for flat timing
 across the levels, the summed IR drop at 1.25 times power and port-register skew
 across the levels are not written yet, since they need the routed top. The locked
 limits plan twice the requirement's cell estimates, which is listed in
-`signoff/pending` and left unchanged.
+`signoff/pending` and left unchanged. CI does not route the partition, so its
+early check of the top uses partition views written from the placed partition,
+and `signoff` notes that paths through the partition are not judged there.
+
+The figures above are from the commits named with them; the README itself was
+last brought up to date at the commit that follows 339f4e9.
 
 `make signoff` builds the partition to GDS and its views, runs `signoff` on it
 and the project's own checks on its routed database, then places the top and
