@@ -76,7 +76,7 @@ runs of the same scripts.
 | `model/` | Murphi models of the flow-order protocol and the Python reference model |
 | `constraints/` | SDC of each level in each mode (`func`, `shift`, `mbist`) |
 | `flow/` | the Tcl flow library (`flow/lib`) and the setup, floorplan, clock and ECO scripts of each block |
-| `scripts/` | the project's own checks and helpers (floorplan checks, scan shift simulation, four-state simulation, Liberty copy for power) |
+| `scripts/` | the project's own checks and scripts (floorplan checks, scan shift simulation, four-state simulation, Liberty copy for power) |
 | `signoff/` | sign-off configuration of each level, the locked limits, and the pending list |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tests/` | model tests and the fault cases that the project's own checks must refuse |
