@@ -23,8 +23,16 @@ the processor ports and their inputs missed hold by 870 ps, which hold repair ca
 
 The partition branch needs a tree of its own with a latency target, built like the register
 tree from the west pin (a trunk along the spine's centre line with a tap under each partition's
-clock pin), and the register tree about 50 ps less insertion. Not run yet: that tree, and
-timing after it.
+clock pin), and the register tree about 50 ps less insertion. A second call of the tree builder
+on the partition branch alone (``-clk_nets``, with or without ``-distance_between_buffers
+100``) stopped in its characterization:
+
+.. code-block:: text
+
+   [ERROR CTS-0065] Normalized values in the LUT should be in the range [1, 1023
+
+so that trunk has to be placed by the script itself, its buffers at fixed points along the
+spine. Not run yet: that trunk, and timing after it.
 
 .. list-table::
    :header-rows: 1
