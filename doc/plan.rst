@@ -180,3 +180,13 @@ cycle  register
 =====  ==============================================
 
 Later descriptors of the batch follow one per cycle.
+
+Floorplan
+---------
+
+The plan's outline of 121 x 80 um and spine of 100 um gave a die of about
+518 x 259 um. The partition's measured area gives an outline of 137.7 x
+96.66 um, and the 25-bit tags put 1,388 bus wires across the spine, which then
+needs 111.24 um. The die is therefore 619.92 x 309.96 um. *Top level
+floorplan, power grid and constraints* derives these sizes, and they are fixed
+at RTL freeze.
