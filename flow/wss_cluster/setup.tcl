@@ -42,10 +42,13 @@ set sram_halo 1.0
 # pins: processor ports and egress on the north (outer) edge, spine ports on the south edge
 set pin_layer_horizontal_edge M5
 
-# power grid straps; the M6 straps are the supply pins that the top's M7 straps land on
+# power grid straps; the M6 straps are the supply pins that the top's M7 straps land on. The M5
+# pitch is 2.16: at 4.32 the worst drop (0.557% of VSS, signoff run of commit 4741571) lay at the
+# ends of the short rows beside the SRAMs, 2.5 um of 18 nm rail from the first strap, where the
+# clock leaf buffers sit; at 2.16 no row end is more than 1.1 um from a strap.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 4.32
+set m5_strap_pitch 2.16
 set m5_strap_offset 1.08
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
