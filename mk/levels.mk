@@ -1,0 +1,105 @@
+# checks across both levels that the signoff command leaves to the project, on the outputs of
+# each level's signoff run
+
+LEVELS_OUT ?= $(BUILD)/levels
+LEVELS_CLUSTER ?= $(BUILD)/signoff/wss_cluster
+LEVELS_TOP ?= $(BUILD)/signoff/wss_top
+LEVELS_KIT ?= $(BUILD)/kit
+LEVELS_TOP_SDC := $(wildcard constraints/wss_top.*.sdc)
+
+FLAT_TOP_NETLIST ?= $(LEVELS_TOP)/layout/final.v
+FLAT_TOP_SPEF_SS ?= $(LEVELS_TOP)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(LEVELS_TOP)/parasitics/FF.spef
+FLAT_PARTITION_NETLIST ?= $(LEVELS_CLUSTER)/layout/final.v
+FLAT_PARTITION_SPEF_SS ?= $(LEVELS_CLUSTER)/parasitics/SS.spef
+FLAT_PARTITION_SPEF_FF ?= $(LEVELS_CLUSTER)/parasitics/FF.spef
+FLAT_OUT := $(LEVELS_OUT)/flat
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF mbist_SS mbist_FF
+
+IR_PARTITION ?= $(LEVELS_CLUSTER)/ir
+IR_TOP ?= $(LEVELS_TOP)/ir
+
+.PHONY: levels-checks levels-faults flat-timing flat-timing-fault port-skew-levels port-skew-levels-fault ir-sum ir-sum-fault
+
+levels-checks: flat-timing port-skew-levels ir-sum
+
+levels-faults: flat-timing-fault port-skew-levels-fault ir-sum-fault
+
+# $(call flat_session,FOLDER,MODE,CORNER,TOP_NETLIST,MORE_ENV): one sta session of the flat design
+define flat_session
+	@mkdir -p $(1)
+	@rm -f $(1)/$(2)_$(3).result
+	@echo "== flat timing $(2) $(3)"
+	@KIT=$(abspath $(LEVELS_KIT)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(abspath $(1)) \
+	  FLAT_TOP_NETLIST=$(abspath $(4)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_$(3))) \
+	  FLAT_PARTITION_NETLIST=$(abspath $(FLAT_PARTITION_NETLIST)) FLAT_PARTITION_SPEF=$(abspath $(FLAT_PARTITION_SPEF_$(3))) $(5) \
+	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(1)/$(2)_$(3).log 2>&1; \
+	  test -f $(1)/$(2)_$(3).result \
+	  || { grep -v "^Warning" $(1)/$(2)_$(3).log | tail -n 20; echo "flat timing $(2) $(3) stopped, log in $(1)/$(2)_$(3).log"; exit 1; }
+endef
+
+# The slow functional session also writes the clock arrivals for the port skew check.
+define flat_rule
+$(FLAT_OUT)/$(1)_$(2).result: scripts/flat_timing.tcl flow/lib/kit.tcl $(LEVELS_TOP_SDC) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(2)) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF_$(2))
+	$$(call flat_session,$(FLAT_OUT),$(1),$(2),$(FLAT_TOP_NETLIST),$(if $(filter func_SS,$(1)_$(2)),FLAT_ARRIVAL=$(abspath $(FLAT_OUT))/func_SS.arrival.tsv))
+endef
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_rule,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session).result)
+	python3 scripts/flat_timing.py $(FLAT_OUT) --sessions $(FLAT_SESSIONS) --summary $(LEVELS_OUT)/flat_timing.txt
+
+# the flat check must refuse a top in which one partition's clock pin is left open
+FLAT_FAULT := $(LEVELS_OUT)/flat_fault
+flat-timing-fault: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF_SS)
+	@mkdir -p $(FLAT_FAULT)
+	@awk '/ u_cluster_3 \(/ { inside = 1 } inside && /\.core_clk\(/ { sub(/\.core_clk\([^)]*\)/, ".core_clk()"); inside = 0 } { print }' \
+	  $(FLAT_TOP_NETLIST) > $(FLAT_FAULT)/wss_top.v
+	@if cmp -s $(FLAT_TOP_NETLIST) $(FLAT_FAULT)/wss_top.v; then \
+	  echo "fault not injected: no core_clk pin of u_cluster_3 in $(FLAT_TOP_NETLIST)"; exit 1; fi
+	$(call flat_session,$(FLAT_FAULT),func,SS,$(FLAT_FAULT)/wss_top.v,)
+	@if python3 scripts/flat_timing.py $(FLAT_FAULT) --sessions func_SS > $(FLAT_FAULT)/verdict.txt; then \
+	  cat $(FLAT_FAULT)/verdict.txt; echo "flat_timing.py passed a top with an open partition clock pin"; exit 1; fi
+	@grep -q "func_SS: [0-9]* unconstrained endpoints, such as u_cluster_3/" $(FLAT_FAULT)/verdict.txt \
+	  || { cat $(FLAT_FAULT)/verdict.txt; echo "fault not reported: unconstrained endpoints in u_cluster_3"; exit 1; }
+	@if grep "unconstrained endpoints, such as" $(FLAT_FAULT)/verdict.txt | grep -qv "such as u_cluster_3/"; then \
+	  cat $(FLAT_FAULT)/verdict.txt; echo "endpoints outside u_cluster_3 reported as unconstrained"; exit 1; fi
+	@echo "flat_timing.py refused the top with u_cluster_3's clock pin open as expected"
+
+port-skew-levels: $(FLAT_OUT)/func_SS.result
+	python3 scripts/port_skew_levels.py $(FLAT_OUT)/func_SS.arrival.tsv --summary $(LEVELS_OUT)/port_skew_levels.txt
+
+# one port register of u_cluster_5 clocked 10 ns late must be named as the worst of the port skew
+SKEW_FAULT := $(LEVELS_OUT)/port_skew_fault
+port-skew-levels-fault: $(FLAT_OUT)/func_SS.result
+	@mkdir -p $(SKEW_FAULT)
+	@awk -F '\t' -v OFS='\t' -v late=$(SKEW_FAULT)/late_pin.txt \
+	  '$$1 == "register" && $$2 == "u_cluster_5" && $$3 == "port" && !done { $$5 = sprintf("%.2f", $$5 + 10000); print $$4 > late; done = 1 } { print }' \
+	  $(FLAT_OUT)/func_SS.arrival.tsv > $(SKEW_FAULT)/arrival.tsv
+	@test -s $(SKEW_FAULT)/late_pin.txt || { echo "fault not injected: no port register of u_cluster_5"; exit 1; }
+	@if python3 scripts/port_skew_levels.py $(SKEW_FAULT)/arrival.tsv > $(SKEW_FAULT)/verdict.txt; then \
+	  cat $(SKEW_FAULT)/verdict.txt; echo "port_skew_levels.py passed a register 10 ns late"; exit 1; fi
+	@grep -qF "worst $$(cat $(SKEW_FAULT)/late_pin.txt) at" $(SKEW_FAULT)/verdict.txt \
+	  || { cat $(SKEW_FAULT)/verdict.txt; echo "fault not reported: $$(cat $(SKEW_FAULT)/late_pin.txt)"; exit 1; }
+	@echo "port_skew_levels.py refused the late port register as expected"
+
+ir-sum:
+	python3 scripts/ir_sum.py --partition $(IR_PARTITION) --top $(IR_TOP) --summary $(LEVELS_OUT)/ir_sum.txt
+
+# Copies of the partition's drop files stand in for the top: one with a terminal 16 mV low on VDD
+# and high on VSS, which alone is over 19 mV at 1.25 times power, one with a short line, and an
+# empty folder.
+IR_FAULT := $(LEVELS_OUT)/ir_fault
+ir-sum-fault:
+	@rm -rf $(IR_FAULT) && mkdir -p $(IR_FAULT)/over $(IR_FAULT)/short $(IR_FAULT)/empty
+	@awk -F , -v OFS=, 'NR == 2 { $$6 = sprintf("%.6f", $$6 - 0.016) } { print }' $(IR_PARTITION)/VDD.voltage.csv > $(IR_FAULT)/over/VDD.voltage.csv
+	@awk -F , -v OFS=, 'NR == 2 { $$6 = sprintf("%.6f", $$6 + 0.016) } { print }' $(IR_PARTITION)/VSS.voltage.csv > $(IR_FAULT)/over/VSS.voltage.csv
+	@cp $(IR_PARTITION)/VDD.voltage.csv $(IR_PARTITION)/VSS.voltage.csv $(IR_FAULT)/short/
+	@echo "u_cluster_0,VSS,M1,85.4280" >> $(IR_FAULT)/short/VSS.voltage.csv
+	@for case in over short empty; do \
+	  if python3 scripts/ir_sum.py --partition $(IR_PARTITION) --top $(IR_FAULT)/$$case > $(IR_FAULT)/$$case.txt; then \
+	    cat $(IR_FAULT)/$$case.txt; echo "ir_sum.py passed the $$case case"; exit 1; fi; done
+	@for expected in "over:VDD: .* over 19.0 mV" "over:VSS: .* over 19.0 mV" "short:cannot run: .*VSS.voltage.csv:[0-9]*: 4 fields" \
+	  "empty:cannot run: .*VDD.voltage.csv: missing"; do \
+	  grep -q "$${expected#*:}" $(IR_FAULT)/$${expected%%:*}.txt \
+	  || { cat $(IR_FAULT)/$${expected%%:*}.txt; echo "fault not reported: $$expected"; exit 1; }; done
+	@echo "ir_sum.py refused the drop over the limit, the short line and the missing files as expected"
