@@ -59,10 +59,10 @@ flat-timing-fault: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_PARTITION_NETL
 	$(call flat_session,$(FLAT_FAULT),func,SS,$(FLAT_FAULT)/wss_top.v,)
 	@if python3 scripts/flat_timing.py $(FLAT_FAULT) --sessions func_SS > $(FLAT_FAULT)/verdict.txt; then \
 	  cat $(FLAT_FAULT)/verdict.txt; echo "flat_timing.py passed a top with an open partition clock pin"; exit 1; fi
-	@grep -q "func_SS: [0-9]* unconstrained endpoints, such as u_cluster_3/" $(FLAT_FAULT)/verdict.txt \
+	@grep -q "func_SS: [0-9]* unconstrained endpoints (.*u_cluster_3 [0-9]" $(FLAT_FAULT)/verdict.txt \
 	  || { cat $(FLAT_FAULT)/verdict.txt; echo "fault not reported: unconstrained endpoints in u_cluster_3"; exit 1; }
-	@if grep "unconstrained endpoints, such as" $(FLAT_FAULT)/verdict.txt | grep -qv "such as u_cluster_3/"; then \
-	  cat $(FLAT_FAULT)/verdict.txt; echo "endpoints outside u_cluster_3 reported as unconstrained"; exit 1; fi
+	@if grep "unconstrained endpoints (" $(FLAT_FAULT)/verdict.txt | grep -q "u_cluster_[0-24-7] "; then \
+	  cat $(FLAT_FAULT)/verdict.txt; echo "unconstrained endpoints reported in other partitions"; exit 1; fi
 	@echo "flat_timing.py refused the top with u_cluster_3's clock pin open as expected"
 
 port-skew-levels: $(FLAT_OUT)/func_SS.result

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 from pathlib import Path
 
@@ -90,10 +91,15 @@ def judge(folder, session, options, lines, failures):
     if len(pins) != count:
         raise Refused(f"{path}: {count} unconstrained endpoints counted, {len(pins)} listed")
     unexpected = [pin for pin in pins if not any(fnmatch.fnmatchcase(pin, allowed) for allowed in options.allow)]
-    options.unconstrained.append(f"{mode:6} {corner:3} {count:7d} {len(unexpected):7d}  "
-                                 + (" ".join(unexpected[:3]) + (" ..." if len(unexpected) > 3 else "")))
+    levels = {}
+    for pin in unexpected:
+        match = re.match(r"(u_cluster_\d+)/", pin)
+        levels.setdefault(match.group(1) if match else "top", []).append(pin)
+    shares = ", ".join(f"{level} {len(names)}" for level, names in sorted(levels.items()))
+    options.unconstrained.append(f"{mode:6} {corner:3} {count:7d} {len(unexpected):7d}  {shares}")
     if unexpected:
-        failures.append(f"{session}: {len(unexpected)} unconstrained endpoints, such as {' '.join(unexpected[:5])}")
+        failures.append(f"{session}: {len(unexpected)} unconstrained endpoints ({shares}), such as "
+                        + " ".join(names[0] for names in levels.values()))
 
 
 def main():
@@ -125,7 +131,7 @@ def main():
               f"{'mode':6} {'cnr':3} {'side':6} {'kind':22} {'ends':>7} {'failing':>7} {'slack':>10}  worst path"]
     lines += options.boundary
     lines += ["", "unconstrained endpoints (check_setup)",
-              f"{'mode':6} {'cnr':3} {'count':>7} {'not meant':>7}  first"]
+              f"{'mode':6} {'cnr':3} {'count':>7} {'not meant':>7}  by level"]
     lines += options.unconstrained
     lines += [""] + failures + ["flat_timing: " + ("FAIL" if failures else "PASS")]
     text = "\n".join(lines) + "\n"
