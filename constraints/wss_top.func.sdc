@@ -84,14 +84,27 @@ set_input_delay {*}$core_outside -min 0 $intake_inputs
 set_output_delay {*}$core_outside -max $budget $intake_outputs
 set_output_delay {*}$core_outside -min 0 $intake_outputs
 
-# core clock: scan chains, through the partitions and the top's own chains, budgeted as the intake
-set budget [expr {round(500.0 * $core_period / 1111)}]
+# scan chains: the last chain holds the fabric clock's flops, and every other chain runs through
+# the partitions or the top's core clock flops. In shift mode they are budgeted as the intake. At
+# speed the tester samples no scan port, so there they keep a fifth of the period only to stay
+# timed, since a partition's chain ends up to 500 um from the west edge.
+set scan_share [expr {[info exists shift_period] ? 0.45 : 0.2}]
+set budget [expr {round($scan_share * $core_period)}]
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set scan_inputs [top_ports scan_in*]
 set scan_outputs [top_ports scan_out*]
+set fabric_scan_ports [top_ports scan_in\[$fabric_chain\] scan_out\[$fabric_chain\]]
+set scan_inputs [lsearch -all -inline -not -exact $scan_inputs [lindex $fabric_scan_ports 0]]
+set scan_outputs [lsearch -all -inline -not -exact $scan_outputs [lindex $fabric_scan_ports 1]]
 set_input_delay {*}$core_outside -max $budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set fabric_budget [expr {round($scan_share * $hclk_period)}]
+set_input_delay {*}$hclk_outside -max $fabric_budget [lindex $fabric_scan_ports 0]
+set_input_delay {*}$hclk_outside -min 0 [lindex $fabric_scan_ports 0]
+set_output_delay {*}$hclk_outside -max $fabric_budget [lindex $fabric_scan_ports 1]
+set_output_delay {*}$hclk_outside -min 0 [lindex $fabric_scan_ports 1]
 
 # fabric clock: AHB-Lite slave
 set budget [expr {round(1000.0 * $hclk_period / 2000)}]

@@ -6,10 +6,11 @@ TOP_BUILD := $(BUILD)/$(TOP)
 TOP_RTL ?= $(filter-out rtl/$(CLUSTER).sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 TOP_SDC := $(wildcard constraints/$(TOP).*.sdc)
 TOP_PARTITION_VIEWS ?= $(CLUSTER_VIEWS)
+TOP_PARTITION_GDS ?= $(CLUSTER_BUILD)/final.gds
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/$(CLUSTER).lef $(foreach corner,SS TT FF,$(TOP_PARTITION_VIEWS)/$(CLUSTER)_$(corner).lib)
 TOP_ENV := RTL="$(TOP_RTL)" PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS))
 
-.PHONY: top-synth top-floorplan top-sources top-grid-ir top-place top-cts top-image top-check-floorplan top-check-floorplan-fault top-early
+.PHONY: top-synth top-floorplan top-sources top-grid-ir top-place top-cts top-grt top-route top-final top-gds top-image top-check-floorplan top-check-floorplan-fault top-early
 
 # synthesis, the partition a black box from its slow view
 top-synth: $(TOP_BUILD)/reports/synth_summary.txt
@@ -29,7 +30,7 @@ $(TOP_BUILD)/reports/synth_summary.txt: $(TOP_BUILD)/synth.v flow/lib/synth_timi
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 $(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.v FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/top_bumps.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(TOP_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/top_bumps.tcl flow/lib/scan.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash
 	$(call run_stage,$(TOP),floorplan,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/floorplan.tcl)
@@ -60,7 +61,7 @@ top-grid-ir: $(TOP_BUILD)/floorplan.odb scripts/top_power_sources.py scripts/spl
 top-place: $(TOP_BUILD)/place.odb
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/place.tcl flow/$(TOP)/setup.tcl $(TOP_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/place.tcl flow/$(TOP)/setup.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 	$(call run_stage,$(TOP),place,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
@@ -75,6 +76,55 @@ $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.odb FORCE
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
 	$(call run_stage,$(TOP),cts,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/clock.tcl)
 	@cat $(TOP_BUILD)/reports/cts_summary.txt
+
+# global route with repair, detailed route, fill, extraction and the final reports
+top-grt: $(TOP_BUILD)/grt.odb
+
+$(TOP_BUILD)/grt.hash: $(TOP_BUILD)/cts.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/global_route.tcl $(TOP_SDC))
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash
+	$(call run_stage,$(TOP),grt,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/global_route.tcl)
+	@cat $(TOP_BUILD)/reports/grt_summary.txt
+
+top-route: $(TOP_BUILD)/route.odb
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/grt.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/detail_route.tcl)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
+	$(call run_stage,$(TOP),route,$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(TOP)/detail_route.tcl)
+	@grep -E "DRT-0199|Number of violations" $(TOP_BUILD)/logs/route.log | tail -n 2
+
+top-final: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.odb FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl flow/$(TOP)/final_hold.tcl $(TOP_SDC))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
+	$(call run_stage,$(TOP),final,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/final.tcl)
+	$(call run_stage,$(TOP),final_hold,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/final_hold.tcl)
+	@grep "^final hold" $(TOP_BUILD)/logs/final_hold.log | head -n 1
+	@cat $(TOP_BUILD)/reports/final_summary.txt
+
+# GDS of the top with each partition's own GDS merged in by its cell name
+top-gds: $(TOP_BUILD)/final.gds
+
+TOP_LEFS := $(CLUSTER_LEFS) $(TOP_PARTITION_VIEWS)/$(CLUSTER).lef
+
+$(TOP_BUILD)/klayout.lyt: $(KIT_PLATFORM)/KLayout/asap7.lyt $(TOP_PARTITION_VIEWS)/$(CLUSTER).lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP_BUILD) \
+	  --map-files $(wildcard $(KIT_PLATFORM)/*map)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_PARTITION_GDS)
+	@echo "== $(TOP) gds"
+	@GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(CLUSTER_GDS_CELLS) $(abspath $(TOP_PARTITION_GDS))" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map=$(wildcard $(KIT_PLATFORM)/*map) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -iE "error|warn" $(TOP_BUILD)/logs/gds.log | head -n 5 || true
 
 # layout picture of the placed top
 top-image: $(TOP_BUILD)/reports/place.png

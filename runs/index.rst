@@ -119,3 +119,13 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 5,968.9
      - 92c1cb3
+   * - 011_top_clock_trunk
+     - wss_top
+     - grt
+     - +0.5 on ports, -47.2 on scan outputs before the budget fix
+     -
+     - -7.1
+     - 0
+     -
+     - 5,015.1
+     - this commit

@@ -6,40 +6,178 @@ open_block place
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tag [kit_flavour_tag [lindex $flavours 0]]
+set trunk_master [$db findMaster BUFx[lindex $clock_buffer_sizes end]_ASAP7_75t_$tag]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_$tag]
+set supply_pins {}
 
-# The partitions' port flops sit 400 ps after the core_clk pin, 250 ps of it inside the partition.
-# Their clock pins are taken off the tree builder, which would balance them with the top's own
-# registers, and each gets a buffer of its own on the clock pin's net after the register tree.
-set partition_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm core_clk]
-    lappend partition_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# a buffer centred on a point, left for detailed placement to legalize
+proc clock_buffer {name master x y input} {
+  set buffer [odb::dbInst_create $::block $master $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  set core [$::block getCoreArea]
+  set left [expr {min(max([um $x] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set bottom [expr {min(max([um $y] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $left $bottom
+  $buffer setPlacementStatus PLACED
+  lappend ::trunk_buffers $name
+  return $output
+}
+
+# straight run from one point to another with a repeater every trunk_step um, ending in a buffer
+# at the far point
+proc clock_run {name from to input} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set pieces [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  set net $input
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set x [expr {$x0 + ($x1 - $x0) * $piece / double($pieces)}]
+    set y [expr {$y0 + ($y1 - $y0) * $piece / double($pieces)}]
+    set suffix [expr {$piece == $pieces ? "" : "_$piece"}]
+    set net [clock_buffer $name$suffix $::trunk_master $x $y $net]
+  }
+  return $net
+}
+
+# The core clock arrives on the west edge at the spine's centre line. A trunk runs along that line
+# to the middle of the four partition columns and splits there in a balanced binary tree, so that
+# each column point is the same wire and buffer count from the pin. Each column point feeds a
+# buffer beside the clock pin of the partition above and below it, and, through a chain of delay
+# buffers, the root of the register tree of its share of the spine. The partitions' port flops sit
+# about 217 ps behind their clock pin, and the chain puts the spine's registers there too.
+set trunk_step 160.0
+set trunk_buffers {}
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set partition_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+  $iterm disconnect
+}
+foreach bpin [$clock_port getBPins] {
+  set box [$bpin getBBox]
+  set spine_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set columns [lsort -real -unique [lmap iterm $partition_pins {lindex [pin_center $iterm] 0}]]
+
+proc split_tree {name input from columns} {
+  set x [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
+  set net [clock_run $name $from [list $x $::spine_y] $input]
+  if {[llength $columns] == 1} {
+    dict set ::column_nets $x $net
+    return
+  }
+  set half [expr {[llength $columns] / 2}]
+  split_tree ${name}_w $net [list $x $::spine_y] [lrange $columns 0 [expr {$half - 1}]]
+  split_tree ${name}_e $net [list $x $::spine_y] [lrange $columns $half end]
+}
+set column_nets {}
+set root [clock_buffer core_clk_root $trunk_master 2.0 $spine_y $clock_net]
+split_tree core_clk_trunk $root [list 2.0 $spine_y] $columns
+
+# partition clock pins, each behind a buffer of its own
+set partition_report {}
+foreach iterm $partition_pins {
+  lassign [pin_center $iterm] x y
+  set name [[$iterm getInst] getName]
+  set side [expr {$y > $spine_y ? -1.0 : 1.0}]
+  set net [clock_buffer ${name}_clock $trunk_master $x [expr {$y + $side * 1.5}] [dict get $column_nets $x]]
+  $iterm connect $net
+  lappend partition_report "$name/core_clk behind ${name}_clock"
+}
+
+# register sinks by nearest column, each column's through its delay chain and tap
+set column_list [dict keys $column_nets]
+set tap_nets {}
+foreach x $column_list {
+  set net [dict get $column_nets $x]
+  set index [lsearch $column_list $x]
+  for {set stage 0} {$stage < $register_delay_buffers} {incr stage} {
+    set net [clock_buffer core_clk_delay_${index}_$stage $delay_master $x [expr {$spine_y - 2.0}] $net]
+  }
+  dict set tap_nets $x [clock_buffer core_clk_tap_$index $trunk_master $x [expr {$spine_y + 2.0}] $net]
+}
+# The trunk's runs are up to 160 um long, so they are routed at twice the width and spacing.
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach name $trunk_buffers {
+  if {![string match core_clk_tap_* $name]} {
+    [[[$block findInst $name] findITerm Y] getNet] setNonDefaultRule $trunk_rule
   }
 }
+$clock_net setNonDefaultRule $trunk_rule
 
-# register tree of the spine from the west pin, in the first flavour's buffers
+foreach iterm $register_pins {
+  set x [lindex [pin_center $iterm] 0]
+  set best ""
+  foreach column $column_list {
+    if {$best eq "" || abs($column - $x) < abs($best - $x)} {
+      set best $column
+    }
+  }
+  $iterm connect [dict get $tap_nets $best]
+}
+global_connect
+
+# Nets that the tree builder is given: the register taps, hclk and tck, and every net behind a
+# clock gate or inverter on them. Given that list, it leaves the trunk as built.
+proc clock_nets_below {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(INV|BUF|CKINV)} $master] && [lsearch $::trunk_buffers [$inst getName]] < 0} {
+      set output [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend found {*}[clock_nets_below $output]
+    }
+  }
+  return $found
+}
+set tree_nets {}
+foreach net [concat [dict values $tap_nets] [list [[$block findBTerm hclk] getNet] [[$block findBTerm tck] getNet]]] {
+  lappend tree_nets {*}[lmap below [clock_nets_below $net] {$below getName}]
+}
+# the names go to the tree builder as one plain string, since a Tcl list would brace the
+# escaped brackets of bus nets
+puts "clock: [llength $trunk_buffers] trunk buffers, [llength $column_list] columns, [llength $tree_nets] nets for the tree builder"
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
   -buf_list [lmap size $clock_buffer_sizes {format BUFx%s_ASAP7_75t_%s $size $tag}] \
-  -sink_clustering_enable
+  -sink_clustering_enable -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
-
-# each partition's buffer beside its clock pin, and repeaters on the run from the root along the spine
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set hung {}
-foreach entry $partition_clock_pins {
-  lassign $entry iterm net
-  $iterm connect $net
-  set name [[$iterm getInst] getName]
-  set pin [$iterm getBBox]
-  set location [list [expr {double([$pin xMin]) / $dbu}] [expr {double([$pin yMin] + [$pin yMax]) / 2 / $dbu}]]
-  insert_buffer -net [$net getName] -load_pins [list $name/core_clk] -buffer_cell BUFx12_ASAP7_75t_$tag \
-    -location $location -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  lappend hung "$name/core_clk behind ${name}_clock_buffer"
-}
-repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
@@ -48,7 +186,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_flow
 set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == core_clk"]
-report_clock_arrival core_clk [stage_path reports/cts_tree_arrival.txt] {core_clk scan_en test_mode} $partition_clocks $hung
+report_clock_arrival core_clk [stage_path reports/cts_tree_arrival.txt] {core_clk scan_en test_mode} $partition_clocks $partition_report
 
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
@@ -58,7 +196,7 @@ global_connect
 estimate_parasitics -placement
 
 report_clock_skew > [stage_path reports/cts_skew.txt]
-report_clock_arrival core_clk [stage_path reports/cts_arrival.txt] {core_clk scan_en test_mode} $partition_clocks $hung
+report_clock_arrival core_clk [stage_path reports/cts_arrival.txt] {core_clk scan_en test_mode} $partition_clocks $partition_report
 report_paths_by_unit [stage_path reports/cts_paths.txt]
 report_stage cts
 save_block cts

@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/scan.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 open_block synth
@@ -37,8 +38,10 @@ set spine_min [expr {$bisection_wires * $m6_pitch / $spine_track_use}]
 
 # die at 2:1
 set band [expr {$band_rows * $row_height}]
-set footprint_width [snap $cluster_width $site_width ceil]
-set column_pitch [expr {$footprint_width + [snap [expr {$channel_max - ($footprint_width - $cluster_width)}] $site_width floor]}]
+# Each partition's left edge lies on the M5 track grid, so that its pins on M5 are on the top's
+# tracks; off the grid, the router found no access point to some of them (DRT-0073).
+set m5_pitch [microns [[$tech findLayer M5] getPitch]]
+set column_pitch [snap [expr {$cluster_width + $channel_max}] $m5_pitch floor]
 set channel [expr {$column_pitch - $cluster_width}]
 set row_width [expr {3 * $column_pitch + $cluster_width}]
 set die_height [snap [expr {2 * $cluster_height + $spine_min + 2 * $band}] [expr {2 * $row_height}] ceil]
@@ -46,7 +49,7 @@ if {$row_width > 2 * $die_height} {
     set die_height [snap [expr {$row_width / 2.0}] $row_height ceil]
 }
 set die_width [expr {2 * $die_height}]
-set side [snap [expr {($die_width - $row_width) / 2.0}] $site_width floor]
+set side [snap [expr {($die_width - $row_width) / 2.0}] $m5_pitch floor]
 set south_y [snap $band $row_height ceil]
 set north_y [snap [expr {$die_height - $band - $cluster_height}] $row_height floor]
 set spine_low [expr {$south_y + $cluster_height}]
@@ -169,4 +172,6 @@ foreach {key value} [list \
   puts $summary [format "%-16s %s" $key $value]
 }
 close $summary
+
+scan_replace_flops $scan_enable $scan_clocks
 save_block floorplan

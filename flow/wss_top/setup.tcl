@@ -40,6 +40,13 @@ set core_margin_rows 2
 set partition_halo {1.08 0.27}
 set tap_distance 25
 
+# scan: three chains on core_clk and one on hclk, stitched after global placement from the
+# west edge, where the scan ports sit
+set scan_enable scan_en
+set scan_clocks {core_clk hclk}
+set scan_chains {core_clk {32 33 34} hclk {35}}
+set scan_edge west
+
 # placement
 set place_density 0.60
 set place_padding 1
@@ -50,7 +57,11 @@ set repair_max_utilization 80
 set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
+set route_adjustment 0.25
+set route_iterations 64
+set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # clock tree
 set clock_buffer_sizes {4 8 12}
+set register_delay_buffers 0
 set hold_margin 10
