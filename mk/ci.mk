@@ -18,10 +18,10 @@ ci:
 	test $$fail -eq 0
 
 ci-lock-cluster:
-	signoff run signoff/wss_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff_cluster
+	signoff run signoff/wss_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/signoff_cluster
 
 ci-lock-top:
-	signoff run signoff/wss_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff_top
+	signoff run signoff/wss_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/signoff_top
 
 ci-model-tests:
 	python3 -m pytest -q tests

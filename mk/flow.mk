@@ -114,12 +114,12 @@ $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/route.hash
 final: $(CLUSTER_BUILD)/final.odb
 
 $(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_hold.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.hash
 	$(call run_stage,$(CLUSTER),final,$(OPENROAD) flow/$(CLUSTER)/final.tcl)
-	$(call run_stage,$(CLUSTER),final_hold,$(OPENROAD) flow/$(CLUSTER)/final_hold.tcl)
-	@grep "^final hold" $(CLUSTER_BUILD)/logs/final_hold.log | head -n 1
+	$(call run_stage,$(CLUSTER),final_eco,$(OPENROAD) flow/$(CLUSTER)/final_eco.tcl)
+	@grep "^final eco" $(CLUSTER_BUILD)/logs/final_eco.log | head -n 1
 	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
 
 # GDS streamed by KLayout from the final DEF and the cells' GDS. The SRAM has no layout in the

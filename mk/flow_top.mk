@@ -99,12 +99,12 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
 top-final: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl flow/$(TOP)/final_hold.tcl $(TOP_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl flow/$(TOP)/final_eco.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
 	$(call run_stage,$(TOP),final,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/final.tcl)
-	$(call run_stage,$(TOP),final_hold,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/final_hold.tcl)
-	@grep "^final hold" $(TOP_BUILD)/logs/final_hold.log | head -n 1
+	$(call run_stage,$(TOP),final_eco,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/final_eco.tcl)
+	@grep "^final eco" $(TOP_BUILD)/logs/final_eco.log | head -n 1
 	@cat $(TOP_BUILD)/reports/final_summary.txt
 
 # GDS of the top with each partition's own GDS merged in by its cell name

@@ -1,19 +1,47 @@
-# the long run outside CI: every level as far as its flow goes, the signoff command at each
-# level, and the project's own checks; its failures are the next work
+# the long run outside CI: both levels to GDS, the signoff command at each level and the project's
+# own checks. Every step runs even when an earlier one fails, and the last line gives the verdict.
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
 
-.PHONY: signoff signoff-cluster signoff-top own-checks
+# $(call signoff_step,NAME,COMMAND): run a step, keep its exit status, go on
+define signoff_step
+	@mkdir -p $(SIGNOFF_STATUS)
+	@echo "== $(1)"
+	@$(2); echo $$? > $(SIGNOFF_STATUS)/$(1)
+endef
 
-signoff: signoff-cluster own-checks signoff-top
+.PHONY: signoff signoff-cluster signoff-top own-checks own-checks-top signoff-levels signoff-verdict
+
+signoff: signoff-cluster own-checks signoff-top own-checks-top signoff-levels
+	@$(MAKE) --no-print-directory signoff-verdict
 
 signoff-cluster: gds views
-	signoff run signoff/wss_cluster.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_cluster
+	$(call signoff_step,signoff_wss_cluster,signoff run signoff/wss_cluster.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_cluster)
 
 own-checks: gds
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/wss_cluster/final.odb
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/wss_cluster/final.v
-	$(MAKE) --no-print-directory check-vt VT_DEF=$(BUILD)/wss_cluster/final.def
+	$(call signoff_step,scan_sim_wss_cluster,$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/wss_cluster/final.odb)
+	$(call signoff_step,xcheck_wss_cluster,$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/wss_cluster/final.v)
+	$(call signoff_step,vt_wss_cluster,$(MAKE) --no-print-directory check-vt VT_DEF=$(BUILD)/wss_cluster/final.def)
 
-# the top's flow ends at placement for now, so its whole run reports the open items
-signoff-top: views top-place
-	signoff run signoff/wss_top.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_top
+signoff-top: top-gds
+	$(call signoff_step,signoff_wss_top,signoff run signoff/wss_top.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_top)
+
+own-checks-top: top-gds
+	$(call signoff_step,scan_sim_wss_top,$(MAKE) --no-print-directory scan-sim SCAN_TOP=wss_top SCAN_DB=$(BUILD)/wss_top/final.odb SCAN_PARTITION_DB=$(BUILD)/wss_cluster/final.odb)
+	$(call signoff_step,xcheck_wss_top,$(MAKE) --no-print-directory xcheck XCHECK_TOP=wss_top XCHECK_NETLIST=$(BUILD)/wss_top/final.v XCHECK_PARTITION_NETLIST=$(BUILD)/wss_cluster/final.v)
+	$(call signoff_step,vt_wss_top,$(MAKE) --no-print-directory check-vt VT_DEF=$(BUILD)/wss_top/final.def)
+
+# flat timing, port register arrival across the levels and the summed drop read both levels'
+# signoff outputs
+signoff-levels: signoff-cluster signoff-top
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,port_skew_levels,$(MAKE) --no-print-directory port-skew-levels)
+	$(call signoff_step,ir_sum,$(MAKE) --no-print-directory ir-sum)
+
+signoff-verdict:
+	@failed=0; for step in signoff_wss_cluster scan_sim_wss_cluster xcheck_wss_cluster vt_wss_cluster \
+	    signoff_wss_top scan_sim_wss_top xcheck_wss_top vt_wss_top flat_timing port_skew_levels ir_sum; do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
+	  if [ "$$status" = 0 ]; then echo "PASS $$step"; else echo "FAIL $$step ($$status)"; failed=$$((failed+1)); fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: $$failed steps failed"; exit 1; fi

@@ -128,4 +128,14 @@ the global router's total, DRC the detailed router's count.
      - 0
      -
      - 5,015.1
-     - this commit
+     - 84f542e
+   * - 012_cluster_grid_signoff
+     - wss_cluster
+     - signoff
+     - -5.0
+     - -13.2
+     - +3.6
+     - 0
+     - 0
+     - 5,992.6
+     - b826d2f

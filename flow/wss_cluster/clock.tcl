@@ -76,10 +76,26 @@ foreach net [$block getNets] {
     lappend leaves [list $net {*}[pin_center $driver]]
   }
 }
+# Each SRAM's two clock pins get a buffer of their own beside them, fed from the net that drives
+# the nearest leaf buffer, so that they sit at leaf level. Hung on the leaf itself, the wire to
+# the SRAM's edge took the leaf's flops over the typical-corner clock slew limit (74.6 ps on a
+# BUFx12 leaf, signoff run of commit b826d2f).
+set sram_buffer_master [$db findMaster BUFx[lindex $clock_buffer_sizes 0]_ASAP7_75t_$tag]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set hung {}
-set hung_leaves {}
+set sram_pins_by_inst {}
 foreach iterm $sram_clock_pins {
-  lassign [pin_center $iterm] x y
+  dict lappend sram_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {name iterms} $sram_pins_by_inst {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_center $iterm] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
   set best ""
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
@@ -89,18 +105,22 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  dict set hung_leaves [$best getName] $best
-  lappend hung [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+  set feed [[[[net_driver $best] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+  set output [odb::dbNet_create $block sram_clock_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {int($x) - [$sram_buffer_master getWidth] / 2}] [expr {int($y) - [$sram_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend hung [format "%s clock pins on sram_clock_buffer_%d, fed beside %s" $name $index [$best getName]]
+  incr index
 }
-
-# Each SRAM adds two clock pins and a wire to its west edge, which took its leaf over the
-# clock slew limit at the typical corner with a BUFx8, so those leaves get the largest buffer.
-set largest_buffer [$db findMaster BUFx[lindex $clock_buffer_sizes end]_ASAP7_75t_$tag]
-dict for {name net} $hung_leaves {
-  [[net_driver $net] getInst] swapMaster $largest_buffer
-}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival at the registers once the tree exists, so the

@@ -15,8 +15,11 @@ report_wns > [stage_path reports/grt_before_repair.txt]
 report_tns >> [stage_path reports/grt_before_repair.txt]
 report_worst_slack -min >> [stage_path reports/grt_before_repair.txt]
 
-# repair against the routed wires, then the same routes updated where cells changed
-global_route -start_incremental
+# Repair against the routed wires, then the same routes updated where cells changed. Buffers that
+# repair puts in the narrow bands at the north and south edges overflowed a few gcells at the
+# partitions' pins and stopped the run (GRT-0232), so overflow is allowed here and the detailed
+# router settles it.
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
