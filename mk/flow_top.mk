@@ -61,7 +61,7 @@ top-grid-ir: $(TOP_BUILD)/floorplan.odb scripts/top_power_sources.py scripts/spl
 top-place: $(TOP_BUILD)/place.odb
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/place.tcl flow/$(TOP)/setup.tcl $(TOP_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/place.tcl flow/$(TOP)/setup.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 	$(call run_stage,$(TOP),place,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
@@ -71,7 +71,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 top-cts: $(TOP_BUILD)/cts.odb
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl $(TOP_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
 	$(call run_stage,$(TOP),cts,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/clock.tcl)
@@ -81,7 +81,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
 top-grt: $(TOP_BUILD)/grt.odb
 
 $(TOP_BUILD)/grt.hash: $(TOP_BUILD)/cts.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/global_route.tcl $(TOP_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/global_route.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash
 	$(call run_stage,$(TOP),grt,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/global_route.tcl)
@@ -99,7 +99,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
 top-final: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl flow/$(TOP)/final_eco.tcl $(TOP_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl flow/$(TOP)/final_eco.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
 	$(call run_stage,$(TOP),final,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/final.tcl)
