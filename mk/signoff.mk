@@ -37,10 +37,11 @@ signoff-levels: signoff-cluster signoff-top
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,port_skew_levels,$(MAKE) --no-print-directory port-skew-levels)
 	$(call signoff_step,ir_sum,$(MAKE) --no-print-directory ir-sum)
+	$(call signoff_step,levels_faults,$(MAKE) --no-print-directory levels-faults)
 
 signoff-verdict:
 	@failed=0; for step in signoff_wss_cluster scan_sim_wss_cluster xcheck_wss_cluster vt_wss_cluster \
-	    signoff_wss_top scan_sim_wss_top xcheck_wss_top vt_wss_top flat_timing port_skew_levels ir_sum; do \
+	    signoff_wss_top scan_sim_wss_top xcheck_wss_top vt_wss_top flat_timing port_skew_levels ir_sum levels_faults; do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
 	  if [ "$$status" = 0 ]; then echo "PASS $$step"; else echo "FAIL $$step ($$status)"; failed=$$((failed+1)); fi; \
 	done; \
