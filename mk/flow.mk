@@ -156,12 +156,17 @@ $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc: constraints/$(CLUSTER).func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
 $(CLUSTER_BUILD)/views.hash: $(CLUSTER_BUILD)/final.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc FORCE
-	$(call content_stamp,$@,$(CLUSTER_BUILD)/final.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(CLUSTER)/setup.tcl)
+	$(call content_stamp,$@,$(CLUSTER_BUILD)/final.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(CLUSTER)/setup.tcl scripts/split_supply_pins.py)
 
+# The drop analysis feeds a block's current into the centre of each supply pin shape, so the
+# abstract's M6 straps are cut into 5.4 um pieces, along which the current enters as it does
+# through the partition's own grid.
 $(CLUSTER_VIEWS)/$(CLUSTER).lef: $(CLUSTER_BUILD)/views.hash
 	$(call run_stage,$(CLUSTER),views_slow,VIEW_CORNER=slow $(VIEW_COMMAND))
 	$(call run_stage,$(CLUSTER),views_typical,VIEW_CORNER=typical $(VIEW_COMMAND))
 	$(call run_stage,$(CLUSTER),views_fast,VIEW_CORNER=fast $(VIEW_COMMAND))
+	python3 scripts/split_supply_pins.py $@ $@.split
+	mv $@.split $@
 	@ls $(CLUSTER_VIEWS)
 
 # layout pictures of the placed and the routed partition

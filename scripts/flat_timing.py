@@ -2,7 +2,6 @@
 """Verdict on the flat sta sessions of both levels written by scripts/flat_timing.tcl."""
 
 import argparse
-import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -48,6 +47,22 @@ def number(text, path, key):
         raise Refused(f"{path}: '{key}' has no number: {text!r}")
 
 
+def unconstrained_pins(entries, path):
+    count = int(number(one(entries, "unconstrained", path, 1)[0], path, "unconstrained"))
+    pins = [fields[0] for fields in entries.get("unconstrained_pin", [])]
+    if len(pins) != count:
+        raise Refused(f"{path}: {count} unconstrained endpoints counted, {len(pins)} listed")
+    return pins
+
+
+def by_level(pins):
+    levels = {}
+    for pin in pins:
+        match = re.match(r"(u_cluster_\d+)/", pin)
+        levels.setdefault(match.group(1) if match else "top", []).append(pin)
+    return levels
+
+
 def judge(folder, session, options, lines, failures):
     mode, corner = session.split("_")
     path = folder / f"{session}.result"
@@ -86,20 +101,26 @@ def judge(folder, session, options, lines, failures):
             options.boundary.append(f"{mode:6} {corner:3} {side:6} {kind:22} {int(count):7d} {int(failing):7d} "
                                     f"{number(slack, path, 'boundary'):10.1f}  {start} -> {end}")
 
-    count = int(number(one(entries, "unconstrained", path, 1)[0], path, "unconstrained"))
-    pins = [fields[0] for fields in entries.get("unconstrained_pin", [])]
-    if len(pins) != count:
-        raise Refused(f"{path}: {count} unconstrained endpoints counted, {len(pins)} listed")
-    unexpected = [pin for pin in pins if not any(fnmatch.fnmatchcase(pin, allowed) for allowed in options.allow)]
-    levels = {}
-    for pin in unexpected:
-        match = re.match(r"(u_cluster_\d+)/", pin)
-        levels.setdefault(match.group(1) if match else "top", []).append(pin)
-    shares = ", ".join(f"{level} {len(names)}" for level, names in sorted(levels.items()))
-    options.unconstrained.append(f"{mode:6} {corner:3} {count:7d} {len(unexpected):7d}  {shares}")
-    if unexpected:
-        failures.append(f"{session}: {len(unexpected)} unconstrained endpoints ({shares}), such as "
-                        + " ".join(names[0] for names in levels.values()))
+    # Scan flops' SI pins stay unconstrained in shift mode at each level alone too, so every level
+    # of the flat design is held to the count of its own session alone.
+    flat = by_level(unconstrained_pins(entries, path))
+    partition_path = options.baselines / f"partition_{session}.result"
+    partition_alone = unconstrained_pins(read_result(partition_path), partition_path)
+    top_path = options.baselines / f"top_{session}.result"
+    top_alone = by_level(unconstrained_pins(read_result(top_path), top_path)).get("top", [])
+    for level in ["top"] + partitions:
+        pins = flat.get(level, [])
+        if level == "top":
+            alone = top_alone
+            extra = sorted(set(pins) - set(alone))
+        else:
+            alone = partition_alone
+            extra = [f"{level}/{pin}" for pin in sorted({pin[len(level) + 1:] for pin in pins} - set(alone))]
+        if pins or alone:
+            options.unconstrained.append(f"{mode:6} {corner:3} {level:12} {len(pins):7d} {len(alone):7d}")
+        if len(pins) > len(alone):
+            failures.append(f"{session}: {level} has {len(pins)} unconstrained endpoints, {len(alone)} alone, "
+                            f"such as {extra[0]}")
 
 
 def main():
@@ -108,9 +129,11 @@ def main():
     parser.add_argument("--sessions", nargs="+", required=True, help="MODE_CORNER, such as func_SS")
     parser.add_argument("--partitions", type=int, default=8)
     parser.add_argument("--srams", type=int, default=48)
-    parser.add_argument("--allow", nargs="*", default=[], help="unconstrained endpoints that the constraints intend")
+    parser.add_argument("--baselines", type=Path,
+                        help="folder of the sessions of the partition and the top alone, by default the results' folder")
     parser.add_argument("--summary", type=Path)
     options = parser.parse_args()
+    options.baselines = options.baselines or options.folder
     options.boundary = []
     options.unconstrained = []
 
@@ -130,8 +153,8 @@ def main():
     lines += ["", "paths through the partitions' ports, worst endpoint of each kind",
               f"{'mode':6} {'cnr':3} {'side':6} {'kind':22} {'ends':>7} {'failing':>7} {'slack':>10}  worst path"]
     lines += options.boundary
-    lines += ["", "unconstrained endpoints (check_setup)",
-              f"{'mode':6} {'cnr':3} {'count':>7} {'not meant':>7}  by level"]
+    lines += ["", "unconstrained endpoints (check_setup) by level, in the flat design and alone, levels with none left out",
+              f"{'mode':6} {'cnr':3} {'level':12} {'flat':>7} {'alone':>7}"]
     lines += options.unconstrained
     lines += [""] + failures + ["flat_timing: " + ("FAIL" if failures else "PASS")]
     text = "\n".join(lines) + "\n"

@@ -1,6 +1,11 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set out $::env(FLAT_OUT)/${mode}_$corner
+# flat, or partition and top alone for the baseline of their unconstrained endpoints
+set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "flat"}]
+if {$level ni {flat partition top}} {
+  error "flat timing: unknown level $level"
+}
+set out $::env(FLAT_OUT)/[expr {$level eq "flat" ? "" : "${level}_"}]${mode}_$corner
 set partition wss_cluster
 set partition_count 8
 set sram fakeregfile_128x64
@@ -9,6 +14,44 @@ set results [open $out.result.new w]
 
 proc result {args} {
   puts $::results [join $args "\t"]
+}
+
+proc propagate_clocks {} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+
+proc count_unconstrained {} {
+  with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints }
+  set channel [open $::out.unconstrained.txt w]
+  puts $channel $listing
+  close $channel
+  set unconstrained {}
+  foreach line [split $listing \n] {
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend unconstrained $pin
+    }
+  }
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $listing -> count]} {
+    if {$count != [llength $unconstrained]} {
+      error "flat timing: check_setup counts $count unconstrained endpoints and lists [llength $unconstrained]"
+    }
+  } elseif {[string trim $listing] ne ""} {
+    error "flat timing: unread check_setup report in $::out.unconstrained.txt"
+  }
+  result unconstrained [llength $unconstrained]
+  foreach pin $unconstrained {
+    result unconstrained_pin $pin
+  }
+}
+
+proc finish {} {
+  result end
+  close $::results
+  file rename -force $::out.result.new $::out.result
 }
 
 # libraries
@@ -26,6 +69,36 @@ if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6 || abs([sta::unit_scale capac
 }
 if {![llength [get_lib_cells -quiet */$sram]]} {
   error "flat timing: no liberty cell $sram in [kit_macro_liberty $sram]"
+}
+
+# partition alone, with its own constraints as after its clock tree
+set ::clock_tree_built 1
+if {$level eq "partition"} {
+  read_verilog $::env(FLAT_PARTITION_NETLIST)
+  link_design $partition
+  read_spef $::env(FLAT_PARTITION_SPEF)
+  source constraints/$partition.$mode.sdc
+  propagate_clocks
+  count_unconstrained
+  finish
+  exit
+}
+
+# top alone, the partitions by their liberty view
+if {$level eq "top"} {
+  read_liberty $::env(FLAT_PARTITION_VIEW)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design wss_top
+  set views [get_cells -filter "ref_name == $partition" *]
+  if {[llength $views] != $partition_count} {
+    error "flat timing: [llength $views] instances of the $partition view in wss_top, expected $partition_count"
+  }
+  read_spef $::env(FLAT_TOP_SPEF)
+  source constraints/wss_top.$mode.sdc
+  propagate_clocks
+  count_unconstrained
+  finish
+  exit
 }
 
 # netlists of both levels
@@ -69,13 +142,8 @@ foreach line [split $annotation \n] {
 result unannotated_drivers $listed [llength $missing] [lrange $missing 0 9]
 
 # constraints of the top, as after its clock tree
-set ::clock_tree_built 1
 source constraints/wss_top.$mode.sdc
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
+propagate_clocks
 # The SRAM has a typical view only, so it takes the 10% derate of the partition's own constraints,
 # which the top's constraints leave out because the top has no SRAM of its own.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
@@ -148,27 +216,7 @@ foreach side $sides {
 }
 
 # endpoints without a check
-with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints }
-set channel [open $out.unconstrained.txt w]
-puts $channel $listing
-close $channel
-set unconstrained {}
-foreach line [split $listing \n] {
-  if {[regexp {^\s+(\S+)$} $line -> pin]} {
-    lappend unconstrained $pin
-  }
-}
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $listing -> count]} {
-  if {$count != [llength $unconstrained]} {
-    error "flat timing: check_setup counts $count unconstrained endpoints and lists [llength $unconstrained]"
-  }
-} elseif {[string trim $listing] ne ""} {
-  error "flat timing: unread check_setup report in $out.unconstrained.txt"
-}
-result unconstrained [llength $unconstrained]
-foreach pin $unconstrained {
-  result unconstrained_pin $pin
-}
+count_unconstrained
 
 # Clock arrival of core_clk at every register, source latency and the port's driving cell
 # included, midway between early and late as in the flow's own arrival reports. Port registers
@@ -248,6 +296,4 @@ if {[info exists ::env(FLAT_ARRIVAL)]} {
   file rename -force $::env(FLAT_ARRIVAL).new $::env(FLAT_ARRIVAL)
 }
 
-result end
-close $results
-file rename -force $out.result.new $out.result
+finish
