@@ -31,14 +31,17 @@ partition outline (from its LEF)       137.700 x 96.660
 spine                                  111.240
 band at the north and south edges      2.700
 die                                    619.920 x 309.960
-channel between partitions             11.988
-margin at the west and east edges      16.578
+channel between partitions             11.964
+margin at the west edge                 16.608
 core inset from the die edge           0.540
 =====================================  ===================
 
-The channel is the largest whole number of placement sites that keeps the gap within 12 um.
-Four partitions and three channels take 586.764 um, and the rest of the width is shared by the
-west and east margins, which hold taps and some spine logic. The die follows the partition's
+The partitions' pins are on M5, so each partition's left edge lies on the M5 track grid
+(0.048 um), and its pins then lie on the top's tracks. The column pitch is the largest multiple
+of that pitch within the partition's width plus 12 um, which leaves channels of 11.964 um. Off
+the grid, the router found no access point to some partition pins. Four partitions and three
+channels take 586.692 um, and the rest of the width is shared by the west and east margins,
+which hold taps and some spine logic. The die follows the partition's
 outline, so it changes with the outline fixed at RTL freeze. The planned partitions of
 121 x 80 um and a 100 um spine gave about 518 x 259 um. The spine is taller here because the
 batch and completion buses carry 25-bit tags (1,388 wires in place of about 1,230).
@@ -117,17 +120,20 @@ The three clocks (``core_clk`` 1,111 ps, ``hclk`` 2,000 ps, ``tck`` 20,000 ps) a
 The register handshake between ``hclk`` and ``core_clk`` and the BIST control between ``tck``
 and ``core_clk`` are bounded by one ``core_clk`` period in each direction and have no hold
 check. The reset pins are bounded to their first register by one period of their own domain.
-Port budgets count from the mean clock arrival at the top's registers. The processors are
-aligned to the partitions' port flops, which are clocked 400 ps after the ``core_clk`` pin (150
-ps in the top's tree up to the partition pin, 250 ps inside), and the top's own registers are
-to be balanced to the same point.
+Port budgets count from the mean clock arrival at the top's registers, and the processors are
+clocked at that point (see the clock tree below).
+
+The scan ports are budgeted at 45% of the period in shift mode, as the intake. At speed the tester
+samples no scan port, so there they keep a fifth of the period, since a partition's chain ends up
+to 500 um from the west edge. The ports of chain 35 are timed on ``hclk``, whose flops it holds.
 
 =============================================  ===========  ========================
 ports                                          clock        input and output delay
 =============================================  ===========  ========================
 ``pp_``, ``egr_``                              core_clk     720 ps
 ``cls_``                                       core_clk     500 ps
-``scan_in``, ``scan_out``                      core_clk     500 ps
+``scan_in``, ``scan_out`` 0 to 34             core_clk     222 ps (4,500 ps in shift)
+``scan_in[35]``, ``scan_out[35]``              hclk         400 ps (4,500 ps in shift)
 ``ahb_``                                       hclk         1,000 ps
 ``tms``, ``tdi`` (from the falling edge)       tck          2,000 ps
 ``tdo`` (to the rising edge)                   tck          2,000 ps
@@ -135,3 +141,23 @@ ports                                          clock        input and output del
 
 In shift mode every clock runs at 10 ns, with ``scan_en`` and ``test_mode`` at 1, and every
 budget keeps its share of the period.
+
+Clock tree
+----------
+
+The core clock enters on the west edge at the spine's centre line. The clock stage
+(``flow/wss_top/clock.tcl``) builds a trunk of BUFx12 repeaters, at most 160 um apart, along the
+centre line to the middle of the four partition columns, where it splits in a balanced binary
+tree to the four column points. Each column point drives a BUFx12 beside the clock pin of the
+partition above it and of the one below it, and the root of the register tree for its share of
+the spine. The trunk's nets are routed at twice the width and spacing. The tree builder is then
+given only the register roots, the nets behind the clock gates, ``hclk`` and ``tck``, so it
+builds the register trees and leaves the trunk as it is.
+
+Each repeater stage with its wire takes about 50 ps at SS, so the 590 um from the pin to the far
+column reach the partition clock pins at about 340 ps, not the 150 ps that the plan assumed. The
+partitions' port flops sit about 235 ps behind their clock pin. The spine's registers come out
+about 30 ps ahead of them, since the processor ports' input budget counts from the registers'
+mean arrival with the late derate while the partition's clock pin takes the early one
+(``runs/011_top_clock_trunk.rst``). The processors are clocked at the mean arrival of the top's
+registers.

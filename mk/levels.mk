@@ -13,8 +13,11 @@ FLAT_TOP_SPEF_FF ?= $(LEVELS_TOP)/parasitics/FF.spef
 FLAT_PARTITION_NETLIST ?= $(LEVELS_CLUSTER)/layout/final.v
 FLAT_PARTITION_SPEF_SS ?= $(LEVELS_CLUSTER)/parasitics/SS.spef
 FLAT_PARTITION_SPEF_FF ?= $(LEVELS_CLUSTER)/parasitics/FF.spef
+FLAT_PARTITION_VIEW_SS ?= $(TOP_PARTITION_VIEWS)/wss_cluster_SS.lib
+FLAT_PARTITION_VIEW_FF ?= $(TOP_PARTITION_VIEWS)/wss_cluster_FF.lib
 FLAT_OUT := $(LEVELS_OUT)/flat
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF mbist_SS mbist_FF
+FLAT_BASELINES := $(foreach level,partition top,$(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(level)_$(session).result))
 
 IR_PARTITION ?= $(LEVELS_CLUSTER)/ir
 IR_TOP ?= $(LEVELS_TOP)/ir
@@ -25,17 +28,18 @@ levels-checks: flat-timing port-skew-levels ir-sum
 
 levels-faults: flat-timing-fault port-skew-levels-fault ir-sum-fault
 
-# $(call flat_session,FOLDER,MODE,CORNER,TOP_NETLIST,MORE_ENV): one sta session of the flat design
+# $(call flat_session,FOLDER,MODE,CORNER,TOP_NETLIST,MORE_ENV,NAME): one sta session of the flat design,
+# or of one level alone with FLAT_LEVEL in MORE_ENV and NAME its results' prefix
 define flat_session
 	@mkdir -p $(1)
-	@rm -f $(1)/$(2)_$(3).result
-	@echo "== flat timing $(2) $(3)"
+	@rm -f $(1)/$(6)$(2)_$(3).result
+	@echo "== flat timing $(6)$(2) $(3)"
 	@KIT=$(abspath $(LEVELS_KIT)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(abspath $(1)) \
 	  FLAT_TOP_NETLIST=$(abspath $(4)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_$(3))) \
 	  FLAT_PARTITION_NETLIST=$(abspath $(FLAT_PARTITION_NETLIST)) FLAT_PARTITION_SPEF=$(abspath $(FLAT_PARTITION_SPEF_$(3))) $(5) \
-	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(1)/$(2)_$(3).log 2>&1; \
-	  test -f $(1)/$(2)_$(3).result \
-	  || { grep -v "^Warning" $(1)/$(2)_$(3).log | tail -n 20; echo "flat timing $(2) $(3) stopped, log in $(1)/$(2)_$(3).log"; exit 1; }
+	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(1)/$(6)$(2)_$(3).log 2>&1; \
+	  test -f $(1)/$(6)$(2)_$(3).result \
+	  || { grep -v "^Warning" $(1)/$(6)$(2)_$(3).log | tail -n 20; echo "flat timing $(6)$(2) $(3) stopped, log in $(1)/$(6)$(2)_$(3).log"; exit 1; }
 endef
 
 # The slow functional session also writes the clock arrivals for the port skew check.
@@ -45,25 +49,48 @@ $(FLAT_OUT)/$(1)_$(2).result: scripts/flat_timing.tcl flow/lib/kit.tcl $(LEVELS_
 endef
 $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_rule,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
 
-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session).result)
+# the partition and the top alone, the top with the partition's liberty view
+define baseline_rule
+$(FLAT_OUT)/partition_$(1)_$(2).result: scripts/flat_timing.tcl flow/lib/kit.tcl constraints/wss_cluster.$(1).sdc $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF_$(2))
+	$$(call flat_session,$(FLAT_OUT),$(1),$(2),$(FLAT_TOP_NETLIST),FLAT_LEVEL=partition,partition_)
+
+$(FLAT_OUT)/top_$(1)_$(2).result: scripts/flat_timing.tcl flow/lib/kit.tcl $(LEVELS_TOP_SDC) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(2)) $(FLAT_PARTITION_VIEW_$(2))
+	$$(call flat_session,$(FLAT_OUT),$(1),$(2),$(FLAT_TOP_NETLIST),FLAT_LEVEL=top FLAT_PARTITION_VIEW=$(abspath $(FLAT_PARTITION_VIEW_$(2))),top_)
+endef
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call baseline_rule,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session).result) $(FLAT_BASELINES)
 	python3 scripts/flat_timing.py $(FLAT_OUT) --sessions $(FLAT_SESSIONS) --summary $(LEVELS_OUT)/flat_timing.txt
 
-# the flat check must refuse a top in which one partition's clock pin is left open
+# The flat check must refuse a top in which one partition's clock pin is left open, and a shift
+# session with one unconstrained endpoint in u_cluster_5 beyond those of the partition alone. The
+# open clock pin also leaves the top's outputs behind that partition without an arrival.
 FLAT_FAULT := $(LEVELS_OUT)/flat_fault
-flat-timing-fault: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF_SS)
+flat-timing-fault: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF_SS) \
+  $(foreach mode,func shift,$(FLAT_OUT)/partition_$(mode)_SS.result $(FLAT_OUT)/top_$(mode)_SS.result) $(FLAT_OUT)/shift_SS.result
 	@mkdir -p $(FLAT_FAULT)
 	@awk '/ u_cluster_3 \(/ { inside = 1 } inside && /\.core_clk\(/ { sub(/\.core_clk\([^)]*\)/, ".core_clk()"); inside = 0 } { print }' \
 	  $(FLAT_TOP_NETLIST) > $(FLAT_FAULT)/wss_top.v
 	@if cmp -s $(FLAT_TOP_NETLIST) $(FLAT_FAULT)/wss_top.v; then \
 	  echo "fault not injected: no core_clk pin of u_cluster_3 in $(FLAT_TOP_NETLIST)"; exit 1; fi
-	$(call flat_session,$(FLAT_FAULT),func,SS,$(FLAT_FAULT)/wss_top.v,)
-	@if python3 scripts/flat_timing.py $(FLAT_FAULT) --sessions func_SS > $(FLAT_FAULT)/verdict.txt; then \
+	$(call flat_session,$(FLAT_FAULT),func,SS,$(FLAT_FAULT)/wss_top.v,,)
+	@if python3 scripts/flat_timing.py $(FLAT_FAULT) --baselines $(FLAT_OUT) --sessions func_SS > $(FLAT_FAULT)/verdict.txt; then \
 	  cat $(FLAT_FAULT)/verdict.txt; echo "flat_timing.py passed a top with an open partition clock pin"; exit 1; fi
-	@grep -q "func_SS: [0-9]* unconstrained endpoints (.*u_cluster_3 [0-9]" $(FLAT_FAULT)/verdict.txt \
+	@grep -q "func_SS: u_cluster_3 has [0-9]* unconstrained endpoints, [0-9]* alone" $(FLAT_FAULT)/verdict.txt \
 	  || { cat $(FLAT_FAULT)/verdict.txt; echo "fault not reported: unconstrained endpoints in u_cluster_3"; exit 1; }
-	@if grep "unconstrained endpoints (" $(FLAT_FAULT)/verdict.txt | grep -q "u_cluster_[0-24-7] "; then \
+	@if grep -q "func_SS: u_cluster_[0-24-7] has" $(FLAT_FAULT)/verdict.txt; then \
 	  cat $(FLAT_FAULT)/verdict.txt; echo "unconstrained endpoints reported in other partitions"; exit 1; fi
-	@echo "flat_timing.py refused the top with u_cluster_3's clock pin open as expected"
+	@awk -F '\t' -v OFS='\t' '$$1 == "unconstrained" { $$2++ } $$1 == "unconstrained_pin" && $$2 ~ /^u_cluster_5\/.*\/SI$$/ && !done { extra = $$2; sub(/SI$$/, "D", extra); done = 1 } \
+	  $$1 == "end" && done { print "unconstrained_pin", extra } { print }' $(FLAT_OUT)/shift_SS.result > $(FLAT_FAULT)/shift_SS.result
+	@grep -q "^unconstrained_pin	u_cluster_5/.*/D$$" $(FLAT_FAULT)/shift_SS.result \
+	  || { echo "fault not injected: no unconstrained SI pin of u_cluster_5 in $(FLAT_OUT)/shift_SS.result"; exit 1; }
+	@if python3 scripts/flat_timing.py $(FLAT_FAULT) --baselines $(FLAT_OUT) --sessions shift_SS > $(FLAT_FAULT)/shift_verdict.txt; then \
+	  cat $(FLAT_FAULT)/shift_verdict.txt; echo "flat_timing.py passed an unconstrained endpoint beyond the partition's own"; exit 1; fi
+	@grep -q "shift_SS: u_cluster_5 has [0-9]* unconstrained endpoints, [0-9]* alone, such as u_cluster_5/.*/D$$" $(FLAT_FAULT)/shift_verdict.txt \
+	  || { cat $(FLAT_FAULT)/shift_verdict.txt; echo "fault not reported: unconstrained endpoint in u_cluster_5"; exit 1; }
+	@if grep -q "shift_SS: \(u_cluster_[0-46-7]\|top\) has" $(FLAT_FAULT)/shift_verdict.txt; then \
+	  cat $(FLAT_FAULT)/shift_verdict.txt; echo "unconstrained endpoints reported in other levels"; exit 1; fi
+	@echo "flat_timing.py refused the top with u_cluster_3's clock pin open and the extra endpoint in shift mode as expected"
 
 port-skew-levels: $(FLAT_OUT)/func_SS.result
 	python3 scripts/port_skew_levels.py $(FLAT_OUT)/func_SS.arrival.tsv --summary $(LEVELS_OUT)/port_skew_levels.txt

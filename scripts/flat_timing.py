@@ -108,6 +108,7 @@ def judge(folder, session, options, lines, failures):
     partition_alone = unconstrained_pins(read_result(partition_path), partition_path)
     top_path = options.baselines / f"top_{session}.result"
     top_alone = by_level(unconstrained_pins(read_result(top_path), top_path)).get("top", [])
+    rows = len(options.unconstrained)
     for level in ["top"] + partitions:
         pins = flat.get(level, [])
         if level == "top":
@@ -121,6 +122,8 @@ def judge(folder, session, options, lines, failures):
         if len(pins) > len(alone):
             failures.append(f"{session}: {level} has {len(pins)} unconstrained endpoints, {len(alone)} alone, "
                             f"such as {extra[0]}")
+    if len(options.unconstrained) == rows:
+        options.unconstrained.append(f"{mode:6} {corner:3} {'every level':12} {0:7d} {0:7d}")
 
 
 def main():
@@ -153,7 +156,7 @@ def main():
     lines += ["", "paths through the partitions' ports, worst endpoint of each kind",
               f"{'mode':6} {'cnr':3} {'side':6} {'kind':22} {'ends':>7} {'failing':>7} {'slack':>10}  worst path"]
     lines += options.boundary
-    lines += ["", "unconstrained endpoints (check_setup) by level, in the flat design and alone, levels with none left out",
+    lines += ["", "unconstrained endpoints (check_setup) by level, in the flat design and alone",
               f"{'mode':6} {'cnr':3} {'level':12} {'flat':>7} {'alone':>7}"]
     lines += options.unconstrained
     lines += [""] + failures + ["flat_timing: " + ("FAIL" if failures else "PASS")]

@@ -71,8 +71,10 @@ if {![llength [get_lib_cells -quiet */$sram]]} {
   error "flat timing: no liberty cell $sram in [kit_macro_liberty $sram]"
 }
 
-# partition alone, with its own constraints as after its clock tree
+# every level's constraints as after its clock tree
 set ::clock_tree_built 1
+
+# partition alone
 if {$level eq "partition"} {
   read_verilog $::env(FLAT_PARTITION_NETLIST)
   link_design $partition

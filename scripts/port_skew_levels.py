@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Clock arrival at the partitions' port registers across both levels, against the alignment
-target and the port skew limit."""
+"""Clock arrival at the partitions' port registers across both levels, against their common mean
+and the port skew limit."""
 
 import argparse
 import statistics
@@ -59,8 +59,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("arrivals", type=Path, help="arrival table of the flat slow-corner session")
     parser.add_argument("--partitions", type=int, default=8)
-    parser.add_argument("--target-ps", type=float, default=400.0)
-    parser.add_argument("--top-share-ps", type=float, default=150.0)
     parser.add_argument("--period-ps", type=float, default=1111.0)
     parser.add_argument("--summary", type=Path)
     options = parser.parse_args()
@@ -90,38 +88,38 @@ def main():
     if names:
         every_port = [entry for name in names for entry in registers[(name, "port")]]
         count, low, mean, high = figures(every_port)
-        lines.append(f"core_clk arrival at SS in ps from the top's core_clk port, with the port's driving cell")
-        lines.append(f"target {options.target_ps:.0f} ps at the port registers ({options.top_share_ps:.0f} ps top, "
-                     f"{options.target_ps - options.top_share_ps:.0f} ps partition); port skew limit {limit:.1f} ps "
-                     f"(5% of {options.period_ps:.0f} ps, at least 30 ps)")
+        lines.append("core_clk arrival at SS in ps from the top's core_clk port, with the port's driving cell")
+        lines.append(f"port skew limit {limit:.1f} ps (5% of {options.period_ps:.0f} ps, at least 30 ps) around the "
+                     f"mean of every partition's port registers, {mean:.1f} ps")
         lines.append("")
-        lines.append(f"{'group':24} {'count':>6} {'min':>8} {'mean':>8} {'max':>8} {'clock pin':>10} {'inside':>8}")
+        lines.append(f"{'group':26} {'count':>6} {'min':>8} {'mean':>8} {'max':>8} {'to mean':>8} {'clock pin':>10} {'inside':>8}")
         means = {}
+        pin_times = {}
         for name in names:
-            pin_time = statistics.fmean(time for time, pin in clock_pins[name])
+            pin_times[name] = statistics.fmean(time for time, pin in clock_pins[name])
             count_n, low_n, mean_n, high_n = figures(registers[(name, "port")])
             means[name] = mean_n
-            lines.append(f"{name + ' port registers':24} {count_n:6d} {low_n:8.1f} {mean_n:8.1f} {high_n:8.1f} "
-                         f"{pin_time:10.1f} {mean_n - pin_time:8.1f}")
-            if abs(mean_n - options.target_ps) > limit:
-                failures.append(f"{name}: port registers' mean {mean_n:.1f} ps, more than {limit:.1f} ps "
-                                f"from the {options.target_ps:.0f} ps target")
-        lines.append(f"{'all port registers':24} {count:6d} {low:8.1f} {mean:8.1f} {high:8.1f}")
+            lines.append(f"{name + ' port registers':26} {count_n:6d} {low_n:8.1f} {mean_n:8.1f} {high_n:8.1f} "
+                         f"{mean_n - mean:+8.1f} {pin_times[name]:10.1f} {mean_n - pin_times[name]:8.1f}")
+            if abs(mean_n - mean) > limit:
+                failures.append(f"{name}: port registers' mean {mean_n:.1f} ps, {mean_n - mean:+.1f} ps from the "
+                                f"common mean {mean:.1f} ps, over {limit:.1f} ps")
+        pin_mean = statistics.fmean(pin_times.values())
+        lines.append(f"{'all port registers':26} {count:6d} {low:8.1f} {mean:8.1f} {high:8.1f} {0:+8.1f} "
+                     f"{pin_mean:10.1f} {mean - pin_mean:8.1f}")
         spine = figures(registers[("top", "spine")])
         other = figures(registers[("top", "other")])
         top_all = figures(registers[("top", "spine")] + registers[("top", "other")])
-        lines.append(f"{'top spine registers':24} {spine[0]:6d} {spine[1]:8.1f} {spine[2]:8.1f} {spine[3]:8.1f}")
-        lines.append(f"{'top other registers':24} {other[0]:6d} {other[1]:8.1f} {other[2]:8.1f} {other[3]:8.1f}")
-        lines.append(f"{'top all registers':24} {top_all[0]:6d} {top_all[1]:8.1f} {top_all[2]:8.1f} {top_all[3]:8.1f}")
+        for group, (count_g, low_g, mean_g, high_g) in (("top spine registers", spine), ("top other registers", other),
+                                                        ("top all registers", top_all)):
+            lines.append(f"{group:26} {count_g:6d} {low_g:8.1f} {mean_g:8.1f} {high_g:8.1f} {mean_g - mean:+8.1f}")
         lines.append("")
+        lines.append(f"split of the port registers' mean: {pin_mean:.1f} ps to the partitions' clock pins (top), "
+                     f"{mean - pin_mean:.1f} ps inside (partition)")
         spread = max(means.values()) - min(means.values())
         lines.append(f"spread of the partitions' means: {spread:.1f} ps "
                      f"({max(means, key=means.get)} latest, {min(means, key=means.get)} earliest)")
-        lines.append(f"top spine mean against the port registers' mean: {spine[2] - mean:+.1f} ps")
-        lines.append(f"top registers' mean against the port registers' mean: {top_all[2] - mean:+.1f} ps")
 
-        # every port register against the common mean, so that the eight partitions and the spine
-        # registers that talk to them are held to one clock point
         late = max(every_port)
         early = min(every_port)
         over = [entry for entry in every_port if abs(entry[0] - mean) > limit]
@@ -129,16 +127,13 @@ def main():
                      f"({late[1]} at {late[0]:.1f}, {early[1]} at {early[0]:.1f}); {len(over)} of {count} over")
         if over:
             worst = max(over, key=lambda entry: abs(entry[0] - mean))
-            failures.append(f"port skew: {len(over)} port registers more than {limit:.1f} ps from the mean "
+            failures.append(f"port skew: {len(over)} port registers more than {limit:.1f} ps from the common mean "
                             f"{mean:.1f} ps, worst {worst[1]} at {worst[0]:.1f} ps")
         spine_over = [entry for entry in registers[("top", "spine")] if abs(entry[0] - mean) > limit]
-        if spine_over:
-            worst = max(spine_over, key=lambda entry: abs(entry[0] - mean))
-            failures.append(f"spine: {len(spine_over)} top spine registers more than {limit:.1f} ps from the port "
-                            f"registers' mean {mean:.1f} ps, worst {worst[1]} at {worst[0]:.1f} ps")
-        if abs(top_all[2] - options.target_ps) > limit:
-            failures.append(f"top: its registers' mean {top_all[2]:.1f} ps, more than {limit:.1f} ps "
-                            f"from the {options.target_ps:.0f} ps target")
+        lines.append(f"top spine registers more than {limit:.1f} ps from the common mean: {len(spine_over)} of {spine[0]}")
+        if abs(top_all[2] - mean) > limit:
+            failures.append(f"top: its registers' mean {top_all[2]:.1f} ps, {top_all[2] - mean:+.1f} ps from the "
+                            f"common mean {mean:.1f} ps, over {limit:.1f} ps")
 
     lines.append("")
     lines.extend(failures)
