@@ -16,8 +16,10 @@ create_clock -name core_clk -period 1111 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Every partition's port flops are clocked 400 ps after the top's core_clk pin, and the processors
-# are aligned to that point. The top's tree takes 150 ps of it up to this pin, this tree 250 ps.
+# The processors are aligned to the mean clock arrival at the partitions' port flops, and every port
+# budget below counts from that arrival (at_mean_arrival), so this source latency shifts no slack: it
+# is the plan's estimate of the top's tree ahead of this pin. The routed top's trunk takes about
+# 340 ps at SS (run record 011), which the flat timing across both levels measures.
 set_clock_latency -source 150 [get_clocks core_clk]
 
 # The flow's own constraints leave both test inputs free (wss_flow_test_free), so that repair

@@ -16,7 +16,7 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# port flops at 400 ps from the top's core_clk pin, 150 ps of it ahead of this pin, as in functional mode
+# the plan's estimate of the top's tree ahead of this pin, as in functional mode; it shifts no slack
 set_clock_latency -source 150 [get_clocks core_clk]
 
 # shift mode: every scan mux selects the chain and every clock gate is open
