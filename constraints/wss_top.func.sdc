@@ -89,7 +89,7 @@ set_output_delay {*}$core_outside -min 0 $intake_outputs
 # speed the tester samples no scan port, so there they keep a fifth of the period only to stay
 # timed, since a partition's chain ends up to 500 um from the west edge.
 set scan_share [expr {[info exists shift_period] ? 0.45 : 0.2}]
-set budget [expr {round($scan_share * $core_period)}]
+set budget [expr {int(ceil($scan_share * $core_period))}]
 set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set scan_inputs [top_ports scan_in*]
 set scan_outputs [top_ports scan_out*]
@@ -100,7 +100,7 @@ set_input_delay {*}$core_outside -max $budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
-set fabric_budget [expr {round($scan_share * $hclk_period)}]
+set fabric_budget [expr {int(ceil($scan_share * $hclk_period))}]
 set_input_delay {*}$hclk_outside -max $fabric_budget [lindex $fabric_scan_ports 0]
 set_input_delay {*}$hclk_outside -min 0 [lindex $fabric_scan_ports 0]
 set_output_delay {*}$hclk_outside -max $fabric_budget [lindex $fabric_scan_ports 1]

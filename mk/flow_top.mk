@@ -126,12 +126,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_PA
 	  || { tail -n 20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -iE "error|warn" $(TOP_BUILD)/logs/gds.log | head -n 5 || true
 
-# layout picture of the placed top
-top-image: $(TOP_BUILD)/reports/place.png
+# layout pictures of the placed and the routed top
+top-image: $(TOP_BUILD)/reports/place.png $(TOP_BUILD)/reports/final.png
 
-$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/place.odb flow/$(TOP)/image.tcl
-	BLOCK_BUILD=$(abspath $(TOP_BUILD)) IMAGE=$(abspath $@) IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui flow/$(TOP)/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
+$(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.odb flow/$(TOP)/image.tcl
+	BLOCK_BUILD=$(abspath $(TOP_BUILD)) IMAGE_STAGE=$* IMAGE=$(abspath $@) IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/$(TOP)/image.tcl > $(TOP_BUILD)/logs/image_$*.log 2>&1
 
 # floorplan rules of the top, and a faulty case that the check must refuse
 top-check-floorplan: $(TOP_BUILD)/floorplan.odb
