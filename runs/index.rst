@@ -139,3 +139,23 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 5,992.6
      - b826d2f
+   * - 013_cluster_sram_clock_signoff
+     - wss_cluster
+     - signoff
+     - +8.5
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,984.7
+     - f84ee87
+   * - 014_cluster_route_eco
+     - wss_cluster
+     - route ECO, stopped
+     -
+     -
+     -
+     -
+     - 1,275 at 90% of the first pass
+     -
+     - f84ee87
