@@ -20,9 +20,10 @@ points that no input reaches:
 * the steal timer saturates only after 2^32 - 1 cycles of one steal, and
 * ``wss_bist_control`` has no fourth phase code, so its ``default`` item is never taken.
 
-These two need ``[[coverage.exclude]]`` entries in the signoff configurations, which do not
-hold them yet. The last column was measured at 0df167b with the entries added to a copy of
-each configuration.
+Both signoff configurations exclude them under ``[[coverage.exclude]]``, each with its reason.
+The last column was first measured at 0df167b with the entries in a copy of each
+configuration, and again with ``signoff run --only coverage`` at both levels once the entries
+joined the configurations (commit after a4fe4de), with the same result.
 
 .. list-table::
    :header-rows: 1

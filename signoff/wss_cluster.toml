@@ -95,3 +95,8 @@ reason = "The partition takes its core reset already synchronized from the top, 
 what = "constant_output"
 names = ["stl_bout_tag[24]"]
 reason = "The top bit of the tag's 6-bit window index, which stays 0 while the reorder window has 24 entries; the tag keeps the width for windows of up to 48 entries"
+
+[[coverage.exclude]]
+module = "wss_steal_request"
+text = ["end else if (timer != '1) begin"]
+reason = "the steal timer saturates only after 2^32 - 1 cycles of one steal, which no run can reach"

@@ -121,8 +121,10 @@ foreach x $column_list {
   }
   dict set tap_nets $x [clock_buffer core_clk_tap_$index $trunk_master $x [expr {$spine_y + 2.0}] $net]
 }
-# The trunk's runs are up to 160 um long, so they are routed at twice the width and spacing.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# The trunk's runs are up to 160 um long, so they are routed at twice the spacing. At twice the
+# width too, the wide wires left notches at the pins of the port, a repeater and a partition
+# clock buffer that the router could not mend (Rect Only on M4 and M5).
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach name $trunk_buffers {
   if {![string match core_clk_tap_* $name]} {
