@@ -190,3 +190,34 @@ The plan's outline of 121 x 80 um and spine of 100 um gave a die of about
 needs 111.24 um. The die is therefore 619.92 x 309.96 um. *Top level
 floorplan, power grid and constraints* derives these sizes, and they are fixed
 at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ce3d571, the last change to ``rtl/``. The first pass of both
+levels through routing, GDS and signoff (run records 013 to 016) called for no change to it,
+since each miss that it found lies in the floorplan, the clock trees or the power grid. The
+one miss that an RTL change could also reach is the setup and hold window of the processor and
+egress ready inputs at the top, which the skew between the top's registers and the partitions'
+port flops sets. A later RTL change needs a reason from a report, a review or a failing test,
+which is recorded with it.
+
+The outline follows from the area measured at the partition's floorplan stage, with every flop
+counted as its scan flop:
+
+=====================================  ===================
+figure                                 um or um2
+=====================================  ===================
+cell area                              5,175.9
+SRAM area (six macros)                 1,685.4
+core area at 54% utilization           12,706.1
+width minus height                     41.0
+core height, to a pair of rows         94.50
+core width, to the site grid           135.54
+outline, with 1.08 margins             137.70 x 96.66
+=====================================  ===================
+
+The width exceeds the height by (2 x 100 - 3 x 12) / 4 um, which keeps the top at 2:1 with four
+partitions across, three 12 um channels and a 100 um spine. The top's die is then 2 x 96.66 + 111.24
+(the spine that the bus wires need) + 2 x 2.7 (the pin bands) = 309.96 um high, and twice that,
+619.92 um, wide. The placed partition measured 53.8% (run 013).
