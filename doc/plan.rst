@@ -194,13 +194,18 @@ at RTL freeze.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ce3d571, the last change to ``rtl/``. The first pass of both
-levels through routing, GDS and signoff (run records 013 to 016) called for no change to it,
-since each miss that it found lies in the floorplan, the clock trees or the power grid. The
-one miss that an RTL change could also reach is the setup and hold window of the processor and
-egress ready inputs at the top, which the skew between the top's registers and the partitions'
-port flops sets. A later RTL change needs a reason from a report, a review or a failing test,
-which is recorded with it.
+RTL freeze is not declared yet. The first pass of both levels through routing, GDS and signoff
+(run records 013 to 016) calls for one RTL change and may need a second. The partitions'
+assertions must wait until their reset has been seen, because at the top's gate level the
+reset synchronizer comes up at random and the partition, simulated as its RTL, asserts on the
+first clock edge. The processor ready inputs miss setup by 31 ps in the flat timing of both
+levels, where each ready reaches the load enables of a descriptor buffer through a fanout of
+59. The partition's own budget for these inputs leaves out the derate on the top's 345 ps of
+clock path and its cells on this path are RVT, so part of the miss can be won in the
+partition's constraints and flavours; a clock gate on the buffer's data register would take
+the fanout off the port. Once the changes are made and the pass
+is repeated, the RTL is frozen at the resulting commit, and any later RTL change needs a reason
+from a report, a review or a failing test, recorded with it.
 
 The outline follows from the area measured at the partition's floorplan stage, with every flop
 counted as its scan flop:

@@ -7,7 +7,8 @@ if {$stage eq "place"} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 } else {
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Misc/Fills" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
 }
 gui::set_display_controls "Instances/*" visible true
 set die [[ord::get_db_block] getDieArea]
