@@ -11,18 +11,18 @@ Clock alignment of the processors
 
 The processor and egress port budgets (720 ps in and out, 65% of the core
 period) count from the mean clock arrival at the port registers of the
-partitions, not from the ``core_clk`` pin. Every partition's port registers
-are clocked 400 ps after the ``core_clk`` pin of the top: the top's spine tree
-takes 150 ps up to the partition's clock pin and the partition's own tree
-250 ps. The processors must be clocked at that same point, 400 ps after the
-``core_clk`` pin, at every corner.
+partitions, not from the ``core_clk`` pin. The processors must be clocked at
+that mean arrival, at every corner. In the routed design the partitions' port
+registers are clocked 538 ps after the top's ``core_clk`` pin at SS: the top's
+trunk takes 344.5 ps to the partition clock pins and the partition's own tree
+193.5 ps more. All 13,456 port registers of the eight partitions lie within
+19.7 ps of that mean, and the top's own registers average 518 ps.
 
-A processor clocked at the pin itself would lose the 400 ps on every
-descriptor and completion path, and its inputs could miss hold. The routed
-partition places its port registers 217 ps after its clock pin at SS (367 ps
-after the top's pin) and 130 ps after it at FF, with 17 ps of skew among them.
-These are the partition's own figures. The top's tree is not built yet, so the
-alignment across both levels has not been measured.
+A processor clocked at the pin itself would lose those 538 ps on every
+descriptor and completion path, and its inputs could miss hold. The ready
+inputs (``pp_desc_ready`` and ``egr_ready``) do not meet their budget yet: the
+flat timing of both levels misses setup on them by 31 ps at SS and hold by
+12 ps at FF.
 
 The classifier intake (500 ps) and the AHB-Lite port (1.0 ns on ``hclk``)
 count in the same way from the mean arrival at the top's own west-edge
@@ -70,5 +70,6 @@ Views
 ``make views`` writes the partition's abstract LEF (supply pins on M6) and its
 Liberty for the slow, typical and fast corners, each written in a session of
 its own from constraints without a driving cell. The kit's SRAM has a typical
-timing view only, so timing through SRAM pins is an estimate. The top's views
-are not built yet.
+timing view only, so timing through SRAM pins is an estimate. ``make top-gds``
+writes the top's GDS, DEF, netlist and parasitics; an abstract and Liberty of
+the top are not written yet.

@@ -120,8 +120,9 @@ The three clocks (``core_clk`` 1,111 ps, ``hclk`` 2,000 ps, ``tck`` 20,000 ps) a
 The register handshake between ``hclk`` and ``core_clk`` and the BIST control between ``tck``
 and ``core_clk`` are bounded by one ``core_clk`` period in each direction and have no hold
 check. The reset pins are bounded to their first register by one period of their own domain.
-Port budgets count from the mean clock arrival at the top's registers, and the processors are
-clocked at that point (see the clock tree below).
+Port budgets count from the mean clock arrival at the registers: the top's own when the top is
+timed with the partition's views, and every register in the flat design. The processors are to
+be clocked at the partitions' port flops (see the clock tree below).
 
 The scan ports are budgeted at 45% of the period in shift mode, as the intake. At speed the tester
 samples no scan port, so there they keep a fifth of the period, since a partition's chain ends up
@@ -132,7 +133,7 @@ ports                                          clock        input and output del
 =============================================  ===========  ========================
 ``pp_``, ``egr_``                              core_clk     720 ps
 ``cls_``                                       core_clk     500 ps
-``scan_in``, ``scan_out`` 0 to 34             core_clk     222 ps (4,500 ps in shift)
+``scan_in``, ``scan_out`` 0 to 34              core_clk     223 ps (4,500 ps in shift)
 ``scan_in[35]``, ``scan_out[35]``              hclk         400 ps (4,500 ps in shift)
 ``ahb_``                                       hclk         1,000 ps
 ``tms``, ``tdi`` (from the falling edge)       tck          2,000 ps
@@ -150,14 +151,16 @@ The core clock enters on the west edge at the spine's centre line. The clock sta
 centre line to the middle of the four partition columns, where it splits in a balanced binary
 tree to the four column points. Each column point drives a BUFx12 beside the clock pin of the
 partition above it and of the one below it, and the root of the register tree for its share of
-the spine. The trunk's nets are routed at twice the width and spacing. The tree builder is then
+the spine. The trunk's nets are routed at twice the spacing; at twice the width as well, their
+wide wires left notches at three pins that the router could not mend (run record 015). The tree builder is then
 given only the register roots, the nets behind the clock gates, ``hclk`` and ``tck``, so it
 builds the register trees and leaves the trunk as it is.
 
 Each repeater stage with its wire takes about 50 ps at SS, so the 590 um from the pin to the far
-column reach the partition clock pins at about 340 ps, not the 150 ps that the plan assumed. The
-partitions' port flops sit about 235 ps behind their clock pin. The spine's registers come out
-about 30 ps ahead of them, since the processor ports' input budget counts from the registers'
-mean arrival with the late derate while the partition's clock pin takes the early one
-(``runs/011_top_clock_trunk.rst``). The processors are clocked at the mean arrival of the top's
-registers.
+column reach the partition clock pins at about 345 ps, not the 150 ps that the plan assumed. The
+partitions' port flops sit about 194 ps behind their clock pin, 538 ps after the top's pin on
+average, and the top's registers average 518 ps (run record 016). The port budgets count from
+the mean arrival at the registers, so the processors are to be clocked at the partitions' port
+flops. In the flat timing of both levels that mean lies inside a partition and takes the late
+derate over the whole 580 ps of clock path, which costs the ready inputs 31 ps of setup that the
+top timed with the partition's view does not see.

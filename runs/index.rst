@@ -159,3 +159,33 @@ the global router's total, DRC the detailed router's count.
      - 1,275 at 90% of the first pass
      -
      - f84ee87
+   * - 015_top_route_signoff (first route)
+     - wss_top
+     - route, stopped
+     - -1.4 at grt
+     - -3.3 at grt
+     - -4.6 at grt
+     - 0
+     - 24 from the eighth pass
+     - 5,018.7
+     - 91eb299
+   * - 015_top_route_signoff
+     - wss_top
+     - signoff
+     - +7.1 (flow)
+     - 0
+     - -21.4
+     - 0
+     - 0
+     - 5,122.6
+     - be40a70, signoff fb051e7
+   * - 016_levels
+     - both
+     - flat timing
+     - -31.1
+     - -29,951.4
+     - -11.9 (-14.3 in shift)
+     -
+     -
+     -
+     - fb051e7
