@@ -130,3 +130,10 @@ ir-sum-fault:
 	  grep -q "$${expected#*:}" $(IR_FAULT)/$${expected%%:*}.txt \
 	  || { cat $(IR_FAULT)/$${expected%%:*}.txt; echo "fault not reported: $$expected"; exit 1; }; done
 	@echo "ir_sum.py refused the drop over the limit, the short line and the missing files as expected"
+
+# drop maps of both levels at 1.25 times power, from the signoff outputs
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(LEVELS_OUT)
+	python3 scripts/ir_map.py $(IR_PARTITION)/VDD.voltage.csv --full-mv 4 --bin-um 0.54 --out $(LEVELS_OUT)/wss_cluster_ir_vdd.png
+	python3 scripts/ir_map.py $(IR_TOP)/VDD.voltage.csv --full-mv 4 --bin-um 1.0 --out $(LEVELS_OUT)/wss_top_ir_vdd.png
