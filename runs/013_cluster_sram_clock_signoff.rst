@@ -1,5 +1,5 @@
 Partition: SRAM clock buffers, final SLVT swaps, and the signoff run that the top reads
-====================================================================================
+=======================================================================================
 
 The partition was rebuilt from synthesis on commit f84ee87, with each SRAM's clock pins on a
 BUFx4 of their own beside the pins and the final stage's SLVT swap of paths under 15 ps (both

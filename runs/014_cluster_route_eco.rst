@@ -1,5 +1,5 @@
 Partition: route ECO for the slew and drop misses, stopped in detailed route
-==========================================================================
+============================================================================
 
 ``flow/wss_cluster/route_eco.tcl`` was run twice on a copy of the final database of run 013
 (4 threads, 6 for the router, then 3 and 4). It reads the extracted parasitics at both corners,

@@ -1,5 +1,5 @@
 Checks across both levels on the signoff outputs of runs 013 and 015
-===================================================================
+====================================================================
 
 ``make flat-timing port-skew-levels ir-sum levels-faults`` read the two signoff output folders:
 both final netlists, each partition copy with the partition's extracted parasitics, and the
