@@ -23,7 +23,7 @@ points that no input reaches:
 Both signoff configurations exclude them under ``[[coverage.exclude]]``, each with its reason.
 The last column was first measured at 0df167b with the entries in a copy of each
 configuration, and again with ``signoff run --only coverage`` at both levels once the entries
-joined the configurations (commit after a4fe4de), with the same result.
+joined the configurations (commit be40a70), with the same result.
 
 .. list-table::
    :header-rows: 1
