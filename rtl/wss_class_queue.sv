@@ -110,9 +110,20 @@ module wss_class_queue
     .bist_fail    (bist_fail)
   );
 
+  // The invariants hold from the first reset on. Before it the state is whatever the simulator
+  // starts with, and a reset synchronizer without a reset of its own can release rst_n before
+  // any reset has reached this block. This flag feeds the assertions only, so synthesis drops it
+  // with them.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!pop || head_valid);
       assert (!(commit && rewind));
       assert (!wr_valid || count != (QUEUE_PTR_W+1)'(QUEUE_DEPTH));

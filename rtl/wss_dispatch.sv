@@ -430,8 +430,19 @@ module wss_dispatch
     end
   end
 
+  // The invariants hold from the first reset on. Before it the state is whatever the simulator
+  // starts with, and a reset synchronizer without a reset of its own can release rst_n before
+  // any reset has reached this block. This flag feeds the assertions only, so synthesis drops it
+  // with them.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!loc_valid || (local_write_ptr - local_read_ptr) != 3'd4);
       assert (!batch_write || batch_written[fill_buffer] != (BATCH_PTR_W + 1)'(BATCH_MAX));
       assert ((port_grant & (port_grant - 1'b1)) == '0);

@@ -439,9 +439,20 @@ module wss_issue
     end
   end
 
+  // The invariants hold from the first reset on. Before it the state is whatever the simulator
+  // starts with, and a reset synchronizer without a reset of its own can release rst_n before
+  // any reset has reached this block. This flag feeds the assertions only, so synthesis drops it
+  // with them.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (credits <= 3'(CREDITS));
       assert (!(stl_grant_valid && (grant_valid || batch_active)));
       assert (!(s2_valid && s2_token));

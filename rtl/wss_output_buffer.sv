@@ -62,8 +62,19 @@ module wss_output_buffer #(
     end
   end
 
+  // The invariants hold from the first reset on. Before it the state is whatever the simulator
+  // starts with, and a reset synchronizer without a reset of its own can release rst_n before
+  // any reset has reached this block. This flag feeds the assertions only, so synthesis drops it
+  // with them.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!buffer_write || buffered < PTR_W'(DEPTH) || (load & ~empty));
     end
   end
