@@ -52,11 +52,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# processor and egress ports: the top's 720 ps plus 20 ps for its wire from this pin to the die edge
+# processor and egress ports: the top's 720 ps plus 20 ps for its wire from this pin to the die edge.
+# The inputs keep 35 ps more: flat timing of both levels derates the top's tree ahead of this pin
+# (345 ps at SS) by 5% late at the budget's register and 5% early at the capture flop, with no
+# common path to credit, which this level alone does not see (run record 016: the ready inputs
+# missed setup by 31.1 ps there).
+# Their early side counts from 50 ps before the arrival here: at FF the top's registers, from
+# which the processors' budget counts, are clocked some 45 ps before this partition's port
+# registers, and the top's path from its pin to this one can be a single buffer (run record 016
+# and the top's signoff run in run record 015: hold missed by 11.9 and 21.4 ps at FF).
 set outer_inputs [cluster_ports pp_desc_ready* pp_cpl_data* pp_cpl_valid* egr_ready]
 set outer_outputs [cluster_ports pp_desc_data* pp_desc_valid* pp_cpl_ready* egr_data* egr_valid]
-set_input_delay {*}$outside -max 740 $outer_inputs
-set_input_delay {*}$outside -min 0 $outer_inputs
+set_input_delay {*}$outside -max 775 $outer_inputs
+set_input_delay {*}$outside -min -50 $outer_inputs
 set_output_delay {*}$outside -max 740 $outer_outputs
 set_output_delay {*}$outside -min 0 $outer_outputs
 

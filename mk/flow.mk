@@ -63,7 +63,7 @@ $(CLUSTER_BUILD)/reports/synth_summary.txt: $(CLUSTER_BUILD)/synth.v flow/lib/sy
 floorplan: $(CLUSTER_BUILD)/floorplan.odb
 
 $(CLUSTER_BUILD)/floorplan.hash: $(CLUSTER_BUILD)/synth.v FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/floorplan.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/strap_keepout.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/floorplan.tcl $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/floorplan.hash
 	$(call run_stage,$(CLUSTER),floorplan,$(OPENROAD) flow/$(CLUSTER)/floorplan.tcl)
@@ -73,7 +73,7 @@ $(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/floorplan.hash
 place: $(CLUSTER_BUILD)/place.odb
 
 $(CLUSTER_BUILD)/place.hash: $(CLUSTER_BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/place.tcl flow/$(CLUSTER)/setup.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/repair.tcl flow/lib/place.tcl flow/$(CLUSTER)/setup.tcl $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/place.hash
 	$(call run_stage,$(CLUSTER),place,$(OPENROAD) flow/lib/place.tcl)
@@ -96,7 +96,7 @@ ROUTE_THREADS ?= 8
 grt: $(CLUSTER_BUILD)/grt.odb
 
 $(CLUSTER_BUILD)/grt.hash: $(CLUSTER_BUILD)/cts.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/global_route.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/repair.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/global_route.tcl $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/grt.hash
 	$(call run_stage,$(CLUSTER),grt,$(OPENROAD) flow/$(CLUSTER)/global_route.tcl)

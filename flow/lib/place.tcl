@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/repair.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
 open_block floorplan
@@ -27,8 +28,19 @@ if {[info exists scan_chains]} {
 }
 estimate_parasitics -placement
 
-# electrical and setup repair at the slow corner, then legal placement
-repair_design
+# One tie cell for each load, beside it: synthesis maps every constant to a single tie cell, and
+# at the top one TIEHI drove the asynchronous set pins of 75 TAP flops at 1.87 ns of slew (signoff
+# run of commit fb051e7).
+set tie_tag [kit_flavour_tag [lindex $flavours 0]]
+foreach {tie_cell tie_pin} {TIEHIx1 H TIELOx1 L} {
+  repair_tie_fanout -separation 0.5 ${tie_cell}_ASAP7_75t_$tie_tag/$tie_pin
+}
+estimate_parasitics -placement
+
+# Electrical and setup repair at the slow corner, then legal placement. Slew and capacitance keep
+# a margin (repair_margin, in %) against the routed wires, and a block may cap the length of a
+# wire that one driver takes (max_wire_length, um).
+repair_design_margined
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring

@@ -167,6 +167,10 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo [lr
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
+# no cells on the row ends beside the SRAMs that lie past half a strap pitch from the last strap
+source flow/lib/strap_keepout.tcl
+set keepout [strap_keepout_create $block {VDD VSS} M5 [expr {$m5_strap_pitch / 2}] [stage_path reports/floorplan_keepout.txt]]
+
 set channel_file [open [stage_path reports/floorplan_summary.txt] w]
 puts $channel_file [format "outline_um       %.3f x %.3f" $die_width $die_height]
 puts $channel_file [format "core_um          %.3f x %.3f" $core_width $core_height]

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/wss_cluster/setup.tcl
+source flow/lib/repair.tcl
 
 open_block cts
 set_dont_use $dont_use
@@ -16,8 +17,9 @@ report_tns >> [stage_path reports/grt_before_repair.txt]
 report_worst_slack -min >> [stage_path reports/grt_before_repair.txt]
 
 # repair against the routed wires, then the same routes updated where cells changed
+# Slew and capacitance keep a margin against the detailed route's wires (setup.tcl)
 global_route -start_incremental
-repair_design
+repair_design_margined
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
