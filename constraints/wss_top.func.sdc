@@ -64,9 +64,9 @@ set hclk_outside [at_mean_arrival hclk]
 set tck_outside [at_mean_arrival tck]
 
 # core clock: processor and egress ports
-# The processors are aligned to the partitions' port flops, which the trees of both levels clock
-# some 575 ps after the core_clk pin at SS (run record 011). The top's own registers are clocked
-# about 30 ps ahead of that point, and the budget counts from their mean arrival.
+# The processors are aligned to the partitions' port flops, which the trees of both levels clocked
+# 538 ps after the core_clk pin at SS in run record 016. The top's own registers were clocked
+# 20 ps ahead of that point there, and the budget counts from their mean arrival.
 set budget [expr {round(720.0 * $core_period / 1111)}]
 set outer_inputs [top_ports pp_desc_ready* pp_cpl_data* pp_cpl_valid* egr_ready*]
 set outer_outputs [top_ports pp_desc_data* pp_desc_valid* pp_cpl_ready* egr_data* egr_valid*]

@@ -61,7 +61,7 @@ top-grid-ir: $(TOP_BUILD)/floorplan.odb scripts/top_power_sources.py scripts/spl
 top-place: $(TOP_BUILD)/place.odb
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/place.tcl flow/$(TOP)/setup.tcl $(TOP_SDC) $(TOP_VIEWS))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/repair.tcl flow/lib/place.tcl flow/$(TOP)/setup.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash
 	$(call run_stage,$(TOP),place,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
@@ -81,7 +81,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash
 top-grt: $(TOP_BUILD)/grt.odb
 
 $(TOP_BUILD)/grt.hash: $(TOP_BUILD)/cts.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/global_route.tcl $(TOP_SDC) $(TOP_VIEWS))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/repair.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/global_route.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.hash
 	$(call run_stage,$(TOP),grt,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/global_route.tcl)

@@ -60,7 +60,8 @@ proc clock_run {name from to input} {
 # each column point is the same wire and buffer count from the pin. Each column point feeds a
 # buffer beside the clock pin of the partition above and below it, and, through a chain of delay
 # buffers, the root of the register tree of its share of the spine. The partitions' port flops sit
-# about 217 ps behind their clock pin, and the chain puts the spine's registers there too.
+# 193.5 ps behind their clock pin at SS (run record 016), where the spine's registers come out
+# with no delay buffer in the chain (register_delay_buffers).
 set trunk_step 160.0
 set trunk_buffers {}
 set clock_port [$block findBTerm core_clk]
@@ -183,9 +184,58 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# Registers that the tree clocks well before the mean get delay buffers ahead of their clock pins.
+# The tree builder hangs a few sinks far from a tap's centre on a shallow branch: the intake's
+# west-edge skid registers were clocked 86 ps before the mean of 518 ps at SS (signoff run of
+# commit fb051e7), against a port register limit of 55.6 ps. In each round, every register more
+# than register_early_max ps before the mean at the slow corner gets one more buffer, shared by the
+# early sinks of its clock net, and the arrivals are measured again.
+proc balance_early_registers {clock delay_cell early_max rounds report} {
+  set out [open $report w]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means slow]
+    set early {}
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set time [dict get $corners slow]
+      if {[[sta::sta_to_db_inst [$pin instance]] getMaster] eq "NULL"} {
+        continue
+      }
+      if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        continue
+      }
+      if {$time < $mean - $early_max * 1e-12} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend early $net [get_full_name $pin]
+      }
+    }
+    puts $out [format "round %d: mean %.1f ps at slow, %d clock nets with early registers" $round [expr {$mean * 1e12}] [dict size $early]]
+    if {![dict size $early]} {
+      break
+    }
+    dict for {net load_pins} $early {
+      set index $inserted
+      incr inserted
+      insert_buffer -buffer_cell $delay_cell -net $net -load_pins $load_pins \
+        -buffer_name clock_balance_$index -net_name clock_balance_${index}_out
+      puts $out [format "  clock_balance_%d on %s ahead of %d pins: %s" $index $net [llength $load_pins] [lrange $load_pins 0 3]]
+    }
+    detailed_placement
+  }
+  close $out
+  return $inserted
+}
+
 # Port budgets count from the mean clock arrival at the registers once the tree exists, so the
-# constraints are read again before repair.
+# registers are balanced first and the constraints are read again before repair.
 set ::clock_tree_built 1
+set balance_buffers [balance_early_registers core_clk [$delay_master getName] $register_early_max 4 [stage_path reports/cts_balance.txt]]
+puts "clock: $balance_buffers delay buffers ahead of early registers"
 read_sdc $sdc_flow
 set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == core_clk"]
 report_clock_arrival core_clk [stage_path reports/cts_tree_arrival.txt] {core_clk scan_en test_mode} $partition_clocks $partition_report

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/wss_top/setup.tcl
+source flow/lib/repair.tcl
 
 open_block cts
 set_dont_use $dont_use
@@ -20,7 +21,7 @@ report_worst_slack -min >> [stage_path reports/grt_before_repair.txt]
 # partitions' pins and stopped the run (GRT-0232), so overflow is allowed here and the detailed
 # router settles it.
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design_margined
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement

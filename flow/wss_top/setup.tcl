@@ -52,6 +52,12 @@ set place_density 0.60
 set place_padding 1
 set setup_margin 10
 set repair_max_utilization 80
+# Electrical repair keeps 20% of slew and capacitance in hand, and no driver takes more than
+# 120 um of wire: crossbar outputs at the spine's centre drove up to 230 um of M6 to a partition's
+# pin from an INVx2, read 341 ps of slew at global route and 530 ps after extraction (signoff run
+# of commit fb051e7).
+set repair_margin 20
+set max_wire_length 120
 
 # routing: signals up to M7, M8 and M9 carry power only
 set min_routing_layer M2
@@ -64,4 +70,6 @@ set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # clock tree
 set clock_buffer_sizes {4 8 12}
 set register_delay_buffers 0
+# registers clocked more than this many ps before the mean at SS get delay buffers (clock.tcl)
+set register_early_max 25
 set hold_margin 10
