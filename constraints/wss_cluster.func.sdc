@@ -57,14 +57,15 @@ set outside [at_mean_arrival core_clk]
 # (345 ps at SS) by 5% late at the budget's register and 5% early at the capture flop, with no
 # common path to credit, which this level alone does not see (run record 016: the ready inputs
 # missed setup by 31.1 ps there).
-# Their early side counts from 50 ps before the arrival here: at FF the top's registers, from
-# which the processors' budget counts, are clocked some 45 ps before this partition's port
-# registers, and the top's path from its pin to this one can be a single buffer (run record 016
-# and the top's signoff run in run record 015: hold missed by 11.9 and 21.4 ps at FF).
+# Their early side counts from 35 ps before the arrival here: the top's signoff read hold 21.4 ps
+# short at FF on these inputs and the flat timing 11.9 ps (run records 015 and 016), where the top
+# reaches this pin through a single buffer and this partition's own hold margin on the paths was
+# near zero. At -50 ps the ready inputs' paths to the descriptor buffer could not meet both
+# setup and hold, since the same enable tree carries both.
 set outer_inputs [cluster_ports pp_desc_ready* pp_cpl_data* pp_cpl_valid* egr_ready]
 set outer_outputs [cluster_ports pp_desc_data* pp_desc_valid* pp_cpl_ready* egr_data* egr_valid]
 set_input_delay {*}$outside -max 775 $outer_inputs
-set_input_delay {*}$outside -min -50 $outer_inputs
+set_input_delay {*}$outside -min -35 $outer_inputs
 set_output_delay {*}$outside -max 740 $outer_outputs
 set_output_delay {*}$outside -min 0 $outer_outputs
 

@@ -2,6 +2,9 @@
 # own checks. Every step runs even when an earlier one fails, and the last line gives the verdict.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_STATUS = $(SIGNOFF_OUT)/status
+# SIGNOFF_ARGS=--record writes the whole runs' figures to runs/signoff.csv, which the record check
+# compares every later run with
+SIGNOFF_ARGS ?=
 
 # $(call signoff_step,NAME,COMMAND): run a step, keep its exit status, go on
 define signoff_step
@@ -16,7 +19,7 @@ signoff: signoff-cluster own-checks signoff-top own-checks-top signoff-levels
 	@$(MAKE) --no-print-directory signoff-verdict
 
 signoff-cluster: gds views
-	$(call signoff_step,signoff_wss_cluster,signoff run signoff/wss_cluster.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_cluster)
+	$(call signoff_step,signoff_wss_cluster,signoff run signoff/wss_cluster.toml $(SIGNOFF_ARGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_cluster)
 
 own-checks: gds
 	$(call signoff_step,scan_sim_wss_cluster,$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/wss_cluster/final.odb)
@@ -24,7 +27,7 @@ own-checks: gds
 	$(call signoff_step,vt_wss_cluster,$(MAKE) --no-print-directory check-vt VT_DEF=$(BUILD)/wss_cluster/final.def)
 
 signoff-top: top-gds
-	$(call signoff_step,signoff_wss_top,signoff run signoff/wss_top.toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_top)
+	$(call signoff_step,signoff_wss_top,signoff run signoff/wss_top.toml $(SIGNOFF_ARGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_top)
 
 own-checks-top: top-gds
 	$(call signoff_step,scan_sim_wss_top,$(MAKE) --no-print-directory scan-sim SCAN_TOP=wss_top SCAN_DB=$(BUILD)/wss_top/final.odb SCAN_PARTITION_DB=$(BUILD)/wss_cluster/final.odb)

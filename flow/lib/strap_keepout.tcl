@@ -38,6 +38,21 @@ proc strap_keepout_create {block supplies layer max_distance_um report} {
   foreach supply $supplies {
     dict set straps $supply [strap_segments $block $supply $layer]
   }
+  # fixed cells by the bottom edge of their row
+  set fixed_by_row {}
+  foreach row [$block getRows] {
+    dict set fixed_by_row [[$row getBBox] yMin] {}
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $fixed_by_row [$box yMin]]} {
+      dict lappend fixed_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
   set blockages {}
   set area 0.0
   set out [open $report w]
@@ -75,8 +90,34 @@ proc strap_keepout_create {block supplies layer max_distance_um report} {
       set west_end [expr {max($west_end, $first - $max_distance)}]
       set east_start [expr {min($east_start, $last + $max_distance)}]
     }
+    # Fixed cells (end caps and taps) keep their sites: a blockage over them fails the placer's
+    # row check, so each zone is cut around them.
+    set zones {}
     foreach {zl zh} [list $xl $west_end $east_start $xh] {
-      if {$zh - $zl <= 0} {
+      set pieces [list [list $zl $zh]]
+      foreach fixed [dict get $fixed_by_row $yl] {
+        lassign $fixed fl fh
+        set cut {}
+        foreach piece $pieces {
+          lassign $piece pl ph
+          if {$fh <= $pl || $fl >= $ph} {
+            lappend cut $piece
+            continue
+          }
+          if {$fl > $pl} {
+            lappend cut [list $pl $fl]
+          }
+          if {$fh < $ph} {
+            lappend cut [list $fh $ph]
+          }
+        }
+        set pieces $cut
+      }
+      lappend zones {*}$pieces
+    }
+    foreach zone $zones {
+      lassign $zone zl zh
+      if {$zh - $zl < $site_width} {
         continue
       }
       lappend blockages [odb::dbBlockage_create $block $zl $yl $zh $yh]

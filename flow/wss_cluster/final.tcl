@@ -5,6 +5,12 @@ source flow/wss_cluster/setup.tcl
 open_block route
 set_propagated_clock [all_clocks]
 
+# The row ends that the floorplan kept free of cells beside the SRAMs (flow/lib/strap_keepout.tcl)
+# take fillers like every other gap, so their blockages go first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # filler and decap cells in every gap of the rows, of each flavour, since a gap takes the
 # implant of its neighbours
 set fillers {}
