@@ -13,16 +13,17 @@ The processor and egress port budgets (720 ps in and out, 65% of the core
 period) count from the mean clock arrival at the port registers of the
 partitions, not from the ``core_clk`` pin. The processors must be clocked at
 that mean arrival, at every corner. In the routed design the partitions' port
-registers are clocked 538 ps after the top's ``core_clk`` pin at SS: the top's
-trunk takes 344.5 ps to the partition clock pins and the partition's own tree
-193.5 ps more. All 13,456 port registers of the eight partitions lie within
-19.7 ps of that mean, and the top's own registers average 518 ps.
+registers are clocked 511.7 ps after the top's ``core_clk`` pin at SS: the top's
+trunk takes 316.1 ps to the partition clock pins and the partition's own tree
+195.6 ps more. All 13,448 port registers of the eight partitions lie within
+20.7 ps of that mean, and the top's own registers average 492.8 ps (run
+record 019).
 
-A processor clocked at the pin itself would lose those 538 ps on every
+A processor clocked at the pin itself would lose those 512 ps on every
 descriptor and completion path, and its inputs could miss hold. The ready
 inputs (``pp_desc_ready`` and ``egr_ready``) do not meet their budget yet: the
-flat timing of both levels misses setup on them by 31 ps at SS and hold by
-12 ps at FF.
+flat timing of both levels misses setup on them by 13.2 ps at SS; hold is met
+at every corner (run record 019).
 
 The classifier intake (500 ps) and the AHB-Lite port (1.0 ns on ``hclk``)
 count in the same way from the mean arrival at the top's own west-edge

@@ -185,44 +185,51 @@ Floorplan
 ---------
 
 The plan's outline of 121 x 80 um and spine of 100 um gave a die of about
-518 x 259 um. The partition's measured area gives an outline of 137.7 x
-96.66 um, and the 25-bit tags put 1,388 bus wires across the spine, which then
-needs 111.24 um. The die is therefore 619.92 x 309.96 um. *Top level
+518 x 259 um. The partition's measured area gives an outline of 137.16 x
+96.12 um, and the 25-bit tags put 1,388 bus wires across the spine, which then
+needs 111.24 um. The die is therefore 617.76 x 308.88 um. *Top level
 floorplan, power grid and constraints* derives these sizes, and they are fixed
-at RTL freeze.
+at RTL freeze (below).
 
 RTL freeze
 ----------
 
-RTL freeze is not declared yet. The first pass of both levels through routing, GDS and signoff
-(run records 013 to 016) calls for one RTL change and may need a second. The partitions'
-assertions must wait until their reset has been seen, because at the top's gate level the
-reset synchronizer comes up at random and the partition, simulated as its RTL, asserts on the
-first clock edge. The processor ready inputs miss setup by 31 ps in the flat timing of both
-levels, where each ready reaches the load enables of a descriptor buffer through a fanout of
-59. The partition's own budget for these inputs leaves out the derate on the top's 345 ps of
-clock path and its cells on this path are RVT, so part of the miss can be won in the
-partition's constraints and flavours; a clock gate on the buffer's data register would take
-the fanout off the port. Once the changes are made and the pass
-is repeated, the RTL is frozen at the resulting commit, and any later RTL change needs a reason
-from a report, a review or a failing test, recorded with it.
+The RTL is frozen at commit 7485068. The first pass of both levels through routing, GDS and
+signoff (run records 013 to 016) called for one RTL change, made in that commit: the
+partition's assertions wait until a reset has been seen. At the top's gate level the reset
+synchronizer has no reset of its own and comes up at the simulator's value, so the partition,
+simulated as its RTL, asserted at the first clock edge (0 of 24 gate-level runs passed). The
+flag that the assertions wait for feeds nothing else, and synthesis drops it with them.
 
-The outline follows from the area measured at the partition's floorplan stage, with every flop
-counted as its scan flop:
+The second candidate, the processor ready inputs' miss in the flat timing of both levels
+(setup -31.1 ps, hold -11.9 ps), was taken in the partition's constraints instead of its RTL:
+its budget for these inputs now allows for the derate of the top's 345 ps of clock path on both
+sides (775 ps late, -35 ps early). On the frozen RTL the flat miss fell to 13.2 ps of setup on
+120 endpoints, with hold met (run record 019). What is left comes from the clock paths and the
+top's hold buffer on the input, not from the RTL, so the next pass takes it in the constraints
+and the flow: a larger allowance for the flat derate in the partition's budget, and no hold
+buffer ahead of a ready input at the top. A clock gate on the descriptor buffer's data
+register, which would take the ready's fanout off the port, stays unmade. Any later RTL change
+needs a reason from a report, a review or a failing test, recorded with it.
+
+The outline follows from the area measured at the partition's floorplan stage on the frozen
+RTL, with every flop counted as its scan flop. The change moved synthesis's mapping of the
+partition, and its cell area fell from 5,175.9 to 5,147.9 um2 with the same 7,929 flops:
 
 =====================================  ===================
 figure                                 um or um2
 =====================================  ===================
-cell area                              5,175.9
+cell area                              5,147.9
 SRAM area (six macros)                 1,685.4
-core area at 54% utilization           12,706.1
+core area at 54% utilization           12,654.3
 width minus height                     41.0
-core height, to a pair of rows         94.50
-core width, to the site grid           135.54
-outline, with 1.08 margins             137.70 x 96.66
+core height, to a pair of rows         93.96
+core width, to the site grid           135.00
+outline, with 1.08 margins             137.16 x 96.12
 =====================================  ===================
 
-The width exceeds the height by (2 x 100 - 3 x 12) / 4 um, which keeps the top at 2:1 with four
-partitions across, three 12 um channels and a 100 um spine. The top's die is then 2 x 96.66 + 111.24
-(the spine that the bus wires need) + 2 x 2.7 (the pin bands) = 309.96 um high, and twice that,
-619.92 um, wide. The placed partition measured 53.8% (run 013).
+The core height solves h x (h + 41) = 12,654.3 (93.84 um) and is rounded up to a pair of rows;
+the width is the height plus 41 um, rounded up to the site grid. The width exceeds the height by
+(2 x 100 - 3 x 12) / 4 um, which keeps the top at 2:1 with four partitions across, three 12 um
+channels and a 100 um spine. The top's die is then 2 x 96.12 + 111.24 (the spine that the bus
+wires need) + 2 x 2.7 (the pin bands) = 308.88 um high, and twice that, 617.76 um, wide.

@@ -27,22 +27,23 @@ plus the spine and both bands, and the width is twice the height.
 =====================================  ===================
 quantity                               value (um)
 =====================================  ===================
-partition outline (from its LEF)       137.700 x 96.660
+partition outline (from its LEF)       137.160 x 96.120
 spine                                  111.240
 band at the north and south edges      2.700
-die                                    619.920 x 309.960
-channel between partitions             11.964
-margin at the west edge                 16.608
+die                                    617.760 x 308.880
+channel between partitions             11.976
+margin at the west edge                 16.560
 core inset from the die edge           0.540
 =====================================  ===================
 
 The partitions' pins are on M5, so each partition's left edge lies on the M5 track grid
 (0.048 um), and its pins then lie on the top's tracks. The column pitch is the largest multiple
-of that pitch within the partition's width plus 12 um, which leaves channels of 11.964 um. Off
+of that pitch within the partition's width plus 12 um, which leaves channels of 11.976 um. Off
 the grid, the router found no access point to some partition pins. Four partitions and three
-channels take 586.692 um, and the rest of the width is shared by the west and east margins,
+channels take 584.568 um, and the rest of the width is shared by the west and east margins,
 which hold taps and some spine logic. The die follows the partition's
-outline, so it changes with the outline fixed at RTL freeze. The planned partitions of
+outline; the table gives the floorplan of run record 018, built on the outline fixed at RTL
+freeze (commit 7485068). The planned partitions of
 121 x 80 um and a 100 um spine gave about 518 x 259 um. The spine is taller here because the
 batch and completion buses carry 25-bit tags (1,388 wires in place of about 1,230).
 
@@ -157,10 +158,13 @@ given only the register roots, the nets behind the clock gates, ``hclk`` and ``t
 builds the register trees and leaves the trunk as it is.
 
 Each repeater stage with its wire takes about 50 ps at SS, so the 590 um from the pin to the far
-column reach the partition clock pins at about 345 ps, not the 150 ps that the plan assumed. The
-partitions' port flops sit about 194 ps behind their clock pin, 538 ps after the top's pin on
-average, and the top's registers average 518 ps (run record 016). The port budgets count from
-the mean arrival at the registers, so the processors are to be clocked at the partitions' port
-flops. In the flat timing of both levels that mean lies inside a partition and takes the late
-derate over the whole 580 ps of clock path, which costs the ready inputs 31 ps of setup that the
-top timed with the partition's view does not see.
+column reach the partition clock pins at 316 ps at SS, not the 150 ps that the plan assumed.
+The partitions' port flops sit 195.6 ps behind their clock pin, 511.7 ps after the top's pin on
+average, and the top's registers average 492.8 ps (run record 019). After the tree, the
+registers clocked more than 25 ps before the mean get a BUFx4 ahead of their clock pins
+(124 buffers in run record 018), which took the top's port register skew from 86.2 to 28.2 ps.
+The port budgets count from the mean arrival at the registers, so the processors are to be
+clocked at the partitions' port flops. In the flat timing of both levels the budget's register
+lies inside a partition, behind a clock gate, and takes the late derate over its whole clock
+path, which costs the ready inputs 13.2 ps of setup that the top timed with the partition's
+view does not see (run record 019).

@@ -189,3 +189,53 @@ the global router's total, DRC the detailed router's count.
      -
      -
      - fb051e7
+   * - 017_cluster_freeze_pass (early side -50 ps)
+     - wss_cluster
+     - cts, stopped
+     - -1.0
+     - -2.3
+     - -27.2
+     -
+     -
+     - 6,026.9
+     - 626fc58
+   * - 017_cluster_freeze_pass (end caps under keep-out)
+     - wss_cluster
+     - place, stopped (DPL-0004)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 626fc58
+   * - 017_cluster_freeze_pass
+     - wss_cluster
+     - signoff
+     - +5.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 6,009.9
+     - 70aae41
+   * - 018_top_freeze_pass
+     - wss_top
+     - signoff
+     - +29.9
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 5,409.4
+     - 70aae41
+   * - 019_levels_freeze_pass
+     - both
+     - flat timing
+     - -13.2
+     - -609.3
+     - +0.6 (+7.5 in shift)
+     -
+     -
+     -
+     - 70aae41

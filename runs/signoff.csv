@@ -4,15 +4,33 @@ wss_cluster,bench_dispatch_per_kcycle,1000
 wss_cluster,bench_intake_per_kcycle,1000
 wss_cluster,bench_power_from_ns,3709
 wss_cluster,bench_power_to_ns,5931
-wss_cluster,cell_area_um2,5968.86
-wss_cluster,core_area_um2,12808.5
-wss_cluster,die_area_um2,13310.1
+wss_cluster,cell_area_um2,6009.86
+wss_cluster,core_area_um2,12684.6
+wss_cluster,die_area_um2,13183.8
 wss_cluster,excepted_endpoints,0
 wss_cluster,exceptions,4
-wss_cluster,hold_slack_ns,0.001206
+wss_cluster,hold_slack_ns,0.003378
 wss_cluster,period_ns,1.111
-wss_cluster,power_mw,20.8479
-wss_cluster,setup_slack_ns,0.006824
-wss_cluster,synth_cells,32010
+wss_cluster,power_mw,20.9117
+wss_cluster,setup_slack_ns,0.005573
+wss_cluster,synth_cells,32079
 wss_cluster,timed_endpoints,51378
-wss_cluster,wire_length_um,241303
+wss_cluster,wire_length_um,239096
+wss_top,bench_cycles,7992
+wss_top,bench_dispatch_per_kcycle,1000
+wss_top,bench_intake_per_kcycle,1000
+wss_top,bench_power_from_ns,3709
+wss_top,bench_power_to_ns,5931
+wss_top,cell_area_um2,5409.41
+wss_top,core_area_um2,189814
+wss_top,die_area_um2,190814
+wss_top,excepted_endpoints,1620
+wss_top,exceptions,17
+wss_top,hold_slack_ns,0.000614
+wss_top,max_delays_ns,18.111
+wss_top,period_ns,1.111
+wss_top,power_mw,170.814
+wss_top,setup_slack_ns,0.029909
+wss_top,synth_cells,24656
+wss_top,timed_endpoints,54001
+wss_top,wire_length_um,913819

@@ -23,7 +23,13 @@ points that no input reaches:
 Both signoff configurations exclude them under ``[[coverage.exclude]]``, each with its reason.
 The last column was first measured at 0df167b with the entries in a copy of each
 configuration, and again with ``signoff run --only coverage`` at both levels once the entries
-joined the configurations (commit be40a70), with the same result.
+joined the configurations (commit be40a70), with the same result. The whole signoff runs of
+commit 70aae41 (run records 017 and 018), on the frozen RTL, whose assertions wait for a first
+reset, measured 100% of lines and branches in the partition (the steal timer's two points
+excluded) and 99.914% of lines and 99.643% of branches at the top, whose report names as not
+covered exactly the two unreachable points above (``wss_bist_control.sv:81`` and
+``wss_steal_request.sv:69``): in that run the top's exclusions did not take them out, which was
+not looked into. The mutant rows of that commit below come from the same runs.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +121,16 @@ Mutants
      - 8
    * - wss_top, 1
      - 34850dc
+     - 26 of 30
+     - 18 of 20
+     - 6
+   * - wss_cluster, 1
+     - 70aae41
+     - 29 of 30
+     - 19 of 20
+     - 2
+   * - wss_top, 1
+     - 70aae41
      - 26 of 30
      - 18 of 20
      - 6

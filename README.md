@@ -7,93 +7,88 @@ processors of that cluster, or of an idle cluster that steals a batch of work.
 Completions return to the flow's home cluster and leave its egress port in flow
 order. The block is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
-`wss_top`, 619.92 x 309.96 um.
+`wss_top`, 617.76 x 308.88 um.
 
 ![routed top with its eight partitions](doc/wss_top_route.png)
 
 ## Targets and measured results
 
-The partition's figures come from its whole `signoff run` on the rebuild of
-commit f84ee87 (`runs/013_cluster_sram_clock_signoff.rst`), the top's from its
-whole `signoff run` on commit fb051e7 (`runs/015_top_route_signoff.rst`), and
-the figures across both levels from the project's own scripts on those two
-signoff outputs (`runs/016_levels.rst`). Bench and mutant figures are those of
-the same signoff runs, and `runs/verification.rst` describes the bench, its
-coverage and the mutants. The SRAM's kit view is typical only, so every
-figure through an SRAM pin is an estimate.
+The figures come from the second pass, on commit 70aae41 (the RTL frozen at
+7485068): the partition's whole `signoff run` (`runs/017_cluster_freeze_pass.rst`),
+the top's whole `signoff run` (`runs/018_top_freeze_pass.rst`), both with
+`--record` (`runs/signoff.csv`), and the project's own checks across both
+levels on those two signoff outputs (`runs/019_levels_freeze_pass.rst`). Bench
+and mutant figures are those of the same signoff runs; `runs/verification.rst`
+describes the bench, its coverage and the mutants. The SRAM's kit view is
+typical only, so every figure through an SRAM pin is an estimate.
 
-| target | required | measured | run, commit |
+| target | required | measured | run |
 |---|---|---|---|
-| core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +8.5 ps in func, shift and mbist | 013, f84ee87 |
-| hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +4.6 ps | 013, f84ee87 |
-| core clock, top with partition views | as above | setup +17.3 ps at SS | 015, fb051e7 |
-| hold, top with partition views | as above | -21.4 ps at FF on 54 endpoints, -9.7 ps at TT on 13, all processor ready inputs | 015, fb051e7 |
-| timing across both levels (flat) | as above, every mode | setup -31.1 ps at SS (3,040 endpoints, all on the ready inputs), hold -11.9 ps at FF (-14.3 ps in shift) | 016, fb051e7 |
-| processor ports | 720 ps in and out | met on every port but `pp_desc_ready` and `egr_ready` (flat timing above) | 016 |
-| port register skew | within 5% of the period (55.6 ps) of the mean | partition 16.0 ps; across the eight partitions 19.7 ps; top's own port registers 86.2 ps (3 of 136 over) | 013, 016, 015 |
-| clock slew at registers | 60 ps at TT | partition 36.6 ps; top 59.3 ps | 013, 015 |
-| slew, capacitance | 320 ps | partition: 8 pins over at SS (322.3 ps), 25 at FF (328.5 ps); top: 373 pins over at SS (a tie net of 75 async set pins at 1.87 ns, crossbar outputs up to 530 ps) | 013, 015 |
-| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.457% VDD (over), 0.300% VSS; top 0.345% | 013, 015 |
-| static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 7.0 mV VDD, 5.2 mV VSS | 016 |
-| power | peak workload window, SRAMs at 2.0 mW | partition 20.9 mW; top 170.4 mW with the eight partitions | 013, 015 |
-| DRC and LVS | no class of error beyond a stock block's | partition pass; top DRC passes on signoff's sample of 385 of 1,922 windows, LVS (traced to the pins) passes | 013, 015 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass | 013, 015 |
-| SLVT share | at most 32% of cells | partition 7.0%, top 8.8% | `check-vt` on 013, 015 |
+| core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +5.6 ps in func, shift and mbist | 017 |
+| hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +3.4 ps | 017 |
+| core clock, top with partition views | as above | setup +29.9 ps at SS | 018 |
+| hold, top with partition views | as above | +0.6 ps | 018 |
+| timing across both levels (flat) | as above, every mode | setup -13.2 ps at SS (120 endpoints, all on the ready inputs); hold +0.6 ps at FF (+7.5 ps in shift) | 019 |
+| processor ports | 720 ps in and out | met on every port but `pp_desc_ready` and `egr_ready` (flat timing above) | 019 |
+| port register skew | within 5% of the period (55.6 ps) of the mean | partition 13.7 ps; top 28.2 ps; across the eight partitions 20.7 ps | 017, 018, 019 |
+| clock slew at registers | 60 ps at TT | partition 41.7 ps; top 77.5 ps on 5 `hclk` pins (one leaf across 160 um) | 017, 018 |
+| slew, capacitance | 320 ps | partition: 8 pins over at FF (322.8 ps), none at SS and TT; top: 38 pins over at SS (386.1 ps, INVx1 crossbar outputs), none at TT and FF; capacitance met | 017, 018 |
+| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.211% VDD, 0.187% VSS; top 0.317% VDD, 0.299% VSS | 017, 018 |
+| static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 4.6 mV VDD, 4.3 mV VSS | 019 |
+| power | peak workload window, SRAMs at 2.0 mW | partition 20.9 mW; top 170.8 mW with the eight partitions | 017, 018 |
+| DRC and LVS | no class of error beyond a stock block's | partition pass; top DRC passes on signoff's sample of 385 of 1,922 windows, LVS (traced to the pins) passes | 017, 018 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass | 017, 018 |
+| SLVT share | at most 32% of cells | partition 5.7%, top 9.0% | `check-vt` on 017, 018 |
 | intake and dispatch throughput | at least 995 per 1,000 cycles | 1,000 and 1,000 | bench `workload` |
 | steal loop | at most 12 cycles without contention | 10 and 10 (both uncontended cases) | `steal-latency`, bench `steal` |
-| ownership, flow order, exactly once | every run | 12 of 12 runs pass at both levels | signoff `bench` |
-| gate-level runs | every run on the final netlists | partition 24 of 24; top 0 of 24 (partition assertions at the first edge) | 013, 015 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels, 3 points excluded with reasons | signoff `--only coverage`, be40a70 |
-| mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 26 of 30, 18 of 20 | 013, 015 |
-| scan | 36 chains, flushed by simulation on the final netlists | 36 of 36 chains flushed (32 of 1,982 to 1,983 flops, 3 of 1,852 to 1,853, 1 of 64) | `scan-sim` on 015 |
-| four-state run | no unknown control output after reset | pass at both levels | `xcheck` on 013, 015 |
-| memory BIST | all 48 SRAMs through the TAP, on the final netlist | partition's final netlist in the top's RTL: pass (`bist` with a defect in every SRAM); top's final netlist: stopped at the first clock edge with every gate-level run | 013 |
-| partition utilization | 54% | 53.8% placed (outline 137.7 x 96.66 um) | 013 |
-| channels, aspect | at most 12 um; 2:1 | 11.964 um; 619.92 x 309.96 um | `doc/top_floorplan.rst` |
-| cells | about 21,000 a partition and 18,000 at the top | partition 29,619 and top 21,621, buffers and ties aside (limits plan 42,000 and 36,000) | 013, 015 |
+| ownership, flow order, exactly once | every run | every bench run passes at both levels | 017, 018 |
+| gate-level runs | every run on the final netlists | partition 24 of 24; top 24 of 24 | 017, 018 |
+| coverage | 90% of lines and branches | partition 100% and 100% (2 points excluded with reasons); top 99.9% of lines and 99.6% of branches, the points left being the two that no input reaches (`wss_bist_control.sv:81`, `wss_steal_request.sv:69`), whose exclusions did not apply in the top's run | 017, 018 |
+| mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 26 of 30, 18 of 20 | 017, 018 |
+| scan | 36 chains, flushed by simulation on the final netlists | 36 of 36 chains flushed (32 of 1,982 to 1,983 flops, 3 of 1,852 to 1,853, 1 of 64) | `scan-sim` on 018 |
+| four-state run | no unknown control output after reset | pass at both levels | `xcheck` on 017, 018 |
+| memory BIST | all 48 SRAMs through the TAP, on the final netlist | pass: the gate-level `bist` run on the top's final netlist, with a defect in every SRAM | 018 |
+| partition utilization | 54% | outline 137.16 x 96.12 um from the measured area at 54% (`doc/plan.rst`, RTL freeze); 60.7% after the tree and repair | 017 |
+| channels, aspect | at most 12 um; 2:1 | 11.976 um; 617.76 x 308.88 um | `doc/top_floorplan.rst`, 018 |
+| cells | about 21,000 a partition and 18,000 at the top | partition 29,742 and top 21,621, buffers and ties aside (limits plan 42,000 and 36,000) | 017, 018 |
 
 ## Status
 
-Nothing is signed off, and RTL freeze is not declared. Both levels have been
-taken through scan, clock trees, routing, GDS and a whole `signoff run`, and
-every project check has run on the results (`runs/013` to `runs/016`). The
-verdicts are SIGNOFF FAIL at both levels; every miss is listed with its figure
-in `signoff/pending`.
+Nothing is signed off. RTL freeze is declared at commit 7485068
+(`doc/plan.rst`, RTL freeze, with the outline's derivation). Both levels have
+been taken twice through scan, clock trees, routing, GDS and a whole
+`signoff run`; the verdicts of the second pass are SIGNOFF FAIL at both
+levels, and every miss is listed with its figure in `signoff/pending`.
 
-Closed in this pass: the partition's setup (+8.5 ps) and clock slew
-(36.6 ps); scan at both levels (36 chains flushed on the final netlists); the
-four-state runs; routing without violations, DRC and LVS at both levels; the
-top's drop (0.345%) and the drop of both levels summed at 1.25 times power
-(7.0 mV of 19, maps in `doc/wss_top_ir_vdd.png` and
-`doc/wss_cluster_ir_vdd.png`); port register skew across the partitions; SLVT
-share; the steal loop; coverage with its exclusions; the top's crossings and
-unread inputs, listed with their reasons.
+Closed: setup and hold at each level alone; hold across both levels; port
+register skew at both levels and across them; the partition's drop (0.211%,
+0.457% in the first pass) and the drop of both levels summed; the tie net on
+the TAP's set pins; the top's gate-level runs and memory BIST on the final
+netlist; scan at both levels (36 chains flushed on the final netlists); the
+four-state runs; routing without violations, DRC and LVS at both levels; SLVT
+share; the steal loop; coverage and mutants; the top's figures in
+`runs/signoff.csv`.
 
 Open:
 
-* The processor ready inputs (`pp_desc_ready`, `egr_ready`) miss setup by
-  31.1 ps in the flat timing of both levels and hold by 21.4 ps at the top,
-  where the budget's register and the derate of the 580 ps clock path come
-  together. The fix lies in the partition's budget and cell flavours for
-  these inputs, and perhaps in a clock gate on the descriptor buffer's data.
-* The top's gate-level runs stop at the first clock edge on partition
-  assertions, which must wait until a reset has been seen: an RTL change,
-  so freeze waits for it (`doc/plan.rst`, RTL freeze).
-* Slew after extraction: a tie net on 75 TAP set pins and crossbar outputs at
-  the top (373 pins), and 8 to 25 pins in the partition. The partition's
-  route ECO for them stopped on a pin access fault (`runs/014`).
-* The partition's drop on VDD, 0.457% against its 0.40% share, at a row end
-  beside an SRAM where two clock buffers sit beyond the last strap.
-* Three of the top's 136 port registers are clocked 86 ps early (limit
-  55.6 ps).
-* The top's figures are not in `runs/signoff.csv`, which needs a whole run
-  with `--record`, and the top's abstract and Liberty views are not written.
+* The processor ready inputs miss setup by 13.2 ps in the flat timing of
+  both levels (run 019): the budget's register there sits behind a
+  partition's clock gate with the late derate, which costs 72 ps where the
+  partition's budget allows 35, and the top put a 29.8 ps hold buffer on the
+  input.
+* Slew: 8 pins at FF in the partition (322.8 ps, one enable net's far loads)
+  and 38 pins at SS at the top (386.1 ps, INVx1 crossbar outputs driving
+  partition pins up to 120 um away).
+* Clock slew at the top: 77.5 ps on 5 `hclk` pins of one leaf that the tree
+  builder spread over 160 um.
+* The top's verdict waits on the partition's (row `wss_top:levels`), and the
+  top's own abstract and Liberty views are not written.
 * The locked limits plan twice the requirement's cell estimates; they are kept
   unchanged, and the row `cells_limit` says so.
 
-The figures are those of the runs named in the table, on the commits given
-there; this README was brought up to date at the commit that follows
-23d71d3.
+The figures are those of the runs named in the table, on commit 70aae41; this
+README was brought up to date in the commit that follows it with the run
+records.
 
 ## Layout of the repository
 
@@ -131,10 +126,9 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | `make signoff` | both levels to GDS, `signoff run` at each level, every own check, and one verdict |
 
 `make signoff` runs outside CI. It has not been run end to end from a clean
-checkout. Its steps were run one at a time in this pass, on the same build
-folder: the partition from synthesis to views, its signoff and own checks, the
-top from synthesis to GDS, its signoff and own checks, and the checks across
-both levels. On 15 cores the partition took 65 minutes to its views (51 of
-them in detailed routing), the top 22 minutes from synthesis to placement and
-64 from its clock tree to GDS, and the top's signoff 52 minutes, most of them
-in DRC.
+checkout. In the second pass its parts ran as make targets on one build
+folder, from commit 70aae41: `make gds views` (the partition from synthesis,
+55 minutes to its views on 15 cores, 46 of them in detailed routing), `make
+top-gds` (the top from synthesis, 51 minutes), `make signoff-cluster
+own-checks` and `make signoff-top own-checks-top` with `SIGNOFF_ARGS=--record`
+(14 and 30 minutes), and the checks across both levels (29 minutes).
