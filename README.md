@@ -57,8 +57,11 @@ typical only, so every figure through an SRAM pin is an estimate.
 Nothing is signed off. RTL freeze is declared at commit 7485068
 (`doc/plan.rst`, RTL freeze, with the outline's derivation). Both levels have
 been taken twice through scan, clock trees, routing, GDS and a whole
-`signoff run`; the verdicts of the second pass are SIGNOFF FAIL at both
-levels, and every miss is listed with its figure in `signoff/pending`.
+`signoff run`; the verdicts of the second pass are SIGNOFF OPEN at both
+levels (`make signoff` on the build of commit 70aae41, after the pending rows
+of commit 5ba8d32): every failing check is on the pending list, where each
+miss stands with its figure. In the same `make signoff`, 12 of its 13 steps
+passed and `flat_timing` failed (setup -13.2 ps, below).
 
 Closed: setup and hold at each level alone; hold across both levels; port
 register skew at both levels and across them; the partition's drop (0.211%,
@@ -131,4 +134,6 @@ folder, from commit 70aae41: `make gds views` (the partition from synthesis,
 55 minutes to its views on 15 cores, 46 of them in detailed routing), `make
 top-gds` (the top from synthesis, 51 minutes), `make signoff-cluster
 own-checks` and `make signoff-top own-checks-top` with `SIGNOFF_ARGS=--record`
-(14 and 30 minutes), and the checks across both levels (29 minutes).
+(14 and 30 minutes), and the checks across both levels (29 minutes). Then
+`make signoff` ran whole on that build at commit 5ba8d32, rebuilding nothing:
+both verdicts SIGNOFF OPEN, 12 of 13 steps passed, `flat_timing` failed.
