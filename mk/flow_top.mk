@@ -99,7 +99,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
 top-final: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl flow/$(TOP)/final_eco.tcl $(TOP_SDC) $(TOP_VIEWS))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl flow/$(TOP)/final_eco.tcl flow/lib/electrical_eco.tcl $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
 	$(call run_stage,$(TOP),final,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/final.tcl)

@@ -67,10 +67,11 @@ set place_density 0.65
 set place_padding 1
 set setup_margin 10
 set repair_max_utilization 80
-# electrical repair keeps 10% of slew and capacitance in hand: at 0% the ready inputs' port
-# buffers came out up to 8.5 ps over the 320 ps limit after extraction (signoff run of commit
-# f84ee87)
-set repair_margin 10
+# electrical repair keeps 20% of slew and capacitance in hand, as the top does: at 0% the ready
+# inputs' port buffers came out up to 8.5 ps over the 320 ps limit after extraction (signoff run
+# of commit f84ee87), and at 10% eight far loads of one BUFx10 enable net with 79 loads and about
+# 100 um of M2 and M3 reached 322.8 ps at FF (signoff run of commit 70aae41, run record 017)
+set repair_margin 20
 
 # routing: the partition keeps M7 and above for the top
 set min_routing_layer M2

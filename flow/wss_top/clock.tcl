@@ -181,6 +181,91 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
   -buf_list [lmap size $clock_buffer_sizes {format BUFx%s_ASAP7_75t_%s $size $tag}] \
   -sink_clustering_enable -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
+
+# Leaves whose sinks lie far apart get a second buffer of the same cell on the same parent net,
+# which takes the sinks beyond the widest gap between them, so that every sink keeps its depth.
+# The tree builder clusters hclk's 57 registers by the buffers' capacitance, and one leaf
+# reached five registers 161 um apart: 77.5 ps of clock slew at TT against 60 (signoff run of
+# commit 70aae41, run record 018).
+proc split_spread_leaves {max_span report} {
+  set out [open $report w]
+  set split 0
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match clkbuf* [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks [list {*}[pin_center $iterm] $iterm]
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $max_span} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sinks [lsort -real -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sinks]} {incr i} {
+      set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set name [$inst getName]
+    set twin [odb::dbInst_create $::block [$inst getMaster] ${name}_split]
+    [$twin findITerm A] connect $input
+    set twin_net [odb::dbNet_create $::block [$output getName]_split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    set groups [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]]
+    foreach buffer [list $inst $twin] group $groups {
+      if {$buffer eq $twin} {
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $twin_net
+        }
+      }
+      set x [expr {[tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 0}]] / 2.0 + [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 0}]] / 2.0}]
+      set y [expr {[tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 1}]] / 2.0 + [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]] / 2.0}]
+      set master [$buffer getMaster]
+      set core [$::block getCoreArea]
+      set left [expr {min(max([um $x] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set bottom [expr {min(max([um $y] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $left $bottom
+      $buffer setPlacementStatus PLACED
+    }
+    incr split
+    puts $out [format "%s: %d sinks over %.1f x %.1f um, the %d beyond a gap of %.1f um to %s_split" \
+      [$output getName] [llength $sinks] $width $height [llength [lindex $groups 1]] $widest $name]
+  }
+  puts $out "$split leaves split"
+  close $out
+  return $split
+}
+set leaves_split [split_spread_leaves $leaf_span_max [stage_path reports/cts_leaves.txt]]
+puts "clock: $leaves_split clock leaves split"
 detailed_placement
 estimate_parasitics -placement
 

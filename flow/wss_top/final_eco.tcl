@@ -3,10 +3,11 @@ source flow/lib/stage.tcl
 source flow/wss_top/setup.tcl
 
 # Misses left after routing are mended by swapping flavours, which keeps every footprint, pin and
-# wire. This timer reads about 10 ps more setup slack than signoff's on the processor ports'
+# wire: setup first, then hold, then slew and capacitance. This timer reads about 10 ps more setup slack than signoff's on the processor ports'
 # ready paths, so paths under the margin take SLVT first.
-open_block final
-foreach role {slow fast} {
+source flow/lib/electrical_eco.tcl
+open_block final {slow typical fast}
+foreach role {slow typical fast} {
   read_spef -corner $role [stage_path final.spef]
 }
 set db [ord::get_db]
@@ -83,7 +84,9 @@ puts "final eco: [llength $swapped] cells swapped to RVT, hold WNS [sta::time_st
 foreach line $swapped {
   puts "final eco: $line"
 }
+swap_electrical_drivers
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 -corner fast > [stage_path reports/final_hold.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path reports/final_electrical.txt]
 report_stage final
 save_block final
 write_verilog [stage_path final.v]

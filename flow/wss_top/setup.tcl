@@ -72,4 +72,7 @@ set clock_buffer_sizes {4 8 12}
 set register_delay_buffers 0
 # registers clocked more than this many ps before the mean at SS get delay buffers (clock.tcl)
 set register_early_max 25
+# a clock leaf whose sinks spread over more than this many um (width plus height) is split in two
+# (clock.tcl): hclk's widest leaf spanned 163 um, the widest core_clk leaf 132 um
+set leaf_span_max 100
 set hold_margin 10
