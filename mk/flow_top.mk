@@ -10,7 +10,7 @@ TOP_PARTITION_GDS ?= $(CLUSTER_BUILD)/final.gds
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/$(CLUSTER).lef $(foreach corner,SS TT FF,$(TOP_PARTITION_VIEWS)/$(CLUSTER)_$(corner).lib)
 TOP_ENV := RTL="$(TOP_RTL)" PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS))
 
-.PHONY: top-synth top-floorplan top-sources top-grid-ir top-place top-cts top-grt top-route top-final top-gds top-image top-check-floorplan top-check-floorplan-fault top-early
+.PHONY: top-synth top-floorplan top-sources top-grid-ir top-place top-cts top-grt top-route top-final top-gds top-views top-image top-check-floorplan top-check-floorplan-fault top-early
 
 # synthesis, the partition a black box from its slow view
 top-synth: $(TOP_BUILD)/reports/synth_summary.txt
@@ -125,6 +125,26 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_PA
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -iE "error|warn" $(TOP_BUILD)/logs/gds.log | head -n 5 || true
+
+# the top's views for the level above, as the partition's: abstract LEF and a Liberty view for
+# each corner, each written in a session of its own, from the functional constraints without
+# the driving cell
+TOP_OUT_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_COMMAND = VIEW_STAGE=final VIEW_SDC=$(TOP_OUT_VIEWS)/$(TOP).views.sdc $(TOP_ENV) $(OPENROAD) flow/lib/views.tcl
+top-views: $(TOP_OUT_VIEWS)/$(TOP).lef
+
+$(TOP_OUT_VIEWS)/$(TOP).views.sdc: constraints/$(TOP).func.sdc
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(TOP_BUILD)/views.hash: $(TOP_BUILD)/final.odb $(TOP_OUT_VIEWS)/$(TOP).views.sdc FORCE
+	$(call content_stamp,$@,$(TOP_BUILD)/final.odb $(TOP_OUT_VIEWS)/$(TOP).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(TOP)/setup.tcl $(TOP_VIEWS))
+
+$(TOP_OUT_VIEWS)/$(TOP).lef: $(TOP_BUILD)/views.hash
+	$(call run_stage,$(TOP),views_slow,VIEW_CORNER=slow $(TOP_VIEW_COMMAND))
+	$(call run_stage,$(TOP),views_typical,VIEW_CORNER=typical $(TOP_VIEW_COMMAND))
+	$(call run_stage,$(TOP),views_fast,VIEW_CORNER=fast $(TOP_VIEW_COMMAND))
+	@ls $(TOP_OUT_VIEWS)
 
 # layout pictures of the placed and the routed top
 top-image: $(TOP_BUILD)/reports/place.png $(TOP_BUILD)/reports/final.png

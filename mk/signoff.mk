@@ -34,6 +34,7 @@ own-checks-top: top-gds
 	$(call signoff_step,xcheck_wss_top,$(MAKE) --no-print-directory xcheck XCHECK_TOP=wss_top XCHECK_NETLIST=$(BUILD)/wss_top/final.v XCHECK_PARTITION_NETLIST=$(BUILD)/wss_cluster/final.v)
 	$(call signoff_step,vt_wss_top,$(MAKE) --no-print-directory check-vt VT_DEF=$(BUILD)/wss_top/final.def)
 	$(call signoff_step,steal_latency,$(MAKE) --no-print-directory steal-latency steal-latency-fault)
+	$(call signoff_step,views_wss_top,$(MAKE) --no-print-directory top-views)
 
 # flat timing, port register arrival across the levels and the summed drop read both levels'
 # signoff outputs
@@ -45,7 +46,7 @@ signoff-levels: signoff-cluster signoff-top
 
 signoff-verdict:
 	@failed=0; for step in signoff_wss_cluster scan_sim_wss_cluster xcheck_wss_cluster vt_wss_cluster \
-	    signoff_wss_top scan_sim_wss_top xcheck_wss_top vt_wss_top steal_latency flat_timing port_skew_levels ir_sum levels_faults; do \
+	    signoff_wss_top scan_sim_wss_top xcheck_wss_top vt_wss_top steal_latency views_wss_top flat_timing port_skew_levels ir_sum levels_faults; do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
 	  if [ "$$status" = 0 ]; then echo "PASS $$step"; else echo "FAIL $$step ($$status)"; failed=$$((failed+1)); fi; \
 	done; \

@@ -28,8 +28,12 @@ commit 70aae41 (run records 017 and 018), on the frozen RTL, whose assertions wa
 reset, measured 100% of lines and branches in the partition (the steal timer's two points
 excluded) and 99.914% of lines and 99.643% of branches at the top, whose report names as not
 covered exactly the two unreachable points above (``wss_bist_control.sv:81`` and
-``wss_steal_request.sv:69``): in that run the top's exclusions did not take them out, which was
-not looked into. The mutant rows of that commit below come from the same runs.
+``wss_steal_request.sv:69``): the top's two entries were no longer in its configuration. They
+had stood below the marker under which ``scripts/top_power_sources.py`` writes the supply
+sources, and were lost when the sources were drawn again for the smaller die (commit 5ba8d32).
+Put back above the marker (commit ee86674), ``signoff run --only coverage`` on the top measured
+100% of lines (1,161 of 1,161) and of branches (558 of 558), each entry matching its points (2
+and 1). The mutant rows of that commit below come from the same runs.
 
 .. list-table::
    :header-rows: 1
