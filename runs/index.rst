@@ -239,3 +239,23 @@ the global router's total, DRC the detailed router's count.
      -
      -
      - 70aae41
+   * - 020_clean_checkout_repeat
+     - both
+     - top global route (stopped)
+     - +10.1
+     - 0
+     - +10.0
+     -
+     -
+     - 6,009.9 (partition)
+     - 024f744
+   * - 021_cluster_third_pass
+     - wss_cluster
+     - signoff
+     - +6.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 6,014.1
+     - ee86674

@@ -13,85 +13,83 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 ## Targets and measured results
 
-The figures come from the second pass, on commit 70aae41 (the RTL frozen at
-7485068): the partition's whole `signoff run` (`runs/017_cluster_freeze_pass.rst`),
-the top's whole `signoff run` (`runs/018_top_freeze_pass.rst`), both with
-`--record` (`runs/signoff.csv`), and the project's own checks across both
-levels on those two signoff outputs (`runs/019_levels_freeze_pass.rst`). Bench
-and mutant figures are those of the same signoff runs; `runs/verification.rst`
-describes the bench, its coverage and the mutants. The SRAM's kit view is
+The partition's figures come from the third pass, on commit ee86674 (the RTL
+frozen at 7485068): its whole `signoff run` with `--record`, SIGNOFF PASS
+(`runs/021_cluster_third_pass.rst`). The top's figures and those across both
+levels come from the second pass, on commit 70aae41: the top's whole `signoff
+run` (`runs/018_top_freeze_pass.rst`) and the project's own checks across both
+levels (`runs/019_levels_freeze_pass.rst`), since the third pass's top had not
+been signed off when this was written (Status). Bench and mutant figures are
+those of the same signoff runs; `runs/verification.rst` describes the bench,
+its coverage and the mutants. The SRAM's kit view is
 typical only, so every figure through an SRAM pin is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +5.6 ps in func, shift and mbist | 017 |
-| hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +3.4 ps | 017 |
+| core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +6.5 ps in func and mbist (+3.0 ns in shift) | 021 |
+| hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +3.2 ps | 021 |
 | core clock, top with partition views | as above | setup +29.9 ps at SS | 018 |
 | hold, top with partition views | as above | +0.6 ps | 018 |
 | timing across both levels (flat) | as above, every mode | setup -13.2 ps at SS (120 endpoints, all on the ready inputs); hold +0.6 ps at FF (+7.5 ps in shift) | 019 |
 | processor ports | 720 ps in and out | met on every port but `pp_desc_ready` and `egr_ready` (flat timing above) | 019 |
-| port register skew | within 5% of the period (55.6 ps) of the mean | partition 13.7 ps; top 28.2 ps; across the eight partitions 20.7 ps | 017, 018, 019 |
-| clock slew at registers | 60 ps at TT | partition 41.7 ps; top 77.5 ps on 5 `hclk` pins (one leaf across 160 um) | 017, 018 |
-| slew, capacitance | 320 ps | partition: 8 pins over at FF (322.8 ps), none at SS and TT; top: 38 pins over at SS (386.1 ps, INVx1 crossbar outputs), none at TT and FF; capacitance met | 017, 018 |
-| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.211% VDD, 0.187% VSS; top 0.317% VDD, 0.299% VSS | 017, 018 |
+| port register skew | within 5% of the period (55.6 ps) of the mean | partition 13.2 ps; top 28.2 ps; across the eight partitions 20.7 ps | 021, 018, 019 |
+| clock slew at registers | 60 ps at TT | partition 47.4 ps; top 77.5 ps on 5 `hclk` pins (one leaf across 160 um) | 021, 018 |
+| slew, capacitance | 320 ps | partition: none over, worst 296.2 ps at FF; top: 38 pins over at SS (386.1 ps, INVx1 crossbar outputs), none at TT and FF; capacitance met | 021, 018 |
+| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.211% VDD, 0.187% VSS; top 0.317% VDD, 0.299% VSS | 021, 018 |
 | static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 4.6 mV VDD, 4.3 mV VSS | 019 |
-| power | peak workload window, SRAMs at 2.0 mW | partition 20.9 mW; top 170.8 mW with the eight partitions | 017, 018 |
-| DRC and LVS | no class of error beyond a stock block's | partition pass; top DRC passes on signoff's sample of 385 of 1,922 windows, LVS (traced to the pins) passes | 017, 018 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass | 017, 018 |
-| SLVT share | at most 32% of cells | partition 5.7%, top 9.0% | `check-vt` on 017, 018 |
+| power | peak workload window, SRAMs at 2.0 mW | partition 20.9 mW; top 170.8 mW with the eight partitions | 021, 018 |
+| DRC and LVS | no class of error beyond a stock block's | partition pass; top DRC passes on signoff's sample of 385 of 1,922 windows, LVS (traced to the pins) passes | 021, 018 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass | 021, 018 |
+| SLVT share | at most 32% of cells | partition 5.8%, top 9.0% | `check-vt` on 021, 018 |
 | intake and dispatch throughput | at least 995 per 1,000 cycles | 1,000 and 1,000 | bench `workload` |
 | steal loop | at most 12 cycles without contention | 10 and 10 (both uncontended cases) | `steal-latency`, bench `steal` |
 | ownership, flow order, exactly once | every run | every bench run passes at both levels | 017, 018 |
-| gate-level runs | every run on the final netlists | partition 24 of 24; top 24 of 24 | 017, 018 |
-| coverage | 90% of lines and branches | partition 100% and 100% (2 points excluded with reasons); top 99.9% of lines and 99.6% of branches, the points left being the two that no input reaches (`wss_bist_control.sv:81`, `wss_steal_request.sv:69`), whose exclusions did not apply in the top's run | 017, 018 |
-| mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 26 of 30, 18 of 20 | 017, 018 |
+| gate-level runs | every run on the final netlists | partition 24 of 24; top 24 of 24 | 021, 018 |
+| coverage | 90% of lines and branches | partition 100% and 100% (2 points excluded with reasons); top 100% and 100% with its 3 points excluded (`signoff run --only coverage` at ee86674; 99.9% and 99.6% in run 018, whose configuration had lost the exclusions) | 021, `runs/verification.rst` |
+| mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 26 of 30, 18 of 20 | 021, 018 |
 | scan | 36 chains, flushed by simulation on the final netlists | 36 of 36 chains flushed (32 of 1,982 to 1,983 flops, 3 of 1,852 to 1,853, 1 of 64) | `scan-sim` on 018 |
-| four-state run | no unknown control output after reset | pass at both levels | `xcheck` on 017, 018 |
+| four-state run | no unknown control output after reset | pass at both levels | `xcheck` on 021, 018 |
 | memory BIST | all 48 SRAMs through the TAP, on the final netlist | pass: the gate-level `bist` run on the top's final netlist, with a defect in every SRAM | 018 |
-| partition utilization | 54% | outline 137.16 x 96.12 um from the measured area at 54% (`doc/plan.rst`, RTL freeze); 60.7% after the tree and repair | 017 |
+| partition utilization | 54% | outline 137.16 x 96.12 um from the measured area at 54% (`doc/plan.rst`, RTL freeze); 60.7% after the tree and repair | 021 |
 | channels, aspect | at most 12 um; 2:1 | 11.976 um; 617.76 x 308.88 um | `doc/top_floorplan.rst`, 018 |
-| cells | about 21,000 a partition and 18,000 at the top | partition 29,742 and top 21,621, buffers and ties aside (limits plan 42,000 and 36,000) | 017, 018 |
+| cells | about 21,000 a partition and 18,000 at the top | partition 29,742 and top 21,621, buffers and ties aside (limits plan 42,000 and 36,000) | 021, 018 |
 
 ## Status
 
-Nothing is signed off. RTL freeze is declared at commit 7485068
-(`doc/plan.rst`, RTL freeze, with the outline's derivation). Both levels have
-been taken twice through scan, clock trees, routing, GDS and a whole
-`signoff run`; the verdicts of the second pass are SIGNOFF OPEN at both
-levels (`make signoff` on the build of commit 70aae41, after the pending rows
-of commit 5ba8d32): every failing check is on the pending list, where each
-miss stands with its figure. In the same `make signoff`, 12 of its 13 steps
-passed and `flat_timing` failed (setup -13.2 ps, below).
+The partition `wss_cluster` is signed off: SIGNOFF PASS in the third pass
+(run 021, commit ee86674), built from synthesis in a clean clone by `make
+signoff`. The top `wss_top` is not signed off. RTL freeze is declared at commit
+7485068 (`doc/plan.rst`, RTL freeze, with the outline's derivation).
 
-Closed: setup and hold at each level alone; hold across both levels; port
-register skew at both levels and across them; the partition's drop (0.211%,
-0.457% in the first pass) and the drop of both levels summed; the tie net on
-the TAP's set pins; the top's gate-level runs and memory BIST on the final
-netlist; scan at both levels (36 chains flushed on the final netlists); the
-four-state runs; routing without violations, DRC and LVS at both levels; SLVT
-share; the steal loop; coverage and mutants; the top's figures in
-`runs/signoff.csv`.
+Closed: everything at the partition level; at the top with the partition's
+views, setup and hold, port register skew, drop, the gate-level runs and memory
+BIST on the final netlist, scan (36 chains flushed), the four-state run, DRC on
+signoff's sample and LVS, SLVT share, coverage and mutants; across both levels,
+hold, port register skew and the summed drop; the steal loop.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-* The processor ready inputs miss setup by 13.2 ps in the flat timing of
-  both levels (run 019): the budget's register there sits behind a
-  partition's clock gate with the late derate, which costs 72 ps where the
-  partition's budget allows 35, and the top put a 29.8 ps hold buffer on the
-  input.
-* Slew: 8 pins at FF in the partition (322.8 ps, one enable net's far loads)
-  and 38 pins at SS at the top (386.1 ps, INVx1 crossbar outputs driving
-  partition pins up to 120 um away).
-* Clock slew at the top: 77.5 ps on 5 `hclk` pins of one leaf that the tree
-  builder spread over 160 um.
-* The top's verdict waits on the partition's (row `wss_top:levels`), and the
-  top's own abstract and Liberty views are not written.
+* The top's last whole signoff (run 018, commit 70aae41) left clock slew at
+  TT (77.5 ps on 5 `hclk` pins of one leaf spread over 160 um) and slew at SS
+  (38 INVx1 crossbar outputs, 386.1 ps). The third pass splits such leaves
+  after the tree and gives those drivers SLVT cells after routing (commit
+  ee86674); at global route, with its parasitics, the worst register clock slew at
+  TT reads 48.2 ps where run 018's build read 117.7 ps, and the swap cleared all 38 pins on run 018's routed
+  database. The third pass's top was still in detailed routing when this was
+  written, so neither is measured by signoff yet.
+* Flat timing of both levels misses setup by 13.2 ps on the processor ready
+  inputs (run 019). The third pass's top flow repairs these inputs against
+  45 ps more than their budget; at its global route they stood 6.7 ps short
+  of that, on the input buffer alone (no hold buffer), so the flat figure
+  should come to a few ps either side of zero: not yet measured.
+* The top's verdict needs a signed-off partition in the same GDS (row
+  `wss_top:levels`): the partition of run 021 is one; the top built on it is
+  not yet signed off.
 * The locked limits plan twice the requirement's cell estimates; they are kept
   unchanged, and the row `cells_limit` says so.
 
-The figures are those of the runs named in the table, on commit 70aae41; this
-README was brought up to date in the commit that follows it with the run
-records.
+The figures are those of the runs named in the table; this README was brought
+up to date in the commit that adds run records 020 and 021.
 
 ## Layout of the repository
 
@@ -123,17 +121,19 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | `make sim` | every testbench run with Verilator |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
 | `make gds views image` | the partition's flow to GDS, one database per stage, its views for the top and its pictures |
-| `make top-gds top-image` | the top's flow to GDS with the partition's views and GDS |
+| `make top-gds top-views top-image` | the top's flow to GDS with the partition's views and GDS, and its own abstract and Liberty views for the level above |
 | `make scan-sim xcheck check-vt steal-latency` | scan shift through every chain, the four-state run after reset, the SLVT share and the steal loop latency (each has a `-fault` target that must be refused) |
 | `make flat-timing port-skew-levels ir-sum` | the checks across both levels on the two signoff outputs (`levels-faults` runs their fault cases) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, every own check, and one verdict |
 
-`make signoff` runs outside CI. It has not been run end to end from a clean
-checkout. In the second pass its parts ran as make targets on one build
-folder, from commit 70aae41: `make gds views` (the partition from synthesis,
-55 minutes to its views on 15 cores, 46 of them in detailed routing), `make
-top-gds` (the top from synthesis, 51 minutes), `make signoff-cluster
-own-checks` and `make signoff-top own-checks-top` with `SIGNOFF_ARGS=--record`
-(14 and 30 minutes), and the checks across both levels (29 minutes). Then
-`make signoff` ran whole on that build at commit 5ba8d32, rebuilding nothing:
-both verdicts SIGNOFF OPEN, 12 of 13 steps passed, `flat_timing` failed.
+`make signoff` runs outside CI. From a clean clone of commit 024f744 it
+rebuilt the partition and signed it off with every figure equal to run 017's
+(signoff's record check passed at six threads against ten), and the top up to
+global route with the figures of run 018; it was stopped in the top's detailed
+route (run 020). From a clean clone of commit ee86674 (the third pass) it
+rebuilt the partition and signed it off (run 021; 75 minutes to the views, 60
+of them in detailed routing, and 17 minutes of signoff), then was killed in the
+top's detailed route when the two runs' routers (about 21 GB each) outran the
+machine's 47 GB; it was started again in the same folder, which took it on from
+the top's detailed route. The top's detailed routing needs about 21 GB and
+runs one at a time.
