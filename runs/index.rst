@@ -259,3 +259,23 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 6,014.1
      - ee86674
+   * - 022_top_third_pass
+     - wss_top
+     - signoff
+     - +43.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 5,434.2
+     - ee86674
+   * - 023_levels_third_pass
+     - both
+     - flat timing
+     - -4.0
+     - -30.5
+     - +5.4 (+8.8 in shift)
+     -
+     -
+     -
+     - ee86674

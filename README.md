@@ -13,13 +13,13 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 ## Targets and measured results
 
-The partition's figures come from the third pass, on commit ee86674 (the RTL
-frozen at 7485068): its whole `signoff run` with `--record`, SIGNOFF PASS
-(`runs/021_cluster_third_pass.rst`). The top's figures and those across both
-levels come from the second pass, on commit 70aae41: the top's whole `signoff
-run` (`runs/018_top_freeze_pass.rst`) and the project's own checks across both
-levels (`runs/019_levels_freeze_pass.rst`), since the third pass's top had not
-been signed off when this was written (Status). Bench and mutant figures are
+The figures come from the third pass, built from a clean clone of commit
+ee86674 (the RTL frozen at 7485068) by `make signoff`: the partition's whole
+`signoff run`, SIGNOFF PASS (`runs/021_cluster_third_pass.rst`), the top's
+signoff runs (`runs/022_top_third_pass.rst`) and the project's own checks
+across both levels (`runs/023_levels_third_pass.rst`). Rows marked 018 or 019
+are the second pass's (commit 70aae41), where the third pass has no figure yet.
+Bench and mutant figures are
 those of the same signoff runs; `runs/verification.rst` describes the bench,
 its coverage and the mutants. The SRAM's kit view is
 typical only, so every figure through an SRAM pin is an estimate.
@@ -28,15 +28,15 @@ typical only, so every figure through an SRAM pin is an estimate.
 |---|---|---|---|
 | core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +6.5 ps in func and mbist (+3.0 ns in shift) | 021 |
 | hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +3.2 ps | 021 |
-| core clock, top with partition views | as above | setup +29.9 ps at SS | 018 |
-| hold, top with partition views | as above | +0.6 ps | 018 |
-| timing across both levels (flat) | as above, every mode | setup -13.2 ps at SS (120 endpoints, all on the ready inputs); hold +0.6 ps at FF (+7.5 ps in shift) | 019 |
-| processor ports | 720 ps in and out | met on every port but `pp_desc_ready` and `egr_ready` (flat timing above) | 019 |
-| port register skew | within 5% of the period (55.6 ps) of the mean | partition 13.2 ps; top 28.2 ps; across the eight partitions 20.7 ps | 021, 018, 019 |
-| clock slew at registers | 60 ps at TT | partition 47.4 ps; top 77.5 ps on 5 `hclk` pins (one leaf across 160 um) | 021, 018 |
-| slew, capacitance | 320 ps | partition: none over, worst 296.2 ps at FF; top: 38 pins over at SS (386.1 ps, INVx1 crossbar outputs), none at TT and FF; capacitance met | 021, 018 |
-| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.211% VDD, 0.187% VSS; top 0.317% VDD, 0.299% VSS | 021, 018 |
-| static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 4.6 mV VDD, 4.3 mV VSS | 019 |
+| core clock, top with partition views | as above | setup +43.5 ps at SS | 022 |
+| hold, top with partition views | as above | +5.4 ps at FF | 022 |
+| timing across both levels (flat) | as above, every mode | setup -4.0 ps at SS (21 endpoints, all on the completion valid inputs); hold +5.4 ps at FF (+8.8 ps in shift) | 023 |
+| processor ports | 720 ps in and out | met on every port but `pp_cpl_valid` (flat timing above) | 023 |
+| port register skew | within 5% of the period (55.6 ps) of the mean | partition 13.2 ps; top within the limit (`clocks` passes, 33 of 33); across the eight partitions 16.5 ps | 021, 022, 023 |
+| clock slew at registers | 60 ps at TT | partition 47.4 ps; top within 60 ps (`clocks` passes; 77.5 ps on one `hclk` leaf in run 018) | 021, 022 |
+| slew, capacitance | 320 ps | partition: none over, worst 296.2 ps at FF; top: none over, worst 319.8 ps at SS (38 pins over, 386.1 ps, in run 018); capacitance met | 021, 022 |
+| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.211% VDD, 0.187% VSS; top 2.02 mV (0.29%) VDD, 2.10 mV (0.30%) VSS | 021, 023 |
+| static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 4.4 mV VDD, 4.3 mV VSS | 023 |
 | power | peak workload window, SRAMs at 2.0 mW | partition 20.9 mW; top 170.8 mW with the eight partitions | 021, 018 |
 | DRC and LVS | no class of error beyond a stock block's | partition pass; top DRC passes on signoff's sample of 385 of 1,922 windows, LVS (traced to the pins) passes | 021, 018 |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass | 021, 018 |
@@ -58,38 +58,34 @@ typical only, so every figure through an SRAM pin is an estimate.
 
 The partition `wss_cluster` is signed off: SIGNOFF PASS in the third pass
 (run 021, commit ee86674), built from synthesis in a clean clone by `make
-signoff`. The top `wss_top` is not signed off. RTL freeze is declared at commit
-7485068 (`doc/plan.rst`, RTL freeze, with the outline's derivation).
+signoff`. The top `wss_top` is not signed off yet: in the third pass its first
+whole `signoff run` passed every check it finished, electrical failing only on
+a pending row that the run showed closed, and was stopped in DRC; a second
+whole run on the same build with that row removed had passed every check but
+`drc`, `levels` and `record` when this was committed (run 022). RTL freeze is
+declared at commit 7485068 (`doc/plan.rst`, RTL freeze, with the outline's
+derivation).
 
 Closed: everything at the partition level; at the top with the partition's
-views, setup and hold, port register skew, drop, the gate-level runs and memory
-BIST on the final netlist, scan (36 chains flushed), the four-state run, DRC on
-signoff's sample and LVS, SLVT share, coverage and mutants; across both levels,
-hold, port register skew and the summed drop; the steal loop.
+views, setup (+43.5 ps) and hold (+5.4 ps), clock slew and port register skew,
+slew and capacitance, drop, the gate-level runs and memory BIST on the final
+netlist, scan (36 chains flushed), the four-state run, LVS, SLVT share,
+coverage (100% of lines and branches) and mutants; across both levels, hold,
+port register skew and the summed drop; the steal loop.
 
 Open (each in `signoff/pending` with its figure):
 
-* The top's last whole signoff (run 018, commit 70aae41) left clock slew at
-  TT (77.5 ps on 5 `hclk` pins of one leaf spread over 160 um) and slew at SS
-  (38 INVx1 crossbar outputs, 386.1 ps). The third pass splits such leaves
-  after the tree and gives those drivers SLVT cells after routing (commit
-  ee86674); at global route, with its parasitics, the worst register clock slew at
-  TT reads 48.2 ps where run 018's build read 117.7 ps, and the swap cleared all 38 pins on run 018's routed
-  database. The third pass's top was still in detailed routing when this was
-  written, so neither is measured by signoff yet.
-* Flat timing of both levels misses setup by 13.2 ps on the processor ready
-  inputs (run 019). The third pass's top flow repairs these inputs against
-  45 ps more than their budget; at its global route they stood 6.7 ps short
-  of that, on the input buffer alone (no hold buffer), so the flat figure
-  should come to a few ps either side of zero: not yet measured.
-* The top's verdict needs a signed-off partition in the same GDS (row
-  `wss_top:levels`): the partition of run 021 is one; the top built on it is
-  not yet signed off.
+* Flat timing of both levels misses setup by 4.0 ps on 21 completion valid
+  inputs (run 023; -13.2 ps on 120 ready inputs in run 019). The top flow
+  repairs the ready inputs against the flat derate; extending that to
+  `pp_cpl_valid`, `pp_cpl_data` and `egr_ready` is the next change.
+* The top's verdict: its DRC and the `levels` check had not finished in the
+  third pass at this commit (row `wss_top:levels`).
 * The locked limits plan twice the requirement's cell estimates; they are kept
   unchanged, and the row `cells_limit` says so.
 
 The figures are those of the runs named in the table; this README was brought
-up to date in the commit that adds run records 020 and 021.
+up to date in the commit that adds run records 022 and 023.
 
 ## Layout of the repository
 
@@ -135,5 +131,7 @@ rebuilt the partition and signed it off (run 021; 75 minutes to the views, 60
 of them in detailed routing, and 17 minutes of signoff), then was killed in the
 top's detailed route when the two runs' routers (about 21 GB each) outran the
 machine's 47 GB; it was started again in the same folder, which took it on from
-the top's detailed route. The top's detailed routing needs about 21 GB and
-runs one at a time.
+the top's detailed route, and ran every step to its verdict: 11 of 13 steps
+passed; `signoff_wss_top` failed because its run was stopped in DRC (run 022)
+and `flat_timing` failed at -4.0 ps (run 023). The top's detailed routing
+needs about 21 GB and runs one at a time.
