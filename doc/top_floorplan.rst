@@ -111,8 +111,8 @@ The M8 and M9 straps were sized by a drop run of the grid alone on this floorpla
 (``make top-grid-ir``), before any cell is placed. Each partition draws 4.4 W/mm2 over its
 outline, SRAMs included (58.6 mW), and the top's own logic 1.0 W/mm2, spread evenly over its
 rows by load cells (82.3 mW). This is twice the density that 18,000 cells would draw at the
-partition's power per cell, since the crossbars switch on most cycles. The run record in
-``runs/005_top_grid_ir.rst`` gives the figures.
+partition's power per cell, since the crossbars switch on most cycles. Run record 005 (Top: grid-only drop run that sized M8 and M9)
+gives the figures.
 
 Constraints
 -----------

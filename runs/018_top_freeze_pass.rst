@@ -9,7 +9,7 @@ SIGNOFF_ARGS=--record`` (30 minutes, 14 threads). The changes against run 015, e
 figure of run 015:
 
 * Floorplan: die 617.76 x 308.88 um from the partition's outline of 137.16 x 96.12 um
-  (``doc/top_floorplan.rst``), channels 11.976 um.
+  (Top level floorplan, power grid and constraints, section Die), channels 11.976 um.
 * Placement: one tie cell for each load: 87 TIEHI and 12 TIELO in place of one each.
   Electrical repair at placement and global route keeps 20% of slew and capacitance in hand
   and caps the wire that one driver takes at 120 um (5,955 buffers in 1,874 nets at the first
@@ -51,7 +51,7 @@ away (``cx_in_data[127]`` from x = 366 to ``u_cluster_2``'s pin at x = 315 um), 
 worst; TT and FF pass. Global route's estimate put them within the 20% margin.
 
 Coverage is 99.914% of lines and 99.643% of branches: what is left is the two points that no
-input reaches (``runs/verification.rst``), whose exclusions did not apply in this run.
+input reaches (Bench coverage and mutants), whose exclusions did not apply in this run.
 The gate-level runs pass on the top's final netlist (24 of 24, 0 in run 015), the BIST run with
 a defect in every SRAM among them, so memory BIST of all 48 SRAMs through the TAP is now shown
 on the final netlist. The scan shift simulation flushed all 36 chains (32 of 1,982 to 1,983
