@@ -279,3 +279,33 @@ the global router's total, DRC the detailed router's count.
      -
      -
      - ee86674
+   * - 024_fourth_pass_clean_checkout
+     - wss_cluster
+     - signoff
+     - +6.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 6,014.1
+     - 58f06b5
+   * - 024_fourth_pass_clean_checkout
+     - wss_top
+     - signoff
+     - +46.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 5,457.7
+     - 58f06b5
+   * - 024_fourth_pass_clean_checkout
+     - both
+     - flat timing
+     - +6.8
+     - 0
+     - +2.9 (+5.2 in shift)
+     -
+     -
+     -
+     - 58f06b5

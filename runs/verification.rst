@@ -33,7 +33,11 @@ had stood below the marker under which ``scripts/top_power_sources.py`` writes t
 sources, and were lost when the sources were drawn again for the smaller die (commit 5ba8d32).
 Put back above the marker (commit ee86674), ``signoff run --only coverage`` on the top measured
 100% of lines (1,161 of 1,161) and of branches (558 of 558), each entry matching its points (2
-and 1). The mutant rows of that commit below come from the same runs.
+and 1). The mutant rows of that commit below come from the same runs. The whole signoff runs
+of the fourth pass (run record 024, commit 58f06b5) measured the same at both levels: 100% of
+lines and branches in the partition (758 of 758 points) and at the top (1,161 lines, 558
+branches), with 29 of 30 and 19 of 20 mutants caught in the partition and 26 of 30 and 18 of
+20 at the top.
 
 .. list-table::
    :header-rows: 1
