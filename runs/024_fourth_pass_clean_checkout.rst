@@ -4,7 +4,7 @@ Both levels: fourth pass, make signoff from a clean clone, with the flow margin 
 ``make -j 2 signoff THREADS=7 SIGNOFF_ARGS=--record`` ran in a clean clone of commit 58f06b5
 on a newly provisioned machine (15 cores, 47 GB), whose build folder started empty. It rebuilt
 the partition and the top from synthesis to GDS, signed off both levels, and ran every own
-check, 21:09 to 01:26 (UTC, 2026-12-23/24). The one change against runs 021 to 023 is in the
+check, 21:09 to 01:24 (UTC, 2026-12-23/24). The one change against runs 021 to 023 is in the
 top's flow constraints (commit 58f06b5): the 45 ps repair margin that had closed flat timing on
 the ready inputs (run 019) now covers every processor and egress input that ends in a
 partition, ``pp_cpl_valid``, ``pp_cpl_data`` and ``egr_ready`` too, since flat timing had
@@ -14,8 +14,8 @@ missed by 4.0 ps on 21 completion valid inputs (run 023). Signoff's modes keep t
 Times: partition synthesis to views 87 minutes (detailed route 70 minutes at 8 threads, peak
 16.3 GB), its signoff 15 minutes beside the top's synthesis and placement; top synthesis to
 GDS 89 minutes (detailed route 62 minutes at 8 threads, peak 22.3 GB); top signoff 68 minutes,
-51 of them in DRC; the checks across both levels about 25 minutes. The flat timing sessions of
-the func and shift modes were started by hand in the same folder (``make flat-timing
+about 58 of them in DRC; the checks across both levels ended 10 minutes after the top's
+signoff (01:24). The flat timing sessions of the func and shift modes were started by hand in the same folder (``make flat-timing
 THREADS=4``) once the top's signoff had written its netlist and parasitics; ``make signoff``'s
 own step found them up to date and ran the rest, and the hand-started run was stopped when both
 reached the mbist sessions.
@@ -23,7 +23,7 @@ reached the mbist sessions.
 .. code-block:: text
 
    SIGNOFF PASS wss_cluster: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
-   wss_top grt:   wns_ps -19.2  tns_ps -1798.4  hold_wns_ps 9.9   (flow constraints: 45 ps over the budget on 1,696 inputs)
+   wss_top grt:   wns_ps -19.2  tns_ps -1798.4  hold_wns_ps 9.9   (flow constraints: 45 ps over the budget on 1,608 inputs)
    wss_top final: wns_ps  -3.2  tns_ps   -11.6  hold_wns_ps 5.2
    final eco: 17 drivers swapped to SLVT for 17 slew or capacitance misses (0 pin names not found), 0 misses left (0 not found)
    PASS  drc          3 of 3 items passed, 4070 s
@@ -40,6 +40,10 @@ reached the mbist sessions.
    36 passed, 0 failed / SCAN SHIFT PASS   (top: 36 chains, 5622 flops, 69 clock gates on scan_en)
    check_vt_share: PASS, SLVT share 9.8% is at most 32%
    make signoff: 1 steps failed   (13 of 14 passed; signoff_wss_top on the pending row above)
+   (second whole top run, row removed, same build)
+   PASS  drc          3 of 3 items passed, 4694 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS wss_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Partition. Every figure equals run 021's (setup +6.5 ps, hold +3.2 ps, 20.9038 mW, 0.211% and
 0.187% drop, 6,014.1 um2, 41,122 cells), and its layout pictures came out byte for byte the
@@ -52,8 +56,11 @@ partition's run PASS on the same GDS and RTL; it failed only because the pending
 ``wss_top:levels``, written while the partition's verdict was not known, was still there. The
 row was removed (commit e0b04b9), and the top was signed off whole again on the same build in
 a second clone of that commit whose ``build`` points at this one (``signoff run
-signoff/wss_top.toml --record -D build=build -j 6 --out build/signoff/wss_top_final``): see
-the verdict below. In the flow, the completion and egress inputs were the worst endpoints at
+signoff/wss_top.toml --record -D build=build -j 6 --out build/signoff/wss_top_final``, 00:28
+to 01:46, beside the checks across both levels): SIGNOFF PASS, with the same figures as the
+first run (``runs/signoff.csv`` came out the same from both).
+
+In the flow, the completion and egress inputs were the worst endpoints at
 global route (19.2 ps short of the tightened budget), and 3.2 ps short after routing, that is
 41.8 ps inside the real budget; signoff read 46.5 ps. The final ECO's electrical step gave 17
 INVx1 crossbar drivers the SLVT cell of their footprint (37 in run 022), none left.

@@ -13,79 +13,74 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 ## Targets and measured results
 
-The figures come from the third pass, built from a clean clone of commit
-ee86674 (the RTL frozen at 7485068) by `make signoff`: the partition's whole
-`signoff run`, SIGNOFF PASS (`runs/021_cluster_third_pass.rst`), the top's
-signoff runs (`runs/022_top_third_pass.rst`) and the project's own checks
-across both levels (`runs/023_levels_third_pass.rst`). Rows marked 018 or 019
-are the second pass's (commit 70aae41), where the third pass has no figure yet.
-Bench and mutant figures are
-those of the same signoff runs; `runs/verification.rst` describes the bench,
-its coverage and the mutants. The SRAM's kit view is
-typical only, so every figure through an SRAM pin is an estimate.
+The figures come from the fourth pass (run record 024), built from synthesis to GDS at both
+levels in a clean clone of commit 58f06b5 (the RTL frozen at 7485068) by `make signoff` on a
+newly provisioned machine: the partition's whole `signoff run`, SIGNOFF PASS; the top's
+whole `signoff run` on the same build, SIGNOFF PASS; and the project's own checks across both
+levels. Run record 021 (commit ee86674) gave the partition the same figures to the last digit.
+Bench and mutant figures are those of the same signoff runs; the record "Bench coverage and
+mutants" describes the bench, its coverage and the mutants. The SRAM's kit view is typical
+only, so every figure through an SRAM pin is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +6.5 ps in func and mbist (+3.0 ns in shift) | 021 |
-| hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +3.2 ps | 021 |
-| core clock, top with partition views | as above | setup +43.5 ps at SS | 022 |
-| hold, top with partition views | as above | +5.4 ps at FF | 022 |
-| timing across both levels (flat) | as above, every mode | setup -4.0 ps at SS (21 endpoints, all on the completion valid inputs); hold +5.4 ps at FF (+8.8 ps in shift) | 023 |
-| processor ports | 720 ps in and out | met on every port but `pp_cpl_valid` (flat timing above) | 023 |
-| port register skew | within 5% of the period (55.6 ps) of the mean | partition 13.2 ps; top within the limit (`clocks` passes, 33 of 33); across the eight partitions 16.5 ps | 021, 022, 023 |
-| clock slew at registers | 60 ps at TT | partition 47.4 ps; top within 60 ps (`clocks` passes; 77.5 ps on one `hclk` leaf in run 018) | 021, 022 |
-| slew, capacitance | 320 ps | partition: none over, worst 296.2 ps at FF; top: none over, worst 319.8 ps at SS (38 pins over, 386.1 ps, in run 018); capacitance met | 021, 022 |
-| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.211% VDD, 0.187% VSS; top 2.02 mV (0.29%) VDD, 2.10 mV (0.30%) VSS | 021, 023 |
-| static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 4.4 mV VDD, 4.3 mV VSS | 023 |
-| power | peak workload window, SRAMs at 2.0 mW | partition 20.9 mW; top 170.8 mW with the eight partitions | 021, 018 |
-| DRC and LVS | no class of error beyond a stock block's | partition pass; top DRC passes on signoff's sample of 385 of 1,922 windows, LVS (traced to the pins) passes | 021, 018 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass | 021, 018 |
-| SLVT share | at most 32% of cells | partition 5.8%, top 9.0% | `check-vt` on 021, 018 |
-| intake and dispatch throughput | at least 995 per 1,000 cycles | 1,000 and 1,000 | bench `workload` |
-| steal loop | at most 12 cycles without contention | 10 and 10 (both uncontended cases) | `steal-latency`, bench `steal` |
-| ownership, flow order, exactly once | every run | every bench run passes at both levels | 017, 018 |
-| gate-level runs | every run on the final netlists | partition 24 of 24; top 24 of 24 | 021, 018 |
-| coverage | 90% of lines and branches | partition 100% and 100% (2 points excluded with reasons); top 100% and 100% with its 3 points excluded (`signoff run --only coverage` at ee86674; 99.9% and 99.6% in run 018, whose configuration had lost the exclusions) | 021, `runs/verification.rst` |
-| mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 26 of 30, 18 of 20 | 021, 018 |
-| scan | 36 chains, flushed by simulation on the final netlists | 36 of 36 chains flushed (32 of 1,982 to 1,983 flops, 3 of 1,852 to 1,853, 1 of 64) | `scan-sim` on 018 |
-| four-state run | no unknown control output after reset | pass at both levels | `xcheck` on 021, 018 |
-| memory BIST | all 48 SRAMs through the TAP, on the final netlist | pass: the gate-level `bist` run on the top's final netlist, with a defect in every SRAM | 018 |
-| partition utilization | 54% | outline 137.16 x 96.12 um from the measured area at 54% (`doc/plan.rst`, RTL freeze); 60.7% after the tree and repair | 021 |
-| channels, aspect | at most 12 um; 2:1 | 11.976 um; 617.76 x 308.88 um | `doc/top_floorplan.rst`, 018 |
-| cells | about 21,000 a partition and 18,000 at the top | partition 29,742 and top 21,621, buffers and ties aside (limits plan 42,000 and 36,000) | 021, 018 |
+| core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +6.5 ps in func and mbist (+3.0 ns in shift) | 024 (= 021) |
+| hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +3.2 ps | 024 |
+| core clock, top with partition views | as above | setup +46.5 ps at SS | 024 |
+| hold, top with partition views | as above | +2.9 ps at FF | 024 |
+| timing across both levels (flat) | as above, every mode | setup +6.8 ps at SS; hold +2.9 ps at FF (+5.2 ps in shift); no endpoint fails | 024 |
+| processor ports | 720 ps in and out | met on every port, flat and at each level | 024 |
+| port register skew | within 5% of the period (55.6 ps) of the mean | partition 13.2 ps; top 38.7 ps; across the eight partitions 14.1 ps | 024 |
+| clock slew at registers | 60 ps at TT | partition 47.4 ps; top 31.5 ps | 024 |
+| slew, capacitance | 320 ps | partition: none over, worst 291.7 ps at SS, 296.2 ps at FF; top: none over, worst 319 ps at SS; capacitance met | 024 |
+| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.211% VDD, 0.187% VSS; top 0.305% (2.14 mV) VDD, 0.344% (2.41 mV) VSS | 024 |
+| static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 4.5 mV VDD, 4.6 mV VSS | 024 |
+| power | peak workload window, SRAMs at 2.0 mW | partition 20.9 mW; top 171.0 mW with the eight partitions | 024 |
+| DRC and LVS | no class of error beyond a stock block's | both pass: DRC on signoff's sample of windows (partition 36 of 140, top 385 of 1,922), LVS traced to the pins (the kit has no LVS deck) | 024 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass | 024 |
+| SLVT share | at most 32% of cells | partition 5.8%, top 9.8% | `check-vt` in 024 |
+| intake and dispatch throughput | at least 995 per 1,000 cycles | 1,000 and 1,000 | bench `workload` in 024 |
+| steal loop | at most 12 cycles without contention | 10 and 10 (both uncontended cases) | `steal-latency` in 024 |
+| ownership, flow order, exactly once | every run | every bench run passes at both levels | 024 |
+| gate-level runs | every run on the final netlists | partition 24 of 24; top 24 of 24 | 024 |
+| coverage | 90% of lines and branches | partition 100% and 100% (2 points excluded with reasons); top 100% and 100% (3 points excluded with reasons) | 024 |
+| mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 26 of 30, 18 of 20 | 024 |
+| scan | 36 chains, flushed by simulation on the final netlists | 36 of 36 chains flushed from the top's ports (32 of 1,982 to 1,983 flops, 3 of 1,852 to 1,853, 1 of 64) | `scan-sim` in 024 |
+| four-state run | no unknown control output after reset | pass at both levels | `xcheck` in 024 |
+| memory BIST | all 48 SRAMs through the TAP, on the final netlist | pass: the gate-level `bist` run on the top's final netlist, with a defect in every SRAM | 024 |
+| partition utilization | 54% | outline 137.16 x 96.12 um from the measured area at 54% (Nene-WSS design plan, section RTL freeze); 61.2% after the tree and repair | 024 |
+| channels, aspect | at most 12 um; 2:1 | 11.976 um; 617.76 x 308.88 um | Top level floorplan, power grid and constraints; 024 |
+| cells | about 21,000 a partition and 18,000 at the top | partition 29,742 and top 21,621, buffers and ties aside (limits plan 42,000 and 36,000) | 024 |
 
 ## Status
 
-The partition `wss_cluster` is signed off: SIGNOFF PASS in the third pass
-(run 021, commit ee86674), built from synthesis in a clean clone by `make
-signoff`. The top `wss_top` is not signed off yet: in the third pass its first
-whole `signoff run` passed every check it finished, electrical failing only on
-a pending row that the run showed closed, and was stopped in DRC; a second
-whole run on the same build with that row removed had passed every check but
-`drc`, `levels` and `record` when this was committed (run 022). RTL freeze is
-declared at commit 7485068 (`doc/plan.rst`, RTL freeze, with the outline's
-derivation).
+Both levels are signed off. The partition `wss_cluster`: SIGNOFF PASS inside `make signoff`
+(run record 024, commit 58f06b5). The top `wss_top`: SIGNOFF PASS in its whole `signoff run`
+on the same build (28 checks passed, `drc` on 385 of 1,922 windows), run again once the
+pending row `wss_top:levels`, written before the partition's verdict was known, had been
+removed (commit e0b04b9); inside `make signoff` the same checks had passed and the run had
+failed on that row alone. Flat timing of both levels passes in every mode, and every own check
+passes and refuses its fault cases. RTL freeze is declared at commit 7485068 (Nene-WSS design
+plan, section RTL freeze, with the outline's derivation).
 
-Closed: everything at the partition level; at the top with the partition's
-views, setup (+43.5 ps) and hold (+5.4 ps), clock slew and port register skew,
-slew and capacitance, drop, the gate-level runs and memory BIST on the final
-netlist, scan (36 chains flushed), the four-state run, LVS, SLVT share,
-coverage (100% of lines and branches) and mutants; across both levels, hold,
-port register skew and the summed drop; the steal loop.
+Closed: every target in the table above, at each level and across both levels, except the
+cell counts: the partition's 29,742 logic cells lie 42% above the requirement's estimate of
+about 21,000 and the top's 21,621 lie 20% above its 18,000, within the locked limits' plan.
 
 Open (each in `signoff/pending` with its figure):
 
-* Flat timing of both levels misses setup by 4.0 ps on 21 completion valid
-  inputs (run 023; -13.2 ps on 120 ready inputs in run 019). The top flow
-  repairs the ready inputs against the flat derate; extending that to
-  `pp_cpl_valid`, `pp_cpl_data` and `egr_ready` is the next change.
-* The top's verdict: its DRC and the `levels` check had not finished in the
-  third pass at this commit (row `wss_top:levels`).
 * The locked limits plan twice the requirement's cell estimates; they are kept
   unchanged, and the row `cells_limit` says so.
 
-The figures are those of the runs named in the table; this README was brought
-up to date in the commit that adds run records 022 and 023.
+Known weaknesses, written down and left as they are: the SRAM's kit view is typical only
+(every figure through an SRAM pin is an estimate); DRC is judged on signoff's sample of
+windows at both levels, not on the whole die; LVS traces metal to the cells' pins, since the
+kit has no LVS deck; the partition's route ECO script (`flow/wss_cluster/route_eco.tcl`, run
+record 014) is kept as a record and is not part of `make`.
+
+The figures are those of run record 024 (commit 58f06b5, whose flow and constraints equal
+this commit's); this README was brought up to date in the commit that adds the top's second signoff
+run to that record.
 
 ## Layout of the repository
 
@@ -122,16 +117,11 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | `make flat-timing port-skew-levels ir-sum` | the checks across both levels on the two signoff outputs (`levels-faults` runs their fault cases) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, every own check, and one verdict |
 
-`make signoff` runs outside CI. From a clean clone of commit 024f744 it
-rebuilt the partition and signed it off with every figure equal to run 017's
-(signoff's record check passed at six threads against ten), and the top up to
-global route with the figures of run 018; it was stopped in the top's detailed
-route (run 020). From a clean clone of commit ee86674 (the third pass) it
-rebuilt the partition and signed it off (run 021; 75 minutes to the views, 60
-of them in detailed routing, and 17 minutes of signoff), then was killed in the
-top's detailed route when the two runs' routers (about 21 GB each) outran the
-machine's 47 GB; it was started again in the same folder, which took it on from
-the top's detailed route, and ran every step to its verdict: 11 of 13 steps
-passed; `signoff_wss_top` failed because its run was stopped in DRC (run 022)
-and `flat_timing` failed at -4.0 ps (run 023). The top's detailed routing
-needs about 21 GB and runs one at a time.
+`make signoff` runs outside CI. From a clean clone of commit 58f06b5, on a newly provisioned
+machine with an empty build folder, `make -j 2 signoff THREADS=7 SIGNOFF_ARGS=--record` rebuilt
+both levels from synthesis to GDS and ran every step in 4 hours 15 minutes (run record 024):
+the partition to its views in 87 minutes (70 of them in detailed routing), the top to GDS in
+89 (62 in detailed routing, 22.3 GB at peak), the top's signoff in 68 (about 58 in DRC). 13 of its 14
+steps passed; the top's `signoff run` failed only on a pending row written before the
+partition's verdict was known, and passed whole once the row was removed (same run record).
+The top's detailed routing needs about 22 GB and runs one at a time.
