@@ -32,10 +32,12 @@ endef
 .PHONY: FORCE kit synth floorplan place cts grt route final gds views image check-place check-floorplan check-floorplan-fault ci-place ci-floorplan ci-early-cluster
 FORCE:
 
-# kit: unpacked liberty, and the SRAM view without internal power for signoff's power check
+# kit: unpacked liberty, and the SRAM's views: the kit's typical view without internal power
+# (signoff's power check counts each SRAM at its own figure), and slow and fast views derived
+# from it by the kit's own sequential cells' SS/TT and FF/TT ratios
 kit: $(KIT)/kit.stamp
 
-$(KIT)/kit.stamp: scripts/liberty_no_internal_power.py
+$(KIT)/kit.stamp: scripts/liberty_no_internal_power.py scripts/sram_corner_views.py
 	@mkdir -p $(KIT)
 	@for flavour in $(KIT_FLAVOURS); do for corner in $(KIT_CORNERS); do \
 	  for lib in $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$${flavour}_$${corner}_nldm_*.lib*; do \
@@ -43,6 +45,7 @@ $(KIT)/kit.stamp: scripts/liberty_no_internal_power.py
 	    case $$lib in *.gz) gzip -dc $$lib > $(KIT)/$$name ;; *) cp $$lib $(KIT)/$$name ;; esac; \
 	  done; done; done
 	@python3 scripts/liberty_no_internal_power.py $(KIT_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/fakeregfile_128x64.signoff.lib
+	@python3 scripts/sram_corner_views.py $(KIT)/fakeregfile_128x64.signoff.lib $(KIT) $(KIT) > $(KIT)/sram_corner_views.log
 	@touch $@
 
 # synthesis

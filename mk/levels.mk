@@ -9,14 +9,17 @@ LEVELS_TOP_SDC := $(wildcard constraints/wss_top.*.sdc)
 
 FLAT_TOP_NETLIST ?= $(LEVELS_TOP)/layout/final.v
 FLAT_TOP_SPEF_SS ?= $(LEVELS_TOP)/parasitics/SS.spef
+FLAT_TOP_SPEF_TT ?= $(LEVELS_TOP)/parasitics/TT.spef
 FLAT_TOP_SPEF_FF ?= $(LEVELS_TOP)/parasitics/FF.spef
 FLAT_PARTITION_NETLIST ?= $(LEVELS_CLUSTER)/layout/final.v
 FLAT_PARTITION_SPEF_SS ?= $(LEVELS_CLUSTER)/parasitics/SS.spef
+FLAT_PARTITION_SPEF_TT ?= $(LEVELS_CLUSTER)/parasitics/TT.spef
 FLAT_PARTITION_SPEF_FF ?= $(LEVELS_CLUSTER)/parasitics/FF.spef
 FLAT_PARTITION_VIEW_SS ?= $(TOP_PARTITION_VIEWS)/wss_cluster_SS.lib
+FLAT_PARTITION_VIEW_TT ?= $(TOP_PARTITION_VIEWS)/wss_cluster_TT.lib
 FLAT_PARTITION_VIEW_FF ?= $(TOP_PARTITION_VIEWS)/wss_cluster_FF.lib
 FLAT_OUT := $(LEVELS_OUT)/flat
-FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF mbist_SS mbist_FF
+FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF mbist_SS mbist_TT mbist_FF
 FLAT_BASELINES := $(foreach level,partition top,$(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(level)_$(session).result))
 
 IR_PARTITION ?= $(LEVELS_CLUSTER)/ir

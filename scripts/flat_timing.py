@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 PERIODS = {"func": 1111.0, "mbist": 1111.0, "shift": 10000.0}
-SIDES = {"SS": ["setup", "hold"], "FF": ["hold"]}
+SIDES = {"SS": ["setup", "hold"], "TT": ["hold"], "FF": ["hold"]}
 
 
 class Refused(Exception):

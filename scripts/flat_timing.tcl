@@ -63,12 +63,12 @@ suppress_msg 1212 1111
 foreach lib [kit_liberty $corner {LVT RVT SLVT}] {
   read_liberty $lib
 }
-read_liberty [kit_macro_liberty $sram]
+read_liberty [kit_macro_liberty $sram $corner]
 if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6 || abs([sta::unit_scale capacitance] / 1e-15 - 1) > 1e-6} {
   error "flat timing: session units are [sta::unit_scale time] s and [sta::unit_scale capacitance] F, not ps and fF"
 }
 if {![llength [get_lib_cells -quiet */$sram]]} {
-  error "flat timing: no liberty cell $sram in [kit_macro_liberty $sram]"
+  error "flat timing: no liberty cell $sram in [kit_macro_liberty $sram $corner]"
 }
 
 # every level's constraints as after its clock tree
@@ -156,8 +156,8 @@ sta::set_gated_clk_checks_enabled 1
 set period [get_property [get_clocks core_clk] period]
 result period_ps $period
 
-# slack of each side that the corner signs off: setup at the slow corner, hold at both
-set sides [dict get {SS {max min} FF {min}} $corner]
+# slack of each side that the corner signs off: setup at the slow corner, hold at every corner
+set sides [dict get {SS {max min} TT {min} FF {min}} $corner]
 foreach side $sides {
   set word [dict get {max setup min hold} $side]
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]

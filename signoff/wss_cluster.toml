@@ -72,12 +72,14 @@ output_pct = [0.0, 54.0]
 name = "core_rst_n"
 input_pct = [0.0, 54.0]
 
-# The kit's view with its internal power set to zero (make kit), so that power counts each SRAM
-# once, at the 2.0 mW of the limits; its timing is the kit's typical view unchanged.
+# The SRAM's views (make kit): the kit's typical view with its internal power set to zero, so
+# that power counts each SRAM once, at the 2.0 mW of the limits, and slow and fast views derived
+# from it by scripts/sram_corner_views.py with the kit's own flip-flops' SS/TT and FF/TT ratios
+# (Nene-WSS design plan, section SRAM corner views). The derived views are estimates.
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { slow = "$build/kit/fakeregfile_128x64.signoff.lib", typical = "$build/kit/fakeregfile_128x64.signoff.lib", fast = "$build/kit/fakeregfile_128x64.signoff.lib" }
+lib = { slow = "$build/kit/fakeregfile_128x64_SS.lib", typical = "$build/kit/fakeregfile_128x64_TT.lib", fast = "$build/kit/fakeregfile_128x64_FF.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]

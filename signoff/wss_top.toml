@@ -88,12 +88,14 @@ lef = "$build/wss_cluster/views/wss_cluster.lef"
 lib = { slow = "$build/wss_cluster/views/wss_cluster_SS.lib", typical = "$build/wss_cluster/views/wss_cluster_TT.lib", fast = "$build/wss_cluster/views/wss_cluster_FF.lib" }
 gds = "$build/wss_cluster/final.gds"
 
-# The kit's view with its internal power set to zero (make kit), so that power counts each SRAM
-# once, at the 2.0 mW of the limits; its timing is the kit's typical view unchanged.
+# The SRAM's views (make kit): the kit's typical view with its internal power set to zero, so
+# that power counts each SRAM once, at the 2.0 mW of the limits, and slow and fast views derived
+# from it by scripts/sram_corner_views.py with the kit's own flip-flops' SS/TT and FF/TT ratios
+# (Nene-WSS design plan, section SRAM corner views). The derived views are estimates.
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { slow = "$build/kit/fakeregfile_128x64.signoff.lib", typical = "$build/kit/fakeregfile_128x64.signoff.lib", fast = "$build/kit/fakeregfile_128x64.signoff.lib" }
+lib = { slow = "$build/kit/fakeregfile_128x64_SS.lib", typical = "$build/kit/fakeregfile_128x64_TT.lib", fast = "$build/kit/fakeregfile_128x64_FF.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # clock domain crossings of the top: handshakes and resets between core_clk, hclk and tck

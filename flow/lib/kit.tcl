@@ -26,8 +26,14 @@ proc kit_liberty {corner flavours} {
   return $libs
 }
 
-proc kit_macro_liberty {macro} {
-  return $::kit_platform/lib/NLDM/$macro.lib
+# an SRAM's view at one corner (SS, TT or FF): the kit's typical view, without internal power,
+# and the slow and fast views derived from it by scripts/sram_corner_views.py (make kit)
+proc kit_macro_liberty {macro corner} {
+  set lib $::env(KIT)/${macro}_$corner.lib
+  if {![file exists $lib]} {
+    error "kit: no view of $macro at $corner ($lib): run make kit"
+  }
+  return $lib
 }
 
 proc kit_cell_lefs {flavours} {
@@ -66,7 +72,7 @@ proc read_kit_liberty {flavours macros roles {extra_libs {}}} {
       read_liberty -corner $role $lib
     }
     foreach macro $macros {
-      read_liberty -corner $role [kit_macro_liberty $macro]
+      read_liberty -corner $role [kit_macro_liberty $macro $::kit_corner($role)]
     }
     foreach lib $extra_libs {
       read_liberty -corner $role [string map [list %CORNER% $::kit_corner($role)] $lib]

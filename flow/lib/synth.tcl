@@ -16,7 +16,7 @@ foreach lib $libs {
   read_liberty -lib -overwrite $lib
 }
 foreach macro $macros {
-  read_liberty -lib -overwrite [kit_macro_liberty $macro]
+  read_liberty -lib -overwrite [kit_macro_liberty $macro $synth_corner]
 }
 
 # elaborate
@@ -73,7 +73,7 @@ check -assert -mapped
 
 set stat_args $liberty_args
 foreach macro $macros {
-  lappend stat_args -liberty [kit_macro_liberty $macro]
+  lappend stat_args -liberty [kit_macro_liberty $macro $synth_corner]
 }
 tee -o $out/reports/synth_stat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

@@ -76,11 +76,16 @@ foreach net [$block getNets] {
     lappend leaves [list $net {*}[pin_center $driver]]
   }
 }
-# Each SRAM's two clock pins get a buffer of their own beside them, fed from the net that drives
-# the nearest leaf buffer, so that they sit at leaf level. Hung on the leaf itself, the wire to
-# the SRAM's edge took the leaf's flops over the typical-corner clock slew limit (74.6 ps on a
-# BUFx12 leaf, signoff run of commit b826d2f).
-set sram_buffer_master [$db findMaster BUFx[lindex $clock_buffer_sizes 0]_ASAP7_75t_$tag]
+# Each SRAM's two clock pins get a buffer of their own beside them. Hung on the leaf itself, the
+# wire to the SRAM's edge took the leaf's flops over the typical-corner clock slew limit (74.6 ps
+# on a BUFx12 leaf, signoff run of commit b826d2f). The buffer is the largest of the tree and is
+# fed one level above the nearest leaf buffer, so that the SRAM is clocked a little before the
+# flops around it: its read data then starts early, and its inputs, which have slack to spare,
+# are captured early. With the slow SRAM view (clock to read data 345 ps at SS) and a BUFx4 fed
+# beside the leaf, the SRAM was clocked 105 ps after the flops that read it (rclk 453 ps, 162 ps
+# slew) and read paths missed setup by 96.8 ps at SS on the build of run record 024, while paths
+# from flops into the SRAM kept 203 ps or more and read paths at FF hold 151 ps.
+set sram_buffer_master [$db findMaster BUFx[lindex $clock_buffer_sizes end]_ASAP7_75t_$tag]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set hung {}
 set sram_pins_by_inst {}
@@ -106,6 +111,10 @@ dict for {name iterms} $sram_pins_by_inst {
     }
   }
   set feed [[[[net_driver $best] getInst] findITerm A] getNet]
+  set parent [net_driver $feed]
+  if {$parent ne "" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
   set output [odb::dbNet_create $block sram_clock_$index]
   $output setSigType CLOCK
@@ -116,7 +125,7 @@ dict for {name iterms} $sram_pins_by_inst {
   }
   $buffer setLocation [expr {int($x) - [$sram_buffer_master getWidth] / 2}] [expr {int($y) - [$sram_buffer_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  lappend hung [format "%s clock pins on sram_clock_buffer_%d, fed beside %s" $name $index [$best getName]]
+  lappend hung [format "%s clock pins on sram_clock_buffer_%d, fed from %s, one level above %s" $name $index [$feed getName] [$best getName]]
   incr index
 }
 global_connect
