@@ -65,7 +65,7 @@
    "+test=bist +seed=7 +sram_defect",
    "+test=reset_core +seed=8",
    "+test=reset_fabric +seed=9",
-   "+test=reset_tap +seed=10",
+   "+test=reset_tap +seed=10 +sram_defect=34",
    "+test=directed +seed=11"
   ]
  },

@@ -251,18 +251,35 @@ Steal control
 A cluster's load level is set from its queued descriptors Q (all four class
 queues): 0 when Q = 0, 1 when Q < STEAL_LOW, 2 when Q < STEAL_HIGH and 3
 otherwise. With steal enabled, a cluster at level 0 or 1 with a free incoming
-batch buffer and no steal outstanding raises a request. A cluster at level 3
-that is not already serving a steal can be chosen as victim. The victim sends
-a batch of up to eight descriptors taken from the head of its class queue that
-holds most descriptors (the lower class on a tie). The batch ends early at the
-first descriptor that the ownership rule refuses, when the queue runs empty,
-or when the home's reorder window has no free entry for the next descriptor
-(beats are in consecutive cycles, so a batch never waits after its first
-beat; its first descriptor waits for a free entry). A batch with no descriptor is sent as an empty reply. A request waits
-until a victim can be chosen. With steal enabled, as after reset, an idle
-cluster raises its request as soon as its sweep ends. Victims are chosen by a round-robin pointer over
-the eight clusters, one choice per cycle, with one outstanding steal per thief
-and per victim.
+batch buffer and no steal outstanding raises a request. A request waits until a
+victim can be chosen. With steal enabled, as after reset, an idle cluster
+raises its request as soon as its sweep ends. A cluster at level 3 that is not
+already serving a steal can be chosen as victim. Victims are chosen by a
+round-robin pointer over the eight clusters, one choice per cycle, with one
+outstanding steal per thief and per victim.
+
+The victim sends a batch of up to eight descriptors taken from the head of its
+class queue that holds most descriptors when the grant arrives (the lower class
+on a tie). A class queue that is blocked for local issue still serves batches.
+Beats are in consecutive cycles, so a batch never waits after its first beat.
+It ends early at the first descriptor that the ownership rule refuses, when the
+queue runs empty, or when the home's reorder window has no free entry for the
+next descriptor.
+
+A batch with no descriptor is sent as an empty reply. The victim answers a
+grant with an empty reply in two cases only:
+
+* the queue holds no descriptor that the victim's own issue has not already
+  picked when the grant arrives. A descriptor picked for local issue counts as
+  taken even when the ownership rule then refuses it and returns it to the
+  queue.
+* the ownership rule refuses the queue's head descriptor for the thief.
+
+In every other case the first descriptor is waited for. This covers a full
+reorder window and a head that is still being read from the queue SRAM, either
+just after it was written or after a local refusal returned the queue to it. A
+grant that finds the thief's own flow at the head of the queue therefore always
+brings at least one descriptor.
 
 JTAG test access port
 ---------------------

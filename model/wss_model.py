@@ -97,6 +97,7 @@ class Cluster:
         self.stealing = False
         self.port_pointer = 0
         self.counters = [0] * 8
+        self.empty_replies = 0
 
     def queued(self):
         return sum(len(queue) for queue in self.queues)
@@ -141,7 +142,14 @@ class Cluster:
         return max(range(CLASSES), key=lambda cls: (len(self.queues[cls]), -cls))
 
     def end_batch(self, clusters):
-        thief = clusters[self.serving.thief]
+        batch = self.serving
+        thief = clusters[batch.thief]
+        if batch.beats == 0:
+            # an empty reply only when the queue has no descriptor or its head is refused to the thief
+            queue = self.queues[batch.cls]
+            assert not queue or not self.allowed(bucket_of(queue[0]), batch.thief), \
+                "empty reply to a grant whose queue head the thief may take"
+            self.empty_replies += 1
         buffer = thief.buffers[-1]
         buffer.closed = True
         if not buffer.entries:

@@ -37,7 +37,10 @@ and 1). The mutant rows of that commit below come from the same runs. The whole 
 of the fourth pass (run record 024, commit 58f06b5) measured the same at both levels: 100% of
 lines and branches in the partition (758 of 758 points) and at the top (1,161 lines, 558
 branches), with 29 of 30 and 19 of 20 mutants caught in the partition and 26 of 30 and 18 of
-20 at the top.
+20 at the top. With the checks for the top's last two reachable survivors and the defect in one
+SRAM (below), ``signoff run --only design,bench,coverage,mutants`` on the working tree after
+a15c6b7 measured 100% again at both levels: 1,161 lines and 558 branches at the top, 758 lines
+and 349 branches in the partition.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +145,16 @@ Mutants
      - 26 of 30
      - 18 of 20
      - 6
+   * - wss_cluster, 1
+     - after a15c6b7
+     - 29 of 30
+     - 19 of 20
+     - 2
+   * - wss_top, 1
+     - after a15c6b7
+     - 26 of 30
+     - 20 of 20
+     - 4
 
 Survivors of the first draw and what catches them now:
 
@@ -217,18 +230,105 @@ counters now requires a thief that received descriptors to read at least the unc
      - the request is seen one core cycle earlier, well inside the hclk round trip
    * - ``u_cluster_2``, completion arbiter pointer reset to 4
      - changes only which source retires first after a reset; order between flows is free
-   * - ``u_cluster_7``, class 1 refusal key captured while blocked
-     - reachable: a refused class 1 issue on cluster 7 with other classes issuing behind it.
-       The refusal case of the ``refuse`` run is on cluster 0, class 0 only.
-   * - ``u_cluster_1``, wrong class in the first pick's wait of a batch
-     - reachable: the victim's fullest class head still loading when the grant comes, which
-       would turn the grant into an empty reply. No run checks for that empty reply.
+
+The last two reachable survivors of that draw (numbers 99 and 102) are now caught by the
+``refuse`` run, which signoff's mutant report names as the failing run for both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+   * - ``wss_issue.sv:385``, ``u_cluster_7``: ``blocked[1]`` stuck at 0 in the capture of the
+       refusal key, which then follows the descriptors of other classes
+     - ``refuse``: a thief holds the first batch of a class 1 flow of cluster 7, whose own
+       issue then meets the flow and blocks class 1 while classes 2 and 3 issue one per cycle.
+       Cluster 7 must refuse exactly one local issue (counter 4) while the flow is held, and
+       once the held work has left egress, the next descriptor of the flow must be presented
+       within 64 cycles with classes 2 and 3 still issuing. With the fault, class 1 stays
+       blocked.
+   * - ``wss_issue.sv:137``, ``u_cluster_1``: bit 0 of the batch queue inverted in the first
+       pick's wait for a loading head
+     - ``refuse``: thief 2 owns a class 0 flow of cluster 1, the only victim, while every
+       other cluster sits at level 2. Three descriptors of the flow raise cluster 1 to level 3,
+       and its processors free its dispatcher 3 to 10 cycles later, so that its own issue meets
+       the flow and rewinds class 0 around the grant. Each grant must bring the three
+       descriptors to thief 2, which then raises exactly one request (counter 5) for the
+       batch. With the fault, the grants at offsets 6 and 7, which meet the head while it is
+       read again after the refusal, are answered empty, and the thief raises two requests.
+
+The rule that this checks is now given in *Nene-WSS interface specification*, section Steal
+control: a grant is answered empty only when the queue holds no descriptor that the victim's
+own issue has not already picked, or when the ownership rule refuses its head for the thief.
+The reference model asserts the same rule whenever it ends a batch without a descriptor.
 
 Every new check was also seen to fail on its fault planted by hand in a copy of the RTL
 outside the repository: both fullest-queue faults, the STEAL_LOW bit, the egress write
 pointer, Exit2-DR leading back to Pause-DR, an ERROR from the START state without its second
 cycle, counter 6's enable, BIST_FAIL bit 2, the BIST address, the head entry bit and the
-steal time sample.
+steal time sample. The two checks above were planted as in the draw, in the one cluster that
+the draw names (the condition taken from ``cfg_cluster_id``), under
+``/var/cache/nene-wss/h_bench/rtl_mut``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``refuse`` run
+   * - as in the repository
+     - BENCH PASS, 6,946 cycles
+   * - mutant 99 planted
+     - BENCH FAIL: ``cluster 7 refused 4 local issues of flow 04f while its work was held,
+       expected 1`` and ``class 1 of cluster 7 was still blocked 64 cycles after the thief's
+       work of flow 04f retired``
+   * - mutant 102 planted
+     - BENCH FAIL: ``offset 6: thief 2 raised 2 requests for one batch of its own flow``, and
+       the same at offset 7
+
+In signoff's own mutant runs the same checks fail: mutant 99 on the 64-cycle wake-up alone,
+mutant 102 at offsets 6 and 7.
+
+Defect in one SRAM
+------------------
+
+The memory model also takes ``+sram_defect=N``, which plants the same failing cell (bit 20 of
+address 127) in SRAM N alone, numbered as in BIST_STATUS (6c + k). Each instance reads its
+number from its own path: the cluster index after ``cluster_`` and the SRAM's name
+(``g_queue[k]``, ``u_table_d`` or ``u_table_r``). Both appear in every form that gate-level
+simulation uses. At the top's final netlist the partitions keep their RTL under the names
+``u_u_cluster_0`` to ``u_u_cluster_7``, and in the partition's final netlist the SRAMs are
+flattened to names such as ``u_u_issue.u_table_d.u_macro``. A path without a number stops
+the run with an error.
+
+The ``reset_tap`` run plants the defect in SRAM 34 (cluster 5, issue table D). Its full BIST
+run must show exactly fail flag 34 in BIST_STATUS, STATUS[10] and BIST_FAIL of 0x20, and every
+flag clear once the request falls. A flow-order table is chosen because the run's traffic
+wraps the queues, where bit 20 is a payload bit: with the defect in every SRAM the run fails
+on corrupted descriptors long before its BIST run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design under test
+     - ``reset_tap`` with ``+sram_defect=34``
+   * - RTL
+     - BENCH PASS, fail flags 000400000000
+   * - top's final netlist, all ones and three random starts
+     - BENCH PASS in all four, fail flags 000400000000
+   * - partition's final netlist in every cluster, all ones and three random starts
+     - BENCH PASS in all four, fail flags 000400000000
+   * - RTL with the fail flags of tables D and R swapped in ``wss_cluster``
+     - BENCH FAIL: ``BIST failed SRAMs 000800000000, expected 000400000000``. The ``bist``
+       run, whose defect is in every SRAM, passes on this fault.
+   * - memory model planting in SRAMs N and N + 1
+     - BENCH FAIL: ``BIST failed SRAMs 000c00000000, expected 000400000000``
+   * - memory model that looks for a name absent from the path
+     - stopped by the model's error: ``no SRAM number in the instance path``
+
+The netlist runs were built as signoff builds its gate-level benches, from the command files
+under ``release_c/build/signoff/wss_top_final/gatesim/final`` and
+``release_c/build/signoff/wss_cluster/gatesim/final``, with the working tree's bench and
+memory model. The new ``refuse`` run passed on both netlists from the same four starts.
 
 Run time
 --------
@@ -237,14 +337,43 @@ Run time
 the 40 s limit, on a machine shared with other jobs (load average near 19). The longest run
 is ``reset_tap`` at about 4 s and 27,500 cycles (30.5 us), below the 40 us watchdog.
 
+With the new checks (working tree after a15c6b7) the ``refuse`` run grew from 3,639 to 6,946
+cycles, and every other run kept its cycle count. ``make sim`` ran the twelve runs in 18.2 s
+together (load average near 9), and signoff's bench check measured 17.1 s at the top and 18.9 s
+at the partition level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - seconds
+   * - ``refuse``
+     - 6,946
+     - 0.97
+   * - ``reset_tap`` with ``+sram_defect=34``
+     - 27,485
+     - 3.39
+   * - all twelve
+     - 134,810
+     - 18.2
+
 Unchecked
 ---------
 
 The two surviving mutants of the partition are equivalent to the design on every reachable
-state, but the proof gives up after eight time frames. Of the top's survivors, the refusal
-key of a class other than 0 and an empty reply to a grant that came while the head was
-loading are reachable and not yet tested. The defect plant covers one address and one bit
-of every SRAM; a defect in one SRAM alone, which would show that the flags do not mix, is
-not planted. The planted BIST and reset timings (the flush window and the address phase
-behind a core reset) depend on the current synchronizer depths; a change there leaves the
-runs passing but may leave those points uncovered again.
+state, but the proof gives up after eight time frames. The top's four survivors are the four
+listed above as left, for the reasons given there.
+
+The grant sweep of the ``refuse`` run meets a head that is read again after a local refusal.
+A head that is still loading just after it was written, the other case of the same rule, is
+reached by no check of its own. The sweep's position depends on the current latencies from
+the load level to the grant and from a free port to a returned credit. A change there leaves
+the run passing but may move the refusal out of the sweep, as may a change of the
+synchronizer depths for the planted BIST and reset timings (the flush window and the address
+phase behind a core reset).
+
+The defect plant covers one address and one bit. A defect in one SRAM alone is planted in a
+flow-order table only, because a queue SRAM would carry it into the payloads of any run whose
+traffic wraps the queues. Both netlists are those of run record 024's build, which the frozen
+RTL still matches, and signoff's own gate-level check has not yet run the changed runs.

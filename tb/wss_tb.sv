@@ -195,7 +195,9 @@ module wss_tb;
   );
 
   string test_name;
-  bit sram_defect;
+  logic [47:0] planted;
+  logic [7:0] planted_clusters;
+  int defect_sram;
   int cluster_count;
   int unsigned seed;
   int unsigned errors;
@@ -258,7 +260,15 @@ module wss_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    sram_defect = $test$plusargs("sram_defect");
+    if ($value$plusargs("sram_defect=%d", defect_sram)) begin
+      if (defect_sram < 0 || defect_sram > 47)
+        fail($sformatf("+sram_defect=%0d names no SRAM", defect_sram));
+      planted = 48'(1) << defect_sram;
+    end else begin
+      planted = $test$plusargs("sram_defect") ? '1 : '0;
+    end
+    for (int c = 0; c < CLUSTERS; c++)
+      planted_clusters[c] = |planted[6 * c +: 6];
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
     core_high = real'(int'(core_period * 500.0)) / 1000.0;
@@ -807,16 +817,22 @@ module wss_tb;
                      UNCONTENDED_STEAL));
   endtask
 
-  // requests raised at the end of the sweep wait for a victim; a victim whose head flow it owns
-  // answers them with empty replies, which the steal time leaves aside
-  task automatic retire_startup_requests(input int victim);
-    logic [31:0] value;
-    logic [31:0] received;
+  // requests still waiting at the arbiter go to one victim while steal is off; its head flow is
+  // in flight on its own processors, so it answers them with empty replies, which the steal
+  // time leaves aside
+  task automatic answer_waiting_requests(input int victim);
     configure(1'b0, 4, 16);
     u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
     for (int k = 0; k < 120; k++)
       send(hash_of(victim, 200), 8'd100);
     drain(4000);
+  endtask
+
+  // requests raised at the end of the sweep wait for a victim
+  task automatic retire_startup_requests(input int victim);
+    logic [31:0] value;
+    logic [31:0] received;
+    answer_waiting_requests(victim);
     received = 0;
     for (int c = 0; c < CLUSTERS; c++) begin
       counter(c, RECEIVED, value);
@@ -1051,7 +1067,196 @@ module wss_tb;
       fail("no steal request was raised against the victim's owned flow");
     if (received_after != received_before)
       fail($sformatf("%0d descriptors of a flow in flight on its home were stolen", received_after - received_before));
+    refuse_behind_other_classes();
+    grant_on_reloading_head();
     audit_counters();
+  endtask
+
+  // a refused class 1 issue on cluster 7 while classes 2 and 3 issue behind it: the queue must
+  // wake once the thief's work of the flow has retired, with the other classes still issuing
+  task automatic refuse_behind_other_classes();
+    int home;
+    logic [10:0] owned;
+    int unsigned ids [$];
+    int unsigned stolen;
+    int unsigned waited;
+    int unsigned class2_base;
+    int unsigned class3_base;
+    logic [31:0] refused_before;
+    logic [31:0] refused_after;
+
+    home = 7;
+    owned = hash_of(home, 9);
+    configure(1'b0, 4, 16);
+    u_processors.hold = 1'b1;
+    u_processors.set_ready(8'(1 << home), NEVER, 0, 1);
+    u_processors.set_latency(8'hFF, 4, 12);
+
+    // class 3 work fills the dispatcher of the waiting processors, then a thief takes the first
+    // batch of the class 1 flow and holds it
+    for (int k = 0; k < 20; k++)
+      send(hash_of(home, 3 + 4 * k), 8'd0);
+    cycles(30);
+    for (int k = 0; k < 24; k++)
+      ids.push_back(u_classifier.push(owned, HOLD_HINT));
+    wait_intake(200);
+    cycles(10);
+    reg_write(REG_CONTROL, 32'd1);
+    waited = 0;
+    while (u_scoreboard.presented_for[home] < 8 && waited < 600) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    reg_write(REG_CONTROL, 32'd0);
+    cycles(150);
+    stolen = 0;
+    while (stolen < ids.size() && u_scoreboard.state_of[ids[stolen]] >= 2)
+      stolen++;
+    if (stolen == 0 || stolen == ids.size() || u_scoreboard.port_of[ids[0]] / 4 == home) begin
+      fail($sformatf("%0d of %0d descriptors of flow %03h stolen; the blocked class 1 case did not run",
+                     stolen, ids.size(), owned));
+      u_processors.hold = 1'b0;
+      drain(4000);
+      return;
+    end
+    note($sformatf("flow %03h is held on thief %0d with %0d descriptors", owned, u_scoreboard.port_of[ids[0]] / 4, stolen));
+
+    // the home's own issue meets the held flow and blocks class 1; classes 2 and 3 go on
+    counter(home, REFUSED, refused_before);
+    class2_base = u_scoreboard.class_presented[home][2];
+    class3_base = u_scoreboard.class_presented[home][3];
+    pool.delete();
+    for (int k = 0; k < 16; k++)
+      pool.push_back(hash_of(home, 2 + (k % 2) + 4 * k));
+    shape = POOL;
+    pool_percent = 100;
+    traffic_hint = 8'd6;
+    u_processors.set_ready(8'(1 << home), ALWAYS, 100, 1);
+    traffic_on = 1'b1;
+    cycles(100);
+    counter(home, REFUSED, refused_after);
+    if (refused_after - refused_before != 1)
+      fail($sformatf("cluster %0d refused %0d local issues of flow %03h while its work was held, expected 1",
+                     home, refused_after - refused_before, owned));
+    if (u_scoreboard.class_presented[home][2] == class2_base || u_scoreboard.class_presented[home][3] == class3_base)
+      fail($sformatf("cluster %0d did not serve classes 2 and 3 while class 1 was blocked", home));
+
+    // the thief's work retires while classes 2 and 3 still issue
+    u_processors.hold = 1'b0;
+    waited = 0;
+    while (u_scoreboard.state_of[ids[stolen - 1]] != 4 && waited < 1000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    waited = 0;
+    while (u_scoreboard.state_of[ids[stolen]] < 2 && waited < 64) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_scoreboard.state_of[ids[stolen - 1]] != 4)
+      fail($sformatf("the held work of flow %03h did not retire", owned));
+    else if (u_scoreboard.state_of[ids[stolen]] < 2)
+      fail($sformatf("class 1 of cluster %0d was still blocked 64 cycles after the thief's work of flow %03h retired",
+                     home, owned));
+    traffic_on = 1'b0;
+    traffic_hint = 8'd0;
+    drain(4000);
+  endtask
+
+  // grants that reach cluster 1 while the head of its fullest queue is read again after a local
+  // refusal: the thief owns the flow at the head, so every grant must carry descriptors, and the
+  // thief raises exactly one request for each
+  task automatic grant_on_reloading_head();
+    localparam int VICTIM = 1;
+    localparam int THIEF = 2;
+    localparam int PERIOD = 200;
+    localparam logic [7:0] LATENCY = 8'd240;
+    localparam int FIRST_OFFSET = 3;
+    localparam int OFFSETS = 8;
+    logic [10:0] flow;
+    int unsigned ids [3];
+    int unsigned waited;
+    longint unsigned start;
+    logic [31:0] requests_before;
+    logic [31:0] requests_after;
+
+    flow = hash_of(VICTIM, 8);
+    answer_waiting_requests(5);
+
+    // every other cluster keeps one descriptor queued behind the twelve that its dispatcher holds
+    // for waiting processors, which keeps it at level 2 with STEAL_LOW 1 and STEAL_HIGH 3; the
+    // victim's dispatcher is full as well
+    configure(1'b0, 1, 3);
+    u_processors.set_ready(8'hFF, NEVER, 0, 1);
+    u_processors.set_ready(8'(1 << THIEF), ALWAYS, 100, 1);
+    u_processors.set_latency(8'hFF, 8, 8);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (c != THIEF)
+        for (int k = 0; k < ((c == VICTIM) ? 12 : 13); k++)
+          send(hash_of(c, 2 + 4 * k), 8'd0);
+    wait_intake(200);
+    cycles(20);
+
+    // the first batch gives the flow to the thief
+    for (int k = 0; k < 3; k++)
+      ids[k] = u_classifier.push(flow, LATENCY);
+    wait_intake(100);
+    cycles(10);
+    reg_write(REG_CONTROL, 32'd1);
+    waited = 0;
+    while (u_scoreboard.state_of[ids[2]] < 2 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_scoreboard.state_of[ids[2]] < 2 || u_scoreboard.port_of[ids[2]] / 4 != THIEF) begin
+      fail($sformatf("flow %03h did not go to thief %0d; the reloading head case did not run", flow, THIEF));
+      drain(4000);
+      return;
+    end
+    cycles(20);
+    counter(THIEF, REQUESTS, requests_before);
+
+    // The third descriptor raises the victim to level 3, and its processors take the dispatcher's
+    // work an offset later, when its own issue meets the flow still in flight on the thief. With
+    // the present latencies the refusal falls in the cycle before the batch starts at offset 6 and
+    // in its first cycle at offset 7, and the sweep goes three offsets beyond on either side.
+    for (int trial = 0; trial < OFFSETS; trial++) begin
+      start = now();
+      ids[0] = u_classifier.push(flow, LATENCY);
+      ids[1] = u_classifier.push(flow, LATENCY);
+      while (now() < start + 20)
+        @(posedge core_clk);
+      ids[2] = u_classifier.push(flow, LATENCY);
+      while (now() < start + 20 + FIRST_OFFSET + trial)
+        @(posedge core_clk);
+      u_processors.set_ready(8'(1 << VICTIM), ALWAYS, 100, 1);
+      waited = 0;
+      while (u_scoreboard.state_of[ids[2]] < 2 && waited < 120) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      for (int k = 0; k < 3; k++)
+        if (u_scoreboard.state_of[ids[k]] < 2 || u_scoreboard.port_of[ids[k]] / 4 != THIEF)
+          fail($sformatf("offset %0d: descriptor %0d of flow %03h was not stolen by thief %0d", FIRST_OFFSET + trial,
+                         k, flow, THIEF));
+
+      // the victim's dispatcher fills again
+      u_processors.set_ready(8'(1 << VICTIM), NEVER, 0, 1);
+      for (int k = 0; k < 12; k++) begin
+        send(hash_of(VICTIM, 2 + 4 * k), 8'd0);
+        cycles(2);
+      end
+      cycles(10);
+      counter(THIEF, REQUESTS, requests_after);
+      if (requests_after - requests_before != 1)
+        fail($sformatf("offset %0d: thief %0d raised %0d requests for one batch of its own flow", FIRST_OFFSET + trial,
+                       THIEF, requests_after - requests_before));
+      requests_before = requests_after;
+      while (now() < start + PERIOD)
+        @(posedge core_clk);
+    end
+    reg_write(REG_CONTROL, 32'd0);
+    drain(4000);
   endtask
 
   // align: alignments between retire and issue, and the protocol model cases
@@ -1569,7 +1774,6 @@ module wss_tb;
     longint unsigned started;
     longint unsigned running_from;
     longint unsigned running_time;
-    logic [47:0] expected_fail;
     int polls;
 
     bist_request(1'b1, previous);
@@ -1608,15 +1812,15 @@ module wss_tb;
       fail($sformatf("%s: BIST did not finish", what));
     if (status[1])
       fail($sformatf("%s: BIST reports done and running together", what));
-    expected_fail = sram_defect ? '1 : '0;
-    if (status[49:2] != expected_fail)
-      fail($sformatf("%s: BIST failed SRAMs %012h, expected %012h", what, status[49:2], expected_fail));
+    note($sformatf("%s: BIST_STATUS fail flags %012h", what, status[49:2]));
+    if (status[49:2] != planted)
+      fail($sformatf("%s: BIST failed SRAMs %012h, expected %012h", what, status[49:2], planted));
     if (!running_seen)
       fail($sformatf("%s: STATUS never showed BIST running", what));
     reg_read(REG_STATUS, data);
-    if (data[10:8] != {sram_defect, 2'b10})
+    if (data[10:8] != {|planted, 2'b10})
       fail($sformatf("%s: STATUS after BIST is %08h", what, data));
-    reg_expect(REG_BIST_FAIL, sram_defect ? 32'hFF : 32'h0, what);
+    reg_expect(REG_BIST_FAIL, 32'(planted_clusters), what);
 
     // the request must fall before the next run; done clears then
     bist_request(1'b0, previous);

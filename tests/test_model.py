@@ -147,6 +147,42 @@ def test_refused_steal_leaves_local_dispatch_running():
     assert scheduler.clusters[0].counters[4] == 0
 
 
+# cluster 1 gives flow 0x41 to thief 2, refuses it to its own issue and blocks class 0, then
+# answers a second grant of thief 2 with the queued descriptors and one of thief 3 with an
+# empty reply, since the flow is in flight on cluster 2. The last descriptor is refused once
+# more when the first retires, because the second batch is then still on cluster 2.
+
+def owned_head_run(scheduler):
+    flow = 8 << 3 | 1
+    fillers = [(index + 1) << 13 | 2 << 11 | (2 + 4 * index) << 3 | 1 for index in range(4)]
+    owned = [(index + 10) << 13 | flow for index in range(5)]
+    spacing = [(index + 20) << 13 | (4 * index) << 3 for index in range(15)]
+    stream = fillers + owned[:1] + spacing[:3] + owned[1:4] + spacing[3:] + owned[4:]
+    thief_ports = set(range(2 * model.PORTS, 3 * model.PORTS))
+
+    def events(step):
+        ready = [step >= 10 or p // model.PORTS != 1 for p in range(model.CLUSTERS * model.PORTS)]
+        done = {p for p in range(model.CLUSTERS * model.PORTS) if step >= 60 or p not in thief_ports}
+        grants = {5: [(2, 1)], 15: [(2, 1)], 25: [(3, 1)]}.get(step, ())
+        return ready, done, grants
+
+    trace = model.run(stream, events, scheduler=scheduler)
+    return stream, owned, trace
+
+
+def test_grant_on_a_blocked_queue_brings_the_thiefs_flow():
+    scheduler = model.Scheduler(steal_enable=False)
+    stream, owned, trace = owned_head_run(scheduler)
+    check_rules(trace, stream)
+    victim = scheduler.clusters[1]
+    presented_on = {event[3]: event[2] // model.PORTS for event in trace.events if event[1] == "present"}
+    assert [presented_on[desc] for desc in owned[:4]] == [2, 2, 2, 2]
+    assert presented_on[owned[4]] == 1
+    assert victim.counters[4] == 2
+    assert victim.counters[3] == 4
+    assert victim.empty_replies == 1
+
+
 # planted faults must be caught
 
 def test_rule_check_catches_a_missing_ownership_check(monkeypatch):
@@ -166,3 +202,16 @@ def test_lost_wake_up_never_drains(monkeypatch):
     monkeypatch.setattr(model.Cluster, "search", lambda self, bucket, seq: None)
     with pytest.raises(RuntimeError, match="not drained"):
         stealing_run(0, count=200)
+
+
+def test_empty_reply_with_a_head_for_the_thief_is_refused(monkeypatch):
+    plain_issue = model.Cluster.issue
+
+    def refuse_batches(self, cls, target):
+        if target != self.index:
+            return "refused", None
+        return plain_issue(self, cls, target)
+
+    monkeypatch.setattr(model.Cluster, "issue", refuse_batches)
+    with pytest.raises(AssertionError, match="empty reply to a grant"):
+        owned_head_run(model.Scheduler(steal_enable=False))
