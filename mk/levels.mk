@@ -140,3 +140,17 @@ ir-maps:
 	@mkdir -p $(LEVELS_OUT)
 	python3 scripts/ir_map.py $(IR_PARTITION)/VDD.voltage.csv --full-mv 4 --bin-um 0.54 --out $(LEVELS_OUT)/wss_cluster_ir_vdd.png
 	python3 scripts/ir_map.py $(IR_TOP)/VDD.voltage.csv --full-mv 4 --bin-um 1.0 --out $(LEVELS_OUT)/wss_top_ir_vdd.png
+
+# worst paths through the partition's SRAM pins (setup at SS, hold at FF) for the run records;
+# SRAM_PATHS_VIEW_SS and _FF time the same layout with other SRAM views
+.PHONY: sram-paths
+sram-paths: $(LEVELS_CLUSTER)/layout/final.odb
+	@mkdir -p $(LEVELS_OUT)
+	@for corner in SS FF; do \
+	  view=$$(eval echo \$${SRAM_PATHS_VIEW_$$corner}); \
+	  KIT=$(abspath $(LEVELS_KIT)) SRAM_PATHS_CORNER=$$corner SRAM_PATHS_SIGNOFF=$(abspath $(LEVELS_CLUSTER)) \
+	    SRAM_PATHS_OUT=$(abspath $(LEVELS_OUT))/sram_paths_$$corner.txt $${view:+SRAM_PATHS_VIEW=$$view} \
+	    $(OPENROAD) scripts/sram_paths.tcl > $(LEVELS_OUT)/sram_paths_$$corner.log 2>&1 \
+	  || { tail -n 20 $(LEVELS_OUT)/sram_paths_$$corner.log; exit 1; }; \
+	  head -n 4 $(LEVELS_OUT)/sram_paths_$$corner.txt; \
+	done

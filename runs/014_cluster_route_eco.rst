@@ -46,6 +46,30 @@ not been retried.
 
 The ECO is not part of ``make``, and the partition's signoff figures remain those of run 013.
 
+The script was removed from the flow library in the pass that derived the SRAM's corner views,
+since no stage of ``make`` ran it. Its steps, in the committed second form, were these (the
+whole script is in the repository's history at commit a15c6b7):
+
+.. code-block:: tcl
+
+   open_block final
+   foreach role {slow fast} {
+     read_spef -corner $role [stage_path final.spef]
+   }
+   remove_fillers
+   global_route -start_incremental
+   # clock buffers among the cells more than ECO_DROP_PCT below VDD in signoff's drop map,
+   # beyond the last M5 strap of their row, moved onto that strap
+   $inst setLocation $target [$box yMin]
+   repair_design -slew_margin 10 -cap_margin 10
+   detailed_placement
+   # wires of every new, resized or moved cell's nets, and of cells within 2 um of one
+   odb::dbWire_destroy [$net getWire]
+   global_route -end_incremental
+   detailed_route -droute_end_iter $route_iterations
+   filler_placement $fillers
+   save_block final
+
 .. list-table::
    :header-rows: 1
 
