@@ -17,19 +17,68 @@ Levels
 ==========  ===============  =========  ==================  ======
 level       module           instances  planned cells       SRAMs
 ==========  ===============  =========  ==================  ======
-partition   ``wss_cluster``  8          21,000 each         6
-top         ``wss_top``      1          18,000 of its own   0
+partition   ``wss_cluster``  8          30,000 each         6
+top         ``wss_top``      1          22,000 of its own   0
 ==========  ===============  =========  ==================  ======
 
 Every SRAM is the kit's ``fakeregfile_128x64`` (1R1W, 128 x 64, bit write mask,
 8.36 x 33.6 um, every signal pin on its west edge on M4), behind the wrapper
-``wss_sram_128x64``, which also holds the memory BIST collar. The kit's timing
-view of this macro is a single typical view, so every timing figure through
-an SRAM pin is an estimate.
+``wss_sram_128x64``, which also holds the memory BIST collar. The kit gives
+this macro a typical timing view only. Its slow and fast views are derived as
+described below, so every timing figure through an SRAM pin is an estimate.
 
-The locked limits give the partition 42,000 planned cells and the top 36,000,
-which is twice the customer's estimates of 21,000 and 18,000. The limits are
-kept unchanged, and the difference is listed as a pending item.
+Planned cells are logic cells after synthesis, with buffers and ties counted
+apart. The requirement estimated about 21,000 for the partition and 18,000 for
+the top. Synthesis of the frozen RTL gives 29,742 and 21,621 (run record 024),
+1.42 and 1.20 times the estimates, and the planned sizes above are these
+figures rounded up. Section Size by unit shows where the cells beyond the
+estimates sit. The locked limits give the partition 42,000 cells and the top
+36,000, twice the estimates. They are kept unchanged, and the difference is
+listed as a pending item.
+
+SRAM corner views
+-----------------
+
+The kit's view of ``fakeregfile_128x64`` is characterized at 0.7 V and 25 C
+(clock to read data 218 ps, 50 ps setup and hold on every input). Timing it
+at SS and FF from that view would be optimistic at SS by tens of
+picoseconds, because the kit's own flip-flops are about 1.5 times slower at
+SS and 0.7 times as fast at FF. The slow and fast views are therefore scaled
+from the typical view by ratios measured on the kit's Liberty files
+(``make kit``, script ``scripts/sram_corner_views.py``).
+
+The ratios are taken from every rising-edge flip-flop of the kit's SEQ
+libraries in the three flavors, at every table point within the SRAM's own
+slew range (9 to 227 ps) and load range (5 to 500 fF, where the kit's tables
+end at 46 fF). Latches and falling-edge flops are left out, since the SRAM is
+a rising-edge macro. Setup constraints are compared only where the kit's
+typical value is at least half the SRAM's (25 ps), because small setup
+times give ratios of noise (0.73 to 2.07 between 10 and 20 ps).
+
+Each arc receives the ratio that is pessimistic for the check it feeds.
+
+==============================  ================  ================
+arc                             slow view (SS)    fast view (FF)
+==============================  ================  ================
+clock to read data              x 1.581 (345 ps)  x 0.679 (148 ps)
+output transition               x 1.635           x 0.679
+setup of every input            x 1.662 (83 ps)   unchanged
+hold of every input             unchanged         unchanged
+internal power                  zero              zero
+==============================  ================  ================
+
+The SS factors are the largest SS/TT ratios found and the FF factors the
+smallest FF/TT ratios (``build/kit/fakeregfile_128x64_ratios.txt`` lists
+them with the cell and table point of each). Hold is never reduced. The
+internal power stays at zero so that the power check counts each SRAM once,
+at 2.0 mW. The signoff configuration of both levels names the three views by
+corner, and the constraints keep the 10% early and late derate on the SRAM
+instances as well, because the views remain estimates and not a
+characterization of the macro.
+
+The SRAM's clock pins hang on the register tree after it is built, on a
+buffer of their own one level above the nearest leaf, so that the SRAM is
+clocked slightly ahead of the flops that read it.
 
 Clocks and modes
 ----------------
@@ -138,7 +187,7 @@ retire of (b, s) the pipeline writes s + 1 to R and searches the window for
 An entry that holds its completion retires next; one that does not is marked
 to retire on arrival. A chained retire takes the retire slot before an
 arriving head completion, which waits in a small queue while non-head arrivals
-keep filling the window. The window has 32 entries.
+keep filling the window. The window has 24 entries.
 
 Top units
 ---------
@@ -156,6 +205,72 @@ Top units
 * AHB-Lite slave (``hclk``) and register file (``core_clk``), joined by the
   four-phase handshake.
 * JTAG TAP, BIST control, reset synchronizers and scan ports.
+
+Size by unit
+------------
+
+The size of each unit is measured by a second synthesis that keeps the
+hierarchy (``make unit-breakdown``). It reads the same RTL, Liberty files and
+constraints as the flow's synthesis and maps in the same way, but keeps one
+module for each instance, so that a unit's cells are summed over its own
+modules. At the top, the partition is a black box made from its RTL, where the
+flow reads its slow view. The same run repeats the flow's flat synthesis,
+whose totals equal those of run record 024, and counts each unit's flops in
+the flat netlist by the unit's prefix in their register names.
+
+In the tables below, cells are logic cells, flops and clock gates included,
+with buffers and ties counted apart. Area is the standard-cell area, SRAMs
+aside. A unit's share is its part of the cells of the hierarchical synthesis.
+The storage tables list every register of the flat netlist with 64 bits or
+more by its RTL name, as copies x bits, and each unit's SRAMs as instances x
+words x bits.
+
+The hierarchical synthesis counts 32,135 cells in the partition against the
+flat 29,742 (8.0% more), and 23,649 at the top against 21,621 (9.4% more). Its
+flops exceed the flat ones by 49 and 25. The flat synthesis optimizes across
+module ports: a register or gate whose output the next module ignores is
+removed, and equal registers of two modules are merged. For example, the
+register file reads 10 of the 32 write data bits that the AHB slave registers,
+so the flat netlist keeps 10 of those flops. ABC also maps each module of the
+hierarchy on its own. A unit's figures therefore run a little high, and its
+share is the better guide to its part of the flat netlist.
+
+.. include:: unit_breakdown.rst
+
+In the partition, the dispatcher and the retire unit hold 72% of the cells.
+The queues, the issue pipeline, the status counters, the steal request, the
+BIST engine and the partition's own registers take the other 28%, about 8,300
+of the flat 29,742 cells. With those units as built, the estimate of 21,000
+leaves about 12,700 cells for the dispatcher and the retire unit, and they
+take about 21,500. These two units are where the partition exceeds the
+estimate.
+
+Both keep their storage in flops. The dispatcher holds 3,809 bits in registers
+of 64 bits or more: two batch buffers of eight descriptors with their tags,
+the batch input register, a tracking FIFO of eight tags for each port, the
+local FIFO, two descriptor registers and two completion entries at each port,
+and the buffer toward the completion crossbar. The retire unit holds 2,286
+bits: the window of 24 entries, each an 18-bit key and a 48-bit completion
+(1,584 bits), the queue of four head completions, the free list, and the
+crossbar input and egress buffers. The rest of the partition holds 800 bits in
+such registers (the four queue heads, the intake register, four descriptor
+registers of the issue pipeline and the seven status counters), and the
+descriptors in the queues and the flow-order tables sit in the six SRAMs
+(49,152 bits). Synthesis builds the free list as 32 words of 5 bits, because
+its pointers are 5 bits wide. The 8 words past the window's 24 are never
+addressed, and their 40 flops and their selection logic remain in the netlist.
+
+At the top, the completion crossbar holds 48% of the cells and the batch
+crossbar 26%. The intake, the steal arbiter, the register file, the AHB slave,
+the TAP, the BIST control and the reset synchronizers take the other 26%,
+about 5,500 of the flat 21,621 cells, and the batch crossbar about 5,700. With
+those as built, the estimate of 18,000 leaves about 6,700 cells for the
+completion crossbar, and it takes about 10,400. The completion crossbar is
+where the top exceeds the estimate. Both of its register stages have a skid
+entry beside each register, because their ready is registered, so each
+completion is held in four registers of 73 bits on its way (2,336 bits for the
+eight sources and eight destinations). The batch crossbar has no back-pressure
+and holds each descriptor and tag in two registers (1,424 bits).
 
 Steal loop budget
 -----------------
