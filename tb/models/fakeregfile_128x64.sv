@@ -30,7 +30,7 @@ module fakeregfile_128x64 (
     cluster_at = find(path, "cluster_");
     queue_at = find(path, "g_queue[");
     if (queue_at >= 0)
-      sram = path.getc(queue_at + 8) - "0";
+      sram = path[queue_at + 8] - "0";
     else if (find(path, "u_table_d") >= 0)
       sram = 4;
     else if (find(path, "u_table_r") >= 0)
@@ -39,7 +39,7 @@ module fakeregfile_128x64 (
       sram = -1;
     if (cluster_at < 0 || sram < 0 || sram > 5)
       return -1;
-    return 6 * (path.getc(cluster_at + 8) - "0") + sram;
+    return 6 * (path[cluster_at + 8] - "0") + sram;
   endfunction
 
   // With +sram_defect, bit 20 of address 127 reads 1 in every instance, so that memory BIST
