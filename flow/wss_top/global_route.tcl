@@ -19,7 +19,8 @@ report_worst_slack -min >> [stage_path reports/grt_before_repair.txt]
 # Repair against the routed wires, then the same routes updated where cells changed. Buffers that
 # repair puts in the narrow bands at the north and south edges overflowed a few gcells at the
 # partitions' pins and stopped the run (GRT-0232), so overflow is allowed here and the detailed
-# router settles it.
+# router settles it. The end of the incremental route needs the option as well: without it, run
+# record 025 stopped there on GRT-0232 after 85 hold buffers.
 global_route -start_incremental -allow_congestion
 repair_design_margined
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
@@ -27,7 +28,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utili
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file [stage_path reports/grt_congestion_repair.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [stage_path reports/grt_congestion_repair.rpt]
 estimate_parasitics -global_routing
 
 # ASAP7's technology LEF has no antenna rules, so this stays a check
