@@ -117,12 +117,14 @@ $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/route.hash
 final: $(CLUSTER_BUILD)/final.odb
 
 $(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl flow/lib/electrical_eco.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl flow/$(CLUSTER)/hold_eco.tcl flow/lib/electrical_eco.tcl $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.hash
 	$(call run_stage,$(CLUSTER),final,$(OPENROAD) flow/$(CLUSTER)/final.tcl)
 	$(call run_stage,$(CLUSTER),final_eco,$(OPENROAD) flow/$(CLUSTER)/final_eco.tcl)
-	@grep "^final eco" $(CLUSTER_BUILD)/logs/final_eco.log | head -n 1
+	@grep "^final eco: .* pass" $(CLUSTER_BUILD)/logs/final_eco.log
+	$(call run_stage,$(CLUSTER),hold_eco,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(CLUSTER)/hold_eco.tcl)
+	@grep "^hold eco" $(CLUSTER_BUILD)/logs/hold_eco.log
 	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
 
 # GDS streamed by KLayout from the final DEF and the cells' GDS. The SRAM has no layout in the
