@@ -117,14 +117,20 @@ $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/route.hash
 final: $(CLUSTER_BUILD)/final.odb
 
 $(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl flow/$(CLUSTER)/hold_eco.tcl flow/lib/electrical_eco.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl flow/$(CLUSTER)/hold_eco.tcl flow/$(CLUSTER)/final_report.tcl flow/lib/electrical_eco.tcl $(CLUSTER_SDC))
 
+# The swaps run again once the hold ECO has routed its buffers: a buffer costs its path setup
+# (-8.3 ps at signoff on port 0's out_data[53] in run 025), which the setup-only branch repays.
 $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.hash
 	$(call run_stage,$(CLUSTER),final,$(OPENROAD) flow/$(CLUSTER)/final.tcl)
 	$(call run_stage,$(CLUSTER),final_eco,$(OPENROAD) flow/$(CLUSTER)/final_eco.tcl)
 	@grep "^final eco: .* pass" $(CLUSTER_BUILD)/logs/final_eco.log
 	$(call run_stage,$(CLUSTER),hold_eco,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(CLUSTER)/hold_eco.tcl)
 	@grep "^hold eco" $(CLUSTER_BUILD)/logs/hold_eco.log
+	$(call run_stage,$(CLUSTER),final_eco_after_hold,$(OPENROAD) flow/$(CLUSTER)/final_eco.tcl)
+	@grep "^final eco: .* pass" $(CLUSTER_BUILD)/logs/final_eco_after_hold.log
+	$(call run_stage,$(CLUSTER),final_report,$(OPENROAD) flow/$(CLUSTER)/final_report.tcl)
+	@grep "^final report" $(CLUSTER_BUILD)/logs/final_report.log
 	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
 
 # GDS streamed by KLayout from the final DEF and the cells' GDS. The SRAM has no layout in the

@@ -130,19 +130,5 @@ write_verilog [stage_path final.v]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef [stage_path final.spef]
-foreach role {slow fast} {
-  read_spef -corner $role [stage_path final.spef]
-}
-# timing queries between the insertion and the new extraction crash this build, so the ends
-# are judged here
-foreach name $ends {
-  set pin [get_pins $name]
-  set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
-  set hold [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
-  puts [format "hold eco: %s hold %.1f ps, setup %.1f ps" $name [sta::time_sta_ui [$hold slack]] [sta::time_sta_ui [$setup slack]]]
-}
-puts "hold eco: setup WNS [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold WNS [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 -corner slow > [stage_path reports/final_checks.txt]
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 -corner fast > [stage_path reports/final_hold.txt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path reports/final_electrical.txt]
-report_stage final
+# timing in this session after the insertion crashed the timer (run record 025), so the result is
+# reported by final_report.tcl in a session of its own
