@@ -309,3 +309,23 @@ the global router's total, DRC the detailed router's count.
      -
      -
      - 58f06b5
+   * - 025_sram_corner_views
+     - wss_cluster
+     - signoff (first build)
+     - -15.7
+     -
+     - -2.3
+     - 0
+     - 0
+     - 5,995.3
+     - a15c6b7
+   * - 025_sram_corner_views
+     - wss_cluster
+     - signoff (after the hold ECO)
+     - +2.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 5,995.4
+     - 44a069c

@@ -13,14 +13,14 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 ## Targets and measured results
 
-The figures come from the fourth pass (run record 024), built from synthesis to GDS at both
-levels in a clean clone of commit 58f06b5 (the RTL frozen at 7485068) by `make signoff` on a
-newly provisioned machine: the partition's whole `signoff run`, SIGNOFF PASS; the top's
-whole `signoff run` on the same build, SIGNOFF PASS; and the project's own checks across both
-levels. Run record 021 (commit ee86674) gave the partition the same figures to the last digit.
-Bench and mutant figures are those of the same signoff runs; the record "Bench coverage and
-mutants" describes the bench, its coverage and the mutants. The SRAM's kit view is typical
-only, so every figure through an SRAM pin is an estimate.
+The table gives the fourth pass (run record 024), built from synthesis to GDS at both levels
+in a clean clone of commit 58f06b5 (the RTL frozen at 7485068) by `make signoff`: the
+partition's and the top's whole `signoff run`, SIGNOFF PASS, and the project's own checks
+across both levels. That pass timed the SRAM at SS and FF from its typical view. The fifth
+pass (run record 025, in progress) times it with derived slow and fast views (Nene-WSS design
+plan, section SRAM corner views), and only its partition is rebuilt so far; its figures are
+given under Status. Bench and mutant figures are those of the signoff runs; the record "Bench
+coverage and mutants" describes the bench, its coverage and the mutants.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -54,33 +54,51 @@ only, so every figure through an SRAM pin is an estimate.
 
 ## Status
 
-Both levels are signed off. The partition `wss_cluster`: SIGNOFF PASS inside `make signoff`
-(run record 024, commit 58f06b5). The top `wss_top`: SIGNOFF PASS in its whole `signoff run`
-on the same build (28 checks passed, `drc` on 385 of 1,922 windows), run again once the
-pending row `wss_top:levels`, written before the partition's verdict was known, had been
-removed (commit e0b04b9); inside `make signoff` the same checks had passed and the run had
-failed on that row alone. Flat timing of both levels passes in every mode, and every own check
-passes and refuses its fault cases. RTL freeze is declared at commit 7485068 (Nene-WSS design
-plan, section RTL freeze, with the outline's derivation).
+The fifth pass (run record 025) is not complete, so no commit is signed off at both levels
+with the SRAM corner views yet.
 
-Closed: every target in the table above, at each level and across both levels, except the
-cell counts: the partition's 29,742 logic cells lie 42% above the requirement's estimate of
-about 21,000 and the top's 21,621 lie 20% above its 18,000, within the locked limits' plan.
+* Partition `wss_cluster`, rebuilt with the SRAM corner views and the SRAM clock one level up
+  the tree, and closed by the final stage's ECO: SIGNOFF PASS (27 checks), setup +2.1 ps at SS, hold
+  +2.3 ps at FF, the `die_area_um2` goal met at 13,183.8 um2, 21.1 mW, drop 0.182% and 0.170%,
+  worst SRAM read path +40.8 ps at SS (from -96.8 ps on run 024's layout with the same views).
+  Scan shift, the four-state run and the SLVT share (6.5%) pass on its final database.
+* Top `wss_top`: not rebuilt with this partition. Its global route stopped on GRT-0232 at the
+  end of the incremental route after repair; the option that allows overflow there is now
+  given (commit 358d208). The top's figures in the table are those of run 024, with
+  the SRAM timed from its typical view inside the partition's views.
+* Flat timing across both levels, now with hold at TT as well, the port skew across the
+  partitions and the summed drop have not been run on this pass.
+* `make signoff` from a clean clone without a hand-started step, and `signoff run` at both
+  levels with the `record` check judged, have not been run on this pass: the partition's
+  ECO stages were run by hand in a copy of the build while they were written (run record 025).
+* The hand-off package (`make handoff`), its reports (`make handoff-reports`) and release 1.0
+  wait for that run. The generated pages in `doc/` (IR maps, timing of every mode, clock
+  alignment) and the integration notes' tables come from run 024's build and say so.
+
+Closed on this pass: the locked outline (`die_area_um2` goals of 13,184 and 190,814 um2,
+copied unchanged; the partition's goal passes at 13,183.8 um2); the SRAM corner views and
+their derivation; the two reachable surviving mutants of the top's draw (top control
+mutants 20 of 20, from 18); a defect planted in one SRAM alone raises its flag only, at RTL
+and on both final netlists; the size of each unit (Nene-WSS design plan, section Size by
+unit); the route ECO script left outside `make` is removed, its steps kept in run record 014.
 
 Open (each in `signoff/pending` with its figure):
 
-* The locked limits plan twice the requirement's cell estimates; they are kept
-  unchanged, and the row `cells_limit` says so.
+* The locked limits plan twice the requirement's cell estimates; they are kept unchanged, and
+  the row `cells_limit` gives the breakdown by unit and the corrected planned sizes (30,000 and
+  22,000).
 
-Known weaknesses, written down and left as they are: the SRAM's kit view is typical only
-(every figure through an SRAM pin is an estimate); DRC is judged on signoff's sample of
+Known weaknesses, written down and left as they are: the SRAM's slow and fast views are
+derived from its typical view by the kit's flip-flops' ratios and remain estimates, and the
+10% derate on the SRAM instances is kept on top of them; DRC is judged on signoff's sample of
 windows at both levels, not on the whole die; LVS traces metal to the cells' pins, since the
-kit has no LVS deck; the partition's route ECO script (`flow/wss_cluster/route_eco.tcl`, run
-record 014) is kept as a record and is not part of `make`.
+kit has no LVS deck. The partition's hold ECO reroutes the whole block in detailed routing
+(about 70 minutes), since the incremental global route crashed `insert_buffer`.
 
-The figures are those of run record 024 (commit 58f06b5, whose flow and constraints equal
-this commit's); this README was brought up to date in the commit that adds the top's second signoff
-run to that record.
+The figures of the table are those of run record 024 (commit 58f06b5); the partition's
+figures above are those of run record 025 (synthesis to routing from a clean clone of a15c6b7, the stages after routing by hand with
+the scripts of 44a069c); this README was brought up to date
+in the commit that adds run record 025.
 
 ## Layout of the repository
 
@@ -116,6 +134,10 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | `make scan-sim xcheck check-vt steal-latency` | scan shift through every chain, the four-state run after reset, the SLVT share and the steal loop latency (each has a `-fault` target that must be refused) |
 | `make flat-timing port-skew-levels ir-sum` | the checks across both levels on the two signoff outputs (`levels-faults` runs their fault cases) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, every own check, and one verdict |
+| `make sram-paths` | the worst paths through the partition's SRAM pins, setup at SS and hold at FF, from its signoff run |
+| `make unit-breakdown` | cells, flops, area and storage bits of each unit at both levels (Nene-WSS design plan, section Size by unit) |
+| `make handoff HANDOFF_RECORD=N` | the hand-off package of both levels from a signed-off build, with its SHA-256 manifest (`handoff-fault` shows it refusing a missing, empty or changed file) |
+| `make handoff-reports REPORT_RECORD=N` | the IR maps at 1.25 times peak power, the timing table of every mode and corner, and the clock alignment table, into `doc/` (`handoff-reports-fault` runs their fault cases) |
 
 `make signoff` runs outside CI. From a clean clone of commit 58f06b5, on a newly provisioned
 machine with an empty build folder, `make -j 2 signoff THREADS=7 SIGNOFF_ARGS=--record` rebuilt
