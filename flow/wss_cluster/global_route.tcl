@@ -1,3 +1,4 @@
+fconfigure stdout -buffering line
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/wss_cluster/setup.tcl
@@ -27,6 +28,97 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file [stage_path reports/grt_congestion_repair.rpt]
 estimate_parasitics -global_routing
+
+# Hold misses that repair leaves (RSZ-0064) sit on the processor ready inputs, where the setup and
+# hold paths share the input buffer: in run record 025 port 0's u_desc.out_data[53] stayed at
+# -5.2 ps here and needed a buffer after detailed routing, which cost a second detailed route of
+# the whole block. Such a flop gets its buffer here, at its data pin, where its own branch still
+# has setup to spare, and the block is routed globally again before detailed routing.
+# The target allows for the flow reading hold about 5 ps more optimistic than signoff, and the
+# setup minimum for the buffer's delay (about 8 ps at signoff, run record 025) and the detailed
+# route's wires. The path ends are read before any pin's slack, which would free them.
+set hold_buffer_target 6
+set hold_buffer_setup_min 15
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_buffer_candidates {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_buffer_target -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {[get_property $pin direction] eq "input" && ![llength [get_ports -quiet [get_full_name $pin]]]} {
+    lappend hold_buffer_candidates [get_full_name $pin] [get_property $path_end slack]
+  }
+}
+set hold_buffer_ends {}
+foreach {name hold} $hold_buffer_candidates {
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup eq "INF" || $setup < $hold_buffer_setup_min} {
+    puts "grt hold buffer: $name hold [format %.1f $hold] ps left, setup $setup ps"
+    continue
+  }
+  lappend hold_buffer_ends $name
+}
+puts "grt hold buffer: [llength $hold_buffer_ends] flop data pins under $hold_buffer_target ps of hold"
+if {[llength $hold_buffer_ends]} {
+  set block [ord::get_db_block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+  set index 0
+  set hold_buffers {}
+  foreach name $hold_buffer_ends {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [lindex [split $name /] end]]
+    insert_buffer -buffer_cell $hold_buffer_cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+      -buffer_name grt_hold_$index -net_name grt_hold_net_$index
+    # with a single load, insert_buffer ignores -net and the names: find the pin's new driver
+    set buffer ""
+    foreach driver [[[$inst findITerm [lindex [split $name /] end]] getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set buffer [$driver getInst]
+      }
+    }
+    if {$buffer eq "" || [$buffer getMaster] ne [[ord::get_db] findMaster $hold_buffer_cell]} {
+      error "grt hold buffer: no buffer inserted at $name"
+    }
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "grt hold buffer: $name on [$buffer getName]"
+    lappend hold_buffers $buffer
+    incr index
+  }
+  detailed_placement
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  # insert_buffer crashes with an incremental route open, and a full route again moves the clock
+  # nets' routes (hold -11.9 ps between flops in a trial of this stage): the incremental route is
+  # opened after the insertion, and each buffer is set again on its place, so that the router
+  # takes its nets as changed and routes only them
+  global_route -start_incremental
+  foreach buffer $hold_buffers {
+    set location [$buffer getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+  }
+  global_route -end_incremental -congestion_report_file [stage_path reports/grt_congestion_hold.rpt]
+  estimate_parasitics -global_routing
+  # the buffer costs its branch setup (about 26 ps of an RVT BUFx2 at SS), which repair takes
+  # from the cells before it, and hold repair then sees that nothing else went under its margin
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file [stage_path reports/grt_congestion_hold_repair.rpt]
+  estimate_parasitics -global_routing
+}
 
 # ASAP7's technology LEF has no antenna rules, so this stays a check
 repair_antennas -iterations 5
