@@ -21,16 +21,16 @@ wss_top,bench_dispatch_per_kcycle,1000
 wss_top,bench_intake_per_kcycle,1000
 wss_top,bench_power_from_ns,3709
 wss_top,bench_power_to_ns,5931
-wss_top,cell_area_um2,5457.7
+wss_top,cell_area_um2,5450.69
 wss_top,core_area_um2,189814
 wss_top,die_area_um2,190814
 wss_top,excepted_endpoints,1620
 wss_top,exceptions,17
-wss_top,hold_slack_ns,0.002919
+wss_top,hold_slack_ns,0.002783
 wss_top,max_delays_ns,18.111
 wss_top,period_ns,1.111
-wss_top,power_mw,170.984
-wss_top,setup_slack_ns,0.046485
+wss_top,power_mw,172.289
+wss_top,setup_slack_ns,0.048506
 wss_top,synth_cells,24656
 wss_top,timed_endpoints,54001
-wss_top,wire_length_um,918961
+wss_top,wire_length_um,907930

@@ -54,8 +54,17 @@ coverage and mutants" describes the bench, its coverage and the mutants.
 
 ## Status
 
-The fifth pass (run record 025) is not complete, so no commit is signed off at both levels
-with the SRAM corner views yet.
+The fifth pass (run record 025) is not complete. Run 026 (build folder `t6`, 2026-12-24, a
+clean clone of 99825d1 with run 025's signed-off partition copied in and `make -j2 -o
+build/wss_cluster/final.odb signoff THREADS=7 SIGNOFF_ARGS=--record`): SIGNOFF PASS at
+`wss_cluster` (27 checks) and at `wss_top` (28 checks: setup +48.5 ps at SS, hold +2.8 ps,
+172.3 mW, die 190,810 um2), flat timing, port skew across the levels, summed drop, scan,
+four-state and SLVT steps pass; the step `views_wss_top` failed (not yet read). Its figures are
+in `runs/signoff.csv`; no run record page or hand-off package was written for it yet, and the
+partition's post-route stages of that build were run by hand (run record 025), so it does not
+close the untouched `make signoff`. Commit 2601add (global-route hold buffer) was tried on run
+025's tree: global route ended at setup +2.0 ps, hold +3.0 ps, but the post-route hold ECO was
+still needed (port 0's `out_data[6]`), so the untouched run still needs the whole-block reroute.
 
 * Partition `wss_cluster`, rebuilt with the SRAM corner views and the SRAM clock one level up
   the tree, and closed by the final stage's ECO: SIGNOFF PASS (27 checks), setup +2.1 ps at SS, hold
