@@ -117,7 +117,7 @@ $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/route.hash
 final: $(CLUSTER_BUILD)/final.odb
 
 $(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route.odb FORCE
-	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl flow/$(CLUSTER)/hold_eco.tcl flow/$(CLUSTER)/final_report.tcl flow/lib/electrical_eco.tcl $(CLUSTER_SDC))
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl flow/$(CLUSTER)/hold_eco.tcl flow/$(CLUSTER)/hold_eco_route.tcl flow/$(CLUSTER)/final_report.tcl flow/lib/electrical_eco.tcl $(CLUSTER_SDC))
 
 # The swaps run again once the hold ECO has routed its buffers: a buffer costs its path setup
 # (-8.3 ps at signoff on port 0's out_data[53] in run 025), which the setup-only branch repays.
@@ -125,8 +125,19 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.hash
 	$(call run_stage,$(CLUSTER),final,$(OPENROAD) flow/$(CLUSTER)/final.tcl)
 	$(call run_stage,$(CLUSTER),final_eco,$(OPENROAD) flow/$(CLUSTER)/final_eco.tcl)
 	@grep "^final eco: .* pass" $(CLUSTER_BUILD)/logs/final_eco.log
-	$(call run_stage,$(CLUSTER),hold_eco,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(CLUSTER)/hold_eco.tcl)
+	$(call run_stage,$(CLUSTER),hold_eco,$(OPENROAD) flow/$(CLUSTER)/hold_eco.tcl)
 	@grep "^hold eco" $(CLUSTER_BUILD)/logs/hold_eco.log
+	@if [ -s $(CLUSTER_BUILD)/hold_eco_groute.odb ]; then \
+	  for attempt in 1 2 3 4 5; do \
+	    echo "== $(CLUSTER) hold_eco_route (attempt $$attempt)"; \
+	    cd $(CURDIR) && BLOCK=$(CLUSTER) BLOCK_BUILD=$(abspath $(CLUSTER_BUILD)) KIT=$(abspath $(KIT)) THREADS=$(THREADS) \
+	      ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(CLUSTER)/hold_eco_route.tcl > $(CLUSTER_BUILD)/logs/hold_eco_route.log 2>&1; \
+	    status=$$?; cp $(CLUSTER_BUILD)/logs/hold_eco_route.log $(CLUSTER_BUILD)/logs/hold_eco_route_$$attempt.log; \
+	    grep "^hold eco route" $(CLUSTER_BUILD)/logs/hold_eco_route.log; \
+	    if [ $$status = 0 ]; then break; fi; \
+	    if [ $$status != 3 ] || [ $$attempt = 5 ]; then tail -n 30 $(CLUSTER_BUILD)/logs/hold_eco_route.log; \
+	      echo "$(CLUSTER) hold_eco_route failed, log in $(CLUSTER_BUILD)/logs/hold_eco_route.log"; exit 1; fi; \
+	  done; fi
 	$(call run_stage,$(CLUSTER),final_eco_after_hold,$(OPENROAD) flow/$(CLUSTER)/final_eco.tcl)
 	@grep "^final eco: .* pass" $(CLUSTER_BUILD)/logs/final_eco_after_hold.log
 	$(call run_stage,$(CLUSTER),final_report,$(OPENROAD) flow/$(CLUSTER)/final_report.tcl)

@@ -27,6 +27,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $hold_eco_target 
   }
 }
 puts "hold eco: [llength $ends] flop data pins under $hold_eco_target ps of hold"
+file delete -force [stage_path hold_eco_groute.odb] [stage_path hold_eco_no_access.txt]
 if {![llength $ends]} {
   exit
 }
@@ -84,51 +85,9 @@ global_connect
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 # a full global route gives guides to the new nets; routed nets keep their wires
 global_route
-# The router can stop on a pin of an untouched net that has lost its access point beside a new
-# buffer (DRT-1231, on a scan flop's SE pin here and in run record 014): that net loses its wires
-# too and the route starts again.
-set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc [stage_path reports/hold_eco_drc.rpt] \
-      -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1} message]} {
-    break
-  }
-  # the pin is named only in the log
-  set log [open $::env(BLOCK_BUILD)/logs/hold_eco.log]
-  set text [read $log]
-  close $log
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || ![llength $found]} {
-    error "hold eco: detailed route stopped: $message"
-  }
-  set pin_name [lindex $found end]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "hold eco: no instance for $pin_name"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "hold eco: no access point at $pin_name, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -start_incremental
-  global_route -end_incremental
-}
-set_thread_count $::env(THREADS)
-
-set fillers {}
-foreach flavour $flavours {
-  lappend fillers {*}[lmap cell $fill_cells {format %s_ASAP7_75t_%s $cell [kit_flavour_tag $flavour]}]
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-save_block final
-write_verilog [stage_path final.v]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef [stage_path final.spef]
-# timing in this session after the insertion crashed the timer (run record 025), so the result is
-# reported by final_report.tcl in a session of its own
+# The detailed route runs in sessions of its own (hold_eco_route.tcl) from the database saved
+# here, with its guides and every wire that the new buffers did not touch: the router then routes
+# only the changed nets. A stopped route (DRT-1231) had left the database without wires, so that a
+# second attempt in the same session routed the whole block again (94 minutes, run record 025).
+write_db [stage_path hold_eco_groute.odb]
+puts "hold eco: [llength $ends] buffers placed and routed globally, saved for the detailed route"

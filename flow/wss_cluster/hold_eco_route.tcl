@@ -1,0 +1,75 @@
+fconfigure stdout -buffering line
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/wss_cluster/setup.tcl
+
+# Detailed route of the hold ECO's buffers (hold_eco.tcl) on the database that it saved, which
+# keeps its global route guides and every wire that the buffers did not touch. The router can stop
+# on a pin of an untouched net that lost its access point beside a new buffer (DRT-1231, on a scan
+# flop's SE pin in run records 014 and 025, and in a trial of this stage): the net is written to
+# hold_eco_no_access.txt and the stage ends with an error; make runs it again, and each listed
+# net then loses its wires before the route, and is routed again within its guides.
+open_block hold_eco_groute {slow fast}
+set block [ord::get_db_block]
+set listed [stage_path hold_eco_no_access.txt]
+set no_access {}
+if {[file exists $listed]} {
+  set channel [open $listed]
+  set no_access [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+foreach name $no_access {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "hold eco route: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "hold eco route: net $name routed again within its guides"
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_thread_count $::env(ROUTE_THREADS)
+if {[catch {detailed_route -output_drc [stage_path reports/hold_eco_drc.rpt] \
+    -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1} message]} {
+  # the pin is named only in the log
+  set log [open $::env(BLOCK_BUILD)/logs/hold_eco_route.log]
+  set text [read $log]
+  close $log
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![llength $found]} {
+    error "hold eco route: detailed route stopped: $message"
+  }
+  set pin_name [lindex $found end]
+  # odb keeps the escapes of the log's names
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "hold eco route: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[lsearch -exact $no_access [$net getName]] >= 0} {
+    error "hold eco route: $pin_name has no access point with its net [$net getName] routed again"
+  }
+  set channel [open $listed a]
+  puts $channel [$net getName]
+  close $channel
+  puts "hold eco route: no access point at $pin_name, net [$net getName] listed for the next attempt"
+  exit 3
+}
+set_thread_count $::env(THREADS)
+
+set fillers {}
+foreach flavour $flavours {
+  lappend fillers {*}[lmap cell $fill_cells {format %s_ASAP7_75t_%s $cell [kit_flavour_tag $flavour]}]
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+save_block final
+write_verilog [stage_path final.v]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef [stage_path final.spef]
+puts "hold eco route: routed, [llength $no_access] nets routed again for access"
