@@ -83,11 +83,10 @@ foreach name [dict keys $touched] {
 }
 global_connect
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-# a full global route gives guides to the new nets; routed nets keep their wires
+# a full global route gives guides to every net, the new ones included
 global_route
 # The detailed route runs in sessions of its own (hold_eco_route.tcl) from the database saved
-# here, with its guides and every wire that the new buffers did not touch: the router then routes
-# only the changed nets. A stopped route (DRT-1231) had left the database without wires, so that a
-# second attempt in the same session routed the whole block again (94 minutes, run record 025).
+# here with its guides, so that a route stopped by DRT-1231 can start again from this point in a
+# new session instead of from a database that the stopped route left without wires.
 write_db [stage_path hold_eco_groute.odb]
 puts "hold eco: [llength $ends] buffers placed and routed globally, saved for the detailed route"

@@ -3,12 +3,14 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/wss_cluster/setup.tcl
 
-# Detailed route of the hold ECO's buffers (hold_eco.tcl) on the database that it saved, which
-# keeps its global route guides and every wire that the buffers did not touch. The router can stop
-# on a pin of an untouched net that lost its access point beside a new buffer (DRT-1231, on a scan
-# flop's SE pin in run records 014 and 025, and in a trial of this stage): the net is written to
-# hold_eco_no_access.txt and the stage ends with an error; make runs it again, and each listed
-# net then loses its wires before the route, and is routed again within its guides.
+# Detailed route of the hold ECO's buffers (hold_eco.tcl) on the database that it saved, with
+# the global route guides of every net. Every signal net loses its wires and is routed again
+# within its guides: with the untouched wires kept, the router recomputed the pins' access and
+# stopped at 729 metal spacing violations on M1 and M2 after three iterations (trial on run 025's
+# tree, 7b617ee), where a route from guides alone converges (run record 025). The router can stop
+# on a pin without an access point (DRT-1231, on a scan flop's SE pin in run records 014 and 025):
+# the pin's net is written to hold_eco_no_access.txt and the stage ends with status 3, and make
+# runs it again up to five times; a net that stops the route twice ends the stage with an error.
 open_block hold_eco_groute {slow fast}
 set block [ord::get_db_block]
 set listed [stage_path hold_eco_no_access.txt]
@@ -19,15 +21,22 @@ if {[file exists $listed]} {
   close $channel
 }
 foreach name $no_access {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {[$block findNet $name] eq "NULL"} {
     error "hold eco route: no net $name"
+  }
+  puts "hold eco route: net $name stopped an earlier attempt"
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  puts "hold eco route: net $name routed again within its guides"
 }
+puts "hold eco route: wires of $cleared signal nets removed, routed again within their guides"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_thread_count $::env(ROUTE_THREADS)
 if {[catch {detailed_route -output_drc [stage_path reports/hold_eco_drc.rpt] \
