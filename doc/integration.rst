@@ -10,9 +10,12 @@ MHz and ``tck`` at 50 MHz. Its ports, registers and protocols are defined in the
 interface specification*.
 
 Figures that depend on the build (slacks, clock arrival, drop, chain lengths) are not repeated here.
-They are listed in the README's table (section Targets and measured results) and in the record of
-the run that built the release, run record 024 (*Both levels: fourth pass, make signoff from a clean
-clone, with the flow margin on every processor input*).
+They are listed in the README's table (section Targets and measured results) and in the run
+records. The generated tables that this page includes (clock alignment) and the hand-off pages
+(*IR drop maps at 1.25 times peak power*, *Timing in every mode and corner*) come from the build of
+run record 026 (*Both levels on the SRAM corner views: the top rebuilt on run 025's partition*),
+on which both levels signed off; release 1.0 is not yet made, and its build will replace them.
+Where this page says "the release build", it means that build until then.
 
 Views
 -----

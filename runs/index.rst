@@ -329,3 +329,23 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 5,995.4
      - 44a069c
+   * - 026_top_on_corner_views
+     - wss_top
+     - signoff
+     - +48.5
+     - 0
+     - +2.8
+     -
+     - 0
+     - 5,450.7
+     - 99825d1
+   * - 026_top_on_corner_views
+     - both
+     - flat timing
+     - +2.2
+     - 0
+     - +2.8
+     -
+     -
+     -
+     - 99825d1

@@ -59,10 +59,11 @@ clean clone of 99825d1 with run 025's signed-off partition copied in and `make -
 build/wss_cluster/final.odb signoff THREADS=7 SIGNOFF_ARGS=--record`): SIGNOFF PASS at
 `wss_cluster` (27 checks) and at `wss_top` (28 checks: setup +48.5 ps at SS, hold +2.8 ps,
 172.3 mW, die 190,810 um2), flat timing, port skew across the levels, summed drop, scan,
-four-state and SLVT steps pass; the step `views_wss_top` failed (not yet read). Its figures are
-in `runs/signoff.csv`; no run record page or hand-off package was written for it yet, and the
-partition's post-route stages of that build were run by hand (run record 025), so it does not
-close the untouched `make signoff`. Commit 2601add (global-route hold buffer) was tried on run
+four-state and SLVT steps pass; the step `views_wss_top` failed because the `-o` of the command
+line does not reach the inner make of that step, which rebuilt the partition in the build
+folder (run record 026). Its figures are in `runs/signoff.csv`, and the partition's post-route
+stages of that build were run by hand (run record 025), so it does not close the untouched
+`make signoff`. Commit 2601add (global-route hold buffer) was tried on run
 025's tree: global route ended at setup +2.0 ps, hold +3.0 ps, but the post-route hold ECO was
 still needed (port 0's `out_data[6]`), so the untouched run still needs the whole-block reroute.
 
@@ -80,9 +81,10 @@ still needed (port 0's `out_data[6]`), so the untouched run still needs the whol
 * `make signoff` from a clean clone without a hand-started step, and `signoff run` at both
   levels with the `record` check judged, have not been run on this pass: the partition's
   ECO stages were run by hand in a copy of the build while they were written (run record 025).
-* The hand-off package (`make handoff`), its reports (`make handoff-reports`) and release 1.0
-  wait for that run. The generated pages in `doc/` (IR maps, timing of every mode, clock
-  alignment) and the integration notes' tables come from run 024's build and say so.
+* Release 1.0 waits for that run. The hand-off package (`make handoff`, manifest in
+  `doc/handoff_manifest.txt`) and the generated pages in `doc/` (IR maps at 1.25 times power,
+  timing of every mode and corner, clock alignment) come from run 026's build, on which both
+  levels signed off, and say so; the release build will replace them.
 
 Closed on this pass: the locked outline (`die_area_um2` goals of 13,184 and 190,814 um2,
 copied unchanged; the partition's goal passes at 13,183.8 um2); the SRAM corner views and
