@@ -35,30 +35,39 @@ estimate_parasitics -global_routing
 # the whole block. Such a flop gets its buffer here, at its data pin, where its own branch still
 # has setup to spare, and the block is routed globally again before detailed routing.
 # The target allows for the flow reading hold about 5 ps more optimistic than signoff, and the
-# setup minimum for the buffer's delay (about 8 ps at signoff, run record 025) and the detailed
-# route's wires. The path ends are read before any pin's slack, which would free them.
+# setup minimum for the buffer's delay (about 8 ps at signoff, run record 025) and 2 ps for the
+# detailed route's wires. The path ends are read before any pin's slack, which would free them.
+# The repair after the buffers can take another flop's hold under the target: in the untouched
+# run of 222fd0e (run record 027) port 0's out_data[6] went to +3.0 ps hold with +13.2 ps setup
+# in that repair, kept +3.0 ps after detailed routing and took the hold ECO's whole-block route
+# (about an hour). Ends are therefore chosen again after each repair, up to three rounds.
 set hold_buffer_target 6
-set hold_buffer_setup_min 15
+set hold_buffer_setup_min 10
 set hold_buffer_cell BUFx2_ASAP7_75t_R
-set hold_buffer_candidates {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_buffer_target -group_path_count 200 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  if {[get_property $pin direction] eq "input" && ![llength [get_ports -quiet [get_full_name $pin]]]} {
-    lappend hold_buffer_candidates [get_full_name $pin] [get_property $path_end slack]
+set hold_buffer_rounds 3
+set index 0
+set block [ord::get_db_block]
+for {set round 1} {$round <= $hold_buffer_rounds} {incr round} {
+  set hold_buffer_candidates {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_buffer_target -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin direction] eq "input" && ![llength [get_ports -quiet [get_full_name $pin]]]} {
+      lappend hold_buffer_candidates [get_full_name $pin] [get_property $path_end slack]
+    }
   }
-}
-set hold_buffer_ends {}
-foreach {name hold} $hold_buffer_candidates {
-  set setup [get_property [get_pins $name] slack_max]
-  if {$setup eq "INF" || $setup < $hold_buffer_setup_min} {
-    puts "grt hold buffer: $name hold [format %.1f $hold] ps left, setup $setup ps"
-    continue
+  set hold_buffer_ends {}
+  foreach {name hold} $hold_buffer_candidates {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup eq "INF" || $setup < $hold_buffer_setup_min} {
+      puts "grt hold buffer: round $round: $name hold [format %.1f $hold] ps left, setup $setup ps"
+      continue
+    }
+    lappend hold_buffer_ends $name
   }
-  lappend hold_buffer_ends $name
-}
-puts "grt hold buffer: [llength $hold_buffer_ends] flop data pins under $hold_buffer_target ps of hold"
-if {[llength $hold_buffer_ends]} {
-  set block [ord::get_db_block]
+  puts "grt hold buffer: round $round: [llength $hold_buffer_ends] flop data pins under $hold_buffer_target ps of hold"
+  if {![llength $hold_buffer_ends]} {
+    break
+  }
   set moved {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -66,7 +75,6 @@ if {[llength $hold_buffer_ends]} {
       lappend moved $inst
     }
   }
-  set index 0
   set hold_buffers {}
   foreach name $hold_buffer_ends {
     set pin [get_pins $name]
@@ -87,7 +95,7 @@ if {[llength $hold_buffer_ends]} {
     set box [$inst getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    puts "grt hold buffer: $name on [$buffer getName]"
+    puts "grt hold buffer: round $round: $name on [$buffer getName]"
     lappend hold_buffers $buffer
     incr index
   }
