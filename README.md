@@ -149,6 +149,7 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | `make unit-breakdown` | cells, flops, area and storage bits of each unit at both levels (Nene-WSS design plan, section Size by unit) |
 | `make handoff HANDOFF_RECORD=N` | the hand-off package of both levels from a signed-off build, with its SHA-256 manifest (`handoff-fault` shows it refusing a missing, empty or changed file) |
 | `make handoff-reports REPORT_RECORD=N` | the IR maps at 1.25 times peak power, the timing table of every mode and corner, and the clock alignment table, into `doc/` (`handoff-reports-fault` runs their fault cases) |
+| `make release RELEASE_RECORD=N` | the release run in one command: `make signoff` with signoff's release bars at both levels (no `--record`, so the record check judges the figures), then `handoff`, `handoff-reports` and their fault cases from that build |
 
 `make signoff` runs outside CI. From a clean clone of commit 58f06b5, on a newly provisioned
 machine with an empty build folder, `make -j 2 signoff THREADS=7 SIGNOFF_ARGS=--record` rebuilt
