@@ -349,3 +349,33 @@ the global router's total, DRC the detailed router's count.
      -
      -
      - 99825d1
+   * - 027_untouched_partition_hold_rounds
+     - wss_cluster
+     - signoff (inside make signoff)
+     - +12.8
+     - 0
+     - +3.3
+     -
+     - 0
+     - 5,998.3
+     - 222fd0e
+   * - 027_untouched_partition_hold_rounds
+     - wss_cluster
+     - grt (hold buffers in rounds, tree of run 027)
+     - +1.9
+     -
+     - +7.6
+     -
+     -
+     -
+     - 8b63409
+   * - 027_untouched_partition_hold_rounds
+     - wss_top
+     - final (flow timer)
+     - +16.3
+     - 0
+     - +3.2
+     -
+     - 0
+     - 5,436.3
+     - 222fd0e

@@ -54,37 +54,34 @@ coverage and mutants" describes the bench, its coverage and the mutants.
 
 ## Status
 
-The fifth pass (run record 025) is not complete. Run 026 (build folder `t6`, 2026-12-24, a
-clean clone of 99825d1 with run 025's signed-off partition copied in and `make -j2 -o
-build/wss_cluster/final.odb signoff THREADS=7 SIGNOFF_ARGS=--record`): SIGNOFF PASS at
-`wss_cluster` (27 checks) and at `wss_top` (28 checks: setup +48.5 ps at SS, hold +2.8 ps,
-172.3 mW, die 190,810 um2), flat timing, port skew across the levels, summed drop, scan,
-four-state and SLVT steps pass; the step `views_wss_top` failed because the `-o` of the command
-line does not reach the inner make of that step, which rebuilt the partition in the build
-folder (run record 026). Its figures are in `runs/signoff.csv`, and the partition's post-route
-stages of that build were run by hand (run record 025), so it does not close the untouched
-`make signoff`. Commit 2601add (global-route hold buffer) was tried on run
-025's tree: global route ended at setup +2.0 ps, hold +3.0 ps, but the post-route hold ECO was
-still needed (port 0's `out_data[6]`), so the untouched run still needs the whole-block reroute.
+The fifth pass (run records 025 to 027) is not complete: the untouched `make signoff` of the
+closure issue and release 1.0 are not yet made.
 
-* Partition `wss_cluster`, rebuilt with the SRAM corner views and the SRAM clock one level up
-  the tree, and closed by the final stage's ECO: SIGNOFF PASS (27 checks), setup +2.1 ps at SS, hold
-  +2.3 ps at FF, the `die_area_um2` goal met at 13,183.8 um2, 21.1 mW, drop 0.182% and 0.170%,
-  worst SRAM read path +40.8 ps at SS (from -96.8 ps on run 024's layout with the same views).
-  Scan shift, the four-state run and the SLVT share (6.5%) pass on its final database.
-* Top `wss_top`: not rebuilt with this partition. Its global route stopped on GRT-0232 at the
-  end of the incremental route after repair; the option that allows overflow there is now
-  given (commit 358d208). The top's figures in the table are those of run 024, with
-  the SRAM timed from its typical view inside the partition's views.
-* Flat timing across both levels, now with hold at TT as well, the port skew across the
-  partitions and the summed drop have not been run on this pass.
-* `make signoff` from a clean clone without a hand-started step, and `signoff run` at both
-  levels with the `record` check judged, have not been run on this pass: the partition's
-  ECO stages were run by hand in a copy of the build while they were written (run record 025).
-* Release 1.0 waits for that run. The hand-off package (`make handoff`, manifest in
-  `doc/handoff_manifest.txt`) and the generated pages in `doc/` (IR maps at 1.25 times power,
-  timing of every mode and corner, clock alignment) come from run 026's build, on which both
-  levels signed off, and say so; the release build will replace them.
+* Run 026 (build folder `t6`, a clean clone of 99825d1 with run 025's signed-off partition
+  copied in, `make -j2 -o build/wss_cluster/final.odb signoff THREADS=7 SIGNOFF_ARGS=--record`):
+  SIGNOFF PASS at `wss_cluster` (27 checks) and `wss_top` (28 checks: setup +48.5 ps at SS, hold
+  +2.8 ps, 172.3 mW, die 190,814 um2); flat timing, port skew across the levels, summed drop,
+  scan, four-state and SLVT steps pass. The step `views_wss_top` failed because the `-o` of the
+  command line does not reach the inner make of that step, which rebuilt the partition in the
+  build folder (run record 026). Its figures are in `runs/signoff.csv`. The hand-off package
+  and the pages in `doc/` come from this build.
+* Run 027 (build folder `rel7`, a clean clone of 7b617ee fast-forwarded to 222fd0e during the
+  partition's detailed route, `make -j2 signoff THREADS=12 ROUTE_THREADS=12`): the partition
+  was built from synthesis with no hand-started step and signs off inside `make signoff`
+  (SIGNOFF PASS, 28 checks, the record check 19 of 19 against `runs/signoff.csv`: setup
+  +12.8 ps at SS, hold +3.3 ps at FF, 21.07 mW). Its hold ECO routed the whole block a second
+  time (58 minutes), which puts the whole run beyond what a session leaves. The top was
+  built on it in the same run (final stage: setup +16.3 ps, hold +3.2 ps on the flow's timer);
+  its signoff run was still running when this README was written.
+* Commit 8b63409 chooses the global route's hold buffers again after each repair: on run 027's
+  tree the stage ends at hold +7.6 ps (from +3.0 ps) with port 0's `out_data[6]`, the flop of
+  the hold ECO, buffered before detailed routing. Its detailed route was stopped
+  twice by the kernel's OOM killer beside run 027's jobs, so whether the hold ECO still fires
+  after it is not yet known.
+* `make release RELEASE_RECORD=N` runs `make signoff` with signoff's release bars, then the
+  hand-off package and its reports; the partition of run 026's build passes `signoff run
+  --release` (28 checks). The top's `signoff run
+  --release` on that build had not ended when this README was written.
 
 Closed on this pass: the locked outline (`die_area_um2` goals of 13,184 and 190,814 um2,
 copied unchanged; the partition's goal passes at 13,183.8 um2); the SRAM corner views and
@@ -103,13 +100,14 @@ Known weaknesses, written down and left as they are: the SRAM's slow and fast vi
 derived from its typical view by the kit's flip-flops' ratios and remain estimates, and the
 10% derate on the SRAM instances is kept on top of them; DRC is judged on signoff's sample of
 windows at both levels, not on the whole die; LVS traces metal to the cells' pins, since the
-kit has no LVS deck. The partition's hold ECO reroutes the whole block in detailed routing
-(about 70 minutes), since the incremental global route crashed `insert_buffer`.
+kit has no LVS deck. The partition's hold ECO, when it fires, routes the whole block again in
+detailed routing (58 minutes at 12 threads in run 027), since a route that keeps the untouched
+wires did not converge (run record 027); the global route's hold buffers in rounds (8b63409)
+are meant to leave it nothing to do, which a clean run has still to show.
 
-The figures of the table are those of run record 024 (commit 58f06b5); the partition's
-figures above are those of run record 025 (synthesis to routing from a clean clone of a15c6b7, the stages after routing by hand with
-the scripts of 44a069c); this README was brought up to date
-in the commit that adds run record 025.
+The figures of the table are those of run record 024 (commit 58f06b5); those under Status name
+their run records: 026 (commit 99825d1, the partition of run 025) and 027 (commits 7b617ee and
+222fd0e). This README was brought up to date in the commit that adds run record 027.
 
 ## Layout of the repository
 
