@@ -13,9 +13,9 @@ Figures that depend on the build (slacks, clock arrival, drop, chain lengths) ar
 They are listed in the README's table (section Targets and measured results) and in the run
 records. The generated tables that this page includes (clock alignment) and the hand-off pages
 (*IR drop maps at 1.25 times peak power*, *Timing in every mode and corner*) come from the build of
-run record 026 (*Both levels on the SRAM corner views: the top rebuilt on run 025's partition*),
-on which both levels signed off; release 1.0 is not yet made, and its build will replace them.
-Where this page says "the release build", it means that build until then.
+run record 027 (*Untouched make signoff of 222fd0e*), in which every step of ``make signoff``
+passed; release 1.0 is not yet made, and its build will replace them. Where this page says "the
+release build", it means that build until then.
 
 Views
 -----

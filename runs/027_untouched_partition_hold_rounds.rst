@@ -1,11 +1,12 @@
 Untouched make signoff of 222fd0e: the partition signs off, and global-route hold buffers in rounds
 ======================================================================================================
 
-This run was to be the untouched ``make signoff`` of the closure issue. Its partition signs off
-in it with no hand-started step, but its clone was moved to a later commit during the run (below),
-and the whole run needs more time than a session leaves for it, chiefly because the partition's
-hold ECO routes the whole block a second time. Commit 8b63409 removes that second route on the
-same tree (section Hold buffers at global route in rounds).
+This run was to be the untouched ``make signoff`` of the closure issue. Every one of its 14 steps
+passed, both levels signed off inside it with the record check judged, and no step was started by
+hand; but its clone was moved to a later commit during the run (below), and it took 4 hours 59
+minutes, chiefly because the partition's hold ECO routed the whole block a second time. Commit
+8b63409 aims to remove that second route on the same tree (section Hold buffers at global route
+in rounds).
 
 How it ran
 ----------
@@ -136,7 +137,65 @@ The top was built on this partition's views inside the same ``make signoff``:
    final_eco: 0 cells to SLVT, setup +16.3 ps, hold +3.2 ps (flow timer; run 026: +13.6, -1.9)
    36,660 cells, 5,436.3 um2 of cells, 9.2% SLVT, 58.4% utilization
 
-Its ``signoff run`` started at 18:56. It had not ended when this page was written.
+Its ``signoff run`` ran from 18:56 to 19:39 (43 minutes at ``-j 12``, DRC the longest at 2,604 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS wss_top: 29 passed, record 20 of 20 against runs/signoff.csv
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 026
+     - this run
+   * - setup, func SS
+     - +48.5 ps
+     - +57.7 ps
+   * - hold, func FF (TT, SS)
+     - +2.8 ps (+7.8, +10.5)
+     - +3.2 ps (+11.1, +13.0)
+   * - setup, shift SS
+     - +3.2 ns
+     - +3.2 ns
+   * - power, peak workload window, with the eight partitions
+     - 172.29 mW
+     - 172.22 mW
+   * - static drop, VDD
+     - 0.327% (2.29 mV)
+     - 0.336% (2.35 mV)
+   * - cell area, placed cells
+     - 5,450.7 um2, 36,742
+     - 5,436.3 um2, 36,660
+   * - wire length
+     - 907,930 um
+     - 905,887 um
+   * - port register skew, SS; clock slew at registers, TT
+     - (not read)
+     - 37.5 ps; 33.9 ps
+
+Scan shift through the 36 chains from the top's ports, the four-state run, the SLVT share, the
+steal loop latency and the top's views (``views_wss_top``, which this time rebuilt nothing) ran
+beside it inside the same ``make signoff``.
+
+Across both levels, inside the same run: flat setup +17.0 ps at SS (``pp_cpl_data[90]`` into
+``u_cluster_0``), flat hold +3.2 ps at FF, +11.1 ps at TT and +13.0 ps at SS, in all three modes,
+no failing endpoint; port register skew across the eight partitions 18.4 ps (spread of their
+means 7.7 ps) against 55.6 ps; summed static drop at 1.25 times power 4.53 mV on VDD and 4.43 mV
+on VSS against 19 mV; the levels' fault cases refused.
+
+.. code-block:: text
+
+   PASS signoff_wss_cluster   PASS scan_sim_wss_cluster  PASS xcheck_wss_cluster  PASS vt_wss_cluster
+   PASS signoff_wss_top       PASS scan_sim_wss_top      PASS xcheck_wss_top      PASS vt_wss_top
+   PASS steal_latency         PASS views_wss_top         PASS flat_timing         PASS port_skew_levels
+   PASS ir_sum                PASS levels_faults
+   make signoff: every step passed                        (20:03, 4 h 59 min after the start)
+
+So every step of ``make signoff`` passed, with no step started by hand and the record check judged
+at both levels. What keeps this run from closing the untouched run of the closure issue is the
+fast-forward during the run, and that the closing commit's global route (8b63409) differs from
+the one that built this partition.
 
 Signoff's release bars on run 026's build
 -----------------------------------------
@@ -144,4 +203,15 @@ Signoff's release bars on run 026's build
 To learn whether ``make signoff`` can run with ``--release`` (``make release``), the partition of
 run 026's build (folder ``t6``) was judged with ``signoff run signoff/wss_cluster.toml --release``
 from 16:37: SIGNOFF PASS, 28 checks, the record check 19 of 19. The project's own row
-``cells_limit`` in ``signoff/pending`` is not signoff's and does not stop it.
+``cells_limit`` in ``signoff/pending`` is not signoff's and does not stop it. The top's
+``--release`` run on the same build, started at 17:25 at low priority beside this run, had passed
+every check that it had finished (mutants at 6,022 s) when it was stopped at 20:04 without a
+verdict, to leave the machine to the hand-off of this build.
+
+Hand-off pages from this build
+------------------------------
+
+After the run, ``make handoff HANDOFF_RECORD=027`` and ``make handoff-reports REPORT_RECORD=027``
+(20:04 onwards, scripts of 222fd0e) wrote the package (64 files, manifest in
+``doc/handoff_manifest.txt``), the IR maps at 1.25 times power, the timing of every mode and
+corner and the processors' clock alignment, which replace run 026's in ``doc/``.

@@ -54,25 +54,24 @@ coverage and mutants" describes the bench, its coverage and the mutants.
 
 ## Status
 
-The fifth pass (run records 025 to 027) is not complete: the untouched `make signoff` of the
-closure issue and release 1.0 are not yet made.
+The fifth pass (run records 025 to 027) is not complete: the untouched `make signoff` of a
+clean clone of the closing commit and release 1.0 are not yet made.
 
-* Run 026 (build folder `t6`, a clean clone of 99825d1 with run 025's signed-off partition
-  copied in, `make -j2 -o build/wss_cluster/final.odb signoff THREADS=7 SIGNOFF_ARGS=--record`):
-  SIGNOFF PASS at `wss_cluster` (27 checks) and `wss_top` (28 checks: setup +48.5 ps at SS, hold
-  +2.8 ps, 172.3 mW, die 190,814 um2); flat timing, port skew across the levels, summed drop,
-  scan, four-state and SLVT steps pass. The step `views_wss_top` failed because the `-o` of the
-  command line does not reach the inner make of that step, which rebuilt the partition in the
-  build folder (run record 026). Its figures are in `runs/signoff.csv`. The hand-off package
-  and the pages in `doc/` come from this build.
-* Run 027 (build folder `rel7`, a clean clone of 7b617ee fast-forwarded to 222fd0e during the
-  partition's detailed route, `make -j2 signoff THREADS=12 ROUTE_THREADS=12`): the partition
-  was built from synthesis with no hand-started step and signs off inside `make signoff`
-  (SIGNOFF PASS, 28 checks, the record check 19 of 19 against `runs/signoff.csv`: setup
-  +12.8 ps at SS, hold +3.3 ps at FF, 21.07 mW). Its hold ECO routed the whole block a second
-  time (58 minutes), which puts the whole run beyond what a session leaves. The top was
-  built on it in the same run (final stage: setup +16.3 ps, hold +3.2 ps on the flow's timer);
-  its signoff run was still running when this README was written.
+* Run 027 (build folder `rel7`, 2026-12-24, a clean clone of 7b617ee with an empty build folder,
+  fast-forwarded to 222fd0e at 15:56 during the partition's detailed route, before the only
+  stage that reads the changed script; `make -j2 signoff THREADS=12 ROUTE_THREADS=12`):
+  `make signoff: every step passed`, 14 of 14, in 4 hours 59 minutes, no step started by hand.
+  SIGNOFF PASS at `wss_cluster` (28 checks, record 19 of 19: setup +12.8 ps at SS, hold +3.3 ps
+  at FF, 21.07 mW) and at `wss_top` (29 checks, record 20 of 20: setup +57.7 ps, hold +3.2 ps,
+  172.22 mW); flat timing +17.0 ps setup and +3.2 ps hold in every mode, port skew across the
+  partitions 18.4 ps, summed drop 4.53 mV at 1.25 times power; scan, four-state, SLVT, steal
+  latency and the top's views pass. It does not close the untouched run: the clone moved
+  during the run, and the closing commit's global route (8b63409) is newer than the one that
+  built it. The partition's hold ECO routed the whole block a second time (58 minutes).
+* Run 026 (build folder `t6`, run 025's hand-closed partition copied in): both levels signed
+  off; its figures are those in `runs/signoff.csv`, which run 027 met within 2%. Its step
+  `views_wss_top` failed because the `-o` of its command line does not reach the step's inner
+  make (run record 026).
 * Commit 8b63409 chooses the global route's hold buffers again after each repair: on run 027's
   tree the stage ends at hold +7.6 ps (from +3.0 ps) with port 0's `out_data[6]`, the flop of
   the hold ECO, buffered before detailed routing. Its detailed route was stopped
@@ -80,8 +79,11 @@ closure issue and release 1.0 are not yet made.
   after it is not yet known.
 * `make release RELEASE_RECORD=N` runs `make signoff` with signoff's release bars, then the
   hand-off package and its reports; the partition of run 026's build passes `signoff run
-  --release` (28 checks). The top's `signoff run
-  --release` on that build had not ended when this README was written.
+  --release` (28 checks); the top's, stopped at 20:04 to free the machine, had passed every
+  check it had finished. The hand-off package (manifest in `doc/handoff_manifest.txt`) and the
+  pages in `doc/` (IR maps, timing of every mode and corner, clock alignment) come
+  from run 027's build (`make handoff HANDOFF_RECORD=027`, `make handoff-reports
+  REPORT_RECORD=027`, run on it after its `make signoff`).
 
 Closed on this pass: the locked outline (`die_area_um2` goals of 13,184 and 190,814 um2,
 copied unchanged; the partition's goal passes at 13,183.8 um2); the SRAM corner views and
