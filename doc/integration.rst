@@ -13,9 +13,9 @@ Figures that depend on the build (slacks, clock arrival, drop, chain lengths) ar
 They are listed in the README's table (section Targets and measured results) and in the run
 records. The generated tables that this page includes (clock alignment) and the hand-off pages
 (*IR drop maps at 1.25 times peak power*, *Timing in every mode and corner*) come from the build of
-run record 027 (*Untouched make signoff of 222fd0e*), in which every step of ``make signoff``
-passed; release 1.0 is not yet made, and its build will replace them. Where this page says "the
-release build", it means that build until then.
+release 1.0, run record 028 (*Release 1.0: make release of 3507388*), in which both levels passed
+``signoff run --release`` inside one ``make release`` from a clean clone. "The release build"
+on this page is that build.
 
 Views
 -----
@@ -421,5 +421,8 @@ The following limitations stand on the release build.
   table (row DRC and LVS) gives the windows checked.
 * LVS traces the metal to the cells' pins, because the kit has no LVS deck. No device-level
   comparison has been made.
+* Hold at FF is met with little margin on the release build: +0.1 ps inside the top, between its
+  crossbar registers, and +3.8 ps inside the partition (run record 028), with the 8 ps hold
+  uncertainty already taken. Any change to the top's cells or wires needs its hold timed again.
 * Scan is verified by shifting a pattern through every chain of the final netlists. No capture
   pattern set is generated, so the fault coverage of scan test is not known.

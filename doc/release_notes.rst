@@ -10,13 +10,41 @@ which both levels have passed their ``signoff run``. It builds nothing, and ever
 comes from the flow's outputs, from the signoff runs or from the commit named in the manifest.
 The release figures are those of the run record that the manifest names.
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 3507388, tagged ``v1.0``, built and signed off by run record 028
+(*Release 1.0: make release of 3507388*). It was made in one command, from a clean clone of that
+commit with an empty build folder::
+
+    make -j2 release THREADS=12 ROUTE_THREADS=12 RELEASE_RECORD=028
+
+``make release`` runs, and stops at the first step that fails:
+
+#. ``make signoff SIGNOFF_ARGS=--release``: both levels from synthesis to GDS and their views,
+   ``signoff run --release`` at each level (without ``--record``, so that the record check
+   judges the run's figures against ``runs/signoff.csv``), and the project's own checks across
+   both levels (flat timing in every mode, port skew across the partitions, summed drop), each
+   with its fault case;
+#. ``make handoff handoff-fault HANDOFF_RECORD=028``: this package, its manifest, and the
+   manifest step refusing its four faulty copies;
+#. ``make handoff-reports handoff-reports-fault REPORT_RECORD=028``: the IR maps at 1.25 times
+   peak power (*IR drop maps at 1.25 times peak power*), the timing table of every mode and
+   corner (*Timing in every mode and corner*) and the clock alignment table of the integration
+   notes, with their fault cases.
+
+The manifest of that package is committed as ``doc/handoff_manifest.txt``, and the generated
+pages in ``doc/`` come from the same build. In run record 028 every step passed, from 20:52 to 00:53 UTC on
+2026-12-24: SIGNOFF PASS at both levels under the release bars, every own check, and the package
+of 64 files.
+
 Building the package
 --------------------
 
 The package is written by ``make handoff`` with the number of the run record that built and
 signed off the build folder::
 
-    make handoff HANDOFF_RECORD=025
+    make handoff HANDOFF_RECORD=028
 
 A build that is not in ``build/``, or whose signoff runs are in other folders, is named by
 variables. The command never writes into the build folder, so a read-only build can be packaged

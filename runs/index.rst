@@ -379,3 +379,43 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 5,436.3
      - 222fd0e
+   * - 028_release_1_0
+     - wss_cluster
+     - signoff --release (inside make release)
+     - +8.5
+     - 0
+     - +3.8
+     -
+     - 0
+     - 6,001.4
+     - 3507388
+   * - 028_release_1_0
+     - wss_top
+     - final (flow timer, flow constraints)
+     - -32.0
+     - -8,225.8
+     - +0.1
+     -
+     - 0
+     - 5,450.8
+     - 3507388
+   * - 028_release_1_0
+     - wss_top
+     - signoff --release (inside make release)
+     - +47.6
+     - 0
+     - +0.1
+     -
+     - 0
+     - 5,450.8
+     - 3507388
+   * - 028_release_1_0
+     - both (flat)
+     - flat timing, every mode
+     - +4.8
+     - 0
+     - +0.1
+     -
+     -
+     -
+     - 3507388

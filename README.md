@@ -9,107 +9,129 @@ order. The block is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 `wss_top`, 617.76 x 308.88 um.
 
-![routed top with its eight partitions](doc/wss_top_route.png)
+![routed top with its eight partitions, release build (run record 028)](doc/wss_top_route.png)
+
+## Release 1.0
+
+Release 1.0 is commit 3507388, tagged `v1.0`. It was built and signed off by run record 028
+(*Release 1.0: make release of 3507388*): from a clean clone of that commit with an empty build
+folder, on 2026-12-24 from 20:52 UTC, one command,
+
+    make -j2 release THREADS=12 ROUTE_THREADS=12 RELEASE_RECORD=028
+
+built both levels from synthesis to GDS, ran `signoff run --release` at each level with the
+record check judged against `runs/signoff.csv`, ran every own check across both levels, and
+wrote the hand-off package and its pages, with no step started by hand: every step passed, and the release ended at 00:53 UTC, 4 hours 1 minute after the start.
+
+* `wss_cluster`: SIGNOFF PASS under the release bars, 28 checks, record 19 of 19; setup +8.5 ps
+  at SS, hold +3.8 ps at FF.
+* `wss_top`: SIGNOFF PASS under the release bars, 29 checks, record 20 of 20; setup +47.6 ps at SS, hold +0.1 ps at FF.
+* Across both levels: flat timing of both netlists met in `func`, `shift` and `mbist` (setup +4.8 ps at SS, hold +0.1 ps at FF), port register skew across the eight partitions 25.1 ps against 55.6 ps, summed static drop at 1.25 times power 4.33 mV (VDD) and 4.51 mV (VSS) against 19 mV; scan shift through all 36 chains, the four-state run, the SLVT share, the steal loop latency and the top's views pass, and every own check refused its fault case.
+* Hand-off package: 64 files (GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF of each extraction corner, SDC of `func`, `shift` and `mbist`, scan chain definitions, power of the peak window and the timing reports of every mode and corner, for both levels), with a SHA-256 manifest naming commit 3507388 and run record 028; the manifest step refused its four faulty copies. Its manifest is `doc/handoff_manifest.txt`; the IR maps at
+  1.25 times peak power (`doc/ir_maps.rst`), the timing of every mode and corner at each level
+  and flat (`doc/timing_modes.rst`) and the processors' clock alignment (`doc/clock_alignment.rst`,
+  included by the integration notes) come from the same build. `doc/release_notes.rst` lists the
+  package's contents and how each file is made.
+
+Closed in release 1.0: both levels signed off under the release bars with the SRAM's derived
+slow and fast views and the locked outline goals; flat timing met in `func`, `shift` and
+`mbist`; the summed drop at 1.25 times power; the untouched `make signoff` from a clean clone
+(the same run); the hand-off package, IR maps, timing tables and integration notes from that
+build.
+
+Open, with its reason (`signoff/pending`):
+
+* `cells_limit`: the locked limits plan 42,000 cells for the partition and 36,000 for the top,
+  twice the requirement's estimates of about 21,000 and 18,000; the design has 29,742 and 21,621
+  logic cells. The limits are kept unchanged, and the row gives the breakdown by unit and the
+  corrected planned sizes of 30,000 and 22,000 (Nene-WSS design plan, section Size by unit). It
+  is a project row: signoff's `size` check passes, and `--release` does not refuse it.
+
+Known weaknesses, written down and left as they are:
+
+* The SRAM (`fakeregfile_128x64`) has only a typical view in the kit. Its slow and fast views are
+  derived from it by the ratios of the kit's own flip-flops (Nene-WSS design plan, section SRAM
+  corner views) and remain estimates; the 10% derate on the SRAM instances is kept on top of
+  them. The SRAM has no layout: DRC and LVS take it as its LEF pins.
+* DRC is judged on signoff's sample of windows (partition 36 of 140, top 385 of 1,922), not on
+  the whole die; LVS traces the metal to the cells' pins, since the kit has no LVS deck.
+* The timing margins are thin. Hold at FF is +0.1 ps at the top and flat (between the top's
+  crossbar registers, `u_cpl_xbar` to `u_batch_xbar`) and +3.8 ps in the partition, with the 8 ps
+  hold uncertainty already taken; flat setup is +4.8 ps at SS, on the processors' ready inputs
+  into `u_cluster_7`. The top's final ECO swaps cells to SLVT against the flow's own
+  constraints, which hold the ready inputs 45 ps over their budget, and keeps a swap while hold
+  stays at or above zero on its timer: in run 028 its 102 swaps left hold at +0.1 ps (run 027:
+  +3.2 ps with no swap). A hold margin for that rule is not yet set.
+* Surviving mutants: in the partition one of the 30 drawn from all logic and one of the 20 drawn
+  from control; at the top four of 30 and none of 20 (record "Bench coverage and mutants").
+* When the partition's hold ECO fires, it routes the whole block again (58 minutes in run 027),
+  since a route that keeps the untouched wires did not converge; in the release run it found no
+  flop to repair.
 
 ## Targets and measured results
 
-The table gives the fourth pass (run record 024), built from synthesis to GDS at both levels
-in a clean clone of commit 58f06b5 (the RTL frozen at 7485068) by `make signoff`: the
-partition's and the top's whole `signoff run`, SIGNOFF PASS, and the project's own checks
-across both levels. That pass timed the SRAM at SS and FF from its typical view. The fifth
-pass (run record 025, in progress) times it with derived slow and fast views (Nene-WSS design
-plan, section SRAM corner views), and only its partition is rebuilt so far; its figures are
-given under Status. Bench and mutant figures are those of the signoff runs; the record "Bench
-coverage and mutants" describes the bench, its coverage and the mutants.
+Every figure is from the release run (run record 028, commit 3507388, build folder `rel8`): the
+partition's and the top's `signoff run --release`, and the project's own checks across both
+levels inside the same `make release`. Bench and mutant figures are those of the signoff runs;
+the record "Bench coverage and mutants" describes the bench, its coverage and the mutants.
 
-| target | required | measured | run |
-|---|---|---|---|
-| core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +6.5 ps in func and mbist (+3.0 ns in shift) | 024 (= 021) |
-| hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +3.2 ps | 024 |
-| core clock, top with partition views | as above | setup +46.5 ps at SS | 024 |
-| hold, top with partition views | as above | +2.9 ps at FF | 024 |
-| timing across both levels (flat) | as above, every mode | setup +6.8 ps at SS; hold +2.9 ps at FF (+5.2 ps in shift); no endpoint fails | 024 |
-| processor ports | 720 ps in and out | met on every port, flat and at each level | 024 |
-| port register skew | within 5% of the period (55.6 ps) of the mean | partition 13.2 ps; top 38.7 ps; across the eight partitions 14.1 ps | 024 |
-| clock slew at registers | 60 ps at TT | partition 47.4 ps; top 31.5 ps | 024 |
-| slew, capacitance | 320 ps | partition: none over, worst 291.7 ps at SS, 296.2 ps at FF; top: none over, worst 319 ps at SS; capacitance met | 024 |
-| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.211% VDD, 0.187% VSS; top 0.305% (2.14 mV) VDD, 0.344% (2.41 mV) VSS | 024 |
-| static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 4.5 mV VDD, 4.6 mV VSS | 024 |
-| power | peak workload window, SRAMs at 2.0 mW | partition 20.9 mW; top 171.0 mW with the eight partitions | 024 |
-| DRC and LVS | no class of error beyond a stock block's | both pass: DRC on signoff's sample of windows (partition 36 of 140, top 385 of 1,922), LVS traced to the pins (the kit has no LVS deck) | 024 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass | 024 |
-| SLVT share | at most 32% of cells | partition 5.8%, top 9.8% | `check-vt` in 024 |
-| intake and dispatch throughput | at least 995 per 1,000 cycles | 1,000 and 1,000 | bench `workload` in 024 |
-| steal loop | at most 12 cycles without contention | 10 and 10 (both uncontended cases) | `steal-latency` in 024 |
-| ownership, flow order, exactly once | every run | every bench run passes at both levels | 024 |
-| gate-level runs | every run on the final netlists | partition 24 of 24; top 24 of 24 | 024 |
-| coverage | 90% of lines and branches | partition 100% and 100% (2 points excluded with reasons); top 100% and 100% (3 points excluded with reasons) | 024 |
-| mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 26 of 30, 18 of 20 | 024 |
-| scan | 36 chains, flushed by simulation on the final netlists | 36 of 36 chains flushed from the top's ports (32 of 1,982 to 1,983 flops, 3 of 1,852 to 1,853, 1 of 64) | `scan-sim` in 024 |
-| four-state run | no unknown control output after reset | pass at both levels | `xcheck` in 024 |
-| memory BIST | all 48 SRAMs through the TAP, on the final netlist | pass: the gate-level `bist` run on the top's final netlist, with a defect in every SRAM | 024 |
-| partition utilization | 54% | outline 137.16 x 96.12 um from the measured area at 54% (Nene-WSS design plan, section RTL freeze); 61.2% after the tree and repair | 024 |
-| channels, aspect | at most 12 um; 2:1 | 11.976 um; 617.76 x 308.88 um | Top level floorplan, power grid and constraints; 024 |
-| cells | about 21,000 a partition and 18,000 at the top | partition 29,742 and top 21,621, buffers and ties aside (limits plan 42,000 and 36,000) | 024 |
+| target | required | measured |
+|---|---|---|
+| core clock, partition | 900 MHz (1.111 ns) at SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | setup +8.5 ps in func and mbist (+3.0 ns in shift) |
+| hold, partition | no negative slack at FF and TT, 8 ps uncertainty | +3.8 ps at FF, +12.1 ps at TT |
+| core clock, top with partition views | as above | setup +47.6 ps at SS |
+| hold, top with partition views | as above | +0.1 ps at FF, +9.7 ps at TT (see Known weaknesses) |
+| timing across both levels (flat) | as above, every mode | setup +4.8 ps at SS (+3.1 ns in shift); hold +0.1 ps at FF, +9.7 ps at TT (+2.8 ps at FF in shift); no endpoint fails in func, shift or mbist |
+| processor ports | 720 ps in and out | met on every port, flat and at each level |
+| port register skew | within 5% of the period (55.6 ps) of the mean | partition 21.6 ps; top 37.4 ps; across the eight partitions 25.1 ps (spread of their means 22.0 ps) |
+| clock slew at registers | 60 ps at TT | partition 50.1 ps; top 36.1 ps |
+| slew, capacitance | 320 ps | partition: none over, worst 255.1 ps at SS, 230.9 ps at FF; top: none over, worst 318.2 ps at SS, 300.1 ps at FF; capacitance met |
+| static IR drop, each level | partition 0.40%, top 1.75% of 0.7 V at 1.0 times power | partition 0.182% (1.27 mV) VDD, 0.170% (1.19 mV) VSS; top 0.312% (2.19 mV) VDD, 0.345% (2.42 mV) VSS |
+| static IR drop, both levels | 19 mV at 1.25 times the peak workload's power | 4.33 mV VDD, 4.51 mV VSS |
+| power | peak workload window, SRAMs at 2.0 mW | partition 21.07 mW; top 172.27 mW with the eight partitions |
+| outline | partition at most 13,184 um2, top at most 190,814 um2 (locked goals) | 137.16 x 96.12 um (13,183.8 um2); 617.76 x 308.88 um (190,813.7 um2) |
+| DRC and LVS | no class of error beyond a stock block's | both pass: DRC on signoff's sample of windows (partition 36 of 140, top 385 of 1,922), LVS traced to the pins (the kit has no LVS deck) |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 power only | both pass |
+| SLVT share | at most 32% of cells | partition 6.3%, top 9.8% |
+| intake and dispatch throughput | at least 995 per 1,000 cycles | 1,000 and 1,000 |
+| steal loop | at most 12 cycles without contention | 10 and 10 (both uncontended cases) |
+| ownership, flow order, exactly once | every run | every bench run passes at both levels |
+| gate-level runs | every run on the final netlists | partition 24 of 24; top 24 of 24 |
+| coverage | 90% of lines and branches | partition 100% and 100% (2 points excluded with reasons); top 100% and 100% (3 points excluded with reasons) |
+| mutants | 85% of all, 70% of control | partition 29 of 30, 19 of 20; top 26 of 30, 20 of 20 |
+| scan | 36 chains, flushed by simulation on the final netlists | 36 of 36 chains flushed from the top's ports (32 of 1,982 to 1,983 flops, 3 of 1,852 to 1,853, 1 of 64); the partition's 4 chains flushed alone |
+| four-state run | no unknown control output after reset | pass at both levels |
+| memory BIST | all 48 SRAMs through the TAP, on the final netlist | pass: the gate-level `bist` run on the top's final netlist, with a defect in every SRAM |
+| partition utilization | 54% | outline from the measured area at 54% (Nene-WSS design plan, section RTL freeze); 61.1% after the tree and repair |
+| channels, aspect | at most 12 um; 2:1 | 11.976 um; 617.76 x 308.88 um (Top level floorplan, power grid and constraints) |
+| cells | about 21,000 a partition and 18,000 at the top | partition 29,742 and top 21,621, buffers and ties aside (limits plan 42,000 and 36,000; open row `cells_limit`) |
 
 ## Status
 
-The fifth pass (run records 025 to 027) is not complete: the untouched `make signoff` of a
-clean clone of the closing commit and release 1.0 are not yet made.
+The fifth pass (run records 025 to 028) is complete with release 1.0. Its runs:
 
-* Run 027 (build folder `rel7`, 2026-12-24, a clean clone of 7b617ee with an empty build folder,
-  fast-forwarded to 222fd0e at 15:56 during the partition's detailed route, before the only
-  stage that reads the changed script; `make -j2 signoff THREADS=12 ROUTE_THREADS=12`):
-  `make signoff: every step passed`, 14 of 14, in 4 hours 59 minutes, no step started by hand.
-  SIGNOFF PASS at `wss_cluster` (28 checks, record 19 of 19: setup +12.8 ps at SS, hold +3.3 ps
-  at FF, 21.07 mW) and at `wss_top` (29 checks, record 20 of 20: setup +57.7 ps, hold +3.2 ps,
-  172.22 mW); flat timing +17.0 ps setup and +3.2 ps hold in every mode, port skew across the
-  partitions 18.4 ps, summed drop 4.53 mV at 1.25 times power; scan, four-state, SLVT, steal
-  latency and the top's views pass. It does not close the untouched run: the clone moved
-  during the run, and the closing commit's global route (8b63409) is newer than the one that
-  built it. The partition's hold ECO routed the whole block a second time (58 minutes).
-* Run 026 (build folder `t6`, run 025's hand-closed partition copied in): both levels signed
-  off; its figures are those in `runs/signoff.csv`, which run 027 met within 2%. Its step
-  `views_wss_top` failed because the `-o` of its command line does not reach the step's inner
-  make (run record 026).
-* Commit 8b63409 chooses the global route's hold buffers again after each repair: on run 027's
-  tree the stage ends at hold +7.6 ps (from +3.0 ps) with port 0's `out_data[6]`, the flop of
-  the hold ECO, buffered before detailed routing. Its detailed route was stopped
-  twice by the kernel's OOM killer beside run 027's jobs, so whether the hold ECO still fires
-  after it is not yet known.
-* `make release RELEASE_RECORD=N` runs `make signoff` with signoff's release bars, then the
-  hand-off package and its reports; the partition of run 026's build passes `signoff run
-  --release` (28 checks); the top's, stopped at 20:04 to free the machine, had passed every
-  check it had finished. The hand-off package (manifest in `doc/handoff_manifest.txt`) and the
-  pages in `doc/` (IR maps, timing of every mode and corner, clock alignment) come
-  from run 027's build (`make handoff HANDOFF_RECORD=027`, `make handoff-reports
-  REPORT_RECORD=027`, run on it after its `make signoff`).
+* Run 028 (build folder `rel8`, the release run above, commit 3507388): `make release`, every
+  step passed with no hand (run record 028). The partition's global route buffered the flop of
+  run 027's hold ECO before detailed routing (commit 8b63409), and the hold ECO found nothing to
+  do: the partition took 77 minutes from synthesis to its views, against about 145 in run 027.
+* Run 027 (build folder `rel7`, commits 7b617ee and 222fd0e): the first `make signoff` in which
+  every step passed without a hand; its clone was moved to a later commit during the run, so it
+  did not close the untouched run (run record 027).
+* Run 026 (build folder `t6`, commit 99825d1): both levels signed off on the SRAM corner views,
+  the partition closed by hand in run 025; the figures in `runs/signoff.csv` are its, and runs
+  027 and 028 met them within signoff's 2% (run record 026).
+* Run 025: the SRAM's slow and fast views, the SRAM's clock moved up the tree, and the worst
+  SRAM paths before and after (run record 025).
 
-Closed on this pass: the locked outline (`die_area_um2` goals of 13,184 and 190,814 um2,
-copied unchanged; the partition's goal passes at 13,183.8 um2); the SRAM corner views and
-their derivation; the two reachable surviving mutants of the top's draw (top control
-mutants 20 of 20, from 18); a defect planted in one SRAM alone raises its flag only, at RTL
-and on both final netlists; the size of each unit (Nene-WSS design plan, section Size by
-unit); the route ECO script left outside `make` is removed, its steps kept in run record 014.
+Closed on this pass: the locked outline (`die_area_um2` goals, copied unchanged); the SRAM corner
+views and their derivation; the two reachable surviving mutants of the top's draw (top control
+mutants 20 of 20, from 18); a defect planted in one SRAM alone raises its flag only, at RTL and on
+both final netlists; the size of each unit (Nene-WSS design plan, section Size by unit); the
+route ECO script left outside `make` is removed, its steps kept in run record 014; the untouched
+`make signoff` from a clean clone, and release 1.0 with its hand-off package.
 
-Open (each in `signoff/pending` with its figure):
-
-* The locked limits plan twice the requirement's cell estimates; they are kept unchanged, and
-  the row `cells_limit` gives the breakdown by unit and the corrected planned sizes (30,000 and
-  22,000).
-
-Known weaknesses, written down and left as they are: the SRAM's slow and fast views are
-derived from its typical view by the kit's flip-flops' ratios and remain estimates, and the
-10% derate on the SRAM instances is kept on top of them; DRC is judged on signoff's sample of
-windows at both levels, not on the whole die; LVS traces metal to the cells' pins, since the
-kit has no LVS deck. The partition's hold ECO, when it fires, routes the whole block again in
-detailed routing (58 minutes at 12 threads in run 027), since a route that keeps the untouched
-wires did not converge (run record 027); the global route's hold buffers in rounds (8b63409)
-are meant to leave it nothing to do, which a clean run has still to show.
-
-The figures of the table are those of run record 024 (commit 58f06b5); those under Status name
-their run records: 026 (commit 99825d1, the partition of run 025) and 027 (commits 7b617ee and
-222fd0e). This README was brought up to date in the commit that adds run record 027.
+The figures of this README are those of run record 028 (commit 3507388, the release commit).
+This README was brought up to date in the commit that adds run record 028.
 
 ## Layout of the repository
 
@@ -151,11 +173,11 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | `make handoff-reports REPORT_RECORD=N` | the IR maps at 1.25 times peak power, the timing table of every mode and corner, and the clock alignment table, into `doc/` (`handoff-reports-fault` runs their fault cases) |
 | `make release RELEASE_RECORD=N` | the release run in one command: `make signoff` with signoff's release bars at both levels (no `--record`, so the record check judges the figures), then `handoff`, `handoff-reports` and their fault cases from that build |
 
-`make signoff` runs outside CI. From a clean clone of commit 58f06b5, on a newly provisioned
-machine with an empty build folder, `make -j 2 signoff THREADS=7 SIGNOFF_ARGS=--record` rebuilt
-both levels from synthesis to GDS and ran every step in 4 hours 15 minutes (run record 024):
-the partition to its views in 87 minutes (70 of them in detailed routing), the top to GDS in
-89 (62 in detailed routing, 22.3 GB at peak), the top's signoff in 68 (about 58 in DRC). 13 of its 14
-steps passed; the top's `signoff run` failed only on a pending row written before the
-partition's verdict was known, and passed whole once the row was removed (same run record).
-The top's detailed routing needs about 22 GB and runs one at a time.
+`make signoff` and `make release` run outside CI. From a clean clone of commit 3507388 with an
+empty build folder, `make -j2 release THREADS=12 ROUTE_THREADS=12 RELEASE_RECORD=028` rebuilt both
+levels from synthesis to GDS and ran every step in 4 hours 1 minute (run record 028): the
+partition to its views in 77 minutes (58 of them in detailed routing), the top from synthesis to
+its views in 103 (47 in detailed routing, 23.7 GB at peak), the top's signoff in 43 (42 in DRC),
+the checks across both levels in 23, and the hand-off package and its pages in 4. The top's
+detailed routing needs about 24 GB and runs one at a time; on this machine (15 cores, 47 GB)
+nothing else heavy may run beside the release.
