@@ -244,6 +244,16 @@ derived SRAM views; run record 025 gives the same paths before the views were de
      - +12.1 ps
      - +11.0 ps
 
+Fault cases on the same build, after the release
+------------------------------------------------
+
+``make scan-sim-fault SCAN_DB=build/wss_cluster/final.odb`` (chain 1 broken on purpose: "3 passed,
+1 failed", ``SCAN SHIFT FAIL``, found as expected) and ``make xcheck-fault
+XCHECK_NETLIST=build/wss_cluster/final.v`` (``core_rst_n`` held unknown: ``XCHECK FAIL: 3200
+unknown samples``, as expected) refused their faults on the partition's final database and
+netlist. The SLVT check's fault case runs in CI (``ci-vt``). The top's scan and four-state fault
+cases were not run on this build.
+
 What the run shows
 ------------------
 

@@ -26,7 +26,7 @@ wrote the hand-off package and its pages, with no step started by hand: every st
 * `wss_cluster`: SIGNOFF PASS under the release bars, 28 checks, record 19 of 19; setup +8.5 ps
   at SS, hold +3.8 ps at FF.
 * `wss_top`: SIGNOFF PASS under the release bars, 29 checks, record 20 of 20; setup +47.6 ps at SS, hold +0.1 ps at FF.
-* Across both levels: flat timing of both netlists met in `func`, `shift` and `mbist` (setup +4.8 ps at SS, hold +0.1 ps at FF), port register skew across the eight partitions 25.1 ps against 55.6 ps, summed static drop at 1.25 times power 4.33 mV (VDD) and 4.51 mV (VSS) against 19 mV; scan shift through all 36 chains, the four-state run, the SLVT share, the steal loop latency and the top's views pass, and every own check refused its fault case.
+* Across both levels: flat timing of both netlists met in `func`, `shift` and `mbist` (setup +4.8 ps at SS, hold +0.1 ps at FF), port register skew across the eight partitions 25.1 ps against 55.6 ps, summed static drop at 1.25 times power 4.33 mV (VDD) and 4.51 mV (VSS) against 19 mV; scan shift through all 36 chains, the four-state run, the SLVT share, the steal loop latency and the top's views pass. The fault cases of the checks across both levels, of the steal loop check and of the hand-off were refused inside the release; those of scan shift and of the four-state run were refused on the partition's final database and netlist of the same build after it, and the SLVT check's runs in CI.
 * Hand-off package: 64 files (GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF of each extraction corner, SDC of `func`, `shift` and `mbist`, scan chain definitions, power of the peak window and the timing reports of every mode and corner, for both levels), with a SHA-256 manifest naming commit 3507388 and run record 028; the manifest step refused its four faulty copies. Its manifest is `doc/handoff_manifest.txt`; the IR maps at
   1.25 times peak power (`doc/ir_maps.rst`), the timing of every mode and corner at each level
   and flat (`doc/timing_modes.rst`) and the processors' clock alignment (`doc/clock_alignment.rst`,
