@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who received only the requirements and the plan. Each finding below is a
 failing case worked through the plan, with the fix taken and the test or run
-that covers it. A second review of the plan gave the cases marked S1 to S5.
+that covers it. A second review of the plan gave the cases marked S1 to S5, and the review of
+the release 1.1 plan (a functional ECO that adds the per-SRAM BIST result
+registers) gave those marked E1 to E4.
 Findings of the protocol models are marked M and are described in *Protocol
 models*.
 
@@ -184,3 +186,50 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - The testbench bounds the time from the last earlier descriptor of a
        blocked flow leaving the egress port to the queue being served again.
      - ``refuse`` and every run (progress bound of the scoreboard)
+   * - E1
+     - The ECO adds about 80 cells to the routed top. A detailed route that
+       keeps the untouched wires has not converged on this project, and the
+       one that converges routes every signal net again within its guides, so
+       parasitics move on paths that the ECO never touches. Release 1.0 has
+       +0.1 ps of hold at FF, +4.8 ps of flat setup and a slew of 318.2 ps
+       against 320 ps, so a goal of no worse than 1.0 fails outside the change.
+     - high
+     - A route that keeps the untouched wires is tried for six passes and kept
+       only with no violation left; otherwise the whole top is routed again
+       within its guides. Fill, extraction and release 1.0's final swaps of
+       flavour run again inside the ECO. The ECO is judged by the locked
+       limits and flat timing, not by release 1.0's figures.
+     - signoff run of ``wss_top_eco1`` (slack, slew, capacitance); flat timing
+       on the ECO'd top; the before-and-after table of its run record
+   * - E2
+     - The new registers do not hold the last BIST run. The fail flags clear
+       when the request is withdrawn (a write of 0 to the TAP's BIST control,
+       Test-Logic-Reset, ``trst_n``) and on ``core_rst_n``, and they load one
+       cycle before done rises, while the two halves take two AHB transfers.
+     - medium
+     - The result is valid only while STATUS[9] reads 1. The interface
+       specification lists every clearing event and the read sequence STATUS,
+       low half, high half, STATUS. Holding the result longer would need new
+       flops, which the ECO does not add.
+     - patched testbench at RTL and on both netlists: reads during and after a
+       run, after the request falls, after each reset, and a read whose halves
+       straddle the request falling
+   * - E3
+     - A configuration whose start and final databases are both release 1.0's
+       judges the unchanged layout, cannot run ``frozen``, and runs the
+       equivalence, RTL, bench and gate simulation on 1.0's netlist and RTL,
+       so the new registers are never tested and the new ID fails equivalence.
+     - medium
+     - The ECO writes its own database and GDS. ``wss_top_eco1`` names them,
+       the patched copy's synthesis and its design description, and sets its
+       ``[frozen]`` start to release 1.0's final top database.
+     - signoff run of ``wss_top_eco1`` with ``frozen``, ``equiv``, ``rtl``,
+       ``bench`` and ``gatesim`` judged on the new files
+   * - E4
+     - The release signs off without recording, and ``runs/signoff.csv`` has
+       no row for ``wss_top_eco1``, so its record check cannot run.
+     - low
+     - One recorded run of ``wss_top_eco1`` is committed before the release
+       run. The ECO's own goals stay in its configuration beside the locked
+       limits.
+     - the release run's record check on ``wss_top_eco1``

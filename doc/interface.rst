@@ -157,26 +157,26 @@ Each reset input is active low and is synchronized inside its own domain, so
 it may be asserted and released at any time. The table gives what a reset of
 one domain alone does and its minimum length, counted while all clocks run.
 
-=============  ================  =====================================================================
-reset          minimum length    effect
-=============  ================  =====================================================================
-``core_rst_n``  16 core_clk      every queue, flow-order table, window, batch buffer, tracking FIFO,
-               cycles            crossbar and the register file are cleared, and all queued and
-                                 in-flight work is dropped. Registers return to their reset values.
-                                 After release, an initialization sweep writes zero to both
-                                 flow-order tables. ``cls_desc_ready``, ``pp_cpl_ready`` and
-                                 ``pp_desc_valid`` and ``egr_valid`` stay low until the sweep ends,
-                                 at most 160 core_clk cycles after ``core_rst_n`` rises.
-                                 An AHB transfer during a core reset or sweep gets an ERROR response.
-``hresetn``    8 hclk cycles     the AHB slave returns to idle. A register access that was waiting
-                                 is abandoned and is not carried out later, and a read in
-                                 progress never returns stale data after the reset. Register
-                                 contents are kept (they are in the core domain).
-``trst_n``     20 ns, no tck     the TAP goes to Test-Logic-Reset and the instruction to IDCODE,
-               edge needed       asynchronously, and the BIST request is withdrawn. A BIST run in
-                                 progress stops, and the core side waits for the request to be seen
-                                 low before it accepts the next one.
-=============  ================  =====================================================================
+==============  ================  =====================================================================
+reset           minimum length    effect
+==============  ================  =====================================================================
+``core_rst_n``  16 core_clk       every queue, flow-order table, window, batch buffer, tracking FIFO,
+                cycles            crossbar and the register file are cleared, and all queued and
+                                  in-flight work is dropped. Registers return to their reset values.
+                                  After release, an initialization sweep writes zero to both
+                                  flow-order tables. ``cls_desc_ready``, ``pp_cpl_ready`` and
+                                  ``pp_desc_valid`` and ``egr_valid`` stay low until the sweep ends,
+                                  at most 160 core_clk cycles after ``core_rst_n`` rises.
+                                  An AHB transfer during a core reset or sweep gets an ERROR response.
+``hresetn``     8 hclk cycles     the AHB slave returns to idle. A register access that was waiting
+                                  is abandoned and is not carried out later, and a read in
+                                  progress never returns stale data after the reset. Register
+                                  contents are kept (they are in the core domain).
+``trst_n``      20 ns, no tck     the TAP goes to Test-Logic-Reset and the instruction to IDCODE,
+                edge needed       asynchronously, and the BIST request is withdrawn. A BIST run in
+                                  progress stops, and the core side waits for the request to be seen
+                                  low before it accepts the next one.
+==============  ================  =====================================================================
 
 The 16-cycle minimum of ``core_rst_n`` covers its two-stage synchronizer, the
 two registers that carry it to each partition, and the three-stage
@@ -208,23 +208,41 @@ address outside the map reads zero and ignores writes, with an OKAY response.
 Register map
 ~~~~~~~~~~~~
 
-=======  ===============  ======  =========  =====================================================
-offset   name             access  reset      fields
-=======  ===============  ======  =========  =====================================================
-0x000    ID               RO      0x57535301 fixed identification
-0x004    CONTROL          RW      0x00000001 [0] steal enable
-0x008    STEAL_LOW        RW      0x00000004 [9:0] queued descriptors below which a cluster steals
-0x00C    STEAL_HIGH       RW      0x00000010 [9:0] queued descriptors from which a cluster is a victim
-0x010    STATUS           RO      0          [7:0] cluster c has finished its sweep;
-                                             [8] BIST running; [9] BIST done; [10] BIST failed
-0x014    COUNTER_SELECT   RW      0          [2:0] counter, [6:4] cluster
-0x018    COUNTER_VALUE    RO      0          the selected counter, read at the access
-0x01C    BIST_FAIL        RO      0          [7:0] cluster c has a failing SRAM in the last run
-=======  ===============  ======  =========  =====================================================
+=======  ===================  ======  ==========  =======  ===================================================
+offset   name                 access  reset       release  fields
+=======  ===================  ======  ==========  =======  ===================================================
+0x000    ID                   RO      0x57535302  1.1      fixed identification (0x57535301 in release 1.0)
+0x004    CONTROL              RW      0x00000001  1.0      [0] steal enable
+0x008    STEAL_LOW            RW      0x00000004  1.0      [9:0] queued descriptors below which a cluster
+                                                           steals
+0x00C    STEAL_HIGH           RW      0x00000010  1.0      [9:0] queued descriptors from which a cluster is
+                                                           a victim
+0x010    STATUS               RO      0           1.0      [7:0] cluster c has finished its sweep;
+                                                           [8] BIST running; [9] BIST done; [10] BIST failed
+0x014    COUNTER_SELECT       RW      0           1.0      [2:0] counter, [6:4] cluster
+0x018    COUNTER_VALUE        RO      0           1.0      the selected counter, read at the access
+0x01C    BIST_FAIL            RO      0           1.0      [7:0] cluster c has a failing SRAM in the last run
+0x020    BIST_SRAM_FAIL_LOW   RO      0           1.1      [31:0] SRAM n failed in the finished run
+0x024    BIST_SRAM_FAIL_HIGH  RO      0           1.1      [15:0] SRAM n + 32 failed in the finished run;
+                                                           [31:16] read 0
+=======  ===================  ======  ==========  =======  ===================================================
 
-A write to a read-only register is ignored with an OKAY response. The
-register file lives in the core domain, so it is reset by ``core_rst_n`` and
-not by ``hresetn``.
+The release column gives the first release with the register as described.
+Release 1.0 has neither BIST_SRAM_FAIL register, and its offsets 0x020 and
+0x024 answer as addresses outside the map. From 0x028 upwards both releases
+answer alike. A write to a read-only register is ignored with an OKAY
+response. The register file lives in the core domain, so it is reset by
+``core_rst_n`` and not by ``hresetn``.
+
+In release 1.1 the two BIST_SRAM_FAIL registers give the fail flag of each of
+the 48 SRAMs. SRAM n is SRAM k = n mod 6 of cluster c = n div 6, the order of
+BIST_STATUS[49:2] in the TAP. The flags are loaded when a run ends, one
+``core_clk`` cycle before done rises. They are cleared whenever the BIST
+request is withdrawn (BIST_CTRL written 0, Test-Logic-Reset or ``trst_n``) and
+by ``core_rst_n``, but not by ``hresetn``. Like BIST_FAIL, they are valid only
+while STATUS[9] reads 1. Because the halves are read by separate transfers,
+software reads STATUS, BIST_SRAM_FAIL_LOW, BIST_SRAM_FAIL_HIGH and STATUS
+again, and discards both halves unless both STATUS reads show done.
 
 Status counters (32 bits, wrapping, reset to zero by ``core_rst_n``):
 

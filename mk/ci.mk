@@ -1,27 +1,73 @@
 # steps of continuous integration; each one passes or fails on its own
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-lock-cluster ci-lock-top ci-model-tests ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt
+CI_STEPS := ci-lock-cluster ci-lock-top ci-lock-top-eco1 ci-model-tests ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt
 
-.PHONY: ci $(CI_STEPS)
+# Threads of each step, which add up to 15 at any time. The lock steps and the partition's
+# placement start together, and the placement's share passes to the steps that read it.
+CI_THREADS ?= ci-placement:5 ci-lock-cluster:2 ci-lock-top:4 ci-lock-top-eco1:4 \
+  ci-early-top:2 ci-early-cluster:2 ci-place:1 ci-floorplan:1 ci-vt:1 ci-model-tests:1
+ci_threads = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(CI_THREADS))),1)
+
+# steps that read the placed partition
+CI_PLACED := ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt
+
+CI_RUNS := $(addprefix run-,$(CI_STEPS))
+
+.PHONY: ci ci-placement $(CI_RUNS) $(CI_STEPS)
 ci:
 	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/*.result
+	@$(MAKE) --no-print-directory -j -O $(CI_RUNS) || echo "not every step ran"
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    pass=$$((pass+1)); echo "PASS $$step"; \
-	  else \
-	    fail=$$((fail+1)); echo "FAIL $$step"; tail -n 40 $(CI_OUT)/$$step.log; \
-	  fi; \
+	  if [ "$$(cat $(CI_OUT)/$$step.result 2>/dev/null)" = PASS ]; then pass=$$((pass+1)); else fail=$$((fail+1)); fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# kit and placed partition, built once before the steps that read them
+ci-placement:
+	@mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j 1 THREADS=$(call ci_threads,ci-placement) kit $(CLUSTER_BUILD)/place.odb \
+	    > $(CI_OUT)/ci-placement.log 2>&1; then \
+	  echo PASS > $(CI_OUT)/ci-placement.result; echo "placed partition built in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo FAIL > $(CI_OUT)/ci-placement.result; echo "placed partition failed"; tail -n 40 $(CI_OUT)/ci-placement.log; \
+	fi
+
+$(addprefix run-,$(CI_PLACED)): ci-placement
+
+# The single-thread steps take turns on one thread of the placement's share.
+run-ci-floorplan: | run-ci-place
+run-ci-vt: | run-ci-floorplan
+run-ci-model-tests: | run-ci-vt
+
+# Steps that read the placed partition take it as it stands (make -o). Every make that visits
+# the stage chain rewrites its hash stamps, and concurrent makes would race on them.
+CI_PLACED_READY := grep -qx PASS $(CI_OUT)/ci-placement.result 2>/dev/null \
+  || { echo "the placed partition was not built, log in $(CI_OUT)/ci-placement.log"; false; }
+CI_PLACED_FLAGS = -o $(CLUSTER_BUILD)/place.odb -o $(KIT)/kit.stamp
+
+$(CI_RUNS): run-%:
+	@start=$$(date +%s); \
+	if { $(if $(filter $*,$(CI_PLACED)),{ $(CI_PLACED_READY); } &&) \
+	    $(MAKE) --no-print-directory -j 1 THREADS=$(call ci_threads,$*) $(if $(filter $*,$(CI_PLACED)),$(CI_PLACED_FLAGS)) $*; } \
+	    > $(CI_OUT)/$*.log 2>&1; then \
+	  echo PASS > $(CI_OUT)/$*.result; echo "PASS $* ($$(( $$(date +%s) - start )) s)"; \
+	else \
+	  echo FAIL > $(CI_OUT)/$*.result; echo "FAIL $* ($$(( $$(date +%s) - start )) s)"; tail -n 40 $(CI_OUT)/$*.log; \
+	fi
 
 ci-lock-cluster:
 	signoff run signoff/wss_cluster.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/signoff_cluster
 
 ci-lock-top:
 	signoff run signoff/wss_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/signoff_top
+
+ci-lock-top-eco1:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/wss_top_eco1.toml --only lock,design,bench,mutants,coverage -D build=$(BUILD) -j $(THREADS) --out $(CI_OUT)/signoff_top_eco1
 
 ci-model-tests:
 	python3 -m pytest -q tests

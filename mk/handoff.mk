@@ -9,33 +9,37 @@ HANDOFF_MANIFEST ?= doc/handoff_manifest.txt
 HANDOFF_SIGNOFF_CLUSTER ?= $(BUILD)/signoff/wss_cluster
 HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/wss_top
 HANDOFF_SIGNOFF := --signoff wss_cluster=$(HANDOFF_SIGNOFF_CLUSTER) --signoff wss_top=$(HANDOFF_SIGNOFF_TOP)
+# the top's layout comes from this build folder: wss_top, or eco1 for release 1.1's ECO'd top,
+# whose scan chains are release 1.0's
+HANDOFF_TOP_FOLDER ?= wss_top
+HANDOFF_FOLDERS := --folder wss_top=$(HANDOFF_TOP_FOLDER)
 
 .PHONY: handoff handoff-record handoff-scan handoff-fault
 
 handoff-record:
 	@test -n "$(HANDOFF_RECORD)" || { echo "handoff: give the run record of the build, e.g. HANDOFF_RECORD=025"; exit 1; }
 
-# $(call handoff_chains,LEVEL,MORE): the chains of a level's final database, checked against the
-# flow's scan report of that level
+# $(call handoff_chains,LEVEL,MORE,FOLDER): the chains of a level's final database in FOLDER,
+# checked against the flow's scan report of that level
 define handoff_chains
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "== handoff scan chains $(1)"
-	@test -s $(BUILD)/$(1)/final.odb || { echo "handoff: missing: $(BUILD)/$(1)/final.odb"; exit 1; }
-	@HANDOFF_DB=$(BUILD)/$(1)/final.odb HANDOFF_RAW=$(HANDOFF_WORK)/$(1).scan.tsv \
+	@test -s $(BUILD)/$(3)/final.odb || { echo "handoff: missing: $(BUILD)/$(3)/final.odb"; exit 1; }
+	@HANDOFF_DB=$(BUILD)/$(3)/final.odb HANDOFF_RAW=$(HANDOFF_WORK)/$(1).scan.tsv \
 	  $(OPENROAD) scripts/handoff_scan.tcl > $(HANDOFF_WORK)/$(1).scan.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1).scan.log; echo "handoff: chains of $(1) not read, log in $(HANDOFF_WORK)/$(1).scan.log"; exit 1; }
 	python3 scripts/handoff.py scan --raw $(HANDOFF_WORK)/$(1).scan.tsv --report $(BUILD)/$(1)/reports/scan_chains.txt \
-	  --odb $(BUILD)/$(1)/final.odb --out $(HANDOFF_WORK)/$(1).scan_chains.txt $(2)
+	  --odb $(BUILD)/$(3)/final.odb --out $(HANDOFF_WORK)/$(1).scan_chains.txt $(2)
 endef
 
 handoff-scan: handoff-record
-	$(call handoff_chains,wss_cluster,)
-	$(call handoff_chains,wss_top,--partition wss_cluster=$(HANDOFF_WORK)/wss_cluster.scan_chains.txt)
+	$(call handoff_chains,wss_cluster,,wss_cluster)
+	$(call handoff_chains,wss_top,--partition wss_cluster=$(HANDOFF_WORK)/wss_cluster.scan_chains.txt,$(HANDOFF_TOP_FOLDER))
 
 handoff: handoff-scan
-	python3 scripts/handoff.py collect --build $(BUILD) $(HANDOFF_SIGNOFF) --work $(HANDOFF_WORK) \
+	python3 scripts/handoff.py collect --build $(BUILD) $(HANDOFF_SIGNOFF) $(HANDOFF_FOLDERS) --work $(HANDOFF_WORK) \
 	  --commit $(HANDOFF_COMMIT) --out $(HANDOFF_OUT)
-	python3 scripts/handoff.py manifest $(HANDOFF_OUT) $(HANDOFF_SIGNOFF) --commit $(HANDOFF_COMMIT) \
+	python3 scripts/handoff.py manifest $(HANDOFF_OUT) $(HANDOFF_SIGNOFF) $(HANDOFF_FOLDERS) --commit $(HANDOFF_COMMIT) \
 	  --record $(HANDOFF_RECORD) --copy $(HANDOFF_MANIFEST)
 
 # Copies of the package, which share its files by hard links: one without the top's slow Liberty
@@ -59,7 +63,7 @@ handoff-fault: handoff
 	@for case in $(HANDOFF_FAULT_CASES); do \
 	  if [ $$case = verdict ]; then top=$(HANDOFF_FAULT)/signoff_top; else top=$(HANDOFF_SIGNOFF_TOP); fi; \
 	  if python3 scripts/handoff.py manifest $(HANDOFF_FAULT)/$$case --signoff wss_cluster=$(HANDOFF_SIGNOFF_CLUSTER) \
-	      --signoff wss_top=$$top --commit $(HANDOFF_COMMIT) --record $(HANDOFF_RECORD) > $(HANDOFF_FAULT)/$$case.txt; then \
+	      --signoff wss_top=$$top $(HANDOFF_FOLDERS) --commit $(HANDOFF_COMMIT) --record $(HANDOFF_RECORD) > $(HANDOFF_FAULT)/$$case.txt; then \
 	    cat $(HANDOFF_FAULT)/$$case.txt; echo "handoff.py passed the $$case case"; exit 1; fi; \
 	  test ! -e $(HANDOFF_FAULT)/$$case/manifest.txt || { echo "handoff.py left a manifest in the $$case case"; exit 1; }; done
 	@for expected in "missing:missing from the package: wss_top/wss_top_SS.lib$$" \

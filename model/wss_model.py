@@ -350,6 +350,124 @@ class Scheduler:
             for c in self.clusters)
 
 
+# AHB registers, with the ID and the BIST_SRAM_FAIL registers of release 1.1 behind the release
+# switch
+
+SRAMS = 6
+SRAM_COUNT = CLUSTERS * SRAMS
+ID_VALUES = {"1.0": 0x57535301, "1.1": 0x57535302}
+ID = 0x000
+CONTROL = 0x004
+STEAL_LOW = 0x008
+STEAL_HIGH = 0x00C
+STATUS = 0x010
+COUNTER_SELECT = 0x014
+COUNTER_VALUE = 0x018
+BIST_FAIL = 0x01C
+BIST_SRAM_FAIL_LOW = 0x020
+BIST_SRAM_FAIL_HIGH = 0x024
+STATUS_DONE = 1 << 9
+
+
+def sram_number(cluster, sram):
+    return SRAMS * cluster + sram
+
+
+class BusError(Exception):
+    pass
+
+
+class Registers:
+    def __init__(self, scheduler=None, release="1.0"):
+        if release not in ID_VALUES:
+            raise ValueError(f"no release {release}")
+        self.release = release
+        self.scheduler = scheduler or Scheduler()
+        self.core_reset()
+
+    def core_reset(self):
+        self.scheduler.steal_enable = True
+        self.scheduler.steal_low = 4
+        self.scheduler.steal_high = 16
+        self.counter_select = 0
+        for cluster in self.scheduler.clusters:
+            cluster.counters = [0] * 8
+        self.sweep_done = (1 << CLUSTERS) - 1
+        self.bist_withdraw()
+
+    # memory BIST as the core side sees it
+
+    def bist_start(self):
+        self.bist_withdraw()
+        self.bist_running = True
+
+    def bist_end(self, failed):
+        self.bist_running = False
+        self.bist_done = True
+        self.sram_fail = sum(1 << n for n in failed)
+
+    # request written 0, Test-Logic-Reset or trst_n
+    def bist_withdraw(self):
+        self.bist_running = False
+        self.bist_done = False
+        self.sram_fail = 0
+
+    def failed_clusters(self):
+        mask = (1 << SRAMS) - 1
+        return sum(1 << c for c in range(CLUSTERS) if (self.sram_fail >> (SRAMS * c)) & mask)
+
+    def read(self, address):
+        if address & 0x3:
+            raise BusError(f"unaligned address {address:03x}")
+        if address == ID:
+            return ID_VALUES[self.release]
+        if address == CONTROL:
+            return int(self.scheduler.steal_enable)
+        if address == STEAL_LOW:
+            return self.scheduler.steal_low
+        if address == STEAL_HIGH:
+            return self.scheduler.steal_high
+        if address == STATUS:
+            return (self.sweep_done | self.bist_running << 8 | self.bist_done << 9
+                    | (self.failed_clusters() != 0) << 10)
+        if address == COUNTER_SELECT:
+            return self.counter_select
+        if address == COUNTER_VALUE:
+            cluster = self.scheduler.clusters[(self.counter_select >> 4) & 0x7]
+            return cluster.counters[self.counter_select & 0x7] & 0xFFFFFFFF
+        if address == BIST_FAIL:
+            return self.failed_clusters()
+        if self.release == "1.1" and address == BIST_SRAM_FAIL_LOW:
+            return self.sram_fail & 0xFFFFFFFF
+        if self.release == "1.1" and address == BIST_SRAM_FAIL_HIGH:
+            return self.sram_fail >> 32
+        return 0
+
+    def write(self, address, value):
+        if address & 0x3:
+            raise BusError(f"unaligned address {address:03x}")
+        if address == CONTROL:
+            self.scheduler.steal_enable = bool(value & 0x1)
+        elif address == STEAL_LOW:
+            self.scheduler.steal_low = value & 0x3FF
+        elif address == STEAL_HIGH:
+            self.scheduler.steal_high = value & 0x3FF
+        elif address == COUNTER_SELECT:
+            self.counter_select = value & 0x77
+
+    # STATUS, both halves and STATUS again, None unless both STATUS reads show done
+    def read_sram_fail(self, between=None):
+        first = self.read(STATUS)
+        low = self.read(BIST_SRAM_FAIL_LOW)
+        if between:
+            between()
+        high = self.read(BIST_SRAM_FAIL_HIGH)
+        last = self.read(STATUS)
+        if not first & last & STATUS_DONE:
+            return None
+        return high << 32 | low
+
+
 @dataclass
 class Trace:
     events: list = field(default_factory=list)

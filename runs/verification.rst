@@ -377,3 +377,81 @@ The defect plant covers one address and one bit. A defect in one SRAM alone is p
 flow-order table only, because a queue SRAM would carry it into the payloads of any run whose
 traffic wraps the queues. Both netlists are those of run record 024's build, which the frozen
 RTL still matches, and signoff's own gate-level check has not yet run the changed runs.
+
+Release 1.1 bench
+-----------------
+
+Release 1.1 adds the per-SRAM BIST result registers as an ECO, so its bench is release 1.0's
+with ``eco/tb.patch`` applied to a copy (``make eco-src``); release 1.0's bench is kept as it
+is and both run in CI. The memory model takes one defect a run, so the runs plant their
+defects in the SRAMs that the register checks name, and each run checks one clearing event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - planted defect
+     - checked
+   * - ``registers``
+     - SRAM 5
+     - bit 5 alone while done reads 1; both halves 0 after the request is written 0
+   * - ``bist``
+     - every SRAM
+     - all 48 bits; a read sequence whose halves straddle the request falling is refused by the
+       second STATUS read
+   * - ``reset_core``
+     - SRAM 31
+     - bit 31 alone; both halves 0 after ``core_rst_n`` and at the first access after it
+   * - ``reset_fabric``
+     - SRAM 32
+     - bit 0 of the high half alone, kept through ``hresetn``; 0 after the request is written 0
+   * - ``reset_tap``
+     - SRAM 47 (34 in release 1.0's bench)
+     - bit 15 of the high half alone; 0 after ``trst_n``
+   * - ``directed``
+     - SRAM 0
+     - bit 0 alone; 0 after Test-Logic-Reset
+   * - ``backpressure``
+     - none
+     - both halves 0 with done set; 0 after the request is written 0
+
+The runs that start a BIST run also read both halves as 0 during it. ``registers`` reads the ID
+as 0x57535302, writes to 0x020 and 0x024 and reads them back unchanged with OKAY, and reads from
+0x028 upwards as in release 1.0.
+
+``signoff run signoff/wss_top_eco1.toml --only design,bench,mutants,coverage`` on the tree of the
+commit that adds this section: bench 12 of 12 runs (26.2 s of RTL simulation, from 18.9 s),
+coverage 100% of 1,165 lines and 560 branches, mutants 27 of 30 and 20 of 20 in control logic.
+The three survivors lie in release 1.0's logic (a status counter bit stuck at 0 in
+``wss_status``, reset constants in ``wss_queues`` and ``wss_retire``); the draw put no mutant on
+the new read multiplexer items. ``--only gatesim`` passed all twelve runs from every start on the
+patched copy's synthesis. The new logic was also checked by planting faults in a scratch copy of
+the patched RTL, none committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the patched RTL
+     - result
+   * - halves swapped
+     - six runs fail
+   * - bit 5 stuck at 0
+     - ``bist`` and ``registers`` fail
+   * - raw cluster flags in place of the SRAM flags
+     - the check during a run fails in six runs
+   * - the low half also at 0x028
+     - four runs fail
+   * - high half [31:16] not zero
+     - ``bist`` and ``reset_core`` fail
+   * - release 1.0's ID
+     - four runs fail
+   * - flags kept until a core reset
+     - the withdrawal, Test-Logic-Reset and ``trst_n`` checks fail
+   * - flags kept through a core reset
+     - the ``core_rst_n`` check fails
+   * - STATUS done held 100 cycles
+     - the straddle check fails
+
+Two weaknesses stay. Defects in queue SRAMs (0, 31 and 32) are planted only in runs whose
+traffic never reaches the queue's last address; a change of traffic makes such a run fail
+loudly rather than pass. ``reset_tap`` now takes 33.2 us of its 40 us watchdog.

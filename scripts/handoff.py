@@ -35,18 +35,22 @@ class Entry:
         self.confirm = confirm
 
 
-def entries():
+def entries(folders=None):
     """Every file of the package: where it comes from, what writes it, and whether the level's
-    signoff report must list it among the inputs that it judged."""
+    signoff report must list it among the inputs that it judged. A level's layout files come from
+    its build folder, or from the folder that folders names for it (an ECO's)."""
     result = []
     for level in LEVELS:
         prefix = "" if level == "wss_cluster" else "top-"
-        result.append(Entry(f"{level}/{level}.gds", "build", f"{level}/final.gds", f"make {prefix}gds", True))
-        result.append(Entry(f"{level}/{level}.lef", "build", f"{level}/views/{level}.lef", f"make {prefix}views"))
+        folder = (folders or {}).get(level, level)
+        if folder != level:
+            prefix = f"{folder.rstrip('0123456789')}-"
+        result.append(Entry(f"{level}/{level}.gds", "build", f"{folder}/final.gds", f"make {prefix}gds", True))
+        result.append(Entry(f"{level}/{level}.lef", "build", f"{folder}/views/{level}.lef", f"make {prefix}views"))
         for corner in CORNERS:
-            result.append(Entry(f"{level}/{level}_{corner}.lib", "build", f"{level}/views/{level}_{corner}.lib",
+            result.append(Entry(f"{level}/{level}_{corner}.lib", "build", f"{folder}/views/{level}_{corner}.lib",
                                 f"make {prefix}views"))
-        result.append(Entry(f"{level}/{level}.v", "build", f"{level}/final.v", f"make {prefix}final"))
+        result.append(Entry(f"{level}/{level}.v", "build", f"{folder}/final.v", f"make {prefix}final"))
         for corner in CORNERS:
             result.append(Entry(f"{level}/{level}_{corner}.spef", "signoff", f"parasitics/{corner}.spef",
                                 "signoff run"))
@@ -273,14 +277,25 @@ def scan(args):
 
 # package
 
+def level_folders(pairs):
+    folders = {}
+    for pair in pairs:
+        level, _, folder = pair.partition("=")
+        if level not in LEVELS or not folder:
+            raise Refused(f"--folder {pair}: give LEVEL=FOLDER for one of {', '.join(LEVELS)}")
+        folders[level] = folder
+    return folders
+
+
 def collect(args):
     commit = full_commit(args.commit)
+    folders = level_folders(args.folder)
     signoff = signoff_folders(args.signoff)
     build = Path(args.build)
     work = Path(args.work)
     sources = {}
     problems = []
-    for entry in entries():
+    for entry in entries(folders):
         if entry.origin == "commit":
             run = subprocess.run(["git", "show", f"{commit}:{entry.source}"], capture_output=True)
             if run.returncode or not run.stdout:
@@ -298,7 +313,7 @@ def collect(args):
         raise Refused("\n".join(problems))
 
     out = Path(args.out)
-    for entry in entries():
+    for entry in entries(folders):
         target = out / entry.path
         target.parent.mkdir(parents=True, exist_ok=True)
         if target.exists():
@@ -353,10 +368,11 @@ def manifest(args):
     if not re.fullmatch(r"\d+", args.record):
         raise Refused(f"run record '{args.record}' is not a number")
 
+    folders = level_folders(args.folder)
     problems = []
     rows = []
     digests = {}
-    for entry in entries():
+    for entry in entries(folders):
         path = package / entry.path
         if not path.is_file():
             problems.append(f"missing from the package: {entry.path}")
@@ -373,7 +389,7 @@ def manifest(args):
             reports[level] = signoff_inputs(folder)
         except Refused as error:
             problems.append(str(error))
-    for entry in entries():
+    for entry in entries(folders):
         if entry.path not in digests or len(reports) != len(LEVELS):
             continue
         try:
@@ -424,6 +440,7 @@ def main():
     command.add_argument("--build", required=True)
     command.add_argument("--signoff", action="append", default=[], help="LEVEL=signoff output folder")
     command.add_argument("--work", required=True, help="folder of the scan chain definitions")
+    command.add_argument("--folder", action="append", default=[], help="LEVEL=build folder of its layout, if not LEVEL")
     command.add_argument("--commit", required=True)
     command.add_argument("--out", required=True)
 
@@ -432,6 +449,7 @@ def main():
     command.add_argument("--signoff", action="append", default=[], help="LEVEL=signoff output folder")
     command.add_argument("--commit", required=True)
     command.add_argument("--record", required=True)
+    command.add_argument("--folder", action="append", default=[], help="LEVEL=build folder of its layout, if not LEVEL")
     command.add_argument("--copy", help="a second copy of the manifest")
 
     args = parser.parse_args()

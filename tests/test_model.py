@@ -215,3 +215,108 @@ def test_empty_reply_with_a_head_for_the_thief_is_refused(monkeypatch):
     monkeypatch.setattr(model.Cluster, "issue", refuse_batches)
     with pytest.raises(AssertionError, match="empty reply to a grant"):
         owned_head_run(model.Scheduler(steal_enable=False))
+
+
+# registers of releases 1.0 and 1.1
+
+def finished_run(release, failed):
+    registers = model.Registers(release=release)
+    registers.bist_start()
+    registers.bist_end(failed)
+    return registers
+
+
+def check_sram_fail(registers, failed):
+    expected = sum(1 << n for n in failed)
+    assert registers.read(model.BIST_SRAM_FAIL_LOW) == expected & 0xFFFFFFFF, "low half"
+    assert registers.read(model.BIST_SRAM_FAIL_HIGH) == expected >> 32, "high half"
+    assert registers.read_sram_fail() == expected, "read sequence"
+
+
+def test_release_1_0_is_the_default():
+    registers = finished_run("1.0", [0, 47])
+    assert registers.release == "1.0"
+    assert registers.read(model.ID) == 0x57535301
+    assert registers.read(model.BIST_FAIL) == 0x81
+    assert registers.read(model.BIST_SRAM_FAIL_LOW) == 0
+    assert registers.read(model.BIST_SRAM_FAIL_HIGH) == 0
+
+
+def test_release_1_1_id():
+    assert model.Registers(release="1.1").read(model.ID) == 0x57535302
+    with pytest.raises(ValueError):
+        model.Registers(release="1.2")
+
+
+@pytest.mark.parametrize("sram", [0, 5, 31, 32, 47])
+def test_one_failing_sram_sets_its_bit_alone(sram):
+    registers = finished_run("1.1", [sram])
+    check_sram_fail(registers, [sram])
+    assert registers.read(model.BIST_FAIL) == 1 << (sram // model.SRAMS)
+    assert registers.read(model.STATUS) == 0x6FF
+
+
+def test_sram_numbering_follows_bist_status():
+    assert model.sram_number(5, 1) == 31
+    assert model.sram_number(5, 2) == 32
+    assert model.sram_number(7, 5) == 47
+
+
+def test_every_sram_failing_and_none():
+    registers = finished_run("1.1", range(model.SRAM_COUNT))
+    assert registers.read(model.BIST_SRAM_FAIL_LOW) == 0xFFFFFFFF
+    assert registers.read(model.BIST_SRAM_FAIL_HIGH) == 0x0000FFFF
+    check_sram_fail(finished_run("1.1", []), [])
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+def test_writes_to_read_only_and_unmapped_addresses_are_ignored(release):
+    registers = finished_run(release, [5, 40])
+    before = {address: registers.read(address) for address in range(0, 0x1000, 4)}
+    for address in (model.ID, model.STATUS, model.BIST_FAIL, model.BIST_SRAM_FAIL_LOW,
+                    model.BIST_SRAM_FAIL_HIGH, 0x028, 0x02C, 0xFFC):
+        registers.write(address, 0xFFFFFFFF)
+    assert {address: registers.read(address) for address in range(0, 0x1000, 4)} == before
+    assert all(before[address] == 0 for address in range(0x028, 0x1000, 4))
+    with pytest.raises(model.BusError):
+        registers.read(model.BIST_SRAM_FAIL_LOW + 2)
+
+
+def test_flags_clear_on_withdrawal_and_core_reset():
+    registers = finished_run("1.1", [31])
+    registers.bist_withdraw()
+    assert registers.read(model.BIST_SRAM_FAIL_LOW) == 0
+    assert registers.read(model.BIST_SRAM_FAIL_HIGH) == 0
+    assert registers.read_sram_fail() is None
+    registers = finished_run("1.1", [31])
+    registers.core_reset()
+    assert registers.read(model.BIST_SRAM_FAIL_LOW) == 0
+    assert registers.read(model.STATUS) == 0xFF
+
+
+def test_flags_read_zero_during_a_run():
+    registers = model.Registers(release="1.1")
+    registers.bist_start()
+    assert registers.read(model.BIST_SRAM_FAIL_LOW) == 0
+    assert registers.read(model.BIST_SRAM_FAIL_HIGH) == 0
+    assert registers.read_sram_fail() is None
+
+
+def test_withdrawal_between_the_halves_is_detected():
+    registers = finished_run("1.1", range(model.SRAM_COUNT))
+    assert registers.read_sram_fail(between=registers.bist_withdraw) is None
+
+
+def test_check_catches_swapped_halves(monkeypatch):
+    plain_read = model.Registers.read
+
+    def swapped(self, address):
+        if address == model.BIST_SRAM_FAIL_LOW:
+            return plain_read(self, model.BIST_SRAM_FAIL_HIGH)
+        if address == model.BIST_SRAM_FAIL_HIGH:
+            return plain_read(self, model.BIST_SRAM_FAIL_LOW)
+        return plain_read(self, address)
+
+    monkeypatch.setattr(model.Registers, "read", swapped)
+    with pytest.raises(AssertionError, match="low half"):
+        check_sram_fail(finished_run("1.1", [32]), [32])

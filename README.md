@@ -11,6 +11,28 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 ![routed top with its eight partitions, release build (run record 028)](doc/wss_top_route.png)
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds two read-only registers, `BIST_SRAM_FAIL_LOW` (0x020) and `BIST_SRAM_FAIL_HIGH`
+(0x024), which give the fail flag of each of the 48 SRAMs after a memory BIST run, and the ID
+0x57535302 (interface specification, section Register map). It is made as an ECO on release
+1.0's routed top: the RTL and testbench changes are patches in `eco/` that `make eco-src` applies
+to a copy, the copy is simulated (`make eco-sim`) and synthesized as the equivalence reference
+(`make eco-synth`), and `make eco` adds about 80 cells beside the register file of release 1.0's
+`wss_top/final.odb` by a script (`eco/place.tcl`), routes, runs release 1.0's final swaps again
+and writes its own database, GDS and views under `build/eco1`. Nothing that release 1.0 builds
+from changes, and the partition is untouched. `signoff/wss_top_eco1.toml` signs the ECO'd top
+off against the same locked limits, with a `[frozen]` table against release 1.0's top.
+
+Done so far: the patches, the patched bench (12 of 12 runs, mutants 27 of 30 and 20 of 20,
+coverage 100%, every planted fault of the new logic found; Bench coverage and mutants, section
+Release 1.1 bench), the reference model, the ECO stage scripts and make rules, `make signoff`
+and `make release` with the ECO, and CI with the patched bench beside release 1.0's.
+
+Open: the ECO has not yet been run on a routed release 1.0 top, so `wss_top_eco1` has no
+signoff run, no recorded figures in `runs/signoff.csv` and no release run; release 1.0 below
+stays the signed-off release.
+
 ## Release 1.0
 
 Release 1.0 is commit 3507388, tagged `v1.0`. It was built and signed off by run record 028
@@ -64,6 +86,8 @@ Known weaknesses, written down and left as they are:
   +3.2 ps with no swap). A hold margin for that rule is not yet set.
 * Surviving mutants: in the partition one of the 30 drawn from all logic and one of the 20 drawn
   from control; at the top four of 30 and none of 20 (record "Bench coverage and mutants").
+* The block has no spare cells, so a functional change made after the base layers are fixed
+  needs every mask again. Release 1.1's ECO is placed in free sites and changes base layers.
 * When the partition's hold ECO fires, it routes the whole block again (58 minutes in run 027),
   since a route that keeps the untouched wires did not converge; in the release run it found no
   flop to repair.
@@ -159,14 +183,16 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs its packages and runs `make ci` |
-| `make ci` | signoff's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through global placement with its gate checks, `signoff run --early` at both levels, the floorplan checks and the SLVT check |
+| `make ci` | signoff's lock, design, bench, mutant and coverage checks at both levels and of release 1.1's patched copy, the model tests, the partition through global placement with its gate checks, `signoff run --early` at both levels, the floorplan checks and the SLVT check, side by side in two phases (`CI_THREADS` gives each step's threads) |
 | `make sim` | every testbench run with Verilator |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
 | `make gds views image` | the partition's flow to GDS, one database per stage, its views for the top and its pictures |
 | `make top-gds top-views top-image` | the top's flow to GDS with the partition's views and GDS, and its own abstract and Liberty views for the level above |
 | `make scan-sim xcheck check-vt steal-latency` | scan shift through every chain, the four-state run after reset, the SLVT share and the steal loop latency (each has a `-fault` target that must be refused) |
 | `make flat-timing port-skew-levels ir-sum` | the checks across both levels on the two signoff outputs (`levels-faults` runs their fault cases) |
-| `make signoff` | both levels to GDS, `signoff run` at each level, every own check, and one verdict |
+| `make eco-src eco-sim eco-synth` | release 1.1's patched copy of the RTL and bench, its testbench runs and its synthesis |
+| `make eco` | release 1.1's ECO on release 1.0's routed top: new cells, route, final swaps, GDS and views in `build/eco1` |
+| `make signoff` | both levels to GDS, the ECO, `signoff run` at each level and on the ECO'd top, every own check on both tops, and one verdict |
 | `make sram-paths` | the worst paths through the partition's SRAM pins, setup at SS and hold at FF, from its signoff run |
 | `make unit-breakdown` | cells, flops, area and storage bits of each unit at both levels (Nene-WSS design plan, section Size by unit) |
 | `make handoff HANDOFF_RECORD=N` | the hand-off package of both levels from a signed-off build, with its SHA-256 manifest (`handoff-fault` shows it refusing a missing, empty or changed file) |
