@@ -49,7 +49,7 @@ proc add_cell {name master pins} {
   return $cell
 }
 proc add_net {name} {
-  return [odb::dbNet_create $::block eco_$name]
+  return [odb::dbNet_create $::block eco_net_$name]
 }
 
 # decode of word addresses 0x000 (ID), 0x008 and 0x009 from the inverted address bits
@@ -109,9 +109,10 @@ dict for {bit flop} $read_data {
 }
 puts "eco: [llength $added] cells added"
 
-# Placement beside the read data flops. Fill cells nearest their centre give way until the
-# freed sites hold three times the new cells' area; every other cell is locked while the
-# legalizer places the new ones.
+# Placement beside the read data flops. Fill cells nearest their centre are taken out until the
+# freed sites hold three times the new cells' area, and every other cell is locked while the
+# legalizer places the new ones. Fill that no new cell overlaps then goes back under its own
+# name and place, so fill gives way only where a new cell stands.
 set x_sum 0
 set y_sum 0
 dict for {bit flop} $read_data {
@@ -135,7 +136,7 @@ foreach inst [$block getInsts] {
   }
 }
 set freed 0
-set removed {}
+set taken {}
 foreach entry [lsort -real -index 0 $fill] {
   if {$freed >= 3 * $new_area} {
     break
@@ -143,13 +144,10 @@ foreach entry [lsort -real -index 0 $fill] {
   set inst [lindex $entry 1]
   set master [$inst getMaster]
   set freed [expr {$freed + double([$master getWidth]) * [$master getHeight]}]
-  lappend removed "[$inst getName] [$master getName]"
+  set box [$inst getBBox]
+  lappend taken [list [$inst getName] $master [$box xMin] [$box yMin] [$inst getOrient] [$inst getPlacementStatus]]
   odb::dbInst_destroy $inst
 }
-set channel [open [stage_path reports/eco_fill_removed.txt] w]
-puts $channel [join $removed \n]
-close $channel
-puts "eco: [llength $removed] fill cells removed, [format %.2f [expr {$freed / $dbu / $dbu}]] um2 for [format %.2f [expr {$new_area / $dbu / $dbu}]] um2 of new cells"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -166,6 +164,35 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+set removed {}
+set restored 0
+foreach record $taken {
+  lassign $record name master x y orient status
+  set x_end [expr {$x + [$master getWidth]}]
+  set y_end [expr {$y + [$master getHeight]}]
+  set covered 0
+  foreach cell $added {
+    set box [$cell getBBox]
+    if {[$box xMin] < $x_end && [$box xMax] > $x && [$box yMin] < $y_end && [$box yMax] > $y} {
+      set covered 1
+      break
+    }
+  }
+  if {$covered} {
+    lappend removed "$name [$master getName]"
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+set channel [open [stage_path reports/eco_fill_removed.txt] w]
+puts $channel [join $removed \n]
+close $channel
+puts "eco: [llength $removed] fill cells under new cells removed, $restored put back ([format %.2f [expr {$new_area / $dbu / $dbu}]] um2 of new cells)"
 check_placement -verbose
 set farthest 0
 foreach cell $added {

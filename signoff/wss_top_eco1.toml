@@ -15,6 +15,13 @@ gds = "$build/eco1/final.gds"
 [frozen]
 start = "$build/wss_top/final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 1.1 adds logic beside the register file of release 1.0's routed top and keeps its ports, the place of every cell, its clock tree, its pins and its outline"
+
+# The plan estimates 60 to 120 new cells. eco/place.tcl adds 77 (13 of address decode, 32 fail
+# terms, 32 gates into the read data flops); the route and the final swaps of flavour add none.
+[[goal]]
+figure = "cells_added"
+max = 120
 
 [[mode]]
 name = "func"
