@@ -372,6 +372,14 @@ classifier and the processors must be idle, and a core reset must follow before 
    the project's testbench waits four ``tck`` cycles before the next run. The next Capture-DR of
    BIST_CTRL shows whether a request was taken.
 
+From release 1.1 the same result can be read over AHB, without the TAP's data register. Firmware
+reads STATUS, BIST_SRAM_FAIL_LOW (0x020), BIST_SRAM_FAIL_HIGH (0x024) and STATUS again between
+steps 3 and 5, and keeps the two halves only if both STATUS reads show done (bit 9). Bit n of the
+pair is SRAM n mod 6 of cluster n / 6, as in BIST_STATUS. The halves read 0 once the request is
+withdrawn in step 5, and after ``trst_n``, Test-Logic-Reset or ``core_rst_n``, so the result must
+be read before step 5 (interface specification, section Register map). Release 1.0 has neither
+register and reads 0 there.
+
 =============  =====  =========  ======================================================================
 instruction    code   DR bits    data register
 =============  =====  =========  ======================================================================

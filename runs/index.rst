@@ -419,3 +419,23 @@ the global router's total, DRC the detailed router's count.
      -
      -
      - 3507388
+   * - 029_release_1_1_eco_trial
+     - wss_cluster
+     - final (release 1.0 rebuilt, flow timer)
+     - +8.8
+     - 0
+     - +6.2
+     -
+     - 0
+     - 6,001.4
+     - 5921842
+   * - 029_release_1_1_eco_trial
+     - wss_top (ECO on a placed top)
+     - ECO placement; equiv and frozen only
+     -
+     -
+     -
+     -
+     -
+     -
+     - f274787

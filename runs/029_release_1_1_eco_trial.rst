@@ -1,0 +1,107 @@
+Run 029: release 1.1 ECO, checked on a placed top
+=================================================
+
+Release 1.1 adds the per-SRAM BIST result registers as an ECO on release 1.0's routed top
+(interface specification, section Register map). This run built the patches, the patched
+bench and the ECO stage, and checked the ECO's logic and placement on a placed top. It did not
+reach release 1.0's routed top, so the ECO's route, its final swaps and the signoff run of
+``wss_top_eco1`` are still to be run.
+
+Release 1.0 rebuilt on this machine
+-----------------------------------
+
+``make top-gds THREADS=12 ROUTE_THREADS=12`` was started on commit 5921842 with an empty build
+folder, to give the ECO its start database. The partition came out exactly as in run 028:
+
+.. code-block:: text
+
+   route violations  15441, 2656, 1974, 86, 12, 10, 10, 0      (run 028: the same)
+   hold eco: 0 flop data pins under 6 ps of hold
+   stage final: cells 40950, cell_area_um2 6001.4, slvt_pct 6.3, wns_ps 8.8, hold_wns_ps 6.2
+
+It took much longer. Synthesis to views ran from 08:28 to 11:53 UTC (3 h 25 min, against
+77 minutes in run 028), 2 h 50 min of it in detailed routing (58 minutes in run 028). In its
+first two hours the machine was shared with the CI timing runs and a mutant run, at a load of 15
+to 19 on 15 cores. The top's detailed route could not end within the session, so the ECO was
+tried on a placed top instead.
+
+The ECO on a placed top
+-----------------------
+
+A top was synthesized and placed in a scratch folder on views of the partition written from its
+placed database (as CI's ``ci-cluster-views`` does), and fill was put into every gap so that the
+start looked like a final database. ``eco/place.tcl`` ran on it:
+
+.. code-block:: text
+
+   eco: 77 cells added
+   eco: 66 fill cells under new cells removed, 114 put back (8.08 um2 of new cells)
+   eco: new cells placed within 3.12 um of the read data flops' centre
+   eco: wires of 167 nets removed
+
+The first attempt named each new net as its cell, and yosys stopped reading the netlist that
+signoff wrote (``Cannot add cell `\eco_address_0' because a signal with the same name was
+already created``). Nets now take the prefix ``eco_net_``. The script as committed in f274787 (its logic as on
+the second attempt, its fill handling as on the third) was then checked: a copy of
+``signoff/wss_top_eco1.toml`` pointed at the scratch databases gave, with ``--only equiv`` and
+``--only frozen``::
+
+    PASS  equiv        6 of 6 items passed, 58 s
+    PASS  frozen       6 of 6 items passed, 105 s
+    cells_added 77, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 0
+
+So the hand-written logic (address decode, 32 fail terms and 32 gates into the read data flops,
+with the ID's two changed bits) is equivalent to the synthesis of the patched RTL, register by
+register, and signoff's frozen figures do not count fill: 66 fill cells taken out and 45 put into
+the gaps left read as no cell removed. The goal of ``wss_top_eco1`` bounds ``cells_added`` at
+120, the plan's upper estimate.
+
+The patched synthesis of the whole top has 236 cells more than release 1.0's (24,664 to 24,900
+on the stand-in views), because ABC maps the read multiplexer anew and moves some mapping
+elsewhere. The ECO does not copy that netlist. It adds the 77 cells of the change to release
+1.0's layout, and the equivalence check is what ties the two.
+
+What the ECO's route will meet
+------------------------------
+
+Run record 027 found that a detailed route with the untouched wires kept left 729 violations
+on M1 and M2 after three passes in the partition. ``eco/route.tcl`` tries that route for six
+passes on the ECO's 167 nets, keeps it only with no violation, and otherwise routes every
+signal net again within its guides. The time of that route at this machine's speed was not
+measured on the top.
+
+CI
+--
+
+``mk/ci.mk`` now runs its steps side by side in two phases (the kit and the partition's
+placement beside the lock, bench, mutant and coverage steps of both levels and of the patched
+copy, then the steps that read the placement). Clean clones with an empty HOME and build folder,
+at 8 threads in all while the 12-thread route shared the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - result
+   * - ``bash .ci/run``, first
+     - 20 min 1 s
+     - 8 of 9 (the patched copy's step had no committed files yet)
+   * - ``bash .ci/run``, final ``mk/ci.mk``
+     - 20 min 0 s
+     - 8 of 9 (as above)
+   * - ``make ci`` with the default threads, without the two top lock steps
+     - 18 min 26 s
+     - 7 of 7
+
+The patched copy's step passed on its own in 827 s at 4 threads. The eight steps one after
+another took about 31 minutes in run 028; the critical path is now the partition's placement
+followed by the top's early check. The default of 15 threads was not timed on an idle machine.
+
+Not run
+-------
+
+Release 1.0's routed top, the ECO's route (neither attempt), fill, extraction and final swaps
+on it, the ECO's GDS and views, ``signoff run signoff/wss_top_eco1.toml`` in full and with
+``--record`` (so ``runs/signoff.csv`` has no row for ``wss_top_eco1`` yet), the own checks on the
+ECO'd top, ``make signoff`` with the ECO, and release 1.1's ``make release``.

@@ -27,11 +27,17 @@ off against the same locked limits, with a `[frozen]` table against release 1.0'
 Done so far: the patches, the patched bench (12 of 12 runs, mutants 27 of 30 and 20 of 20,
 coverage 100%, every planted fault of the new logic found; Bench coverage and mutants, section
 Release 1.1 bench), the reference model, the ECO stage scripts and make rules, `make signoff`
-and `make release` with the ECO, and CI with the patched bench beside release 1.0's.
+and `make release` with the ECO, and CI with the patched bench beside release 1.0's (20 minutes
+on a clean clone at 8 threads while a route shared the machine). On a placed top, the ECO's 77
+cells passed signoff's `equiv` against the patched copy's synthesis, and `frozen` read 77 cells
+added and none moved or removed (run record 029).
 
-Open: the ECO has not yet been run on a routed release 1.0 top, so `wss_top_eco1` has no
-signoff run, no recorded figures in `runs/signoff.csv` and no release run; release 1.0 below
-stays the signed-off release.
+Open: the ECO has not yet run on a routed release 1.0 top, because release 1.0's rebuild on this
+machine took 3 h 25 min for the partition alone and the top's route could not end within the
+session. So the ECO's route (the trial that keeps the untouched wires, or the route within the
+guides), its final swaps and the signoff run of `wss_top_eco1` have not run, `runs/signoff.csv`
+has no row for it, and release 1.1 has no release run. Release 1.0 below stays the signed-off
+release.
 
 ## Release 1.0
 
@@ -154,8 +160,12 @@ both final netlists; the size of each unit (Nene-WSS design plan, section Size b
 route ECO script left outside `make` is removed, its steps kept in run record 014; the untouched
 `make signoff` from a clean clone, and release 1.0 with its hand-off package.
 
-The figures of this README are those of run record 028 (commit 3507388, the release commit).
-This README was brought up to date in the commit that adds run record 028.
+The sixth pass (release 1.1, run record 029) has begun: the ECO's patches, scripts, make rules
+and CI steps have landed, and the ECO was checked on a placed top only.
+
+The figures of this README are those of run record 028 (commit 3507388, the release commit),
+except those of the section Release 1.1, which are run record 029's. This README was brought up
+to date in the commit that adds run record 029.
 
 ## Layout of the repository
 
