@@ -93,10 +93,16 @@ at 8 threads in all while the 12-thread route shared the machine:
    * - ``make ci`` with the default threads, without the two top lock steps
      - 18 min 26 s
      - 7 of 7
+   * - ``bash .ci/run`` on a clean clone of e244028, default threads
+     - 17 min 37 s
+     - 9 of 9
 
 The patched copy's step passed on its own in 827 s at 4 threads. The eight steps one after
 another took about 31 minutes in run 028; the critical path is now the partition's placement
-followed by the top's early check. The default of 15 threads was not timed on an idle machine.
+followed by the top's early check. The last row ran with the default of 15 threads beside an 8-thread route test; the default was
+not timed on an idle machine. Its steps: the patched copy's lock, bench, mutant and coverage
+step 900 s, the partition's 920 s and the top's 937 s, beside the placement, then the early
+checks of the partition (338 s) and the top (441 s).
 
 Not run
 -------

@@ -27,8 +27,9 @@ off against the same locked limits, with a `[frozen]` table against release 1.0'
 Done so far: the patches, the patched bench (12 of 12 runs, mutants 27 of 30 and 20 of 20,
 coverage 100%, every planted fault of the new logic found; Bench coverage and mutants, section
 Release 1.1 bench), the reference model, the ECO stage scripts and make rules, `make signoff`
-and `make release` with the ECO, and CI with the patched bench beside release 1.0's (20 minutes
-on a clean clone at 8 threads while a route shared the machine). On a placed top, the ECO's 77
+and `make release` with the ECO, and CI with the patched bench beside release 1.0's, its steps
+side by side (17 min 37 s on a clean clone of e244028 with an empty HOME, 9 of 9 steps, with a
+route test sharing the machine; 31 minutes in run 028). On a placed top, the ECO's 77
 cells passed signoff's `equiv` against the patched copy's synthesis, and `frozen` read 77 cells
 added and none moved or removed (run record 029).
 
