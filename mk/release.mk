@@ -14,6 +14,11 @@ RELEASE_LEVELS = $(if $(filter eco1,$(RELEASE_TOP)),$(BUILD)/levels_eco1,$(BUILD
 release:
 	@test -n "$(RELEASE_RECORD)" || { echo "release: give the run record of the release, e.g. RELEASE_RECORD=030"; exit 1; }
 	@echo "== release: make signoff with --release, from $$(date -u +%H:%M) UTC"
+	@# memory in use on the machine every 30 s, for as long as this make runs
+	@mkdir -p $(BUILD); rm -f $(BUILD)/release_memory.txt; parent=$$PPID; \
+	( while kill -0 $$parent 2>/dev/null; do \
+	    echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/ { print $$3 }')" >> $(BUILD)/release_memory.txt; sleep 30; \
+	  done ) &
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 	@echo "== release: hand-off package, from $$(date -u +%H:%M) UTC"
 	$(MAKE) --no-print-directory handoff handoff-fault HANDOFF_RECORD=$(RELEASE_RECORD) \
@@ -21,4 +26,5 @@ release:
 	@echo "== release: hand-off reports, from $$(date -u +%H:%M) UTC"
 	$(MAKE) --no-print-directory handoff-reports handoff-reports-fault REPORT_RECORD=$(RELEASE_RECORD) \
 	  HANDOFF_REPORTS_TOP=$(RELEASE_TOP_SIGNOFF) HANDOFF_REPORTS_FLAT=$(RELEASE_LEVELS)/flat
+	@sort -n -k 2 $(BUILD)/release_memory.txt | tail -n 1 | awk '{ print "== release: peak memory in use " $$2 " MiB, at " $$1 " UTC" }'
 	@echo "== release: done at $$(date -u +%H:%M) UTC"

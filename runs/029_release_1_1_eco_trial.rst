@@ -66,9 +66,23 @@ What the ECO's route will meet
 
 Run record 027 found that a detailed route with the untouched wires kept left 729 violations
 on M1 and M2 after three passes in the partition. ``eco/route.tcl`` tries that route for six
-passes on the ECO's 167 nets, keeps it only with no violation, and otherwise routes every
-signal net again within its guides. The time of that route at this machine's speed was not
-measured on the top.
+passes on the ECO's nets, keeps it only with no violation, and otherwise routes every signal net
+again within its guides.
+
+Its first form was tried on the partition of this run's rebuild, which is routed: the wires of
+the 167 signal nets nearest the partition's centre were removed, as the ECO removes those of its
+167 nets, every net was given guides, and the trial attempt ran at 8 threads. It stopped after
+15 minutes, 20% into its first pass, on a net that it had not been asked to route::
+
+    [ERROR DRT-1231] Pin u_dispatch.g_local\[0\].value\[60\]$_DFF_P_/SE does not have access point
+    Error: route.tcl, 37 DRT-1231
+
+This is the stop that the partition's hold ECO already handles (run records 014 and 025). The
+route stage now does the same: the pin's net is listed, the stage ends with status 3, and make
+runs the same attempt again with that net's wires removed too, up to five times; a net that stops
+the route twice is an error. The first pass of the trial took 15 minutes for a fifth of the
+partition at this machine's speed, so on the top the six passes of the trial are likely to take
+about as long as the route within the guides.
 
 CI
 --
