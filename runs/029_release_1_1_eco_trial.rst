@@ -80,9 +80,21 @@ the 167 signal nets nearest the partition's centre were removed, as the ECO remo
 This is the stop that the partition's hold ECO already handles (run records 014 and 025). The
 route stage now does the same: the pin's net is listed, the stage ends with status 3, and make
 runs the same attempt again with that net's wires removed too, up to five times; a net that stops
-the route twice is an error. The first pass of the trial took 15 minutes for a fifth of the
-partition at this machine's speed, so on the top the six passes of the trial are likely to take
-about as long as the route within the guides.
+the route twice is an error. The changed stage was run the same way, with the tries as make makes
+them::
+
+    try 1 status 3 after 886 s at 12:46
+    eco route: no access point at u_dispatch.g_local\[0\].value\[60\]$_DFF_P_/SE, net net5367 listed for the next attempt
+    eco route: net net5367 stopped an earlier attempt, its wires removed
+        Completing 30% with 359 violations.
+        Completing 60% with 596 violations.
+        Completing 70% with 596 violations.      (13:18, 32 minutes into try 2)
+
+The second try passed the pin, but its first pass was building up violations around the kept
+wires, as in run record 027, and it was stopped there at the end of the session. So on the top
+the trial is expected to fall back to the route within the guides, and its six passes cost about
+as long as a first pass of a full route at this machine's speed. Whether to shorten the trial
+is left to the first ECO run on the top, which will measure it.
 
 CI
 --
