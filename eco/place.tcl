@@ -6,6 +6,8 @@ source flow/wss_top/setup.tcl
 # release 1.0's routed top, with its fill
 read_kit_liberty $flavours $macros {slow fast} $block_libs
 read_db $::env(ECO_START)
+# port budgets count from the built tree, as in every stage of release 1.0 after the tree
+set ::clock_tree_built 1
 read_sdc $sdc_flow
 kit_wire_rc
 set_propagated_clock [all_clocks]
