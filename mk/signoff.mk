@@ -45,8 +45,16 @@ signoff-levels: signoff-cluster signoff-top
 	$(call signoff_step,ir_sum,$(MAKE) --no-print-directory ir-sum)
 	$(call signoff_step,levels_faults,$(MAKE) --no-print-directory levels-faults)
 
-# Release 1.1: the ECO'd top, built on release 1.0's routed top, with the same checks. Its route
-# needs only the top's final database, so it runs beside release 1.0's signoff runs under make -j2.
+# Release 1.1: the ECO'd top, built on release 1.0's routed top, with the same checks. The ECO's
+# detailed route and a signoff run of the top each take about 24 GB, and on a 47 GB machine a top
+# signoff run beside the ECO's route was stopped by the kernel for want of memory (run record
+# 030). Under make signoff the three therefore run one after another (ECO route, release 1.0's
+# top, the ECO'd top), while the second job of make -j2 runs the lighter steps beside them: own
+# checks, the ECO's final stage, GDS and views, flat timing.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-top: | eco-route
+signoff-eco1: | signoff-top
+endif
 ECO_LEVELS = LEVELS_TOP=$(SIGNOFF_OUT)/wss_top_eco1 LEVELS_OUT=$(BUILD)/levels_eco1
 
 signoff-eco1: eco eco-src eco-synth
