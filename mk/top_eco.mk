@@ -27,33 +27,15 @@ $(ECO_BUILD)/eco_groute.odb: $(ECO_BUILD)/eco.hash
 	@grep "^eco:" $(ECO_BUILD)/logs/eco.log
 	@cat $(ECO_BUILD)/reports/eco_summary.txt
 
-# The trial route with the untouched wires kept ends with status 4 when it leaves violations;
-# the route within the guides then runs. Status 3 asks for the same attempt again, with the net
-# of a pin that had no access point routed anew (at most five tries each). route_attempt.txt
-# says which attempt was kept.
+# The trial route with the untouched wires kept, then, if it leaves violations, the route within
+# the guides (eco/route_attempts.sh says how, and how a trial's outcome is reused on the same start).
 eco-route: $(ECO_BUILD)/route.odb
 
 $(ECO_BUILD)/route.hash: $(ECO_BUILD)/eco_groute.odb FORCE
 	$(call content_stamp,$@,$< eco/route.tcl $(ECO_SCRIPTS))
 
 $(ECO_BUILD)/route.odb: $(ECO_BUILD)/route.hash
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@rm -f $@ $(ECO_BUILD)/eco_no_access.txt $(ECO_BUILD)/route_attempt.txt
-	@for attempt in incremental guides; do \
-	  for try in 1 2 3 4 5; do \
-	    echo "== eco1 route ($$attempt, try $$try)"; \
-	    cd $(CURDIR) && $(ECO_ENV) ECO_ROUTE=$$attempt ROUTE_THREADS=$(ROUTE_THREADS) \
-	      openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) eco/route.tcl \
-	      > $(ECO_BUILD)/logs/route_$$attempt.log 2>&1; \
-	    status=$$?; cp $(ECO_BUILD)/logs/route_$$attempt.log $(ECO_BUILD)/logs/route_$${attempt}_$$try.log; \
-	    grep "^eco route" $(ECO_BUILD)/logs/route_$$attempt.log; \
-	    if [ $$status != 3 ]; then break; fi; \
-	  done; \
-	  if [ $$status = 0 ]; then echo "$$attempt" > $(ECO_BUILD)/route_attempt.txt; break; fi; \
-	  if [ $$status != 4 ]; then tail -n 30 $(ECO_BUILD)/logs/route_$$attempt.log; \
-	    echo "eco1 route ($$attempt) failed, log in $(ECO_BUILD)/logs/route_$$attempt.log"; exit 1; fi; \
-	done
-	@test -f $@ || { echo "eco1 route: no attempt routed"; exit 1; }
+	@cd $(CURDIR) && $(ECO_ENV) sh eco/route_attempts.sh $(abspath $(ECO_BUILD)) $(ROUTE_THREADS)
 
 # fill, extraction, and the final stage's swaps of release 1.0 run again on the ECO's database
 eco-final: $(ECO_BUILD)/final.odb
