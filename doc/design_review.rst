@@ -187,7 +187,8 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        blocked flow leaving the egress port to the queue being served again.
      - ``refuse`` and every run (progress bound of the scoreboard)
    * - E1
-     - The ECO adds about 80 cells to the routed top. A detailed route that
+     - The ECO adds about 80 cells to the routed top (135 with the source
+       buffers of run record 030). A detailed route that
        keeps the untouched wires has not converged on this project, and the
        one that converges routes every signal net again within its guides, so
        parasitics move on paths that the ECO never touches. Release 1.0 has
@@ -200,7 +201,12 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        flavour run again inside the ECO. The ECO is judged by the locked
        limits and flat timing, not by release 1.0's figures.
      - signoff run of ``wss_top_eco1`` (slack, slew, capacitance); flat timing
-       on the ECO'd top; the before-and-after table of its run record
+       on the ECO'd top; the before-and-after table of its run record. Run
+       record 030: on release 1.0's routed top the trial converged in its six
+       passes (1,317 violations to 0) and was kept; signoff then passed
+       ``slack`` but failed ``electrical`` on the new branches from x1 flop
+       outputs, so the ECO now buffers them at their flops (judged at global
+       route; open)
    * - E2
      - The new registers do not hold the last BIST run. The fail flags clear
        when the request is withdrawn (a write of 0 to the TAP's BIST control,

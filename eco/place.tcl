@@ -109,7 +109,37 @@ dict for {bit flop} $read_data {
     add_cell read_value_$bit OR2x2 [list A $old B $term($bit) Y $new]
   }
 }
-puts "eco: [llength $added] cells added"
+set logic_cells $added
+
+# A buffer beside each source flop drives the new branch. The address and fail flags come from
+# SDFHx1 outputs (QN), whose nets already reach release 1.0's own loads; with the new cells about
+# 45 um away on the same nets, the routed ECO read up to 680 ps of slew and 59 fF against 320 ps
+# and 46 fF (run record 030). Each flop now sees its old net and one buffer input beside it.
+set buffers {}
+proc buffer_branch {name source} {
+  set branch [add_net source_$name]
+  foreach iterm [$source getITerms] {
+    if {[string match eco_* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  set driver NULL
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set cell [add_cell source_$name BUFx3 [list A $source Y $branch]]
+  lappend ::buffers [list $cell $driver]
+}
+dict for {bit net} $address {
+  buffer_branch address_$bit $net
+}
+dict for {bit net} $fail {
+  buffer_branch fail_$bit $net
+}
+puts "eco: [llength $added] cells added ([llength $logic_cells] of logic, [llength $buffers] source buffers)"
 
 # Placement beside the read data flops. Fill cells nearest their centre are taken out until the
 # freed sites hold three times the new cells' area, and every other cell is locked while the
@@ -129,26 +159,42 @@ foreach cell $added {
   set master [$cell getMaster]
   set new_area [expr {$new_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set fill {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+# fill cells by distance from a point, taken out until the freed sites hold three times an area
+proc take_fill {x y area} {
+  set fill {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      lappend fill [list $distance $inst]
+    }
+  }
+  set freed 0
+  foreach entry [lsort -real -index 0 $fill] {
+    if {$freed >= 3 * $area} {
+      break
+    }
+    set inst [lindex $entry 1]
+    set master [$inst getMaster]
+    set freed [expr {$freed + double([$master getWidth]) * [$master getHeight]}]
     set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
-    lappend fill [list $distance $inst]
+    lappend ::taken [list [$inst getName] $master [$box xMin] [$box yMin] [$inst getOrient] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
   }
 }
-set freed 0
 set taken {}
-foreach entry [lsort -real -index 0 $fill] {
-  if {$freed >= 3 * $new_area} {
-    break
-  }
-  set inst [lindex $entry 1]
-  set master [$inst getMaster]
-  set freed [expr {$freed + double([$master getWidth]) * [$master getHeight]}]
-  set box [$inst getBBox]
-  lappend taken [list [$inst getName] $master [$box xMin] [$box yMin] [$inst getOrient] [$inst getPlacementStatus]]
-  odb::dbInst_destroy $inst
+set logic_area 0
+foreach cell $logic_cells {
+  set master [$cell getMaster]
+  set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight]}]
+}
+take_fill $centre_x $centre_y $logic_area
+foreach pair $buffers {
+  lassign $pair cell driver
+  set box [$driver getBBox]
+  set master [$cell getMaster]
+  take_fill [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [expr {double([$master getWidth]) * [$master getHeight]}]
 }
 
 set locked {}
@@ -158,8 +204,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-foreach cell $added {
+foreach cell $logic_cells {
   $cell setLocation $centre_x $centre_y
+  $cell setPlacementStatus PLACED
+}
+foreach pair $buffers {
+  lassign $pair cell driver
+  set box [$driver getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
   $cell setPlacementStatus PLACED
 }
 detailed_placement
@@ -197,11 +249,19 @@ close $channel
 puts "eco: [llength $removed] fill cells under new cells removed, $restored put back ([format %.2f [expr {$new_area / $dbu / $dbu}]] um2 of new cells)"
 check_placement -verbose
 set farthest 0
-foreach cell $added {
+foreach cell $logic_cells {
   set box [$cell getBBox]
   set farthest [expr {max($farthest, abs([$box xMin] - $centre_x) + abs([$box yMin] - $centre_y))}]
 }
-puts "eco: new cells placed within [format %.2f [expr {double($farthest) / $dbu}]] um of the read data flops' centre"
+puts "eco: new logic placed within [format %.2f [expr {double($farthest) / $dbu}]] um of the read data flops' centre"
+set farthest 0
+foreach pair $buffers {
+  lassign $pair cell driver
+  set box [$cell getBBox]
+  set flop [$driver getBBox]
+  set farthest [expr {max($farthest, abs([$box xMin] - [$flop xMin]) + abs([$box yMin] - [$flop yMin]))}]
+}
+puts "eco: source buffers placed within [format %.2f [expr {double($farthest) / $dbu}]] um of their flops"
 global_connect
 
 # nets whose pins changed lose their wires; the list is kept for the route
@@ -234,7 +294,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file [stage_path reports/eco_congestion.rpt]
 estimate_parasitics -global_routing
-report_checks -path_delay max -through [get_pins eco_*/Y] -fields {slew cap fanout} -digits 1 -corner slow > [stage_path reports/eco_new_setup.txt]
-report_checks -path_delay min -through [get_pins eco_*/Y] -fields {slew cap fanout} -digits 1 -corner fast > [stage_path reports/eco_new_hold.txt]
+report_checks -path_delay max -through [get_pins eco_*/Y] -fields {slew cap fanout} -digits 1 -corner slow > [stage_path reports/eco_place_new_setup.txt]
+report_checks -path_delay min -through [get_pins eco_*/Y] -fields {slew cap fanout} -digits 1 -corner fast > [stage_path reports/eco_place_new_hold.txt]
+report_check_types -max_slew -max_capacitance -violators > [stage_path reports/eco_place_electrical.txt]
+set channel [open [stage_path reports/eco_place_electrical.txt]]
+puts "eco: [regexp -all {VIOLATED} [read $channel]] slew or capacitance misses on global-route parasitics"
+close $channel
 report_stage eco
 write_db [stage_path eco_groute.odb]

@@ -61,7 +61,7 @@ signoff-eco1: eco eco-src eco-synth
 	$(call signoff_step,signoff_wss_top_eco1,signoff run signoff/wss_top_eco1.toml $(SIGNOFF_ARGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_top_eco1)
 
 own-checks-eco1: eco eco-src
-	$(call signoff_step,scan_sim_wss_top_eco1,$(MAKE) --no-print-directory scan-sim scan-sim-fault TEST_BUILD=$(ECO_BUILD)/test SCAN_TOP=wss_top SCAN_DB=$(ECO_BUILD)/final.odb SCAN_PARTITION_DB=$(BUILD)/wss_cluster/final.odb)
+	$(call signoff_step,scan_sim_wss_top_eco1,$(MAKE) --no-print-directory scan-sim scan-sim-fault SCAN_BREAK=32 TEST_BUILD=$(ECO_BUILD)/test SCAN_TOP=wss_top SCAN_DB=$(ECO_BUILD)/final.odb SCAN_PARTITION_DB=$(BUILD)/wss_cluster/final.odb)
 	$(call signoff_step,xcheck_wss_top_eco1,$(MAKE) --no-print-directory xcheck xcheck-fault TEST_BUILD=$(ECO_BUILD)/test XCHECK_TOP=wss_top XCHECK_NETLIST=$(ECO_BUILD)/final.v XCHECK_PARTITION_NETLIST=$(BUILD)/wss_cluster/final.v)
 	$(call signoff_step,vt_wss_top_eco1,$(MAKE) --no-print-directory check-vt VT_DEF=$(ECO_BUILD)/final.def)
 	$(call signoff_step,steal_latency_eco1,$(MAKE) --no-print-directory eco-steal-latency)

@@ -439,3 +439,33 @@ the global router's total, DRC the detailed router's count.
      -
      -
      - f274787
+   * - 030_release_1_1_eco_on_routed_top
+     - wss_top
+     - final (release 1.0 rebuilt, flow timer)
+     - -32.0
+     - -8,225.8
+     - +0.1
+     -
+     - 0
+     - 5,450.8
+     - ae1a186
+   * - 030_release_1_1_eco_on_routed_top
+     - wss_top (ECO, 77 cells)
+     - ECO route trial kept, final; signoff fails electrical
+     - -31.9
+     - -7,962.0
+     - +0.3
+     -
+     - 0
+     - 5,458.9
+     - ae1a186
+   * - 030_release_1_1_eco_on_routed_top
+     - wss_top (ECO with 58 source buffers)
+     - ECO placement and global route (scratch)
+     - +37.7
+     - 0
+     - -19.7
+     -
+     -
+     - 5,464.0
+     - this record's commit

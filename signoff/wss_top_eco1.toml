@@ -17,11 +17,14 @@ start = "$build/wss_top/final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 1.1 adds logic beside the register file of release 1.0's routed top and keeps its ports, the place of every cell, its clock tree, its pins and its outline"
 
-# The plan estimates 60 to 120 new cells. eco/place.tcl adds 77 (13 of address decode, 32 fail
-# terms, 32 gates into the read data flops); the route and the final swaps of flavour add none.
+# The plan estimates 60 to 120 new cells. eco/place.tcl adds 77 of logic (13 of address decode,
+# 32 fail terms, 32 gates into the read data flops) and, since run record 030 found the source
+# flops' x1 outputs unable to carry the new branches (up to 680 ps of slew, 59 fF), a buffer beside
+# each of the 58 source flops: 135 in all, bounded at 150 for the repairs that the remaining slew
+# misses at global route (21) may still need; the route and the final swaps of flavour add none.
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 150
 
 [[mode]]
 name = "func"

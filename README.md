@@ -18,8 +18,9 @@ Release 1.1 adds two read-only registers, `BIST_SRAM_FAIL_LOW` (0x020) and `BIST
 0x57535302 (interface specification, section Register map). It is made as an ECO on release
 1.0's routed top: the RTL and testbench changes are patches in `eco/` that `make eco-src` applies
 to a copy, the copy is simulated (`make eco-sim`) and synthesized as the equivalence reference
-(`make eco-synth`), and `make eco` adds about 80 cells beside the register file of release 1.0's
-`wss_top/final.odb` by a script (`eco/place.tcl`), routes, runs release 1.0's final swaps again
+(`make eco-synth`), and `make eco` adds 77 cells of logic beside the register file of release
+1.0's `wss_top/final.odb`, and a buffer beside each of the 58 flops that feed them, by a script
+(`eco/place.tcl`), routes, runs release 1.0's final swaps again
 and writes its own database, GDS and views under `build/eco1`. Nothing that release 1.0 builds
 from changes, and the partition is untouched. `signoff/wss_top_eco1.toml` signs the ECO'd top
 off against the same locked limits, with a `[frozen]` table against release 1.0's top.
@@ -29,16 +30,26 @@ coverage 100%, every planted fault of the new logic found; Bench coverage and mu
 Release 1.1 bench), the reference model, the ECO stage scripts and make rules, `make signoff`
 and `make release` with the ECO, and CI with the patched bench beside release 1.0's, its steps
 side by side (17 min 37 s on a clean clone of e244028 with an empty HOME, 9 of 9 steps, with a
-route test sharing the machine; 31 minutes in run 028). On a placed top, the ECO's 77
-cells passed signoff's `equiv` against the patched copy's synthesis, and `frozen` read 77 cells
-added and none moved or removed (run record 029).
+route test sharing the machine; 31 minutes in run 028).
 
-Open: the ECO has not yet run on a routed release 1.0 top, because release 1.0's rebuild on this
-machine took 3 h 25 min for the partition alone and the top's route could not end within the
-session. So the ECO's route (the trial that keeps the untouched wires, or the route within the
-guides), its final swaps and the signoff run of `wss_top_eco1` have not run, `runs/signoff.csv`
-has no row for it, and release 1.1 has no release run. Release 1.0 below stays the signed-off
-release.
+Run record 030 (from commit ae1a186) rebuilt release 1.0's top on this machine, identical to run
+028 (route violations 13002 to 0, 36,717 cells, hold +0.1 ps), and the partition signed off again
+with its record check 19 of 19. The ECO ran on that routed top: 77 cells, `equiv` and `frozen`
+passed; the route trial that keeps the untouched wires converged in its six passes (1,317
+violations to 0, 1 h 27 min) and was kept; the final swaps gave setup -31.9 ps and hold +0.3 ps on
+the flow's timer. Its signoff run (not recorded) passed `equiv`, `frozen`, `bench`, `gatesim`,
+`rtl`, `mutants`, `slack`, `lvs`, `ir` and the rest that ended, but failed `electrical`: the
+address bits and fail flags are x1 flop outputs 42 to 51 um from the new cells, and their nets
+read up to 680 ps of slew and 59 fF against 320 ps and 46 fF. `eco/place.tcl` now puts a buffer
+beside each of the 58 source flops (135 cells, goal raised to 150 with its reason); at global
+route that took the misses from 319 to 21, which are still to be mended.
+
+Open: the 21 slew misses at global route, then the ECO's route, final stage and a passing,
+recorded signoff run of `wss_top_eco1` (`runs/signoff.csv` has no row for it), flat timing and
+the other checks across both levels on the ECO'd top, `make signoff` as a whole with its time
+and peak memory, and release 1.1's release run. At this machine's speed (partition 3 h 25 min,
+top 2 h 47 min from its floorplan, ECO route 1 h 27 min) one `make release` of release 1.1 needs
+more than a session. Release 1.0 below stays the signed-off release.
 
 ## Release 1.0
 
@@ -161,12 +172,14 @@ both final netlists; the size of each unit (Nene-WSS design plan, section Size b
 route ECO script left outside `make` is removed, its steps kept in run record 014; the untouched
 `make signoff` from a clean clone, and release 1.0 with its hand-off package.
 
-The sixth pass (release 1.1, run record 029) has begun: the ECO's patches, scripts, make rules
-and CI steps have landed, and the ECO was checked on a placed top only.
+The sixth pass (release 1.1, run records 029 and 030) is under way: the ECO's patches, scripts,
+make rules and CI steps have landed; the ECO ran on release 1.0's rebuilt routed top through its
+final stage and a signoff run, which failed only `electrical` of the checks that ended; the
+source buffers that answer it are judged at global route only (run record 030).
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
-except those of the section Release 1.1, which are run record 029's. This README was brought up
-to date in the commit that adds run record 029.
+except those of the section Release 1.1, which are run records 029's and 030's. This README was
+brought up to date in the commit that adds run record 030.
 
 ## Layout of the repository
 
