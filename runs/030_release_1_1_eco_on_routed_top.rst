@@ -187,6 +187,12 @@ capacitance read on global-route parasitics:
                     half's selects, eight loads on a NAND3x1)
    both:            setup +37.7 ps, hold -19.7 ps (input ports, as above)
 
+The worst of the 21, read on the same parasitics: ``bist_fail[39]`` QN now carries 4.1 fF and
+slews 55.7 ps, and its buffer ``eco_source_fail_39`` (BUFx3) drives 37.4 fF, 103.9 ps at its
+output, but the far end at ``eco_fail_term_7/B2`` sees 475 ps: the branch's wire, not the driver,
+makes the slew (37.4 fF for 42 to 51 um is about four times the wire of a straight route, which
+points at a detour or a resistive layer on the way; not yet read from the route guides).
+
 So the buffers take the load off the flops, but the 21 misses that are left have to be mended
 before the route (a stronger buffer, or more copies of the selects), and the route, the final
 stage and signoff run again. The goal of ``wss_top_eco1`` now bounds ``cells_added`` at 150
