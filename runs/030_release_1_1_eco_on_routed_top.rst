@@ -149,8 +149,8 @@ Signoff run of this ECO
 
 ``make signoff-eco1 THREADS=12 SIGNOFF_ARGS=--record`` from 18:02, with ``make own-checks-eco1``
 beside it. Its figures are not committed to ``runs/signoff.csv``, since the run fails and the ECO
-has changed since. By 18:31 these had ended (``ir`` passed too; ``drc`` and ``routing`` were still
-running):
+has changed since. By 18:31 these had ended (``ir`` passed too); ``drc`` and ``routing`` were still running when the
+run was stopped at 18:45, at the end of the session, and have no result:
 
 .. code-block:: text
 
@@ -166,7 +166,8 @@ to SLVT, which ``placement`` and ``clock_tree`` allow). The own
 checks on the ECO'd top: scan shift through all 36 chains passed (0 of 256 bits wrong on each);
 its fault case failed as configured, since it broke chain 1, which lies in a partition ("chain 1
 has no flop of this level to break"): ``make signoff`` now breaks chain 32, a chain of the top's
-own flops. The four-state run passed and refused its fault case, the SLVT share passed, and the
+own flops, and that case, run by hand on the same final database, was refused as it should be
+("35 passed, 1 failed", "broken chain 32 found, as expected"). The four-state run passed and refused its fault case, the SLVT share passed, and the
 steal loop latency passed and refused its two fault cases.
 
 The source buffers, judged at global route
