@@ -191,8 +191,12 @@ capacitance read on global-route parasitics:
 The worst of the 21, read on the same parasitics: ``bist_fail[39]`` QN now carries 4.1 fF and
 slews 55.7 ps, and its buffer ``eco_source_fail_39`` (BUFx3) drives 37.4 fF, 103.9 ps at its
 output, but the far end at ``eco_fail_term_7/B2`` sees 475 ps: the branch's wire, not the driver,
-makes the slew (37.4 fF for 42 to 51 um is about four times the wire of a straight route, which
-points at a detour or a resistive layer on the way; not yet read from the route guides).
+makes the slew. Its global-route guides (six: two on M1, three on M2, one on M3) span 51.3 um,
+so it is no detour: the read data flops stand at x of about 2 um, at the die's left edge, the
+fail flags about 42 um to the right, and the branch runs that far on M2. The selects of the low
+half (``eco_fail_term_*/A2``, 373 ps) have a short net (6.8 um of guides) with eight loads on a
+NAND3x1. The next step is therefore a higher layer or a repeater half way for the long branches,
+and a stronger or doubled select driver; neither was tried in this session.
 
 So the buffers take the load off the flops, but the 21 misses that are left have to be mended
 before the route (a stronger buffer, or more copies of the selects), and the route, the final
