@@ -111,40 +111,7 @@ dict for {bit flop} $read_data {
 }
 set logic_cells $added
 
-# A buffer beside each source flop drives the new branch. The address and fail flags come from
-# SDFHx1 outputs (QN), whose nets already reach release 1.0's own loads; with the new cells about
-# 45 um away on the same nets, the routed ECO read up to 680 ps of slew and 59 fF against 320 ps
-# and 46 fF (run record 030). Each flop now sees its old net and one buffer input beside it.
-set buffers {}
-proc buffer_branch {name source} {
-  set branch [add_net source_$name]
-  foreach iterm [$source getITerms] {
-    if {[string match eco_* [[$iterm getInst] getName]]} {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-  }
-  set driver NULL
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set cell [add_cell source_$name BUFx3 [list A $source Y $branch]]
-  lappend ::buffers [list $cell $driver]
-}
-dict for {bit net} $address {
-  buffer_branch address_$bit $net
-}
-dict for {bit net} $fail {
-  buffer_branch fail_$bit $net
-}
-puts "eco: [llength $added] cells added ([llength $logic_cells] of logic, [llength $buffers] source buffers)"
-
-# Placement beside the read data flops. Fill cells nearest their centre are taken out until the
-# freed sites hold three times the new cells' area, and every other cell is locked while the
-# legalizer places the new ones. Fill that no new cell overlaps then goes back under its own
-# name and place, so fill gives way only where a new cell stands.
+# The new logic stands beside the read data flops, at their centre.
 set x_sum 0
 set y_sum 0
 dict for {bit flop} $read_data {
@@ -154,6 +121,56 @@ dict for {bit flop} $read_data {
 }
 set centre_x [expr {$x_sum / 32}]
 set centre_y [expr {$y_sum / 32}]
+
+# Long branches. The address and fail flags come from SDFHx1 outputs (QN), whose nets already
+# reach release 1.0's own loads. Seven address flops stand within a few um of the new logic and
+# feed it directly. The other three address flops and the 48 fail flags stand 40 to 51 um away,
+# and one driver cannot carry that wire on this kit's lower metal: from the flop itself the routed
+# ECO read up to 680 ps of slew and 59 fF against 320 ps and 46 fF (run record 030); from a BUFx3
+# beside the flop, 475 ps at the far end at global route; from one buffer part of the way, up to
+# 364 ps on the flop's side or the buffer's (run record 031). The wire's own delay grows with the
+# square of its length, so a branch longer than 30 um gets a BUFx3 beside its flop, which leaves
+# release 1.0's net with one buffer input, and a second BUFx3 half-way to the new logic.
+set long_branch [expr {30 * $dbu}]
+set buffers {}
+proc flop_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc buffer_branch {name source} {
+  set driver NULL
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [flop_centre $driver] x y
+  if {abs($::centre_x - $x) + abs($::centre_y - $y) <= $::long_branch} {
+    return
+  }
+  set near [add_net source_$name]
+  set far [add_net source_${name}_far]
+  foreach iterm [$source getITerms] {
+    if {[string match eco_* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $far
+    }
+  }
+  lappend ::buffers [list [add_cell source_$name BUFx3 [list A $source Y $near]] $driver 0.0]
+  lappend ::buffers [list [add_cell source_${name}_far BUFx3 [list A $near Y $far]] $driver 0.5]
+}
+dict for {bit net} $address {
+  buffer_branch address_$bit $net
+}
+dict for {bit net} $fail {
+  buffer_branch fail_$bit $net
+}
+puts "eco: [llength $added] cells added ([llength $logic_cells] of logic, [llength $buffers] buffers on [expr {[llength $buffers] / 2}] long branches)"
+
+# Placement beside the read data flops. Fill cells nearest their centre are taken out until the
+# freed sites hold three times the new cells' area, and every other cell is locked while the
+# legalizer places the new ones. Fill that no new cell overlaps then goes back under its own
+# name and place, so fill gives way only where a new cell stands.
 set new_area 0
 foreach cell $added {
   set master [$cell getMaster]
@@ -189,12 +206,16 @@ foreach cell $logic_cells {
   set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight]}]
 }
 take_fill $centre_x $centre_y $logic_area
-foreach pair $buffers {
-  lassign $pair cell driver
-  set box [$driver getBBox]
+# a buffer's place: its share of the way from its flop to the read data flops' centre
+proc buffer_target {driver share} {
+  lassign [flop_centre $driver] x y
+  return [list [expr {round($x + $share * ($::centre_x - $x))}] [expr {round($y + $share * ($::centre_y - $y))}]]
+}
+foreach entry $buffers {
+  lassign $entry cell driver share
+  lassign [buffer_target $driver $share] x y
   set master [$cell getMaster]
-  take_fill [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    [expr {double([$master getWidth]) * [$master getHeight]}]
+  take_fill $x $y [expr {double([$master getWidth]) * [$master getHeight]}]
 }
 
 set locked {}
@@ -208,10 +229,10 @@ foreach cell $logic_cells {
   $cell setLocation $centre_x $centre_y
   $cell setPlacementStatus PLACED
 }
-foreach pair $buffers {
-  lassign $pair cell driver
-  set box [$driver getBBox]
-  $cell setLocation [$box xMin] [$box yMin]
+foreach entry $buffers {
+  lassign $entry cell driver share
+  lassign [buffer_target $driver $share] x y
+  $cell setLocation $x $y
   $cell setPlacementStatus PLACED
 }
 detailed_placement
@@ -255,13 +276,13 @@ foreach cell $logic_cells {
 }
 puts "eco: new logic placed within [format %.2f [expr {double($farthest) / $dbu}]] um of the read data flops' centre"
 set farthest 0
-foreach pair $buffers {
-  lassign $pair cell driver
+foreach entry $buffers {
+  lassign $entry cell driver share
+  lassign [buffer_target $driver $share] x y
   set box [$cell getBBox]
-  set flop [$driver getBBox]
-  set farthest [expr {max($farthest, abs([$box xMin] - [$flop xMin]) + abs([$box yMin] - [$flop yMin]))}]
+  set farthest [expr {max($farthest, abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
 }
-puts "eco: source buffers placed within [format %.2f [expr {double($farthest) / $dbu}]] um of their flops"
+puts "eco: buffers placed within [format %.2f [expr {double($farthest) / $dbu}]] um of their places (beside their flops, and half-way to the new logic)"
 global_connect
 
 # nets whose pins changed lose their wires; the list is kept for the route
@@ -297,6 +318,7 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -through [get_pins eco_*/Y] -fields {slew cap fanout} -digits 1 -corner slow > [stage_path reports/eco_place_new_setup.txt]
 report_checks -path_delay min -through [get_pins eco_*/Y] -fields {slew cap fanout} -digits 1 -corner fast > [stage_path reports/eco_place_new_hold.txt]
 report_check_types -max_slew -max_capacitance -violators > [stage_path reports/eco_place_electrical.txt]
+report_check_types -max_slew -max_capacitance -digits 1 > [stage_path reports/eco_place_electrical_worst.txt]
 set channel [open [stage_path reports/eco_place_electrical.txt]]
 puts "eco: [regexp -all {VIOLATED} [read $channel]] slew or capacitance misses on global-route parasitics"
 close $channel

@@ -18,13 +18,15 @@ keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 1.1 adds logic beside the register file of release 1.0's routed top and keeps its ports, the place of every cell, its clock tree, its pins and its outline"
 
 # The plan estimates 60 to 120 new cells. eco/place.tcl adds 77 of logic (13 of address decode,
-# 32 fail terms, 32 gates into the read data flops) and, since run record 030 found the source
-# flops' x1 outputs unable to carry the new branches (up to 680 ps of slew, 59 fF), a buffer beside
-# each of the 58 source flops: 135 in all, bounded at 150 for the repairs that the remaining slew
-# misses at global route (21) may still need; the route and the final swaps of flavour add none.
+# 32 fail terms, 32 gates into the read data flops) and two BUFx3 on each branch longer than
+# 30 um: the three address flops and 48 fail flags that stand 40 to 51 um from the register file's
+# read data flops, 102 buffers. One driver cannot carry such a branch within the slew limit on
+# the lower metal (680 ps from the flop, 475 ps from a buffer beside it, 364 ps from one buffer
+# part of the way; run records 030 and 031), so the branch gets a buffer beside its flop and one
+# half-way. 179 in all, bounded at 190; the route and the final swaps of flavour add none.
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 190
 
 [[mode]]
 name = "func"
