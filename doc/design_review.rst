@@ -187,8 +187,8 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        blocked flow leaving the egress port to the queue being served again.
      - ``refuse`` and every run (progress bound of the scoreboard)
    * - E1
-     - The ECO adds about 80 cells to the routed top (135 with the source
-       buffers of run record 030). A detailed route that
+     - The ECO adds about 80 cells to the routed top (179 with the buffers
+       on its long branches, run record 031). A detailed route that
        keeps the untouched wires has not converged on this project, and the
        one that converges routes every signal net again within its guides, so
        parasitics move on paths that the ECO never touches. Release 1.0 has
@@ -205,8 +205,11 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        record 030: on release 1.0's routed top the trial converged in its six
        passes (1,317 violations to 0) and was kept; signoff then passed
        ``slack`` but failed ``electrical`` on the new branches from x1 flop
-       outputs, so the ECO now buffers them at their flops (judged at global
-       route; open)
+       outputs. Run record 031: with a buffer beside each far flop and one
+       half-way, the trial converged again (1,471 to 0) and was kept; signoff
+       of ``wss_top_eco1`` passed, slack 54 of 54 (setup +47.8 ps, hold
+       +0.3 ps), electrical 19 of 19 (worst slew 318.2 ps, release 1.0's net),
+       and flat timing on the ECO'd top passed (setup +5.2 ps, hold +0.3 ps)
    * - E2
      - The new registers do not hold the last BIST run. The fail flags clear
        when the request is withdrawn (a write of 0 to the TAP's BIST control,
@@ -230,7 +233,9 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        the patched copy's synthesis and its design description, and sets its
        ``[frozen]`` start to release 1.0's final top database.
      - signoff run of ``wss_top_eco1`` with ``frozen``, ``equiv``, ``rtl``,
-       ``bench`` and ``gatesim`` judged on the new files
+       ``bench`` and ``gatesim`` judged on the new files: all passed in run
+       record 031 (frozen 6 of 6 against release 1.0's final top, bench 17 of
+       17, gatesim 24 of 24 on the ECO's final netlist)
    * - E4
      - The release signs off without recording, and ``runs/signoff.csv`` has
        no row for ``wss_top_eco1``, so its record check cannot run.
@@ -238,4 +243,6 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - One recorded run of ``wss_top_eco1`` is committed before the release
        run. The ECO's own goals stay in its configuration beside the locked
        limits.
-     - the release run's record check on ``wss_top_eco1``
+     - the release run's record check on ``wss_top_eco1``. Run record 031:
+       the first passing run of ``wss_top_eco1`` was recorded, 18 figures in
+       ``runs/signoff.csv`` (commit c9c9268); the release run is still to come

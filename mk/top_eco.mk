@@ -81,9 +81,9 @@ $(ECO_BUILD)/views/$(TOP).lef: $(ECO_BUILD)/final.odb $(ECO_BUILD)/views/$(TOP).
 
 eco-image: $(ECO_BUILD)/reports/final.png
 
-$(ECO_BUILD)/reports/final.png: $(ECO_BUILD)/final.odb flow/$(TOP)/image.tcl
-	BLOCK_BUILD=$(abspath $(ECO_BUILD)) IMAGE_STAGE=final IMAGE=$(abspath $@) IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui flow/$(TOP)/image.tcl > $(ECO_BUILD)/logs/image_final.log 2>&1
+$(ECO_BUILD)/reports/final.png: $(ECO_BUILD)/final.odb eco/image.tcl
+	BLOCK_BUILD=$(abspath $(ECO_BUILD)) IMAGE=$(abspath $@) IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui eco/image.tcl > $(ECO_BUILD)/logs/image_final.log 2>&1
 
 # steal loop latency of release 1.1, from the steal run of the patched bench, and its fault case
 ECO_STEAL_LOG = $(ECO_BUILD)/sim/$(shell grep -m 1 '^+test=steal ' tb/runs.txt | sed 's/+//g; s/ /,/g').log

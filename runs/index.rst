@@ -469,3 +469,33 @@ the global router's total, DRC the detailed router's count.
      -
      - 5,464.0
      - this record's commit
+   * - 031_release_1_1_eco_long_branches
+     - wss_top (ECO, 179 cells)
+     - ECO placement and global route
+     - +37.7
+     - 0
+     - -19.7
+     -
+     -
+     - 5,467.8
+     - 3edce5a
+   * - 031_release_1_1_eco_long_branches
+     - wss_top (ECO, 179 cells)
+     - ECO route trial, final
+     - -31.9
+     - -8,006.0
+     - +0.3
+     -
+     - 0
+     - 5,467.8
+     - 3edce5a
+   * - 031_release_1_1_eco_long_branches
+     - wss_top_eco1
+     - signoff (recorded), SIGNOFF PASS
+     - +47.8
+     - 0
+     - +0.3
+     -
+     -
+     - 5,467.8
+     - 3edce5a

@@ -18,12 +18,13 @@ Release 1.1 adds two read-only registers, `BIST_SRAM_FAIL_LOW` (0x020) and `BIST
 0x57535302 (interface specification, section Register map). It is made as an ECO on release
 1.0's routed top: the RTL and testbench changes are patches in `eco/` that `make eco-src` applies
 to a copy, the copy is simulated (`make eco-sim`) and synthesized as the equivalence reference
-(`make eco-synth`), and `make eco` adds 77 cells of logic beside the register file of release
-1.0's `wss_top/final.odb`, and a buffer beside each of the 58 flops that feed them, by a script
-(`eco/place.tcl`), routes, runs release 1.0's final swaps again
-and writes its own database, GDS and views under `build/eco1`. Nothing that release 1.0 builds
-from changes, and the partition is untouched. `signoff/wss_top_eco1.toml` signs the ECO'd top
-off against the same locked limits, with a `[frozen]` table against release 1.0's top.
+(`make eco-synth`), and `make eco` adds 179 cells beside release 1.0's `wss_top/final.odb` by a
+script (`eco/place.tcl`): 77 of logic beside the register file, and two buffers on each of the
+51 branches that run 40 to 51 um from their flops (three address bits, 48 fail flags), one beside
+the flop and one half-way. It then routes, runs release 1.0's final swaps again and writes its
+own database, GDS and views under `build/eco1`. Nothing that release 1.0 builds from changes,
+and the partition is untouched. `signoff/wss_top_eco1.toml` signs the ECO'd top off against the
+same locked limits, with a `[frozen]` table against release 1.0's top.
 
 Done so far: the patches, the patched bench (12 of 12 runs, mutants 27 of 30 and 20 of 20,
 coverage 100%, every planted fault of the new logic found; Bench coverage and mutants, section
@@ -32,24 +33,40 @@ and `make release` with the ECO, and CI with the patched bench beside release 1.
 side by side (17 min 37 s on a clean clone of e244028 with an empty HOME, 9 of 9 steps, with a
 route test sharing the machine; 31 minutes in run 028).
 
-Run record 030 (from commit ae1a186) rebuilt release 1.0's top on this machine, identical to run
-028 (route violations 13002 to 0, 36,717 cells, hold +0.1 ps), and the partition signed off again
-with its record check 19 of 19. The ECO ran on that routed top: 77 cells, `equiv` and `frozen`
-passed; the route trial that keeps the untouched wires converged in its six passes (1,317
-violations to 0, 1 h 27 min) and was kept; the final swaps gave setup -31.9 ps and hold +0.3 ps on
-the flow's timer. Its signoff run (not recorded) passed `equiv`, `frozen`, `bench`, `gatesim`,
-`rtl`, `mutants`, `slack`, `lvs`, `ir` and the rest that ended, but failed `electrical`: the
-address bits and fail flags are x1 flop outputs 42 to 51 um from the new cells, and their nets
-read up to 680 ps of slew and 59 fF against 320 ps and 46 fF. `eco/place.tcl` now puts a buffer
-beside each of the 58 source flops (135 cells, goal raised to 150 with its reason); at global
-route that took the misses from 319 to 21, which are still to be mended.
+Run record 031 (from commit 3edce5a, on the build of run record 030, whose release 1.0 top is
+identical to run 028's) ran the ECO through its route, final stage, GDS and views:
 
-Open: the 21 slew misses at global route, then the ECO's route, final stage and a passing,
-recorded signoff run of `wss_top_eco1` (`runs/signoff.csv` has no row for it), flat timing and
-the other checks across both levels on the ECO'd top, `make signoff` as a whole with its time
-and peak memory, and release 1.1's release run. At this machine's speed (partition 3 h 25 min,
-top 2 h 47 min from its floorplan, ECO route 1 h 27 min) one `make release` of release 1.1 needs
-more than a session. Release 1.0 below stays the signed-off release.
+* Placement: 179 cells, 0 slew or capacitance misses at global route (21 in run record 030 with
+  one buffer per flop); `frozen`: cells added 179 (goal at most 190), removed 0, resized 0,
+  moved 0, nets rerouted 90; `equiv` 6 of 6.
+* Route (E1): the trial that keeps every untouched wire converged in its six passes (1,471
+  violations to 0, 1 h 30 min, 25.3 GB) and was kept; the route within the guides did not run.
+* Final stage: 59 cells to SLVT, no slew or capacitance miss left (run record 030: 232);
+  36,896 cells, 9.9% SLVT. Worst paths through the new cells: setup +67.9 ps at SS (release
+  1.0's read path from `u_cluster_7` through the new OR2), hold +109.5 ps at FF.
+* Signoff: `wss_top_eco1` SIGNOFF PASS, 30 checks, recorded (`runs/signoff.csv`, E4): `frozen`
+  (ports, placement, clock tree, pins, pin order, outline unchanged; 179 added, 0 removed, 59
+  resized to SLVT by the final stage, 0 moved, 674 nets rerouted), `equiv`, `rtl`, `bench` 17 of
+  17 and `gatesim` 24 of 24 on the patched copy and the ECO's netlist, setup +47.8 ps at SS and
+  hold +0.3 ps at FF, worst slew 318.2 ps (release 1.0's net, as in run 028), drop 0.313% and
+  0.346%, DRC on 385 of 1,922 windows and LVS traced to the pins.
+* Own checks on the ECO'd top: scan shift through all 36 chains, the four-state run, SLVT share
+  9.9%, the steal loop latency; each refused its fault case.
+* Across both levels with the partition of run record 030: flat timing met in `func`, `shift`
+  and `mbist` (setup +5.2 ps at SS, hold +0.3 ps at FF), port register skew 24.9 ps against
+  55.6 ps, summed drop at 1.25 times power 4.33 mV (VDD) and 4.51 mV (VSS) against 19 mV; their
+  fault cases refused.
+
+![the ECO's corner of the top: its new nets from the fail flags and address flops (right) through the half-way buffers to the new logic beside the register file's read data flops (left); made by `make eco-image` (eco/image.tcl) from run record 031's final database](doc/wss_top_eco1.png)
+
+Open: `signoff run --release` of `wss_top_eco1` (run record 031 started one; see there),
+`make signoff` as a whole with its time and peak memory, and release 1.1's release run with its
+hand-off package, IR maps, timing tables and clock alignment, and the tag v1.1. Two top-level
+signoff runs, or a top signoff run beside the ECO's route, do not fit this machine's 47 GB
+together (run records 030 and 031), so `make signoff` runs them one after another, and at this
+machine's speed (partition 3 h 25 min, top 2 h 47 min from its floorplan, ECO 1 h 51 min to its
+views, a top signoff run 1 h 24 min) one `make release` of release 1.1 needs more than a session.
+Release 1.0 below stays the signed-off release.
 
 ## Release 1.0
 
@@ -172,14 +189,14 @@ both final netlists; the size of each unit (Nene-WSS design plan, section Size b
 route ECO script left outside `make` is removed, its steps kept in run record 014; the untouched
 `make signoff` from a clean clone, and release 1.0 with its hand-off package.
 
-The sixth pass (release 1.1, run records 029 and 030) is under way: the ECO's patches, scripts,
-make rules and CI steps have landed; the ECO ran on release 1.0's rebuilt routed top through its
-final stage and a signoff run, which failed only `electrical` of the checks that ended; the
-source buffers that answer it are judged at global route only (run record 030).
+The sixth pass (release 1.1, run records 029 to 031) is under way: the ECO's patches, scripts,
+make rules and CI steps have landed; on release 1.0's rebuilt routed top the ECO, with two
+buffers on each long branch, was built to its views and signed off with SIGNOFF PASS
+(recorded), and its own checks and the checks across both levels passed (run record 031).
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
-except those of the section Release 1.1, which are run records 029's and 030's. This README was
-brought up to date in the commit that adds run record 030.
+except those of the section Release 1.1, which are run records 029's to 031's (031: from commit
+3edce5a). This README was brought up to date in the commit that adds run record 031.
 
 ## Layout of the repository
 
