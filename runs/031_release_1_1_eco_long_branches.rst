@@ -182,6 +182,25 @@ pair, port skew 25.1 ps, summed drop 4.33 and 4.51 mV. The flat setup path of th
 not one that the ECO touches; the 0.4 ps between the two was not examined. The new read path
 from the partition is the worst partition-to-top setup path, at +63.4 ps.
 
+Hand-off of the ECO'd top, a trial
+----------------------------------
+
+The release's two hand-off steps, run on this build into scratch folders (the committed manifest
+and pages in ``doc/`` stay release 1.0's, since the release run is to make them)::
+
+    make handoff handoff-fault HANDOFF_RECORD=031 HANDOFF_TOP_FOLDER=eco1 \
+      HANDOFF_SIGNOFF_TOP=build/signoff/wss_top_eco1 HANDOFF_OUT=<scratch> HANDOFF_MANIFEST=<scratch>
+    make handoff-reports handoff-reports-fault REPORT_RECORD=031 \
+      HANDOFF_REPORTS_TOP=build/signoff/wss_top_eco1 HANDOFF_REPORTS_FLAT=build/levels_eco1/flat \
+      HANDOFF_REPORTS_OUT=<scratch> HANDOFF_REPORTS_DOC=<scratch>
+
+The package held 64 files with the ECO'd top's layout (36 scan chains read from
+``eco1/final.odb`` and checked against release 1.0's scan report) and the unchanged partition,
+its manifest naming commit f0c745f and record 031; the manifest step refused its missing, empty
+and changed files, the failed signoff run and the short chain. The report generators wrote the
+IR maps, the timing table of every mode and corner (top: setup +47.8 ps at SS, hold +0.3 ps at
+FF; flat: +5.2 ps and +0.3 ps) and the clock alignment, and refused every doctored input.
+
 Release 1.0's top signoff run
 -----------------------------
 

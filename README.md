@@ -56,6 +56,10 @@ identical to run 028's) ran the ECO through its route, final stage, GDS and view
   and `mbist` (setup +5.2 ps at SS, hold +0.3 ps at FF), port register skew 24.9 ps against
   55.6 ps, summed drop at 1.25 times power 4.33 mV (VDD) and 4.51 mV (VSS) against 19 mV; their
   fault cases refused.
+* The release's hand-off steps, tried on this build into scratch folders: a package of 64 files
+  with the ECO'd top and the unchanged partition, its manifest naming the commit and record 031,
+  and the IR maps, timing tables and clock alignment; every fault case refused. The committed
+  manifest and pages stay release 1.0's until the release run.
 
 ![the ECO's corner of the top: its new nets from the fail flags and address flops (right) through the half-way buffers to the new logic beside the register file's read data flops (left); made by `make eco-image` (eco/image.tcl) from run record 031's final database](doc/wss_top_eco1.png)
 
