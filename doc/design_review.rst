@@ -245,4 +245,6 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        limits.
      - the release run's record check on ``wss_top_eco1``. Run record 031:
        the first passing run of ``wss_top_eco1`` was recorded, 18 figures in
-       ``runs/signoff.csv`` (commit c9c9268); the release run is still to come
+       ``runs/signoff.csv`` (commit c9c9268), and a ``--release`` run of the
+       same build passed its record check, 20 of 20; the release run from a
+       clean clone is still to come

@@ -214,8 +214,29 @@ give the machine to the ECO'd top's release-bar run below. Two top signoff runs 
 machine together; run 028's passing run of release 1.0's top stands for it, on a database that
 run record 030 found identical.
 
+Signoff of the ECO'd top under the release bars
+-----------------------------------------------
+
+``signoff run signoff/wss_top_eco1.toml --release -D build=build -j 12`` with its own ``--out``,
+from 22:55 to 00:13 UTC (1 h 18 min; ``drc`` 75 minutes of it, with a CI run on a clean clone of
+0dfd8e1 sharing the machine from 23:28)::
+
+    SIGNOFF PASS wss_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  record       20 of 20 items passed
+    report.json: verdict PASS, release true
+
+So the ECO'd top passes the release bars, with ``frozen``, ``equiv``, ``rtl``, ``bench`` and
+``gatesim`` judged on the new files, and its record check compares it with the row recorded
+above. The figures equal the recorded run's. This is not the release run: that is one
+``make release`` from a clean clone.
+
+CI on a clean clone of 0dfd8e1 with an empty HOME (``.ci/run``), beside this run: 9 passed,
+0 failed. Its time, shared with the signoff run's 12 jobs, is not a figure for the requirement's
+aim (the ninth session's 17 min 37 s stands).
+
 What was not run
 ----------------
 
 ``make signoff`` as a whole with its time and peak memory, release 1.1's ``make release`` from a
-clean clone, its hand-off package, IR maps, timing tables and clock alignment, and the tag v1.1.
+clean clone, its hand-off package, IR maps, timing tables and clock alignment (tried above in
+scratch folders only), and the tag v1.1.

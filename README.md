@@ -63,8 +63,10 @@ identical to run 028's) ran the ECO through its route, final stage, GDS and view
 
 ![the ECO's corner of the top: its new nets from the fail flags and address flops (right) through the half-way buffers to the new logic beside the register file's read data flops (left); made by `make eco-image` (eco/image.tcl) from run record 031's final database](doc/wss_top_eco1.png)
 
-Open: `signoff run --release` of `wss_top_eco1` (run record 031 started one; see there),
-`make signoff` as a whole with its time and peak memory, and release 1.1's release run with its
+* `signoff run --release` of `wss_top_eco1` on the same build: SIGNOFF PASS, 31 passed, its
+  record check 20 of 20 against the recorded row.
+
+Open: `make signoff` as a whole with its time and peak memory, and release 1.1's release run with its
 hand-off package, IR maps, timing tables and clock alignment, and the tag v1.1. Two top-level
 signoff runs, or a top signoff run beside the ECO's route, do not fit this machine's 47 GB
 together (run records 030 and 031), so `make signoff` runs them one after another, and at this
