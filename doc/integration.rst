@@ -17,6 +17,32 @@ release 1.0, run record 028 (*Release 1.0: make release of 3507388*), in which b
 ``signoff run --release`` inside one ``make release`` from a clean clone. "The release build"
 on this page is that build.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the top, by a functional ECO on release 1.0's routed top (README,
+section Release 1.1): two read-only registers that give each SRAM's BIST fail flag over AHB, and
+the ID 0x57535302 (section Memory BIST below, and the *Nene-WSS interface specification*, section
+Register map). For the level above:
+
+* The abstract, pins and outline are release 1.0's. On run record 031's build the ECO'd top's
+  ``eco1/views/wss_top.lef`` is byte for byte release 1.0's ``wss_top/views/wss_top.lef``, and
+  signoff's ``frozen`` check found the ports, the placement of every existing cell, the clock
+  tree, the pins, the pin order and the outline unchanged. The supply pins and the power grid are
+  not touched by the ECO.
+* The constraints of every mode are release 1.0's: nothing under ``constraints/`` changed.
+* The netlist, GDS, parasitics and timing views are new. In the build folder the netlist, GDS
+  and views are under ``eco1/`` (``final.v``, ``final.gds``, ``views/``) and the parasitics of
+  each corner under the ECO'd top's signoff run (``signoff/wss_top_eco1/parasitics/``); in the
+  hand-off package they carry the names of release 1.0's top (``wss_top/wss_top.v`` and so on). The ECO's final
+  stage swaps cells to SLVT and its route moves neighbouring wires, so the timing views' values
+  differ from release 1.0's, and the level above times release 1.1 with its own views.
+* The ECO adds 179 cells of logic and buffers and no flop, so the scan chains and their order
+  are release 1.0's; the chain report in the package is read from the ECO's final database.
+* The partition, its GDS and views are release 1.0's, unchanged.
+* Firmware tells the releases apart by the ID register: 0x57535301 in release 1.0, 0x57535302 in
+  release 1.1.
+
 Views
 -----
 
