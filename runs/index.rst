@@ -499,3 +499,23 @@ the global router's total, DRC the detailed router's count.
      -
      - 5,467.8
      - 3edce5a
+   * - 032_release_1_1 (first start)
+     - wss_cluster
+     - signoff --release, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +3.8
+     -
+     - 0
+     - 6,001.4
+     - 5a62318
+   * - 032_release_1_1 (first start)
+     - wss_top
+     - final, GDS
+     - -32.0
+     - -8,225.8
+     - +0.1
+     -
+     - 0
+     - 5,450.8
+     - 5a62318

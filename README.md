@@ -66,12 +66,21 @@ identical to run 028's) ran the ECO through its route, final stage, GDS and view
 * `signoff run --release` of `wss_top_eco1` on the same build: SIGNOFF PASS, 31 passed, its
   record check 20 of 20 against the recorded row.
 
-Open: `make signoff` as a whole with its time and peak memory, and release 1.1's release run with its
-hand-off package, IR maps, timing tables and clock alignment, and the tag v1.1. Two top-level
-signoff runs, or a top signoff run beside the ECO's route, do not fit this machine's 47 GB
-together (run records 030 and 031), so `make signoff` runs them one after another, and at this
-machine's speed (partition 3 h 25 min, top 2 h 47 min from its floorplan, ECO 1 h 51 min to its
-views, a top signoff run 1 h 24 min) one `make release` of release 1.1 needs more than a session.
+Open: release 1.1's release run and the tag v1.1. The release run (run record 032, from a
+clean clone of commit 5a62318 with an empty build folder, `make -j2 release THREADS=12
+ROUTE_THREADS=12 RELEASE_RECORD=032`) started on 2026-12-26 at 00:27 UTC. Two top-level signoff
+runs, or a top signoff run beside the ECO's route, do not fit this machine's 47 GB together (run
+records 030 and 031), so `make signoff` runs them one after another, and at this machine's speed
+the release does not fit one session: it is the same command started again in the same clone in
+each session, every finished stage kept by its content hash, every signoff run and own check run
+again (run record 032, section How it ran). In its first start the partition was built again to
+its views (its netlist and views byte for byte release 1.0's) and passed `signoff run --release`
+(28 checks, record 19 of 19), and the top was built to its final stage and GDS with release
+1.0's figures (its netlist byte for byte release 1.0's); it was stopped at 05:58 UTC before the
+session's end, in the ECO's placement. So `make signoff` as a whole does not fit a session on this machine, against the aim
+that it fit one with room to spare; its time and peak memory will come from the release run's
+record.
+
 Release 1.0 below stays the signed-off release.
 
 ## Release 1.0
@@ -202,7 +211,7 @@ buffers on each long branch, was built to its views and signed off with SIGNOFF 
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
 except those of the section Release 1.1, which are run records 029's to 031's (031: from commit
-3edce5a). This README was brought up to date in the commit that adds run record 031.
+3edce5a). This README was brought up to date in the commit that adds run record 031, and its section Release 1.1 in the commit that adds run record 032's first start.
 
 ## Layout of the repository
 
