@@ -61,12 +61,12 @@
    "+test=refuse +seed=3",
    "+test=align +seed=4",
    "+test=backpressure +seed=5",
-   "+test=registers +seed=6",
+   "+test=registers +seed=6 +sram_defect=5",
    "+test=bist +seed=7 +sram_defect",
-   "+test=reset_core +seed=8",
-   "+test=reset_fabric +seed=9",
-   "+test=reset_tap +seed=10 +sram_defect=34",
-   "+test=directed +seed=11"
+   "+test=reset_core +seed=8 +sram_defect=31",
+   "+test=reset_fabric +seed=9 +sram_defect=32",
+   "+test=reset_tap +seed=10 +sram_defect=47",
+   "+test=directed +seed=11 +sram_defect=0"
   ]
  },
  "spec": "doc/interface.rst",

@@ -234,6 +234,7 @@ module wss_top
     .bist_running        (bist_running),
     .bist_done           (bist_done),
     .bist_failed_cluster (bist_failed_cluster),
+    .bist_sram_fail      (bist_fail),
     .cfg_steal_en        (cfg_steal_en),
     .cfg_steal_low       (cfg_steal_low),
     .cfg_steal_high      (cfg_steal_high),
