@@ -1,10 +1,10 @@
 # steps of continuous integration; each one passes or fails on its own
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-lock-cluster ci-lock-top ci-lock-top-eco1 ci-model-tests ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt
+CI_STEPS := ci-lock-cluster ci-lock-top ci-model-tests ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt
 
 # Threads of each step, which add up to 15 at any time. The lock steps and the partition's
 # placement start together, and the placement's share passes to the steps that read it.
-CI_THREADS ?= ci-placement:5 ci-lock-cluster:2 ci-lock-top:4 ci-lock-top-eco1:4 \
+CI_THREADS ?= ci-placement:5 ci-lock-cluster:4 ci-lock-top:6 \
   ci-early-top:2 ci-early-cluster:2 ci-place:1 ci-floorplan:1 ci-vt:1 ci-model-tests:1
 ci_threads = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(CI_THREADS))),1)
 
@@ -64,10 +64,6 @@ ci-lock-cluster:
 
 ci-lock-top:
 	signoff run signoff/wss_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/signoff_top
-
-ci-lock-top-eco1:
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/wss_top_eco1.toml --only lock,design,bench,mutants,coverage -D build=$(BUILD) -j $(THREADS) --out $(CI_OUT)/signoff_top_eco1
 
 ci-model-tests:
 	python3 -m pytest -q tests

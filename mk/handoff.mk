@@ -9,8 +9,7 @@ HANDOFF_MANIFEST ?= doc/handoff_manifest.txt
 HANDOFF_SIGNOFF_CLUSTER ?= $(BUILD)/signoff/wss_cluster
 HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/wss_top
 HANDOFF_SIGNOFF := --signoff wss_cluster=$(HANDOFF_SIGNOFF_CLUSTER) --signoff wss_top=$(HANDOFF_SIGNOFF_TOP)
-# the top's layout comes from this build folder: wss_top, or eco1 for release 1.1's ECO'd top,
-# whose scan chains are release 1.0's
+# the top's layout comes from this build folder
 HANDOFF_TOP_FOLDER ?= wss_top
 HANDOFF_FOLDERS := --folder wss_top=$(HANDOFF_TOP_FOLDER)
 

@@ -1,14 +1,11 @@
 # the release run, from a clean clone of the release commit with an empty build folder, in one
 # command (README, section Release 1.1):
-#   make -j2 release THREADS=12 ROUTE_THREADS=12 RELEASE_RECORD=032
+#   make -j2 release THREADS=12 ROUTE_THREADS=12 RELEASE_RECORD=033
 # It runs make signoff with signoff's release bars at every level (without --record, so that the
-# record check judges the figures against runs/signoff.csv), then the hand-off package of the
-# ECO'd top with the partition, and its reports, each with its fault cases, from that build. A step
-# that fails stops the target. RELEASE_TOP=wss_top hands off release 1.0's top instead.
+# record check judges the figures against runs/signoff.csv), then the hand-off package of both
+# levels and its reports, each with its fault cases, from that build. A step that fails stops the
+# target.
 RELEASE_RECORD ?=
-RELEASE_TOP ?= eco1
-RELEASE_TOP_SIGNOFF = $(BUILD)/signoff/$(if $(filter eco1,$(RELEASE_TOP)),wss_top_eco1,wss_top)
-RELEASE_LEVELS = $(if $(filter eco1,$(RELEASE_TOP)),$(BUILD)/levels_eco1,$(BUILD)/levels)
 
 .PHONY: release
 release:
@@ -23,10 +20,8 @@ release:
 	  done ) &
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 	@echo "== release: hand-off package, from $$(date -u +%H:%M) UTC"
-	$(MAKE) --no-print-directory handoff handoff-fault HANDOFF_RECORD=$(RELEASE_RECORD) \
-	  HANDOFF_TOP_FOLDER=$(RELEASE_TOP) HANDOFF_SIGNOFF_TOP=$(RELEASE_TOP_SIGNOFF)
+	$(MAKE) --no-print-directory handoff handoff-fault HANDOFF_RECORD=$(RELEASE_RECORD)
 	@echo "== release: hand-off reports, from $$(date -u +%H:%M) UTC"
-	$(MAKE) --no-print-directory handoff-reports handoff-reports-fault REPORT_RECORD=$(RELEASE_RECORD) \
-	  HANDOFF_REPORTS_TOP=$(RELEASE_TOP_SIGNOFF) HANDOFF_REPORTS_FLAT=$(RELEASE_LEVELS)/flat
+	$(MAKE) --no-print-directory handoff-reports handoff-reports-fault REPORT_RECORD=$(RELEASE_RECORD)
 	@grep -v '^#' $(BUILD)/release_memory.txt | sort -n -k 2 | tail -n 1 | awk '{ print "== release: peak memory in use " $$2 " MiB, at " $$1 " UTC" }'
 	@echo "== release: done at $$(date -u +%H:%M) UTC"

@@ -14,9 +14,8 @@ define signoff_step
 endef
 
 .PHONY: signoff signoff-cluster signoff-top own-checks own-checks-top signoff-levels signoff-verdict
-.PHONY: signoff-eco1 own-checks-eco1 signoff-levels-eco1
 
-signoff: signoff-cluster own-checks signoff-top own-checks-top signoff-levels signoff-eco1 own-checks-eco1 signoff-levels-eco1
+signoff: signoff-cluster own-checks signoff-top own-checks-top signoff-levels
 	@$(MAKE) --no-print-directory signoff-verdict
 
 signoff-cluster: gds views
@@ -45,38 +44,9 @@ signoff-levels: signoff-cluster signoff-top
 	$(call signoff_step,ir_sum,$(MAKE) --no-print-directory ir-sum)
 	$(call signoff_step,levels_faults,$(MAKE) --no-print-directory levels-faults)
 
-# Release 1.1: the ECO'd top, built on release 1.0's routed top, with the same checks. The ECO's
-# detailed route and a signoff run of the top each take about 24 GB, and on a 47 GB machine a top
-# signoff run beside the ECO's route was stopped by the kernel for want of memory (run record
-# 030). Under make signoff the three therefore run one after another (ECO route, release 1.0's
-# top, the ECO'd top), while the second job of make -j2 runs the lighter steps beside them: own
-# checks, the ECO's final stage, GDS and views, flat timing.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-signoff-top: | eco-route
-signoff-eco1: | signoff-top
-endif
-ECO_LEVELS = LEVELS_TOP=$(SIGNOFF_OUT)/wss_top_eco1 LEVELS_OUT=$(BUILD)/levels_eco1
-
-signoff-eco1: eco eco-src eco-synth
-	$(call signoff_step,signoff_wss_top_eco1,signoff run signoff/wss_top_eco1.toml $(SIGNOFF_ARGS) -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/wss_top_eco1)
-
-own-checks-eco1: eco eco-src
-	$(call signoff_step,scan_sim_wss_top_eco1,$(MAKE) --no-print-directory scan-sim scan-sim-fault SCAN_BREAK=32 TEST_BUILD=$(ECO_BUILD)/test SCAN_TOP=wss_top SCAN_DB=$(ECO_BUILD)/final.odb SCAN_PARTITION_DB=$(BUILD)/wss_cluster/final.odb)
-	$(call signoff_step,xcheck_wss_top_eco1,$(MAKE) --no-print-directory xcheck xcheck-fault TEST_BUILD=$(ECO_BUILD)/test XCHECK_TOP=wss_top XCHECK_NETLIST=$(ECO_BUILD)/final.v XCHECK_PARTITION_NETLIST=$(BUILD)/wss_cluster/final.v)
-	$(call signoff_step,vt_wss_top_eco1,$(MAKE) --no-print-directory check-vt VT_DEF=$(ECO_BUILD)/final.def)
-	$(call signoff_step,steal_latency_eco1,$(MAKE) --no-print-directory eco-steal-latency)
-
-signoff-levels-eco1: signoff-cluster signoff-eco1
-	$(call signoff_step,flat_timing_eco1,$(MAKE) --no-print-directory flat-timing $(ECO_LEVELS))
-	$(call signoff_step,port_skew_levels_eco1,$(MAKE) --no-print-directory port-skew-levels $(ECO_LEVELS))
-	$(call signoff_step,ir_sum_eco1,$(MAKE) --no-print-directory ir-sum $(ECO_LEVELS))
-	$(call signoff_step,levels_faults_eco1,$(MAKE) --no-print-directory levels-faults $(ECO_LEVELS))
-
 signoff-verdict:
 	@failed=0; for step in signoff_wss_cluster scan_sim_wss_cluster xcheck_wss_cluster vt_wss_cluster \
-	    signoff_wss_top scan_sim_wss_top xcheck_wss_top vt_wss_top steal_latency views_wss_top flat_timing port_skew_levels ir_sum levels_faults \
-	    signoff_wss_top_eco1 scan_sim_wss_top_eco1 xcheck_wss_top_eco1 vt_wss_top_eco1 steal_latency_eco1 \
-	    flat_timing_eco1 port_skew_levels_eco1 ir_sum_eco1 levels_faults_eco1; do \
+	    signoff_wss_top scan_sim_wss_top xcheck_wss_top vt_wss_top steal_latency views_wss_top flat_timing port_skew_levels ir_sum levels_faults; do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
 	  if [ "$$status" = 0 ]; then echo "PASS $$step"; else echo "FAIL $$step ($$status)"; failed=$$((failed+1)); fi; \
 	done; \
