@@ -13,7 +13,8 @@ All streaming ports use a valid and ready handshake. A transfer takes place at
 each rising edge of ``core_clk`` at which both valid and ready are high. A
 sender never lowers valid or changes its data while valid is high and ready is
 low, and valid never depends on ready in the same cycle. Every ready output of
-Nene-WSS comes from a register.
+Nene-WSS comes from a register. A descriptor is presented in the first cycle in
+which ``pp_desc_valid`` carries it.
 
 Descriptor
 ----------
@@ -61,7 +62,8 @@ These are the rules that a testbench can check at the top's ports.
    the next two words that its home's egress port sends.
 4. A cluster with queued descriptors and ready processors dispatches one
    descriptor per cycle, and the intake accepts one descriptor per cycle when
-   no cluster's intake buffer is full.
+   no cluster's intake buffer is full. A full class queue stops the intake once
+   that cluster's intake buffers (5 descriptors) are full.
 5. A steal batch moves from victim to thief at one descriptor per cycle. The
    first descriptor of a batch is written into the thief's batch buffer at
    most 12 cycles after the thief raised its request, when the victim is
@@ -168,6 +170,8 @@ reset           minimum length    effect
                                   ``pp_desc_valid`` and ``egr_valid`` stay low until the sweep ends,
                                   at most 160 core_clk cycles after ``core_rst_n`` rises.
                                   An AHB transfer during a core reset or sweep gets an ERROR response.
+                                  A transfer already in its data phase ends with OKAY or ERROR; the
+                                  register file is reset either way.
 ``hresetn``     8 hclk cycles     the AHB slave returns to idle. A register access that was waiting
                                   is abandoned and is not carried out later, and a read in
                                   progress never returns stale data after the reset. Register
@@ -198,12 +202,13 @@ The slave serves single transfers of 32 bits (``ahb_hsize`` = 2) at word
 addresses. A transfer is taken in the address phase when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high. The data phase lasts until
 ``ahb_hreadyout`` rises, which takes the synchronizer round trip into
-``core_clk`` and back (about 8 hclk cycles). BUSY transfers are treated as IDLE.
+``core_clk`` and back (at most 8 hclk cycles). BUSY transfers are treated as IDLE.
 
 An ERROR response (two cycles, as the AHB-Lite protocol requires) is given to
 a transfer with ``ahb_hsize`` other than 2, with ``ahb_haddr[1:0]`` not zero,
-and to every transfer while the core domain is in reset or its sweep. An
-address outside the map reads zero and ignores writes, with an OKAY response.
+and to every transfer while the core domain is in reset or its sweep. A
+transfer that gets ERROR has no effect. An address outside the map reads zero
+and ignores writes, with an OKAY response.
 
 Register map
 ~~~~~~~~~~~~
@@ -230,8 +235,8 @@ offset   name                 access  reset       release  fields
 The release column gives the first release with the register as described.
 Release 1.0 has neither BIST_SRAM_FAIL register, and its offsets 0x020 and
 0x024 answer as addresses outside the map. From 0x028 upwards both releases
-answer alike. A write to a read-only register is ignored with an OKAY
-response. The register file lives in the core domain, so it is reset by
+answer alike. Bits outside the fields read 0 and ignore writes. A write to a
+read-only register is ignored with an OKAY response. The register file lives in the core domain, so it is reset by
 ``core_rst_n`` and not by ``hresetn``.
 
 In release 1.1 the two BIST_SRAM_FAIL registers give the fail flag of each of
@@ -249,7 +254,7 @@ Status counters (32 bits, wrapping, reset to zero by ``core_rst_n``):
 =====  =================================================================
 index  counts
 =====  =================================================================
-0      descriptors presented to this cluster's processors (transfers)
+0      descriptors accepted by this cluster's processors
 1      completions that left this cluster's egress port
 2      descriptors received in batches (as thief)
 3      descriptors sent in batches (as victim)
@@ -274,7 +279,9 @@ victim can be chosen. With steal enabled, as after reset, an idle cluster
 raises its request as soon as its sweep ends. A cluster at level 3 that is not
 already serving a steal can be chosen as victim. Victims are chosen by a
 round-robin pointer over the eight clusters, one choice per cycle, with one
-outstanding steal per thief and per victim.
+outstanding steal per thief and per victim. Clearing CONTROL[0] stops new
+requests; a request that already waits is still served when a victim appears
+(a STEAL_HIGH above 512 keeps every cluster below level 3).
 
 The victim sends a batch of up to eight descriptors taken from the head of its
 class queue that holds most descriptors when the grant arrives (the lower class
@@ -309,7 +316,8 @@ Capture-IR loads 0b0001.
 =============  ======  ==========  ==============================================================
 instruction    code    DR length   data register
 =============  ======  ==========  ==============================================================
-IDCODE         0x1     32          0x1057E001 (bit 0 is 1)
+IDCODE         0x1     32          0x1057E001 (bit 0 is 1). Bits 11:1 are 0, which is no JEP106
+                                   code; the SmartNIC's owner sets its own code.
 BIST_CTRL      0x8     1           Update-DR writes the BIST request bit; a 1 starts memory
                                    BIST of all 48 SRAMs, which then own their ports until the
                                    run ends. Capture-DR loads the request bit.
@@ -327,7 +335,9 @@ the request, and a request withdrawn during a run stops it. A request that is
 high when the core domain leaves reset is ignored until it has been seen low. The request must be written 0
 before the next run. SRAM order k in each cluster: 0 to 3 class queues 0 to 3,
 4 issue table D, 5 retire table R. BIST uses the March C- algorithm on every
-address and data bit, and takes about 1,300 core_clk cycles.
+address and data bit. Its 1,280 core_clk cycles of operations (ten on each of
+the 128 words) and the handshake and flush around them bring done at most
+1,295 core_clk cycles after the Update-DR that raised the request.
 
 Cluster partition ports
 -----------------------
