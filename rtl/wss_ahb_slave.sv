@@ -120,6 +120,12 @@ module wss_ahb_slave (
         end
       endcase
     end
+
+    // AHB-Lite wants HREADYOUT high throughout reset, and the synchronized reset arrives only
+    // at the third edge, so the pin sets this one register from the first
+    if (!hresetn) begin
+      hreadyout_q <= 1'b1;
+    end
   end
 
   // request fields have no reset and the gate is not forced on by rst_n, so

@@ -44,9 +44,8 @@ module wss_bist_control (
   // four-phase handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase     <= IDLE;
-      armed     <= 1'b0;
-      bist_fail <= '0;
+      phase <= IDLE;
+      armed <= 1'b0;
     end else begin
       // a request must be seen low after reset before it can start a run
       if (!req_sync && trst_sync_n) begin
@@ -55,7 +54,6 @@ module wss_bist_control (
 
       case (phase)
         IDLE: begin
-          bist_fail <= '0;
           if (req_sync && armed && trst_sync_n) begin
             phase <= RUN;
             armed <= 1'b0;
@@ -66,20 +64,28 @@ module wss_bist_control (
           if (!req_sync || !trst_sync_n) begin
             phase <= IDLE;
           end else if (all_done) begin
-            phase     <= FINISHED;
-            bist_fail <= cluster_bist_fail;
+            phase <= FINISHED;
           end
         end
 
         FINISHED: begin
           if (!req_sync || !trst_sync_n) begin
-            phase     <= IDLE;
-            bist_fail <= '0;
+            phase <= IDLE;
           end
         end
 
         default: phase <= IDLE;
       endcase
+    end
+  end
+
+  // the fail flags are loaded a cycle before done rises and cleared a cycle after it falls, in
+  // reset too, so that they never change while the tck side can still sample done high
+  always_ff @(posedge clk) begin
+    if (rst_n && phase == RUN && req_sync && trst_sync_n && all_done) begin
+      bist_fail <= cluster_bist_fail;
+    end else if (phase != FINISHED && !bist_done) begin
+      bist_fail <= '0;
     end
   end
 

@@ -49,6 +49,8 @@ module wss_tap (
   logic        done_sync;
   logic        done_hold;
   logic [47:0] fail_hold;
+  logic        status_done;
+  logic [47:0] status_fail;
 
   wss_sync #(.STAGES(2), .WIDTH(4)) u_sync (
     .clk   (tck),
@@ -57,20 +59,23 @@ module wss_tap (
     .q     ({core_rst_sync_n, ack_sync, running_sync, done_sync})
   );
 
-  // fail flags are stable while done is high, so the synchronized done qualifies them.
-  // done is reported from its own register so that it never leads the flags.
+  // the flags are taken at the edge at which the synchronized done rises, and done is reported
+  // only while the next sample shows it still high, because only then was the core side's done
+  // high at that edge, with its flags settled
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_hold <= 1'b0;
       fail_hold <= '0;
-    end else if (done_sync && bist_req) begin
-      done_hold <= 1'b1;
-      fail_hold <= bist_fail;
     end else begin
-      done_hold <= 1'b0;
-      fail_hold <= '0;
+      done_hold <= done_sync && bist_req;
+      if (!done_sync) begin
+        fail_hold <= bist_fail;
+      end
     end
   end
+
+  assign status_done = done_sync && done_hold;
+  assign status_fail = status_done ? fail_hold : '0;
 
   // state machine
   always_comb begin
@@ -125,7 +130,7 @@ module wss_tap (
       case (instruction)
         IR_IDCODE:      dr_shift <= {18'd0, IDCODE_VALUE};
         IR_BIST_CTRL:   dr_shift <= {49'd0, bist_req};
-        IR_BIST_STATUS: dr_shift <= {fail_hold, running_sync, done_hold};
+        IR_BIST_STATUS: dr_shift <= {status_fail, running_sync, status_done};
         default:        dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin

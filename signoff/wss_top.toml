@@ -124,7 +124,7 @@ reason = "held by the register file from the acknowledge until the request falls
 scheme = "other"
 from = ["u_bist_control.bist_fail"]
 to = ["u_tap.fail_hold"]
-reason = "the fail flags settle before done rises and stay until the request falls, and done reaches the TAP through a two-stage synchronizer, so a Capture-DR of BIST_STATUS that reads done high reads settled flags"
+reason = "the fail flags are loaded one core_clk cycle before done rises and cleared one cycle after it falls, in a core reset too. The TAP takes them at the tck edge at which the output of done's two-stage synchronizer rises, holds them while it is high, and reports done and the flags only while the next sample still shows done, so every flag that BIST_STATUS reports was sampled while done was high and the flags were settled"
 
 [[crossing]]
 scheme = "other"
@@ -134,7 +134,7 @@ reason = "the TAP is reset asynchronously by trst_n (interface specification, Re
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "hresetn enters the AHB slave's reset through its synchronizer and leaves it on the pin's rising edge; with the bus idle every flop's next state equals its reset value, so the release needs no synchronizer"
+reason = "hresetn sets the AHB slave's hreadyout register from the first hclk edge at which it is low, as AHB-Lite requires during reset, and takes the rest of the slave into reset through its synchronizer. The slave leaves reset on the pin's rising edge, and with the bus idle every flop's next state, hreadyout's included, equals its reset value, so the release needs no synchronizer. The hreadyout register can go metastable only when hresetn falls during a data phase, and then the master is in reset too"
 
 [[allow]]
 what = "unread_input"
