@@ -248,6 +248,7 @@ module wss_cluster
   wss_dispatch u_dispatch (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_early_n       (core_rst_n),
     .scan_en           (scan_en),
     .init_done         (init_done),
     .cluster_id        (cluster_id),

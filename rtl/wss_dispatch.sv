@@ -3,6 +3,7 @@ module wss_dispatch
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               rst_early_n,
   input  logic                               scan_en,
   input  logic                               init_done,
   input  logic [HOME_W-1:0]                  cluster_id,
@@ -209,9 +210,21 @@ module wss_dispatch
   logic [HOME_W-1:0]                   send_home;
   logic [PORTS-1:0][1:0]               desc_occupancy;
   logic [PORTS-1:0][TRACK_PTR_W:0]     track_count;
+  logic [PORTS-1:0]                    desc_ready_q;
+
+  // pp_desc_ready arrives late in the cycle, so a port opens on the ready of the cycle before.
+  // A port whose ready has just fallen still takes the pick of that cycle into its skid entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_ready_q <= '0;
+    end else begin
+      desc_ready_q <= pp_desc_ready;
+    end
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_open
-    assign port_open[p] = init_done & (desc_occupancy[p] <= 2'd1) & (track_count[p] != (TRACK_PTR_W + 1)'(TRACK_DEPTH));
+    assign port_open[p] = init_done & desc_ready_q[p] & (desc_occupancy[p] <= 2'd1) &
+                          (track_count[p] != (TRACK_PTR_W + 1)'(TRACK_DEPTH));
   end
 
   always_comb begin
@@ -281,12 +294,13 @@ module wss_dispatch
       .out_ready (pp_desc_ready[p])
     );
 
+    // completion ready falls one edge ahead of the reset of the logic behind it
     wss_input_buffer #(
       .WIDTH (CPL_W)
     ) u_cpl (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (init_done),
+      .enable    (init_done & rst_early_n),
       .in_valid  (pp_cpl_valid[p]),
       .in_ready  (pp_cpl_ready[p]),
       .in_data   (pp_cpl_data[p*CPL_W +: CPL_W]),

@@ -3,6 +3,7 @@ module wss_intake
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              rst_early_n,
   input  logic                              scan_en,
   input  logic [CLUSTERS-1:0]               init_done,
 
@@ -52,13 +53,20 @@ module wss_intake
     if (!rst_n) begin
       west_valid <= 1'b0;
       west_skid_valid <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
       if (west_move)
         west_valid <= west_skid_valid | west_accept;
       west_skid_valid <= west_skid_valid_next;
-      ready_q <= open_q & ~west_skid_valid_next;
     end
+  end
+
+  // ready is reset one edge ahead of the registers behind it, so that no descriptor is taken
+  // at the edge that resets them
+  always_ff @(posedge clk) begin
+    if (!rst_early_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= open_q & ~west_skid_valid_next;
   end
 
   assign cls_desc_ready = ready_q;

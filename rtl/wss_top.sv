@@ -132,6 +132,7 @@ module wss_top
   wss_intake u_intake (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .rst_early_n    (core_rst_sync),
     .scan_en        (scan_en),
     .init_done      (sts_init_done),
     .cls_desc_data  (cls_desc_data),

@@ -1185,7 +1185,7 @@ module wss_tb;
     flow = hash_of(VICTIM, 8);
     answer_waiting_requests(5);
 
-    // every other cluster keeps one descriptor queued behind the twelve that its dispatcher holds
+    // every other cluster keeps one descriptor queued behind the four that its dispatcher holds
     // for waiting processors, which keeps it at level 2 with STEAL_LOW 1 and STEAL_HIGH 3; the
     // victim's dispatcher is full as well
     configure(1'b0, 1, 3);
@@ -1194,7 +1194,7 @@ module wss_tb;
     u_processors.set_latency(8'hFF, 8, 8);
     for (int c = 0; c < CLUSTERS; c++)
       if (c != THIEF)
-        for (int k = 0; k < ((c == VICTIM) ? 12 : 13); k++)
+        for (int k = 0; k < ((c == VICTIM) ? 4 : 5); k++)
           send(hash_of(c, 2 + 4 * k), 8'd0);
     wait_intake(200);
     cycles(20);
@@ -1244,7 +1244,7 @@ module wss_tb;
 
       // the victim's dispatcher fills again
       u_processors.set_ready(8'(1 << VICTIM), NEVER, 0, 1);
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < 4; k++) begin
         send(hash_of(VICTIM, 2 + 4 * k), 8'd0);
         cycles(2);
       end
