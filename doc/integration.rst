@@ -286,7 +286,9 @@ signal                             into      stages  then
                                                      partition's ``core_rst_n`` pin, and the partition's
                                                      own reset register
 ``hresetn``                        hclk      2       the AHB slave, which enters reset through the
-                                                     synchronizer and leaves it on the pin's rising edge
+                                                     synchronizer and leaves it on the pin's rising edge;
+                                                     the pin itself holds ``ahb_hreadyout`` high from the
+                                                     first ``hclk`` edge at which it is low
 ``hclk`` reset, synchronized       core_clk  3       the register file's side of the register handshake
 core ready (reset and sweep over)  hclk      3       the AHB slave, which answers ERROR while it is low
 core reset, synchronized           tck       2       the TAP, which withdraws the BIST request
@@ -295,6 +297,10 @@ core reset, synchronized           tck       2       the TAP, which withdraws th
 
 A change of ``core_rst_n`` reaches the top's reset register two ``core_clk`` cycles after the
 synchronizer's first stage has sampled it, and each partition's reset register three cycles later.
+``cls_desc_ready`` is cleared from the synchronizer's output, one edge ahead of the top's reset
+register, and each partition's ``pp_cpl_ready`` from its ``core_rst_n`` pin, one edge ahead of the
+partition's reset register, so neither port takes a transfer at the edge that resets the logic
+behind it.
 The TAP sees the core reset only while ``tck`` runs.
 
 The reset sequence at power-up is as follows.
@@ -380,7 +386,8 @@ Memory BIST
 ~~~~~~~~~~~
 
 Memory BIST tests all 48 SRAMs at core speed under the conditions of functional mode, with the
-March C- algorithm over every address and data bit, in about 1,300 ``core_clk`` cycles. It is
+March C- algorithm over every address and data bit. Done rises at most 1,295 ``core_clk`` cycles
+after the Update-DR that raised the request, 1,280 of them the algorithm's operations. It is
 started and read through the TAP. The BIST engines own the SRAM ports during the run, so the
 classifier and the processors must be idle, and a core reset must follow before traffic.
 
@@ -425,7 +432,7 @@ register                bits                meaning
 ======================  ==================  ==================================================================
 BIST_STATUS (TAP)       0                   done, which reads 1 only while the request is high
 BIST_STATUS (TAP)       1                   running
-BIST_STATUS (TAP)       2 + 6c + k          SRAM k of cluster c failed in the last run
+BIST_STATUS (TAP)       2 + 6c + k          SRAM k of cluster c failed in the last run (0 while done reads 0)
 STATUS (AHB, 0x010)     8, 9, 10            BIST running, BIST done, BIST failed
 BIST_FAIL (AHB, 0x01C)  7 to 0              cluster c has a failing SRAM in the last run
 ======================  ==================  ==================================================================

@@ -77,6 +77,13 @@ Processor p of the SmartNIC is port (p mod 4) of cluster (p div 4). Bus
 slices are in order of the index: processor p owns ``pp_desc_data[64p+63:64p]``
 and ``pp_cpl_data[48p+47:48p]``, cluster c owns ``egr_data[66c+65:66c]``.
 
+A processor raises ``pp_desc_ready`` when it can take a descriptor, without
+waiting for ``pp_desc_valid``. The dispatcher gives a port a descriptor only in
+a cycle that follows one in which its ``pp_desc_ready`` was high, so a processor
+that holds ready low is given nothing. A processor that lowers ready can still
+be given the descriptor picked in the cycle in which ready fell, so at most two
+descriptors wait at its port, the one presented and one behind it.
+
 =======================  =====  ======  =================  ===============================================
 port                     dir    width   clock              use
 =======================  =====  ======  =================  ===============================================
@@ -169,6 +176,9 @@ reset           minimum length    effect
                                   flow-order tables. ``cls_desc_ready``, ``pp_cpl_ready`` and
                                   ``pp_desc_valid`` and ``egr_valid`` stay low until the sweep ends,
                                   at most 160 core_clk cycles after ``core_rst_n`` rises.
+                                  ``cls_desc_ready`` and ``pp_cpl_ready`` fall one core_clk edge
+                                  before the logic behind them is reset, so no port takes a transfer
+                                  at an edge at which that logic is reset.
                                   An AHB transfer during a core reset or sweep gets an ERROR response.
                                   A transfer already in its data phase ends with OKAY or ERROR; the
                                   register file is reset either way.
@@ -176,6 +186,8 @@ reset           minimum length    effect
                                   is abandoned and is not carried out later, and a read in
                                   progress never returns stale data after the reset. Register
                                   contents are kept (they are in the core domain).
+                                  ``ahb_hreadyout`` is high from the first ``hclk`` edge at which
+                                  ``hresetn`` is low.
 ``trst_n``      20 ns, no tck     the TAP goes to Test-Logic-Reset and the instruction to IDCODE,
                 edge needed       asynchronously, and the BIST request is withdrawn. A BIST run in
                                   progress stops, and the core side waits for the request to be seen
@@ -329,7 +341,11 @@ other                  1           as BYPASS
 
 The BIST request is carried to ``core_clk`` by a four-phase handshake. The
 core side starts a run on the rising request, keeps done and the fail flags
-until the request falls, and then clears them. Test-Logic-Reset, entered
+until the request falls, and then clears them. It loads the flags one
+``core_clk`` cycle before done rises and clears them one cycle after done
+falls, after a withdrawn request and in a core reset alike, so a Capture-DR of
+BIST_STATUS gives either done 1 with the run's fail flags or done 0 with every
+flag 0. Test-Logic-Reset, entered
 through ``trst_n`` or through five ``tck`` cycles with ``tms`` high, withdraws
 the request, and a request withdrawn during a run stops it. A request that is
 high when the core domain leaves reset is ignored until it has been seen low. The request must be written 0
@@ -441,8 +457,8 @@ a local issue refused by the ownership rule            the class queue is blocke
 a batch descriptor refused by the ownership rule       the batch ends; the queue is not blocked for local issue
 batch buffers and local work for the processor ports   batch buffer descriptors are dispatched first, oldest
                                                        buffer first
-several ready processor ports                          round robin over the ports that are ready and have room in
-                                                       their 8-entry tracking FIFO
+several ready processor ports                          round robin over the ports that were ready in the cycle
+                                                       before and have room in their 8-entry tracking FIFO
 completions from four ports and the crossbar           round robin into the retire pipeline, one per cycle
 a chained retire and a head completion                 the chained retire takes the retire slot; the head
                                                        completion waits
