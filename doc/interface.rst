@@ -301,7 +301,11 @@ on a tie). A class queue that is blocked for local issue still serves batches.
 Beats are in consecutive cycles, so a batch never waits after its first beat.
 It ends early at the first descriptor that the ownership rule refuses, when the
 queue runs empty, or when the home's reorder window has no free entry for the
-next descriptor.
+next descriptor. A refused descriptor whose flow is owned by the victim is
+issued to the victim's own processors when its local issue would have picked
+that queue in the same cycle (the queue is not blocked, no higher class is
+ready and a dispatcher slot is free), so a grant that meets the victim's own
+flow in flight costs its dispatch nothing.
 
 A batch with no descriptor is sent as an empty reply. The victim answers a
 grant with an empty reply in two cases only:
@@ -454,7 +458,9 @@ two or more classes with work                          the lowest class number w
                                                        lower class arrives
 a local issue refused by the ownership rule            the class queue is blocked until the owner's work of that
                                                        bucket has retired, and other classes are served meanwhile
-a batch descriptor refused by the ownership rule       the batch ends; the queue is not blocked for local issue
+a batch descriptor refused by the ownership rule       the batch ends; the queue is not blocked for local issue.
+                                                       A descriptor of the victim's own flow goes to its own
+                                                       processors when local issue could have picked it
 batch buffers and local work for the processor ports   batch buffer descriptors are dispatched first, oldest
                                                        buffer first
 several ready processor ports                          round robin over the ports that were ready in the cycle

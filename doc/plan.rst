@@ -156,8 +156,18 @@ the owner, so all in-flight work of a flow is on its owner.
 A local refusal in stage 2 flushes the picks behind it from the same queue,
 rewinds the queue to the refused entry, and blocks it on the bucket and the
 sequence that its work must retire to. Stage 1 skips a blocked queue until the
-retire pipeline writes that sequence to R. A refusal of a batch descriptor only
-ends the batch, so that a steal request never stops the victim's own dispatch.
+retire pipeline writes that sequence to R. A refusal of a batch descriptor
+ends the batch without blocking the queue, so that a steal request never stops
+the victim's own dispatch. Stage 1 has one table read per cycle, and a grant
+takes it, so a batch descriptor refused to the thief whose owner in D is this
+cluster is issued locally from stage 2 instead of being returned to the queue:
+it is committed, reserves its window entry, is written to D with this cluster as
+owner and enters the local register, and the batch pick behind it continues as
+a local pick. This needs dispatcher credits for both, and local issue must have
+been free to take both at their picks (queue not blocked, no higher class
+ready). Any other batch refusal rewinds the queue and flushes the pick behind
+it. A grant that meets the victim's own flow in flight at the head of the
+fullest queue therefore costs the victim no issue slot.
 
 Dispatcher
 ~~~~~~~~~~

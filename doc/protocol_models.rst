@@ -50,7 +50,10 @@ The model has only the stalls and bypasses that the plan states:
   stage 2, leave at least one.
 * A refusal flushes the pick of the same queue in stage 1 and blocks a local
   queue on (bucket, issue sequence) until R is written with that sequence. A
-  refused batch descriptor only ends the batch.
+  batch descriptor refused to the thief is issued locally, and the batch pick
+  behind it turns local, when both passed the class check at their picks
+  (dispatcher credits are left out, as for local issue); otherwise the refusal
+  only ends the batch.
 * The retire of (b, s) writes R, searches the window for (b, s + 1) and also
   matches a reservation of (b, s + 1) made by stage 2 in the same cycle.
 * One completion retires per cycle, a ready window entry ahead of a held head

@@ -174,20 +174,32 @@ class Cluster:
             elif status == "refused" or batch.beats > 0:
                 # beats of a batch are consecutive, so a full window ends it after its first beat
                 self.end_batch(clusters)
+                # the refused head goes to local issue when local issue would have taken it now
+                if status == "refused" and self.local_class() == batch.cls:
+                    status, work = self.issue(batch.cls, self.index)
+                    if status == "issued":
+                        self.local.append(work)
             return
 
-        if len(self.local) >= LOCAL_DEPTH:
+        cls = self.local_class()
+        if cls is None:
             return
+        status, work = self.issue(cls, self.index)
+        if status == "issued":
+            self.local.append(work)
+        elif status == "refused":
+            bucket = bucket_of(self.queues[cls][0])
+            self.blocked[cls] = (bucket, self.issue_seq[bucket])
+            self.counters[4] += 1
+
+    # class that local issue picks, None without a free dispatcher slot or a ready queue
+    def local_class(self):
+        if len(self.local) >= LOCAL_DEPTH:
+            return None
         for cls in range(CLASSES):
             if self.blocked[cls] is None and self.queues[cls]:
-                status, work = self.issue(cls, self.index)
-                if status == "issued":
-                    self.local.append(work)
-                elif status == "refused":
-                    bucket = bucket_of(self.queues[cls][0])
-                    self.blocked[cls] = (bucket, self.issue_seq[bucket])
-                    self.counters[4] += 1
-                return
+                return cls
+        return None
 
     # dispatch one descriptor, batch buffers first
 

@@ -90,6 +90,7 @@ module wss_issue
   logic                s2_batch;
   logic                s2_first;
   logic                s2_token;
+  logic                s2_local_ok;
   logic [CLASS_W-1:0]  s2_class;
   logic [HOME_W-1:0]   s2_owner;
   logic [DESC_W-1:0]   s2_desc;
@@ -114,6 +115,7 @@ module wss_issue
   logic               batch_token;
   logic [CLASSES-1:0] local_ready;
   logic               local_pick;
+  logic               batch_local_ok;
   logic [CLASS_W-1:0] local_class;
   logic               s1_valid;
   logic [CLASS_W-1:0] s1_class;
@@ -147,6 +149,14 @@ module wss_issue
   end
 
   assign local_pick = !batch_mode && init_done && credit_ok && window_ok && local_ready != '0;
+
+  // a batch pick that local issue would also have taken now
+  always_comb begin
+    batch_local_ok = !blocked[batch_queue];
+    for (int c = 0; c < CLASSES; c++)
+      if (CLASS_W'(c) < batch_queue && local_ready[c])
+        batch_local_ok = 1'b0;
+  end
 
   assign s1_valid = batch_pick || local_pick;
   assign s1_class = batch_mode ? batch_queue : local_class;
@@ -186,9 +196,15 @@ module wss_issue
   logic [SEQ_W-1:0]    r_seq;
   logic [SEQ_W-1:0]    next_seq;
   logic                is_head;
+  logic                own_match;
+  logic                credit_pair;
+  logic                convert_ok;
   logic                accept;
+  logic                convert;
+  logic                taken;
   logic                refuse;
   logic                flush;
+  logic [HOME_W-1:0]   new_owner;
   logic [TAG_W-1:0]    tag;
 
   assign bucket = s2_desc[BUCKET_LSB +: BUCKET_W];
@@ -217,21 +233,33 @@ module wss_issue
       r_seq = r_entry;
   end
 
-  assign is_head  = d_seq == r_seq;
-  assign accept   = s2_valid && (is_head || d_owner == s2_owner);
-  assign refuse   = s2_valid && !(is_head || d_owner == s2_owner);
-  assign flush    = refuse && s1_valid && s1_class == s2_class;
-  assign next_seq = d_seq + 1'b1;
+  assign is_head   = d_seq == r_seq;
+  assign own_match = d_owner == cfg_cluster_id;
+
+  // A batch descriptor that the thief may not take but this cluster's own issue may is
+  // issued locally, so that the table read is not spent on a refusal. The pick behind it
+  // then turns local too, which needs a second credit and the class check on that pick.
+  assign credit_pair = credits > 3'd1 || (credits != '0 && loc_credit_return);
+  assign convert_ok  = s2_valid && s2_batch && s2_local_ok && (!batch_pick || batch_local_ok) &&
+                       (s1_valid ? credit_pair : credit_ok);
+
+  assign accept    = s2_valid && (is_head || d_owner == s2_owner);
+  assign convert   = convert_ok && !is_head && d_owner != s2_owner && own_match;
+  assign taken     = accept || convert;
+  assign refuse    = s2_valid && !(is_head || d_owner == s2_owner || (convert_ok && own_match));
+  assign flush     = refuse && s1_valid && s1_class == s2_class;
+  assign next_seq  = d_seq + 1'b1;
+  assign new_owner = is_head ? s2_owner : d_owner;
 
   assign tag = {is_head ? WIN_IDX_W'(0) : win_free_index, is_head, d_seq, bucket};
 
-  assign win_reserve        = accept && !is_head;
+  assign win_reserve        = taken && !is_head;
   assign win_reserve_bucket = bucket;
   assign win_reserve_seq    = d_seq;
 
   always_comb
     for (int c = 0; c < CLASSES; c++) begin
-      commit[c] = accept && s2_class == CLASS_W'(c);
+      commit[c] = taken && s2_class == CLASS_W'(c);
       rewind[c] = refuse && s2_class == CLASS_W'(c);
     end
 
@@ -247,9 +275,9 @@ module wss_issue
       r_wr_data = '0;
       r_wr_mask = '1;
     end else begin
-      d_wr_en   = accept;
+      d_wr_en   = taken;
       d_wr_addr = bucket[BUCKET_W-1:1];
-      d_wr_data = {2{(HALF_W-ENTRY_W)'(0), s2_owner, next_seq}};
+      d_wr_data = {2{(HALF_W-ENTRY_W)'(0), new_owner, next_seq}};
       d_wr_mask = half ? {(HALF_W-ENTRY_W)'(0), {ENTRY_W{1'b1}}, HALF_W'(0)}
                        : {HALF_W'(0), (HALF_W-ENTRY_W)'(0), {ENTRY_W{1'b1}}};
       r_wr_en   = rt_wr_valid;
@@ -307,11 +335,11 @@ module wss_issue
       d_written   <= 1'b0;
       rt_prev_hit <= 1'b0;
     end else begin
-      d_written   <= accept;
+      d_written   <= taken;
       rt_prev_hit <= rt_wr_valid && rt_wr_bucket == s1_desc[BUCKET_LSB +: BUCKET_W];
     end
     d_same          <= s1_desc[BUCKET_LSB +: BUCKET_W] == bucket;
-    d_written_owner <= s2_owner;
+    d_written_owner <= new_owner;
     d_written_seq   <= next_seq;
     rt_prev_seq     <= rt_wr_seq;
   end
@@ -325,20 +353,21 @@ module wss_issue
       s2_valid <= s1_valid && !flush;
       s2_token <= batch_token;
     end
-    s2_batch <= batch_mode;
-    s2_first <= batch_first;
-    s2_class <= s1_class;
-    s2_owner <= batch_mode ? (batch_active ? batch_thief : grant_thief) : cfg_cluster_id;
+    s2_batch    <= batch_mode && !convert;
+    s2_first    <= batch_first;
+    s2_local_ok <= batch_local_ok;
+    s2_class    <= s1_class;
+    s2_owner    <= (batch_mode && !convert) ? (batch_active ? batch_thief : grant_thief) : cfg_cluster_id;
     if (s1_valid)
       s2_desc <= s1_desc;
   end
 
   // batch state
-  logic       batch_refuse;
+  logic       batch_stop;
   logic       batch_kept;
   logic [3:0] picks_now;
 
-  assign batch_refuse = refuse && s2_batch;
+  assign batch_stop   = s2_batch && (refuse || convert);
   assign batch_kept   = batch_pick && !flush;
   assign picks_now    = batch_active ? batch_picks : 4'd0;
 
@@ -348,7 +377,7 @@ module wss_issue
       batch_started <= 1'b0;
       batch_picks   <= '0;
     end else begin
-      batch_active  <= !batch_refuse && batch_mode &&
+      batch_active  <= !batch_stop && batch_mode &&
                        (batch_wait || (batch_pick && flush) ||
                         (batch_kept && picks_now != 4'(BATCH_MAX - 1)));
       batch_started <= !batch_first || batch_kept;
@@ -366,7 +395,8 @@ module wss_issue
       credits <= 3'(CREDITS);
     else
       credits <= credits - 3'(local_pick) + 3'(local_pick && flush)
-                 + 3'(refuse && !s2_batch) + 3'(loc_credit_return);
+                 + 3'(refuse && !s2_batch) + 3'(loc_credit_return)
+                 - 3'(convert) - 3'(convert && batch_pick);
 
   // blocked queues and their wake-up
   logic [CLASSES-1:0][BUCKET_W-1:0] blocked_bucket;
@@ -394,10 +424,10 @@ module wss_issue
       loc_valid  <= 1'b0;
       ev_refused <= 1'b0;
     end else begin
-      loc_valid  <= accept && !s2_batch;
+      loc_valid  <= (accept && !s2_batch) || convert;
       ev_refused <= refuse && !s2_batch;
     end
-    if (s2_valid && !s2_batch) begin
+    if (s2_valid) begin
       loc_desc <= s2_desc;
       loc_tag  <= tag;
     end
@@ -460,6 +490,7 @@ module wss_issue
       assert (!win_reserve || win_free_count != '0);
       assert ((pop & ~head_valid) == '0);
       assert (!(refuse && !s2_batch && blocked[s2_class]));
+      assert (!(convert && (accept || refuse)));
     end
 
 endmodule

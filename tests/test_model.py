@@ -147,6 +147,40 @@ def test_refused_steal_leaves_local_dispatch_running():
     assert scheduler.clusters[0].counters[4] == 0
 
 
+def test_refused_grants_cost_the_victim_no_issue():
+    flow = 0x5 << 3
+    stream = [(index + 1) << 13 | flow for index in range(600)]
+
+    def events(step):
+        ready = [True] * (model.CLUSTERS * model.PORTS)
+        grants = [(1 + (step // 8) % 7, 0)] if step >= 16 and step % 8 == 0 else ()
+        return ready, set(range(model.CLUSTERS * model.PORTS)), grants
+
+    scheduler = model.Scheduler(steal_enable=False)
+    trace = model.run(stream, events, scheduler=scheduler)
+    check_rules(trace, stream)
+    present_steps = Counter(event[0] for event in trace.events if event[1] == "present")
+    assert all(present_steps[step] == 1 for step in range(10, 600))
+    assert scheduler.clusters[0].empty_replies > 60
+    assert scheduler.clusters[0].counters[3] == 0
+
+
+# a refused head that local issue would not pick now, because a lower class is ready, stays
+# in its queue
+
+def test_refused_head_behind_a_ready_lower_class_is_not_issued():
+    cluster = model.Cluster(0)
+    cluster.queues[1].append(1 << 13 | 1 << 11 | 0x5 << 3)
+    cluster.queues[0].append(2 << 13 | 0x6 << 3)
+    cluster.issue_seq[5] = 1
+    cluster.serving = model.Batch(3, 1)
+    clusters = [cluster] + [model.Cluster(index) for index in range(1, model.CLUSTERS)]
+    clusters[3].buffers.append(model.BatchBuffer())
+    cluster.issue_step(clusters)
+    assert cluster.serving is None and not cluster.local
+    assert len(cluster.queues[1]) == 1 and cluster.empty_replies == 1
+
+
 # cluster 1 gives flow 0x41 to thief 2, refuses it to its own issue and blocks class 0, then
 # answers a second grant of thief 2 with the queued descriptors and one of thief 3 with an
 # empty reply, since the flow is in flight on cluster 2. The last descriptor is refused once

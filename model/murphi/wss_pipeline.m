@@ -35,10 +35,11 @@ type
     issue: seq_t;
   end;
 
-  -- stage 2 register with the words that stage 1 read
+  -- stage 2 register with the words that stage 1 read; local_ok only for a batch pick
   pick_t: record
     valid: boolean;
     batch: boolean;
+    local_ok: boolean;
     class: class_t;
     desc: descriptor_t;
     d: issue_word_t;
@@ -262,6 +263,7 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
     r: seq_t;
     count: seq_t;
     issued: boolean;
+    convertible: boolean;
     refused: boolean;
     reserve: boolean;
     entry: entry_t;
@@ -288,6 +290,7 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
     -- stage 2: count with bypasses, ownership, reservation
 
     issued := false;
+    convertible := false;
     refused := false;
     reserve := false;
     if stage2.valid then
@@ -316,8 +319,16 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
           retire_bucket = b & retire_next = d.issue;
       end;
 
+      -- with one thief, a batch descriptor refused to it is in flight on the home
       if count = 0 | d.thief = stage2.batch then
         issued := true;
+      elsif stage2.batch & stage2.local_ok then
+        convertible := true;
+      else
+        refused := true;
+      end;
+
+      if issued | convertible then
         assert queues[stage2.class].count > 0 "stage 2 issues from an empty queue";
         assert queues[stage2.class].entries[0].bucket = b &
                queues[stage2.class].entries[0].id = stage2.desc.id
@@ -328,14 +339,12 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
         w.seq := d.issue;
         w.head := count = 0;
         w.data := stage2.desc.id;
-        w.thief := stage2.batch;
+        w.thief := issued & stage2.batch;
         if count != 0 then
           reserve := true;
           entry := first_free_entry();
           w.entry := entry;
         end;
-      else
-        refused := true;
       end;
     end;
 
@@ -361,6 +370,12 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
         elsif window_ok then
           pick.valid := true;
           pick.batch := true;
+          pick.local_ok := !queues[batch_class].blocked;
+          for c: class_t do
+            if c < batch_class & !queues[c].blocked & pick_index(c) < queues[c].count then
+              pick.local_ok := false;
+            end;
+          end;
           pick.class := batch_class;
           pick.desc := queues[batch_class].entries[index];
         elsif batch_beats + batch_in_stage2 > 0 then
@@ -385,6 +400,23 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
     if pick.valid then
       pick.d := issue_table[pick.desc.bucket];
       pick.r := retire_table[pick.desc.bucket];
+    end;
+
+    -- A refused batch descriptor goes to local issue only when the batch pick behind it
+    -- can turn local as well, since the batch has then ended.
+    if convertible then
+      if pick.valid & pick.batch & !pick.local_ok then
+        cover "batch refusal of the home's flow behind a ready lower class or a blocked queue" true;
+        refused := true;
+        reserve := false;
+      else
+        cover "refused batch descriptor issued locally" pick.valid;
+        issued := true;
+        if pick.valid then
+          pick.batch := false;
+          undefine pick.local_ok;
+        end;
+      end;
     end;
 
     -- a refusal flushes the pick behind it from the same queue
@@ -422,7 +454,7 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
     -- stage 2 writes D, reserves, commits or blocks
 
     if issued then
-      issue_table[b].thief := stage2.batch;
+      issue_table[b].thief := w.thief;
       issue_table[b].issue := (d.issue + 1) % SEQ_MOD;
       pop(stage2.class);
       if reserve then
@@ -439,8 +471,10 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
       end;
       add_outstanding(w);
       if stage2.batch then
-        batch_beats := batch_beats + 1;
-        if batch_beats = BATCH_MAX then
+        if w.thief then
+          batch_beats := batch_beats + 1;
+        end;
+        if batch_beats = BATCH_MAX | !w.thief then
           batch_over := true;
         end;
       end;
