@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline from the area at the target utilization, wider than high by the top's arrangement
+# The outline was fixed at RTL freeze from the area measured then at the target utilization
+# (Nene-WSS design plan, section RTL freeze), and the top is built around it. A later RTL change
+# moves the utilization, which the floorplan check holds to its band, and never the outline.
 foreach library [$db getLibs] {
   if {[set site [$library findSite asap7sc7p5t]] ne "NULL"} {
     break
@@ -39,11 +41,8 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set excess [expr {(2 * $spine_height - 3 * $channel_width) / 4}]
-set core_height [expr {(-$excess + sqrt($excess * $excess + 4 * $core_area)) / 2}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil(($core_height + $excess) / $site_width) * $site_width}]
+set core_width 135.000
+set core_height 93.960
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -18,13 +18,11 @@ set synth_adders 0
 set synth_flatten 1
 
 # floorplan
-# Utilization counts cells after scan insertion plus the SRAMs over the core. The outline keeps the
-# top at 2:1 with four partitions across, 12 um channels and a 100 um spine, so its width exceeds
-# its height by (2 x spine - 3 x channel) / 4.
+# Utilization counts cells after scan insertion plus the SRAMs over the core. It set the outline at
+# RTL freeze, which keeps the top at 2:1 with four partitions across, 12 um channels and a 100 um
+# spine (width over height by (2 x spine - 3 x channel) / 4); the floorplan now takes that outline.
 set utilization 0.54
 set utilization_tolerance 0.02
-set spine_height 100.0
-set channel_width 12.0
 set core_margin 1.08
 
 # SRAMs in a row across the middle, in this order from west to east. The western three are
