@@ -35,18 +35,27 @@ handoff-scan: handoff-record
 	$(call handoff_chains,wss_cluster,,wss_cluster)
 	$(call handoff_chains,wss_top,--partition wss_cluster=$(HANDOFF_WORK)/wss_cluster.scan_chains.txt,$(HANDOFF_TOP_FOLDER))
 
-handoff: handoff-scan
+# Each mode's SDC is written from a session of the package's netlist, Liberty and parasitics that
+# sources the commit's constraints as signoff does, and is then read by a session in a folder that
+# holds only the package's files of its level. Both sessions must give the same slacks.
+HANDOFF_KIT_ARGS = --kit $(KIT) --work $(HANDOFF_WORK) --jobs $(THREADS)
+
+handoff: handoff-scan kit
 	python3 scripts/handoff.py collect --build $(BUILD) $(HANDOFF_SIGNOFF) $(HANDOFF_FOLDERS) --work $(HANDOFF_WORK) \
 	  --commit $(HANDOFF_COMMIT) --out $(HANDOFF_OUT)
+	python3 scripts/handoff.py constraints $(HANDOFF_OUT) --commit $(HANDOFF_COMMIT) $(HANDOFF_KIT_ARGS)
 	python3 scripts/handoff.py manifest $(HANDOFF_OUT) $(HANDOFF_SIGNOFF) $(HANDOFF_FOLDERS) --commit $(HANDOFF_COMMIT) \
-	  --record $(HANDOFF_RECORD) --copy $(HANDOFF_MANIFEST)
+	  --record $(HANDOFF_RECORD) $(HANDOFF_KIT_ARGS) --copy $(HANDOFF_MANIFEST)
 
 # Copies of the package, which share its files by hard links: one without the top's slow Liberty
-# view, one with an empty hold report, one whose func SDC differs from what signoff read, and one
-# checked against a top signoff report whose verdict is FAIL. A partition chain one flop short
-# must be refused by the scan step. A file of a copy is replaced, never written in place.
+# view, one with an empty hold report, one whose shift SDC was written from a func file that
+# signoff did not read, one with a line added to a func SDC, one whose mbist SDC is the commit's
+# own file (which sources the func file), one whose partition SDC names a port that the netlist
+# does not have, and one checked against a top signoff report whose verdict is FAIL. A partition
+# chain one flop short must be refused by the scan step. A file of a copy is replaced, never
+# written in place.
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
-HANDOFF_FAULT_CASES := missing empty changed verdict
+HANDOFF_FAULT_CASES := missing empty changed edited sources unloadable verdict
 handoff-fault: handoff
 	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/signoff_top
 	@for case in $(HANDOFF_FAULT_CASES); do \
@@ -54,20 +63,36 @@ handoff-fault: handoff
 	@rm $(HANDOFF_FAULT)/missing/wss_top/wss_top_SS.lib
 	@rm $(HANDOFF_FAULT)/empty/wss_cluster/timing/wss_cluster.func_SS.hold.rpt
 	@touch $(HANDOFF_FAULT)/empty/wss_cluster/timing/wss_cluster.func_SS.hold.rpt
-	@rm $(HANDOFF_FAULT)/changed/wss_top/wss_top.func.sdc
-	@{ cat $(HANDOFF_OUT)/wss_top/wss_top.func.sdc; echo "set_false_path -from [get_ports scan_en]"; } > $(HANDOFF_FAULT)/changed/wss_top/wss_top.func.sdc
+	@rm $(HANDOFF_FAULT)/changed/wss_top/wss_top.shift.sdc
+	@sed 's|^\(# source constraints/wss_top.func.sdc sha256 \).*|\1'"$$(echo edited | sha256sum | cut -c1-64)"'|' \
+	  $(HANDOFF_OUT)/wss_top/wss_top.shift.sdc > $(HANDOFF_FAULT)/changed/wss_top/wss_top.shift.sdc
+	@if cmp -s $(HANDOFF_OUT)/wss_top/wss_top.shift.sdc $(HANDOFF_FAULT)/changed/wss_top/wss_top.shift.sdc; then \
+	  echo "fault not injected: no source line of constraints/wss_top.func.sdc in wss_top.shift.sdc"; exit 1; fi
+	@rm $(HANDOFF_FAULT)/edited/wss_top/wss_top.func.sdc
+	@{ cat $(HANDOFF_OUT)/wss_top/wss_top.func.sdc; echo "set_false_path -from [get_ports scan_en]"; } > $(HANDOFF_FAULT)/edited/wss_top/wss_top.func.sdc
+	@rm $(HANDOFF_FAULT)/sources/wss_top/wss_top.mbist.sdc
+	@git show $(HANDOFF_COMMIT):constraints/wss_top.mbist.sdc > $(HANDOFF_FAULT)/sources/wss_top/wss_top.mbist.sdc
+	@rm $(HANDOFF_FAULT)/unloadable/wss_cluster/wss_cluster.func.sdc
+	@sed 's/\[get_ports {egr_ready}\]/[get_ports {egr_ready_0}]/' $(HANDOFF_OUT)/wss_cluster/wss_cluster.func.sdc \
+	  > $(HANDOFF_FAULT)/unloadable/wss_cluster/wss_cluster.func.sdc
+	@grep -q "egr_ready_0" $(HANDOFF_FAULT)/unloadable/wss_cluster/wss_cluster.func.sdc \
+	  || { echo "fault not injected: no egr_ready in wss_cluster.func.sdc"; exit 1; }
 	@sed 's/"verdict": "PASS"/"verdict": "FAIL"/' $(HANDOFF_SIGNOFF_TOP)/report.json > $(HANDOFF_FAULT)/signoff_top/report.json
 	@grep -q '"verdict": "FAIL"' $(HANDOFF_FAULT)/signoff_top/report.json \
 	  || { echo "fault not injected: no verdict in $(HANDOFF_SIGNOFF_TOP)/report.json"; exit 1; }
 	@for case in $(HANDOFF_FAULT_CASES); do \
 	  if [ $$case = verdict ]; then top=$(HANDOFF_FAULT)/signoff_top; else top=$(HANDOFF_SIGNOFF_TOP); fi; \
 	  if python3 scripts/handoff.py manifest $(HANDOFF_FAULT)/$$case --signoff wss_cluster=$(HANDOFF_SIGNOFF_CLUSTER) \
-	      --signoff wss_top=$$top $(HANDOFF_FOLDERS) --commit $(HANDOFF_COMMIT) --record $(HANDOFF_RECORD) > $(HANDOFF_FAULT)/$$case.txt; then \
+	      --signoff wss_top=$$top $(HANDOFF_FOLDERS) --commit $(HANDOFF_COMMIT) --record $(HANDOFF_RECORD) \
+	      --kit $(KIT) --work $(HANDOFF_FAULT)/$$case.work --jobs $(THREADS) > $(HANDOFF_FAULT)/$$case.txt; then \
 	    cat $(HANDOFF_FAULT)/$$case.txt; echo "handoff.py passed the $$case case"; exit 1; fi; \
 	  test ! -e $(HANDOFF_FAULT)/$$case/manifest.txt || { echo "handoff.py left a manifest in the $$case case"; exit 1; }; done
 	@for expected in "missing:missing from the package: wss_top/wss_top_SS.lib$$" \
 	  "empty:empty in the package: wss_cluster/timing/wss_cluster.func_SS.hold.rpt$$" \
-	  "changed:wss_top/wss_top.func.sdc: constraints/wss_top.func.sdc differs from the file that the wss_top signoff run read" \
+	  "changed:wss_top/wss_top.shift.sdc: constraints/wss_top.func.sdc differs from the file that the wss_top signoff run read" \
+	  "edited:wss_top/wss_top.func.sdc: edited after scripts/handoff.py wrote it" \
+	  "sources:wss_top/wss_top.mbist.sdc: sources a file or runs a script: source constraints/wss_top.func.sdc" \
+	  "unloadable:wss_cluster/wss_cluster.func.sdc: does not load: Warning.*egr_ready_0" \
 	  "verdict:report.json: verdict FAIL"; do \
 	  grep -q "$${expected#*:}" $(HANDOFF_FAULT)/$${expected%%:*}.txt \
 	  || { cat $(HANDOFF_FAULT)/$${expected%%:*}.txt; echo "fault not reported: $$expected"; exit 1; }; done
@@ -81,4 +106,5 @@ handoff-fault: handoff
 	@grep -q "^handoff: chain 2: [0-9]* flops, the flow's scan report has [0-9]*$$" $(HANDOFF_FAULT)/short.txt \
 	  || { cat $(HANDOFF_FAULT)/short.txt; echo "fault not reported: chain 2 one flop short"; exit 1; }
 	@sed "s/^/  /" $(HANDOFF_FAULT)/*.txt
-	@echo "handoff.py refused the missing, empty and changed files, the failed signoff run and the short chain as expected"
+	@echo "handoff.py refused the missing, empty, changed and edited files, the SDC that sources a file, the SDC that"
+	@echo "does not load, the failed signoff run and the short chain as expected"

@@ -10,6 +10,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 LEVELS = ("wss_cluster", "wss_top")
@@ -20,6 +21,9 @@ MANIFEST = "manifest.txt"
 REPORT_LINE = re.compile(r"^chain\s+(\d+)\s+clock\s+(\S+)\s+flops\s+(\d+)\s+inversions\s+(\d+)\s+"
                          r"first\s+(\S+)\s+last\s+(\S+)\s+out\s+(\S+)\s+through\s+(\S+)\s*$")
 DATABASE_LINE = re.compile(r"^# database (\S+) sha256 ([0-9a-f]{64})$")
+SOURCE_LINE = re.compile(r"^# source (\S+) sha256 ([0-9a-f]{64})$")
+BODY_LINE = re.compile(r"^# body sha256 ([0-9a-f]{64})$")
+SDC_SCRIPT = Path(__file__).resolve().parent / "handoff_sdc.tcl"
 
 
 class Refused(Exception):
@@ -55,8 +59,8 @@ def entries(folders=None):
             result.append(Entry(f"{level}/{level}_{corner}.spef", "signoff", f"parasitics/{corner}.spef",
                                 "signoff run"))
         for mode in MODES:
-            result.append(Entry(f"{level}/{level}.{mode}.sdc", "commit", f"constraints/{level}.{mode}.sdc",
-                                "git show", True))
+            result.append(Entry(f"{level}/{level}.{mode}.sdc", "written", f"constraints/{level}.{mode}.sdc",
+                                "handoff.py constraints", True))
         result.append(Entry(f"{level}/{level}.scan_chains.txt", "work", f"{level}.scan_chains.txt",
                             "handoff.py scan", True))
         result.append(Entry(f"{level}/{level}.power.tsv", "signoff", "power/instances.tsv", "signoff run"))
@@ -288,7 +292,7 @@ def level_folders(pairs):
 
 
 def collect(args):
-    commit = full_commit(args.commit)
+    full_commit(args.commit)
     folders = level_folders(args.folder)
     signoff = signoff_folders(args.signoff)
     build = Path(args.build)
@@ -296,11 +300,7 @@ def collect(args):
     sources = {}
     problems = []
     for entry in entries(folders):
-        if entry.origin == "commit":
-            run = subprocess.run(["git", "show", f"{commit}:{entry.source}"], capture_output=True)
-            if run.returncode or not run.stdout:
-                problems.append(f"missing or empty: {entry.source} at commit {commit[:12]} (for {entry.path})")
-            sources[entry.path] = run.stdout
+        if entry.origin == "written":
             continue
         base = {"build": build, "work": work, "signoff": signoff[level_of(entry)]}[entry.origin]
         source = base / entry.source
@@ -314,15 +314,258 @@ def collect(args):
 
     out = Path(args.out)
     for entry in entries(folders):
+        if entry.path not in sources:
+            continue
         target = out / entry.path
         target.parent.mkdir(parents=True, exist_ok=True)
         if target.exists():
             target.unlink()
-        if isinstance(sources[entry.path], bytes):
-            target.write_bytes(sources[entry.path])
-        else:
-            shutil.copyfile(sources[entry.path], target)
+        shutil.copyfile(sources[entry.path], target)
     print(f"handoff: {len(sources)} files in {out}")
+
+
+# constraints
+
+def sta_session(out, level, mode, kit, netlist, partition_lib=None, spef=None, tree=None, sdc=None, cwd=None,
+                load_only=False):
+    """One run of scripts/handoff_sdc.tcl: the repository's constraints sourced from tree, or the
+    package's SDC read. Returns the Warning and Error lines from the package's SDC on, and the
+    reason if the session stopped; the netlist's own (black boxes for physical cells) are left out."""
+    env = dict(os.environ, KIT=str(kit), HANDOFF_LEVEL=level, HANDOFF_MODE=mode, HANDOFF_OUT=str(out),
+               HANDOFF_NETLIST=str(netlist))
+    for name, value in (("HANDOFF_PARTITION_LIB", partition_lib), ("HANDOFF_SPEF", spef),
+                        ("HANDOFF_TREE", tree), ("HANDOFF_SDC", sdc)):
+        if value is not None:
+            env[name] = str(value)
+    if load_only:
+        env.update(HANDOFF_LOAD_ONLY="1", HANDOFF_CORNERS="TT")
+    log = Path(f"{out}.log")
+    Path(f"{out}.figures").unlink(missing_ok=True)
+    with open(log, "w") as stream:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SDC_SCRIPT)],
+                             cwd=cwd, env=env, stdout=stream, stderr=subprocess.STDOUT)
+    text = log.read_text(errors="replace")
+    if sdc is not None:
+        text = text.partition(f"handoff: reading {sdc}\n")[2]
+    messages = [line for line in text.splitlines() if re.match(r"(Warning|Error)\b", line)]
+    if run.returncode or not Path(f"{out}.figures").is_file():
+        messages.append(f"session stopped, log in {log}")
+    return messages
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as stream:
+        for text in stream:
+            fields = text.rstrip("\n").split("\t")
+            figures[(fields[0], fields[1])] = fields[2:]
+    return figures
+
+
+def sdc_commands(text):
+    """The commands of a write_sdc file, each with its own lines and in one line of single spaces."""
+    commands = []
+    lines = []
+    for line in text.splitlines():
+        lines.append(line)
+        if line.endswith("\\"):
+            continue
+        joined = " ".join(part.rstrip("\\").strip() for part in lines)
+        commands.append((re.sub(r"\s+", " ", joined).strip(), lines))
+        lines = []
+    return commands
+
+
+def comment_above(path, line):
+    lines = Path(path).read_text().splitlines()[:line - 1]
+    block = []
+    while lines and lines[-1].lstrip().startswith("#"):
+        block.insert(0, lines.pop().lstrip().lstrip("#").strip())
+    return " ".join(block)
+
+
+def lib_cells_any_library(command):
+    """A lib cell by its name in any library, since write_sdc names the library of one corner."""
+    def rename(match):
+        names = dict.fromkeys("*/" + name.split("/", 1)[-1] for name in match.group(1).split())
+        return "[get_lib_cells {" + " ".join(names) + "}]"
+    return re.sub(r"\[get_lib_cells \{([^}]*)\}\]", rename, command)
+
+
+def assemble_sdc(level, mode, prefix, tree):
+    """The package's SDC from a session's write_sdc, with the files it was sourced from and the
+    comment above each exception in its file."""
+    tree = Path(tree).resolve()
+    head = [f"# {mode} constraints of {level} as signoff applies them, written by scripts/handoff.py",
+            "# from an OpenSTA session of the level's netlist and parasitics at SS, TT and FF"]
+    for text in Path(f"{prefix}.sourced").read_text().splitlines():
+        path = Path(text)
+        name = path.relative_to(tree).as_posix() if path.is_relative_to(tree) else str(path)
+        head.append(f"# source {name} sha256 {sha256(path)}")
+    reasons = {}
+    for text in Path(f"{prefix}.reasons").read_text().splitlines():
+        file, line, command = text.split("\t", 2)
+        name = Path(file).resolve().relative_to(tree).as_posix()
+        comment = comment_above(file, int(line))
+        reasons[command] = f"{name} line {line}" + (f": {comment}" if comment else "")
+
+    body = ["set_units -time ps -capacitance fF"]
+    seen = set()
+    for command, lines in sdc_commands(Path(f"{prefix}.raw.sdc").read_text()):
+        if not command or command.startswith("#"):
+            continue
+        word = command.split()[0]
+        if word in ("source", "read_sdc", "proc", "set_units"):
+            raise Refused(f"{prefix}.raw.sdc: {word} in the written constraints")
+        if command in reasons:
+            body.append(f"# {reasons[command]}")
+        fixed = [lib_cells_any_library(line) for line in lines]
+        if "get_lib_cells" in command:
+            key = " ".join(fixed)
+            if key in seen:
+                continue
+            seen.add(key)
+        body += fixed
+    text = "\n".join(body) + "\n"
+    head.append(f"# body sha256 {hashlib.sha256(text.encode()).hexdigest()}")
+    return "\n".join(head) + "\n" + text
+
+
+def level_files(package, level, mode):
+    """Package files that a timing session of one level and mode reads, CORNER standing for SS, TT or FF."""
+    files = {"netlist": package / level / f"{level}.v", "sdc": package / level / f"{level}.{mode}.sdc",
+             "spef": package / level / f"{level}_CORNER.spef"}
+    if level == "wss_top":
+        files["partition_lib"] = package / "wss_cluster" / "wss_cluster_CORNER.lib"
+    return files
+
+
+def load_folder(folder, files):
+    """An empty folder with links to the given package files, and their names there."""
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    names = {}
+    for key, path in files.items():
+        for corner in CORNERS if "CORNER" in path.name else [None]:
+            source = Path(str(path).replace("CORNER", corner)) if corner else path
+            target = folder / source.name
+            try:
+                os.link(source, target)
+            except OSError:
+                shutil.copyfile(source, target)
+        names[key] = path.name
+    return names
+
+
+def constraints(args):
+    commit = full_commit(args.commit)
+    package = Path(args.package)
+    work = Path(args.work) / "constraints"
+    if work.exists():
+        shutil.rmtree(work)
+    tree = work / "tree"
+    tree.mkdir(parents=True)
+    archive = subprocess.run(["git", "archive", commit, "constraints"], capture_output=True)
+    if archive.returncode:
+        raise Refused(f"constraints of commit {commit[:12]} not read: {archive.stderr.decode().strip()}")
+    subprocess.run(["tar", "-x", "-C", str(tree)], input=archive.stdout, check=True)
+    cases = [(level, mode) for level in args.level or LEVELS for mode in MODES]
+
+    def repository(case):
+        level, mode = case
+        files = level_files(package, level, mode)
+        prefix = work / f"{level}.{mode}.repository"
+        partition_lib = files.get("partition_lib")
+        return sta_session(prefix, level, mode, args.kit, files["netlist"].resolve(),
+                           partition_lib=partition_lib and partition_lib.resolve(), spef=files["spef"].resolve(),
+                           tree=tree.resolve())
+
+    def packaged(case):
+        level, mode = case
+        folder = work / f"{level}.{mode}.package"
+        names = load_folder(folder, level_files(package, level, mode))
+        return sta_session((work / f"{level}.{mode}.package").resolve() / "session", level, mode, args.kit,
+                           names["netlist"], partition_lib=names.get("partition_lib"), spef=names["spef"],
+                           sdc=names["sdc"], cwd=folder)
+
+    with ThreadPoolExecutor(args.jobs) as pool:
+        stopped = [f"{level} {mode}, repository's constraints: {message}"
+                   for (level, mode), messages in zip(cases, pool.map(repository, cases))
+                   for message in messages if message.startswith("session stopped")]
+        if stopped:
+            raise Refused("\n".join(stopped))
+        for level, mode in cases:
+            target = package / level / f"{level}.{mode}.sdc"
+            target.unlink(missing_ok=True)
+            target.write_text(assemble_sdc(level, mode, work / f"{level}.{mode}.repository", tree))
+        problems = [f"{level} {mode}, package: {message}"
+                    for (level, mode), messages in zip(cases, pool.map(packaged, cases)) for message in messages]
+
+    lines = []
+    for level, mode in cases:
+        ours = read_figures(work / f"{level}.{mode}.repository.figures") if not problems else {}
+        theirs_path = work / f"{level}.{mode}.package" / "session.figures"
+        if not ours or not theirs_path.is_file():
+            continue
+        theirs = read_figures(theirs_path)
+        for key, values in ours.items():
+            if theirs.get(key) != values:
+                problems.append(f"{level} {mode} {' '.join(key)}: {' '.join(theirs.get(key, ['none']))} from the "
+                                f"package, {' '.join(values)} from the repository's constraints")
+        setup = [ours[(corner, "setup")][0] for corner in CORNERS]
+        hold = [ours[(corner, "hold")][0] for corner in CORNERS]
+        lines.append(f"{level} {mode}: setup {'/'.join(setup)} hold {'/'.join(hold)} ps at SS/TT/FF, "
+                     f"unconstrained {ours[('all', 'unconstrained')][0]}, alike in both sessions")
+        references = {}
+        for text in Path(work / f"{level}.{mode}.repository.references").read_text().splitlines():
+            _, clock, kind, corner, pin, offset = text.split("\t")
+            references.setdefault(clock, {})[(kind, corner)] = (pin, offset)
+        for clock, found in references.items():
+            pin = found[("all", "TT")][0]
+            offsets = "/".join(found[("all", corner)][1] for corner in CORNERS)
+            lines.append(f"{level} {mode}: {clock} budgets count from {pin}, {offsets} ps from the mean at SS/TT/FF")
+            for corner in CORNERS:
+                alone, offset = found[("alone", corner)]
+                if alone != pin:
+                    lines.append(f"{level} {mode}: {clock} at {corner} alone would count from {alone}, {offset} ps from the mean")
+    if problems:
+        raise Refused("\n".join(problems))
+    for line in lines:
+        print(f"handoff: {line}")
+
+
+def check_sdc(package, entry, kit, work):
+    """Problems of one of the package's SDC files: a source line that names no file of the commit,
+    an edit after it was written, a command that reads a file, or messages when a session loads it."""
+    path = package / entry.path
+    text = path.read_text(errors="replace")
+    lines = text.splitlines(keepends=True)
+    sources = [SOURCE_LINE.match(line.rstrip("\n")) for line in lines if line.startswith("# source ")]
+    body = [index for index, line in enumerate(lines) if BODY_LINE.match(line.rstrip("\n"))]
+    problems = []
+    if not sources or not all(sources) or len(body) != 1:
+        problems.append(f"{entry.path}: no source and body lines of scripts/handoff.py")
+    elif hashlib.sha256("".join(lines[body[0] + 1:]).encode()).hexdigest() != \
+            BODY_LINE.match(lines[body[0]].rstrip("\n")).group(1):
+        problems.append(f"{entry.path}: edited after scripts/handoff.py wrote it")
+    scripted = []
+    for command in sdc_commands("".join(line for line in lines if not line.startswith("#"))):
+        words = command[0].split()
+        if words and (words[0] in ("source", "read_sdc", "read_verilog", "read_liberty", "read_spef", "proc")
+                      or "at_mean_arrival" in words or "[info" in command[0]):
+            scripted.append(f"{entry.path}: sources a file or runs a script: {command[0][:120]}")
+    if scripted:
+        return problems + scripted
+    level = level_of(entry)
+    mode = entry.path.rsplit(".", 2)[1]
+    files = level_files(package, level, mode)
+    del files["spef"]
+    folder = Path(work) / "load" / f"{level}.{mode}"
+    names = load_folder(folder, files)
+    messages = sta_session(folder.resolve() / "session", level, mode, kit, names["netlist"],
+                           partition_lib=names.get("partition_lib"), sdc=names["sdc"], cwd=folder, load_only=True)
+    return problems + [f"{entry.path}: does not load: {message}" for message in messages]
 
 
 def signoff_inputs(folder):
@@ -347,18 +590,23 @@ def listed(inputs, name):
 
 
 def read_as(entry, path, digest):
-    """The file that a signoff run would have read in place of a package file, and its SHA-256:
-    the file itself, or for a chain definition the database that it was read from."""
-    if entry.origin in ("build", "commit"):
-        return entry.source, digest
+    """The files that a signoff run would have read in place of a package file, with their SHA-256:
+    the file itself, the constraint files that an SDC was written from, or for a chain definition
+    the database that it was read from."""
+    if entry.origin == "build":
+        return [(entry.source, digest)]
+    if entry.origin == "written":
+        with open(path, errors="replace") as stream:
+            return [match.groups() for match in map(SOURCE_LINE.match, (line.rstrip("\n") for line in stream))
+                    if match and not match.group(1).startswith("/")]
     if entry.origin == "work":
         with open(path) as stream:
             head = [stream.readline() for _ in range(2)]
         match = DATABASE_LINE.match(head[1].rstrip("\n"))
         if not match:
             raise Refused(f"{entry.path}: no database line")
-        return match.group(1), match.group(2)
-    return None, None
+        return [match.groups()]
+    return []
 
 
 def manifest(args):
@@ -393,17 +641,23 @@ def manifest(args):
         if entry.path not in digests or len(reports) != len(LEVELS):
             continue
         try:
-            name, digest = read_as(entry, package / entry.path, digests[entry.path])
+            files = read_as(entry, package / entry.path, digests[entry.path])
         except Refused as error:
             problems.append(str(error))
             continue
-        if name is None:
-            continue
-        if entry.confirm and not listed(reports[level_of(entry)], name):
-            problems.append(f"{entry.path}: the {level_of(entry)} signoff report does not list {name}")
-        for level, inputs in reports.items():
-            if any(recorded != digest for recorded in listed(inputs, name)):
-                problems.append(f"{entry.path}: {name} differs from the file that the {level} signoff run read")
+        named = entry.source if entry.origin == "written" else files[0][0] if files else None
+        if entry.confirm and named and not listed(reports[level_of(entry)], named):
+            problems.append(f"{entry.path}: the {level_of(entry)} signoff report does not list {named}")
+        for name, digest in files:
+            for level, inputs in reports.items():
+                if any(recorded != digest for recorded in listed(inputs, name)):
+                    problems.append(f"{entry.path}: {name} differs from the file that the {level} signoff run read")
+
+    # every SDC stands alone and loads on the package's netlist
+    written = [entry for entry in entries(folders) if entry.origin == "written" and entry.path in digests]
+    with ThreadPoolExecutor(args.jobs) as pool:
+        for found in pool.map(lambda entry: check_sdc(package, entry, args.kit, args.work), written):
+            problems += found
     if problems:
         raise Refused("\n".join(problems))
 
@@ -451,10 +705,21 @@ def main():
     command.add_argument("--record", required=True)
     command.add_argument("--folder", action="append", default=[], help="LEVEL=build folder of its layout, if not LEVEL")
     command.add_argument("--copy", help="a second copy of the manifest")
+    command.add_argument("--kit", required=True, help="folder of the kit's Liberty views (make kit)")
+    command.add_argument("--work", required=True, help="folder for the sessions that load each SDC")
+    command.add_argument("--jobs", type=int, default=1, help="timing sessions at a time")
+
+    command = commands.add_parser("constraints", help="one SDC of each level and mode, as signoff applies it")
+    command.add_argument("package")
+    command.add_argument("--commit", required=True)
+    command.add_argument("--kit", required=True, help="folder of the kit's Liberty views (make kit)")
+    command.add_argument("--work", required=True)
+    command.add_argument("--jobs", type=int, default=1, help="timing sessions at a time")
+    command.add_argument("--level", action="append", choices=LEVELS, help="only this level")
 
     args = parser.parse_args()
     try:
-        {"scan": scan, "collect": collect, "manifest": manifest}[args.command](args)
+        {"scan": scan, "collect": collect, "manifest": manifest, "constraints": constraints}[args.command](args)
     except Refused as error:
         for line in str(error).splitlines():
             print(f"handoff: {line}")
