@@ -211,6 +211,18 @@ synchronizer or resets the TAP directly. ``scan_en`` and ``test_mode`` are held 
 (0 in func and mbist, 1 in shift). The scan ports keep a fifth of the period at speed only so that
 they stay timed, since no tester samples them then.
 
+Each budget counts from the clock's arrival at one register of the level, which the package's SDC
+names with ``-reference_pin``: the register whose arrival lies nearest the mean arrival of all the
+level's registers on that clock, taken at SS, TT and FF together. The clocks are propagated, so the
+budgets hold only in a session that reads the level's parasitics. The package holds one SDC for
+each level and mode (``wss_top.func.sdc``, ``wss_top.shift.sdc``, ``wss_top.mbist.sdc`` and the
+same three of ``wss_cluster``). Each is written by OpenSTA from a session of the level's netlist,
+Liberty and parasitics that applies the mode's constraints as signoff does, so it sources no other
+file, names every port and pin in full and gives each exception's reason in a comment above it.
+Its values are in ps and fF (``set_units -time ps -capacitance fF``), the units of the ASAP7
+libraries when they are read first. The partition's SDC also needs the SRAM's slow and fast views,
+which are derived in the build and are not in the package.
+
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a load of 5 fF, so
 the level above must drive each input at least as strongly and load each output no more. In
 practice this calls for a buffer or a register near every pin. The budgets are met together with

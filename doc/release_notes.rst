@@ -79,8 +79,8 @@ into a folder of its own.
      - run record of the build, written into the manifest
    * - ``HANDOFF_COMMIT``
      - ``HEAD``
-     - commit of the flow and constraints, written into the manifest, from which the SDC files
-       are taken
+     - commit of the flow and constraints, written into the manifest, whose constraints the SDC
+       files are written from
    * - ``HANDOFF_SIGNOFF_CLUSTER``
      - ``$(BUILD)/signoff/wss_cluster``
      - output folder of the partition's ``signoff run``
@@ -104,8 +104,13 @@ folder is given.
 The target runs three steps. The first reads the scan chains of each level's final database
 with ``scripts/handoff_scan.tcl`` in OpenROAD and writes the chain definitions
 (``scripts/handoff.py scan``). The second copies every file into the package
-(``scripts/handoff.py collect``). The third checks the package against the signoff runs and
-writes the manifest (``scripts/handoff.py manifest``).
+(``scripts/handoff.py collect``). The third writes each level's SDC of each mode
+(``scripts/handoff.py constraints``, which runs ``scripts/handoff_sdc.tcl`` in OpenSTA): a
+session of the level's netlist, Liberty and parasitics at SS, TT and FF sources the mode's
+constraints from ``HANDOFF_COMMIT`` as signoff does and writes them with ``write_sdc``, and a
+second session in a folder that holds only the package's files of that level reads the written
+file and must give the same slacks with no warning from it. The fourth checks the package
+against the signoff runs and writes the manifest (``scripts/handoff.py manifest``).
 
 Contents
 --------
@@ -147,8 +152,11 @@ of ``wss_top`` carry its name in the same places.
        files carry the same parasitics.
      - ``signoff run``, ``parasitics/`` of the level's signoff folder
    * - ``wss_cluster.func.sdc``, ``wss_cluster.shift.sdc``, ``wss_cluster.mbist.sdc``
-     - constraints of the three modes, as each signoff mode reads them
-     - ``git show`` of ``constraints/`` at ``HANDOFF_COMMIT``
+     - constraints of the three modes as signoff applies them, one self-contained SDC each, in ps
+       and fF. The file sources nothing, and each port budget names its reference pin
+       (integration notes, section Port budgets). Its header gives the SHA-256 of every
+       constraint file it was written from and of its own body.
+     - ``scripts/handoff.py constraints``, from ``constraints/`` at ``HANDOFF_COMMIT``
    * - ``wss_cluster.scan_chains.txt``
      - scan chain definitions (section Scan chains)
      - ``scripts/handoff.py scan``, from ``$(BUILD)/wss_cluster/final.odb``
@@ -222,17 +230,21 @@ The manifest step writes nothing, and removes an earlier manifest, when any of t
 * a file of the package is missing or empty
 * the report of either level's ``signoff run`` is missing, lists no inputs, or has a verdict other
   than PASS
-* a GDS, SDC or database that the level's signoff run read is not among its inputs, or has another
-  SHA-256 there
+* a GDS or database that the level's signoff run read, or a constraint file that an SDC was
+  written from, is not among that run's inputs, or has another SHA-256 there
+* an SDC sources a file or runs a script, was edited after it was written, or does not load
+  without a warning in a session of the package's files alone
 * a view of the partition that the top's signoff run read has another SHA-256 there
 
 The database is checked through the SHA-256 that its chain definition records. The top's own
 abstract and Liberty views are written after the top's signoff run, which does not read them, so
 nothing confirms them beyond their presence.
 
-``make handoff-fault`` builds the package and must see the manifest step refuse four copies of
+``make handoff-fault`` builds the package and must see the manifest step refuse seven copies of
 it: one without ``wss_top/wss_top_SS.lib``, one with an empty hold report, one whose
-``wss_top.func.sdc`` has an extra line, and one checked against a copy of the top's signoff
-report with the verdict FAIL. It must also see the scan step refuse the partition's chains with
+``wss_top.shift.sdc`` records another func file than the one signoff read, one whose
+``wss_top.func.sdc`` has an extra line, one whose ``wss_top.mbist.sdc`` is the commit's own file
+(which sources the func file), one whose ``wss_cluster.func.sdc`` names a port that the netlist
+lacks, and one checked against a copy of the top's signoff report with the verdict FAIL. It must also see the scan step refuse the partition's chains with
 one flop taken out of chain 2. The copies share the package's files by hard links and replace a
 file rather than write into it, so the package itself is left intact.
