@@ -27,6 +27,7 @@ module wss_processors (
   int unsigned latency_min [PROCESSORS];
   int unsigned latency_max [PROCESSORS];
   bit stray [PROCESSORS];
+  bit flood [PROCESSORS];
   bit hold;
 
   logic [47:0] ring_data [PROCESSORS][DEPTH];
@@ -64,6 +65,7 @@ module wss_processors (
       latency_min[p] = 8;
       latency_max[p] = 8;
       stray[p] = 1'b0;
+      flood[p] = 1'b0;
       ring_read[p] = 0;
       ring_write[p] = 0;
       ring_count[p] = 0;
@@ -176,7 +178,13 @@ module wss_processors (
         cpl_stray[p] = 1'b0;
         cpl_taken[p] = 1'b0;
       end
-      if (core_rst_n && !pp_cpl_valid[p]) begin
+      // a flooding port offers a completion with no work behind it in every cycle, also in reset
+      if (flood[p] && !pp_cpl_valid[p]) begin
+        pp_cpl_data[48*p +: 48] = {11'h7FF, 24'd0, 13'h1F0F};
+        pp_cpl_valid[p] = 1'b1;
+        cpl_stray[p] = 1'b1;
+        strays_sent[p]++;
+      end else if (core_rst_n && !pp_cpl_valid[p]) begin
         if (stray[p]) begin
           pp_cpl_data[48*p +: 48] = {11'h7FF, 24'd0, 13'h1F0F};
           pp_cpl_valid[p] = 1'b1;

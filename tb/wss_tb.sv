@@ -1072,6 +1072,7 @@ module wss_tb;
     refuse_behind_other_classes();
     grant_on_reloading_head();
     audit_counters();
+    refused_steal_rate();
   endtask
 
   // a refused class 1 issue on cluster 7 while classes 2 and 3 issue behind it: the queue must
@@ -1750,6 +1751,7 @@ module wss_tb;
     expect_error(1'b0, REG_STATUS, 3'd2, "read during the sweep");
     wait_sweep();
     check_defaults("after core reset");
+    bist_status_core_reset();
   endtask
 
   // bist: memory BIST through the TAP
@@ -2275,6 +2277,7 @@ module wss_tb;
     drain(20000);
     audit_counters();
     sram_fail_run(CORE_RESET, "reset_core");
+    reset_entry_edges();
   endtask
 
   // hresetn of minimum length starting k hclk cycles after an address phase
@@ -2345,6 +2348,7 @@ module wss_tb;
     ahb_reset(8);
     sram_fail_expect(planted, "reset_fabric, after hresetn");
     sram_fail_clear(WITHDRAW, "reset_fabric");
+    hready_reset_edges();
   endtask
 
   task automatic tap_reset_in_shift(input bit stop_clock, input int unsigned bits);
@@ -2719,6 +2723,400 @@ module wss_tb;
     steal_low_above_127();
     audit_counters();
     sram_fail_run(LOGIC_RESET, "directed");
+    port_not_ready();
+  endtask
+
+  // processor ports that hold pp_desc_ready low
+
+  // transfers on the ports of cluster 0, in the order seen
+  bit watch_cluster0;
+  int unsigned watched_ids [$];
+  real watched_times [$];
+
+  initial begin
+    watch_cluster0 = 1'b0;
+    watched_ids.delete();
+    watched_times.delete();
+  end
+
+  always @(posedge core_clk) begin
+    if (watch_cluster0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (pp_desc_valid[p] && pp_desc_ready[p]) begin
+          watched_ids.push_back(pp_desc_data[64 * p + 13 +: 24]);
+          watched_times.push_back($realtime);
+        end
+      end
+    end
+  end
+
+  // cycles out of the next count in which any port of the mask has pp_desc_valid high
+  task automatic count_valid(input logic [31:0] ports, input int unsigned count, output int unsigned high);
+    high = 0;
+    repeat (count) begin
+      @(posedge core_clk);
+      if ((pp_desc_valid & ports) != '0)
+        high++;
+    end
+  endtask
+
+  task automatic port_not_ready();
+    int unsigned ids [$];
+    int unsigned later [$];
+    int unsigned high;
+    int unsigned count;
+    int unsigned waited;
+    int unsigned ahead;
+    int unsigned latest;
+    real latest_time;
+    int unsigned seen;
+
+    // BIST left the SRAMs dirty
+    core_reset(24);
+    wait_sweep();
+    reg_write(REG_CONTROL, 32'd0);
+    reg_write(REG_STEAL_HIGH, 32'd1023);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_latency(8'h01, 1, 4);
+
+    // processor 3 never ready, 12 buckets of home 0 one per cycle
+    u_processors.ready_mode[3] = NEVER;
+    cycles(4);
+    for (int k = 0; k < 12; k++)
+      ids.push_back(u_classifier.push(hash_of(0, 40 + k), 8'd0));
+    count_valid(32'h8, 300, high);
+    if (high != 0)
+      fail($sformatf("pp_desc_valid[3] high in %0d of 300 cycles while pp_desc_ready[3] was low", high));
+    count = 0;
+    foreach (ids[i])
+      if (u_scoreboard.state_of[ids[i]] >= 2 && u_scoreboard.port_of[ids[i]] < 3)
+        count++;
+    note($sformatf("port 3 not ready: %0d of 12 descriptors presented on ports 0 to 2", count));
+    if (count != 12)
+      fail($sformatf("%0d of 12 descriptors were presented on ports 0 to 2 within 300 cycles", count));
+    drain(2000);
+
+    // every port of cluster 0 not ready: four picks wait, so class 0 sent later goes ahead of the
+    // rest of the class 3 work queued before it
+    ids.delete();
+    u_processors.set_ready(8'h01, NEVER, 0, 1);
+    cycles(4);
+    for (int k = 0; k < 16; k++)
+      ids.push_back(u_classifier.push(hash_of(0, 3 + 4 * k), 8'd0));
+    count_valid(32'hF, 40, high);
+    for (int k = 0; k < 4; k++)
+      later.push_back(u_classifier.push(hash_of(0, 64 + 4 * k), 8'd0));
+    count_valid(32'hF, 40, count);
+    high += count;
+    if (high != 0)
+      fail($sformatf("pp_desc_valid of cluster 0 high in %0d of 80 cycles while its four ports were not ready", high));
+    watched_ids.delete();
+    watched_times.delete();
+    watch_cluster0 = 1'b1;
+    u_processors.set_ready(8'h01, ALWAYS, 100, 1);
+    waited = 0;
+    while (u_scoreboard.state_of[later[3]] < 2 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    watch_cluster0 = 1'b0;
+    if (u_scoreboard.state_of[later[3]] < 2)
+      fail("the class 0 descriptors were not presented within 200 cycles of the ports opening");
+    ahead = 0;
+    seen = 0;
+    foreach (watched_ids[i]) begin
+      if (seen < 4) begin
+        if (watched_ids[i] >= ids[0] && watched_ids[i] <= ids[15])
+          ahead++;
+        if (watched_ids[i] >= later[0] && watched_ids[i] <= later[3])
+          seen++;
+      end
+    end
+    note($sformatf("all ports not ready: %0d class 3 descriptors presented before the four later class 0 ones", ahead));
+    if (ahead > 4)
+      fail($sformatf("%0d class 3 descriptors queued earlier were presented before four later class 0 ones, at most four picks wait",
+                     ahead));
+    drain(2000);
+
+    // one flow while port 3 is not ready, then port 3 opens
+    ids.delete();
+    u_processors.ready_mode[3] = NEVER;
+    cycles(4);
+    watched_ids.delete();
+    watched_times.delete();
+    watch_cluster0 = 1'b1;
+    for (int k = 0; k < 12; k++)
+      ids.push_back(u_classifier.push(hash_of(0, 90), 8'd0));
+    count_valid(32'h8, 100, high);
+    u_processors.ready_mode[3] = ALWAYS;
+    cycles(60);
+    watch_cluster0 = 1'b0;
+    if (high != 0)
+      fail($sformatf("pp_desc_valid[3] high in %0d of 100 cycles while pp_desc_ready[3] was low", high));
+    latest = 0;
+    latest_time = 0.0;
+    count = 0;
+    foreach (watched_ids[i]) begin
+      if (watched_ids[i] >= ids[0] && watched_ids[i] <= ids[11]) begin
+        count++;
+        if (watched_ids[i] < latest && watched_times[i] > latest_time)
+          fail($sformatf("flow %03h: id %0d presented %0.0f ns after the later id %0d", hash_of(0, 90), watched_ids[i],
+                         watched_times[i] - latest_time, latest));
+        if (watched_ids[i] > latest) begin
+          latest = watched_ids[i];
+          latest_time = watched_times[i];
+        end
+      end
+    end
+    if (count != 12)
+      fail($sformatf("%0d of 12 descriptors of flow %03h presented", count, hash_of(0, 90)));
+    drain(2000);
+    audit_counters();
+  endtask
+
+  // a loaded cluster's dispatch while the idle clusters' steals are refused
+
+  task automatic thief_requests(output logic [31:0] total);
+    logic [31:0] value;
+    total = 0;
+    for (int c = 1; c < cluster_count; c++) begin
+      counter(c, REQUESTS, value);
+      total += value;
+    end
+  endtask
+
+  task automatic refused_steal_rate();
+    localparam int WINDOW = 2000;
+    logic [10:0] flow;
+    logic [31:0] requests_first;
+    logic [31:0] requests_last;
+    logic [31:0] sent_first;
+    logic [31:0] sent_last;
+    int unsigned presented_first;
+    int unsigned stolen_first;
+    longint unsigned first;
+    int unsigned rate;
+
+    // steal enabled at the reset thresholds; each processor completes in a fixed 1 to 3 cycles
+    core_reset(24);
+    wait_sweep();
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    for (int p = 0; p < PROCESSORS; p++) begin
+      u_processors.latency_min[p] = 1 + p % 3;
+      u_processors.latency_max[p] = 1 + p % 3;
+    end
+
+    // one flow of home 0 at one per cycle, first for 100 cycles with cluster 0's processors waiting
+    flow = hash_of(0, 21);
+    u_processors.set_ready(8'h01, NEVER, 0, 1);
+    pool.delete();
+    pool.push_back(flow);
+    shape = POOL;
+    pool_percent = 100;
+    traffic_on = 1'b1;
+    cycles(100);
+    u_processors.set_ready(8'h01, ALWAYS, 100, 1);
+    cycles(100);
+
+    // the thieves' requests are read inside the window
+    first = now();
+    presented_first = u_scoreboard.presented_on[0];
+    stolen_first = u_scoreboard.sent_away[0];
+    thief_requests(requests_first);
+    counter(0, SENT, sent_first);
+    while (now() < first + WINDOW - 300)
+      @(negedge core_clk);
+    thief_requests(requests_last);
+    counter(0, SENT, sent_last);
+    while (now() < first + WINDOW)
+      @(negedge core_clk);
+    rate = (u_scoreboard.presented_on[0] - presented_first) * 1000 / WINDOW;
+    note($sformatf("cluster 0 presented %0d per 1000 cycles; thieves raised %0d requests, cluster 0 sent %0d in batches",
+                   rate, requests_last - requests_first, sent_last - sent_first));
+
+    // a thief has one steal outstanding, so more requests than thieves means replies, all empty
+    if (requests_last - requests_first < 8)
+      fail($sformatf("the idle clusters raised %0d steal requests in the window; no refused steal to measure",
+                     requests_last - requests_first));
+    if (sent_last != sent_first || u_scoreboard.sent_away[0] != stolen_first)
+      fail($sformatf("%0d descriptors of flow %03h were stolen; the refused steal case did not run",
+                     u_scoreboard.sent_away[0] - stolen_first, flow));
+    if (rate < GOAL_PER_KCYCLE)
+      fail($sformatf("cluster 0 presented %0d per 1000 cycles while its steals were refused, goal %0d", rate,
+                     GOAL_PER_KCYCLE));
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // core_rst_n falls with a descriptor and a completion offered in every cycle
+
+  // edges counted from the core_clk edge just before core_rst_n falls
+  localparam int INTAKE_RESET_EDGE = 4;
+  localparam int PARTITION_RESET_EDGE = 7;
+
+  task automatic reset_entry(input real delay);
+    int unsigned flooded [$];
+
+    // one completion port of every cluster
+    for (int c = 0; c < cluster_count; c++)
+      flooded.push_back(4 * c + c % 4);
+    @(posedge core_clk);
+    #(delay);
+    core_rst_n = 1'b0;
+    reset_assert_cycle = now();
+    foreach (flooded[i])
+      u_processors.flood[flooded[i]] = 1'b1;
+    for (int index = 1; index <= 16; index++) begin
+      @(posedge core_clk);
+      if (index >= INTAKE_RESET_EDGE) begin
+        if (!cls_desc_valid)
+          fail($sformatf("no descriptor offered at edge %0d; the intake case did not run", index));
+        else if (cls_desc_ready)
+          fail($sformatf("cls_desc transfer at edge %0d after core_rst_n fell, the intake is reset at edge %0d",
+                         index, INTAKE_RESET_EDGE));
+      end
+      if (index >= PARTITION_RESET_EDGE) begin
+        foreach (flooded[i]) begin
+          if (!pp_cpl_valid[flooded[i]])
+            fail($sformatf("no completion offered on port %0d at edge %0d; the completion case did not run",
+                           flooded[i], index));
+          else if (pp_cpl_ready[flooded[i]])
+            fail($sformatf("pp_cpl transfer on port %0d at edge %0d after core_rst_n fell, the partition is reset at edge %0d",
+                           flooded[i], index, PARTITION_RESET_EDGE));
+        end
+      end
+    end
+    foreach (flooded[i])
+      u_processors.flood[flooded[i]] = 1'b0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    reset_release_cycle = now();
+    wait_sweep();
+  endtask
+
+  task automatic reset_entry_edges();
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_latency(8'hFF, 2, 8);
+    shape = UNIFORM;
+    traffic_on = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      cycles(200);
+      reset_entry(core_period * (0.1 + 0.2 * k));
+    end
+    cycles(200);
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // hresetn falls during the data phase of a read
+
+  task automatic hready_in_reset(input int unsigned offset);
+    logic [31:0] data;
+    int response;
+    logic [31:0] high;
+    int unsigned transfers;
+    bit waiting;
+    string low_edges;
+    reg_read(REG_STEAL_HIGH, high);
+    transfers = u_ahb.transfers;
+    low_edges = "";
+    waiting = 1'b0;
+    fork
+      u_ahb.transfer(1'b0, REG_STEAL_HIGH, 3'd2, 32'h0, data, response);
+      begin
+        while (u_ahb.transfers == transfers)
+          @(negedge hclk);
+        repeat (offset) @(negedge hclk);
+        @(posedge hclk);
+        #(0.1);
+        waiting = !ahb_hreadyout;
+        hresetn = 1'b0;
+        for (int index = 1; index <= 8; index++) begin
+          @(posedge hclk);
+          @(negedge hclk);
+          if (!ahb_hreadyout)
+            low_edges = {low_edges, $sformatf(" %0d", index)};
+        end
+        hresetn = 1'b1;
+      end
+    join
+    if (!waiting)
+      fail($sformatf("ahb_hreadyout was high %0d cycles into the data phase; the case did not run", offset));
+    else if (low_edges != "")
+      fail($sformatf("ahb_hreadyout low after hclk edges%s of hresetn low, hresetn fell %0d cycles into a read's data phase",
+                     low_edges, offset));
+    reg_expect(REG_STEAL_HIGH, high, $sformatf("read after hresetn %0d cycles into a data phase", offset));
+  endtask
+
+  task automatic hready_reset_edges();
+    for (int offset = 0; offset < 4; offset++)
+      hready_in_reset(offset);
+  endtask
+
+  // BIST_STATUS captured just after core_rst_n falls with a finished run
+
+  task automatic bist_status_in_reset(input real phase, inout int unsigned wrong);
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [47:0] result;
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [49:0] status;
+    bit previous;
+
+    // a core reset withdraws the request, so each try starts a run of its own
+    bist_request(1'b1, previous);
+    u_jtag.shift_ir(IR_BIST_STATUS, captured);
+    data = '0;
+    for (int n = 0; n < BIST_POLLS && !data[9]; n++)
+      reg_read(REG_STATUS, data);
+    sram_fail_read(first, result, last);
+    if (!first[9] || !last[9] || result != planted) begin
+      fail($sformatf("phase %0.1f ns: BIST ended with STATUS %08h and flags %012h, expected done and %012h", phase,
+                     last, result, planted));
+      return;
+    end
+
+    // core_rst_n falls a phase after a tck edge; the TAP stays in Run-Test/Idle at the next edge
+    // and enters Capture-DR at the third
+    @(posedge tck);
+    fork
+      begin
+        #(phase);
+        core_rst_n = 1'b0;
+        reset_assert_cycle = now();
+        repeat (80) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        reset_release_cycle = now();
+      end
+      begin
+        u_jtag.idle(1);
+        u_jtag.shift_dr(50, 64'h0, out);
+      end
+    join
+    status = out[49:0];
+    note($sformatf("phase %0.1f ns: BIST_STATUS captured done %0d, fail flags %012h", phase, status[0], status[49:2]));
+    if (status[0] ? status[49:2] != planted : status[49:2] != '0) begin
+      wrong++;
+      fail($sformatf("phase %0.1f ns: BIST_STATUS captured done %0d with fail flags %012h after core_rst_n fell, expected %012h or none",
+                     phase, status[0], status[49:2], planted));
+    end
+    wait_sweep();
+  endtask
+
+  // the reset falls 0.5 to 15.5 ns before the next tck edge
+  task automatic bist_status_core_reset();
+    real phases [4] = '{4.5, 11.0, 17.0, 19.5};
+    int unsigned wrong;
+    u_jtag.to_idle();
+    if (planted == '0)
+      fail("no SRAM defect planted; the BIST status case needs +sram_defect=n");
+    wrong = 0;
+    foreach (phases[k])
+      bist_status_in_reset(phases[k], wrong);
+    note($sformatf("%0d of 4 captures after core_rst_n read done with flags other than the failing SRAM's, or flags without done",
+                   wrong));
   endtask
 
 endmodule
