@@ -381,10 +381,10 @@ RTL still matches, and signoff's own gate-level check has not yet run the change
 Release 1.1 bench
 -----------------
 
-Release 1.1 adds the per-SRAM BIST result registers as an ECO, so its bench is release 1.0's
-with ``eco/tb.patch`` applied to a copy (``make eco-src``); release 1.0's bench is kept as it
-is and both run in CI. The memory model takes one defect a run, so the runs plant their
-defects in the SRAMs that the register checks name, and each run checks one clearing event:
+Release 1.1's per-SRAM BIST result registers are in the RTL, and the bench holds their checks
+(first made as ``eco/tb.patch`` on a copy for the ECO of run records 029 to 031). The memory
+model takes one defect a run, so the runs plant their defects in the SRAMs that the register
+checks name, and each run checks one clearing event:
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +455,49 @@ the patched RTL, none committed:
 Two weaknesses stay. Defects in queue SRAMs (0, 31 and 32) are planted only in runs whose
 traffic never reaches the queue's last address; a change of traffic makes such a run fail
 loudly rather than pass. ``reset_tap`` now takes 33.2 us of its 40 us watchdog.
+
+Defect tests
+------------
+
+Five defects of release 1.0's RTL have a test each in the bench. The bench keeps the twelve runs
+that signoff allows, so each test runs at the end of the run nearest to it, after that run's own
+checks, from a core reset of its own where it needs a clean state. Each failed on the RTL before
+the mend (commit 499912e) and passes after it (``make sim``, 12 of 12, on the tree of commit 1c958e5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - test
+     - before the mend
+     - after
+   * - ``directed``
+     - processor 3 of cluster 0 never ready, 12 descriptors of 12 buckets of home 0 one a cycle;
+       port 3 must never show valid and ports 0 to 2 must present all 12; with all four ports of
+       a cluster not ready at most four picks wait, and a flow is presented in order
+     - ``pp_desc_valid[3]`` high in 287 of 300 cycles, 10 of 12 presented; 12 class-3
+       descriptors before later class-0 ones; a flow presented out of order
+     - pass
+   * - ``refuse``
+     - one home-0 flow always in flight, seven idle thieves with steal enabled; at least 995
+       descriptors presented per 1,000 cycles over 2,000 cycles, with at least eight thief
+       requests in the window
+     - 625 per 1,000 (212 requests)
+     - 1,000 per 1,000
+   * - ``reset_core``
+     - a descriptor and a completion offered in every cycle as ``core_rst_n`` falls, at three
+       offsets after an edge; no ``cls_desc`` transfer at edge 4 or later and no ``pp_cpl``
+       transfer at edge 7 or later
+     - transfers at edge 4 (intake) and edge 7 (all eight flooded ports)
+     - pass
+   * - ``reset_fabric``
+     - ``hresetn`` falls 0 to 3 cycles into a read's data phase; ``ahb_hreadyout`` high after
+       every ``hclk`` edge with ``hresetn`` low
+     - low after edges 1 and 2
+     - pass
+   * - ``registers``
+     - after a finished BIST run, ``core_rst_n`` falls and Capture-DR of BIST_STATUS follows
+       at once, four tck phases; done 1 with the planted flag, or done 0 with none
+     - done 1 with no flag in 2 of 4 captures
+     - 0 of 4
+
