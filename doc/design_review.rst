@@ -6,7 +6,9 @@ and who received only the requirements and the plan. Each finding below is a
 failing case worked through the plan, with the fix taken and the test or run
 that covers it. A second review of the plan gave the cases marked S1 to S5, and the review of
 the release 1.1 plan (a functional ECO that adds the per-SRAM BIST result
-registers) gave those marked E1 to E4.
+registers) gave those marked E1 to E4. Those four cover the ECO as it was built and signed off
+in run records 030 and 031; the registers were later taken into the RTL and both levels laid out
+again with the defect fixes of release 1.1, so the ECO no longer runs in the build.
 Findings of the protocol models are marked M and are described in *Protocol
 models*.
 
