@@ -75,7 +75,6 @@ for {set round 1} {$round <= $hold_buffer_rounds} {incr round} {
       lappend moved $inst
     }
   }
-  set hold_buffers {}
   foreach name $hold_buffer_ends {
     set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -96,7 +95,6 @@ for {set round 1} {$round <= $hold_buffer_rounds} {incr round} {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     puts "grt hold buffer: round $round: $name on [$buffer getName]"
-    lappend hold_buffers $buffer
     incr index
   }
   detailed_placement
@@ -105,16 +103,12 @@ for {set round 1} {$round <= $hold_buffer_rounds} {incr round} {
   }
   check_placement -verbose
   global_connect
-  # insert_buffer crashes with an incremental route open, and a full route again moves the clock
-  # nets' routes (hold -11.9 ps between flops in a trial of this stage): the incremental route is
-  # opened after the insertion, and each buffer is set again on its place, so that the router
-  # takes its nets as changed and routes only them
-  global_route -start_incremental
-  foreach buffer $hold_buffers {
-    set location [$buffer getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-  }
-  global_route -end_incremental -congestion_report_file [stage_path reports/grt_congestion_hold.rpt]
+  # insert_buffer crashes with an incremental route open. An incremental route opened after the
+  # insertion kept the old segments of a net whose loads had moved to new buffers (GRT-0304), and
+  # with 185 buffers the repair's incremental route below then stopped on it (GRT-0703, run record
+  # 033), so the block is routed again in full. That moves the clock nets' routes (hold -11.9 ps
+  # between flops in a trial of this stage), which the hold repair below sees and mends.
+  global_route -congestion_iterations 50 -congestion_report_file [stage_path reports/grt_congestion_hold.rpt]
   estimate_parasitics -global_routing
   # the buffer costs its branch setup (about 26 ps of an RVT BUFx2 at SS), which repair takes
   # from the cells before it, and hold repair then sees that nothing else went under its margin
