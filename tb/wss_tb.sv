@@ -1073,6 +1073,7 @@ module wss_tb;
     grant_on_reloading_head();
     audit_counters();
     refused_steal_rate();
+    refused_steal_short_credits();
   endtask
 
   // a refused class 1 issue on cluster 7 while classes 2 and 3 issue behind it: the queue must
@@ -2944,6 +2945,51 @@ module wss_tb;
     if (rate < GOAL_PER_KCYCLE)
       fail($sformatf("cluster 0 presented %0d per 1000 cycles while its steals were refused, goal %0d", rate,
                      GOAL_PER_KCYCLE));
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // refused steals while the victim's dispatcher credits run out and return
+
+  task automatic refused_steal_short_credits();
+    localparam int LENGTH = 1000;
+    logic [31:0] requests;
+    logic [31:0] sent;
+    int unsigned presented_first;
+    int unsigned accepted_first;
+    longint unsigned first;
+
+    // steal enabled at the reset thresholds; each processor completes in 1 to 3 cycles
+    core_reset(24);
+    wait_sweep();
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_latency(8'hFF, 1, 3);
+
+    // eight flows of home 0, two in each class, queued while cluster 0's processors wait
+    pool.delete();
+    for (int k = 0; k < 8; k++)
+      pool.push_back(hash_of(0, 9 + 13 * k));
+    shape = POOL;
+    pool_percent = 100;
+    first = now();
+    presented_first = u_scoreboard.presented_on[0];
+    accepted_first = u_scoreboard.accepted;
+    u_processors.set_ready(8'h01, NEVER, 0, 1);
+    traffic_on = 1'b1;
+    cycles(150);
+
+    // Cluster 0's processors are ready in every other cycle only. Its credits then come back
+    // in bursts, and grants often meet it with none left.
+    u_processors.set_ready(8'h01, ONE_IN, 0, 2);
+    cycles(LENGTH);
+    traffic_on = 1'b0;
+    thief_requests(requests);
+    counter(0, SENT, sent);
+    note($sformatf("short credits: cluster 0 presented %0d of %0d accepted in %0d cycles; thieves raised %0d requests, %0d descriptors stolen",
+                   u_scoreboard.presented_on[0] - presented_first, u_scoreboard.accepted - accepted_first,
+                   now() - first, requests, sent));
+    if (requests < 40)
+      fail($sformatf("the idle clusters raised %0d steal requests; no refused steal to measure", requests));
     drain(4000);
     audit_counters();
   endtask
