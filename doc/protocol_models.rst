@@ -107,13 +107,16 @@ held head completions       1                            1
 sequence modulus            4                            4
 ==========================  ===========================  ===========================
 
-Both runs use 4 threads.
+The messages model ran with 4 threads. The pipeline model's row is its run after the local issue
+of refused batch descriptors was added, with 3 threads on a machine shared with other work; the
+model before that change gave 2,872,064 states and 33,900,864 rules in 239 s with 4 threads, and
+408 s on the same shared machine.
 
 ================  ===========  =============  ========  ==========
 model             states       rules fired    time      result
 ================  ===========  =============  ========  ==========
 wss_messages      5,045,056    21,552,496     168 s     no error
-wss_pipeline      2,872,064    33,900,864     239 s     no error
+wss_pipeline      2,905,792    34,111,824     448 s     no error
 ================  ===========  =============  ========  ==========
 
 Counterexamples
