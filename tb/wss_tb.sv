@@ -1073,7 +1073,7 @@ module wss_tb;
     grant_on_reloading_head();
     audit_counters();
     refused_steal_rate();
-    refused_steal_short_credits();
+    refused_steal_short_credits(5);
   endtask
 
   // a refused class 1 issue on cluster 7 while classes 2 and 3 issue behind it: the queue must
@@ -2877,10 +2877,12 @@ module wss_tb;
 
   // a loaded cluster's dispatch while the idle clusters' steals are refused
 
-  task automatic thief_requests(output logic [31:0] total);
+  task automatic thief_requests(input int victim, output logic [31:0] total);
     logic [31:0] value;
     total = 0;
-    for (int c = 1; c < cluster_count; c++) begin
+    for (int c = 0; c < cluster_count; c++) begin
+      if (c == victim)
+        continue;
       counter(c, REQUESTS, value);
       total += value;
     end
@@ -2923,11 +2925,11 @@ module wss_tb;
     first = now();
     presented_first = u_scoreboard.presented_on[0];
     stolen_first = u_scoreboard.sent_away[0];
-    thief_requests(requests_first);
+    thief_requests(0, requests_first);
     counter(0, SENT, sent_first);
     while (now() < first + WINDOW - 300)
       @(negedge core_clk);
-    thief_requests(requests_last);
+    thief_requests(0, requests_last);
     counter(0, SENT, sent_last);
     while (now() < first + WINDOW)
       @(negedge core_clk);
@@ -2951,7 +2953,7 @@ module wss_tb;
 
   // refused steals while the victim's dispatcher credits run out and return
 
-  task automatic refused_steal_short_credits();
+  task automatic refused_steal_short_credits(input int victim);
     localparam int LENGTH = 1000;
     logic [31:0] requests;
     logic [31:0] sent;
@@ -2965,28 +2967,28 @@ module wss_tb;
     u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
     u_processors.set_latency(8'hFF, 1, 3);
 
-    // eight flows of home 0, two in each class, queued while cluster 0's processors wait
+    // eight flows of the victim, two in each class, queued while its processors wait
     pool.delete();
     for (int k = 0; k < 8; k++)
-      pool.push_back(hash_of(0, 9 + 13 * k));
+      pool.push_back(hash_of(victim, 9 + 13 * k));
     shape = POOL;
     pool_percent = 100;
     first = now();
-    presented_first = u_scoreboard.presented_on[0];
+    presented_first = u_scoreboard.presented_on[victim];
     accepted_first = u_scoreboard.accepted;
-    u_processors.set_ready(8'h01, NEVER, 0, 1);
+    u_processors.set_ready(8'(1 << victim), NEVER, 0, 1);
     traffic_on = 1'b1;
     cycles(150);
 
-    // Cluster 0's processors are ready in every other cycle only. Its credits then come back
+    // The victim's processors are ready in every other cycle only. Its credits then come back
     // in bursts, and grants often meet it with none left.
-    u_processors.set_ready(8'h01, ONE_IN, 0, 2);
+    u_processors.set_ready(8'(1 << victim), ONE_IN, 0, 2);
     cycles(LENGTH);
     traffic_on = 1'b0;
-    thief_requests(requests);
-    counter(0, SENT, sent);
-    note($sformatf("short credits: cluster 0 presented %0d of %0d accepted in %0d cycles; thieves raised %0d requests, %0d descriptors stolen",
-                   u_scoreboard.presented_on[0] - presented_first, u_scoreboard.accepted - accepted_first,
+    thief_requests(victim, requests);
+    counter(victim, SENT, sent);
+    note($sformatf("short credits: cluster %0d presented %0d of %0d accepted in %0d cycles; thieves raised %0d requests, %0d descriptors stolen",
+                   victim, u_scoreboard.presented_on[victim] - presented_first, u_scoreboard.accepted - accepted_first,
                    now() - first, requests, sent));
     if (requests < 40)
       fail($sformatf("the idle clusters raised %0d steal requests; no refused steal to measure", requests));
