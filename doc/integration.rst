@@ -20,26 +20,23 @@ on this page is that build.
 Release 1.1
 -----------
 
-Release 1.1 changes only the top, by a functional ECO on release 1.0's routed top (README,
-section Release 1.1): two read-only registers that give each SRAM's BIST fail flag over AHB, and
-the ID 0x57535302 (section Memory BIST below, and the *Nene-WSS interface specification*, section
-Register map). For the level above:
+Release 1.1 adds two read-only registers that give each SRAM's BIST fail flag over AHB and the ID
+0x57535302 (section Memory BIST below, and the *Nene-WSS interface specification*, section
+Register map), and mends six defects of release 1.0 (README, section Release 1.1). Both levels
+are laid out again from the RTL, and that layout is not yet signed off. For the level above:
 
-* The abstract, pins and outline are release 1.0's. On run record 031's build the ECO'd top's
-  ``eco1/views/wss_top.lef`` is byte for byte release 1.0's ``wss_top/views/wss_top.lef``, and
-  signoff's ``frozen`` check found the ports, the placement of every existing cell, the clock
-  tree, the pins, the pin order and the outline unchanged. The supply pins and the power grid are
-  not touched by the ECO.
-* The constraints of every mode are release 1.0's: nothing under ``constraints/`` changed.
-* The netlist, GDS, parasitics and timing views are new. In the build folder the netlist, GDS
-  and views are under ``eco1/`` (``final.v``, ``final.gds``, ``views/``) and the parasitics of
-  each corner under the ECO'd top's signoff run (``signoff/wss_top_eco1/parasitics/``); in the
-  hand-off package they carry the names of release 1.0's top (``wss_top/wss_top.v`` and so on). The ECO's final
-  stage swaps cells to SLVT and its route moves neighbouring wires, so the timing views' values
-  differ from release 1.0's, and the level above times release 1.1 with its own views.
-* The ECO adds 179 cells of logic and buffers and no flop, so the scan chains and their order
-  are release 1.0's; the chain report in the package is read from the ECO's final database.
-* The partition, its GDS and views are release 1.0's, unchanged.
+* The ports of both levels, the outlines and the port budgets are release 1.0's. The pins are
+  placed by the same scripts; their positions on the new layout are confirmed only once it is
+  built.
+* The processor ports now give a descriptor only to a port that was ready in the cycle before,
+  ``cls_desc_ready`` and ``pp_cpl_ready`` fall one edge ahead of the reset of the logic behind
+  them, ``ahb_hreadyout`` is high from the first ``hclk`` edge of ``hresetn``, and BIST_STATUS
+  never reads done without the run's flags (interface specification; sections Resets and Memory
+  BIST below).
+* The package's SDC of each mode is self-contained and names each port budget's reference pin
+  (section Port budgets).
+* The netlists, GDS, parasitics, timing views and scan chains are new. Each partition has five
+  more flops than in release 1.0, so its chains are longer.
 * Firmware tells the releases apart by the ID register: 0x57535301 in release 1.0, 0x57535302 in
   release 1.1.
 

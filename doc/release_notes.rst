@@ -13,16 +13,14 @@ The release figures are those of the run record that the manifest names.
 Release 1.1 (in preparation)
 ----------------------------
 
-Release 1.1 changes only the top. It adds the read-only registers BIST_SRAM_FAIL_LOW (0x020) and
-BIST_SRAM_FAIL_HIGH (0x024), which give each SRAM's fail flag from the finished memory BIST run,
-and the ID 0x57535302. It is made as an ECO on release 1.0's routed top: the RTL and testbench
-changes are patches in ``eco/``, and ``make eco`` adds 179 cells to release 1.0's final top
-database (77 of logic beside the register file, and a buffer beside each of the 51 flops that
-stand 40 to 51 um from it with a second half-way), routes, runs release 1.0's final swaps again
-and writes its own database, GDS and views in ``build/eco1``. The partition is release 1.0's. Its
-hand-off package will carry the ECO'd top (``make handoff HANDOFF_TOP_FOLDER=eco1``, which
-``make release`` now uses) with the unchanged partition. The ECO'd top has passed a recorded
-signoff run and the checks across both levels (run record 031); it has no release run yet.
+Release 1.1 adds the read-only registers BIST_SRAM_FAIL_LOW (0x020) and BIST_SRAM_FAIL_HIGH
+(0x024), which give each SRAM's fail flag from the finished memory BIST run, and the ID
+0x57535302, and mends six defects of release 1.0 (README, section Release 1.1). Five are in the
+RTL of the partition and the top; the sixth is in the package, whose SDC files are now written
+self-contained from the signed-off level (section Contents). The registers were first built as an
+ECO on release 1.0's routed top (run records 029 to 031); they are now in the RTL, both levels are
+laid out again (run record 033), and the ECO's files stay in ``eco/`` outside the build. Release
+1.1 has no signed-off build and no package yet.
 
 Release 1.0
 -----------

@@ -88,3 +88,11 @@ The next start
 The next start is the same command in the same clone. Its stages up to the top's GDS are kept;
 it begins with the top's views and the ECO's placement, and runs every signoff run and own check
 again, the partition's included.
+
+Not resumed
+-----------
+
+The run was not started again. The machine was replaced before the next session and the build
+folder with it, and the defects mended in release 1.1 change the RTL of both levels, so release
+1.1 is laid out again from the mended RTL with its registers in it (run record 033) instead of as
+the ECO that this run built.

@@ -519,3 +519,33 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 5,450.8
      - 5a62318
+   * - 033_release_1_1_relayout (first try)
+     - wss_cluster
+     - grt, before repair (stopped by GRT-0703 in the hold buffer round)
+     - -22.4
+     - -1,031.5
+     - -16.6
+     -
+     -
+     -
+     - 46f2908
+   * - 033_release_1_1_relayout
+     - wss_cluster
+     - grt
+     - -1.7
+     - -1.7
+     - -6.4
+     - 0
+     -
+     - 6,260.2
+     - b0a7e2c
+   * - 033_release_1_1_relayout
+     - wss_cluster
+     - route, final (hold ECO route running at the session's end)
+     - -8.6
+     - -8.6
+     - -1.6
+     -
+     - 0
+     - 6,260.2
+     - b0a7e2c

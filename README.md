@@ -13,73 +13,56 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 ## Release 1.1 (in progress)
 
-Release 1.1 adds two read-only registers, `BIST_SRAM_FAIL_LOW` (0x020) and `BIST_SRAM_FAIL_HIGH`
-(0x024), which give the fail flag of each of the 48 SRAMs after a memory BIST run, and the ID
-0x57535302 (interface specification, section Register map). It is made as an ECO on release
-1.0's routed top: the RTL and testbench changes are patches in `eco/` that `make eco-src` applies
-to a copy, the copy is simulated (`make eco-sim`) and synthesized as the equivalence reference
-(`make eco-synth`), and `make eco` adds 179 cells beside release 1.0's `wss_top/final.odb` by a
-script (`eco/place.tcl`): 77 of logic beside the register file, and two buffers on each of the
-51 branches that run 40 to 51 um from their flops (three address bits, 48 fail flags), one beside
-the flop and one half-way. It then routes, runs release 1.0's final swaps again and writes its
-own database, GDS and views under `build/eco1`. Nothing that release 1.0 builds from changes,
-and the partition is untouched. `signoff/wss_top_eco1.toml` signs the ECO'd top off against the
-same locked limits, with a `[frozen]` table against release 1.0's top.
+Release 1.1 is release 1.0 with two read-only registers, `BIST_SRAM_FAIL_LOW` (0x020) and
+`BIST_SRAM_FAIL_HIGH` (0x024), which give the fail flag of each of the 48 SRAMs after a memory
+BIST run, the ID 0x57535302, and six defects of release 1.0 mended at their cause (interface
+specification and integration notes give the behaviour that now holds):
 
-Done so far: the patches, the patched bench (12 of 12 runs, mutants 27 of 30 and 20 of 20,
-coverage 100%, every planted fault of the new logic found; Bench coverage and mutants, section
-Release 1.1 bench), the reference model, the ECO stage scripts and make rules, `make signoff`
-and `make release` with the ECO, and CI with the patched bench beside release 1.0's, its steps
-side by side (17 min 37 s on a clean clone of e244028 with an empty HOME, 9 of 9 steps, with a
-route test sharing the machine; 31 minutes in run 028).
+| defect in release 1.0 | mend | test |
+|---|---|---|
+| a processor port that is not ready was given descriptors, two of which waited at it while other ports went idle | a port opens only on its `pp_desc_ready` of the cycle before, held in a register | `directed` run |
+| refused steals cut a loaded cluster's dispatch to 625 per 1,000 cycles | a batch descriptor refused to the thief whose flow the victim owns is issued locally from issue stage 2, so the grant costs no issue slot | `refuse` run |
+| `cls_desc_ready` and `pp_cpl_ready` took a transfer at the edge that resets the logic behind them | each is cleared one edge ahead of that logic | `reset_core` run |
+| `ahb_hreadyout` stayed low for two `hclk` edges after `hresetn` fell | `hresetn` sets it from its first edge | `reset_fabric` run |
+| after a core reset, BIST_STATUS could read done with no fail flag | the flags clear a cycle after done falls; the TAP takes them where the synchronized done rises and reports done only when a second sample confirms it | `registers` run |
+| the hand-off SDC of the shift and mbist modes did not load outside the repository | each mode's SDC is written by OpenSTA from the signed-off level, self-contained, and read back in a session of the package's files alone | `make handoff handoff-fault`, `tests/test_handoff_sdc.py` |
 
-Run record 031 (from commit 3edce5a, on the build of run record 030, whose release 1.0 top is
-identical to run 028's) ran the ECO through its route, final stage, GDS and views:
+Each test failed on the RTL before the mend and passes after it (record "Bench coverage and
+mutants", section Defect tests). The registers were first made as an ECO on release 1.0's routed
+top (run records 029 to 031). The mends change the RTL of both levels, so the registers are now
+in the RTL and both levels are laid out again from it (run record 033). The ECO's patches,
+scripts, make rules, design script, test and sign-off configuration stay in `eco/`, outside the
+build and CI; they run at commit 20cd551, where they lay in `mk/`, `scripts/`, `tests/` and
+`signoff/`.
 
-* Placement: 179 cells, 0 slew or capacitance misses at global route (21 in run record 030 with
-  one buffer per flop); `frozen`: cells added 179 (goal at most 190), removed 0, resized 0,
-  moved 0, nets rerouted 90; `equiv` 6 of 6.
-* Route (E1): the trial that keeps every untouched wire converged in its six passes (1,471
-  violations to 0, 1 h 30 min, 25.3 GB) and was kept; the route within the guides did not run.
-* Final stage: 59 cells to SLVT, no slew or capacitance miss left (run record 030: 232);
-  36,896 cells, 9.9% SLVT. Worst paths through the new cells: setup +67.9 ps at SS (release
-  1.0's read path from `u_cluster_7` through the new OR2), hold +109.5 ps at FF.
-* Signoff: `wss_top_eco1` SIGNOFF PASS, 30 checks, recorded (`runs/signoff.csv`, E4): `frozen`
-  (ports, placement, clock tree, pins, pin order, outline unchanged; 179 added, 0 removed, 59
-  resized to SLVT by the final stage, 0 moved, 674 nets rerouted), `equiv`, `rtl`, `bench` 17 of
-  17 and `gatesim` 24 of 24 on the patched copy and the ECO's netlist, setup +47.8 ps at SS and
-  hold +0.3 ps at FF, worst slew 318.2 ps (release 1.0's net, as in run 028), drop 0.313% and
-  0.346%, DRC on 385 of 1,922 windows and LVS traced to the pins.
-* Own checks on the ECO'd top: scan shift through all 36 chains, the four-state run, SLVT share
-  9.9%, the steal loop latency; each refused its fault case.
-* Across both levels with the partition of run record 030: flat timing met in `func`, `shift`
-  and `mbist` (setup +5.2 ps at SS, hold +0.3 ps at FF), port register skew 24.9 ps against
-  55.6 ps, summed drop at 1.25 times power 4.33 mV (VDD) and 4.51 mV (VSS) against 19 mV; their
-  fault cases refused.
-* The release's hand-off steps, tried on this build into scratch folders: a package of 64 files
-  with the ECO'd top and the unchanged partition, its manifest naming the commit and record 031,
-  and the IR maps, timing tables and clock alignment; every fault case refused. The committed
-  manifest and pages stay release 1.0's until the release run.
+Done: the RTL of both levels with the registers and the mends; the bench, with each defect's
+test (12 of 12 runs pass at RTL); the reference model and the Murphi pipeline model (no error);
+the interface specification, integration notes, plan and release notes brought to the mended
+behaviour; the hand-off's constraints step and its fault cases (tried on placed databases only);
+CI on a clean clone with an empty HOME, 8 of 8 steps in 15 min 29 s beside a detailed route
+(commit 64bdfcf: coverage 100% of lines and branches at both levels, mutants 28 of 30 and 19 of
+20 in the partition, 27 of 30 and 19 of 20 at the top; from commit 7ba28b9 the top's control
+mutants are 20 of 20).
 
-![the ECO's corner of the top: its new nets from the fail flags and address flops (right) through the half-way buffers to the new logic beside the register file's read data flops (left); made by `make eco-image` (eco/image.tcl) from run record 031's final database](doc/wss_top_eco1.png)
+Run record 033 (from commit b0a7e2c) took the partition through detailed routing and its final
+stage. The partition's floorplan now takes the outline fixed at RTL freeze, since the mends grew
+its cells by 1.6% and the outline derived again would have exceeded the locked goal, and its
+global route stage routes the block again in full after its hold buffers, where the incremental
+route stopped (GRT-0703). The partition does not meet timing yet: the flow's timer reads setup
+-8.6 ps at SS and hold -1.6 ps at FF after the final stage (release 1.0: +8.8 and +6.2 ps), on the
+egress and processor ready inputs into their output buffers, where the global route's hold rounds
+buffered 333 flop data pins against 5 in release 1.0 (run record 033 gives the paths and the
+cause). Its hold ECO route was running when the session ended.
 
-* `signoff run --release` of `wss_top_eco1` on the same build: SIGNOFF PASS, 31 passed, its
-  record check 20 of 20 against the recorded row.
-
-Open: release 1.1's release run and the tag v1.1. The release run (run record 032, from a
-clean clone of commit 5a62318 with an empty build folder, `make -j2 release THREADS=12
-ROUTE_THREADS=12 RELEASE_RECORD=032`) started on 2026-12-26 at 00:27 UTC. Two top-level signoff
-runs, or a top signoff run beside the ECO's route, do not fit this machine's 47 GB together (run
-records 030 and 031), so `make signoff` runs them one after another, and at this machine's speed
-the release does not fit one session: it is the same command started again in the same clone in
-each session, every finished stage kept by its content hash, every signoff run and own check run
-again (run record 032, section How it ran). In its first start the partition was built again to
-its views (its netlist and views byte for byte release 1.0's) and passed `signoff run --release`
-(28 checks, record 19 of 19), and the top was built to its final stage and GDS with release
-1.0's figures (its netlist byte for byte release 1.0's); it was stopped at 05:58 UTC before the
-session's end, in the ECO's placement. So `make signoff` as a whole does not fit a session on this machine, against the aim
-that it fit one with room to spare; its time and peak memory will come from the release run's
-record.
+Open, with the reason: closing the partition's ready inputs; then the partition's views,
+signoff and own checks, the top's layout with them, its signoff, the checks across both levels,
+the hand-off package with its new constraints step on the routed build, and the release run.
+Two hand-made mutants that loosen the class check of a converted descriptor survive the bench
+(record "Bench coverage and mutants"), and the partition's draw leaves one survivor in the
+output buffer's load (`~out_valid` stuck at 0), which only delays a descriptor picked as its
+port's ready falls, a delay that the specification does not bound. The pipeline model's run
+took 448 s on a shared machine, over the five minutes it is held to; it has not been timed on an
+idle one.
 
 Release 1.0 below stays the signed-off release.
 
@@ -137,17 +120,19 @@ Known weaknesses, written down and left as they are:
 * Surviving mutants: in the partition one of the 30 drawn from all logic and one of the 20 drawn
   from control; at the top four of 30 and none of 20 (record "Bench coverage and mutants").
 * The block has no spare cells, so a functional change made after the base layers are fixed
-  needs every mask again. Release 1.1's ECO is placed in free sites and changes base layers.
+  needs every mask again (release 1.1 is laid out again).
 * When the partition's hold ECO fires, it routes the whole block again (58 minutes in run 027),
   since a route that keeps the untouched wires did not converge; in the release run it found no
   flop to repair.
 
 ## Targets and measured results
 
-Every figure is from the release run (run record 028, commit 3507388, build folder `rel8`): the
-partition's and the top's `signoff run --release`, and the project's own checks across both
-levels inside the same `make release`. Bench and mutant figures are those of the signoff runs;
-the record "Bench coverage and mutants" describes the bench, its coverage and the mutants.
+Every figure is release 1.0's, from its release run (run record 028, commit 3507388, build
+folder `rel8`): the partition's and the top's `signoff run --release`, and the project's own
+checks across both levels inside the same `make release`. Bench and mutant figures are those of
+the signoff runs; the record "Bench coverage and mutants" describes the bench, its coverage and
+the mutants. Release 1.1's layout is not signed off yet; its figures so far are in the section
+Release 1.1 and in run record 033.
 
 | target | required | measured |
 |---|---|---|
@@ -204,14 +189,15 @@ both final netlists; the size of each unit (Nene-WSS design plan, section Size b
 route ECO script left outside `make` is removed, its steps kept in run record 014; the untouched
 `make signoff` from a clean clone, and release 1.0 with its hand-off package.
 
-The sixth pass (release 1.1, run records 029 to 031) is under way: the ECO's patches, scripts,
-make rules and CI steps have landed; on release 1.0's rebuilt routed top the ECO, with two
-buffers on each long branch, was built to its views and signed off with SIGNOFF PASS
-(recorded), and its own checks and the checks across both levels passed (run record 031).
+The sixth pass (release 1.1, run records 029 to 033) is under way. Run records 029 to 031 built
+release 1.1's registers as an ECO on release 1.0's routed top and signed it off; run record 032,
+the release run of that ECO, was stopped after its first start and was not resumed, since the
+defect mends below change both levels. The registers are now in the RTL with the mends, the ECO
+is outside the build, and run record 033 lays both levels out again from that RTL.
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
-except those of the section Release 1.1, which are run records 029's to 031's (031: from commit
-3edce5a). This README was brought up to date in the commit that adds run record 031, and its section Release 1.1 in the commit that adds run record 032's first start.
+except those of the section Release 1.1, which name their runs. This README was brought up to
+date in the commit that adds run record 033.
 
 ## Layout of the repository
 
@@ -239,19 +225,17 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs its packages and runs `make ci` |
-| `make ci` | signoff's lock, design, bench, mutant and coverage checks at both levels and of release 1.1's patched copy, the model tests, the partition through global placement with its gate checks, `signoff run --early` at both levels, the floorplan checks and the SLVT check, side by side in two phases (`CI_THREADS` gives each step's threads) |
+| `make ci` | signoff's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through global placement with its gate checks, `signoff run --early` at both levels, the floorplan checks and the SLVT check, side by side in two phases (`CI_THREADS` gives each step's threads) |
 | `make sim` | every testbench run with Verilator |
 | `make model` | both Murphi models (outside CI, about seven minutes) |
 | `make gds views image` | the partition's flow to GDS, one database per stage, its views for the top and its pictures |
 | `make top-gds top-views top-image` | the top's flow to GDS with the partition's views and GDS, and its own abstract and Liberty views for the level above |
 | `make scan-sim xcheck check-vt steal-latency` | scan shift through every chain, the four-state run after reset, the SLVT share and the steal loop latency (each has a `-fault` target that must be refused) |
 | `make flat-timing port-skew-levels ir-sum` | the checks across both levels on the two signoff outputs (`levels-faults` runs their fault cases) |
-| `make eco-src eco-sim eco-synth` | release 1.1's patched copy of the RTL and bench, its testbench runs and its synthesis |
-| `make eco` | release 1.1's ECO on release 1.0's routed top: new cells, route, final swaps, GDS and views in `build/eco1` |
-| `make signoff` | both levels to GDS, the ECO, `signoff run` at each level and on the ECO'd top, every own check on both tops, and one verdict |
+| `make signoff` | both levels to GDS, `signoff run` at each level, every own check, the checks across both levels, and one verdict |
 | `make sram-paths` | the worst paths through the partition's SRAM pins, setup at SS and hold at FF, from its signoff run |
 | `make unit-breakdown` | cells, flops, area and storage bits of each unit at both levels (Nene-WSS design plan, section Size by unit) |
-| `make handoff HANDOFF_RECORD=N` | the hand-off package of both levels from a signed-off build, with its SHA-256 manifest (`handoff-fault` shows it refusing a missing, empty or changed file) |
+| `make handoff HANDOFF_RECORD=N` | the hand-off package of both levels from a signed-off build, each mode's SDC written self-contained and read back from the package alone, with its SHA-256 manifest (`handoff-fault` shows it refusing a missing, empty or changed file, an SDC that sources a file or does not load, and a failed signoff run) |
 | `make handoff-reports REPORT_RECORD=N` | the IR maps at 1.25 times peak power, the timing table of every mode and corner, and the clock alignment table, into `doc/` (`handoff-reports-fault` runs their fault cases) |
 | `make release RELEASE_RECORD=N` | the release run in one command: `make signoff` with signoff's release bars at both levels (no `--record`, so the record check judges the figures), then `handoff`, `handoff-reports` and their fault cases from that build |
 
