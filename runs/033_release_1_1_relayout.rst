@@ -112,5 +112,6 @@ CI
 ``bash .ci/run`` with an empty HOME on a clean clone of 64bdfcf, beside the partition's detailed
 route: 8 of 8 steps passed in 15 min 29 s. Partition mutants 28 of 30 and 19 of 20, top 27 of 30
 and 19 of 20 (the credit_pair mutant in ``u_cluster_5``); coverage 100% of lines and branches at
-both levels. After the bench's short-credit victim moved to cluster 5 (commit 7ba28b9), the top's
-mutant check gave 27 of 30 and 20 of 20.
+both levels. After the bench's short-credit victim moved to cluster 5, ``bash .ci/run`` on a clean clone of
+7ba28b9, beside the partition's hold ECO route: 8 of 8 steps in 17 min 1 s; partition mutants 28
+of 30 and 19 of 20, top 27 of 30 and 20 of 20.

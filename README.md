@@ -40,9 +40,9 @@ test (12 of 12 runs pass at RTL); the reference model and the Murphi pipeline mo
 the interface specification, integration notes, plan and release notes brought to the mended
 behaviour; the hand-off's constraints step and its fault cases (tried on placed databases only);
 CI on a clean clone with an empty HOME, 8 of 8 steps in 15 min 29 s beside a detailed route
-(commit 64bdfcf: coverage 100% of lines and branches at both levels, mutants 28 of 30 and 19 of
-20 in the partition, 27 of 30 and 19 of 20 at the top; from commit 7ba28b9 the top's control
-mutants are 20 of 20).
+(commit 64bdfcf), and again on commit 7ba28b9, the last that changes code, 8 of 8 in 17 min
+1 s beside the partition's hold ECO route: coverage 100% of lines and branches at both levels,
+mutants 28 of 30 and 19 of 20 in the partition, 27 of 30 and 20 of 20 at the top.
 
 Run record 033 (from commit b0a7e2c) took the partition through detailed routing and its final
 stage. The partition's floorplan now takes the outline fixed at RTL freeze, since the mends grew
