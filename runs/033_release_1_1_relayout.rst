@@ -66,7 +66,8 @@ From commit b0a7e2c, the stages before the global route kept by their content ha
    route:  16:27 to 18:05, 1 h 35 min at 12 threads (two CI runs and a probe beside it),
            19.0 GB at peak, violations 16585, 2978, 2093, 102, 9, 2, 0
    final_eco:  815 cells to SLVT, 32 to RVT; setup -8.6 ps, hold -1.6 ps (flow timer)
-   hold_eco:   9 flop data pins under 6 ps of hold: ECO route of the whole block from 18:17
+   hold_eco:   9 flop data pins under 6 ps of hold: ECO route of the whole block from 18:17,
+               violations 16771, 2798 by 19:19, stopped by hand then (before the session's end)
 
 Release 1.0's build (run record 028) had setup +1.9 ps and hold +7.6 ps at the global route, and
 +8.8 ps and +6.2 ps after the final stage. The final stage's worst paths are the processor and
@@ -92,7 +93,8 @@ and here the global route's hold rounds buffered 333 pins against 5.
 Not done in this session
 ------------------------
 
-The partition's hold ECO route, views, GDS and its signoff run; the top's flow with the
+The rest of the partition's hold ECO route (stopped in its third pass), its views, GDS and
+signoff run; the top's flow with the
 partition's views, its signoff run and the checks across both levels; ``make handoff`` with the
 new constraints step on a routed build. The top's RTL was synthesized and placed once, with views
 of the partition taken from its placed database as CI does (``make top-place`` with

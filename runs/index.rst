@@ -541,7 +541,7 @@ the global router's total, DRC the detailed router's count.
      - b0a7e2c
    * - 033_release_1_1_relayout
      - wss_cluster
-     - route, final (hold ECO route running at the session's end)
+     - route, final (hold ECO route stopped in its third pass)
      - -8.6
      - -8.6
      - -1.6

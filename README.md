@@ -52,7 +52,7 @@ route stopped (GRT-0703). The partition does not meet timing yet: the flow's tim
 -8.6 ps at SS and hold -1.6 ps at FF after the final stage (release 1.0: +8.8 and +6.2 ps), on the
 egress and processor ready inputs into their output buffers, where the global route's hold rounds
 buffered 333 flop data pins against 5 in release 1.0 (run record 033 gives the paths and the
-cause). Its hold ECO route was running when the session ended.
+cause). Its hold ECO route, which routes the whole block again for 9 buffers, was stopped in its third pass before the session's end.
 
 Open, with the reason: closing the partition's ready inputs; then the partition's views,
 signoff and own checks, the top's layout with them, its signoff, the checks across both levels,
