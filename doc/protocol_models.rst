@@ -64,6 +64,29 @@ The design review's R3 alignment (retire of (b, s) in the cycle of stage 2 of
 (b, s + 1)) and R7 collision (chained retire against a head completion) are
 cover points that the run must reach.
 
+The state is stored in a canonical form, so that states that behave alike are
+stored once. A field that is not in use is undefined, and the checker reports
+any read of it as an error. This applies to the following fields:
+
+* the stage-2 register and the retire register while they are empty
+* entries beyond the count in the class queues, in the held completions and
+  in the list of descriptors whose completions have not arrived
+* a free window entry, and the completion fields of a reserved one
+* the wait bucket and sequence of a queue that is not blocked
+* the batch class and beat count outside a batch, and the local check of a
+  pick that is not a batch pick
+* the owner in D of a bucket with no work in flight
+* the D write and R write of the previous cycle, unless stage 2 holds a pick
+  of their bucket
+
+Sequences are compared only as differences modulo 4 within one bucket. At the
+end of every cycle each sequence of a bucket is therefore stored less the
+bucket's R, which keeps R at 0, and error traces show sequences relative to R.
+The descriptors whose completions have not arrived are kept in order of bucket
+and sequence, because any of them can arrive next. A change to the model that
+uses the absolute value of a sequence, or compares sequences of two buckets,
+must remove the call of ``rebase``.
+
 Properties
 ----------
 
@@ -107,16 +130,15 @@ held head completions       1                            1
 sequence modulus            4                            4
 ==========================  ===========================  ===========================
 
-The messages model ran with 4 threads. The pipeline model's row is its run after the local issue
-of refused batch descriptors was added, with 3 threads on a machine shared with other work; the
-model before that change gave 2,872,064 states and 33,900,864 rules in 239 s with 4 threads, and
-408 s on the same shared machine.
+The messages model ran with 4 threads. The pipeline model ran with 3 threads on a machine of 15
+cores shared with a detailed route on 12 threads. Stored without its canonical form, the pipeline
+model has 2,905,792 states and fires 34,111,824 rules, which took 377 s on the same machine.
 
 ================  ===========  =============  ========  ==========
 model             states       rules fired    time      result
 ================  ===========  =============  ========  ==========
 wss_messages      5,045,056    21,552,496     168 s     no error
-wss_pipeline      2,905,792    34,111,824     448 s     no error
+wss_pipeline      127,012      1,481,428      39 s      no error
 ================  ===========  =============  ========  ==========
 
 Counterexamples

@@ -197,6 +197,107 @@ begin
   outstanding_count := outstanding_count - 1;
 end;
 
+function rebased(s: seq_t; b: bucket_t): seq_t;
+begin
+  return (s + SEQ_MOD - retire_table[b]) % SEQ_MOD;
+end;
+
+-- sequences of bucket b less R
+procedure rebase(b: bucket_t);
+begin
+  next_id[b] := rebased(next_id[b], b);
+  issue_table[b].issue := rebased(issue_table[b].issue, b);
+  for c: class_t do
+    alias q: queues[c] do
+      for i := 0 to QUEUE_DEPTH - 1 do
+        if i < q.count then
+          if q.entries[i].bucket = b then
+            q.entries[i].id := rebased(q.entries[i].id, b);
+          end;
+        end;
+      end;
+      if q.blocked then
+        if q.block_bucket = b then
+          q.block_seq := rebased(q.block_seq, b);
+        end;
+      end;
+    end;
+  end;
+  if stage2.valid then
+    if stage2.desc.bucket = b then
+      stage2.desc.id := rebased(stage2.desc.id, b);
+      stage2.d.issue := rebased(stage2.d.issue, b);
+      stage2.r := rebased(stage2.r, b);
+    end;
+  end;
+  if last_d_write.valid then
+    if last_d_write.bucket = b then
+      last_d_write.d.issue := rebased(last_d_write.d.issue, b);
+    end;
+  end;
+  if last_r_write.valid then
+    if last_r_write.bucket = b then
+      last_r_write.value := rebased(last_r_write.value, b);
+    end;
+  end;
+  for i := 0 to OUTSTANDING - 1 do
+    if i < outstanding_count then
+      if outstanding[i].bucket = b then
+        outstanding[i].seq := rebased(outstanding[i].seq, b);
+        outstanding[i].data := rebased(outstanding[i].data, b);
+      end;
+    end;
+  end;
+  for e: entry_t do
+    if window[e].state != FREE then
+      if window[e].bucket = b then
+        window[e].seq := rebased(window[e].seq, b);
+        if window[e].state = FILLED then
+          window[e].data := rebased(window[e].data, b);
+        end;
+      end;
+    end;
+  end;
+  for i := 0 to HELD_DEPTH - 1 do
+    if i < held_count then
+      if held[i].bucket = b then
+        held[i].seq := rebased(held[i].seq, b);
+        held[i].data := rebased(held[i].data, b);
+      end;
+    end;
+  end;
+  if retiring.valid then
+    if retiring.bucket = b then
+      retiring.seq := rebased(retiring.seq, b);
+      retiring.data := rebased(retiring.data, b);
+    end;
+  end;
+  retire_table[b] := 0;
+end;
+
+function later(x: work_t; y: work_t): boolean;
+begin
+  return x.bucket > y.bucket | (x.bucket = y.bucket & x.seq > y.seq);
+end;
+
+procedure sort_outstanding();
+var
+  k: 0..OUTSTANDING;
+  w: work_t;
+begin
+  for i := 1 to OUTSTANDING - 1 do
+    if i < outstanding_count then
+      w := outstanding[i];
+      k := i;
+      while k > 0 & later(outstanding[k - 1], w) do
+        outstanding[k] := outstanding[k - 1];
+        k := k - 1;
+      end;
+      outstanding[k] := w;
+    end;
+  end;
+end;
+
 ruleset shared: boolean do
   startstate
   begin
@@ -207,7 +308,7 @@ ruleset shared: boolean do
         class_of[b] := b;
       end;
       next_id[b] := 0;
-      issue_table[b].thief := false;
+      undefine issue_table[b].thief;
       issue_table[b].issue := 0;
       retire_table[b] := 0;
     end;
@@ -432,6 +533,10 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
 
     if retire_now then
       retire_table[retire_bucket] := retire_next;
+      -- the owner of an idle bucket is never read
+      if retire_next = issue_table[retire_bucket].issue then
+        undefine issue_table[retire_bucket].thief;
+      end;
       for e: entry_t do
         if window[e].state != FREE then
           if window[e].bucket = retire_bucket & window[e].seq = retire_next then
@@ -552,19 +657,19 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
       end;
     end;
 
-    -- the last writes are kept only while a pick will need their bypass
+    -- the last writes are kept only for a pick of their bucket
 
     undefine last_d_write;
     last_d_write.valid := false;
     undefine last_r_write;
     last_r_write.valid := false;
     if pick.valid then
-      if issued then
+      if issued & b = pick.desc.bucket then
         last_d_write.valid := true;
         last_d_write.bucket := b;
         last_d_write.d := issue_table[b];
       end;
-      if retire_now then
+      if retire_now & retire_bucket = pick.desc.bucket then
         last_r_write.valid := true;
         last_r_write.bucket := retire_bucket;
         last_r_write.value := retire_next;
@@ -587,6 +692,14 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
       end;
       next_id[intake] := (next_id[intake] + 1) % SEQ_MOD;
     end;
+
+    -- Sequences are compared only within a bucket and any completion in flight
+    -- can arrive next, so sequences are kept relative to R and the work in
+    -- flight in order, and states that behave alike are stored once.
+    for x: bucket_t do
+      rebase(x);
+    end;
+    sort_outstanding();
   end;
 end;
 

@@ -60,9 +60,7 @@ the hand-off package with its new constraints step on the routed build, and the 
 Two hand-made mutants that loosen the class check of a converted descriptor survive the bench
 (record "Bench coverage and mutants"), and the partition's draw leaves one survivor in the
 output buffer's load (`~out_valid` stuck at 0), which only delays a descriptor picked as its
-port's ready falls, a delay that the specification does not bound. The pipeline model's run
-took 448 s on a shared machine, over the five minutes it is held to; it has not been timed on an
-idle one.
+port's ready falls, a delay that the specification does not bound.
 
 Release 1.0 below stays the signed-off release.
 
@@ -227,7 +225,7 @@ sign-off command. Only `SIGNOFF PASS` from `signoff` signs a level off.
 | `bash .ci/run` | the test command: installs its packages and runs `make ci` |
 | `make ci` | signoff's lock, design, bench, mutant and coverage checks at both levels, the model tests, the partition through global placement with its gate checks, `signoff run --early` at both levels, the floorplan checks and the SLVT check, side by side in two phases (`CI_THREADS` gives each step's threads) |
 | `make sim` | every testbench run with Verilator |
-| `make model` | both Murphi models (outside CI, about seven minutes) |
+| `make model` | both Murphi models (outside CI, about six minutes on 3 threads) |
 | `make gds views image` | the partition's flow to GDS, one database per stage, its views for the top and its pictures |
 | `make top-gds top-views top-image` | the top's flow to GDS with the partition's views and GDS, and its own abstract and Liberty views for the level above |
 | `make scan-sim xcheck check-vt steal-latency` | scan shift through every chain, the four-state run after reset, the SLVT share and the steal loop latency (each has a `-fault` target that must be refused) |
