@@ -114,7 +114,7 @@ $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/route.hash
 	$(call run_stage,$(CLUSTER),route,ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(CLUSTER)/detail_route.tcl)
 	@grep -E "DRT-0199|Number of violations" $(CLUSTER_BUILD)/logs/route.log | tail -n 2
 
-final: $(CLUSTER_BUILD)/final.odb
+final: $(CLUSTER_BUILD)/corner_eco.done
 
 $(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route.odb FORCE
 	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl flow/$(CLUSTER)/hold_eco.tcl flow/$(CLUSTER)/hold_eco_route.tcl flow/$(CLUSTER)/final_report.tcl flow/lib/electrical_eco.tcl $(CLUSTER_SDC))
@@ -144,6 +144,22 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.hash
 	@grep "^final report" $(CLUSTER_BUILD)/logs/final_report.log
 	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
 
+# Flavour swaps judged at one corner a session, on the final database in place. The final
+# stage's stamp is among their inputs, so they run again whenever that stage does.
+$(CLUSTER_BUILD)/corner_eco.hash: $(CLUSTER_BUILD)/final.hash FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/corner_eco.tcl flow/$(CLUSTER)/final_report.tcl constraints/$(CLUSTER).func.sdc)
+
+$(CLUSTER_BUILD)/corner_eco.done: $(CLUSTER_BUILD)/corner_eco.hash | $(CLUSTER_BUILD)/final.odb
+	$(call run_stage,$(CLUSTER),corner_eco_setup,CORNER_ECO_STEP=setup $(OPENROAD) flow/$(CLUSTER)/corner_eco.tcl)
+	@grep "^corner eco: .* listed" $(CLUSTER_BUILD)/logs/corner_eco_setup.log
+	$(call run_stage,$(CLUSTER),corner_eco_hold,CORNER_ECO_STEP=hold $(OPENROAD) flow/$(CLUSTER)/corner_eco.tcl)
+	@grep "^corner eco: .* at FF" $(CLUSTER_BUILD)/logs/corner_eco_hold.log
+	$(call run_stage,$(CLUSTER),corner_eco_check,CORNER_ECO_STEP=check $(OPENROAD) flow/$(CLUSTER)/corner_eco.tcl)
+	@grep "^corner eco: " $(CLUSTER_BUILD)/logs/corner_eco_check.log
+	$(call run_stage,$(CLUSTER),final_report,$(OPENROAD) flow/$(CLUSTER)/final_report.tcl)
+	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
+	@touch $@
+
 # GDS streamed by KLayout from the final DEF and the cells' GDS. The SRAM has no layout in the
 # kit and stays an empty cell. The LEF paths of the layer file count from the DEF's folder.
 CLUSTER_GDS_CELLS := $(foreach flavour,L R SL,$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -158,7 +174,7 @@ $(CLUSTER_BUILD)/klayout.lyt: $(KIT_PLATFORM)/KLayout/asap7.lyt
 	  --lef-files $(CLUSTER_LEFS) --reference-dir $(CLUSTER_BUILD) \
 	  --map-files $(wildcard $(KIT_PLATFORM)/*map)
 
-$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/klayout.lyt
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/corner_eco.done $(CLUSTER_BUILD)/klayout.lyt
 	@echo "== $(CLUSTER) gds"
 	@GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(CLUSTER) -rd in_def=$(CLUSTER_BUILD)/final.def \
 	  -rd in_files="$(CLUSTER_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
@@ -177,7 +193,7 @@ $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc: constraints/$(CLUSTER).func.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(CLUSTER_BUILD)/views.hash: $(CLUSTER_BUILD)/final.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc FORCE
+$(CLUSTER_BUILD)/views.hash: $(CLUSTER_BUILD)/corner_eco.done $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc FORCE
 	$(call content_stamp,$@,$(CLUSTER_BUILD)/final.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(CLUSTER)/setup.tcl scripts/split_supply_pins.py)
 
 # The drop analysis feeds a block's current into the centre of each supply pin shape, so the
