@@ -3,11 +3,11 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/wss_cluster/setup.tcl
 
-# Flavour swaps judged one corner a session, as signoff times the block. With several corners in
-# one session the port budgets take one reference register for all of them, a few ps off the mean
-# at each corner: after run record 033's hold ECO the final ECO's timer read setup -1.0 ps where
-# a slow session read -5.3 ps (pp_cpl_valid[3] into u_cpl.entry[0][12], behind four hold buffers)
-# and hold +13.7 ps at FF on the same flop. The slow session (step setup) swaps cells of each
+# Flavour swaps judged one corner a session, as signoff times the block. The final stage's
+# sessions read the constraints ahead of the parasitics, which moves the port budgets' reference:
+# after run record 033's hold ECO their timer read setup -1.0 ps where a slow session in signoff's
+# order read -5.3 ps (pp_cpl_valid[3] into u_cpl.entry[0][12], behind four hold buffers), and
+# hold +13.7 ps at FF on the same flop. The slow session (step setup) swaps cells of each
 # path under the target to SLVT, the largest delay first, and lists them; the fast session (step
 # hold) keeps a swap only where hold through the cell stays at corner_eco_hold_keep or more, and
 # saves the block; a last slow session (step check) reports what is left.
@@ -17,8 +17,18 @@ set listed [stage_path corner_eco_swaps.txt]
 set corner_eco_setup_target 3
 set corner_eco_hold_keep 3
 
-open_block final [list $role] $sdc_main
+# Parasitics go in ahead of the constraints, as in signoff: the port budgets' reference register
+# is the one nearest the mean arrival when the constraints are read. Read the other way round, as
+# open_block and read_spef do, the worst setup at SS on run record 033's final database was
+# +7.2 ps against -5.3 ps.
+set_thread_count $::env(THREADS)
+read_kit_liberty $flavours $macros [list $role]
+read_db [stage_path final.odb]
 read_spef [stage_path final.spef]
+set ::clock_tree_built 1
+read_sdc $sdc_main
+kit_wire_rc
+set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
