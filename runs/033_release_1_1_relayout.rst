@@ -76,37 +76,111 @@ egress ready inputs into their output buffers::
    -8.2  egr_ready        -> u_retire.u_egress.out_data[29]
    -2.0  pp_desc_ready[3] -> u_dispatch.g_port[3].u_desc.out_data[38]
 
-On the second, three hold buffers sit at the flop's data pin (``hold18681``, ``hold15193``,
-``hold19492``, 95 ps at SS), and both capture flops are clocked 27 to 28 ps before the reference
-register of the input budget at SS::
+The analysis of these paths in the session that ran them was wrong about their cause, and is
+replaced by the section below.
 
-    422.5   clock network delay at the reference register (launch of the input budget)
-    394.7   clock network delay at u_dispatch.g_port[3].u_desc.out_data[38]
+Partition, final stage and ECOs
+-------------------------------
 
-These inputs carry both the setup path and the hold path (early budget -35 ps) through the same
-enable, into flops at the partition's outer edge whose clock arrives early at SS and late at FF
-against the reference, so the hold repair's buffers on their data pins cost the setup that the
-final stage cannot recover. The mends moved the clock tree and the placement little (utilization
-55.0% against 54.2%), but release 1.0's partition closed these paths with under 10 ps to spare,
-and here the global route's hold rounds buffered 333 pins against 5.
+The next session restarted the final stage from the routed database (commit ad0ec24 and after,
+the stages before it kept by their content hashes) and timed its result as signoff does, one
+corner a session, parasitics first and constraints after. Two faults came out.
 
-Not done in this session
-------------------------
+The egress buffer's enable. The worst setup path at SS was ``egr_ready`` into
+``u_retire.u_egress.out_data[29]``, -13.2 ps, and 14 such flops missed::
 
-The rest of the partition's hold ECO route (stopped in its third pass), its views, GDS and
-signoff run; the top's flow with the
-partition's views, its signoff run and the checks across both levels; ``make handoff`` with the
-new constraints step on a routed build. The top's RTL was synthesized and placed once, with views
-of the partition taken from its placed database as CI does (``make top-place`` with
-``TOP_PARTITION_VIEWS=build/ci_cluster/views``, 3 threads, 39 min): setup +21.6 ps, hold +4.4 ps,
-33,486 cells, 58.2%, worst paths the egress and processor ready inputs into the partitions. Those
-views estimate the partition's wires, so the figures only show that the top's RTL places.
+   33.7  1333.1 v place4970/Y (BUFx24_ASAP7_75t_SL)       65 loads, 53.7 fF
+   77.6  1410.6 v _50844_/A1 (AO21x1_ASAP7_75t_SL)        wire, slew 233.5 ps
+   55.9  1466.5 v _50844_/Y (AO21x1_ASAP7_75t_SL)
 
-Next: close the partition's ready inputs. The causes to work on are the capture flops' clock
-arrival against the reference at the outer edge (the tree), the hold buffers that the global
-route's rounds put on data pins that the ready enables also reach, and the enables' fanout
-(``place4970``, 65 loads). The partition's stages up to the tree are kept by content, so the
-next run restarts from the clock tree.
+The BUFx24 sat at one end of its 65 loads, which span 36 um along the north edge, and the
+routed net reached the far ones 77.6 ps late. The hold ECO (commit ad0ec24) now also takes a net
+of 32 loads or more whose wire reaches a load on a setup path under 10 ps at least 20 ps late,
+and gives each group of 16 nearby loads a BUFx6f at its centre. It split this net into five
+groups of 13 and routed them with the nine hold buffers::
+
+   hold eco: net net4962 (place4970/Y, 71.5 ps of wire to _50873_/A2): 65 loads in 5 groups
+   hold eco route: 18:17 ... violations 16842, 2762, 2089, 100, 11, 10, 10, 0 (1 h 32 min)
+
+The order of parasitics and constraints. The constraints take the port budgets' reference
+register from the mean clock arrival when they are read. Every stage after the tree reads them
+before its parasitics (``open_block``, then ``read_spef`` or ``estimate_parasitics``), so the
+register chosen lies off the mean once the wires are annotated, and the flow's timer reads every
+port path shifted. On the final database after the hold ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order in the session
+     - setup, SS
+     - hold, FF
+   * - constraints, then parasitics (the flow)
+     - +7.2 ps
+     - +4.9 ps
+   * - parasitics, then constraints (signoff)
+     - -5.3 ps
+     - +7.4 ps
+
+The 27 to 28 ps between the reference register and the capture flops that the first session
+reported came from this, and the flow's timer has read these inputs some ps away from signoff
+in every build. A new stage after the final one (``corner_eco.tcl``, commit 9c7b07d) times the
+database in signoff's order, one corner a session: at SS it swaps cells of paths under 3 ps to
+SLVT, at FF it keeps a swap only if hold through the cell stays at 3 ps or more. It swapped one
+cell::
+
+   corner eco: _52079_ to SLVT for u_dispatch.g_port[3].u_cpl.entry[0][12]$_DFFE_PP_/D
+   corner eco: u_dispatch.g_port[3].u_cpl.entry[0][12]$_DFFE_PP_/D setup 10.6 ps
+   corner eco: _52079_ to SLVT, hold through it 9.6 ps
+   corner eco: setup WNS 7.3 ps at SS, hold WNS 7.4 ps at FF
+
+The stages before the final one still read the constraints first. Mending that in ``open_block``
+changes every stage's inputs, so it waits for the next build of both levels.
+
+Partition signoff
+-----------------
+
+``make -j2 signoff SIGNOFF_ARGS=--record THREADS=12 ROUTE_THREADS=12`` in the clone at commit
+9c7b07d, 21:56 to 22:17 for the partition, beside the top's flow::
+
+    SIGNOFF PASS wss_cluster: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 028)
+     - this run
+   * - setup, func SS
+     - +8.5 ps
+     - +7.3 ps
+   * - hold, func FF (TT, SS)
+     - +3.8 ps (+12.1, +22.1)
+     - +7.4 ps (+15.0, +27.0)
+   * - setup, shift SS
+     - +3.0 ns
+     - +3.0 ns
+   * - power, peak workload window
+     - 21.07 mW
+     - 21.09 mW
+   * - static drop, VDD
+     - 0.182% (1.27 mV)
+     - 0.203% (1.42 mV)
+   * - cell area, placed cells
+     - 6,001.4 um2, 40,950
+     - 6,261.6 um2, 43,772
+   * - wire length
+     - 239,628 um
+     - 257,343 um
+   * - port register skew, SS; clock slew at registers, TT
+     - 21.6 ps; 50.1 ps
+     - 17.4 ps; 37.5 ps
+
+The lock check is not applicable in a clone outside the project's folder. Mutants 28 of 30 and
+19 of 20 in control logic, with the three survivors named in the record "Bench coverage and
+mutants". The area grew 4.3%
+over release 1.0's, most of it in the global route's 333 hold buffers and the repair around them.
+Scan shift through the four chains (0 of 256 bits wrong on each), the four-state run and the SLVT
+share (9.6%) passed in the same run. The figures are recorded in ``runs/signoff.csv``.
 
 CI
 --

@@ -1,21 +1,21 @@
 name,figure,value
-wss_cluster,bench_cycles,7992
+wss_cluster,bench_cycles,7987
 wss_cluster,bench_dispatch_per_kcycle,1000
 wss_cluster,bench_intake_per_kcycle,1000
 wss_cluster,bench_power_from_ns,3709
 wss_cluster,bench_power_to_ns,5931
-wss_cluster,cell_area_um2,5995.35
+wss_cluster,cell_area_um2,6261.57
 wss_cluster,core_area_um2,12684.6
 wss_cluster,die_area_um2,13183.8
 wss_cluster,excepted_endpoints,0
 wss_cluster,exceptions,4
-wss_cluster,hold_slack_ns,0.002298
+wss_cluster,hold_slack_ns,0.007414
 wss_cluster,period_ns,1.111
-wss_cluster,power_mw,21.072
-wss_cluster,setup_slack_ns,0.002144
-wss_cluster,synth_cells,32079
-wss_cluster,timed_endpoints,51378
-wss_cluster,wire_length_um,239496
+wss_cluster,power_mw,21.0929
+wss_cluster,setup_slack_ns,0.007295
+wss_cluster,synth_cells,32674
+wss_cluster,timed_endpoints,51408
+wss_cluster,wire_length_um,257343
 wss_top,bench_cycles,7992
 wss_top,bench_dispatch_per_kcycle,1000
 wss_top,bench_intake_per_kcycle,1000

@@ -44,20 +44,23 @@ CI on a clean clone with an empty HOME, 8 of 8 steps in 15 min 29 s beside a det
 1 s beside the partition's hold ECO route: coverage 100% of lines and branches at both levels,
 mutants 28 of 30 and 19 of 20 in the partition, 27 of 30 and 20 of 20 at the top.
 
-Run record 033 (from commit b0a7e2c) took the partition through detailed routing and its final
-stage. The partition's floorplan now takes the outline fixed at RTL freeze, since the mends grew
-its cells by 1.6% and the outline derived again would have exceeded the locked goal, and its
-global route stage routes the block again in full after its hold buffers, where the incremental
-route stopped (GRT-0703). The partition does not meet timing yet: the flow's timer reads setup
--8.6 ps at SS and hold -1.6 ps at FF after the final stage (release 1.0: +8.8 and +6.2 ps), on the
-egress and processor ready inputs into their output buffers, where the global route's hold rounds
-buffered 333 flop data pins against 5 in release 1.0 (run record 033 gives the paths and the
-cause). Its hold ECO route, which routes the whole block again for 9 buffers, was stopped in its third pass before the session's end.
+Run record 033 lays both levels out again. The partition's floorplan takes the outline fixed at
+RTL freeze, since the mends grew its cells by 1.6% and the outline derived again would have
+exceeded the locked goal, and its global route stage routes the block again in full after its
+hold buffers. After routing, the hold ECO also splits a net of many loads whose wire reaches a
+setup path's load late (the egress buffer's enable, 65 loads over 36 um), and a new stage times
+the final database in signoff's order, one corner a session, and swaps flavours where setup is
+short (commits ad0ec24 and 9c7b07d). The partition, built in a clone at commit 9c7b07d, gives
+SIGNOFF PASS with setup +7.3 ps at SS and hold +7.4 ps at FF, and its scan shift, four-state and
+SLVT checks pass; its figures are in `runs/signoff.csv`.
 
-Open, with the reason: closing the partition's ready inputs; then the partition's views,
-signoff and own checks, the top's layout with them, its signoff, the checks across both levels,
-the hand-off package with its new constraints step on the routed build, and the release run.
-Two hand-made mutants that loosen the class check of a converted descriptor survive the bench
+Open, with the reason: the top's layout on the partition's views, its signoff, the checks across
+both levels, the hand-off package with its new constraints step on the routed build, and the
+release run, which follow the partition in that order. The flow's stages after the clock tree
+read the constraints before the parasitics, so the port budgets' reference register is chosen on
+unannotated wires and the flow's timer reads port paths several ps away from signoff (run record
+033); the final stage's corner ECO works around it, and the mend in the stages waits for the next
+build of both levels. Two hand-made mutants that loosen the class check of a converted descriptor survive the bench
 (record "Bench coverage and mutants"), and the partition's draw leaves one survivor in the
 output buffer's load (`~out_valid` stuck at 0), which only delays a descriptor picked as its
 port's ready falls, a delay that the specification does not bound.
