@@ -288,6 +288,54 @@ the draw names (the condition taken from ``cfg_cluster_id``), under
 In signoff's own mutant runs the same checks fail: mutant 99 on the 64-cycle wake-up alone,
 mutant 102 at offsets 6 and 7.
 
+Two mutants made by hand loosen the class check under which a batch descriptor refused to the
+thief, of a flow that the victim owns, goes to the victim's own processors (*Nene-WSS interface
+specification*, section Steal control). Both passed all twelve runs until the check below
+joined the ``refuse`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test
+   * - ``wss_issue.sv:243``, ``s2_local_ok`` left out of ``convert_ok``: the refused
+       descriptor is issued locally although a higher class was ready at its pick
+     - ``refuse``: each cluster in turn is the victim of a batch from its class 2 queue, in
+       which fresh flows come ahead of a flow that the victim holds in flight. A class 0
+       descriptor arrives 7 to 11 cycles after the descriptor that raises the victim to level
+       3 with six fresh flows ahead, and 4 cycles after it with seven, when the held flow's
+       descriptor is the last pick of the batch. No class 2 descriptor of the victim may be
+       presented after the class 0 descriptor could first have been presented and before it
+       was. That first cycle is its intake cycle plus the time from intake to a port that the
+       held flow's first descriptor took on the idle victim in the same trial.
+   * - ``wss_issue.sv:243``, ``(!batch_pick || batch_local_ok)`` left out of ``convert_ok``:
+       the batch pick behind the refused descriptor turns local although a higher class was
+       ready at that pick
+     - ``refuse``: the same trials
+
+Each mutant was planted in every cluster of a copy of the RTL outside the repository, and
+also in one cluster alone (the condition taken from ``cfg_cluster_id``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``refuse`` run
+   * - as in the repository
+     - BENCH PASS, 18,313 cycles, a batch in each of the 48 trials
+   * - ``s2_local_ok`` left out
+     - BENCH FAIL on every victim with seven fresh flows: ``victim 0, 7 fresh flows, offset 4:
+       class 2 id 21122 presented in cycle 14053, ahead of class 0 id 21124, which could have
+       been presented from cycle 14048``
+   * - the check on the pick behind left out
+     - BENCH FAIL on every victim at offset 9 with six fresh flows: ``victim 0, 6 fresh flows,
+       offset 9: class 2 id 21077 presented in cycle 13830, ahead of class 0 id 21079, which
+       could have been presented from cycle 13830``
+   * - ``s2_local_ok`` left out in cluster 2 alone
+     - BENCH FAIL on victim 2 alone, with seven fresh flows
+   * - the check on the pick behind left out in cluster 5 alone
+     - BENCH FAIL on victim 5 alone, at offset 9
+
 Defect in one SRAM
 ------------------
 
@@ -358,6 +406,11 @@ at the partition level.
      - 134,810
      - 18.2
 
+The class check on refused steals adds 4,945 cycles to the ``refuse`` run (13,368 to 18,313).
+``make sim`` ran the twelve runs in 35.0 s before it and 35.2 s to 36.1 s after it, one bench
+after the other on the same machine (load average near 3), of which the ``refuse`` run took
+2.7 s and 3.7 s.
+
 Unchecked
 ---------
 
@@ -372,6 +425,14 @@ the load level to the grant and from a free port to a returned credit. A change 
 the run passing but may move the refusal out of the sweep, as may a change of the
 synchronizer depths for the planted BIST and reset timings (the flush window and the address
 phase behind a core reset).
+
+The class check on refused steals depends on such latencies as well. The class 0 head loads in
+the cycle of the pick behind the refused descriptor at offset 9 alone, so the check on that
+pick is reached at one offset for each victim. A change of the time from the intake to a loaded
+head, from the load level to the grant or from a released port to a returned credit leaves the
+run passing but may move that cycle out of the sweep. The earliest presentation of the class 0
+descriptor is taken from the held flow's first descriptor, which assumes the same time from
+intake to a port for every class and no local work left in the dispatcher when the batch ends.
 
 The defect plant covers one address and one bit. A defect in one SRAM alone is planted in a
 flow-order table only, because a queue SRAM would carry it into the payloads of any run whose

@@ -1074,6 +1074,7 @@ module wss_tb;
     audit_counters();
     refused_steal_rate();
     refused_steal_short_credits(5);
+    refused_steal_class_check();
   endtask
 
   // a refused class 1 issue on cluster 7 while classes 2 and 3 issue behind it: the queue must
@@ -2992,6 +2993,142 @@ module wss_tb;
                    now() - first, requests, sent));
     if (requests < 40)
       fail($sformatf("the idle clusters raised %0d steal requests; no refused steal to measure", requests));
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // refused steals while the victim's own issue has class 0 work
+
+  // descriptors of one cluster at the intake and at its processor ports, with their cycles
+  int watch_cluster;
+  longint unsigned intake_cycle [int unsigned];
+  longint unsigned taken_cycle [int unsigned];
+
+  initial watch_cluster = -1;
+
+  always @(posedge core_clk) begin
+    if (watch_cluster >= 0) begin
+      if (cls_desc_valid && cls_desc_ready && cls_desc_data[2:0] == 3'(watch_cluster))
+        intake_cycle[cls_desc_data[36:13]] = now();
+      for (int p = 4 * watch_cluster; p < 4 * watch_cluster + 4; p++)
+        if (pp_desc_valid[p] && pp_desc_ready[p])
+          taken_cycle[pp_desc_data[64 * p + 13 +: 24]] = now();
+    end
+  end
+
+  // The victim's own flow is in flight on its processors and queued behind fresh class 2 flows,
+  // which a batch of that class takes first. A class 0 descriptor arrives an offset after the
+  // descriptor that raises the victim to level 3. Once its head could have been picked, the
+  // victim's own issue must pick no class 2 descriptor ahead of it: neither the flow's
+  // descriptor that the thief may not take nor the batch pick behind that one. The earliest
+  // presentation of the class 0 descriptor is its intake cycle plus the time from intake to a
+  // port that the flow's first descriptor took on the idle victim.
+  task automatic class_check_trial(input int victim, input int ahead, input int offset, inout int unsigned batches);
+    localparam int QUEUED = 9;
+    // the dispatcher's first credit comes back as the batch starts, so the victim's own issue
+    // picks nothing from the class 2 queue before the batch does
+    localparam int RELEASE = 6;
+    logic [10:0] flow;
+    int unsigned first;
+    int unsigned late;
+    int unsigned queued [$];
+    int unsigned waited;
+    longint unsigned latency;
+    longint unsigned earliest;
+    string what;
+
+    what = $sformatf("victim %0d, %0d fresh flows, offset %0d", victim, ahead, offset);
+    flow = hash_of(victim, 2);
+    intake_cycle.delete();
+    taken_cycle.delete();
+    watch_cluster = victim;
+
+    // the flow's first descriptor is held on the idle victim
+    u_processors.hold = 1'b1;
+    first = u_classifier.push(flow, HOLD_HINT);
+    waited = 0;
+    while (!taken_cycle.exists(first) && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!taken_cycle.exists(first)) begin
+      fail($sformatf("%s: the first descriptor of flow %03h was not presented", what, flow));
+      u_processors.hold = 1'b0;
+      watch_cluster = -1;
+      return;
+    end
+    latency = taken_cycle[first] - intake_cycle[first];
+
+    // class 3 work fills the dispatcher while the victim's processors wait
+    u_processors.set_ready(8'(1 << victim), NEVER, 0, 1);
+    cycles(4);
+    for (int k = 0; k < 4; k++)
+      void'(u_classifier.push(hash_of(victim, 3 + 4 * k), 8'd1));
+    wait_intake(100);
+    cycles(4);
+
+    // the last class 2 descriptor makes the cluster a victim
+    for (int k = 0; k < QUEUED; k++)
+      queued.push_back(u_classifier.push((k < ahead) ? hash_of(victim, 6 + 4 * k) : flow, 8'd1));
+    waited = 0;
+    while (!intake_cycle.exists(queued[QUEUED - 1]) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int step = 0; step <= ((offset > RELEASE) ? offset : RELEASE); step++) begin
+      if (step == RELEASE)
+        u_processors.set_ready(8'(1 << victim), ALWAYS, 100, 1);
+      if (step == offset)
+        late = u_classifier.push(hash_of(victim, 4 + 4 * offset), 8'd1);
+      @(posedge core_clk);
+    end
+    cycles(16);
+    u_processors.hold = 1'b0;
+    waited = 0;
+    while (u_scoreboard.outstanding() != 0 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    watch_cluster = -1;
+
+    if (u_scoreboard.state_of[queued[0]] >= 2 && u_scoreboard.port_of[queued[0]] / 4 != victim)
+      batches++;
+    if (!taken_cycle.exists(late)) begin
+      fail($sformatf("%s: the class 0 descriptor was not presented on the victim", what));
+      return;
+    end
+    earliest = intake_cycle[late] + latency;
+    foreach (queued[k])
+      if (taken_cycle.exists(queued[k]) && taken_cycle[queued[k]] >= earliest && taken_cycle[queued[k]] < taken_cycle[late])
+        fail($sformatf("%s: class 2 id %0d presented in cycle %0d, ahead of class 0 id %0d, which could have been presented from cycle %0d",
+                       what, queued[k], taken_cycle[queued[k]], late, earliest));
+  endtask
+
+  // With the present latencies the class 0 head loads in the cycle of the pick behind the
+  // refused descriptor at offset 9 with six fresh flows ahead, and with seven the refused
+  // descriptor is the last pick of its batch while class 0 waits.
+  task automatic refused_steal_class_check();
+    int unsigned trials;
+    int unsigned batches;
+
+    // steal enabled, every cluster but the victim an idle thief
+    core_reset(24);
+    wait_sweep();
+    configure(1'b1, 1, 9);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    trials = 0;
+    batches = 0;
+    for (int victim = 0; victim < CLUSTERS; victim++) begin
+      for (int offset = 7; offset <= 11; offset++) begin
+        class_check_trial(victim, 6, offset, batches);
+        trials++;
+      end
+      class_check_trial(victim, 7, 4, batches);
+      trials++;
+    end
+    note($sformatf("class check on refused steals: %0d of %0d trials sent a batch", batches, trials));
+    if (batches != trials)
+      fail($sformatf("%0d of %0d trials sent no batch; the class check on refused steals did not run", trials - batches, trials));
     drain(4000);
     audit_counters();
   endtask
