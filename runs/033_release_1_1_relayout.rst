@@ -190,4 +190,7 @@ route: 8 of 8 steps passed in 15 min 29 s. Partition mutants 28 of 30 and 19 of 
 and 19 of 20 (the credit_pair mutant in ``u_cluster_5``); coverage 100% of lines and branches at
 both levels. After the bench's short-credit victim moved to cluster 5, ``bash .ci/run`` on a clean clone of
 7ba28b9, beside the partition's hold ECO route: 8 of 8 steps in 17 min 1 s; partition mutants 28
-of 30 and 19 of 20, top 27 of 30 and 20 of 20.
+of 30 and 19 of 20, top 27 of 30 and 20 of 20. After the pipeline model's canonical form and the
+bench's class check on refused steals, ``bash .ci/run`` on a clean clone of 8f26307, beside the
+top's placement: 8 of 8 steps in 11 min 27 s; partition mutants 28 of 30 and 19 of 20, top 27 of
+30 and 20 of 20; coverage 100% at both levels; 34.5 s of RTL simulation.

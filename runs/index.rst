@@ -549,3 +549,23 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 6,260.2
      - b0a7e2c
+   * - 033_release_1_1_relayout
+     - wss_cluster
+     - final, after the hold ECO with the split egress enable and the corner ECO
+     - +11.6
+     - 0
+     - +4.6
+     -
+     - 0
+     - 6,261.6
+     - 9c7b07d
+   * - 033_release_1_1_relayout (signoff)
+     - wss_cluster
+     - SIGNOFF PASS
+     - +7.3
+     - 0
+     - +7.4
+     -
+     - 0
+     - 6,261.6
+     - 9c7b07d

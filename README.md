@@ -36,13 +36,14 @@ build and CI; they run at commit 20cd551, where they lay in `mk/`, `scripts/`, `
 `signoff/`.
 
 Done: the RTL of both levels with the registers and the mends; the bench, with each defect's
-test (12 of 12 runs pass at RTL); the reference model and the Murphi pipeline model (no error);
-the interface specification, integration notes, plan and release notes brought to the mended
-behaviour; the hand-off's constraints step and its fault cases (tried on placed databases only);
-CI on a clean clone with an empty HOME, 8 of 8 steps in 15 min 29 s beside a detailed route
-(commit 64bdfcf), and again on commit 7ba28b9, the last that changes code, 8 of 8 in 17 min
-1 s beside the partition's hold ECO route: coverage 100% of lines and branches at both levels,
-mutants 28 of 30 and 19 of 20 in the partition, 27 of 30 and 20 of 20 at the top.
+test (12 of 12 runs pass at RTL) and a check on refused steals that kills the two hand-made
+mutants loosening the class check of a converted descriptor; the reference model and the Murphi
+pipeline model (no error, 39 s on 3 threads in its canonical form); the interface specification,
+integration notes, plan and release notes brought to the mended behaviour; the hand-off's
+constraints step and its fault cases (tried on placed databases only). CI on a clean clone of
+commit 8f26307, the last that changes the bench, with an empty HOME: 8 of 8 steps in 11 min
+27 s; coverage 100% of lines and branches at both levels, mutants 28 of 30 and 19 of 20 in the
+partition, 27 of 30 and 20 of 20 at the top.
 
 Run record 033 lays both levels out again. The partition's floorplan takes the outline fixed at
 RTL freeze, since the mends grew its cells by 1.6% and the outline derived again would have
@@ -60,9 +61,7 @@ release run, which follow the partition in that order. The flow's stages after t
 read the constraints before the parasitics, so the port budgets' reference register is chosen on
 unannotated wires and the flow's timer reads port paths several ps away from signoff (run record
 033); the final stage's corner ECO works around it, and the mend in the stages waits for the next
-build of both levels. Two hand-made mutants that loosen the class check of a converted descriptor survive the bench
-(record "Bench coverage and mutants"), and the partition's draw leaves one survivor in the
-output buffer's load (`~out_valid` stuck at 0), which only delays a descriptor picked as its
+build of both levels. The partition's draw leaves one survivor in the output buffer's load (`~out_valid` stuck at 0), which only delays a descriptor picked as its
 port's ready falls, a delay that the specification does not bound.
 
 Release 1.0 below stays the signed-off release.
