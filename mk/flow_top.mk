@@ -96,7 +96,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash
 	$(call run_stage,$(TOP),route,$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(TOP)/detail_route.tcl)
 	@grep -E "DRT-0199|Number of violations" $(TOP_BUILD)/logs/route.log | tail -n 2
 
-top-final: $(TOP_BUILD)/final.odb
+top-final: $(TOP_BUILD)/corner_eco.done
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.odb FORCE
 	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/final.tcl flow/$(TOP)/final_eco.tcl flow/lib/electrical_eco.tcl $(TOP_SDC) $(TOP_VIEWS))
@@ -106,6 +106,20 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.hash
 	$(call run_stage,$(TOP),final_eco,$(TOP_ENV) $(OPENROAD) flow/$(TOP)/final_eco.tcl)
 	@grep "^final eco" $(TOP_BUILD)/logs/final_eco.log | head -n 1
 	@cat $(TOP_BUILD)/reports/final_summary.txt
+
+# Flavour swaps judged at one corner a session, on the final database in place. The final
+# stage's stamp is among their inputs, so they run again whenever that stage does.
+$(TOP_BUILD)/corner_eco.hash: $(TOP_BUILD)/final.hash FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/corner_eco.tcl constraints/$(TOP).func.sdc $(TOP_VIEWS))
+
+$(TOP_BUILD)/corner_eco.done: $(TOP_BUILD)/corner_eco.hash | $(TOP_BUILD)/final.odb
+	$(call run_stage,$(TOP),corner_eco_setup,CORNER_ECO_STEP=setup $(TOP_ENV) $(OPENROAD) flow/$(TOP)/corner_eco.tcl)
+	@grep "^corner eco: .* listed" $(TOP_BUILD)/logs/corner_eco_setup.log
+	$(call run_stage,$(TOP),corner_eco_hold,CORNER_ECO_STEP=hold $(TOP_ENV) $(OPENROAD) flow/$(TOP)/corner_eco.tcl)
+	@grep "^corner eco: .* at FF" $(TOP_BUILD)/logs/corner_eco_hold.log
+	$(call run_stage,$(TOP),corner_eco_check,CORNER_ECO_STEP=check $(TOP_ENV) $(OPENROAD) flow/$(TOP)/corner_eco.tcl)
+	@grep "^corner eco: .* at SS" $(TOP_BUILD)/logs/corner_eco_check.log
+	@touch $@
 
 # GDS of the top with each partition's own GDS merged in by its cell name
 top-gds: $(TOP_BUILD)/final.gds
@@ -117,7 +131,7 @@ $(TOP_BUILD)/klayout.lyt: $(KIT_PLATFORM)/KLayout/asap7.lyt $(TOP_PARTITION_VIEW
 	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP_BUILD) \
 	  --map-files $(wildcard $(KIT_PLATFORM)/*map)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_PARTITION_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/corner_eco.done $(TOP_BUILD)/klayout.lyt $(TOP_PARTITION_GDS)
 	@echo "== $(TOP) gds"
 	@GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_BUILD)/final.def \
 	  -rd in_files="$(CLUSTER_GDS_CELLS) $(abspath $(TOP_PARTITION_GDS))" -rd seal_file="" -rd out_file=$@ \
@@ -137,7 +151,7 @@ $(TOP_OUT_VIEWS)/$(TOP).views.sdc: constraints/$(TOP).func.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(TOP_BUILD)/views.hash: $(TOP_BUILD)/final.odb $(TOP_OUT_VIEWS)/$(TOP).views.sdc FORCE
+$(TOP_BUILD)/views.hash: $(TOP_BUILD)/corner_eco.done $(TOP_OUT_VIEWS)/$(TOP).views.sdc FORCE
 	$(call content_stamp,$@,$(TOP_BUILD)/final.odb $(TOP_OUT_VIEWS)/$(TOP).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(TOP)/setup.tcl $(TOP_VIEWS))
 
 $(TOP_OUT_VIEWS)/$(TOP).lef: $(TOP_BUILD)/views.hash

@@ -50,9 +50,10 @@ proc worst_through {pin side} {
 
 switch $step {
   setup {
+    # paths are read before any swap, since a swap invalidates them
     set swaps {}
+    set paths {}
     foreach path_end [find_timing_paths -path_delay max -slack_max $corner_eco_setup_target -group_path_count 100 -endpoint_path_count 1] {
-      set endpoint [get_property $path_end endpoint]
       set cells {}
       set previous 0
       foreach point [get_property $path_end points] {
@@ -63,6 +64,10 @@ switch $step {
         }
         set previous $arrival
       }
+      lappend paths [list [get_property $path_end endpoint] $cells]
+    }
+    foreach path $paths {
+      lassign $path endpoint cells
       foreach cell [lsort -real -decreasing -index 0 $cells] {
         if {[get_property $endpoint slack_max] >= $corner_eco_setup_target} {
           break
