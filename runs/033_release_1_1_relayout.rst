@@ -180,7 +180,35 @@ The lock check is not applicable in a clone outside the project's folder. Mutant
 mutants". The area grew 4.3%
 over release 1.0's, most of it in the global route's 333 hold buffers and the repair around them.
 Scan shift through the four chains (0 of 256 bits wrong on each), the four-state run and the SLVT
-share (9.6%) passed in the same run. The figures are recorded in ``runs/signoff.csv``.
+share (9.6%) passed in the same run. The figures are recorded in ``runs/signoff.csv``. The
+routed partition is drawn in ``doc/wss_cluster_1_1_route.png`` by ``scripts/layout_image.py``
+from its final DEF (640 pixels wide).
+
+The top
+-------
+
+The top was built on these views inside the same ``make -j2 signoff``, beside the partition's
+signoff:
+
+.. code-block:: text
+
+   synth 21:55  floorplan 22:07  place 22:43  cts 22:46  grt 22:51     (end times)
+   place:  setup +72.9 ps, hold -8.2 ps; 32,922 cells, 58.2%
+   cts:    setup +5.9 ps, hold -0.1 ps; 37,037 cells
+   grt:    setup +3.4 ps, hold -1.5 ps (flow timer, flow constraints); 37,277 cells,
+           5,457.4 um2, 58.4%; global route overflow 0
+   route:  from 22:51 at 12 threads, 21.9 GB at peak, violations 13330, 2399, 1654, ...
+
+Placement took 36 minutes, most of it in the placer's routability loop, which reverted to its
+snapshot 28 times. Release 1.0's top (run 028) read +3.6 and +7.4 ps after the tree and -1.1 and
++5.3 ps at the global route. The flow's figures count the ready inputs 45 ps over their budget
+and, as in the partition, a reference register chosen before the parasitics.
+
+The top's final stage is followed by the same corner ECO as the partition's (commit 310012b),
+which at FF also slows buffers, inverters and the end flop of hold paths under 2 ps to RVT where
+setup at SS keeps 3 ps. The clone took it by checking out that commit's
+``flow/wss_top/corner_eco.tcl`` and ``mk/flow_top.mk`` once the top's final stage had ended, and
+``make signoff-top own-checks-top`` and the checks across both levels continued from there.
 
 CI
 --
