@@ -55,9 +55,10 @@ short (commits ad0ec24 and 9c7b07d). The partition, built in a clone at commit 9
 SIGNOFF PASS with setup +7.3 ps at SS and hold +7.4 ps at FF, and its scan shift, four-state and
 SLVT checks pass; its figures are in `runs/signoff.csv`.
 
-Open, with the reason: the top's layout on the partition's views, its signoff, the checks across
-both levels, the hand-off package with its new constraints step on the routed build, and the
-release run, which follow the partition in that order. The flow's stages after the clock tree
+Open, with the reason: the top's layout on the partition's views (routed globally with no
+overflow; its detailed route, final stage and corner ECO were running when this was written), its
+signoff, the checks across both levels, the hand-off package with its new constraints step on the
+routed build, and the release run, which follow in that order. The flow's stages after the clock tree
 read the constraints before the parasitics, so the port budgets' reference register is chosen on
 unannotated wires and the flow's timer reads port paths several ps away from signoff (run record
 033); the final stage's corner ECO works around it, and the mend in the stages waits for the next
