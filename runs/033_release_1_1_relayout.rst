@@ -197,18 +197,24 @@ signoff:
    cts:    setup +5.9 ps, hold -0.1 ps; 37,037 cells
    grt:    setup +3.4 ps, hold -1.5 ps (flow timer, flow constraints); 37,277 cells,
            5,457.4 um2, 58.4%; global route overflow 0
-   route:  from 22:51 at 12 threads, 21.9 GB at peak, violations 13330, 2399, 1654, ...
+   route:  22:51 to 00:12, 1 h 19 min at 12 threads, 23.4 GB at peak,
+           violations 13330, 2399, 1654, 79, 9, 8, 8, 0
+   final_eco: setup swaps undone, since hold would have gone negative;
+           setup -7.6 ps, TNS -106.7 ps, hold 0.0 ps (flow timer, flow constraints)
+           37,277 cells, 5,457.4 um2 of cells, 8.8% SLVT, 58.4% utilization
 
 Placement took 36 minutes, most of it in the placer's routability loop, which reverted to its
 snapshot 28 times. Release 1.0's top (run 028) read +3.6 and +7.4 ps after the tree and -1.1 and
 +5.3 ps at the global route. The flow's figures count the ready inputs 45 ps over their budget
 and, as in the partition, a reference register chosen before the parasitics.
 
-The top's final stage is followed by the same corner ECO as the partition's (commit 310012b),
-which at FF also slows buffers, inverters and the end flop of hold paths under 2 ps to RVT where
-setup at SS keeps 3 ps. The clone took it by checking out that commit's
-``flow/wss_top/corner_eco.tcl`` and ``mk/flow_top.mk`` once the top's final stage had ended, and
-``make signoff-top own-checks-top`` and the checks across both levels continued from there.
+Commit 310012b adds after the top's final stage the same corner ECO as the partition's, which at
+FF also slows buffers, inverters and the end flop of hold paths under 2 ps to RVT where setup at
+SS keeps 3 ps. It was meant to run on this top once its final stage ended, by checking out that
+commit's ``flow/wss_top/corner_eco.tcl`` and ``mk/flow_top.mk`` in the clone; the checkout failed,
+since the clone had not fetched the commit, so ``make signoff-top own-checks-top`` went on with
+the top of commit 9c7b07d, without the corner ECO. The top's corner ECO has been tried only on
+the global-route database with estimated wires.
 
 CI
 --
