@@ -216,6 +216,28 @@ since the clone had not fetched the commit, so ``make signoff-top own-checks-top
 the top of commit 9c7b07d, without the corner ECO. The top's corner ECO has been tried only on
 the global-route database with estimated wires.
 
+Top signoff
+-----------
+
+``signoff run signoff/wss_top.toml --record`` (inside ``make signoff-top``) started at 00:19.
+By 00:50 these checks had ended, each passing: size, design, structure, placement, crossings,
+equiv, grid, macros, bench (17 of 17), parasitics, electrical, slack (54 of 54), corners,
+coverage, gatesim (24 of 24), power, rtl, mutants and lvs. An OpenSTA session of the top's final
+database in signoff's order (parasitics, then the functional constraints, one corner a session,
+the partition by its views) read setup +8.1 ps at SS and hold +0.8 ps at FF, the latter on a
+scan input between the batch crossbar's registers. Beside it, the top's own checks passed: scan
+shift through the 36 chains (0 of 256 bits wrong on each), the four-state run, the SLVT share
+(8.8%) and the steal latency (10 cycles without contention, limit 12), with the steal check's
+fault cases refused.
+
+Not done in this session
+------------------------
+
+The top's signoff verdict, its DRC and drop checks among them, and the top's views had not ended
+when this record was written, nor had the checks across both levels, which wait for the top's
+drop analysis. Not run: ``make handoff`` with the new constraints step on this build, and the
+release run. The top's corner ECO (commit 310012b) has not run on a routed top.
+
 CI
 --
 

@@ -55,14 +55,19 @@ short (commits ad0ec24 and 9c7b07d). The partition, built in a clone at commit 9
 SIGNOFF PASS with setup +7.3 ps at SS and hold +7.4 ps at FF, and its scan shift, four-state and
 SLVT checks pass; its figures are in `runs/signoff.csv`.
 
-Open, with the reason: the top's layout on the partition's views (routed globally with no
-overflow; its detailed route, final stage and corner ECO were running when this was written), its
-signoff, the checks across both levels, the hand-off package with its new constraints step on the
-routed build, and the release run, which follow in that order. The flow's stages after the clock tree
+The top, laid out on the signed-off partition's views at the same commit (routed with no
+violations), had passed every signoff check that had ended when this was written, timing among
+them, and its own checks (scan shift, four-state, SLVT share, steal latency) pass; its DRC, drop
+and views were still running (run record 033).
+
+Open, with the reason: the top's signoff verdict, the checks across both levels, the hand-off
+package with its new constraints step on the routed build, and the release run, which follow in
+that order. The flow's stages after the clock tree
 read the constraints before the parasitics, so the port budgets' reference register is chosen on
 unannotated wires and the flow's timer reads port paths several ps away from signoff (run record
-033); the final stage's corner ECO works around it, and the mend in the stages waits for the next
-build of both levels. The partition's draw leaves one survivor in the output buffer's load (`~out_valid` stuck at 0), which only delays a descriptor picked as its
+033); the partition's corner ECO after its final stage works around it, the top's (commit
+310012b) has not yet run on a routed top, and the mend in the stages waits for the next build of
+both levels. The partition's draw leaves one survivor in the output buffer's load (`~out_valid` stuck at 0), which only delays a descriptor picked as its
 port's ready falls, a delay that the specification does not bound.
 
 Release 1.0 below stays the signed-off release.
