@@ -220,9 +220,11 @@ Top signoff
 -----------
 
 ``signoff run signoff/wss_top.toml --record`` (inside ``make signoff-top``) started at 00:19.
-By 00:50 these checks had ended, each passing: size, design, structure, placement, crossings,
+By 01:03 these checks had ended, each passing: size, design, structure, placement, crossings,
 equiv, grid, macros, bench (17 of 17), parasitics, electrical, slack (54 of 54), corners,
-coverage, gatesim (24 of 24), power, rtl, mutants and lvs. An OpenSTA session of the top's final
+coverage, gatesim (24 of 24), power, rtl, mutants, lvs, exceptions, clocks (33 of 33),
+constrained, sdc and ir. The checks across both levels started at 01:03, after the top's drop
+analysis. An OpenSTA session of the top's final
 database in signoff's order (parasitics, then the functional constraints, one corner a session,
 the partition by its views) read setup +8.1 ps at SS and hold +0.8 ps at FF, the latter on a
 scan input between the batch crossbar's registers. Beside it, the top's own checks passed: scan
@@ -233,9 +235,8 @@ fault cases refused.
 Not done in this session
 ------------------------
 
-The top's signoff verdict, its DRC and drop checks among them, and the top's views had not ended
-when this record was written, nor had the checks across both levels, which wait for the top's
-drop analysis. Not run: ``make handoff`` with the new constraints step on this build, and the
+The top's signoff verdict (its DRC, routing and record checks), the top's views and the checks
+across both levels had not ended when this record was written. Not run: ``make handoff`` with the new constraints step on this build, and the
 release run. The top's corner ECO (commit 310012b) has not run on a routed top.
 
 CI
