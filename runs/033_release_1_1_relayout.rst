@@ -235,8 +235,9 @@ fault cases refused.
 Not done in this session
 ------------------------
 
-The top's signoff verdict (its DRC, routing and record checks), the top's views and the checks
-across both levels had not ended when this record was written. Not run: ``make handoff`` with the new constraints step on this build, and the
+The top's routing check passed at 01:14. Its DRC and record checks, and so its verdict, the
+top's views and the checks across both levels had not ended at 01:22, when they were stopped for
+the session's end. Not run: ``make handoff`` with the new constraints step on this build, and the
 release run. The top's corner ECO (commit 310012b) has not run on a routed top.
 
 CI

@@ -58,8 +58,8 @@ SLVT checks pass; its figures are in `runs/signoff.csv`.
 The top, laid out on the signed-off partition's views at the same commit (routed with no
 violations), had passed every signoff check that had ended when this was written (timing, drop,
 LVS, bench, mutants and coverage among them), and its own checks (scan shift, four-state, SLVT
-share, steal latency) pass; its DRC, routing and record checks, its views and the checks across
-both levels were still running (run record 033).
+share, steal latency) pass; its DRC and record checks, its views and the checks across both levels
+had not ended when the session's time ran out and were stopped (run record 033).
 
 Open, with the reason: the top's signoff verdict, the checks across both levels, the hand-off
 package with its new constraints step on the routed build, and the release run, which follow in
