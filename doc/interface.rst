@@ -453,8 +453,11 @@ case                                                   outcome
 a granted steal and local work in the same cycle       the steal is picked first
 two or more classes with work                          the lowest class number whose head is loaded is picked,
                                                        unless it is blocked. Up to four picked descriptors wait
-                                                       in the dispatcher and are presented in pick order, so a
-                                                       higher class picked earlier can be presented after a
+                                                       in the dispatcher and are presented in pick order,
+                                                       except one given to a port in the cycle in which its
+                                                       ready fell, which waits behind the descriptor presented
+                                                       there while later picks can be presented on other ports.
+                                                       A higher class picked earlier can be presented after a
                                                        lower class arrives
 a local issue refused by the ownership rule            the class queue is blocked until the owner's work of that
                                                        bucket has retired, and other classes are served meanwhile
