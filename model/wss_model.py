@@ -171,16 +171,14 @@ class Cluster:
                 batch.beats += 1
                 if batch.beats == BATCH_MAX:
                     self.end_batch(clusters)
-            elif status == "refused" or batch.beats > 0:
-                # beats of a batch are consecutive, so a full window ends it after its first beat
+                return
+            # beats of a batch are consecutive, so a full window ends it after its first beat
+            if status == "refused" or batch.beats > 0:
                 self.end_batch(clusters)
-                # the refused head goes to local issue when local issue would have taken it now
-                if status == "refused" and self.local_class() == batch.cls:
-                    status, work = self.issue(batch.cls, self.index)
-                    if status == "issued":
-                        self.local.append(work)
-            return
+            if status != "refused":
+                return
 
+        # a refused grant leaves the issue slot to local work
         cls = self.local_class()
         if cls is None:
             return

@@ -104,8 +104,16 @@ module wss_issue
   logic [2:0]          credits;
   logic [CLASSES-1:0]  blocked;
 
+  logic [CLASSES-1:0]               steal_refused;
+  logic [CLASSES-1:0][BUCKET_W-1:0] refused_bucket;
+  logic [CLASSES-1:0][HOME_W-1:0]   refused_owner;
+
   // stage 1: pick
   logic               batch_mode;
+  logic [HOME_W-1:0]  batch_owner;
+  logic [CLASSES-1:0] refused_head;
+  logic               batch_skip;
+  logic               batch_issue;
   logic [CLASS_W-1:0] batch_queue;
   logic               batch_first;
   logic               window_ok;
@@ -125,6 +133,17 @@ module wss_issue
   assign batch_start = grant_valid && !batch_active;
   assign batch_queue = batch_active ? batch_class : fullest_class;
   assign batch_first = !(batch_active && batch_started);
+  assign batch_owner = batch_active ? batch_thief : grant_thief;
+
+  // A head whose flow stage 2 last found owned by another cluster than this thief is refused
+  // again, so the batch ends at once with no table read, and local issue keeps the cycle.
+  always_comb
+    for (int c = 0; c < CLASSES; c++)
+      refused_head[c] = steal_refused[c] && head_valid[c] && refused_owner[c] != batch_owner &&
+                        head_data[c][BUCKET_LSB +: BUCKET_W] == refused_bucket[c];
+
+  assign batch_skip  = batch_mode && refused_head[batch_queue];
+  assign batch_issue = batch_mode && !batch_skip;
 
   // A returned credit is spent in the cycle it arrives. The loop from pick to return is
   // then four cycles, which four credits cover at one local issue per cycle.
@@ -134,8 +153,8 @@ module wss_issue
   // The first pick of a batch waits for the head to load or a window entry to free, so
   // that a refusal rewind or a full window does not turn the grant into an empty reply.
   // Later picks never wait, because beats of a batch are in consecutive cycles.
-  assign batch_pick  = batch_mode && head_valid[batch_queue] && window_ok;
-  assign batch_wait  = batch_mode && !batch_pick && batch_first &&
+  assign batch_pick  = batch_issue && head_valid[batch_queue] && window_ok;
+  assign batch_wait  = batch_issue && !batch_pick && batch_first &&
                        (head_pending[batch_queue] || head_valid[batch_queue]);
   assign batch_token = batch_mode && !batch_pick && !batch_wait && batch_first;
 
@@ -148,7 +167,7 @@ module wss_issue
         local_class = CLASS_W'(c);
   end
 
-  assign local_pick = !batch_mode && init_done && credit_ok && window_ok && local_ready != '0;
+  assign local_pick = !batch_issue && init_done && credit_ok && window_ok && local_ready != '0;
 
   // a batch pick that local issue would also have taken now
   always_comb begin
@@ -159,7 +178,7 @@ module wss_issue
   end
 
   assign s1_valid = batch_pick || local_pick;
-  assign s1_class = batch_mode ? batch_queue : local_class;
+  assign s1_class = batch_issue ? batch_queue : local_class;
   assign s1_desc  = head_data[s1_class];
 
   always_comb
@@ -353,11 +372,11 @@ module wss_issue
       s2_valid <= s1_valid && !flush;
       s2_token <= batch_token;
     end
-    s2_batch    <= batch_mode && !convert;
+    s2_batch    <= batch_issue && !convert;
     s2_first    <= batch_first;
     s2_local_ok <= batch_local_ok;
     s2_class    <= s1_class;
-    s2_owner    <= (batch_mode && !convert) ? (batch_active ? batch_thief : grant_thief) : cfg_cluster_id;
+    s2_owner    <= (batch_issue && !convert) ? batch_owner : cfg_cluster_id;
     if (s1_valid)
       s2_desc <= s1_desc;
   end
@@ -415,6 +434,33 @@ module wss_issue
       if (!blocked[c]) begin
         blocked_bucket[c] <= bucket;
         blocked_seq[c]    <= d_seq;
+      end
+    end
+
+  // flows refused to a thief, one per class
+  // A flow that is not at its head keeps its owner until its retire sequence reaches its
+  // dispatch sequence, which is followed here through every take of the flow.
+  logic [CLASSES-1:0][SEQ_W-1:0] refused_seq;
+  logic                          steal_miss;
+
+  assign steal_miss = s2_valid && s2_batch && !is_head && d_owner != s2_owner;
+
+  always_ff @(posedge clk)
+    for (int c = 0; c < CLASSES; c++) begin
+      if (!rst_n)
+        steal_refused[c] <= 1'b0;
+      else if (steal_miss && s2_class == CLASS_W'(c))
+        steal_refused[c] <= 1'b1;
+      else if ((rt_wr_valid && rt_wr_bucket == refused_bucket[c] && rt_wr_seq == refused_seq[c]) ||
+               (taken && is_head && bucket == refused_bucket[c]))
+        steal_refused[c] <= 1'b0;
+
+      if (steal_miss && s2_class == CLASS_W'(c)) begin
+        refused_bucket[c] <= bucket;
+        refused_owner[c]  <= d_owner;
+        refused_seq[c]    <= taken ? next_seq : d_seq;
+      end else if (taken && bucket == refused_bucket[c]) begin
+        refused_seq[c]    <= next_seq;
       end
     end
 
@@ -485,7 +531,7 @@ module wss_issue
     if (rst_n && reset_seen) begin
       assert (credits <= 3'(CREDITS));
       assert (!(stl_grant_valid && (grant_valid || batch_active)));
-      assert (!(s2_valid && s2_token));
+      assert (!(s2_valid && s2_batch && s2_token));
       assert (init_done || !(s1_valid || rt_wr_valid || loc_credit_return));
       assert (!win_reserve || win_free_count != '0);
       assert ((pop & ~head_valid) == '0);

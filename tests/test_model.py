@@ -166,7 +166,7 @@ def test_refused_grants_cost_the_victim_no_issue():
 
 
 # a refused head that local issue would not pick now, because a lower class is ready, stays
-# in its queue
+# in its queue, and the lower class takes the issue slot
 
 def test_refused_head_behind_a_ready_lower_class_is_not_issued():
     cluster = model.Cluster(0)
@@ -177,8 +177,9 @@ def test_refused_head_behind_a_ready_lower_class_is_not_issued():
     clusters = [cluster] + [model.Cluster(index) for index in range(1, model.CLUSTERS)]
     clusters[3].buffers.append(model.BatchBuffer())
     cluster.issue_step(clusters)
-    assert cluster.serving is None and not cluster.local
-    assert len(cluster.queues[1]) == 1 and cluster.empty_replies == 1
+    assert cluster.serving is None
+    assert [work.desc for work in cluster.local] == [2 << 13 | 0x6 << 3]
+    assert len(cluster.queues[1]) == 1 and not cluster.queues[0] and cluster.empty_replies == 1
 
 
 # cluster 1 gives flow 0x41 to thief 2, refuses it to its own issue and blocks class 0, then
