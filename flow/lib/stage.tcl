@@ -24,8 +24,22 @@ proc open_block {stage {roles {slow fast}} {sdc ""}} {
   } else {
     read_db [stage_path $stage.odb]
   }
-  read_sdc $sdc
   kit_wire_rc
+
+  # Parasitics go in ahead of the constraints, as signoff reads them: the port budgets' reference
+  # register is the one nearest the mean clock arrival when the constraints are read, and on
+  # unannotated wires another register was chosen, which moved the port paths by about 12 ps
+  # (run record 033).
+  if {$::clock_tree_built} {
+    if {[file exists [stage_path $stage.spef]]} {
+      foreach role $roles {
+        read_spef -corner $role [stage_path $stage.spef]
+      }
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  read_sdc $sdc
 }
 
 proc save_block {stage} {

@@ -7,9 +7,7 @@ source flow/$::env(BLOCK)/setup.tcl
 set role $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 open_block $stage [list $role] $::env(VIEW_SDC)
-if {[file exists [stage_path $stage.spef]]} {
-  read_spef [stage_path $stage.spef]
-} else {
+if {!$::clock_tree_built} {
   estimate_parasitics -placement
 }
 

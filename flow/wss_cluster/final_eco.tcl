@@ -12,9 +12,6 @@ source flow/wss_cluster/setup.tcl
 # signoff's on those paths, hence the hold target.
 source flow/lib/electrical_eco.tcl
 open_block final {slow typical fast}
-foreach role {slow typical fast} {
-  read_spef -corner $role [stage_path final.spef]
-}
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -3,9 +3,6 @@ source flow/lib/stage.tcl
 source flow/wss_cluster/setup.tcl
 
 open_block final {slow fast}
-foreach role {slow fast} {
-  read_spef -corner $role [stage_path final.spef]
-}
 puts "final report: setup WNS [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold WNS [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 -corner slow > [stage_path reports/final_checks.txt]
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 -corner fast > [stage_path reports/final_hold.txt]

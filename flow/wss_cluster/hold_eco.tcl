@@ -9,9 +9,6 @@ source flow/wss_cluster/setup.tcl
 # (u_desc.out_data[53] of port 0: hold -4.4 ps, setup +17.3 ps at signoff, run record 025).
 # The target allows for this timer reading hold about 5 ps more optimistic than signoff's.
 open_block final {slow fast}
-foreach role {slow fast} {
-  read_spef -corner $role [stage_path final.spef]
-}
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]

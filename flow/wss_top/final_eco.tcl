@@ -7,9 +7,6 @@ source flow/wss_top/setup.tcl
 # ready paths, so paths under the margin take SLVT first.
 source flow/lib/electrical_eco.tcl
 open_block final {slow typical fast}
-foreach role {slow typical fast} {
-  read_spef -corner $role [stage_path final.spef]
-}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped {}
