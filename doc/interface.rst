@@ -304,8 +304,14 @@ queue runs empty, or when the home's reorder window has no free entry for the
 next descriptor. A refused descriptor whose flow is owned by the victim is
 issued to the victim's own processors when its local issue would have picked
 that queue in the same cycle (the queue is not blocked, no higher class is
-ready and a dispatcher slot is free), so a grant that meets the victim's own
-flow in flight costs its dispatch nothing.
+ready and a dispatcher slot is free).
+
+For each class queue the victim keeps the last flow that it refused to a
+thief, with that flow's owner, until the flow's work in flight has retired. A
+grant, or a later pick of a batch, that meets the kept flow at the head of the
+queue for a thief other than its owner ends the batch without a table read,
+and the victim's own issue picks in that cycle. Only a refusal that the victim
+does not yet keep takes issue cycles from its own work, at most two.
 
 A batch with no descriptor is sent as an empty reply. The victim answers a
 grant with an empty reply in two cases only:
@@ -314,7 +320,9 @@ grant with an empty reply in two cases only:
   picked when the grant arrives. A descriptor picked for local issue counts as
   taken even when the ownership rule then refuses it and returns it to the
   queue.
-* the ownership rule refuses the queue's head descriptor for the thief.
+* the ownership rule refuses the queue's head descriptor for the thief, or
+  the victim keeps the head's flow as refused to another cluster than the
+  thief.
 
 In every other case the first descriptor is waited for. This covers a full
 reorder window and a head that is still being read from the queue SRAM, either

@@ -166,8 +166,17 @@ owner and enters the local register, and the batch pick behind it continues as
 a local pick. This needs dispatcher credits for both, and local issue must have
 been free to take both at their picks (queue not blocked, no higher class
 ready). Any other batch refusal rewinds the queue and flushes the pick behind
-it. A grant that meets the victim's own flow in flight at the head of the
-fullest queue therefore costs the victim no issue slot.
+it, which takes two cycles from local issue.
+
+Stage 2 therefore keeps, for each class, the flow of the last batch pick that
+it found owned by another cluster than the thief, with that owner and the
+flow's D sequence. Every take of the bucket advances the sequence, and the
+entry is dropped when the retire pipeline writes that sequence to R or the
+flow is taken at its head, since its owner can change only then. Stage 1 makes
+no batch pick whose queue head is the kept flow and whose thief is not its
+owner: the batch ends there, with an empty reply if it has no beat, and local
+issue picks in the same cycle. Beside its valid bit an entry holds an 8-bit
+bucket, a 3-bit owner and a 10-bit sequence, 22 flops for each class.
 
 Dispatcher
 ~~~~~~~~~~

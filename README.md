@@ -21,7 +21,7 @@ specification and integration notes give the behaviour that now holds):
 | defect in release 1.0 | mend | test |
 |---|---|---|
 | a processor port that is not ready was given descriptors, two of which waited at it while other ports went idle | a port opens only on its `pp_desc_ready` of the cycle before, held in a register | `directed` run |
-| refused steals cut a loaded cluster's dispatch to 625 per 1,000 cycles | a batch descriptor refused to the thief whose flow the victim owns is issued locally from issue stage 2, so the grant costs no issue slot | `refuse` run |
+| refused steals cut a loaded cluster's dispatch to 625 per 1,000 cycles | a batch descriptor refused to the thief whose flow the victim owns is issued locally from issue stage 2, and the issue stage keeps each class's last flow refused to a thief until its work retires, so a later grant that meets it ends with no table read and local issue keeps the cycle | `refuse` run |
 | `cls_desc_ready` and `pp_cpl_ready` took a transfer at the edge that resets the logic behind them | each is cleared one edge ahead of that logic | `reset_core` run |
 | `ahb_hreadyout` stayed low for two `hclk` edges after `hresetn` fell | `hresetn` sets it from its first edge | `reset_fabric` run |
 | after a core reset, BIST_STATUS could read done with no fail flag | the flags clear a cycle after done falls; the TAP takes them where the synchronized done rises and reports done only when a second sample confirms it | `registers` run |
