@@ -12,6 +12,8 @@ module wss_class_queue
   input  logic                 rewind,
   output logic                 head_valid,
   output logic                 head_pending,
+  output logic                 head_held,
+  output logic [BUCKET_W-1:0]  head_held_bucket,
   output logic [DESC_W-1:0]    head_data,
   output logic [QUEUE_PTR_W:0] count,
 
@@ -48,6 +50,10 @@ module wss_class_queue
 
   assign head_pending = !head_loaded && !out_loaded && unread != '0;
   assign head_data    = head_loaded ? head_reg : rd_data;
+
+  // the head register alone, for compares that cannot wait on the sram output
+  assign head_held        = head_loaded;
+  assign head_held_bucket = head_reg[HOME_W +: BUCKET_W];
 
   // the sram output is consumed when it moves into the head register or is popped directly
   assign out_taken = out_loaded && (pop || !head_loaded);

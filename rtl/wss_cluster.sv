@@ -139,6 +139,8 @@ module wss_cluster
   logic [CLASSES-1:0]            queue_rewind;
   logic [CLASSES-1:0]            head_valid;
   logic [CLASSES-1:0]            head_pending;
+  logic [CLASSES-1:0]            head_held;
+  logic [CLASSES-1:0][BUCKET_W-1:0] head_held_bucket;
   logic [CLASSES-1:0][DESC_W-1:0] head_data;
   logic [CLASS_W-1:0]            fullest_class;
   logic [QUEUE_COUNT_W-1:0]      queued_total;
@@ -157,6 +159,8 @@ module wss_cluster
     .rewind         (queue_rewind),
     .head_valid     (head_valid),
     .head_pending   (head_pending),
+    .head_held      (head_held),
+    .head_held_bucket (head_held_bucket),
     .head_data      (head_data),
     .fullest_class  (fullest_class),
     .queued_total   (queued_total),
@@ -195,6 +199,8 @@ module wss_cluster
     .init_done          (init_done),
     .head_valid         (head_valid),
     .head_pending       (head_pending),
+    .head_held          (head_held),
+    .head_held_bucket   (head_held_bucket),
     .head_data          (head_data),
     .fullest_class      (fullest_class),
     .pop                (queue_pop),

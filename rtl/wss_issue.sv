@@ -8,6 +8,8 @@ module wss_issue
 
   input  logic [CLASSES-1:0]             head_valid,
   input  logic [CLASSES-1:0]             head_pending,
+  input  logic [CLASSES-1:0]             head_held,
+  input  logic [CLASSES-1:0][BUCKET_W-1:0] head_held_bucket,
   input  logic [CLASSES-1:0][DESC_W-1:0] head_data,
   input  logic [CLASS_W-1:0]             fullest_class,
   output logic [CLASSES-1:0]             pop,
@@ -136,11 +138,13 @@ module wss_issue
   assign batch_owner = batch_active ? batch_thief : grant_thief;
 
   // A head whose flow stage 2 last found owned by another cluster than this thief is refused
-  // again, so the batch ends at once with no table read, and local issue keeps the cycle.
+  // again, so the batch ends at once with no table read, and local issue keeps the cycle. Only
+  // a head in the queue's head register is compared, since the compare on the queue sram's
+  // output left 7 ps of setup slack at placement through pop and the window.
   always_comb
     for (int c = 0; c < CLASSES; c++)
-      refused_head[c] = steal_refused[c] && head_valid[c] && refused_owner[c] != batch_owner &&
-                        head_data[c][BUCKET_LSB +: BUCKET_W] == refused_bucket[c];
+      refused_head[c] = steal_refused[c] && head_held[c] && refused_owner[c] != batch_owner &&
+                        head_held_bucket[c] == refused_bucket[c];
 
   assign batch_skip  = batch_mode && refused_head[batch_queue];
   assign batch_issue = batch_mode && !batch_skip;

@@ -17,6 +17,8 @@ module wss_queues
   input  logic [CLASSES-1:0]                 rewind,
   output logic [CLASSES-1:0]                 head_valid,
   output logic [CLASSES-1:0]                 head_pending,
+  output logic [CLASSES-1:0]                 head_held,
+  output logic [CLASSES-1:0][BUCKET_W-1:0]   head_held_bucket,
   output logic [CLASSES-1:0][DESC_W-1:0]     head_data,
   output logic [CLASS_W-1:0]                 fullest_class,
 
@@ -64,6 +66,8 @@ module wss_queues
       .rewind       (rewind[c]),
       .head_valid   (head_valid[c]),
       .head_pending (head_pending[c]),
+      .head_held    (head_held[c]),
+      .head_held_bucket (head_held_bucket[c]),
       .head_data    (head_data[c]),
       .count        (count[c]),
       .bist_active  (bist_active),
