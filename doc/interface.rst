@@ -310,8 +310,10 @@ For each class queue the victim keeps the last flow that it refused to a
 thief, with that flow's owner, until the flow's work in flight has retired. A
 grant, or a later pick of a batch, that meets the kept flow at the head of the
 queue for a thief other than its owner ends the batch without a table read,
-and the victim's own issue picks in that cycle. Only a refusal that the victim
-does not yet keep takes issue cycles from its own work, at most two.
+and the victim's own issue picks in that cycle. The head is compared only
+while it sits in the queue's head register, not in a cycle in which it comes
+from the queue SRAM's output. Any other refusal takes at most two issue cycles
+from the victim's own work.
 
 A batch with no descriptor is sent as an empty reply. The victim answers a
 grant with an empty reply in two cases only:

@@ -175,7 +175,9 @@ entry is dropped when the retire pipeline writes that sequence to R or the
 flow is taken at its head, since its owner can change only then. Stage 1 makes
 no batch pick whose queue head is the kept flow and whose thief is not its
 owner: the batch ends there, with an empty reply if it has no beat, and local
-issue picks in the same cycle. Beside its valid bit an entry holds an 8-bit
+issue picks in the same cycle. Only a head in the queue's head register is
+compared, to keep the compare off the queue SRAM's output, so a head still at
+that output is picked as before. Beside its valid bit an entry holds an 8-bit
 bucket, a 3-bit owner and a 10-bit sequence, 22 flops for each class.
 
 Dispatcher

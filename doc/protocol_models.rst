@@ -38,9 +38,9 @@ holds the class queues with read pointers committed at stage 2, tables D and
 R with the read in stage 1 and the write at the end of stage 2 or of the
 retire, the stage-2 register with the words read, the D write and R write of
 the previous cycle, the window with its free count, the blocked queues, the
-retire register and a queue of held head completions. In each cycle the
-environment chooses an intake descriptor, a steal grant, which completion in
-flight arrives, and the egress ready.
+retire register, a queue of held head completions and the refused flow of
+each class. In each cycle the environment chooses an intake descriptor, a
+steal grant, which completion in flight arrives, and the egress ready.
 
 The model has only the stalls and bypasses that the plan states:
 
@@ -54,6 +54,18 @@ The model has only the stalls and bypasses that the plan states:
   behind it turns local, when both passed the class check at their picks
   (dispatcher credits are left out, as for local issue); otherwise the refusal
   only ends the batch.
+* Each class remembers a refused flow (bucket, D owner and D sequence) when
+  stage 2 finds a batch descriptor of that class not at its head and owned by
+  another cluster than the thief, whether it is then refused or issued
+  locally. The sequence follows every take of the bucket. The flow is
+  forgotten at the end of the cycle in which R is written with that sequence
+  or the bucket is taken at its head.
+* A batch pick whose queue head is the refused flow of its class, with an
+  owner other than the thief, is not made. The batch ends without a table
+  read (with an empty reply if it has no beat), and stage 1 makes the local
+  pick of that cycle. The design compares only a head held in the queue's
+  head register. The model has no queue read latency and compares every
+  head, which includes those cases.
 * The retire of (b, s) writes R, searches the window for (b, s + 1) and also
   matches a reservation of (b, s + 1) made by stage 2 in the same cycle.
 * One completion retires per cycle, a ready window entry ahead of a held head
@@ -62,7 +74,10 @@ The model has only the stalls and bypasses that the plan states:
 
 The design review's R3 alignment (retire of (b, s) in the cycle of stage 2 of
 (b, s + 1)) and R7 collision (chained retire against a head completion) are
-cover points that the run must reach.
+cover points that the run must reach. So are a grant and a later batch pick
+ended by a refused flow, a local pick in that cycle, a refused flow forgotten
+at its R write and at a take at its head, and a grant ended in the cycle in
+which the refused flow's last retire writes R.
 
 The state is stored in a canonical form, so that states that behave alike are
 stored once. A field that is not in use is undefined, and the checker reports
@@ -76,6 +91,8 @@ any read of it as an error. This applies to the following fields:
 * the batch class and beat count outside a batch, and the local check of a
   pick that is not a batch pick
 * the owner in D of a bucket with no work in flight
+* the bucket, owner and sequence of a class's refused flow while none is
+  remembered
 * the D write and R write of the previous cycle, unless stage 2 holds a pick
   of their bucket
 
@@ -99,6 +116,9 @@ in-flight count                           the work in flight of a bucket equals 
 window entries                            every reserved entry waits for exactly one descriptor in flight
 blocked queue waits on work in flight     a blocked queue's sequence lies between R (exclusive) and D
 oldest window entry is ready              the entry of a flow's oldest descriptor is marked ready
+refused flow (assertion)                  a batch pick ended by a refused flow is not at its head and
+                                          is owned by another cluster than the thief, in D and R as
+                                          stage 1 reads them in that cycle
 order and data (assertions)               a retire carries sequence R and the completion of the
                                           descriptor that has it, and issue follows intake order
 drained (liveness)                        from every state, a state with every queue empty and
@@ -131,14 +151,14 @@ sequence modulus            4                            4
 ==========================  ===========================  ===========================
 
 The messages model ran with 4 threads. The pipeline model ran with 3 threads on a machine of 15
-cores shared with a detailed route on 12 threads. Stored without its canonical form, the pipeline
-model has 2,905,792 states and fires 34,111,824 rules, which took 377 s on the same machine.
+cores shared with a layout run on 12 threads. Stored without its canonical form, the pipeline model
+did not finish within 30 minutes on the same machine, by when it had explored 32.5 million states.
 
 ================  ===========  =============  ========  ==========
 model             states       rules fired    time      result
 ================  ===========  =============  ========  ==========
 wss_messages      5,045,056    21,552,496     168 s     no error
-wss_pipeline      127,012      1,481,428      39 s      no error
+wss_pipeline      190,520      2,272,808      66 s      no error
 ================  ===========  =============  ========  ==========
 
 Counterexamples
@@ -171,6 +191,12 @@ M3     no bypass of the      descriptor issued out of intake order  d0 and d1 of
 M4     batch issue without   ownership                              d0 of a flow is issued to a home processor. A thief is
        the ownership rule                                           granted a steal and the batch takes d1 of the same flow
                                                                     while d0 is still in service at the home.
+M8     refused flow kept     kept refused flow is in flight         d0 and d1 of a flow enter and d0 is issued locally. The
+       with the sequence                                            first pick of a grant takes d1, which stage 2 finds
+       after a refused                                              owned by the home and refuses, since a lower class has
+       descriptor                                                   work. The kept sequence is one past d1, which no take
+                                                                    reaches, so the flow would stay kept after its work
+                                                                    has retired and later grants would end at its head.
 =====  ====================  =====================================  ========================================================
 
 Findings for the specification
@@ -197,6 +223,19 @@ flow's sequence wraps (1,024 retires, and only while thieves take the flow),
 so a testbench that only waits for drain can miss it. The testbench should
 assert that a blocked class queue is served again within a bound after the
 last earlier descriptor of its flow leaves the egress port.
+
+M9. A refused flow is forgotten at the end of the cycle of the R write that
+reaches its sequence, so stage 1 still reads it in that cycle. A grant that
+meets the flow at the queue head in that cycle ends, although stage 2 would
+have found the flow at its head. This costs a steal but never breaks
+flow order, so the refused flow assertion takes D and R as stage 1 reads them,
+before the writes of the cycle, and a cover point shows the case. A kept flow
+always has work in flight and the D word that D holds (invariant "kept
+refused flow is in flight"), so stage 2 finds it at its head only through the
+R bypass, in the cycle of the R write that drops it. The release at a take at
+the head therefore never acts alone, and the model without it stores the same
+190,520 states. A memory that does not follow the sequence through takes
+forgets the flow early, which is also safe (230,933 states, no error).
 
 Decisions taken in the models
 -----------------------------
@@ -254,6 +293,10 @@ M3     Eight descriptors of f on consecutive intake cycles, H's processors    se
 M4     d0 of f presented at H, whose processor holds the completion for 50    no descriptor of f on T, the batch is an empty
        cycles. d1 and d2 of f queued at H, T requests a steal.                reply, d1 and d2 run on H without waiting for
                                                                               d0 (status counter 4 does not count)
+M8     d0 of f is presented at H and completes after 200 cycles. H's ports    d1 and d2 are presented on a thief once d0
+       then wait with its dispatcher full of other flows, and d1 and d2 of    has completed, and the thieves raised at
+       f are H's only queued descriptors while the idle clusters request      least eight requests meanwhile
+       steals, which are refused until d0 completes.
 R3     as M1, with d1 arriving in the cycle after d0 is presented and the     as M1
        processor delay swept instead of the gap
 R7     d0 and d1 of f on two ports of H, d1 returned first. d0's completion   every word of f and g in flow order, at most

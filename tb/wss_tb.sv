@@ -1075,6 +1075,10 @@ module wss_tb;
     refused_steal_rate();
     refused_steal_short_credits(5);
     refused_steal_class_check();
+    refused_steal_thief_head(1'b1);
+    refused_steal_thief_head(1'b0);
+    refused_steal_higher_class(1'b1);
+    refused_steal_higher_class(1'b0);
   endtask
 
   // a refused class 1 issue on cluster 7 while classes 2 and 3 issue behind it: the queue must
@@ -1508,6 +1512,60 @@ module wss_tb;
     cycles(300);
   endtask
 
+  // M8: a flow refused to a thief while its home owns it is offered to thieves again once its
+  // work has retired. d0 runs for 200 cycles on the home, whose ports then wait with its
+  // dispatcher full, so d1 and d2 cannot be issued locally and are refused to every thief
+  // until d0 completes. The counters are read outside the scenario, since reading them takes
+  // some 230 cycles.
+  task automatic model_refused_flow_idle();
+    int home;
+    logic [10:0] flow;
+    int unsigned ids [3];
+    int unsigned waited;
+    logic [31:0] requests_before;
+    logic [31:0] requests_after;
+
+    home = 6;
+    flow = hash_of(home, 180);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    thief_requests(home, requests_before);
+    ids[0] = u_classifier.push(flow, 8'd200);
+    waited = 0;
+    while (u_scoreboard.state_of[ids[0]] < 2 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    u_processors.set_ready(8'(1 << home), NEVER, 0, 1);
+    for (int n = 0; n < 4; n++)
+      send(hash_of(home, 185 + 4 * n), 8'd1);
+    cycles(20);
+    ids[1] = u_classifier.push(flow, 8'd1);
+    ids[2] = u_classifier.push(flow, 8'd1);
+    cycles(10);
+    if (u_scoreboard.state_of[ids[0]] != 2)
+      fail($sformatf("M8: id %0d of flow %03h was not in service when ids %0d and %0d arrived",
+                     ids[0], flow, ids[1], ids[2]));
+
+    waited = 0;
+    while ((u_scoreboard.state_of[ids[1]] < 2 || u_scoreboard.state_of[ids[2]] < 2) && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_scoreboard.state_of[ids[1]] < 2 || u_scoreboard.state_of[ids[2]] < 2)
+      fail($sformatf("M8: flow %03h, idle after id %0d completed, was not stolen while cluster %0d's ports waited",
+                     flow, ids[0], home));
+    else if (u_scoreboard.port_of[ids[1]] / 4 == home || u_scoreboard.port_of[ids[2]] / 4 == home)
+      fail($sformatf("M8: flow %03h was presented on its home, cluster %0d, whose ports were not ready", flow, home));
+
+    // each reply, empty or not, is followed by a new request of its thief
+    thief_requests(home, requests_after);
+    if (requests_after - requests_before < 8)
+      fail($sformatf("M8: %0d steal requests while flow %03h waited at cluster %0d; too few refused grants",
+                     requests_after - requests_before, flow, home));
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    cycles(300);
+  endtask
+
   // window pressure: non-head descriptors of many flows, some of them stolen
   task automatic window_pressure();
     configure(1'b1, 4, 8);
@@ -1525,6 +1583,7 @@ module wss_tb;
     model_returned_steal();
     model_consecutive();
     model_owned_head();
+    model_refused_flow_idle();
     window_pressure();
     configure(1'b0, 4, 16);
   endtask
@@ -3129,6 +3188,217 @@ module wss_tb;
     note($sformatf("class check on refused steals: %0d of %0d trials sent a batch", batches, trials));
     if (batches != trials)
       fail($sformatf("%0d of %0d trials sent no batch; the class check on refused steals did not run", trials - batches, trials));
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // refused steals against a victim whose own work is ready
+
+  // the window opens with the victim's first presentation after its processors become ready
+  task automatic open_window(input int victim, output int unsigned base, output longint unsigned first);
+    int unsigned waited;
+    base = u_scoreboard.presented_on[victim];
+    waited = 0;
+    while (u_scoreboard.presented_on[victim] == base && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_scoreboard.presented_on[victim] == base)
+      fail($sformatf("cluster %0d presented nothing within 100 cycles of its processors becoming ready", victim));
+    first = now();
+  endtask
+
+  // The head flow of the victim's fullest queue is owned by a thief that holds its work, so
+  // every grant meets a head that the thief may not take, while class 0 and 1 work waits behind
+  // it. With steal disabled only the requests that wait from the sweep are served, during the
+  // fill, and the window must give the full rate.
+  task automatic refused_steal_thief_head(input bit steal);
+    localparam int VICTIM = 2;
+    localparam int WINDOW = 150;
+    logic [10:0] flow;
+    int unsigned flow_ids [$];
+    byte held [$];
+    logic [31:0] requests_first;
+    logic [31:0] requests_last;
+    logic [31:0] sent_first;
+    logic [31:0] sent_last;
+    int unsigned base;
+    int unsigned presented;
+    int unsigned rate;
+    longint unsigned first;
+    int thief;
+    int unsigned taken;
+    bit moved;
+
+    core_reset(24);
+    wait_sweep();
+    configure(steal, 4, 16);
+    u_processors.set_ready(8'hFF, NEVER, 0, 1);
+    u_processors.set_latency(8'hFF, 1, 3);
+
+    // one descriptor per cycle: class 0 flows, one class 2 flow, then class 0 and class 1 flows
+    flow = hash_of(VICTIM, 22);
+    for (int k = 0; k < 20; k++)
+      void'(u_classifier.push(hash_of(VICTIM, 4 * k), 8'd0));
+    for (int k = 0; k < 127; k++)
+      flow_ids.push_back(u_classifier.push(flow, 8'd0));
+    // a thief holds some of the first twenty class 0 flows, so these are not sent again
+    for (int k = 0; k < 96; k++)
+      void'(u_classifier.push(hash_of(VICTIM, 4 * (20 + k % 44)), 8'd0));
+    for (int k = 0; k < 100; k++)
+      void'(u_classifier.push(hash_of(VICTIM, 1 + 4 * (k % 64)), 8'd0));
+    wait_intake(1000);
+    cycles(50);
+
+    // The victim stays below level 3 while the counters are read, so that the requests counted
+    // are those that its grants answer in the window, and nothing is stolen after the window.
+    reg_write(REG_STEAL_HIGH, 32'd1023);
+    cycles(20);
+    thief_requests(VICTIM, requests_first);
+    counter(VICTIM, SENT, sent_first);
+    reg_write(REG_STEAL_HIGH, 32'd16);
+    u_processors.set_ready(8'(1 << VICTIM), ALWAYS, 100, 1);
+    open_window(VICTIM, base, first);
+    while (now() < first + WINDOW - 1)
+      @(negedge core_clk);
+    presented = u_scoreboard.presented_on[VICTIM] - base;
+    foreach (flow_ids[k])
+      held.push_back(u_scoreboard.state_of[flow_ids[k]]);
+    reg_write(REG_STEAL_HIGH, 32'd1023);
+    thief_requests(VICTIM, requests_last);
+    counter(VICTIM, SENT, sent_last);
+    rate = presented * 1000 / WINDOW;
+    note($sformatf("thief-owned head, steal %s: cluster %0d presented %0d in %0d cycles (%0d per 1000); thieves raised %0d requests, cluster %0d sent %0d in batches",
+                   steal ? "enabled" : "disabled", VICTIM, presented, WINDOW, rate, requests_last - requests_first,
+                   VICTIM, sent_last - sent_first));
+    if (steal) begin
+      if (requests_last - requests_first < 8)
+        fail($sformatf("the idle clusters raised %0d steal requests in the window; no refused steal to measure",
+                       requests_last - requests_first));
+      if (sent_last != sent_first)
+        fail($sformatf("cluster %0d sent %0d descriptors in batches in the window; the thief-owned head case did not run",
+                       VICTIM, sent_last - sent_first));
+      if (rate < GOAL_PER_KCYCLE)
+        fail($sformatf("cluster %0d presented %0d per 1000 cycles while its steals met a head owned by a thief, goal %0d",
+                       VICTIM, rate, GOAL_PER_KCYCLE));
+    end else if (presented != WINDOW) begin
+      fail($sformatf("with steal disabled cluster %0d presented %0d in the %0d-cycle window", VICTIM, presented, WINDOW));
+    end
+
+    // the flow's first descriptors went to one thief and still waited there as the window closed
+    drain(4000);
+    thief = -1;
+    taken = 0;
+    moved = 1'b0;
+    foreach (flow_ids[k]) begin
+      int cluster;
+      cluster = u_scoreboard.port_of[flow_ids[k]] / 4;
+      if (cluster != VICTIM) begin
+        if (thief < 0)
+          thief = cluster;
+        if (cluster != thief || k != taken || held[k] >= 2)
+          moved = 1'b1;
+        taken++;
+      end
+    end
+    if (steal) begin
+      note($sformatf("thief %0d took descriptors 1 to %0d of flow %03h (ids %0d to %0d)", thief, taken, flow,
+                     flow_ids[0], flow_ids[taken > 0 ? taken - 1 : 0]));
+      if (taken <= 8 || moved)
+        fail($sformatf("flow %03h was not held by one thief through the window (%0d descriptors stolen); the thief-owned head case did not run",
+                       flow, taken));
+    end
+    audit_counters();
+  endtask
+
+  // The victim's own class 2 flow is in flight on its processors and heads its fullest queue,
+  // while class 0 descriptors of other flows arrive between the flow's descriptors. A grant
+  // that meets the flow while class 0 is ready must not cost the victim's dispatch. With steal
+  // disabled the window must give the full rate.
+  task automatic refused_steal_higher_class(input bit steal);
+    localparam int VICTIM = 6;
+    localparam int WINDOW = 1000;
+    localparam int RELEASE = 150;
+    logic [10:0] flow;
+    logic [31:0] requests_first;
+    logic [31:0] requests_last;
+    logic [31:0] sent_first;
+    logic [31:0] sent_last;
+    int unsigned base;
+    int unsigned presented;
+    int unsigned rate;
+    int unsigned stolen_first;
+    int unsigned idle;
+    longint unsigned start;
+    longint unsigned first;
+
+    core_reset(24);
+    wait_sweep();
+    configure(steal, 4, 16);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_ready(8'(1 << VICTIM), NEVER, 0, 1);
+    for (int p = 0; p < PROCESSORS; p++) begin
+      u_processors.latency_min[p] = 1 + p % 3;
+      u_processors.latency_max[p] = 1 + p % 3;
+    end
+
+    // the class 2 flow queues while the victim's processors wait
+    flow = hash_of(VICTIM, 14);
+    start = now();
+    for (int k = 0; k < 80; k++)
+      void'(u_classifier.push(flow, 8'd0));
+    while (now() < start + RELEASE)
+      @(negedge core_clk);
+
+    // class 0 flows in turn with the class 2 flow, one descriptor per cycle
+    for (int k = 0; k < 520; k++) begin
+      void'(u_classifier.push(hash_of(VICTIM, 4 * (k % 64)), 8'd0));
+      void'(u_classifier.push(flow, 8'd0));
+    end
+    u_processors.set_ready(8'(1 << VICTIM), ALWAYS, 100, 1);
+    open_window(VICTIM, base, first);
+    stolen_first = u_scoreboard.sent_away[VICTIM];
+    idle = 0;
+    fork
+      begin
+        while (now() < first + WINDOW - 1) begin
+          if (u_scoreboard.flow_busy[flow] == 0 || u_scoreboard.flow_owner[flow] != VICTIM)
+            idle++;
+          @(negedge core_clk);
+        end
+        presented = u_scoreboard.presented_on[VICTIM] - base;
+      end
+      begin
+        thief_requests(VICTIM, requests_first);
+        counter(VICTIM, SENT, sent_first);
+        while (now() < first + WINDOW - 300)
+          @(negedge core_clk);
+        thief_requests(VICTIM, requests_last);
+        counter(VICTIM, SENT, sent_last);
+      end
+    join
+    rate = presented * 1000 / WINDOW;
+    note($sformatf("own flow behind class 0, steal %s: cluster %0d presented %0d per 1000 cycles; thieves raised %0d requests, cluster %0d sent %0d in batches; flow %03h had no work in flight on it in %0d cycles",
+                   steal ? "enabled" : "disabled", VICTIM, rate, requests_last - requests_first, VICTIM,
+                   sent_last - sent_first, flow, idle));
+    if (steal) begin
+      if (requests_last - requests_first < 40)
+        fail($sformatf("the idle clusters raised %0d steal requests in the window; no refused steal to measure",
+                       requests_last - requests_first));
+      if (sent_last != sent_first || u_scoreboard.sent_away[VICTIM] != stolen_first)
+        fail($sformatf("%0d descriptors of cluster %0d were stolen in the window; the own flow case did not run",
+                       u_scoreboard.sent_away[VICTIM] - stolen_first, VICTIM));
+      // a grant in a cycle without the flow in flight takes the flow, which the check above
+      // catches, so a few such cycles are let pass
+      if (idle > WINDOW / 100)
+        fail($sformatf("flow %03h had no work in flight on cluster %0d in %0d cycles of the window; the own flow case did not run",
+                       flow, VICTIM, idle));
+      if (rate < GOAL_PER_KCYCLE)
+        fail($sformatf("cluster %0d presented %0d per 1000 cycles while steals met its own flow with class 0 ready, goal %0d",
+                       VICTIM, rate, GOAL_PER_KCYCLE));
+    end else if (presented != WINDOW) begin
+      fail($sformatf("with steal disabled cluster %0d presented %0d in the %0d-cycle window", VICTIM, presented, WINDOW));
+    end
     drain(4000);
     audit_counters();
   endtask

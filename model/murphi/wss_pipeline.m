@@ -87,6 +87,14 @@ type
     thief: boolean;
   end;
 
+  -- flow that stage 2 last found owned by another cluster than the thief, with
+  -- its D word followed through every take
+  refused_flow_t: record
+    valid: boolean;
+    bucket: bucket_t;
+    d: issue_word_t;
+  end;
+
 var
   class_of: array [bucket_t] of class_t;
   next_id: array [bucket_t] of seq_t;
@@ -105,6 +113,7 @@ var
   held: array [0..HELD_DEPTH-1] of work_t;
   held_count: 0..HELD_DEPTH;
   retiring: retire_t;
+  steal_refused: array [class_t] of refused_flow_t;
   match_used: boolean;
 
 function free_entries(): count_t;
@@ -165,6 +174,13 @@ begin
     end;
     q.count := q.count - 1;
   end;
+end;
+
+-- a batch pick that stage 2 would refuse again, from what it last found
+function refused_head(c: class_t; i: 0..1): boolean;
+begin
+  return steal_refused[c].valid & !steal_refused[c].d.thief &
+         steal_refused[c].bucket = queues[c].entries[i].bucket;
 end;
 
 procedure end_batch();
@@ -272,6 +288,13 @@ begin
       retiring.data := rebased(retiring.data, b);
     end;
   end;
+  for c: class_t do
+    if steal_refused[c].valid then
+      if steal_refused[c].bucket = b then
+        steal_refused[c].d.issue := rebased(steal_refused[c].d.issue, b);
+      end;
+    end;
+  end;
   retire_table[b] := 0;
 end;
 
@@ -336,6 +359,10 @@ ruleset shared: boolean do
     held_count := 0;
     undefine retiring;
     retiring.valid := false;
+    for c: class_t do
+      undefine steal_refused[c];
+      steal_refused[c].valid := false;
+    end;
     match_used := false;
   end;
 end;
@@ -366,6 +393,7 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
     issued: boolean;
     convertible: boolean;
     refused: boolean;
+    steal_miss: boolean;
     reserve: boolean;
     entry: entry_t;
     w: work_t;
@@ -373,6 +401,10 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
     index: 0..1;
     batch_in_stage2: 0..1;
     batch_over: boolean;
+    skip: boolean;
+    skip_bucket: bucket_t;
+    forget_at_r: boolean;
+    forget_at_head: boolean;
     window_ok: boolean;
     chained: boolean;
     a: work_t;
@@ -393,6 +425,7 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
     issued := false;
     convertible := false;
     refused := false;
+    steal_miss := false;
     reserve := false;
     if stage2.valid then
       b := stage2.desc.bucket;
@@ -428,6 +461,9 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
       else
         refused := true;
       end;
+      if stage2.batch & count != 0 then
+        steal_miss := !d.thief;
+      end;
 
       if issued | convertible then
         assert queues[stage2.class].count > 0 "stage 2 issues from an empty queue";
@@ -454,6 +490,7 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
     undefine pick;
     pick.valid := false;
     batch_over := false;
+    skip := false;
     window_ok := free_entries() >= 2 | (free_entries() = 1 & !stage2.valid);
     if serving then
       index := pick_index(batch_class);
@@ -468,6 +505,24 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
           if batch_in_stage2 = 0 then
             batch_over := true;
           end;
+        elsif refused_head(batch_class, index) then
+          -- no table read, and local issue keeps the cycle
+          cover "grant ended on a refused flow with an empty reply"
+            batch_beats + batch_in_stage2 = 0;
+          cover "batch ended on a refused flow after its first pick"
+            batch_beats + batch_in_stage2 > 0;
+          skip := true;
+          skip_bucket := queues[batch_class].entries[index].bucket;
+          assert issue_table[skip_bucket].issue != retire_table[skip_bucket] &
+                 !issue_table[skip_bucket].thief
+            "batch ended on a flow that the thief may take";
+          -- A refused flow is forgotten only at the end of the cycle of its last R write,
+          -- so the grant can still end here while the flow goes idle. This loses a steal,
+          -- not order, and is why D and R are checked before this cycle's writes.
+          cover "grant ended on a refused flow whose last retire writes R now"
+            retire_now & retire_bucket = skip_bucket &
+            retire_next = issue_table[skip_bucket].issue;
+          batch_over := true;
         elsif window_ok then
           pick.valid := true;
           pick.batch := true;
@@ -485,7 +540,8 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
           batch_over := true;
         end;
       end;
-    elsif window_ok then
+    end;
+    if (!serving | skip) & window_ok then
       for c: class_t do
         if !pick.valid & !queues[c].blocked then
           index := pick_index(c);
@@ -496,6 +552,9 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
             pick.desc := queues[c].entries[index];
           end;
         end;
+      end;
+      if skip then
+        cover "local pick in the cycle of a skip" pick.valid;
       end;
     end;
     if pick.valid then
@@ -592,6 +651,32 @@ ruleset intake: 0..BUCKETS; grant: boolean; arrival: 0..OUTSTANDING; egress_read
         queues[stage2.class].blocked := true;
         queues[stage2.class].block_bucket := b;
         queues[stage2.class].block_seq := d.issue;
+      end;
+    end;
+
+    -- refused flow of each class
+
+    for c: class_t do
+      alias m: steal_refused[c] do
+        if steal_miss & stage2.class = c then
+          m.valid := true;
+          m.bucket := b;
+          m.d := d;
+          if issued then
+            m.d.issue := (d.issue + 1) % SEQ_MOD;
+          end;
+        elsif m.valid then
+          forget_at_r := retire_now & retire_bucket = m.bucket & retire_next = m.d.issue;
+          forget_at_head := issued & b = m.bucket & count = 0;
+          cover "refused flow forgotten at its R write" forget_at_r;
+          cover "refused flow forgotten at a take at its head" forget_at_head;
+          if forget_at_r | forget_at_head then
+            undefine m;
+            m.valid := false;
+          elsif issued & b = m.bucket then
+            m.d.issue := (d.issue + 1) % SEQ_MOD;
+          end;
+        end;
       end;
     end;
 
@@ -795,6 +880,16 @@ invariant "blocked queue waits on work in flight"
 invariant "oldest window entry is ready"
   forall e: entry_t do
     window[e].state = FREE | window[e].ready | window[e].seq != retire_table[window[e].bucket]
+  end;
+
+-- a kept refused flow has work in flight and its D word as in D, so stage 2
+-- finds it at its head only in the cycle of the R write that drops it
+invariant "kept refused flow is in flight"
+  forall c: class_t do
+    !steal_refused[c].valid |
+    (in_flight(steal_refused[c].bucket) != 0 &
+     steal_refused[c].d.issue = issue_table[steal_refused[c].bucket].issue &
+     steal_refused[c].d.thief = issue_table[steal_refused[c].bucket].thief)
   end;
 
 -- with the R bypass of the current cycle a reservation never meets the
