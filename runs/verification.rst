@@ -520,10 +520,13 @@ loudly rather than pass. ``reset_tap`` now takes 33.2 us of its 40 us watchdog.
 Defect tests
 ------------
 
-Five defects of release 1.0's RTL have a test each in the bench. The bench keeps the twelve runs
-that signoff allows, so each test runs at the end of the run nearest to it, after that run's own
-checks, from a core reset of its own where it needs a clean state. Each failed on the RTL before
-the mend (commit 499912e) and passes after it (``make sim``, 12 of 12, on the tree of commit 1c958e5):
+Five defects of release 1.0's RTL, and the refused steals that the first mend left costly, have
+a test each in the bench. The bench keeps the twelve runs that signoff allows, so each test runs
+at the end of the run nearest to it, after that run's own checks, from a core reset of its own
+where it needs a clean state. Each failed on the RTL before the mend (commit 499912e, and for the
+two later ``refuse`` rows the RTL of commit d2f9c2b) and passes after it (``make sim``, 12 of 12,
+on the tree of commit 1c958e5, and for the two later rows signoff's bench check in CI on a clean
+clone of commit 44f43e3):
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +548,21 @@ the mend (commit 499912e) and passes after it (``make sim``, 12 of 12, on the tr
        requests in the window
      - 625 per 1,000 (212 requests)
      - 1,000 per 1,000
+   * - ``refuse``
+     - cluster 2's fullest queue (127 descriptors of one class 2 flow) has at its head a flow
+       that thief 1 owns with 16 descriptors held; cluster 2's processors become ready with
+       about 200 class 0 and 1 descriptors queued; at least 995 presented per 1,000 over 150
+       cycles, with at least eight thief requests, none of cluster 2's descriptors sent in a
+       batch, and the same window giving 150 of 150 with steal disabled
+     - 760 per 1,000 (21 requests)
+     - 1,000 per 1,000
+   * - ``refuse``
+     - cluster 6's own class 2 flow always in flight while class 0 and that flow arrive in
+       turn, six idle thieves; at least 995 per 1,000 over 1,000 cycles, at least 40 thief
+       requests, nothing stolen, the flow in flight in all but 10 cycles at most, and 1,000
+       per 1,000 with steal disabled
+     - 818 per 1,000 (88 requests)
+     - 1,000 per 1,000
    * - ``reset_core``
      - a descriptor and a completion offered in every cycle as ``core_rst_n`` falls, at three
        offsets after an edge; no ``cls_desc`` transfer at edge 4 or later and no ``pp_cpl``
@@ -562,3 +580,62 @@ the mend (commit 499912e) and passes after it (``make sim``, 12 of 12, on the tr
      - done 1 with no flag in 2 of 4 captures
      - 0 of 4
 
+
+Kept refused flow
+-----------------
+
+The issue stage keeps, for each class, the last flow refused to a thief (*Nene-WSS design plan*,
+section Issue pipeline). Its checks in the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+   * - ``refuse``
+     - the two rate cases of the table in section Defect tests, at least 995 per 1,000 while every
+       grant meets a kept flow
+   * - ``order``
+     - with every port waiting, the first thief granted takes a batch of a flow of cluster 7
+       and owns it, and the other thieves are refused the flow, which cluster 7 keeps; the
+       owner's later grants must bring the rest of the flow, with the flow in flight for 200
+       cycles: all 24 descriptors on the owner, once for each class
+   * - ``align``
+     - scenario M8 of the protocol models: a flow refused while its home owns it is stolen once
+       its work has retired
+   * - ``refuse``
+     - the class check on refused steals, whose two hand-made mutants (``s2_local_ok``, and the
+       check on the pick behind, left out of ``convert_ok``) still fail the run on the RTL of
+       commit 128f21f, on every victim at seven fresh flows and at offset 9 respectively
+
+The M8 scenario fails on the RTL with the kept sequence recorded one past a refused descriptor:
+``M8: flow 5a6, idle after id 46215 completed, was not stolen while cluster 6's ports waited``.
+
+Signoff's mutant draw in CI on a clean clone of commit 44f43e3 caught 26 of 30 and 19 of 20 in
+the partition and 27 of 30 and 20 of 20 at the top. The partition's survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - status
+   * - 4: ``u_issue.batch_owner[2]`` stuck at 1 in ``refused_owner[c] != batch_owner``
+     - caught by the ``order`` run's owner check: planted by hand in the compare of one class
+       at a time (a copy of the RTL outside the repository, the class chosen by a plusarg), in
+       all eight clusters, the owner (thief 1) got 8 of the 24 descriptors of that class and all
+       24 of the other three, in each of the four runs
+   * - 7: ``~out_valid`` stuck at 0 in the output buffer's load
+     - left: it only delays a descriptor picked as its port's ready falls, a delay that the
+       specification does not bound
+   * - 13: bit 1 of a constant inverted in a write to ``u_retire.free_list``
+     - not examined yet
+   * - 18: ``u_issue.s2_local_ok`` stuck at 0
+     - left: with the kept flow, a refused descriptor that the victim could issue locally is
+       converted only at the flow's first refusal, and the lost two cycles stay inside the rate
+       cases' 5 per 1,000; no check measures that one refusal
+   * - 96 (control): ``batch_complete[fill_buffer]`` stuck at 0 in ``u_dispatch.batch_buffer_free``
+     - not examined yet
+
+The bench's twelve runs took 56 s in CI, beside a detailed route on 12 threads, against 34.5 s
+before the rate cases and the owner check (signoff notes that over 40 s slows gatesim and
+mutants); the ``refuse`` run's simulated time grew from 20.3 to 32.5 us of its 40 us watchdog.

@@ -952,6 +952,8 @@ module wss_tb;
     drain(20000);
     print_steal_counters();
     audit_counters();
+    for (int cls = 0; cls < 4; cls++)
+      refused_steal_owner_served(cls);
   endtask
 
   // refuse: a full class queue behind a head owned by a thief, and a refused steal
@@ -3007,6 +3009,53 @@ module wss_tb;
     if (rate < GOAL_PER_KCYCLE)
       fail($sformatf("cluster 0 presented %0d per 1000 cycles while its steals were refused, goal %0d", rate,
                      GOAL_PER_KCYCLE));
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // The thief that owns a flow refused to other thieves is still served from it. Every port
+  // waits, and cluster 7's dispatcher is full. The first thief granted takes a batch of 24
+  // descriptors of one flow of class cls and owns it, and the other thieves are refused the
+  // flow, which cluster 7 keeps. The owner's next grants must bring the rest of the flow, the
+  // last batch once its ports open, with the flow in flight for 200 cycles.
+  task automatic refused_steal_owner_served(input int cls);
+    localparam int VICTIM = 7;
+    logic [10:0] flow;
+    int unsigned ids [24];
+    int unsigned waited;
+    int owner;
+    int unsigned on_owner;
+
+    core_reset(24);
+    wait_sweep();
+    configure(1'b1, 1, 2);
+    u_processors.set_ready(8'hFF, NEVER, 0, 1);
+    for (int n = 0; n < 4; n++)
+      send(hash_of(VICTIM, 41 + 4 * n), 8'd1);
+    cycles(30);
+    flow = hash_of(VICTIM, 60 + cls);
+    for (int k = 0; k < 24; k++)
+      ids[k] = u_classifier.push(flow, 8'd200);
+    cycles(200);
+
+    u_processors.set_ready(8'(~(1 << VICTIM)), ALWAYS, 100, 1);
+    waited = 0;
+    while (u_scoreboard.state_of[ids[23]] < 2 && waited < 300) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    owner = (u_scoreboard.state_of[ids[0]] >= 2) ? u_scoreboard.port_of[ids[0]] / 4 : -1;
+    on_owner = 0;
+    foreach (ids[k])
+      if (u_scoreboard.state_of[ids[k]] >= 2 && u_scoreboard.port_of[ids[k]] / 4 == owner)
+        on_owner++;
+    note($sformatf("owner served: %0d of 24 descriptors of flow %03h presented on thief %0d", on_owner, flow, owner));
+    if (owner < 0 || owner == VICTIM)
+      fail($sformatf("no thief took the first batch of flow %03h", flow));
+    else if (on_owner != 24)
+      fail($sformatf("%0d of 24 descriptors of flow %03h reached thief %0d, which owns it; cluster %0d refused it the rest",
+                     on_owner, flow, owner, VICTIM));
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
     drain(4000);
     audit_counters();
   endtask

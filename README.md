@@ -30,46 +30,36 @@ specification and integration notes give the behaviour that now holds):
 Each test failed on the RTL before the mend and passes after it (record "Bench coverage and
 mutants", section Defect tests). The registers were first made as an ECO on release 1.0's routed
 top (run records 029 to 031). The mends change the RTL of both levels, so the registers are now
-in the RTL and both levels are laid out again from it (run record 033). The ECO's patches,
+in the RTL and both levels are laid out again from it (run records 033 and 034). The ECO's patches,
 scripts, make rules, design script, test and sign-off configuration stay in `eco/`, outside the
 build and CI; they run at commit 20cd551, where they lay in `mk/`, `scripts/`, `tests/` and
 `signoff/`.
 
-Done: the RTL of both levels with the registers and the mends; the bench, with each defect's
-test (12 of 12 runs pass at RTL) and a check on refused steals that kills the two hand-made
-mutants loosening the class check of a converted descriptor; the reference model and the Murphi
-pipeline model (no error, 39 s on 3 threads in its canonical form); the interface specification,
-integration notes, plan and release notes brought to the mended behaviour; the hand-off's
-constraints step and its fault cases (tried on placed databases only). CI on a clean clone of
-commit 8f26307, the last that changes the bench, with an empty HOME: 8 of 8 steps in 11 min
-27 s; coverage 100% of lines and branches at both levels, mutants 28 of 30 and 19 of 20 in the
-partition, 27 of 30 and 20 of 20 at the top.
+Done: the RTL of both levels with the registers and the mends, and the issue stage's kept
+refused flow, which ends a grant that meets a flow already refused to a thief with no table read
+while local issue keeps the cycle; the bench, with each defect's test, a check on refused steals
+that kills the two hand-made mutants loosening the class check of a converted descriptor, the
+two refused-steal rate cases (760 and 818 per 1,000 before the kept flow, 1,000 and 1,000 after)
+and the M8 scenario; the reference model and the Murphi pipeline model with the kept flow (no
+error, 190,520 states, 66 s on 3 threads); the interface specification, integration notes, plan
+and release notes brought to the mended behaviour; the hand-off's constraints step and its fault
+cases (tried on placed databases only). Every stage of the flow after the clock tree now reads
+the parasitics ahead of the constraints, as signoff does.
 
-Run record 033 lays both levels out again. The partition's floorplan takes the outline fixed at
-RTL freeze, since the mends grew its cells by 1.6% and the outline derived again would have
-exceeded the locked goal, and its global route stage routes the block again in full after its
-hold buffers. After routing, the hold ECO also splits a net of many loads whose wire reaches a
-setup path's load late (the egress buffer's enable, 65 loads over 36 um), and a new stage times
-the final database in signoff's order, one corner a session, and swaps flavours where setup is
-short (commits ad0ec24 and 9c7b07d). The partition, built in a clone at commit 9c7b07d, gives
-SIGNOFF PASS with setup +7.3 ps at SS and hold +7.4 ps at FF, and its scan shift, four-state and
-SLVT checks pass; its figures are in `runs/signoff.csv`.
+Run record 034 lays both levels out again from that RTL (commit 44f43e3; the RTL is that of
+commit 128f21f). The partition, in a clone of 44f43e3: placement +14.8 ps, global route -0.7 ps
+with no overflow and 19 hold buffers (run 033: 333), detailed route to 0 violations in 1 h 45
+min; its final stage, signoff and views, the top and the checks across both levels had not run
+when this was written. Run record 033's layout, whose partition gave SIGNOFF PASS at commit
+9c7b07d, is of the RTL before the kept refused flow and is not the release's.
 
-The top, laid out on the signed-off partition's views at the same commit (routed with no
-violations), had passed every signoff check that had ended when this was written (timing, drop,
-LVS, bench, mutants and coverage among them), and its own checks (scan shift, four-state, SLVT
-share, steal latency) pass; its DRC and record checks, its views and the checks across both levels
-had not ended when the session's time ran out and were stopped (run record 033).
-
-Open, with the reason: the top's signoff verdict, the checks across both levels, the hand-off
-package with its new constraints step on the routed build, and the release run, which follow in
-that order. The flow's stages after the clock tree
-read the constraints before the parasitics, so the port budgets' reference register is chosen on
-unannotated wires and the flow's timer reads port paths several ps away from signoff (run record
-033); the partition's corner ECO after its final stage works around it, the top's (commit
-310012b) has not yet run on a routed top, and the mend in the stages waits for the next build of
-both levels. The partition's draw leaves one survivor in the output buffer's load (`~out_valid` stuck at 0), which only delays a descriptor picked as its
-port's ready falls, a delay that the specification does not bound.
+Open, with the reason: both levels' signoff on the new RTL, the checks across both levels, the
+hand-off package with its new constraints step on the routed build, and the release run, which
+follow in that order. The partition's draw leaves one survivor in the output buffer's load
+(`~out_valid` stuck at 0), which only delays a descriptor picked as its port's ready falls, a
+delay that the specification does not bound. The kept flow is released at its R write and also
+when the flow is taken at its head; the pipeline model shows that the second never acts alone,
+so a mutant that removes it cannot be killed.
 
 Release 1.0 below stays the signed-off release.
 
@@ -139,7 +129,7 @@ folder `rel8`): the partition's and the top's `signoff run --release`, and the p
 checks across both levels inside the same `make release`. Bench and mutant figures are those of
 the signoff runs; the record "Bench coverage and mutants" describes the bench, its coverage and
 the mutants. Release 1.1's layout is not signed off yet; its figures so far are in the section
-Release 1.1 and in run record 033.
+Release 1.1 and in run records 033 and 034.
 
 | target | required | measured |
 |---|---|---|
@@ -196,15 +186,16 @@ both final netlists; the size of each unit (Nene-WSS design plan, section Size b
 route ECO script left outside `make` is removed, its steps kept in run record 014; the untouched
 `make signoff` from a clean clone, and release 1.0 with its hand-off package.
 
-The sixth pass (release 1.1, run records 029 to 033) is under way. Run records 029 to 031 built
+The sixth pass (release 1.1, run records 029 to 034) is under way. Run records 029 to 031 built
 release 1.1's registers as an ECO on release 1.0's routed top and signed it off; run record 032,
 the release run of that ECO, was stopped after its first start and was not resumed, since the
 defect mends below change both levels. The registers are now in the RTL with the mends, the ECO
-is outside the build, and run record 033 lays both levels out again from that RTL.
+is outside the build, and run record 033 laid both levels out again from that RTL. Run record
+034 lays them out again after the issue stage's kept refused flow changed the partition's RTL.
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
 except those of the section Release 1.1, which name their runs. This README was brought up to
-date in the commit that adds run record 033.
+date in the commit that adds run record 034.
 
 ## Layout of the repository
 
