@@ -569,3 +569,43 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 6,261.6
      - 9c7b07d
+   * - 033_release_1_1_relayout
+     - wss_top
+     - final (signoff stopped before its DRC and record checks ended)
+     - -7.6
+     - -106.7
+     - 0.0
+     - 0
+     - 0
+     - 5,457.4
+     - 9c7b07d
+   * - 034_refused_steal_relayout (first try)
+     - wss_cluster
+     - place (kept flow compared on the queue SRAM's output; stopped)
+     - +6.9
+     - 0
+     - -20.8
+     -
+     -
+     - 5,256.9
+     - 6a16716
+   * - 034_refused_steal_relayout
+     - wss_cluster
+     - grt
+     - -0.7
+     - -0.7
+     - +9.2
+     - 0
+     -
+     - 6,108.9
+     - 128f21f
+   * - 034_refused_steal_relayout
+     - wss_cluster
+     - route (detailed, before the final stage)
+     -
+     -
+     -
+     - 0
+     - 0
+     - 6,108.9
+     - 128f21f

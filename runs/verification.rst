@@ -612,7 +612,9 @@ The M8 scenario fails on the RTL with the kept sequence recorded one past a refu
 ``M8: flow 5a6, idle after id 46215 completed, was not stolen while cluster 6's ports waited``.
 
 Signoff's mutant draw in CI on a clean clone of commit 44f43e3 caught 26 of 30 and 19 of 20 in
-the partition and 27 of 30 and 20 of 20 at the top. The partition's survivors:
+the partition and 27 of 30 and 20 of 20 at the top. With the owner check, CI on a clean clone of
+commit 3835cda caught 27 of 30 and 19 of 20 in the partition (survivors 7, 13, 18 and 96) and 27
+of 30 and 20 of 20 at the top. The partition's survivors of the first draw:
 
 .. list-table::
    :header-rows: 1
@@ -636,6 +638,8 @@ the partition and 27 of 30 and 20 of 20 at the top. The partition's survivors:
    * - 96 (control): ``batch_complete[fill_buffer]`` stuck at 0 in ``u_dispatch.batch_buffer_free``
      - not examined yet
 
-The bench's twelve runs took 56 s in CI, beside a detailed route on 12 threads, against 34.5 s
+The bench's twelve runs took 56 s in CI at commit 44f43e3 and 63 s at commit 3835cda, beside a
+detailed route on 12 threads, against 34.5 s
 before the rate cases and the owner check (signoff notes that over 40 s slows gatesim and
-mutants); the ``refuse`` run's simulated time grew from 20.3 to 32.5 us of its 40 us watchdog.
+mutants); the ``refuse`` run's simulated time grew from 20.3 to 32.5 us of its 40 us watchdog,
+and the ``order`` run's from 8 to 16 us.

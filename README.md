@@ -39,12 +39,18 @@ Done: the RTL of both levels with the registers and the mends, and the issue sta
 refused flow, which ends a grant that meets a flow already refused to a thief with no table read
 while local issue keeps the cycle; the bench, with each defect's test, a check on refused steals
 that kills the two hand-made mutants loosening the class check of a converted descriptor, the
-two refused-steal rate cases (760 and 818 per 1,000 before the kept flow, 1,000 and 1,000 after)
-and the M8 scenario; the reference model and the Murphi pipeline model with the kept flow (no
-error, 190,520 states, 66 s on 3 threads); the interface specification, integration notes, plan
-and release notes brought to the mended behaviour; the hand-off's constraints step and its fault
+two refused-steal rate cases (760 and 818 per 1,000 before the kept flow, 1,000 and 1,000 after),
+the M8 scenario, and a check that the thief owning a kept flow is still served from it; the
+reference model and the Murphi pipeline model with the kept flow (no error, 190,520 states, 66 s
+on 3 threads); the interface specification, integration notes, plan and release notes brought
+to the mended behaviour; the hand-off's constraints step and its fault
 cases (tried on placed databases only). Every stage of the flow after the clock tree now reads
-the parasitics ahead of the constraints, as signoff does.
+the parasitics ahead of the constraints, as signoff does. CI on a clean clone of commit 3835cda,
+the last that changes the bench, with an empty HOME and beside the partition's hold ECO route:
+8 of 8 steps in 24 min 13 s; coverage 100% of lines and branches at both levels, mutants 27 of
+30 and 19 of 20 in the partition, 27 of 30 and 20 of 20 at the top. The bench's twelve runs took
+63 s there, over the 40 s that signoff asks for, since the rate cases and the owner check were
+added; the last CI before them, beside the top's placement, took 11 min 27 s.
 
 Run record 034 lays both levels out again from that RTL (commit 44f43e3; the RTL is that of
 commit 128f21f). The partition, in a clone of 44f43e3: placement +14.8 ps, global route -0.7 ps
@@ -57,9 +63,12 @@ Open, with the reason: both levels' signoff on the new RTL, the checks across bo
 hand-off package with its new constraints step on the routed build, and the release run, which
 follow in that order. The partition's draw leaves one survivor in the output buffer's load
 (`~out_valid` stuck at 0), which only delays a descriptor picked as its port's ready falls, a
-delay that the specification does not bound. The kept flow is released at its R write and also
-when the flow is taken at its head; the pipeline model shows that the second never acts alone,
-so a mutant that removes it cannot be killed.
+delay that the specification does not bound. Survivor 18 of the same draw, `s2_local_ok` stuck
+at 0, disables the local issue of a refused descriptor; with the kept flow that issue happens only
+at a flow's first refusal, and no check measures that one refusal's two cycles. Survivors 13 (a
+constant bit of a free-list write) and 96 (control) have not been examined. The kept flow is
+released at its R write and also when the flow is taken at its head; the pipeline model shows
+that the second never acts alone, so a mutant that removes it cannot be killed.
 
 Release 1.0 below stays the signed-off release.
 
