@@ -18,9 +18,11 @@ Release 1.1 adds the read-only registers BIST_SRAM_FAIL_LOW (0x020) and BIST_SRA
 0x57535302, and mends six defects of release 1.0 (README, section Release 1.1). Five are in the
 RTL of the partition and the top; the sixth is in the package, whose SDC files are now written
 self-contained from the signed-off level (section Contents). The registers were first built as an
-ECO on release 1.0's routed top (run records 029 to 031); they are now in the RTL, both levels are
-laid out again (run record 033), and the ECO's files stay in ``eco/`` outside the build. The
-partition's new layout is signed off; release 1.1 has no signed-off top and no package yet.
+ECO on release 1.0's routed top (run records 029 to 031); they are now in the RTL, and the ECO's
+files stay in ``eco/`` outside the build. The issue stage also keeps, for each class, the last flow
+refused to a thief, so that refused steals cost a loaded victim no issue cycle. Both levels are
+laid out again from that RTL (run record 034); release 1.1 has no signed-off level and no package
+yet.
 
 Release 1.0
 -----------

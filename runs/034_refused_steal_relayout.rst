@@ -103,3 +103,23 @@ buffers::
    hold eco: net net5080 (place5088/Y, 70.4 ps of wire to _45843_/A2): 58 loads in 4 groups
    hold eco: net net5098 (place5106/Y, 56.5 ps of wire to _43192_/B): 67 loads in 5 groups
    hold eco: 10 hold buffers and 9 buffers on long nets placed and routed globally, saved for the detailed route
+
+Checks of the new RTL
+---------------------
+
+``make sim`` passes 12 of 12 runs with the rate cases, the M8 scenario and the owner check. The
+owner check runs once for each class in the ``order`` run. Planted by hand in one class's
+compare at a time, signoff's survivor 4 (``batch_owner`` bit 2 stuck at 1 in the owner compare)
+left the owner 8 of its 24 descriptors in that class. The two hand-made mutants of the class
+check on refused steals still fail the ``refuse`` run. ``make model model-fault`` passes, with
+every cover reached and every fault case refused.
+
+CI
+--
+
+``bash .ci/run`` with an empty HOME on a clean clone of 44f43e3, beside the partition's final
+stage: 8 of 8 steps in 23 min 27 s; partition mutants 26 of 30 and 19 of 20, top 27 of 30 and 20
+of 20. After the owner check, on a clean clone of 3835cda beside the hold ECO route: 8 of 8 steps
+in 24 min 13 s; partition mutants 27 of 30 and 19 of 20 (survivors 7, 13, 18 and 96), top 27 of
+30 and 20 of 20; coverage 100% of lines and branches at both levels. The bench's twelve runs took
+56 s and 63 s there, over the 40 s that signoff asks for.

@@ -630,7 +630,10 @@ of 30 and 20 of 20 at the top. The partition's survivors of the first draw:
      - left: it only delays a descriptor picked as its port's ready falls, a delay that the
        specification does not bound
    * - 13: bit 1 of a constant inverted in a write to ``u_retire.free_list``
-     - not examined yet
+     - left as equivalent, from the mutated netlist and the RTL (no proof): the write is the
+       reset value of entry 23 (``free_list[5'h17]``, 0 made 2). The write pointer starts at
+       entry 23 and the read pointer at entry 0, and the list is read only while more than one
+       window entry is free, so entry 23 is written by a freed index before any read of it
    * - 18: ``u_issue.s2_local_ok`` stuck at 0
      - left: with the kept flow, a refused descriptor that the victim could issue locally is
        converted only at the flow's first refusal, and the lost two cycles stay inside the rate

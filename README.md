@@ -65,8 +65,10 @@ follow in that order. The partition's draw leaves one survivor in the output buf
 (`~out_valid` stuck at 0), which only delays a descriptor picked as its port's ready falls, a
 delay that the specification does not bound. Survivor 18 of the same draw, `s2_local_ok` stuck
 at 0, disables the local issue of a refused descriptor; with the kept flow that issue happens only
-at a flow's first refusal, and no check measures that one refusal's two cycles. Survivors 13 (a
-constant bit of a free-list write) and 96 (control) have not been examined. The kept flow is
+at a flow's first refusal, and no check measures that one refusal's two cycles. Survivor 13
+changes the reset value of a free-list entry that is always written before it is read (record
+"Bench coverage and mutants"); survivor 96 (control, `batch_complete` in the batch buffer's free
+flag) has not been examined. The kept flow is
 released at its R write and also when the flow is taken at its head; the pipeline model shows
 that the second never acts alone, so a mutant that removes it cannot be killed.
 
