@@ -34,6 +34,15 @@ two new cases in the ``refuse`` run, on the RTL before the mend (commit d2f9c2b)
      - 1,000 per 1,000
      - 1,000 per 1,000
 
+The cases follow the issue's inputs with three changes. The bench takes a descriptor's class
+from its bucket, so a home has 64 flows of a class, and the class 0 and 1 descriptors cycle
+through them (case 1 avoids the 20 class 0 flows sent first, since a thief holds 8 of them). Case
+2 starts the alternation of class 0 and the flow when the processors become ready, without the
+block of 30 class 0 descriptors: with that block the victim served class 0 alone for about 100
+cycles, the flow had nothing in flight and was stolen, against the case's own condition. Case 1
+holds the victim below level 3 (STEAL_HIGH 1023) while the thieves' counters are read before and
+after its 150-cycle window, since reading them takes about 230 cycles.
+
 The first version compared the kept bucket with the queue head as the issue stage sees it, the
 head register or the queue SRAM's output. At placement the compare on the SRAM output reached
 pop and the window::
@@ -103,6 +112,18 @@ buffers::
    hold eco: net net5080 (place5088/Y, 70.4 ps of wire to _45843_/A2): 58 loads in 4 groups
    hold eco: net net5098 (place5106/Y, 56.5 ps of wire to _43192_/B): 67 loads in 5 groups
    hold eco: 10 hold buffers and 9 buffers on long nets placed and routed globally, saved for the detailed route
+   hold eco route: 05:22 to 07:07, violations 14631, 2247, 1540, 64, 3, 0 (beside two CI runs)
+   final eco: first setup pass, 13 cells to SLVT, 5 kept for hold, setup WNS 9.1 ps
+   final eco: hold pass, 4 cells to RVT, 0 kept for setup, hold WNS 6.2 ps
+   final report: setup WNS 9.1 ps, hold WNS 6.1 ps; 41,829 cells, 6,110.9 um2, 6.8% SLVT, 61.5%
+   corner eco: 0 cells listed, setup WNS 9.3 ps at SS
+   corner eco: 0 cells to SLVT, hold WNS 5.7 ps at FF
+
+With the parasitics read first, the flow's timer and the corner ECO's sessions in signoff's order
+now read the final database within 0.4 ps of each other (setup 9.1 against 9.3 ps, hold 6.1
+against 5.7 ps), where run record 033 read +7.2 against -5.3 ps; the corner ECO had nothing to
+swap. The partition's cells are 4.4% below run record 033's (6,261.6 um2, 43,772 cells) and 1.8%
+above release 1.0's (6,001.4 um2).
 
 Checks of the new RTL
 ---------------------
@@ -123,3 +144,37 @@ of 20. After the owner check, on a clean clone of 3835cda beside the hold ECO ro
 in 24 min 13 s; partition mutants 27 of 30 and 19 of 20 (survivors 7, 13, 18 and 96), top 27 of
 30 and 20 of 20; coverage 100% of lines and branches at both levels. The bench's twelve runs took
 56 s and 63 s there, over the 40 s that signoff asks for.
+
+Partition signoff
+-----------------
+
+``signoff run signoff/wss_cluster.toml --record`` inside the same ``make -j2 signoff`` started at
+07:15, beside the top's synthesis. By 07:25 it had failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed
+         fail slew/func/SS: 22 pins over; worst _36358_/B 0.3287 ns (at most 0.32)
+         fail slew/func/FF: 29 pins over; worst _36358_/B 0.3447 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed
+   PASS  lvs, equiv, crossings, corners, parasitics, macros, design, structure, size, grid, placement
+
+Every pin over the limit is a load of one net, ``net4271``, which a ``BUFx10_ASAP7_75t_SL``
+(``place4279``) drives to about 109 loads: the select of class 2's head mux in the queue (head
+register or queue SRAM output, 64 bits on ``AO21`` and ``NOR2`` pins). The flow's own final
+report lists the same 29 pins (``final_electrical.txt``), but no stage after routing mends them:
+the final ECO only swaps flavours and the driver is already SLVT, and the hold ECO splits long
+nets only on setup paths. Why the repair before routing left one buffer on the net was not
+examined. Release 1.0's signoff and run record 033's passed this check with the same mux.
+
+Not done in this run
+--------------------
+
+The partition's signoff was stopped at 07:CC_STOP with its other checks (bench, gatesim,
+coverage, mutants, power, IR, DRC, routing, clocks, the constraints checks and the record) not
+ended; its verdict would have been FAIL on the slew above. Its own checks passed: SLVT share 6.8%
+(LVT 12,733, RVT 26,234, SLVT 2,862 of 41,829 cells). The top had reached synthesis. Neither level
+is signed off on the new RTL, and the checks across both levels, the hand-off package and the
+release run were not started. The slew is to be mended on the routed database: the hold ECO's
+split of a net into groups with a buffer at each group's centre, extended to nets with pins over
+the slew limit, and a final stage that fails on any pin over it.

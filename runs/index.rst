@@ -609,3 +609,23 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 6,108.9
      - 128f21f
+   * - 034_refused_steal_relayout
+     - wss_cluster
+     - final, after the hold ECO and the corner ECO
+     - +9.1
+     - 0
+     - +6.1
+     -
+     - 0
+     - 6,110.9
+     - 128f21f
+   * - 034_refused_steal_relayout (signoff, stopped)
+     - wss_cluster
+     - signoff: electrical FAIL (29 pins over the slew limit), slack 54 of 54
+     -
+     -
+     -
+     -
+     -
+     - 6,110.9
+     - 128f21f

@@ -52,16 +52,24 @@ the last that changes the bench, with an empty HOME and beside the partition's h
 63 s there, over the 40 s that signoff asks for, since the rate cases and the owner check were
 added; the last CI before them, beside the top's placement, took 11 min 27 s.
 
-Run record 034 lays both levels out again from that RTL (commit 44f43e3; the RTL is that of
-commit 128f21f). The partition, in a clone of 44f43e3: placement +14.8 ps, global route -0.7 ps
+Run record 034 lays both levels out again from that RTL, in a clone of main whose RTL, flow and
+constraints are those of commit 128f21f (the clone was moved on to later commits that change
+only the bench, models and documents). The partition: placement +14.8 ps, global route -0.7 ps
 with no overflow and 19 hold buffers (run 033: 333), detailed route to 0 violations in 1 h 45
-min; its final stage, signoff and views, the top and the checks across both levels had not run
-when this was written. Run record 033's layout, whose partition gave SIGNOFF PASS at commit
-9c7b07d, is of the RTL before the kept refused flow and is not the release's.
+min, the hold ECO's route to 0 violations, and a final database that the flow's timer reads at
+setup +9.1 ps and hold +6.1 ps and the corner ECO, in signoff's order, at +9.3 ps at SS and
++5.7 ps at FF, with nothing to swap (41,829 cells, 6,110.9 um2). Its signoff failed the
+electrical check: 22 pins at SS and 29 at FF over the 320 ps slew limit (worst 344.7 ps at FF),
+all loads of one net, the select of class 2's head mux, which one BUFx10 drives to about 109
+loads; slack (54 of 54), LVS, equivalence and crossings passed, and the signoff was stopped at
+the session's end before its other checks ended. The slew is to be mended on the routed
+database. Run record
+033's layout, whose partition gave SIGNOFF PASS at commit 9c7b07d, is of the RTL before the
+kept refused flow and is not the release's.
 
-Open, with the reason: both levels' signoff on the new RTL, the checks across both levels, the
-hand-off package with its new constraints step on the routed build, and the release run, which
-follow in that order. The partition's draw leaves one survivor in the output buffer's load
+Open, with the reason: the partition's slew on the routed database, then both levels' signoff on
+the new RTL, the checks across both levels, the hand-off package with its new constraints step
+on the routed build, and the release run, which follow in that order. The partition's draw leaves one survivor in the output buffer's load
 (`~out_valid` stuck at 0), which only delays a descriptor picked as its port's ready falls, a
 delay that the specification does not bound. Survivor 18 of the same draw, `s2_local_ok` stuck
 at 0, disables the local issue of a refused descriptor; with the kept flow that issue happens only
