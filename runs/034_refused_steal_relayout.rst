@@ -170,10 +170,11 @@ examined. Release 1.0's signoff and run record 033's passed this check with the 
 Not done in this run
 --------------------
 
-The partition's signoff was stopped at 07:CC_STOP with its other checks (bench, gatesim,
+The partition's signoff was stopped at 07:32 with its other checks (bench, gatesim,
 coverage, mutants, power, IR, DRC, routing, clocks, the constraints checks and the record) not
-ended; its verdict would have been FAIL on the slew above. Its own checks passed: SLVT share 6.8%
-(LVT 12,733, RVT 26,234, SLVT 2,862 of 41,829 cells). The top had reached synthesis. Neither level
+ended; its verdict would have been FAIL on the slew above. Its own checks passed: scan shift
+through the four chains (0 of 256 bits wrong on each), the four-state run, and the SLVT share
+6.8% (LVT 12,733, RVT 26,234, SLVT 2,862 of 41,829 cells). The top had reached synthesis. Neither level
 is signed off on the new RTL, and the checks across both levels, the hand-off package and the
 release run were not started. The slew is to be mended on the routed database: the hold ECO's
 split of a net into groups with a buffer at each group's centre, extended to nets with pins over
