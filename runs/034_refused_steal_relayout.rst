@@ -1,5 +1,5 @@
 Release 1.1 with the kept refused flow: both levels laid out again
-=================================================================
+==================================================================
 
 The issue stage now keeps, for each class, the last flow refused to a thief, so that a later grant
 that meets it costs the victim no issue cycle (README, section Release 1.1). This changes the
@@ -16,7 +16,7 @@ A grant puts stage 1 in batch mode for the batch's first pick and the pick after
 refused the first and the descriptor could not be issued locally, the queue was rewound and the
 pick behind it flushed, so each refused grant took two cycles from local issue. The testbench's
 two new cases in the ``refuse`` run, on the RTL before the mend (commit d2f9c2b) and after it
-(commit 128f21f), with the bench of commit 44f43e3:
+(commit 128f21f), ``make sim`` with the bench of commit 3835cda:
 
 .. list-table::
    :header-rows: 1
