@@ -114,7 +114,7 @@ $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/route.hash
 	$(call run_stage,$(CLUSTER),route,ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/$(CLUSTER)/detail_route.tcl)
 	@grep -E "DRT-0199|Number of violations" $(CLUSTER_BUILD)/logs/route.log | tail -n 2
 
-final: $(CLUSTER_BUILD)/corner_eco.done
+final: $(CLUSTER_BUILD)/slew_eco.done
 
 $(CLUSTER_BUILD)/final.hash: $(CLUSTER_BUILD)/route.odb FORCE
 	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/final.tcl flow/$(CLUSTER)/final_eco.tcl flow/$(CLUSTER)/hold_eco.tcl flow/$(CLUSTER)/hold_eco_route.tcl flow/$(CLUSTER)/final_report.tcl flow/lib/electrical_eco.tcl $(CLUSTER_SDC))
@@ -160,6 +160,26 @@ $(CLUSTER_BUILD)/corner_eco.done: $(CLUSTER_BUILD)/corner_eco.hash | $(CLUSTER_B
 	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
 	@touch $@
 
+# Slew and capacitance misses that no swap mends: nets split by buffers on the final database,
+# with every other cell and wire kept (slew_eco.tcl); then every corner in a session of its own
+# must be free of them, or the stage fails.
+$(CLUSTER_BUILD)/slew_eco.hash: $(CLUSTER_BUILD)/corner_eco.hash FORCE
+	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/electrical_eco.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/slew_eco.tcl flow/$(CLUSTER)/final_report.tcl constraints/$(CLUSTER).func.sdc)
+
+$(CLUSTER_BUILD)/slew_eco.done: $(CLUSTER_BUILD)/slew_eco.hash | $(CLUSTER_BUILD)/corner_eco.done
+	$(call run_stage,$(CLUSTER),slew_eco,SLEW_ECO_STEP=mend ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(CLUSTER)/slew_eco.tcl)
+	@grep "^slew eco" $(CLUSTER_BUILD)/logs/slew_eco.log
+	@for corner in slow typical fast; do \
+	  $(MAKE) --no-print-directory slew-eco-check SLEW_ECO_CORNER=$$corner || exit 1; done
+	$(call run_stage,$(CLUSTER),final_report,$(OPENROAD) flow/$(CLUSTER)/final_report.tcl)
+	@cat $(CLUSTER_BUILD)/reports/final_summary.txt
+	@touch $@
+
+.PHONY: slew-eco-check
+slew-eco-check:
+	$(call run_stage,$(CLUSTER),slew_eco_check_$(SLEW_ECO_CORNER),SLEW_ECO_STEP=check SLEW_ECO_CORNER=$(SLEW_ECO_CORNER) $(OPENROAD) flow/$(CLUSTER)/slew_eco.tcl)
+	@grep "^slew eco check" $(CLUSTER_BUILD)/logs/slew_eco_check_$(SLEW_ECO_CORNER).log
+
 # GDS streamed by KLayout from the final DEF and the cells' GDS. The SRAM has no layout in the
 # kit and stays an empty cell. The LEF paths of the layer file count from the DEF's folder.
 CLUSTER_GDS_CELLS := $(foreach flavour,L R SL,$(KIT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -174,7 +194,7 @@ $(CLUSTER_BUILD)/klayout.lyt: $(KIT_PLATFORM)/KLayout/asap7.lyt
 	  --lef-files $(CLUSTER_LEFS) --reference-dir $(CLUSTER_BUILD) \
 	  --map-files $(wildcard $(KIT_PLATFORM)/*map)
 
-$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/corner_eco.done $(CLUSTER_BUILD)/klayout.lyt
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/slew_eco.done $(CLUSTER_BUILD)/klayout.lyt
 	@echo "== $(CLUSTER) gds"
 	@GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(CLUSTER) -rd in_def=$(CLUSTER_BUILD)/final.def \
 	  -rd in_files="$(CLUSTER_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
@@ -193,7 +213,7 @@ $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc: constraints/$(CLUSTER).func.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(CLUSTER_BUILD)/views.hash: $(CLUSTER_BUILD)/corner_eco.done $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc FORCE
+$(CLUSTER_BUILD)/views.hash: $(CLUSTER_BUILD)/slew_eco.done $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc FORCE
 	$(call content_stamp,$@,$(CLUSTER_BUILD)/final.odb $(CLUSTER_VIEWS)/$(CLUSTER).views.sdc flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/views.tcl flow/$(CLUSTER)/setup.tcl scripts/split_supply_pins.py)
 
 # The drop analysis feeds a block's current into the centre of each supply pin shape, so the

@@ -1,0 +1,189 @@
+fconfigure stdout -buffering line
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/wss_cluster/setup.tcl
+source flow/lib/electrical_eco.tcl
+
+# Slew and capacitance misses left on the routed final database that a flavour swap cannot
+# mend (the final ECO's swaps): a net whose far loads sit behind a long resistive wire. In run
+# record 034 the select of class 2's head mux (net4271, a BUFx10 SLVT to 108 AO21 and NOR2
+# pins over 9 x 14 um) kept 117 ps of slew at the driver but reached its far pins with up to
+# 345 ps at FF and 164 ps of wire delay; signoff failed its electrical check on 29 pins. Such a
+# net gets a buffer for each group of nearby loads at the group's centre, as the hold ECO splits
+# long nets, and only the new buffers and the touched nets' wires change: every other cell stays
+# where it is, and every other wire is kept, so that the partition's port paths and clock tree,
+# and with them its views for the top, stay as they were.
+#
+# Step mend (all corners loaded, as the final stages time the block): find the nets, insert and
+# place the buffers, route the touched nets, fill, extract and save. Step check (one corner a
+# session, as signoff times the block): fail on any slew or capacitance miss.
+set step $::env(SLEW_ECO_STEP)
+set split_group_size 16
+set split_buffer BUFx6f_ASAP7_75t_SL
+
+if {$step eq "check"} {
+  set role $::env(SLEW_ECO_CORNER)
+  # parasitics ahead of the constraints, as signoff reads them
+  set_thread_count $::env(THREADS)
+  read_kit_liberty $flavours $macros [list $role]
+  read_db [stage_path final.odb]
+  read_spef [stage_path final.spef]
+  set ::clock_tree_built 1
+  read_sdc $sdc_main
+  kit_wire_rc
+  set_propagated_clock [all_clocks]
+  lassign [electrical_violations] pins unresolved
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > [stage_path reports/slew_eco_$role.txt]
+  if {[llength $pins] || $unresolved} {
+    puts "slew eco check: [llength $pins] pins over a slew or capacitance limit at $role ($unresolved names not found), listed in reports/slew_eco_$role.txt"
+    exit 1
+  }
+  puts "slew eco check: no slew or capacitance miss at $role"
+  exit 0
+}
+
+open_block final {slow typical fast}
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+lassign [electrical_violations] pins unresolved
+if {$unresolved} {
+  error "slew eco: $unresolved violating pin names not found"
+}
+set nets {}
+foreach pin $pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    error "slew eco: no net at [get_full_name $pin]"
+  }
+  dict incr nets [$net getName]
+}
+puts "slew eco: [llength $pins] pin misses on [dict size $nets] nets"
+file delete -force [stage_path slew_eco_nets.txt]
+if {![dict size $nets]} {
+  exit
+}
+
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+set touched {}
+set split_index 0
+dict for {name count} $nets {
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [net_loads $net] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "slew eco: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= $split_group_size} {
+    error "slew eco: net $name has [llength $loads] loads; a split in groups of $split_group_size cannot mend it"
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $split_group_size - 1) / $split_group_size}]
+  puts "slew eco: net $name, $count pins over a limit: [llength $loads] loads in $groups groups"
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $loads] / $groups}]
+    set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
+    set members [lrange $loads $first $last]
+    set load_pins [lmap load $members {
+      set iterm [lindex $load 0]
+      get_pins [format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members]}]
+    insert_buffer -buffer_cell $split_buffer -net [get_nets $name] -load_pins $load_pins \
+      -buffer_name slew_eco_split_$split_index -net_name slew_eco_split_net_$split_index
+    # the tool may number the names it is given: find the group's new driver
+    set buffer ""
+    foreach iterm [[[lindex $members 0 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [$buffer getMaster] ne [[ord::get_db] findMaster $split_buffer]} {
+      error "slew eco: no buffer inserted for group $group of $name"
+    }
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set touched [[[$buffer findITerm Y] getNet] getName] 1
+    puts "slew eco: [llength $members] loads of $name on [$buffer getName]"
+    incr split_index
+  }
+  dict set touched $name 1
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# the touched nets lose their wires; every other net keeps its wires and is only checked
+set channel [open [stage_path slew_eco_nets.txt] w]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $channel $name
+}
+close $channel
+global_connect
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+# a full global route gives guides to every net, the new ones included
+global_route
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc [stage_path reports/slew_eco_drc.rpt] \
+  -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
+set_thread_count $::env(THREADS)
+# the router writes each violation left as a "violation type" entry
+set channel [open [stage_path reports/slew_eco_drc.rpt]]
+set text [read $channel]
+close $channel
+set violations [regexp -all -line {^\s*violation type} $text]
+if {!$violations && [string trim $text] ne ""} {
+  error "slew eco: reports/slew_eco_drc.rpt is not empty, yet no violation could be read from it"
+}
+if {$violations} {
+  error "slew eco: $violations routing violations left, listed in reports/slew_eco_drc.rpt"
+}
+check_antennas -report_file [stage_path reports/slew_eco_antennas.txt]
+set fillers {}
+foreach flavour $flavours {
+  lappend fillers {*}[lmap cell $fill_cells {format %s_ASAP7_75t_%s $cell [kit_flavour_tag $flavour]}]
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+save_block final
+write_verilog [stage_path final.v]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef [stage_path final.spef]
+puts "slew eco: $split_index buffers on [dict size $nets] nets placed and routed, [dict size $touched] nets routed again"
