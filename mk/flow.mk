@@ -167,8 +167,19 @@ $(CLUSTER_BUILD)/slew_eco.hash: $(CLUSTER_BUILD)/corner_eco.hash FORCE
 	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/electrical_eco.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/slew_eco.tcl flow/$(CLUSTER)/final_report.tcl constraints/$(CLUSTER).func.sdc)
 
 $(CLUSTER_BUILD)/slew_eco.done: $(CLUSTER_BUILD)/slew_eco.hash | $(CLUSTER_BUILD)/corner_eco.done
-	$(call run_stage,$(CLUSTER),slew_eco,SLEW_ECO_STEP=mend ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(CLUSTER)/slew_eco.tcl)
+	$(call run_stage,$(CLUSTER),slew_eco,SLEW_ECO_STEP=mend $(OPENROAD) flow/$(CLUSTER)/slew_eco.tcl)
 	@grep "^slew eco" $(CLUSTER_BUILD)/logs/slew_eco.log
+	@if [ -s $(CLUSTER_BUILD)/slew_eco_groute.odb ]; then \
+	  for attempt in 1 2 3 4 5; do \
+	    echo "== $(CLUSTER) slew_eco_route (attempt $$attempt)"; \
+	    cd $(CURDIR) && BLOCK=$(CLUSTER) BLOCK_BUILD=$(abspath $(CLUSTER_BUILD)) KIT=$(abspath $(KIT)) THREADS=$(THREADS) \
+	      ROUTE_THREADS=$(ROUTE_THREADS) SLEW_ECO_STEP=route $(OPENROAD) flow/$(CLUSTER)/slew_eco.tcl > $(CLUSTER_BUILD)/logs/slew_eco_route.log 2>&1; \
+	    status=$$?; cp $(CLUSTER_BUILD)/logs/slew_eco_route.log $(CLUSTER_BUILD)/logs/slew_eco_route_$$attempt.log; \
+	    grep "^slew eco route" $(CLUSTER_BUILD)/logs/slew_eco_route.log; \
+	    if [ $$status = 0 ]; then break; fi; \
+	    if [ $$status != 3 ] || [ $$attempt = 5 ]; then tail -n 30 $(CLUSTER_BUILD)/logs/slew_eco_route.log; \
+	      echo "$(CLUSTER) slew_eco_route failed, log in $(CLUSTER_BUILD)/logs/slew_eco_route.log"; exit 1; fi; \
+	  done; fi
 	@for corner in slow typical fast; do \
 	  $(MAKE) --no-print-directory slew-eco-check SLEW_ECO_CORNER=$$corner || exit 1; done
 	$(call run_stage,$(CLUSTER),final_report,$(OPENROAD) flow/$(CLUSTER)/final_report.tcl)

@@ -15,8 +15,9 @@ source flow/lib/electrical_eco.tcl
 # and with them its views for the top, stay as they were.
 #
 # Step mend (all corners loaded, as the final stages time the block): find the nets, insert and
-# place the buffers, route the touched nets, fill, extract and save. Step check (one corner a
-# session, as signoff times the block): fail on any slew or capacitance miss.
+# place the buffers, take the touched nets' wires off and route globally. Step route: route them
+# in detail, fill, extract and save. Step check (one corner a session, as signoff times the
+# block): fail on any slew or capacitance miss.
 set step $::env(SLEW_ECO_STEP)
 set split_group_size 16
 set split_buffer BUFx6f_ASAP7_75t_SL
@@ -39,6 +40,88 @@ if {$step eq "check"} {
     exit 1
   }
   puts "slew eco check: no slew or capacitance miss at $role"
+  exit 0
+}
+
+if {$step eq "route"} {
+  # Step route: the saved database's touched nets, and each net that stopped an earlier attempt
+  # at a pin without an access point (listed in slew_eco_no_access.txt), are routed again; every
+  # other wire is kept. On DRT-1231 the pin's net is listed and the step ends with status 3, and
+  # make runs it again up to five times; a net that stops the route twice is an error.
+  open_block slew_eco_groute {slow typical fast}
+  set block [ord::get_db_block]
+  set listed [stage_path slew_eco_no_access.txt]
+  set no_access {}
+  if {[file exists $listed]} {
+    set channel [open $listed]
+    set no_access [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  foreach name $no_access {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "slew eco route: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "slew eco route: net $name stopped an earlier attempt, its wires removed"
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_thread_count $::env(ROUTE_THREADS)
+  if {[catch {detailed_route -output_drc [stage_path reports/slew_eco_drc.rpt] \
+      -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1} message]} {
+    # the pin is named only in the log
+    set log [open $::env(BLOCK_BUILD)/logs/slew_eco_route.log]
+    set text [read $log]
+    close $log
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $found]} {
+      error "slew eco route: detailed route stopped: $message"
+    }
+    set pin_name [lindex $found end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "slew eco route: no instance for $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[lsearch -exact $no_access [$net getName]] >= 0} {
+      error "slew eco route: $pin_name has no access point with its net [$net getName] routed again"
+    }
+    set channel [open $listed a]
+    puts $channel [$net getName]
+    close $channel
+    puts "slew eco route: no access point at $pin_name, net [$net getName] listed for the next attempt"
+    exit 3
+  }
+  set_thread_count $::env(THREADS)
+  # the router writes each violation left as a "violation type" entry
+  set channel [open [stage_path reports/slew_eco_drc.rpt]]
+  set text [read $channel]
+  close $channel
+  set violations [regexp -all -line {^\s*violation type} $text]
+  if {!$violations && [string trim $text] ne ""} {
+    error "slew eco: reports/slew_eco_drc.rpt is not empty, yet no violation could be read from it"
+  }
+  if {$violations} {
+    error "slew eco: $violations routing violations left, listed in reports/slew_eco_drc.rpt"
+  }
+  check_antennas -report_file [stage_path reports/slew_eco_antennas.txt]
+  set fillers {}
+  foreach flavour $flavours {
+    lappend fillers {*}[lmap cell $fill_cells {format %s_ASAP7_75t_%s $cell [kit_flavour_tag $flavour]}]
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  save_block final
+  write_verilog [stage_path final.v]
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef [stage_path final.spef]
+  puts "slew eco route: routed to 0 violations, [llength $no_access] nets routed again for access"
   exit 0
 }
 
@@ -70,7 +153,7 @@ foreach pin $pins {
   dict incr nets [$net getName]
 }
 puts "slew eco: [llength $pins] pin misses on [dict size $nets] nets"
-file delete -force [stage_path slew_eco_nets.txt]
+file delete -force [stage_path slew_eco_nets.txt] [stage_path slew_eco_groute.odb] [stage_path slew_eco_no_access.txt]
 if {![dict size $nets]} {
   exit
 }
@@ -157,33 +240,10 @@ global_connect
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 # a full global route gives guides to every net, the new ones included
 global_route
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc [stage_path reports/slew_eco_drc.rpt] \
-  -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
-set_thread_count $::env(THREADS)
-# the router writes each violation left as a "violation type" entry
-set channel [open [stage_path reports/slew_eco_drc.rpt]]
-set text [read $channel]
-close $channel
-set violations [regexp -all -line {^\s*violation type} $text]
-if {!$violations && [string trim $text] ne ""} {
-  error "slew eco: reports/slew_eco_drc.rpt is not empty, yet no violation could be read from it"
-}
-if {$violations} {
-  error "slew eco: $violations routing violations left, listed in reports/slew_eco_drc.rpt"
-}
-check_antennas -report_file [stage_path reports/slew_eco_antennas.txt]
-set fillers {}
-foreach flavour $flavours {
-  lappend fillers {*}[lmap cell $fill_cells {format %s_ASAP7_75t_%s $cell [kit_flavour_tag $flavour]}]
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-save_block final
-write_verilog [stage_path final.v]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef [stage_path final.spef]
-puts "slew eco: $split_index buffers on [dict size $nets] nets placed and routed, [dict size $touched] nets routed again"
+# The detailed route runs in sessions of its own (step route) from the database saved here with
+# its guides, so that a route stopped by a pin without an access point (DRT-1231, on a scan
+# flop's SE pin in the first attempt on run record 034) can start again from this point.
+write_db [stage_path slew_eco_groute.odb]
+file delete -force [stage_path slew_eco_no_access.txt]
+puts "slew eco: $split_index buffers on [dict size $nets] nets placed and routed globally, [dict size $touched] nets without wires, saved for the detailed route"
+exit
