@@ -161,7 +161,7 @@ $(CLUSTER_BUILD)/corner_eco.done: $(CLUSTER_BUILD)/corner_eco.hash | $(CLUSTER_B
 	@touch $@
 
 # Slew and capacitance misses that no swap mends: nets split by buffers on the final database,
-# with every other cell and wire kept (slew_eco.tcl); then every corner in a session of its own
+# only the new buffers moved and the block routed again from its global route (slew_eco.tcl); then every corner in a session of its own
 # must be free of them, or the stage fails.
 $(CLUSTER_BUILD)/slew_eco.hash: $(CLUSTER_BUILD)/corner_eco.hash FORCE
 	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/electrical_eco.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/slew_eco.tcl flow/$(CLUSTER)/final_report.tcl constraints/$(CLUSTER).func.sdc)

@@ -10,13 +10,12 @@ source flow/lib/electrical_eco.tcl
 # pins over 9 x 14 um) kept 117 ps of slew at the driver but reached its far pins with up to
 # 345 ps at FF and 164 ps of wire delay; signoff failed its electrical check on 29 pins. Such a
 # net gets a buffer for each group of nearby loads at the group's centre, as the hold ECO splits
-# long nets, and only the new buffers and the touched nets' wires change: every other cell stays
-# where it is, and every other wire is kept, so that the partition's port paths and clock tree,
-# and with them its views for the top, stay as they were.
+# long nets. Only the new buffers move; every other cell stays where it is, and the block is
+# routed again from its global route, as after the hold ECO.
 #
 # Step mend (all corners loaded, as the final stages time the block): find the nets, insert and
-# place the buffers, take the touched nets' wires off and route globally. Step route: route them
-# in detail, fill, extract and save. Step check (one corner a session, as signoff times the
+# place the buffers, take the touched nets' wires off and route globally. Step route: route the
+# block in detail, fill, extract and save. Step check (one corner a session, as signoff times the
 # block): fail on any slew or capacitance miss.
 set step $::env(SLEW_ECO_STEP)
 set split_group_size 16
@@ -44,10 +43,13 @@ if {$step eq "check"} {
 }
 
 if {$step eq "route"} {
-  # Step route: the saved database's touched nets, and each net that stopped an earlier attempt
-  # at a pin without an access point (listed in slew_eco_no_access.txt), are routed again; every
-  # other wire is kept. On DRT-1231 the pin's net is listed and the step ends with status 3, and
-  # make runs it again up to five times; a net that stops the route twice is an error.
+  # Step route: every signal net loses its wires and is routed again within its guides, as in
+  # the hold ECO's route: with the untouched wires kept, the router takes every net's guides,
+  # and reported 327 violations within the first third of its first iteration (first attempt on
+  # run record 034), where a route from guides alone converges. The router can stop on a pin
+  # without an access point (DRT-1231): the pin's net is listed in slew_eco_no_access.txt and the
+  # step ends with status 3, and make runs it again up to five times; a net that stops the route
+  # twice is an error.
   open_block slew_eco_groute {slow typical fast}
   set block [ord::get_db_block]
   set listed [stage_path slew_eco_no_access.txt]
@@ -58,15 +60,22 @@ if {$step eq "route"} {
     close $channel
   }
   foreach name $no_access {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {[$block findNet $name] eq "NULL"} {
       error "slew eco route: no net $name"
+    }
+    puts "slew eco route: net $name stopped an earlier attempt"
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
-    puts "slew eco route: net $name stopped an earlier attempt, its wires removed"
   }
+  puts "slew eco route: wires of $cleared signal nets removed, routed again within their guides"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   set_thread_count $::env(ROUTE_THREADS)
   if {[catch {detailed_route -output_drc [stage_path reports/slew_eco_drc.rpt] \
@@ -226,7 +235,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# the touched nets lose their wires; every other net keeps its wires and is only checked
+# the touched nets lose their wires here; the route step takes every wire off
 set channel [open [stage_path slew_eco_nets.txt] w]
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
