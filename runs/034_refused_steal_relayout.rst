@@ -167,15 +167,96 @@ the final ECO only swaps flavours and the driver is already SLVT, and the hold E
 nets only on setup paths. Why the repair before routing left one buffer on the net was not
 examined. Release 1.0's signoff and run record 033's passed this check with the same mux.
 
-Not done in this run
---------------------
+Slew ECO
+--------
 
-The partition's signoff was stopped at 07:32 with its other checks (bench, gatesim,
-coverage, mutants, power, IR, DRC, routing, clocks, the constraints checks and the record) not
-ended; its verdict would have been FAIL on the slew above. Its own checks passed: scan shift
-through the four chains (0 of 256 bits wrong on each), the four-state run, and the SLVT share
-6.8% (LVT 12,733, RVT 26,234, SLVT 2,862 of 41,829 cells). The top had reached synthesis. Neither level
-is signed off on the new RTL, and the checks across both levels, the hand-off package and the
-release run were not started. The slew is to be mended on the routed database: the hold ECO's
-split of a net into groups with a buffer at each group's centre, extended to nets with pins over
-the slew limit, and a final stage that fails on any pin over it.
+The mend is a stage of its own on the final database (``flow/wss_cluster/slew_eco.tcl``, commits
+6fb6b48, cde4c63 and b86faeb), after the corner ECO and ahead of the GDS and the
+views. It reads the pins over a slew or capacitance limit with all three corners loaded, splits
+each net that has them into groups of at most 16 loads along the longer side of their box, with a
+``BUFx6f_ASAP7_75t_SL`` at each group's centre (the hold ECO's split of long nets), moves only the
+new buffers, routes the block again from its global route, and then times the block one corner a
+session, parasitics ahead of the constraints as signoff reads them, and fails on any pin left
+over a limit. The probe on the final database before the stage (FF, one corner)::
+
+   net4271: driver place4279 BUFx10_ASAP7_75t_SL at (93.9, 44.6) um, 108 loads over
+            x 94.4..103.2 um, y 31.5..45.0 um; pins 53.6 to 96.9 fF, wire 18.6 fF
+   slew 117 ps at the driver (SS), up to 345 ps at the far loads (FF), 145 to 164 ps of wire delay
+   setup through the net +119.2 ps (SS), hold +61.9 ps (FF)
+
+The far loads sit behind the resistance of a long thin wire, so no stronger driver mends them;
+one more buffer level costs nothing that the path cannot pay. The stage's check, run on the final
+database before the ECO (``SLEW_ECO_STEP=check SLEW_ECO_CORNER=fast``), failed as it must: 29
+pins over a limit at fast, the same pins as signoff's.
+
+The first try kept every untouched wire and routed only the eight touched nets: the router still
+took every net's guides and stopped on a pin without an access point (DRT-1231, on a scan flop's
+SE pin) with 327 violations half way through its first iteration. A trial in a scratch copy with
+the incremental global route (``-start_incremental``, the buffers made by odb) also gave every net
+guides; with the guides of the routed nets removed, the router assigned only the eight nets' wires
+(161 vertical, 115 horizontal) but ran its first iteration over the whole block, slowly, beside
+the two routes below, and was stopped to keep them within the machine's memory. The stage
+therefore takes every signal wire off and routes from the guides, as the hold ECO does:
+
+.. code-block:: text
+
+   slew eco: net net4271, 29 pins over a limit: 108 loads in 7 groups (15 or 16 loads each)
+   slew eco: 7 buffers on 1 nets placed and routed globally, 8 nets without wires
+   slew eco route: 08:59 to 11:18, 2 h 16 min at 12 threads beside the top's placement and
+                   route, 18.8 GB at peak; violations 14604, 2125, 1449, 51, 7, 7, 0
+   slew eco check: no slew or capacitance miss at slow, typical and fast
+   final report: setup WNS 4.7 ps, hold WNS 4.7 ps; 41,836 cells, 6,112.0 um2, 6.9% SLVT, 61.5%
+
+The routed partition after the stage is drawn in ``doc/wss_cluster_034_route.png``
+(``scripts/layout_image.py``).
+
+The views for the top, written from the new final database, differ from those written before the
+stage: the abstract is the same, the Liberty area rose from 7,760.324 to 7,761.346 um2, and of the
+4,053 tables of the SS view that changed, the largest entry moved by 0.2 ps at the median, 1.9 ps
+at the 95th percentile and 8.8 ps at most, since the whole block was routed again.
+
+Partition signoff after the slew ECO
+-----------------------------------
+
+``make signoff-cluster own-checks SIGNOFF_ARGS=--record THREADS=12`` in the same clone, at 11:27,
+beside the top's placement (the first two steps of ``make signoff``; the top's steps wait for its
+layout):
+
+.. code-block:: text
+
+   SIGNOFF PASS wss_cluster: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   slack        setup +6.1 ps at SS (pp_desc_ready[3] to u_dispatch.g_port[3].u_desc.out_data[20]),
+                hold +5.7 ps at FF (pp_desc_ready[2] to u_dispatch.g_port[2].u_desc.out_data[16]),
+                hold +13.7 ps at TT; shift setup +3.01 ns; mbist as func
+   electrical   0 pins over the slew limit at any corner, worst _32751_/A 286.6 ps at SS;
+                capacitance worst 11.5 of 23.0 fF
+   bench        15 of 15 (the runs took 54 s in all); gatesim 24 of 24; coverage 4 of 4
+   mutants      27 of 30 (90%), control 19 of 20 (95%); survivors 7, 13, 18 and 96 as before
+   power        21.17 mW; ir 0.210% (1.47 mV); clocks: skew 35.3 ps, port skew 9.6 ps, slew 34.8 ps
+   drc          36 of 140 windows, pass; lvs, equiv, crossings, routing, sdc, constrained, exceptions pass
+
+The partition's own checks then passed: scan shift through the four chains (0 of 256 bits wrong on
+each), the four-state run (10 control outputs for 400 cycles after reset) and the SLVT share (LVT
+12,733, RVT 26,234, SLVT 2,869 of 41,836 cells, 6.9%). The figures went to ``runs/signoff.csv``
+(``--record``). The lock check is not applicable in the
+clone, which lies outside the workspace that holds the locked limits; CI compares the lock on main.
+
+Top
+---
+
+The top's flow started at 08:15 in the same clone, from the partition's views written before the
+slew ECO, so that its placement could run beside the partition's ECO route:
+
+.. code-block:: text
+
+   place:  setup +63.0 ps, hold -1.5 ps; 33,006 cells, 4,993.7 um2, 58.2%
+   cts:    setup +5.1 ps, hold +4.3 ps; 36,517 cells, 5,398.3 um2
+   grt:    setup +8.8 ps, hold +6.5 ps; 36,667 cells, 5,435.1 um2, 9.5% SLVT; overflow 0, 976,569 um
+   route:  09:21 on, violations 13454, 2386, ... (beside the partition's ECO route, 20.4 GB)
+
+The views then changed with the ECO (section Slew ECO), and every stage of the top from synthesis
+on takes them among its inputs, so the top was stopped at 11:25 in its detailed route and started
+again from synthesis with the final views at 11:27; synthesis gave the same netlist, and the
+floorplan was kept. Its stages before the stop show the top on the new RTL closing at global route
+with no overflow, on views within 9 ps of the final ones.
+

@@ -629,3 +629,33 @@ the global router's total, DRC the detailed router's count.
      -
      - 6,110.9
      - 128f21f
+   * - 034_refused_steal_relayout (slew ECO)
+     - wss_cluster
+     - final, after the slew ECO (7 buffers on the class 2 head mux's select, block routed again)
+     - +4.7
+     - 0
+     - +4.7
+     -
+     - 0
+     - 6,112.0
+     - b86faeb
+   * - 034_refused_steal_relayout (signoff after the slew ECO)
+     - wss_cluster
+     - signoff: SIGNOFF PASS, 27 checks
+     - +6.1
+     - 0
+     - +5.7
+     -
+     -
+     - 6,112.0
+     - b86faeb
+   * - 034_refused_steal_relayout (top on the views before the slew ECO; stopped)
+     - wss_top
+     - grt (then detailed route, stopped when the partition's views changed)
+     - +8.8
+     - 0
+     - +6.5
+     - 0
+     -
+     - 5,435.1
+     - b86faeb

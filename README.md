@@ -52,24 +52,31 @@ the last that changes the bench, with an empty HOME and beside the partition's h
 63 s there, over the 40 s that signoff asks for, since the rate cases and the owner check were
 added; the last CI before them, beside the top's placement, took 11 min 27 s.
 
-Run record 034 lays both levels out again from that RTL, in a clone of main whose RTL, flow and
-constraints are those of commit 128f21f (the clone was moved on to later commits that change
-only the bench, models and documents). The partition: placement +14.8 ps, global route -0.7 ps
-with no overflow and 19 hold buffers (run 033: 333), detailed route to 0 violations in 1 h 45
-min, the hold ECO's route to 0 violations, and a final database that the flow's timer reads at
-setup +9.1 ps and hold +6.1 ps and the corner ECO, in signoff's order, at +9.3 ps at SS and
-+5.7 ps at FF, with nothing to swap (41,829 cells, 6,110.9 um2). Its signoff failed the
-electrical check: 22 pins at SS and 29 at FF over the 320 ps slew limit (worst 344.7 ps at FF),
-all loads of one net, the select of class 2's head mux, which one BUFx10 drives to about 109
-loads; slack (54 of 54), LVS, equivalence and crossings passed, and the signoff was stopped at
-the session's end before its other checks ended. The slew is to be mended on the routed
-database. Run record
-033's layout, whose partition gave SIGNOFF PASS at commit 9c7b07d, is of the RTL before the
-kept refused flow and is not the release's.
+Run record 034 lays both levels out again from that RTL, in a clone of main whose RTL and
+constraints are those of commit 128f21f and whose flow is that of commit b86faeb (the clone was
+moved on to later commits that change only the bench, models, documents and the partition's flow
+after its final stage). The partition: placement +14.8 ps, global route -0.7 ps with no overflow
+and 19 hold buffers, detailed route to 0 violations, the hold ECO's route to 0 violations, and a
+final database at setup +9.1 ps and hold +6.1 ps. Its first signoff failed the electrical check on
+one net, the select of class 2's head mux, whose far loads sat behind 164 ps of wire (29 pins over
+the 320 ps slew limit, worst 344.7 ps at FF). A new stage on the final database, the slew ECO
+(commits 6fb6b48, cde4c63, b86faeb), splits each net with a pin over a slew or capacitance limit
+into groups of 16 loads with a buffer at each group's centre, routes the block again from its
+global route (0 violations), and fails if any corner, timed alone, still has a pin over a limit.
+It put 7 buffers on that net, and the partition then gave **SIGNOFF PASS** (27 checks passed):
+setup +6.1 ps at SS, hold +5.7 ps at FF, worst slew 286.6 ps, 6,112.0 um2 of cells, 21.17 mW,
+0.210% IR drop, mutants 27 of 30 and 19 of 20; its scan shift (4 chains, 0 of 256 bits wrong on
+each), four-state and SLVT (6.9%) checks passed after it in the same run. The partition's routed layout is `doc/wss_cluster_034_route.png`.
+The top was placed, given its tree and routed globally on the partition's views from before the
+slew ECO (setup +8.8 ps, hold +6.5 ps, no overflow); those views then changed by up to 8.8 ps, so
+its flow was started again from synthesis on the final views and is not finished. Run record
+033's layout, whose partition gave SIGNOFF PASS at commit 9c7b07d, is of the RTL before the kept
+refused flow and is not the release's.
 
-Open, with the reason: the partition's slew on the routed database, then both levels' signoff on
-the new RTL, the checks across both levels, the hand-off package with its new constraints step
-on the routed build, and the release run, which follow in that order. The partition's draw leaves one survivor in the output buffer's load
+Open, with the reason: the top's layout and signoff on the final partition views, then the checks
+across both levels, the hand-off package with its new constraints step on the routed build, and
+the release run, which follow in that order and did not fit in the session that signed the
+partition off. The partition's draw leaves one survivor in the output buffer's load
 (`~out_valid` stuck at 0), which only delays a descriptor picked as its port's ready falls, a
 delay that the specification does not bound. Survivor 18 of the same draw, `s2_local_ok` stuck
 at 0, disables the local issue of a refused descriptor; with the kept flow that issue happens only
@@ -137,9 +144,12 @@ Known weaknesses, written down and left as they are:
   from control; at the top four of 30 and none of 20 (record "Bench coverage and mutants").
 * The block has no spare cells, so a functional change made after the base layers are fixed
   needs every mask again (release 1.1 is laid out again).
-* When the partition's hold ECO fires, it routes the whole block again (58 minutes in run 027),
-  since a route that keeps the untouched wires did not converge; in the release run it found no
-  flop to repair.
+* When the partition's hold ECO or slew ECO fires, it routes the whole block again (58 minutes in
+  run 027; the slew ECO 2 h 16 min in run 034 beside the top's route), since a route that keeps
+  the untouched wires did not converge, and the router gave every net its guides even after an
+  incremental global route. A routed-again block gives the top new views (up to 8.8 ps in run
+  034), so the top's layout starts again after it. In the release run the hold ECO found no flop
+  to repair.
 
 ## Targets and measured results
 
@@ -210,11 +220,12 @@ release 1.1's registers as an ECO on release 1.0's routed top and signed it off;
 the release run of that ECO, was stopped after its first start and was not resumed, since the
 defect mends below change both levels. The registers are now in the RTL with the mends, the ECO
 is outside the build, and run record 033 laid both levels out again from that RTL. Run record
-034 lays them out again after the issue stage's kept refused flow changed the partition's RTL.
+034 lays them out again after the issue stage's kept refused flow changed the partition's RTL;
+its partition is signed off, its top is not yet laid out on the partition's final views.
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
 except those of the section Release 1.1, which name their runs. This README was brought up to
-date in the commit that adds run record 034.
+date in the commit that adds the partition's signoff after the slew ECO to run record 034.
 
 ## Layout of the repository
 
