@@ -23,8 +23,8 @@ Release 1.1
 Release 1.1 adds two read-only registers that give each SRAM's BIST fail flag over AHB and the ID
 0x57535302 (section Memory BIST below, and the *Nene-WSS interface specification*, section
 Register map), and mends six defects of release 1.0 (README, section Release 1.1). Both levels
-are laid out again from the RTL (run record 033). The partition's layout is signed off; the top's
-is not yet. For the level above:
+are laid out again from the RTL with the kept refused flow (run record 034). The partition's
+layout is signed off; the top's is not yet. For the level above:
 
 * The ports of both levels, the outlines and the port budgets are release 1.0's. The pins are
   placed by the same scripts; their positions on the new layout are confirmed only once it is

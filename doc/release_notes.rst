@@ -21,8 +21,9 @@ self-contained from the signed-off level (section Contents). The registers were 
 ECO on release 1.0's routed top (run records 029 to 031); they are now in the RTL, and the ECO's
 files stay in ``eco/`` outside the build. The issue stage also keeps, for each class, the last flow
 refused to a thief, so that refused steals cost a loaded victim no issue cycle. Both levels are
-laid out again from that RTL (run record 034); release 1.1 has no signed-off level and no package
-yet.
+laid out again from that RTL (run record 034): the partition is signed off after a slew ECO on its
+routed database; the top is not yet laid out on the partition's final views, and release 1.1 has
+no package yet.
 
 Release 1.0
 -----------
