@@ -639,7 +639,10 @@ of 30 and 20 of 20 at the top. The partition's survivors of the first draw:
        converted only at the flow's first refusal, and the lost two cycles stay inside the rate
        cases' 5 per 1,000; no check measures that one refusal
    * - 96 (control): ``batch_complete[fill_buffer]`` stuck at 0 in ``u_dispatch.batch_buffer_free``
-     - not examined yet
+     - left as equivalent, from the RTL (no proof): ``batch_complete[b]`` is set only in a cycle in
+       which ``batch_written[b]`` is nonzero or is written, and is cleared only by ``drain_done``
+       in the cycle that clears ``batch_written[b]``, so a buffer with ``batch_written`` zero
+       always has ``batch_complete`` clear, and the term never changes ``batch_buffer_free``
 
 The bench's twelve runs took 56 s in CI at commit 44f43e3 and 63 s at commit 3835cda, beside a
 detailed route on 12 threads, against 34.5 s

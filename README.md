@@ -82,8 +82,9 @@ delay that the specification does not bound. Survivor 18 of the same draw, `s2_l
 at 0, disables the local issue of a refused descriptor; with the kept flow that issue happens only
 at a flow's first refusal, and no check measures that one refusal's two cycles. Survivor 13
 changes the reset value of a free-list entry that is always written before it is read (record
-"Bench coverage and mutants"); survivor 96 (control, `batch_complete` in the batch buffer's free
-flag) has not been examined. The kept flow is
+"Bench coverage and mutants"); survivor 96 (control, `batch_complete` stuck at 0 in the batch
+buffer's free flag) is left as equivalent by reading, since a buffer with no word written never
+has its complete flag set (no proof). The kept flow is
 released at its R write and also when the flow is taken at its head; the pipeline model shows
 that the second never acts alone, so a mutant that removes it cannot be killed.
 
