@@ -260,3 +260,21 @@ again from synthesis with the final views at 11:27; synthesis gave the same netl
 floorplan was kept. Its stages before the stop show the top on the new RTL closing at global route
 with no overflow, on views within 9 ps of the final ones.
 
+CI after the slew ECO
+---------------------
+
+``bash .ci/run`` with an empty HOME on a clean clone of 27b4028, beside the top's tree and global
+route: 8 of 8 steps in 15 min 55 s; partition mutants 27 of 30 and 19 of 20 (survivors 7, 13, 18
+and 96), top 27 of 30 and 20 of 20; coverage 100% of lines and branches at both levels; the
+bench's runs took 51 and 53 s.
+
+Not done in this run
+--------------------
+
+The top's flow from synthesis on the final views was running at the session's end and was
+stopped; its saved stages stay in the clone if the machine is kept (section Top, and the run index
+for the stage it reached). Not started: the top's signoff and own checks, the checks across both
+levels (flat timing, port register arrival, summed drop and their fault cases), the hand-off
+package and its reports, and the release run. The top's signoff and those checks are the rest of
+``make signoff`` (``signoff-top own-checks-top signoff-levels signoff-verdict``), then ``make
+handoff handoff-fault HANDOFF_RECORD=034``.

@@ -45,12 +45,13 @@ reference model and the Murphi pipeline model with the kept flow (no error, 190,
 on 3 threads); the interface specification, integration notes, plan and release notes brought
 to the mended behaviour; the hand-off's constraints step and its fault
 cases (tried on placed databases only). Every stage of the flow after the clock tree now reads
-the parasitics ahead of the constraints, as signoff does. CI on a clean clone of commit 3835cda,
-the last that changes the bench, with an empty HOME and beside the partition's hold ECO route:
-8 of 8 steps in 24 min 13 s; coverage 100% of lines and branches at both levels, mutants 27 of
-30 and 19 of 20 in the partition, 27 of 30 and 20 of 20 at the top. The bench's twelve runs took
-63 s there, over the 40 s that signoff asks for, since the rate cases and the owner check were
-added; the last CI before them, beside the top's placement, took 11 min 27 s.
+the parasitics ahead of the constraints, as signoff does. CI on a clean clone of commit 27b4028, which
+adds the slew ECO stage and the partition's signoff figures, with an empty HOME and beside the
+top's tree and global route: 8 of 8 steps in 15 min 55 s; coverage 100% of lines and branches at
+both levels, mutants 27 of 30 and 19 of 20 in the partition, 27 of 30 and 20 of 20 at the top. The
+bench's twelve runs took 51 and 53 s there, over the 40 s that signoff asks for, since the rate
+cases and the owner check were added; the last CI before them, beside the top's placement, took
+11 min 27 s.
 
 Run record 034 lays both levels out again from that RTL, in a clone of main whose RTL and
 constraints are those of commit 128f21f and whose flow is that of commit b86faeb (the clone was
