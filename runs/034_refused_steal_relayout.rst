@@ -257,8 +257,15 @@ slew ECO, so that its placement could run beside the partition's ECO route:
 The views then changed with the ECO (section Slew ECO), and every stage of the top from synthesis
 on takes them among its inputs, so the top was stopped at 11:25 in its detailed route and started
 again from synthesis with the final views at 11:27; synthesis gave the same netlist, and the
-floorplan was kept. Its stages before the stop show the top on the new RTL closing at global route
-with no overflow, on views within 9 ps of the final ones.
+floorplan was kept. On the final views:
+
+.. code-block:: text
+
+   synth 11:28  place 12:01  cts 12:06  grt 12:15     (end times)
+   place:  setup +60.5 ps, hold -0.5 ps; 33,057 cells, 4,999.9 um2, 58.2%
+   cts:    setup +4.0 ps, hold +4.5 ps; 36,560 cells, 5,406.6 um2
+   grt:    setup +10.0 ps, hold +5.0 ps; 36,855 cells, 5,456.9 um2, 9.0% SLVT; overflow 0, 975,659 um
+   route:  12:15 on
 
 CI after the slew ECO
 ---------------------

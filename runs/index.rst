@@ -659,3 +659,13 @@ the global router's total, DRC the detailed router's count.
      -
      - 5,435.1
      - b86faeb
+   * - 034_refused_steal_relayout (top on the final views)
+     - wss_top
+     - grt
+     - +10.0
+     - 0
+     - +5.0
+     - 0
+     -
+     - 5,456.9
+     - b86faeb
