@@ -265,7 +265,8 @@ floorplan was kept. On the final views:
    place:  setup +60.5 ps, hold -0.5 ps; 33,057 cells, 4,999.9 um2, 58.2%
    cts:    setup +4.0 ps, hold +4.5 ps; 36,560 cells, 5,406.6 um2
    grt:    setup +10.0 ps, hold +5.0 ps; 36,855 cells, 5,456.9 um2, 9.0% SLVT; overflow 0, 975,659 um
-   route:  12:15 on
+   route:  12:15 to 13:13, stopped for the session's end in its 1st iteration at 40%
+           (0th iteration 12,603 violations; 22.0 GB at 12 threads)
 
 CI after the slew ECO
 ---------------------
@@ -278,9 +279,8 @@ bench's runs took 51 and 53 s.
 Not done in this run
 --------------------
 
-The top's flow from synthesis on the final views was running at the session's end and was
-stopped; its saved stages stay in the clone if the machine is kept (section Top, and the run index
-for the stage it reached). Not started: the top's signoff and own checks, the checks across both
+The top's detailed route on the final views was stopped at 13:13, since it could not end within the
+session; its saved stages, through global route, stay in the clone if the machine is kept. Not started: the top's signoff and own checks, the checks across both
 levels (flat timing, port register arrival, summed drop and their fault cases), the hand-off
 package and its reports, and the release run. The top's signoff and those checks are the rest of
 ``make signoff`` (``signoff-top own-checks-top signoff-levels signoff-verdict``), then ``make

@@ -661,7 +661,7 @@ the global router's total, DRC the detailed router's count.
      - b86faeb
    * - 034_refused_steal_relayout (top on the final views)
      - wss_top
-     - grt
+     - grt (detailed route stopped in its 1st iteration)
      - +10.0
      - 0
      - +5.0
