@@ -299,21 +299,22 @@ The victim sends a batch of up to eight descriptors taken from the head of its
 class queue that holds most descriptors when the grant arrives (the lower class
 on a tie). A class queue that is blocked for local issue still serves batches.
 Beats are in consecutive cycles, so a batch never waits after its first beat.
-It ends early at the first descriptor that the ownership rule refuses, when the
+It ends early at the first descriptor that the thief may not take, when the
 queue runs empty, or when the home's reorder window has no free entry for the
-next descriptor. A refused descriptor whose flow is owned by the victim is
-issued to the victim's own processors when its local issue would have picked
-that queue in the same cycle (the queue is not blocked, no higher class is
-ready and a dispatcher slot is free).
+next descriptor.
 
-For each class queue the victim keeps the last flow that it refused to a
-thief, with that flow's owner, until the flow's work in flight has retired. A
-grant, or a later pick of a batch, that meets the kept flow at the head of the
-queue for a thief other than its owner ends the batch without a table read,
-and the victim's own issue picks in that cycle. The head is compared only
-while it sits in the queue's head register, not in a cycle in which it comes
-from the queue SRAM's output. Any other refusal takes at most two issue cycles
-from the victim's own work.
+The victim applies the ownership rule to a batch descriptor before it picks it,
+so a refusal never takes an issue cycle from its own work: the batch ends and
+the victim's own issue picks in that cycle. A descriptor of the victim's own
+flow that is refused this way goes to the victim's processors when its local
+issue picks that queue. The victim keeps a flag for each bucket that is set
+while the bucket has work in flight, and the owners of up to eight flows that
+thieves took with no work in flight, each until that flow's work has retired.
+The thief may take the head descriptor when its flow has no work in flight or
+when the victim holds the thief as the flow's owner. A flow owned by the victim,
+by another thief, or by a thief whose entry was replaced while more than eight
+flows were owned by thieves is refused. The flags are those at the start of the
+pick's cycle, so a flow whose last work retires in that cycle is still refused.
 
 A batch with no descriptor is sent as an empty reply. The victim answers a
 grant with an empty reply in two cases only:
@@ -322,15 +323,16 @@ grant with an empty reply in two cases only:
   picked when the grant arrives. A descriptor picked for local issue counts as
   taken even when the ownership rule then refuses it and returns it to the
   queue.
-* the ownership rule refuses the queue's head descriptor for the thief, or
-  the victim keeps the head's flow as refused to another cluster than the
-  thief.
+* the thief may not take the queue's head descriptor.
 
 In every other case the first descriptor is waited for. This covers a full
-reorder window and a head that is still being read from the queue SRAM, either
-just after it was written or after a local refusal returned the queue to it. A
-grant that finds the thief's own flow at the head of the queue therefore always
-brings at least one descriptor.
+reorder window, a head that is still being read from the queue SRAM (just
+after it was written or after a local refusal returned the queue to it), and
+one cycle in which issue stage 2 holds a descriptor of the head's flow that
+the victim picked for itself or for another thief while the flags would let
+the thief take the flow. A grant that finds the thief's own flow at the head
+of the queue therefore brings at least one descriptor, unless the victim
+replaced the thief's entry for that flow.
 
 JTAG test access port
 ---------------------
@@ -460,7 +462,7 @@ Where requests meet
 =====================================================  ==========================================================
 case                                                   outcome
 =====================================================  ==========================================================
-a granted steal and local work in the same cycle       the steal is picked first
+a granted steal and local work in the same cycle       the steal is picked first when the thief may take the head
 two or more classes with work                          the lowest class number whose head is loaded is picked,
                                                        unless it is blocked. Up to four picked descriptors wait
                                                        in the dispatcher and are presented in pick order,
@@ -471,9 +473,8 @@ two or more classes with work                          the lowest class number w
                                                        lower class arrives
 a local issue refused by the ownership rule            the class queue is blocked until the owner's work of that
                                                        bucket has retired, and other classes are served meanwhile
-a batch descriptor refused by the ownership rule       the batch ends; the queue is not blocked for local issue.
-                                                       A descriptor of the victim's own flow goes to its own
-                                                       processors when local issue could have picked it
+a batch descriptor refused by the ownership rule       the batch ends before the descriptor is picked, local issue
+                                                       picks in that cycle, and the queue is not blocked
 batch buffers and local work for the processor ports   batch buffer descriptors are dispatched first, oldest
                                                        buffer first
 several ready processor ports                          round robin over the ports that were ready in the cycle

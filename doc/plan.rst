@@ -114,8 +114,10 @@ Class ready queues
 ~~~~~~~~~~~~~~~~~~
 
 Four queues of 128 descriptors, one SRAM each. The intake writes the tail and
-the issue pipeline reads the head through a short prefetch, so that a queue
-can be picked in consecutive cycles. A queue's read pointer and free count are
+the issue pipeline reads the head through a short prefetch, the SRAM's output
+register and a head register behind it, so that a queue can be picked in
+consecutive cycles. Picks take only the head register, so the bucket that it
+loads is known a cycle ahead of its pick. A queue's read pointer and free count are
 committed only when issue stage 2 accepts a descriptor, so a refused pick never
 frees a slot that the intake could overwrite.
 
@@ -139,9 +141,10 @@ outgoing steal batch.
 =======  ===================================================================
 stage    work
 =======  ===================================================================
-1        pick: a granted steal first, then the lowest class that is not
-         blocked; local work only with a free dispatcher slot (a credit that
-         counts stages 1 to 3) and a free window entry; read D and R
+1        pick: a granted steal first when the thief may take the head,
+         then the lowest class that is not blocked; local work only with a
+         free dispatcher slot (a credit that counts stages 1 to 3) and a free
+         window entry; read D and R
 2        in-flight count with bypasses (the previous stage-2 write of D; the
          R writes of the current and the previous cycle); ownership rule;
          window reservation when the count is not zero; write D; commit the
@@ -156,29 +159,38 @@ the owner, so all in-flight work of a flow is on its owner.
 A local refusal in stage 2 flushes the picks behind it from the same queue,
 rewinds the queue to the refused entry, and blocks it on the bucket and the
 sequence that its work must retire to. Stage 1 skips a blocked queue until the
-retire pipeline writes that sequence to R. A refusal of a batch descriptor
-ends the batch without blocking the queue, so that a steal request never stops
-the victim's own dispatch. Stage 1 has one table read per cycle, and a grant
-takes it, so a batch descriptor refused to the thief whose owner in D is this
-cluster is issued locally from stage 2 instead of being returned to the queue:
-it is committed, reserves its window entry, is written to D with this cluster as
-owner and enters the local register, and the batch pick behind it continues as
-a local pick. This needs dispatcher credits for both, and local issue must have
-been free to take both at their picks (queue not blocked, no higher class
-ready). Any other batch refusal rewinds the queue and flushes the pick behind
-it, which takes two cycles from local issue.
+retire pipeline writes that sequence to R.
 
-Stage 2 therefore keeps, for each class, the flow of the last batch pick that
-it found owned by another cluster than the thief, with that owner and the
-flow's D sequence. Every take of the bucket advances the sequence, and the
-entry is dropped when the retire pipeline writes that sequence to R or the
-flow is taken at its head, since its owner can change only then. Stage 1 makes
-no batch pick whose queue head is the kept flow and whose thief is not its
-owner: the batch ends there, with an empty reply if it has no beat, and local
-issue picks in the same cycle. Only a head in the queue's head register is
-compared, to keep the compare off the queue SRAM's output, so a head still at
-that output is picked as before. Beside its valid bit an entry holds an 8-bit
-bucket, a 3-bit owner and a 10-bit sequence, 22 flops for each class.
+A batch descriptor is never refused in stage 2. Stage 1 has one table read per
+cycle, so a grant may take it only for a descriptor that the thief may take,
+and the ownership rule for a batch pick is applied in stage 1 from state kept
+in flops:
+
+* An in-flight flag for each of the 256 buckets, set by every take in stage 2
+  and cleared by the retire that writes R with D's sequence. The retire
+  pipeline tells that retire apart by finding no window entry, and no
+  reservation of the cycle before, for (b, s + 1), so each flag equals D's
+  sequence differing from R's.
+* The owners of up to eight flows that thieves took at their head, each with
+  its bucket and thief, dropped when the flag clears or when the victim takes
+  the flow at its head. A free entry is used first, else the oldest is
+  replaced.
+* For each class, the flag and the kept owner of the bucket that its head
+  register holds, registered a cycle ahead from the bucket that the register
+  loads, with that cycle's take and retire.
+
+The thief may take the head when its flag is clear or its kept owner is the
+thief. A descriptor of the same bucket in stage 2 is not yet in these flags.
+When it is the batch's own previous pick, the flow stays with the thief. Any
+other such descriptor makes the first pick wait one cycle while the flags
+would let the thief take the flow, since that descriptor may yet be refused.
+A refused batch pick is not made: the batch ends, with an empty reply if it
+has no beat, and local issue picks in the same cycle, so a steal request never
+takes an issue cycle from the victim. The queue is not blocked. The decision
+is conservative in two cases, never the other way: a flow whose last work
+retires in the pick's cycle, and a flow whose owner entry was replaced, are
+refused to every thief. The flags take 256 flops, the owners 99 and the head
+flags 20.
 
 Dispatcher
 ~~~~~~~~~~
@@ -194,7 +206,7 @@ Steal engine
 The partition reports a registered load level. A cluster below STEAL_LOW with
 a free batch buffer raises a request. As victim it fills a batch of up to
 eight descriptors from the head of its fullest class queue, through the issue
-pipeline, and ends it at the first refusal.
+pipeline, and ends it at the first descriptor that the thief may not take.
 
 Completion sequencer
 ~~~~~~~~~~~~~~~~~~~~

@@ -12,8 +12,7 @@ module wss_class_queue
   input  logic                 rewind,
   output logic                 head_valid,
   output logic                 head_pending,
-  output logic                 head_held,
-  output logic [BUCKET_W-1:0]  head_held_bucket,
+  output logic [BUCKET_W-1:0]  head_next_bucket,
   output logic [DESC_W-1:0]    head_data,
   output logic [QUEUE_PTR_W:0] count,
 
@@ -46,26 +45,24 @@ module wss_class_queue
   logic head_loaded_next;
   logic out_loaded_next;
 
-  assign unread = write_ptr - read_ptr;
+  assign unread     = write_ptr - read_ptr;
+  assign head_valid = head_loaded;
 
-  assign head_pending = !head_loaded && !out_loaded && unread != '0;
-  assign head_data    = head_loaded ? head_reg : rd_data;
+  // Picks take only the head register, never the sram output, so that the issue pipeline can
+  // look up the head's flow one cycle ahead, from the bucket that the register loads next.
+  assign head_pending = !head_loaded && (out_loaded || unread != '0);
+  assign head_data    = head_reg;
 
-  // the head register alone, for compares that cannot wait on the sram output
-  assign head_held        = head_loaded;
-  assign head_held_bucket = head_reg[HOME_W +: BUCKET_W];
-
-  // the sram output is consumed when it moves into the head register or is popped directly
   assign out_taken = out_loaded && (pop || !head_loaded);
-  assign head_load = out_loaded && (head_loaded == pop);
+  assign head_load = out_taken;
   assign rd_en     = unread != '0 && (!out_loaded || out_taken);
 
-  assign head_loaded_next = !rewind && (head_loaded ? (!pop || out_loaded) : (out_loaded && !pop));
+  assign head_loaded_next = !rewind && (out_loaded || (head_loaded && !pop));
   assign out_loaded_next  = !rewind && (rd_en || (out_loaded && !out_taken));
+  assign head_next_bucket = head_load ? rd_data[HOME_W +: BUCKET_W] : head_reg[HOME_W +: BUCKET_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid  <= 1'b0;
       write_ptr   <= '0;
       commit_ptr  <= '0;
       read_ptr    <= '0;
@@ -86,9 +83,6 @@ module wss_class_queue
         read_ptr <= read_ptr + {{QUEUE_PTR_W{1'b0}}, rd_en};
       head_loaded <= head_loaded_next;
       out_loaded  <= out_loaded_next;
-
-      // own copy for the pick logic, so that the pick does not wait on the wide head mux select
-      head_valid  <= head_loaded_next || out_loaded_next;
     end
   end
 
@@ -135,7 +129,6 @@ module wss_class_queue
       assert (!wr_valid || count != (QUEUE_PTR_W+1)'(QUEUE_DEPTH));
       assert (count == write_ptr - commit_ptr);
       assert (read_ptr - commit_ptr <= count);
-      assert (head_valid == (head_loaded || out_loaded));
     end
 
 endmodule

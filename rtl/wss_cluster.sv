@@ -139,10 +139,10 @@ module wss_cluster
   logic [CLASSES-1:0]            queue_rewind;
   logic [CLASSES-1:0]            head_valid;
   logic [CLASSES-1:0]            head_pending;
-  logic [CLASSES-1:0]            head_held;
-  logic [CLASSES-1:0][BUCKET_W-1:0] head_held_bucket;
+  logic [CLASSES-1:0][BUCKET_W-1:0] head_next_bucket;
   logic [CLASSES-1:0][DESC_W-1:0] head_data;
   logic [CLASS_W-1:0]            fullest_class;
+  logic [CLASS_W-1:0]            fullest_next;
   logic [QUEUE_COUNT_W-1:0]      queued_total;
 
   wss_queues u_queues (
@@ -159,10 +159,10 @@ module wss_cluster
     .rewind         (queue_rewind),
     .head_valid     (head_valid),
     .head_pending   (head_pending),
-    .head_held      (head_held),
-    .head_held_bucket (head_held_bucket),
+    .head_next_bucket (head_next_bucket),
     .head_data      (head_data),
     .fullest_class  (fullest_class),
+    .fullest_next   (fullest_next),
     .queued_total   (queued_total),
     .stl_load       (stl_load),
     .bist_active    (bist_active),
@@ -184,6 +184,7 @@ module wss_cluster
   logic                 rt_wr_valid;
   logic [BUCKET_W-1:0]  rt_wr_bucket;
   logic [SEQ_W-1:0]     rt_wr_seq;
+  logic                 rt_wr_last;
   logic [WIN_IDX_W:0]   win_free_count;
   logic [WIN_IDX_W-1:0] win_free_index;
   logic                 win_reserve;
@@ -199,10 +200,10 @@ module wss_cluster
     .init_done          (init_done),
     .head_valid         (head_valid),
     .head_pending       (head_pending),
-    .head_held          (head_held),
-    .head_held_bucket   (head_held_bucket),
+    .head_next_bucket   (head_next_bucket),
     .head_data          (head_data),
     .fullest_class      (fullest_class),
+    .fullest_next       (fullest_next),
     .pop                (queue_pop),
     .commit             (queue_commit),
     .rewind             (queue_rewind),
@@ -213,6 +214,7 @@ module wss_cluster
     .rt_wr_valid        (rt_wr_valid),
     .rt_wr_bucket       (rt_wr_bucket),
     .rt_wr_seq          (rt_wr_seq),
+    .rt_wr_last         (rt_wr_last),
     .win_free_count     (win_free_count),
     .win_free_index     (win_free_index),
     .win_reserve        (win_reserve),
@@ -314,6 +316,7 @@ module wss_cluster
     .rt_wr_valid        (rt_wr_valid),
     .rt_wr_bucket       (rt_wr_bucket),
     .rt_wr_seq          (rt_wr_seq),
+    .rt_wr_last         (rt_wr_last),
     .egr_valid          (egr_valid),
     .egr_data           (egr_data),
     .egr_ready          (egr_ready),

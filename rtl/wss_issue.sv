@@ -8,10 +8,10 @@ module wss_issue
 
   input  logic [CLASSES-1:0]             head_valid,
   input  logic [CLASSES-1:0]             head_pending,
-  input  logic [CLASSES-1:0]             head_held,
-  input  logic [CLASSES-1:0][BUCKET_W-1:0] head_held_bucket,
+  input  logic [CLASSES-1:0][BUCKET_W-1:0] head_next_bucket,
   input  logic [CLASSES-1:0][DESC_W-1:0] head_data,
   input  logic [CLASS_W-1:0]             fullest_class,
+  input  logic [CLASS_W-1:0]             fullest_next,
   output logic [CLASSES-1:0]             pop,
   output logic [CLASSES-1:0]             commit,
   output logic [CLASSES-1:0]             rewind,
@@ -24,6 +24,7 @@ module wss_issue
   input  logic                           rt_wr_valid,
   input  logic [BUCKET_W-1:0]            rt_wr_bucket,
   input  logic [SEQ_W-1:0]               rt_wr_seq,
+  input  logic                           rt_wr_last,
 
   input  logic [WIN_IDX_W:0]             win_free_count,
   input  logic [WIN_IDX_W-1:0]           win_free_index,
@@ -59,6 +60,9 @@ module wss_issue
   localparam int HALF_W = 32;
   localparam int CREDITS = 4;
   localparam int BUCKET_LSB = HOME_W;
+  localparam int BUCKETS = 1 << BUCKET_W;
+  localparam int OWNED = 4;
+  localparam int OWNED_W = $clog2(OWNED);
 
   // initialization sweep of both tables
   logic [TABLE_AW-1:0] sweep_addr;
@@ -92,7 +96,6 @@ module wss_issue
   logic                s2_batch;
   logic                s2_first;
   logic                s2_token;
-  logic                s2_local_ok;
   logic [CLASS_W-1:0]  s2_class;
   logic [HOME_W-1:0]   s2_owner;
   logic [DESC_W-1:0]   s2_desc;
@@ -106,17 +109,20 @@ module wss_issue
   logic [2:0]          credits;
   logic [CLASSES-1:0]  blocked;
 
-  logic [CLASSES-1:0]               steal_refused;
-  logic [CLASSES-1:0][BUCKET_W-1:0] refused_bucket;
-  logic [CLASSES-1:0][HOME_W-1:0]   refused_owner;
+  logic [1:0]                       head_busy;
+  logic [1:0]                       head_known;
+  logic [1:0][HOME_W-1:0]           head_thief;
+  logic                             flags_batch;
 
   // stage 1: pick
   logic               batch_mode;
   logic [HOME_W-1:0]  batch_owner;
-  logic [CLASSES-1:0] refused_head;
-  logic               batch_skip;
-  logic               batch_issue;
   logic [CLASS_W-1:0] batch_queue;
+  logic               batch_same;
+  logic               batch_ours;
+  logic               batch_flags_ok;
+  logic               batch_hold;
+  logic               batch_allowed;
   logic               batch_first;
   logic               window_ok;
   logic               credit_ok;
@@ -125,7 +131,6 @@ module wss_issue
   logic               batch_token;
   logic [CLASSES-1:0] local_ready;
   logic               local_pick;
-  logic               batch_local_ok;
   logic [CLASS_W-1:0] local_class;
   logic               s1_valid;
   logic [CLASS_W-1:0] s1_class;
@@ -137,17 +142,18 @@ module wss_issue
   assign batch_first = !(batch_active && batch_started);
   assign batch_owner = batch_active ? batch_thief : grant_thief;
 
-  // A head whose flow stage 2 last found owned by another cluster than this thief is refused
-  // again, so the batch ends at once with no table read, and local issue keeps the cycle. Only
-  // a head in the queue's head register is compared, since the compare on the queue sram's
-  // output left 7 ps of setup slack at placement through pop and the window.
-  always_comb
-    for (int c = 0; c < CLASSES; c++)
-      refused_head[c] = steal_refused[c] && head_held[c] && refused_owner[c] != batch_owner &&
-                        head_held_bucket[c] == refused_bucket[c];
-
-  assign batch_skip  = batch_mode && refused_head[batch_queue];
-  assign batch_issue = batch_mode && !batch_skip;
+  // The ownership rule is applied to a batch pick here, before it takes the table read, so that
+  // a refusal only ends the batch and local issue keeps the cycle. The head's flags do not yet
+  // hold the take of a descriptor of the same bucket in stage 2. The batch's own previous pick
+  // leaves the flow to the thief. Any other such pick makes the first pick wait one cycle when
+  // the flags would let the thief take the flow, since that pick may be refused.
+  assign batch_same     = s2_valid && head_data[batch_queue][BUCKET_LSB +: BUCKET_W] == s2_desc[BUCKET_LSB +: BUCKET_W];
+  assign batch_ours     = s2_batch && !batch_first;
+  assign flags_batch    = batch_active;
+  assign batch_flags_ok = !head_busy[flags_batch] ||
+                          (head_known[flags_batch] && head_thief[flags_batch] == batch_owner);
+  assign batch_allowed  = batch_same ? batch_ours : batch_flags_ok;
+  assign batch_hold     = batch_same && !batch_ours && batch_flags_ok;
 
   // A returned credit is spent in the cycle it arrives. The loop from pick to return is
   // then four cycles, which four credits cover at one local issue per cycle.
@@ -157,9 +163,10 @@ module wss_issue
   // The first pick of a batch waits for the head to load or a window entry to free, so
   // that a refusal rewind or a full window does not turn the grant into an empty reply.
   // Later picks never wait, because beats of a batch are in consecutive cycles.
-  assign batch_pick  = batch_issue && head_valid[batch_queue] && window_ok;
-  assign batch_wait  = batch_issue && !batch_pick && batch_first &&
-                       (head_pending[batch_queue] || head_valid[batch_queue]);
+  assign batch_pick  = batch_mode && head_valid[batch_queue] && batch_allowed && window_ok;
+  assign batch_wait  = batch_mode && batch_first &&
+                       (head_valid[batch_queue] ? batch_hold || (batch_allowed && !window_ok)
+                                                : head_pending[batch_queue]);
   assign batch_token = batch_mode && !batch_pick && !batch_wait && batch_first;
 
   assign local_ready = head_valid & ~blocked;
@@ -171,18 +178,10 @@ module wss_issue
         local_class = CLASS_W'(c);
   end
 
-  assign local_pick = !batch_issue && init_done && credit_ok && window_ok && local_ready != '0;
-
-  // a batch pick that local issue would also have taken now
-  always_comb begin
-    batch_local_ok = !blocked[batch_queue];
-    for (int c = 0; c < CLASSES; c++)
-      if (CLASS_W'(c) < batch_queue && local_ready[c])
-        batch_local_ok = 1'b0;
-  end
+  assign local_pick = !batch_pick && init_done && credit_ok && window_ok && local_ready != '0;
 
   assign s1_valid = batch_pick || local_pick;
-  assign s1_class = batch_issue ? batch_queue : local_class;
+  assign s1_class = batch_pick ? batch_queue : local_class;
   assign s1_desc  = head_data[s1_class];
 
   always_comb
@@ -219,11 +218,7 @@ module wss_issue
   logic [SEQ_W-1:0]    r_seq;
   logic [SEQ_W-1:0]    next_seq;
   logic                is_head;
-  logic                own_match;
-  logic                credit_pair;
-  logic                convert_ok;
   logic                accept;
-  logic                convert;
   logic                taken;
   logic                refuse;
   logic                flush;
@@ -257,19 +252,10 @@ module wss_issue
   end
 
   assign is_head   = d_seq == r_seq;
-  assign own_match = d_owner == cfg_cluster_id;
-
-  // A batch descriptor that the thief may not take but this cluster's own issue may is
-  // issued locally, so that the table read is not spent on a refusal. The pick behind it
-  // then turns local too, which needs a second credit and the class check on that pick.
-  assign credit_pair = credits > 3'd1 || (credits != '0 && loc_credit_return);
-  assign convert_ok  = s2_valid && s2_batch && s2_local_ok && (!batch_pick || batch_local_ok) &&
-                       (s1_valid ? credit_pair : credit_ok);
 
   assign accept    = s2_valid && (is_head || d_owner == s2_owner);
-  assign convert   = convert_ok && !is_head && d_owner != s2_owner && own_match;
-  assign taken     = accept || convert;
-  assign refuse    = s2_valid && !(is_head || d_owner == s2_owner || (convert_ok && own_match));
+  assign taken     = accept;
+  assign refuse    = s2_valid && !accept;
   assign flush     = refuse && s1_valid && s1_class == s2_class;
   assign next_seq  = d_seq + 1'b1;
   assign new_owner = is_head ? s2_owner : d_owner;
@@ -376,21 +362,18 @@ module wss_issue
       s2_valid <= s1_valid && !flush;
       s2_token <= batch_token;
     end
-    s2_batch    <= batch_issue && !convert;
+    s2_batch    <= batch_pick;
     s2_first    <= batch_first;
-    s2_local_ok <= batch_local_ok;
     s2_class    <= s1_class;
-    s2_owner    <= (batch_issue && !convert) ? batch_owner : cfg_cluster_id;
+    s2_owner    <= batch_pick ? batch_owner : cfg_cluster_id;
     if (s1_valid)
       s2_desc <= s1_desc;
   end
 
   // batch state
-  logic       batch_stop;
   logic       batch_kept;
   logic [3:0] picks_now;
 
-  assign batch_stop   = s2_batch && (refuse || convert);
   assign batch_kept   = batch_pick && !flush;
   assign picks_now    = batch_active ? batch_picks : 4'd0;
 
@@ -400,7 +383,7 @@ module wss_issue
       batch_started <= 1'b0;
       batch_picks   <= '0;
     end else begin
-      batch_active  <= !batch_stop && batch_mode &&
+      batch_active  <= batch_mode &&
                        (batch_wait || (batch_pick && flush) ||
                         (batch_kept && picks_now != 4'(BATCH_MAX - 1)));
       batch_started <= !batch_first || batch_kept;
@@ -417,9 +400,7 @@ module wss_issue
     if (!rst_n)
       credits <= 3'(CREDITS);
     else
-      credits <= credits - 3'(local_pick) + 3'(local_pick && flush)
-                 + 3'(refuse && !s2_batch) + 3'(loc_credit_return)
-                 - 3'(convert) - 3'(convert && batch_pick);
+      credits <= credits - 3'(local_pick) + 3'(local_pick && flush) + 3'(refuse) + 3'(loc_credit_return);
 
   // blocked queues and their wake-up
   logic [CLASSES-1:0][BUCKET_W-1:0] blocked_bucket;
@@ -429,7 +410,7 @@ module wss_issue
     for (int c = 0; c < CLASSES; c++) begin
       if (!rst_n)
         blocked[c] <= 1'b0;
-      else if (refuse && !s2_batch && s2_class == CLASS_W'(c))
+      else if (refuse && s2_class == CLASS_W'(c))
         blocked[c] <= 1'b1;
       else if (rt_wr_valid && rt_wr_bucket == blocked_bucket[c] && rt_wr_seq == blocked_seq[c])
         blocked[c] <= 1'b0;
@@ -441,32 +422,117 @@ module wss_issue
       end
     end
 
-  // flows refused to a thief, one per class
-  // A flow that is not at its head keeps its owner until its retire sequence reaches its
-  // dispatch sequence, which is followed here through every take of the flow.
-  logic [CLASSES-1:0][SEQ_W-1:0] refused_seq;
-  logic                          steal_miss;
+  // in-flight flag of every bucket, set by each take and cleared by the retire that leaves
+  // no work of the bucket in flight, so that it equals D's sequence differing from R's; the
+  // flags clear during the sweep
+  logic [BUCKETS-1:0] busy;
+  logic               retire_idle;
+  logic [15:0]        set_high;
+  logic [15:0]        set_low;
+  logic [15:0]        clear_high;
+  logic [15:0]        clear_low;
 
-  assign steal_miss = s2_valid && s2_batch && !is_head && d_owner != s2_owner;
+  assign retire_idle = rt_wr_valid && rt_wr_last;
+
+  always_comb
+    for (int k = 0; k < 16; k++) begin
+      set_high[k]   = taken && bucket[7:4] == 4'(k);
+      set_low[k]    = bucket[3:0] == 4'(k);
+      clear_high[k] = !init_done || (retire_idle && rt_wr_bucket[7:4] == 4'(k));
+      clear_low[k]  = !init_done || rt_wr_bucket[3:0] == 4'(k);
+    end
 
   always_ff @(posedge clk)
-    for (int c = 0; c < CLASSES; c++) begin
-      if (!rst_n)
-        steal_refused[c] <= 1'b0;
-      else if (steal_miss && s2_class == CLASS_W'(c))
-        steal_refused[c] <= 1'b1;
-      else if ((rt_wr_valid && rt_wr_bucket == refused_bucket[c] && rt_wr_seq == refused_seq[c]) ||
-               (taken && is_head && bucket == refused_bucket[c]))
-        steal_refused[c] <= 1'b0;
+    for (int b = 0; b < BUCKETS; b++)
+      busy[b] <= (set_high[b / 16] && set_low[b % 16]) ||
+                 (busy[b] && !(clear_high[b / 16] && clear_low[b % 16]));
 
-      if (steal_miss && s2_class == CLASS_W'(c)) begin
-        refused_bucket[c] <= bucket;
-        refused_owner[c]  <= d_owner;
-        refused_seq[c]    <= taken ? next_seq : d_seq;
-      end else if (taken && bucket == refused_bucket[c]) begin
-        refused_seq[c]    <= next_seq;
+  // Owners of the flows that thieves took at their head, kept until the flow has no work in
+  // flight. An entry is made free first, else the oldest is replaced, and a flow whose entry
+  // was replaced is refused to every thief until its work has retired.
+  logic [OWNED-1:0]               owned_valid;
+  logic [OWNED-1:0][BUCKET_W-1:0] owned_bucket;
+  logic [OWNED-1:0][HOME_W-1:0]   owned_thief;
+  logic [OWNED_W-1:0]             owned_oldest;
+  logic [OWNED-1:0]               owned_match;
+  logic                           owned_free;
+  logic [OWNED_W-1:0]             owned_slot;
+  logic [OWNED-1:0]               owned_write;
+  logic                           head_take;
+
+  assign head_take = taken && is_head;
+
+  always_comb begin
+    owned_free = 1'b0;
+    owned_slot = owned_oldest;
+    for (int e = OWNED - 1; e >= 0; e--)
+      if (!owned_valid[e]) begin
+        owned_free = 1'b1;
+        owned_slot = OWNED_W'(e);
+      end
+    for (int e = 0; e < OWNED; e++)
+      owned_match[e] = owned_valid[e] && owned_bucket[e] == bucket;
+    for (int e = 0; e < OWNED; e++)
+      owned_write[e] = head_take && s2_batch && (owned_match == '0 ? owned_slot == OWNED_W'(e) : owned_match[e]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owned_valid  <= '0;
+      owned_oldest <= '0;
+    end else begin
+      for (int e = 0; e < OWNED; e++)
+        if (owned_write[e])
+          owned_valid[e] <= 1'b1;
+        else if ((head_take && owned_match[e]) ||
+                 (retire_idle && owned_valid[e] && owned_bucket[e] == rt_wr_bucket))
+          owned_valid[e] <= 1'b0;
+      if (head_take && s2_batch && owned_match == '0 && !owned_free)
+        owned_oldest <= owned_oldest + 1'b1;
+    end
+    for (int e = 0; e < OWNED; e++)
+      if (owned_write[e]) begin
+        owned_bucket[e] <= bucket;
+        owned_thief[e]  <= s2_owner;
+      end
+  end
+
+  // Flags of the head that a batch meets in the next cycle, with this cycle's take and retire:
+  // the fullest queue's for a new grant, the batch queue's for a batch under way.
+  logic [1:0][CLASS_W-1:0]  flags_class;
+  logic [1:0][BUCKET_W-1:0] flags_bucket;
+  logic [1:0]               flags_take;
+  logic [1:0]               flags_busy;
+  logic [1:0]               flags_known;
+  logic [1:0][HOME_W-1:0]   flags_thief;
+
+  assign flags_class[0] = fullest_next;
+  assign flags_class[1] = batch_start ? fullest_class : batch_class;
+
+  always_comb
+    for (int k = 0; k < 2; k++) begin
+      flags_bucket[k] = head_next_bucket[flags_class[k]];
+      flags_take[k]   = taken && bucket == flags_bucket[k];
+      flags_busy[k]   = flags_take[k] ||
+                        (busy[flags_bucket[k]] && !(retire_idle && rt_wr_bucket == flags_bucket[k]));
+      flags_known[k]  = 1'b0;
+      flags_thief[k]  = '0;
+      for (int e = 0; e < OWNED; e++)
+        if (owned_valid[e] && owned_bucket[e] == flags_bucket[k]) begin
+          flags_known[k] = 1'b1;
+          flags_thief[k] = flags_thief[k] | owned_thief[e];
+        end
+      if (flags_take[k] && is_head) begin
+        flags_known[k] = s2_batch;
+        flags_thief[k] = s2_owner;
       end
     end
+
+  always_ff @(posedge clk) begin
+    head_busy  <= flags_busy;
+    head_known <= flags_known;
+    head_thief <= flags_thief;
+  end
 
   // stage 3: local register
   always_ff @(posedge clk) begin
@@ -474,8 +540,8 @@ module wss_issue
       loc_valid  <= 1'b0;
       ev_refused <= 1'b0;
     end else begin
-      loc_valid  <= (accept && !s2_batch) || convert;
-      ev_refused <= refuse && !s2_batch;
+      loc_valid  <= accept && !s2_batch;
+      ev_refused <= refuse;
     end
     if (s2_valid) begin
       loc_desc <= s2_desc;
@@ -490,8 +556,8 @@ module wss_issue
   logic [TAG_W-1:0]  b3_tag;
   logic              batch_next;
 
-  // a beat is the last one unless stage 2 accepts the next descriptor of the same batch
-  assign batch_next = accept && s2_batch && !s2_first;
+  // a beat is the last one unless stage 2 holds the next descriptor of the same batch
+  assign batch_next = s2_valid && s2_batch && !s2_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -502,8 +568,8 @@ module wss_issue
       stl_bout_empty <= 1'b0;
       ev_batch_desc  <= 1'b0;
     end else begin
-      b3_valid       <= (s2_valid && s2_batch && (accept || s2_first)) || s2_token;
-      b3_empty       <= !(accept && s2_batch);
+      b3_valid       <= (s2_valid && s2_batch) || s2_token;
+      b3_empty       <= !(s2_valid && s2_batch);
       stl_bout_valid <= b3_valid;
       stl_bout_last  <= b3_valid && (b3_empty || !batch_next);
       stl_bout_empty <= b3_valid && b3_empty;
@@ -530,6 +596,30 @@ module wss_issue
     end
   end
 
+  // Shadows of the tables' sequences, for the assertions alone: every in-flight flag must equal
+  // D differing from R, and a kept owner must be D's owner while the flow has work in flight.
+  logic [BUCKETS-1:0][SEQ_W-1:0] shadow_d;
+  logic [BUCKETS-1:0][SEQ_W-1:0] shadow_r;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      shadow_d <= '0;
+      shadow_r <= '0;
+    end else begin
+      if (taken)
+        shadow_d[bucket] <= next_seq;
+      if (rt_wr_valid)
+        shadow_r[rt_wr_bucket] <= rt_wr_seq;
+    end
+
+  always_ff @(posedge clk)
+    if (rst_n && reset_seen) begin
+      for (int b = 0; b < BUCKETS; b++)
+        assert (busy[b] == (shadow_d[b] != shadow_r[b]));
+      for (int e = 0; e < OWNED; e++)
+        assert (!(s2_valid && owned_match[e] && !is_head && owned_thief[e] != d_owner));
+    end
+
   // invariants
   always_ff @(posedge clk)
     if (rst_n && reset_seen) begin
@@ -539,8 +629,8 @@ module wss_issue
       assert (init_done || !(s1_valid || rt_wr_valid || loc_credit_return));
       assert (!win_reserve || win_free_count != '0);
       assert ((pop & ~head_valid) == '0);
-      assert (!(refuse && !s2_batch && blocked[s2_class]));
-      assert (!(convert && (accept || refuse)));
+      assert (!(refuse && blocked[s2_class]));
+      assert (!(s2_valid && s2_batch && !accept));
     end
 
 endmodule

@@ -17,10 +17,10 @@ module wss_queues
   input  logic [CLASSES-1:0]                 rewind,
   output logic [CLASSES-1:0]                 head_valid,
   output logic [CLASSES-1:0]                 head_pending,
-  output logic [CLASSES-1:0]                 head_held,
-  output logic [CLASSES-1:0][BUCKET_W-1:0]   head_held_bucket,
+  output logic [CLASSES-1:0][BUCKET_W-1:0]   head_next_bucket,
   output logic [CLASSES-1:0][DESC_W-1:0]     head_data,
   output logic [CLASS_W-1:0]                 fullest_class,
+  output logic [CLASS_W-1:0]                 fullest_next,
 
   output logic [QUEUE_COUNT_W-1:0]           queued_total,
   output logic [1:0]                         stl_load,
@@ -66,8 +66,7 @@ module wss_queues
       .rewind       (rewind[c]),
       .head_valid   (head_valid[c]),
       .head_pending (head_pending[c]),
-      .head_held    (head_held[c]),
-      .head_held_bucket (head_held_bucket[c]),
+      .head_next_bucket (head_next_bucket[c]),
       .head_data    (head_data[c]),
       .count        (count[c]),
       .bist_active  (bist_active),
@@ -138,10 +137,12 @@ module wss_queues
     count_high = (count[3] > count[2]) ? count[3] : count[2];
   end
 
+  assign fullest_next = (count_high > count_low) ? pick_high : pick_low;
+
   always_ff @(posedge clk)
     if (!rst_n)
       fullest_class <= '0;
     else
-      fullest_class <= (count_high > count_low) ? pick_high : pick_low;
+      fullest_class <= fullest_next;
 
 endmodule

@@ -27,6 +27,7 @@ module wss_retire
   output logic                        rt_wr_valid,
   output logic [BUCKET_W-1:0]         rt_wr_bucket,
   output logic [SEQ_W-1:0]            rt_wr_seq,
+  output logic                        rt_wr_last,
 
   output logic                        egr_valid,
   output logic [EGR_W-1:0]            egr_data,
@@ -417,6 +418,10 @@ module wss_retire
   assign rt_wr_valid  = retire_fire;
   assign rt_wr_bucket = retire_bucket;
   assign rt_wr_seq    = retire_next;
+
+  // the retire leaves its flow with no work in flight when no window entry waits on (b, s + 1)
+  assign rt_wr_last   = entry_match == '0 &&
+                        !(reserve_valid && {reserve_bucket, reserve_seq} == {retire_bucket, retire_next});
 
   // free list of window entries
   logic                 freed_valid;
