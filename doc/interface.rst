@@ -308,11 +308,11 @@ so a refusal never takes an issue cycle from its own work: the batch ends and
 the victim's own issue picks in that cycle. A descriptor of the victim's own
 flow that is refused this way goes to the victim's processors when its local
 issue picks that queue. The victim keeps a flag for each bucket that is set
-while the bucket has work in flight, and the owners of up to eight flows that
+while the bucket has work in flight, and the owners of up to four flows that
 thieves took with no work in flight, each until that flow's work has retired.
 The thief may take the head descriptor when its flow has no work in flight or
 when the victim holds the thief as the flow's owner. A flow owned by the victim,
-by another thief, or by a thief whose entry was replaced while more than eight
+by another thief, or by a thief whose entry was replaced while more than four
 flows were owned by thieves is refused. The flags are those at the start of the
 pick's cycle, so a flow whose last work retires in that cycle is still refused.
 

@@ -171,13 +171,14 @@ in flops:
   pipeline tells that retire apart by finding no window entry, and no
   reservation of the cycle before, for (b, s + 1), so each flag equals D's
   sequence differing from R's.
-* The owners of up to eight flows that thieves took at their head, each with
+* The owners of up to four flows that thieves took at their head, each with
   its bucket and thief, dropped when the flag clears or when the victim takes
   the flow at its head. A free entry is used first, else the oldest is
   replaced.
-* For each class, the flag and the kept owner of the bucket that its head
-  register holds, registered a cycle ahead from the bucket that the register
-  loads, with that cycle's take and retire.
+* The flag and the kept owner of the head that a batch meets in the next
+  cycle, registered a cycle ahead from the bucket that the head register
+  loads, with that cycle's take and retire. One copy follows the queue that
+  will be fullest, for a new grant, and one the batch's queue.
 
 The thief may take the head when its flag is clear or its kept owner is the
 thief. A descriptor of the same bucket in stage 2 is not yet in these flags.
@@ -189,8 +190,8 @@ has no beat, and local issue picks in the same cycle, so a steal request never
 takes an issue cycle from the victim. The queue is not blocked. The decision
 is conservative in two cases, never the other way: a flow whose last work
 retires in the pick's cycle, and a flow whose owner entry was replaced, are
-refused to every thief. The flags take 256 flops, the owners 99 and the head
-flags 20.
+refused to every thief. The flags take 256 flops, the owners 50 and the head
+flags 10.
 
 Dispatcher
 ~~~~~~~~~~
