@@ -122,6 +122,8 @@ module wss_issue
   logic               batch_ours;
   logic               batch_flags_ok;
   logic               batch_hold;
+  logic               batch_waited;
+  logic               local_would;
   logic               batch_allowed;
   logic               batch_first;
   logic               window_ok;
@@ -146,14 +148,20 @@ module wss_issue
   // a refusal only ends the batch and local issue keeps the cycle. The head's flags do not yet
   // hold the take of a descriptor of the same bucket in stage 2. The batch's own previous pick
   // leaves the flow to the thief. Any other such pick makes the first pick wait one cycle when
-  // the flags would let the thief take the flow, since that pick may be refused.
+  // the flags would let the thief take the flow, since that pick may be refused, and a second
+  // time it is refused. The first pick also waits one cycle while stage 2 holds a local pick of
+  // its queue and local issue would pick another queue, so that a local refusal cannot flush
+  // the batch pick in a cycle that local issue could have used.
   assign batch_same     = s2_valid && head_data[batch_queue][BUCKET_LSB +: BUCKET_W] == s2_desc[BUCKET_LSB +: BUCKET_W];
   assign batch_ours     = s2_batch && !batch_first;
   assign flags_batch    = batch_active;
   assign batch_flags_ok = !head_busy[flags_batch] ||
                           (head_known[flags_batch] && head_thief[flags_batch] == batch_owner);
   assign batch_allowed  = batch_same ? batch_ours : batch_flags_ok;
-  assign batch_hold     = batch_same && !batch_ours && batch_flags_ok;
+  assign local_would    = init_done && credit_ok && local_ready != '0 && local_class != batch_queue;
+  assign batch_hold     = batch_first && !batch_waited &&
+                          ((batch_same && !batch_ours && batch_flags_ok) ||
+                           (s2_valid && !s2_batch && s2_class == batch_queue && local_would));
 
   // A returned credit is spent in the cycle it arrives. The loop from pick to return is
   // then four cycles, which four credits cover at one local issue per cycle.
@@ -163,7 +171,7 @@ module wss_issue
   // The first pick of a batch waits for the head to load or a window entry to free, so
   // that a refusal rewind or a full window does not turn the grant into an empty reply.
   // Later picks never wait, because beats of a batch are in consecutive cycles.
-  assign batch_pick  = batch_mode && head_valid[batch_queue] && batch_allowed && window_ok;
+  assign batch_pick  = batch_mode && head_valid[batch_queue] && batch_allowed && !batch_hold && window_ok;
   assign batch_wait  = batch_mode && batch_first &&
                        (head_valid[batch_queue] ? batch_hold || (batch_allowed && !window_ok)
                                                 : head_pending[batch_queue]);
@@ -381,12 +389,14 @@ module wss_issue
     if (!rst_n) begin
       batch_active  <= 1'b0;
       batch_started <= 1'b0;
+      batch_waited  <= 1'b0;
       batch_picks   <= '0;
     end else begin
       batch_active  <= batch_mode &&
                        (batch_wait || (batch_pick && flush) ||
                         (batch_kept && picks_now != 4'(BATCH_MAX - 1)));
       batch_started <= !batch_first || batch_kept;
+      batch_waited  <= batch_wait && (batch_waited || batch_hold);
       batch_picks   <= picks_now + 4'(batch_kept);
     end
     if (batch_start) begin
@@ -631,6 +641,7 @@ module wss_issue
       assert ((pop & ~head_valid) == '0);
       assert (!(refuse && blocked[s2_class]));
       assert (!(s2_valid && s2_batch && !accept));
+      assert (!(batch_pick && flush && local_would));
     end
 
 endmodule
