@@ -9,6 +9,8 @@ the release 1.1 plan (a functional ECO that adds the per-SRAM BIST result
 registers) gave those marked E1 to E4. Those four cover the ECO as it was built and signed off
 in run records 030 and 031; the registers were later taken into the RTL and both levels laid out
 again with the defect fixes of release 1.1, so the ECO no longer runs in the build.
+The review of the stage-1 ownership check of batch picks (release 1.1, plan section Issue
+pipeline) gave the cases marked P1 to P9.
 Findings of the protocol models are marked M and are described in *Protocol
 models*.
 
@@ -250,3 +252,75 @@ Test names are runs of the top-level testbench (``+test=NAME``).
        ``runs/signoff.csv`` (commit c9c9268), and a ``--release`` run of the
        same build passed its record check, 20 of 20; the release run from a
        clean clone is still to come
+   * - P1
+     - A take and the flag-clearing retire of one bucket fall in one cycle (a
+       local pick of (b, s + 1) in stage 2 with R reaching s + 1 by the
+       bypass). If the clear won, the flag would read clear with work in
+       flight, and a thief could be given the flow.
+     - high
+     - The take wins, in the flags, in the head copies and in the owner
+       entries (a drop in the cycle of a thief's take does not remove its
+       entry).
+     - assertion of every flag against D and R shadows in all twelve runs;
+       pipeline model
+   * - P2
+     - A local pick of the batch's queue in stage 2 is refused and flushes the
+       first batch pick behind it, in a cycle in which local issue could have
+       picked a lower queue.
+     - high
+     - The first pick waits one cycle while stage 2 holds a local pick of its
+       queue and local issue would pick another queue.
+     - assertion that no batch pick is flushed in a cycle that local issue
+       could have used, in all twelve runs
+   * - P3
+     - The plan's stage 1 named a free window entry for local picks only, so a
+       batch pick of an owned flow could reach stage 2 with the window full.
+     - high
+     - A batch pick needs a free window entry, as a local pick does (as the
+       RTL already had it); the plan now says so.
+     - assertion that a window reservation finds a free entry; ``align``
+       (window pressure)
+   * - P4
+     - The one-cycle wait for a descriptor of the head's flow in stage 2
+       repeats when local issue picks the flow from two classes in turn,
+       which moves the first beat past 12 cycles.
+     - medium
+     - A grant waits at most once, and the head is refused when the case
+       meets it again (listed among the conservative cases).
+     - steal latency check (``steal`` run, 10 cycles uncontended)
+   * - P5
+     - A head that stays in flight on the victim keeps its queue the fullest,
+       so thieves get only empty replies while stealable work waits behind it
+       and in other queues.
+     - medium
+     - None. A batch is taken from the fullest queue's head, as the interface
+       specification states, and release 1.0 behaves the same; choosing
+       another queue would be a new feature.
+     - not covered
+   * - P6
+     - The conservative cases were misstated (the kept owner is not refused
+       when its flow's last work retires in the pick's cycle) and incomplete.
+     - low
+     - The plan and the interface specification state the rule as the flags
+       stood at the end of the cycle before the pick, and list the three
+       cases.
+     - review of the documents
+   * - P7
+     - A free-first entry choice with a 3-bit pointer cannot replace the
+       oldest entry.
+     - low
+     - The plan names a round-robin pointer, as the RTL has it.
+     - review of the documents
+   * - P8
+     - The plan stated no reset of the flags, owner entries and head copies.
+     - low
+     - The flags clear during the sweep, a core reset frees the entries, and
+       the copies are computed in every cycle.
+     - assertion of every flag against the shadows from the first reset
+       (``reset_core`` run resets mid-traffic)
+   * - P9
+     - The head copy could be read as registered only when the head register
+       loads, which would leave it stale while the head waits.
+     - low
+     - The plan states that each copy is computed in every cycle.
+     - review of the documents

@@ -311,10 +311,11 @@ issue picks that queue. The victim keeps a flag for each bucket that is set
 while the bucket has work in flight, and the owners of up to four flows that
 thieves took with no work in flight, each until that flow's work has retired.
 The thief may take the head descriptor when its flow has no work in flight or
-when the victim holds the thief as the flow's owner. A flow owned by the victim,
-by another thief, or by a thief whose entry was replaced while more than four
-flows were owned by thieves is refused. The flags are those at the start of the
-pick's cycle, so a flow whose last work retires in that cycle is still refused.
+when the victim holds the thief as the flow's owner, as both stood at the end
+of the cycle before the pick. A flow owned by the victim, by another thief, or
+by a thief whose entry was replaced while more than four flows were owned by
+thieves is refused, and so is a flow whose last work retires in the cycle of
+the pick, except to the thief held as its owner.
 
 A batch with no descriptor is sent as an empty reply. The victim answers a
 grant with an empty reply in two cases only:
@@ -328,11 +329,15 @@ grant with an empty reply in two cases only:
 In every other case the first descriptor is waited for. This covers a full
 reorder window, a head that is still being read from the queue SRAM (just
 after it was written or after a local refusal returned the queue to it), and
-one cycle in which issue stage 2 holds a descriptor of the head's flow that
-the victim picked for itself or for another thief while the flags would let
-the thief take the flow. A grant that finds the thief's own flow at the head
-of the queue therefore brings at least one descriptor, unless the victim
-replaced the thief's entry for that flow.
+one cycle in which issue stage 2 holds a descriptor that its outcome could
+change: one of the head's flow that the victim picked for itself or for
+another thief while the flags would let the thief take the flow, or the
+victim's own pick from the same queue while its local issue would pick
+another. The second time a grant meets the first of these, the head is
+refused. A grant that finds the thief's own flow at the head of the queue
+therefore brings at least one descriptor, unless the victim replaced the
+thief's entry for that flow or picks the flow's descriptors from two classes
+in turn.
 
 JTAG test access port
 ---------------------

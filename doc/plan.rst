@@ -142,9 +142,10 @@ outgoing steal batch.
 stage    work
 =======  ===================================================================
 1        pick: a granted steal first when the thief may take the head,
-         then the lowest class that is not blocked; local work only with a
-         free dispatcher slot (a credit that counts stages 1 to 3) and a free
-         window entry; read D and R
+         then the lowest class that is not blocked; a batch pick only with a
+         free window entry, local work only with a free dispatcher slot (a
+         credit that counts stages 1 to 3) and a free window entry; read D
+         and R
 2        in-flight count with bypasses (the previous stage-2 write of D; the
          R writes of the current and the previous cycle); ownership rule;
          window reservation when the count is not zero; write D; commit the
@@ -169,29 +170,42 @@ in flops:
 * An in-flight flag for each of the 256 buckets, set by every take in stage 2
   and cleared by the retire that writes R with D's sequence. The retire
   pipeline tells that retire apart by finding no window entry, and no
-  reservation of the cycle before, for (b, s + 1), so each flag equals D's
-  sequence differing from R's.
+  reservation of the cycle before, for (b, s + 1). A take and such a retire
+  of one bucket in the same cycle leave the flag set, so each flag equals D's
+  sequence differing from R's. The flags clear during the sweep.
 * The owners of up to four flows that thieves took at their head, each with
   its bucket and thief, dropped when the flag clears or when the victim takes
-  the flow at its head. A free entry is used first, else the oldest is
-  replaced.
+  the flow at its head. A thief's take at the head writes the entry that
+  holds the bucket, else a free entry, else the entry at a round-robin
+  pointer, and a drop in the same cycle does not remove it. A core reset
+  frees every entry.
 * The flag and the kept owner of the head that a batch meets in the next
-  cycle, registered a cycle ahead from the bucket that the head register
-  loads, with that cycle's take and retire. One copy follows the queue that
-  will be fullest, for a new grant, and one the batch's queue.
+  cycle, computed in every cycle from the bucket that the head register holds
+  next and from the next state of the flags and entries, and registered. One
+  copy follows the queue that will be fullest, for a new grant, and one the
+  batch's queue.
 
 The thief may take the head when its flag is clear or its kept owner is the
-thief. A descriptor of the same bucket in stage 2 is not yet in these flags.
-When it is the batch's own previous pick, the flow stays with the thief. Any
-other such descriptor makes the first pick wait one cycle while the flags
-would let the thief take the flow, since that descriptor may yet be refused.
-A refused batch pick is not made: the batch ends, with an empty reply if it
-has no beat, and local issue picks in the same cycle, so a steal request never
-takes an issue cycle from the victim. The queue is not blocked. The decision
-is conservative in two cases, never the other way: a flow whose last work
-retires in the pick's cycle, and a flow whose owner entry was replaced, are
-refused to every thief. The flags take 256 flops, the owners 50 and the head
-flags 10.
+thief, as they stood at the end of the cycle before the pick, and a batch pick
+also needs a free window entry, as a local pick does. A descriptor of the same
+bucket in stage 2 is not yet in these flags. When it is the batch's own
+previous pick, the flow stays with the thief. Any other such descriptor makes
+the first pick wait one cycle while the flags would let the thief take the
+flow, since that descriptor may yet be refused. The first pick also waits one
+cycle while stage 2 holds a local pick of the batch's queue and local issue
+would pick another queue, since a local refusal would flush the batch pick.
+A grant waits at most once for these two reasons. When the first case meets
+it again, the pick is refused. A refused batch pick is not made: the batch
+ends, with an empty reply if it has no beat, and local issue picks in the
+same cycle, so a steal request never takes an issue cycle from the victim. The
+queue is not blocked.
+
+The decision differs from the tables only by refusing a descriptor that the
+tables would give the thief, in three cases: the flow's last work retires in
+the pick's cycle and the thief is not its kept owner, the flow's owner entry
+was replaced, or the flow meets the same-flow wait a second time (its
+descriptors in two classes picked locally in turn). The flags take 256 flops,
+the owners 50, the head copies 10 and the wait one.
 
 Dispatcher
 ~~~~~~~~~~
@@ -328,7 +342,8 @@ cycle  register
 11     thief batch buffer write
 =====  ==============================================
 
-Later descriptors of the batch follow one per cycle.
+Later descriptors of the batch follow one per cycle. A first pick that waits
+once for stage 2 (section Issue pipeline) moves the write to cycle 12.
 
 Floorplan
 ---------
