@@ -287,7 +287,8 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - medium
      - A grant waits at most once, and the head is refused when the case
        meets it again (listed among the conservative cases).
-     - steal latency check (``steal`` run, 10 cycles uncontended)
+     - no directed case of a flow in two classes; the steal latency check
+       covers the bound without that case (``steal`` run, 10 cycles)
    * - P5
      - A head that stays in flight on the victim keeps its queue the fullest,
        so thieves get only empty replies while stealable work waits behind it
