@@ -278,7 +278,8 @@ module wss_tb;
     u_classifier.seed(seed);
     u_processors.seed(seed);
     tck_run = (test_name != "reset_tap");
-    watchdog_ns = 40000.0;
+    // the refuse run ends at about 39 us
+    watchdog_ns = (test_name == "refuse") ? 50000.0 : 40000.0;
 
     fork
       forever begin
@@ -1081,6 +1082,8 @@ module wss_tb;
     refused_steal_thief_head(1'b0);
     refused_steal_higher_class(1'b1);
     refused_steal_higher_class(1'b0);
+    refused_steal_new_owner(1'b1);
+    refused_steal_new_owner(1'b0);
   endtask
 
   // a refused class 1 issue on cluster 7 while classes 2 and 3 issue behind it: the queue must
@@ -3445,6 +3448,207 @@ module wss_tb;
       if (rate < GOAL_PER_KCYCLE)
         fail($sformatf("cluster %0d presented %0d per 1000 cycles while steals met its own flow with class 0 ready, goal %0d",
                        VICTIM, rate, GOAL_PER_KCYCLE));
+    end else if (presented != WINDOW) begin
+      fail($sformatf("with steal disabled cluster %0d presented %0d in the %0d-cycle window", VICTIM, presented, WINDOW));
+    end
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // A classifier that offers the victim's class 2 flow while fewer than FEED_FLOW_DEPTH of its
+  // descriptors wait, and otherwise class 0 work of other buckets in turn while fewer than
+  // FEED_OTHER_DEPTH wait. A descriptor waits from its intake until it is presented on any port.
+  localparam int FEED_FLOW_DEPTH = 110;
+  localparam int FEED_OTHER_DEPTH = 40;
+  localparam int FEED_BUCKETS = 200;
+  int feed_victim;
+  logic [10:0] feed_flow;
+  int unsigned feed_flow_ids [$];
+  int unsigned feed_other_ids [$];
+  int unsigned feed_flow_accepted;
+  int unsigned feed_other_accepted;
+  int unsigned feed_flow_base;
+  int unsigned feed_other_base;
+  int unsigned feed_flow_waiting;
+  int unsigned feed_other_waiting;
+  int unsigned feed_bucket;
+
+  // figures of the counted window
+  bit feed_counting;
+  int unsigned feed_flow_lowest;
+  int unsigned feed_other_lowest;
+  int unsigned feed_owner_changes;
+  int feed_owner;
+
+  initial begin
+    feed_victim = -1;
+    feed_counting = 1'b0;
+  end
+
+  // The classifier model takes the class from hash bits [4:3], so the class field is rewritten
+  // to send buckets of any class as class 0 work.
+  function automatic int unsigned push_class(input logic [10:0] hash, input logic [1:0] cls);
+    int unsigned id;
+    logic [63:0] descriptor;
+    id = u_classifier.push(hash, 8'd0);
+    descriptor = u_classifier.pending.pop_back();
+    descriptor[12:11] = cls;
+    u_classifier.pending.push_back(descriptor);
+    return id;
+  endfunction
+
+  function automatic void feed_step();
+    int owner;
+    if (feed_victim < 0)
+      return;
+
+    // waiting counts
+    while (feed_flow_accepted < feed_flow_ids.size() && u_scoreboard.state_of[feed_flow_ids[feed_flow_accepted]] != 0)
+      feed_flow_accepted++;
+    while (feed_other_accepted < feed_other_ids.size() && u_scoreboard.state_of[feed_other_ids[feed_other_accepted]] != 0)
+      feed_other_accepted++;
+    feed_flow_waiting = feed_flow_accepted - (u_scoreboard.class_presented_for[feed_victim][2] - feed_flow_base);
+    feed_other_waiting = feed_other_accepted - (u_scoreboard.class_presented_for[feed_victim][0] - feed_other_base);
+
+    // window figures
+    if (feed_counting) begin
+      if (feed_flow_waiting < feed_flow_lowest)
+        feed_flow_lowest = feed_flow_waiting;
+      if (feed_other_waiting < feed_other_lowest)
+        feed_other_lowest = feed_other_waiting;
+      owner = u_scoreboard.flow_owner[feed_flow];
+      if (owner != feed_owner) begin
+        if (owner != feed_victim && feed_owner != feed_victim)
+          feed_owner_changes++;
+        feed_owner = owner;
+      end
+    end
+
+    // one offer at a time, the next decided once the last is taken
+    if (feed_flow_accepted + feed_other_accepted == feed_flow_ids.size() + feed_other_ids.size()) begin
+      if (feed_flow_waiting < FEED_FLOW_DEPTH) begin
+        feed_flow_ids.push_back(u_classifier.push(feed_flow, 8'd0));
+      end else if (feed_other_waiting < FEED_OTHER_DEPTH) begin
+        feed_other_ids.push_back(push_class(hash_of(feed_victim, feed_bucket), 2'd0));
+        feed_bucket = (feed_bucket + 1) % FEED_BUCKETS;
+      end
+    end
+  endfunction
+
+  // decided after the scoreboard has taken the edge's transfers and before the classifier offers
+  always @(posedge core_clk) begin
+    if (feed_victim >= 0) begin
+      #(core_high / 2);
+      feed_step();
+    end
+  end
+
+  // The victim's fullest queue is headed by its class 2 flow, which each thief granted in turn
+  // finds with no work in flight, takes eight descriptors of and owns, so that the next grant,
+  // for another thief, is refused. The victim always has class 0 work, and its issue, with the
+  // descriptors that it sends in batches, must keep to the goal. With steal disabled the victim
+  // must present a descriptor in every cycle of the window.
+  task automatic refused_steal_new_owner(input bit steal);
+    localparam int VICTIM = 3;
+    localparam int RELEASE = 200;
+    localparam int WINDOW = 1028;
+    logic [31:0] requests_first;
+    logic [31:0] requests_last;
+    logic [31:0] sent_first;
+    logic [31:0] sent_last;
+    int unsigned presented_first;
+    int unsigned stolen_first;
+    int unsigned presented;
+    int unsigned stolen;
+    int unsigned sent;
+    int unsigned rate;
+    int unsigned waited;
+    longint unsigned first;
+
+    core_reset(24);
+    wait_sweep();
+    configure(steal, 4, 16);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_ready(8'(1 << VICTIM), NEVER, 0, 1);
+    u_processors.set_latency(8'hFF, 1, 3);
+
+    // the victim's queues fill while its processors wait
+    feed_flow = hash_of(VICTIM, 230);
+    feed_flow_ids.delete();
+    feed_other_ids.delete();
+    feed_flow_accepted = 0;
+    feed_other_accepted = 0;
+    feed_flow_base = u_scoreboard.class_presented_for[VICTIM][2];
+    feed_other_base = u_scoreboard.class_presented_for[VICTIM][0];
+    feed_flow_waiting = 0;
+    feed_other_waiting = 0;
+    feed_bucket = 0;
+    feed_victim = VICTIM;
+    waited = 0;
+    while ((feed_flow_waiting < 100 || feed_other_waiting < 30) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (feed_flow_waiting < 100 || feed_other_waiting < 30) begin
+      fail($sformatf("after %0d cycles %0d descriptors of flow %03h and %0d class 0 descriptors of cluster %0d waited; the new owner case did not run",
+                     waited, feed_flow_waiting, feed_flow, feed_other_waiting, VICTIM));
+      feed_victim = -1;
+      drain(4000);
+      return;
+    end
+    u_processors.set_ready(8'(1 << VICTIM), ALWAYS, 100, 1);
+    first = now() + RELEASE;
+    while (now() < first)
+      @(negedge core_clk);
+
+    // counter 3 is read from both ends of the window, so both samples lag their edge alike
+    presented_first = u_scoreboard.presented_on[VICTIM];
+    stolen_first = u_scoreboard.class_stolen_for[VICTIM][2];
+    feed_flow_lowest = '1;
+    feed_other_lowest = '1;
+    feed_owner_changes = 0;
+    feed_owner = u_scoreboard.flow_owner[feed_flow];
+    feed_counting = 1'b1;
+    fork
+      begin
+        while (now() < first + WINDOW)
+          @(negedge core_clk);
+        presented = u_scoreboard.presented_on[VICTIM] - presented_first;
+        stolen = u_scoreboard.class_stolen_for[VICTIM][2] - stolen_first;
+        feed_counting = 1'b0;
+      end
+      begin
+        counter(VICTIM, SENT, sent_first);
+        thief_requests(VICTIM, requests_first);
+        while (now() < first + WINDOW)
+          @(negedge core_clk);
+        counter(VICTIM, SENT, sent_last);
+        thief_requests(VICTIM, requests_last);
+      end
+    join
+    feed_victim = -1;
+    sent = sent_last - sent_first;
+    rate = (presented + sent) * 1000 / WINDOW;
+    note($sformatf("new owner per grant, steal %s: cluster %0d presented %0d and sent %0d in batches in %0d cycles (%0d per 1000); thieves raised %0d requests, flow %03h changed owner between thieves %0d times; fewest waiting: %0d of flow %03h, %0d of class 0",
+                   steal ? "enabled" : "disabled", VICTIM, presented, sent, WINDOW, rate,
+                   requests_last - requests_first, feed_flow, feed_owner_changes, feed_flow_lowest, feed_flow,
+                   feed_other_lowest));
+    if (steal) begin
+      if (requests_last - requests_first < 16)
+        fail($sformatf("the idle clusters raised %0d steal requests in the window; no refused steal to measure",
+                       requests_last - requests_first));
+      if (sent == 0 || stolen == 0)
+        fail($sformatf("cluster %0d sent %0d descriptors in batches in the window, %0d of flow %03h were presented on thieves; the new owner case did not run",
+                       VICTIM, sent, stolen, feed_flow));
+      if (feed_owner_changes < 2)
+        fail($sformatf("flow %03h changed owner between thieves %0d times in the window; the new owner case did not run",
+                       feed_flow, feed_owner_changes));
+      if (feed_other_lowest == 0 || feed_flow_lowest <= FEED_OTHER_DEPTH)
+        fail($sformatf("cluster %0d had %0d class 0 and %0d class 2 descriptors waiting at the least; the new owner case did not run",
+                       VICTIM, feed_other_lowest, feed_flow_lowest));
+      if (rate < GOAL_PER_KCYCLE)
+        fail($sformatf("cluster %0d issued %0d per 1000 cycles while each new owner of flow %03h was refused to the next thief, goal %0d",
+                       VICTIM, rate, feed_flow, GOAL_PER_KCYCLE));
     end else if (presented != WINDOW) begin
       fail($sformatf("with steal disabled cluster %0d presented %0d in the %0d-cycle window", VICTIM, presented, WINDOW));
     end
