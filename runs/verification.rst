@@ -288,53 +288,16 @@ the draw names (the condition taken from ``cfg_cluster_id``), under
 In signoff's own mutant runs the same checks fail: mutant 99 on the 64-cycle wake-up alone,
 mutant 102 at offsets 6 and 7.
 
-Two mutants made by hand loosen the class check under which a batch descriptor refused to the
-thief, of a flow that the victim owns, goes to the victim's own processors (*Nene-WSS interface
-specification*, section Steal control). Both passed all twelve runs until the check below
-joined the ``refuse`` run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - test
-   * - ``wss_issue.sv:243``, ``s2_local_ok`` left out of ``convert_ok``: the refused
-       descriptor is issued locally although a higher class was ready at its pick
-     - ``refuse``: each cluster in turn is the victim of a batch from its class 2 queue, in
-       which fresh flows come ahead of a flow that the victim holds in flight. A class 0
-       descriptor arrives 7 to 11 cycles after the descriptor that raises the victim to level
-       3 with six fresh flows ahead, and 4 cycles after it with seven, when the held flow's
-       descriptor is the last pick of the batch. No class 2 descriptor of the victim may be
-       presented after the class 0 descriptor could first have been presented and before it
-       was. That first cycle is its intake cycle plus the time from intake to a port that the
-       held flow's first descriptor took on the idle victim in the same trial.
-   * - ``wss_issue.sv:243``, ``(!batch_pick || batch_local_ok)`` left out of ``convert_ok``:
-       the batch pick behind the refused descriptor turns local although a higher class was
-       ready at that pick
-     - ``refuse``: the same trials
-
-Each mutant was planted in every cluster of a copy of the RTL outside the repository, and
-also in one cluster alone (the condition taken from ``cfg_cluster_id``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - ``refuse`` run
-   * - as in the repository
-     - BENCH PASS, 18,313 cycles, a batch in each of the 48 trials
-   * - ``s2_local_ok`` left out
-     - BENCH FAIL on every victim with seven fresh flows: ``victim 0, 7 fresh flows, offset 4:
-       class 2 id 21122 presented in cycle 14053, ahead of class 0 id 21124, which could have
-       been presented from cycle 14048``
-   * - the check on the pick behind left out
-     - BENCH FAIL on every victim at offset 9 with six fresh flows: ``victim 0, 6 fresh flows,
-       offset 9: class 2 id 21077 presented in cycle 13830, ahead of class 0 id 21079, which
-       could have been presented from cycle 13830``
-   * - ``s2_local_ok`` left out in cluster 2 alone
-     - BENCH FAIL on victim 2 alone, with seven fresh flows
-   * - the check on the pick behind left out in cluster 5 alone
-     - BENCH FAIL on victim 5 alone, at offset 9
+The ``refuse`` run also checks the class order around refused steals. Each cluster in turn is
+the victim of a batch from its class 2 queue, in which fresh flows come ahead of a flow that the
+victim holds in flight. A class 0 descriptor arrives 7 to 11 cycles after the descriptor that
+raises the victim to level 3 with six fresh flows ahead, and 4 cycles after it with seven, when
+the held flow's descriptor is the last pick of the batch. No class 2 descriptor of the victim may
+be presented after the class 0 descriptor could first have been presented and before it was.
+That first cycle is its intake cycle plus the time from intake to a port that the held flow's
+first descriptor took on the idle victim in the same trial. The check was written for the local
+issue of a refused batch descriptor, which the stage-1 ownership check removed (run record 035);
+with the RTL of commit e408362 the 48 trials still each send a batch and pass.
 
 Defect in one SRAM
 ------------------
@@ -520,8 +483,8 @@ loudly rather than pass. ``reset_tap`` now takes 33.2 us of its 40 us watchdog.
 Defect tests
 ------------
 
-Five defects of release 1.0's RTL, and the refused steals that the first mend left costly, have
-a test each in the bench. The bench keeps the twelve runs that signoff allows, so each test runs
+Five defects of release 1.0's RTL, and the refused steals that the first two mends left costly,
+have a test each in the bench. The bench keeps the twelve runs that signoff allows, so each test runs
 at the end of the run nearest to it, after that run's own checks, from a core reset of its own
 where it needs a clean state. Each failed on the RTL before the mend (commit 499912e, and for the
 two later ``refuse`` rows the RTL of commit d2f9c2b) and passes after it (``make sim``, 12 of 12,
@@ -563,6 +526,16 @@ clone of commit 44f43e3):
        per 1,000 with steal disabled
      - 818 per 1,000 (88 requests)
      - 1,000 per 1,000
+   * - ``refuse``
+     - cluster 3's class 2 flow kept at 110 descriptors waiting and class 0 work at 40, the
+       other 28 processors ready, each thief in turn taking eight of the flow and owning it;
+       issue (presented plus counter 3) at least 995 per 1,000 over 1,028 cycles, at least 16
+       requests, descriptors of the flow stolen, at least two changes of its owner between
+       thieves, and 1,028 of 1,028 presented with steal disabled
+     - 972 per 1,000 (848 presented, 152 sent, 15 owner changes) on the RTL of commit 128f21f
+     - 1,005 per 1,000 (890 presented, 144 sent, 9 owner changes) on the RTL of commit e408362
+       (bench of commit 174917f); passed in signoff's bench check in CI on a clean clone of
+       commit 174917f
    * - ``reset_core``
      - a descriptor and a completion offered in every cycle as ``core_rst_n`` falls, at three
        offsets after an edge; no ``cls_desc`` transfer at edge 4 or later and no ``pp_cpl``
@@ -581,10 +554,11 @@ clone of commit 44f43e3):
      - 0 of 4
 
 
-Kept refused flow
------------------
+Stage-1 ownership check
+-----------------------
 
-The issue stage keeps, for each class, the last flow refused to a thief (*Nene-WSS design plan*,
+Issue stage 1 applies the ownership rule to a batch pick from an in-flight flag per bucket, four
+owner entries and registered copies of the candidate head's flags (*Nene-WSS design plan*,
 section Issue pipeline). Its checks in the bench:
 
 .. list-table::
@@ -592,9 +566,14 @@ section Issue pipeline). Its checks in the bench:
 
    * - run
      - check
+   * - every run
+     - assertions in the issue stage: each in-flight flag equals D's sequence differing from R's
+       (against shadows of both tables kept for the assertions), a kept owner equals D's owner
+       while its flow has work in flight, stage 2 never refuses a batch pick, and no batch pick
+       is flushed in a cycle in which local issue could have picked another queue
    * - ``refuse``
-     - the two rate cases of the table in section Defect tests, at least 995 per 1,000 while every
-       grant meets a kept flow
+     - the three rate cases of the table in section Defect tests, at least 995 per 1,000 while
+       grants meet flows owned by thieves or by the victim
    * - ``order``
      - with every port waiting, the first thief granted takes a batch of a flow of cluster 7
        and owns it, and the other thieves are refused the flow, which cluster 7 keeps; the
@@ -604,48 +583,54 @@ section Issue pipeline). Its checks in the bench:
      - scenario M8 of the protocol models: a flow refused while its home owns it is stolen once
        its work has retired
    * - ``refuse``
-     - the class check on refused steals, whose two hand-made mutants (``s2_local_ok``, and the
-       check on the pick behind, left out of ``convert_ok``) still fail the run on the RTL of
-       commit 128f21f, on every victim at seven fresh flows and at offset 9 respectively
+     - the class check on refused steals: 48 trials, each of which must send a batch
+   * - ``refuse``
+     - the grant sweep against a local refusal (offsets 3 to 10): every grant on the thief's
+       own flow brings descriptors, with one request each
 
-The M8 scenario fails on the RTL with the kept sequence recorded one past a refused descriptor:
-``M8: flow 5a6, idle after id 46215 completed, was not stolen while cluster 6's ports waited``.
-
-Signoff's mutant draw in CI on a clean clone of commit 44f43e3 caught 26 of 30 and 19 of 20 in
-the partition and 27 of 30 and 20 of 20 at the top. With the owner check, CI on a clean clone of
-commit 3835cda caught 27 of 30 and 19 of 20 in the partition (survivors 7, 13, 18 and 96) and 27
-of 30 and 20 of 20 at the top. The partition's survivors of the first draw:
+Signoff's mutant draw in CI on a clean clone of commit 174917f (the stage-1 check's RTL of commit
+e408362 with its bench) caught 26 of 30 and 19 of 20 in the partition and 27 of 30 and 17 of 20
+at the top, each above its bar. The survivors:
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
      - status
-   * - 4: ``u_issue.batch_owner[2]`` stuck at 1 in ``refused_owner[c] != batch_owner``
-     - caught by the ``order`` run's owner check: planted by hand in the compare of one class
-       at a time (a copy of the RTL outside the repository, the class chosen by a plusarg), in
-       all eight clusters, the owner (thief 1) got 8 of the 24 descriptors of that class and all
-       24 of the other three, in each of the four runs
-   * - 7: ``~out_valid`` stuck at 0 in the output buffer's load
+   * - partition 7: ``~out_valid`` stuck at 0 in the output buffer's load
      - left: it only delays a descriptor picked as its port's ready falls, a delay that the
        specification does not bound
-   * - 13: bit 1 of a constant inverted in a write to ``u_retire.free_list``
+   * - partition 13: ``head_take && owned_match[e]`` stuck at 0 in the drop of an owner entry
+     - left as equivalent, from the RTL (no proof): an entry is valid only while its flow has
+       work in flight, since it is written by a take and dropped by the retire that leaves the
+       flow idle. A take at the flow's head therefore meets a valid entry only in the cycle of
+       that retire, which drops the entry in the same cycle, so the term never acts alone
+   * - partition 14: bit 1 of a constant inverted in a write to ``u_retire.free_list``
      - left as equivalent, from the mutated netlist and the RTL (no proof): the write is the
-       reset value of entry 23 (``free_list[5'h17]``, 0 made 2). The write pointer starts at
-       entry 23 and the read pointer at entry 0, and the list is read only while more than one
-       window entry is free, so entry 23 is written by a freed index before any read of it
-   * - 18: ``u_issue.s2_local_ok`` stuck at 0
-     - left: with the kept flow, a refused descriptor that the victim could issue locally is
-       converted only at the flow's first refusal, and the lost two cycles stay inside the rate
-       cases' 5 per 1,000; no check measures that one refusal
-   * - 96 (control): ``batch_complete[fill_buffer]`` stuck at 0 in ``u_dispatch.batch_buffer_free``
+       reset value of entry 23. The write pointer starts at entry 23 and the read pointer at
+       entry 0, and the list is read only while more than one window entry is free, so entry 23
+       is written by a freed index before any read of it
+   * - partition 22: ``u_retire.pending_first[4]`` stuck at 0 in the search for a waiting chain
+     - open: no run makes window entry 4 a waiting chain; a directed case is being written
+   * - partition 95 (control): ``batch_complete[fill_buffer]`` stuck at 0 in ``u_dispatch.batch_buffer_free``
      - left as equivalent, from the RTL (no proof): ``batch_complete[b]`` is set only in a cycle in
        which ``batch_written[b]`` is nonzero or is written, and is cleared only by ``drain_done``
        in the cycle that clears ``batch_written[b]``, so a buffer with ``batch_written`` zero
        always has ``batch_complete`` clear, and the term never changes ``batch_buffer_free``
+   * - top 0: bit 25 of ``u_cluster_4``'s status counter 1 stuck at 0
+     - open
+   * - top 4: the reset value of ``u_cluster_7.u_queues.queued_total`` made 1
+     - open
+   * - top 25: the reset value of ``u_cluster_2.u_retire.source_pointer`` made 4
+     - open
+   * - top 91 (control): the owner entries' replacement pointer of ``u_cluster_4`` never advances
+     - open
+   * - top 99 (control): ``u_cluster_7``'s class 1 blocking bucket captured while the class is blocked
+     - open
+   * - top 109 (control): bit 1 of ``u_cluster_4.u_bist.flush_count`` stuck at 1
+     - open
 
-The bench's twelve runs took 56 s in CI at commit 44f43e3 and 63 s at commit 3835cda, beside a
-detailed route on 12 threads, against 34.5 s
-before the rate cases and the owner check (signoff notes that over 40 s slows gatesim and
-mutants); the ``refuse`` run's simulated time grew from 20.3 to 32.5 us of its 40 us watchdog,
-and the ``order`` run's from 8 to 16 us.
+The bench's twelve runs took 56 s (partition) and 63 s (top) in CI at commit 174917f, beside a
+detailed route on 12 threads, against 34.5 s before the rate cases and the owner check (signoff
+notes that over 40 s slows gatesim and mutants). The ``refuse`` run ends at 39.3 us of simulated
+time, so its watchdog is 50 us; the other runs keep 40 us.

@@ -1,0 +1,46 @@
+Release 1.1 with the stage-1 ownership check: both levels laid out again
+=======================================================================
+
+A grant gave issue stage 1 to a batch pick, and to the pick behind it, before stage 2 had read
+the flow's owner. The kept refused flow of each class (run record 034) ended only a grant that
+repeated the last refusal of its class, so every other refusal still rewound the queue and
+flushed the pick behind it: a flow's first refusal after each change of owner, a head still at
+the queue SRAM's output, a second refused flow of a class, and a refusal behind the thief's own
+beats. When thieves take a flow at the head of a victim's fullest queue in turn, each new owner
+costs the victim two issue cycles.
+
+Stage 1 now applies the ownership rule to a batch pick from flops, so stage 2 never refuses one
+(*Nene-WSS design plan*, section Issue pipeline): an in-flight flag for each bucket, set by every
+take and cleared by the retire that leaves no work of the bucket in flight (the retire unit
+reports it as ``rt_wr_last``, from its window search), the owners of up to four flows that
+thieves took at their head, and the flags of the head that a batch meets next, registered a cycle
+ahead from the bucket that the head register loads. Queue picks take only the head register. A
+refused batch pick is not made, so the batch ends and local issue picks in that cycle. The convert
+path and the kept refused flow are removed. A review of the change against the requirements and
+the plan alone (design review, cases P1 to P9) added two waits of the first pick, each at most
+once per grant.
+
+Refused steals
+--------------
+
+The ``refuse`` run's new case (``refused_steal_new_owner``): victim 3, one class 2 flow kept at
+110 descriptors waiting and class 0 work at 40, the seven other clusters ready, latencies 1 to 3
+cycles, issue counted over 1,028 cycles as the descriptors presented on the victim's ports plus
+the increase of its counter 3. ``+test=refuse +seed=3`` with the bench of commit 174917f, on the
+RTL before the mend (that of commit 128f21f, unchanged up to commit 78cb08d) and after it (RTL of
+commit e408362):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before
+     - after
+     - steal disabled
+   * - each thief in turn takes eight of the flow and owns it (victim 3, 1,028 cycles)
+     - 972 per 1,000 (848 presented, 152 sent, 15 owner changes between thieves)
+     - 1,005 per 1,000 (890 presented, 144 sent, 9 owner changes)
+     - 1,000 per 1,000
+
+The count can exceed 1,000 by a few descriptors, because the dispatcher holds up to four picked
+descriptors across the window's edges and counter 3 is read a few cycles after each edge.
