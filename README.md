@@ -21,7 +21,7 @@ specification and integration notes give the behaviour that now holds):
 | defect in release 1.0 | mend | test |
 |---|---|---|
 | a processor port that is not ready was given descriptors, two of which waited at it while other ports went idle | a port opens only on its `pp_desc_ready` of the cycle before, held in a register | `directed` run |
-| refused steals cut a loaded cluster's dispatch to 625 per 1,000 cycles | a batch descriptor refused to the thief whose flow the victim owns is issued locally from issue stage 2, and the issue stage keeps each class's last flow refused to a thief until its work retires, so a later grant that meets it ends with no table read and local issue keeps the cycle | `refuse` run |
+| refused steals cut a loaded cluster's dispatch to 625 per 1,000 cycles, and to 958 to 972 per 1,000 once each thief in turn owned the flow at the head of the fullest queue | issue stage 1 applies the ownership rule to a batch pick before it takes the table read, from an in-flight flag per bucket and the owners of the flows that thieves took, so a refused grant only ends the batch and local issue keeps the cycle | `refuse` run (three rate cases) |
 | `cls_desc_ready` and `pp_cpl_ready` took a transfer at the edge that resets the logic behind them | each is cleared one edge ahead of that logic | `reset_core` run |
 | `ahb_hreadyout` stayed low for two `hclk` edges after `hresetn` fell | `hresetn` sets it from its first edge | `reset_fabric` run |
 | after a core reset, BIST_STATUS could read done with no fail flag | the flags clear a cycle after done falls; the TAP takes them where the synchronized done rises and reports done only when a second sample confirms it | `registers` run |
@@ -30,64 +30,36 @@ specification and integration notes give the behaviour that now holds):
 Each test failed on the RTL before the mend and passes after it (record "Bench coverage and
 mutants", section Defect tests). The registers were first made as an ECO on release 1.0's routed
 top (run records 029 to 031). The mends change the RTL of both levels, so the registers are now
-in the RTL and both levels are laid out again from it (run records 033 and 034). The ECO's patches,
-scripts, make rules, design script, test and sign-off configuration stay in `eco/`, outside the
-build and CI; they run at commit 20cd551, where they lay in `mk/`, `scripts/`, `tests/` and
-`signoff/`.
+in the RTL and both levels are laid out again from it. The ECO's patches, scripts, make rules,
+design script, test and sign-off configuration stay in `eco/`, outside the build and CI; they run
+at commit 20cd551, where they lay in `mk/`, `scripts/`, `tests/` and `signoff/`.
 
-Done: the RTL of both levels with the registers and the mends, and the issue stage's kept
-refused flow, which ends a grant that meets a flow already refused to a thief with no table read
-while local issue keeps the cycle; the bench, with each defect's test, a check on refused steals
-that kills the two hand-made mutants loosening the class check of a converted descriptor, the
-two refused-steal rate cases (760 and 818 per 1,000 before the kept flow, 1,000 and 1,000 after),
-the M8 scenario, and a check that the thief owning a kept flow is still served from it; the
-reference model and the Murphi pipeline model with the kept flow (no error, 190,520 states, 66 s
-on 3 threads); the interface specification, integration notes, plan and release notes brought
-to the mended behaviour; the hand-off's constraints step and its fault
-cases (tried on placed databases only). Every stage of the flow after the clock tree now reads
-the parasitics ahead of the constraints, as signoff does. CI on a clean clone of commit 27b4028, which
-adds the slew ECO stage and the partition's signoff figures, with an empty HOME and beside the
-top's tree and global route: 8 of 8 steps in 15 min 55 s; coverage 100% of lines and branches at
-both levels, mutants 27 of 30 and 19 of 20 in the partition, 27 of 30 and 20 of 20 at the top. The
-bench's twelve runs took 51 and 53 s there, over the 40 s that signoff asks for, since the rate
-cases and the owner check were added; the last CI before them, beside the top's placement, took
-11 min 27 s.
+Done: the RTL of both levels with the registers and the mends, including the stage-1 ownership
+check of batch picks (commits 19124e1 and e408362), reviewed against the requirements and the
+plan alone (design review, cases P1 to P9); the bench with each defect's test and assertions of
+the check's flags against shadows of the tables; the interface specification, plan and design
+review brought to it. CI on a clean clone of commit 174917f (that RTL and its bench) with an
+empty HOME, beside the partition's placement: 8 of 8 steps in about 21 minutes; coverage 100% of
+lines and branches at both levels; mutants 26 of 30 and 19 of 20 in the partition, 27 of 30 and
+17 of 20 at the top, each above its bar (survivors and their status in the record "Bench coverage
+and mutants").
 
-Run record 034 lays both levels out again from that RTL, in a clone of main whose RTL and
-constraints are those of commit 128f21f and whose flow is that of commit b86faeb (the clone was
-moved on to later commits that change only the bench, models, documents and the partition's flow
-after its final stage). The partition: placement +14.8 ps, global route -0.7 ps with no overflow
-and 19 hold buffers, detailed route to 0 violations, the hold ECO's route to 0 violations, and a
-final database at setup +9.1 ps and hold +6.1 ps. Its first signoff failed the electrical check on
-one net, the select of class 2's head mux, whose far loads sat behind 164 ps of wire (29 pins over
-the 320 ps slew limit, worst 344.7 ps at FF). A new stage on the final database, the slew ECO
-(commits 6fb6b48, cde4c63, b86faeb), splits each net with a pin over a slew or capacitance limit
-into groups of 16 loads with a buffer at each group's centre, routes the block again from its
-global route (0 violations), and fails if any corner, timed alone, still has a pin over a limit.
-It put 7 buffers on that net, and the partition then gave **SIGNOFF PASS** (27 checks passed):
-setup +6.1 ps at SS, hold +5.7 ps at FF, worst slew 286.6 ps, 6,112.0 um2 of cells, 21.17 mW,
-0.210% IR drop, mutants 27 of 30 and 19 of 20; its scan shift (4 chains, 0 of 256 bits wrong on
-each), four-state and SLVT (6.9%) checks passed after it in the same run. The partition's routed layout is `doc/wss_cluster_034_route.png`.
-The top was placed, given its tree and routed globally on the partition's views from before the
-slew ECO (setup +8.8 ps, hold +6.5 ps, no overflow); those views then changed by up to 8.8 ps, so
-its flow was started again from synthesis on the final views and is not finished. Run record
-033's layout, whose partition gave SIGNOFF PASS at commit 9c7b07d, is of the RTL before the kept
-refused flow and is not the release's.
+Run record 035 lays both levels out again from that RTL, in a clone of main at commit e408362 in
+`/var/cache` (`nene-wss/run35`, `make views THREADS=12 ROUTE_THREADS=12`). The partition:
+placement +9.7 ps at 56.5% utilization, clock tree +0.2 ps and hold -4.0 ps, global route
+-0.3 ps and hold +8.1 ps with no overflow; its detailed route is running.
 
-Open, with the reason: the top's layout and signoff on the final partition views, then the checks
-across both levels, the hand-off package with its new constraints step on the routed build, and
-the release run, which follow in that order and did not fit in the session that signed the
-partition off. The partition's draw leaves one survivor in the output buffer's load
-(`~out_valid` stuck at 0), which only delays a descriptor picked as its port's ready falls, a
-delay that the specification does not bound. Survivor 18 of the same draw, `s2_local_ok` stuck
-at 0, disables the local issue of a refused descriptor; with the kept flow that issue happens only
-at a flow's first refusal, and no check measures that one refusal's two cycles. Survivor 13
-changes the reset value of a free-list entry that is always written before it is read (record
-"Bench coverage and mutants"); survivor 96 (control, `batch_complete` stuck at 0 in the batch
-buffer's free flag) is left as equivalent by reading, since a buffer with no word written never
-has its complete flag set (no proof). The kept flow is
-released at its R write and also when the flow is taken at its head; the pipeline model shows
-that the second never acts alone, so a mutant that removes it cannot be killed.
+Open, with the reason: the partition's detailed route, final stage, views and signoff, then the
+top's layout and signoff on those views, the checks across both levels, the hand-off package and
+the release run; they follow in that order and take longer than one session. The Murphi
+pipeline model and its document describe the issue stage before the stage-1 check until they are
+brought to it. Survivors without a test: partition 22 (a waiting chain at window entry 4) and the
+top's 0, 4, 25, 91, 99 and 109. The bench's twelve runs take 56 s and 63 s in CI, over the 40 s
+that signoff asks for.
+
+Run records 033 and 034 laid both levels out from earlier RTL (before the kept refused flow, and
+with it); their partitions gave SIGNOFF PASS at commits 9c7b07d and b86faeb, and neither layout
+is the release's. Run record 034's slew ECO stage stays in the flow.
 
 Release 1.0 below stays the signed-off release.
 
@@ -222,12 +194,11 @@ release 1.1's registers as an ECO on release 1.0's routed top and signed it off;
 the release run of that ECO, was stopped after its first start and was not resumed, since the
 defect mends below change both levels. The registers are now in the RTL with the mends, the ECO
 is outside the build, and run record 033 laid both levels out again from that RTL. Run record
-034 lays them out again after the issue stage's kept refused flow changed the partition's RTL;
-its partition is signed off, its top is not yet laid out on the partition's final views.
+034 laid them out again after the issue stage's kept refused flow changed the partition's RTL,
+and run record 035 lays them out again after the stage-1 ownership check replaced it.
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
-except those of the section Release 1.1, which name their runs. This README was brought up to
-date in the commit that adds the partition's signoff after the slew ECO to run record 034.
+except those of the section Release 1.1, which name their runs and commits.
 
 ## Layout of the repository
 
