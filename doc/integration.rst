@@ -23,8 +23,8 @@ Release 1.1
 Release 1.1 adds two read-only registers that give each SRAM's BIST fail flag over AHB and the ID
 0x57535302 (section Memory BIST below, and the *Nene-WSS interface specification*, section
 Register map), and mends six defects of release 1.0 (README, section Release 1.1). Both levels
-are laid out again from the RTL with the kept refused flow (run record 034). The partition's
-layout is signed off; the top's is not yet. For the level above:
+are laid out again from the RTL with the stage-1 ownership check of batch picks (run record 035),
+and neither layout is signed off yet. For the level above:
 
 * The ports of both levels, the outlines and the port budgets are release 1.0's. The pins are
   placed by the same scripts; their positions on the new layout are confirmed only once it is
@@ -36,8 +36,9 @@ layout is signed off; the top's is not yet. For the level above:
   BIST below).
 * The package's SDC of each mode is self-contained and names each port budget's reference pin
   (section Port budgets).
-* The netlists, GDS, parasitics, timing views and scan chains are new. Each partition has five
-  more flops than in release 1.0, so its chains are longer.
+* The netlists, GDS, parasitics, timing views and scan chains are new. Each partition's four
+  chains hold 2,061 or 2,062 flops at the placement of run record 035, against 1,982 or 1,983 in
+  release 1.0, so the top's chains through the partitions are longer.
 * Firmware tells the releases apart by the ID register: 0x57535301 in release 1.0, 0x57535302 in
   release 1.1.
 

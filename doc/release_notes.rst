@@ -19,11 +19,10 @@ Release 1.1 adds the read-only registers BIST_SRAM_FAIL_LOW (0x020) and BIST_SRA
 RTL of the partition and the top; the sixth is in the package, whose SDC files are now written
 self-contained from the signed-off level (section Contents). The registers were first built as an
 ECO on release 1.0's routed top (run records 029 to 031); they are now in the RTL, and the ECO's
-files stay in ``eco/`` outside the build. The issue stage also keeps, for each class, the last flow
-refused to a thief, so that refused steals cost a loaded victim no issue cycle. Both levels are
-laid out again from that RTL (run record 034): the partition is signed off after a slew ECO on its
-routed database; the top is not yet laid out on the partition's final views, and release 1.1 has
-no package yet.
+files stay in ``eco/`` outside the build. Issue stage 1 also applies the ownership rule to a batch
+pick before it takes the table read, so that refused steals cost a loaded victim no issue cycle.
+Both levels are laid out again from that RTL (run record 035), which is not finished, and release
+1.1 has no package yet.
 
 Release 1.0
 -----------
