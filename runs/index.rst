@@ -669,3 +669,13 @@ the global router's total, DRC the detailed router's count.
      -
      - 5,456.9
      - b86faeb
+   * - 035_stage1_ownership_relayout (partition through global route)
+     - wss_cluster
+     - grt (detailed route running)
+     - -0.3
+     - -0.8
+     - +8.1
+     - 0
+     -
+     - 6,268.3
+     - e408362
