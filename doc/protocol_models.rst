@@ -38,9 +38,11 @@ holds the class queues with read pointers committed at stage 2, tables D and
 R with the read in stage 1 and the write at the end of stage 2 or of the
 retire, the stage-2 register with the words read, the D write and R write of
 the previous cycle, the window with its free count, the blocked queues, the
-retire register, a queue of held head completions and the refused flow of
-each class. In each cycle the environment chooses an intake descriptor, a
-steal grant, which completion in flight arrives, and the egress ready.
+retire register, a queue of held head completions, and the state that stage 1
+applies the ownership rule from: the in-flight flag of each bucket, the owner
+entries and the head flags. In each cycle the environment chooses an intake
+descriptor, a steal grant and the thief it is for (one of two), which
+completion in flight arrives, and the egress ready.
 
 The model has only the stalls and bypasses that the plan states:
 
@@ -48,24 +50,39 @@ The model has only the stalls and bypasses that the plan states:
   of the current and the previous cycle.
 * Stage 1 picks only when the free window entries, less one for an occupied
   stage 2, leave at least one.
-* A refusal flushes the pick of the same queue in stage 1 and blocks a local
-  queue on (bucket, issue sequence) until R is written with that sequence. A
-  batch descriptor refused to the thief is issued locally, and the batch pick
-  behind it turns local, when both passed the class check at their picks
-  (dispatcher credits are left out, as for local issue); otherwise the refusal
-  only ends the batch.
-* Each class remembers a refused flow (bucket, D owner and D sequence) when
-  stage 2 finds a batch descriptor of that class not at its head and owned by
-  another cluster than the thief, whether it is then refused or issued
-  locally. The sequence follows every take of the bucket. The flow is
-  forgotten at the end of the cycle in which R is written with that sequence
-  or the bucket is taken at its head.
-* A batch pick whose queue head is the refused flow of its class, with an
-  owner other than the thief, is not made. The batch ends without a table
-  read (with an empty reply if it has no beat), and stage 1 makes the local
-  pick of that cycle. The design compares only a head held in the queue's
-  head register. The model has no queue read latency and compares every
-  head, which includes those cases.
+* A refusal in stage 2 flushes the pick of the same queue in stage 1 and
+  blocks the queue on (bucket, issue sequence) until R is written with that
+  sequence. Stage 2 refuses only local picks.
+* The in-flight flag of a bucket is a state bit of its own, not derived from D
+  and R. Every take in stage 2 sets it. A retire clears it when the window
+  holds no entry for (b, s + 1), including an entry reserved in the cycle
+  before, which the design finds in its reservation register. A set in the
+  same cycle wins.
+* A thief's take of a flow at its head writes an owner entry (bucket, thief):
+  the flow's own entry, else a free one, else the oldest. The entry is dropped
+  at the retire that clears the flag and when the home takes the flow at its
+  head. The model has one owner entry where the design has four, so that two
+  flows taken by thieves already replace it.
+* The head flags are the flag and the kept owner of the head that the batch
+  meets in the next cycle. They are formed at the end of each cycle as the
+  design forms them, from the flags and entries at the start of the cycle with
+  that cycle's take and retire, and are not read back from the updated state.
+* The thief may take the head when the head flags show the flow idle or keep
+  the thief as its owner. A pick of the same bucket in stage 2 is not yet in
+  the flags: when it is the batch's previous pick the thief may take the
+  head, and any other makes the first pick wait one cycle while the flags
+  would let the thief take the flow, else the pick is refused. The first pick
+  also waits one cycle while stage 2 holds a local pick of the batch's queue
+  and local issue would pick another queue. A grant waits at most once for
+  these two reasons, and when the first meets it again the pick is refused.
+  A refused pick is not made, the batch ends (with an empty reply if it has
+  no beat), and local issue picks in the same cycle, as it does in every
+  cycle without a batch pick. The first pick also waits for a free window
+  entry, and a later pick that finds none ends the batch.
+* The design picks only from the head register, whose flags it registers from
+  the bucket that the register loads next. The model has no queue read latency
+  and picks a queued descriptor at once, so its head flags are formed from the
+  queue itself.
 * The retire of (b, s) writes R, searches the window for (b, s + 1) and also
   matches a reservation of (b, s + 1) made by stage 2 in the same cycle.
 * One completion retires per cycle, a ready window entry ahead of a held head
@@ -74,10 +91,17 @@ The model has only the stalls and bypasses that the plan states:
 
 The design review's R3 alignment (retire of (b, s) in the cycle of stage 2 of
 (b, s + 1)) and R7 collision (chained retire against a head completion) are
-cover points that the run must reach. So are a grant and a later batch pick
-ended by a refused flow, a local pick in that cycle, a refused flow forgotten
-at its R write and at a take at its head, and a grant ended in the cycle in
-which the refused flow's last retire writes R.
+cover points that the run must reach. So are a thief's take of a flow that it
+owns in flight, a batch pick behind its own pick of the flow, a first pick
+that waits on another pick of its flow in stage 2, a first pick that waits on
+a local pick of its queue, a grant refused at the head with an empty reply, a
+grant refused after its one wait, a batch ended at a refused flow after its
+first pick, a local pick in the cycle of a refusal, a flow refused for another
+thief, the two conservative refusals (in the cycle of the flow's last retire
+and after its owner entry was replaced), an owner entry replaced, dropped at
+the flag clear and dropped at a local take at the head, a retire that finds
+the reservation of the cycle before, and a local refusal that flushes the
+first pick of a batch.
 
 The state is stored in a canonical form, so that states that behave alike are
 stored once. A field that is not in use is undefined, and the checker reports
@@ -88,13 +112,17 @@ any read of it as an error. This applies to the following fields:
   in the list of descriptors whose completions have not arrived
 * a free window entry, and the completion fields of a reserved one
 * the wait bucket and sequence of a queue that is not blocked
-* the batch class and beat count outside a batch, and the local check of a
-  pick that is not a batch pick
-* the owner in D of a bucket with no work in flight
-* the bucket, owner and sequence of a class's refused flow while none is
-  remembered
+* the batch class, thief, pick count and wait mark outside a batch
+* the owner in D of a bucket with no work in flight, and the thief field of
+  an owner or a target that is the home
+* an owner entry that is not in use
+* the head flags outside a batch or with no head to pick, and their kept
+  owner unless the flag is set and an owner is kept
 * the D write and R write of the previous cycle, unless stage 2 holds a pick
   of their bucket
+
+The two thieves are a scalarset, so states that differ only by an exchange of
+the thieves are stored once.
 
 Sequences are compared only as differences modulo 4 within one bucket. At the
 end of every cycle each sequence of a bucket is therefore stored less the
@@ -113,12 +141,19 @@ property                                  holds when
 ownership                                 all work in flight of a bucket (issued, not yet retired) is
                                           on the owner that D records
 in-flight count                           the work in flight of a bucket equals D - R (modulo)
+in-flight flag                            the flag of every bucket is set when D differs from R, else clear
 window entries                            every reserved entry waits for exactly one descriptor in flight
 blocked queue waits on work in flight     a blocked queue's sequence lies between R (exclusive) and D
 oldest window entry is ready              the entry of a flow's oldest descriptor is marked ready
-refused flow (assertion)                  a batch pick ended by a refused flow is not at its head and
-                                          is owned by another cluster than the thief, in D and R as
-                                          stage 1 reads them in that cycle
+owner entry is the owner in D             the flow of an owner entry has work in flight and D records
+                                          the entry's thief as its owner, and no bucket has two entries
+head flags follow the flow                the head flags' flag equals D differing from R for their
+                                          bucket, and a kept owner is the owner that D records
+batch pick (assertion)                    stage 2 never refuses a batch pick
+thief's own flow (assertion)              a batch pick of a flow that D records as the thief's is
+                                          refused only when no owner entry names the flow
+local wait (assertion)                    a local refusal flushes a first batch pick only in a cycle
+                                          in which local issue would not pick another queue
 order and data (assertions)               a retire carries sequence R and the completion of the
                                           descriptor that has it, and issue follows intake order
 drained (liveness)                        from every state, a state with every queue empty and
@@ -137,28 +172,29 @@ The sizes are the smallest at which the requests collide. Sequences are
 modulo 4, which exceeds the largest in-flight count of one head and two
 window entries. The full design needs 1,024 to exceed 1 + 32 in the same way.
 
-==========================  ===========================  ===========================
+==========================  ===========================  ================================
 size                        message model                pipeline model
-==========================  ===========================  ===========================
-clusters                    1 home, 2 thieves            1 home, thief as environment
+==========================  ===========================  ================================
+clusters                    1 home, 2 thieves            1 home, 2 thieves as environment
 buckets, classes            2, 2 (one or two queues)     2, 2 (one or two queues)
 queue depth                 2                            2
 window entries              2                            2
 batch, batch buffers        2, 1 per thief               2
 processor ports             home 2, thief 1              any completion order
 held head completions       1                            1
+owner entries               none                         1
 sequence modulus            4                            4
-==========================  ===========================  ===========================
+==========================  ===========================  ================================
 
 The messages model ran with 4 threads. The pipeline model ran with 3 threads on a machine of 15
-cores shared with a layout run on 12 threads. Stored without its canonical form, the pipeline model
-did not finish within 30 minutes on the same machine, by when it had explored 32.5 million states.
+cores shared with other runs (load average 13 to 20). Its search took 51 s, and the rest of its time
+is the proof of the liveness property, which runs on one thread.
 
 ================  ===========  =============  ========  ==========
 model             states       rules fired    time      result
 ================  ===========  =============  ========  ==========
 wss_messages      5,045,056    21,552,496     168 s     no error
-wss_pipeline      190,520      2,272,808      66 s      no error
+wss_pipeline      342,970      5,057,984      162 s     no error
 ================  ===========  =============  ========  ==========
 
 Counterexamples
@@ -191,12 +227,31 @@ M3     no bypass of the      descriptor issued out of intake order  d0 and d1 of
 M4     batch issue without   ownership                              d0 of a flow is issued to a home processor. A thief is
        the ownership rule                                           granted a steal and the batch takes d1 of the same flow
                                                                     while d0 is still in service at the home.
-M8     refused flow kept     kept refused flow is in flight         d0 and d1 of a flow enter and d0 is issued locally. The
-       with the sequence                                            first pick of a grant takes d1, which stage 2 finds
-       after a refused                                              owned by the home and refuses, since a lower class has
-       descriptor                                                   work. The kept sequence is one past d1, which no take
-                                                                    reaches, so the flow would stay kept after its work
-                                                                    has retired and later grants would end at its head.
+M10    batch pick decided    stage 2 refuses a batch pick           d0 and d1 of a flow enter on consecutive cycles, and
+       on the head flags                                            local issue picks d0 in the cycle of a grant. In the
+       alone, with no wait                                          next cycle the first pick of the batch takes d1 on
+       or refusal for                                               flags that show the flow idle, while stage 2 issues d0
+       another pick of the                                          at its head to the home. Stage 2 then finds d1 behind
+       flow in stage 2                                              d0, which the home owns.
+M11    head flags keep the   head flags follow the flow             A thief takes d0 of a flow at its head, and the owner
+       entry's thief when                                           entry names it. d0 completes and enters the retire
+       the home takes the                                           register while local issue picks d1. In the next cycle
+       flow at its head                                             d0 retires, stage 2 issues d1 to the home at its head
+                                                                    and the entry is dropped, but the head flags formed for
+                                                                    a new grant of the same thief still name it as owner.
+                                                                    With the invariant removed, that grant takes d2 while
+                                                                    d1 is in service at the home, and stage 2 refuses it.
+M12    retire that ignores   in-flight flag                         d0 and d1 of a flow enter on consecutive cycles and
+       the reservation of                                           are issued to the home. d0 completes in the cycle in
+       the cycle before                                             which stage 2 reserves the entry of d1, and retires in
+                                                                    the next cycle, when that reservation is only in the
+                                                                    reservation register. The retire takes the flow as
+                                                                    idle and clears its flag while d1 is in flight.
+M13    any kept owner lets   stage 2 refuses a batch pick           Thief A takes d0 and d1 of a flow, d0 at its head, and
+       a thief take the                                             the owner entry names A. A grant for thief B follows
+       flow                                                         while d0 waits to retire. The head flags show the flow
+                                                                    in flight with owner A, B takes d2, and stage 2 finds
+                                                                    the flow owned by A.
 =====  ====================  =====================================  ========================================================
 
 Findings for the specification
@@ -224,18 +279,45 @@ so a testbench that only waits for drain can miss it. The testbench should
 assert that a blocked class queue is served again within a bound after the
 last earlier descriptor of its flow leaves the egress port.
 
-M9. A refused flow is forgotten at the end of the cycle of the R write that
-reaches its sequence, so stage 1 still reads it in that cycle. A grant that
-meets the flow at the queue head in that cycle ends, although stage 2 would
-have found the flow at its head. This costs a steal but never breaks
-flow order, so the refused flow assertion takes D and R as stage 1 reads them,
-before the writes of the cycle, and a cover point shows the case. A kept flow
-always has work in flight and the D word that D holds (invariant "kept
-refused flow is in flight"), so stage 2 finds it at its head only through the
-R bypass, in the cycle of the R write that drops it. The release at a take at
-the head therefore never acts alone, and the model without it stores the same
-190,520 states. A memory that does not follow the sequence through takes
-forgets the flow early, which is also safe (230,933 states, no error).
+M9. The decision differs from the tables only by refusing a descriptor that
+the tables would give the thief. The head flags are formed before the retire
+of the pick's cycle, so a flow whose last work retires in that cycle is still
+refused unless the thief is its kept owner, and a flow that the thief owns is
+refused once its owner entry was replaced. Both cost a steal but never break
+flow order, and both are cover points. The model asserts that a flow which D
+records as the thief's is refused only when no entry names it (property
+"thief's own flow"), so a refused grant never meets a flow whose entry names
+the thief. The plan's third case, a flow that meets the same-flow wait a
+second time, needs the flow's descriptors in two classes, which the model does
+not have. A cover point for a second meeting with flags that let the thief
+take the flow is not reached.
+
+M14. Three terms of the design never decide in a state that the model reaches.
+A take that is not at the head needs D to differ from R, so the flag that it
+sets is already set. A local take at the head of a flow that has an owner
+entry needs the R write of the same cycle to reach D, and that retire drops
+the entry as well. The model with either term removed stores the same 342,970
+states and finds no error. The refusal for another pick of the same flow in
+stage 2 acts only at a second meeting, after the one-cycle wait. By then the
+flags hold the take of the pick that caused the wait, which refuses the thief
+as well, or that pick was refused and the pick behind it in its queue was
+flushed. The model that decides such a pick on the flags alone stores 342,734
+states, since it is more conservative behind the batch's own pick, and finds
+no error. None of these can be a fault case, so fault case M10 removes the
+wait as well.
+
+M15. The wait on a local pick of the batch's queue (design review P2) guards a
+case that two buckets cannot reach. The refused local pick and the batch pick
+behind it must be of two flows in one queue while another queue has work, and
+with two buckets a queue that holds two flows is the only one. The model
+without that wait stores 341,352 states and finds no error. With three
+buckets, one in class 0 and two in class 1, it fails the local wait assertion
+in 6 s with a trace of ten steps. A thief owns one flow of class 1, and the
+home's local pick of that flow is refused in stage 2 in the cycle in which a
+new grant makes its first pick, of the other flow behind it, while local issue
+would pick a descriptor of class 0. With the wait, the three-bucket model
+found no error in 25 minutes on 3 threads, by when it had explored 7.58
+million states without finishing. This run is not part of ``make model``.
 
 Decisions taken in the models
 -----------------------------
@@ -253,6 +335,10 @@ Decisions taken in the models
 * A batch takes the fullest queue even when that queue is blocked for local
   issue, because a block concerns only local picks. The models show this to
   be safe.
+* In the pipeline model a batch pick counts as a beat when it is made, since
+  stage 2 never refuses it, and the batch ends in the cycle of its last pick.
+  A new grant arrives in the next cycle at the earliest and picks in the cycle
+  after, so its first pick never meets a pick of the earlier batch in stage 2.
 * A stage-2 refusal and the wake-up of the same queue cannot meet in one
   cycle, because stage 1 skips a blocked queue.
 
@@ -265,10 +351,14 @@ and back-pressure beyond one register per thief, load levels (the arbiter may
 grant whenever a thief waits) and all pipeline timing.
 
 The pipeline model leaves out the dispatcher credits and the local FIFO
-(processors take every descriptor), stage 3, the thief's side (any completion
-in flight can arrive next), the head register's reload after a rewind (it is
-immediate), crossbar arbitration (one arrival per cycle from any source), the
-initialization sweep and reset. Neither model covers the steal time of rule 5.
+(processors take every descriptor), stage 3 with the reply's last and empty
+marks, the thief's side (any completion in flight can arrive next), the queue
+SRAM's read latency and the head register's reload after a rewind (a queued
+descriptor can be picked at once), a flow whose descriptors are in two
+classes, a third thief, the order of replacement among several owner entries,
+crossbar arbitration (one arrival per cycle from any source), the
+initialization sweep and reset. Neither model covers the
+steal time of rule 5.
 
 Directed scenarios
 ------------------
