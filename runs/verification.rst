@@ -604,7 +604,9 @@ at the top, each above its bar. The survivors:
      - left as equivalent, from the RTL (no proof): an entry is valid only while its flow has
        work in flight, since it is written by a take and dropped by the retire that leaves the
        flow idle. A take at the flow's head therefore meets a valid entry only in the cycle of
-       that retire, which drops the entry in the same cycle, so the term never acts alone
+       that retire, which drops the entry in the same cycle, so the term never acts alone. The
+       pipeline model with the term removed stores the same states with no error (*Protocol
+       models*, finding M14)
    * - partition 14: bit 1 of a constant inverted in a write to ``u_retire.free_list``
      - left as equivalent, from the mutated netlist and the RTL (no proof): the write is the
        reset value of entry 23. The write pointer starts at entry 23 and the read pointer at

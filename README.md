@@ -37,8 +37,10 @@ at commit 20cd551, where they lay in `mk/`, `scripts/`, `tests/` and `signoff/`.
 Done: the RTL of both levels with the registers and the mends, including the stage-1 ownership
 check of batch picks (commits 19124e1 and e408362), reviewed against the requirements and the
 plan alone (design review, cases P1 to P9); the bench with each defect's test and assertions of
-the check's flags against shadows of the tables; the interface specification, plan and design
-review brought to it. CI on a clean clone of commit 174917f (that RTL and its bench) with an
+the check's flags against shadows of the tables; the Murphi pipeline model brought to it (342,970
+states, 162 s on 3 threads, no error, every cover point reached, its seven pipeline fault cases
+caught, `make model` and `make model-fault` outside CI); the interface specification, plan,
+protocol models and design review brought to it. CI on a clean clone of commit 174917f (that RTL and its bench) with an
 empty HOME, beside the partition's placement: 8 of 8 steps in about 21 minutes; coverage 100% of
 lines and branches at both levels; mutants 26 of 30 and 19 of 20 in the partition, 27 of 30 and
 17 of 20 at the top, each above its bar (survivors and their status in the record "Bench coverage
@@ -51,9 +53,8 @@ placement +9.7 ps at 56.5% utilization, clock tree +0.2 ps and hold -4.0 ps, glo
 
 Open, with the reason: the partition's detailed route, final stage, views and signoff, then the
 top's layout and signoff on those views, the checks across both levels, the hand-off package and
-the release run; they follow in that order and take longer than one session. The Murphi
-pipeline model and its document describe the issue stage before the stage-1 check until they are
-brought to it. Survivors without a test: partition 22 (a waiting chain at window entry 4) and the
+the release run; they follow in that order and take longer than one session. Survivors without a
+test: partition 22 (a waiting chain at window entry 4) and the
 top's 0, 4, 25, 91, 99 and 109. The bench's twelve runs take 56 s and 63 s in CI, over the 40 s
 that signoff asks for.
 
