@@ -333,11 +333,11 @@ one cycle in which issue stage 2 holds a descriptor that its outcome could
 change: one of the head's flow that the victim picked for itself or for
 another thief while the flags would let the thief take the flow, or the
 victim's own pick from the same queue while its local issue would pick
-another. The second time a grant meets the first of these, the head is
-refused. A grant that finds the thief's own flow at the head of the queue
-therefore brings at least one descriptor, unless the victim replaced the
-thief's entry for that flow or picks the flow's descriptors from two classes
-in turn.
+another. A grant waits at most once for these, and when the first of them
+meets a grant that has already waited, the head is refused. A grant that finds
+the thief's own flow at the head of the queue therefore brings at least one
+descriptor, unless the victim replaced the thief's entry for that flow or
+such a second wait falls on it.
 
 JTAG test access port
 ---------------------

@@ -195,7 +195,7 @@ flow, since that descriptor may yet be refused. The first pick also waits one
 cycle while stage 2 holds a local pick of the batch's queue and local issue
 would pick another queue, since a local refusal would flush the batch pick.
 A grant waits at most once for these two reasons. When the first case meets
-it again, the pick is refused. A refused batch pick is not made: the batch
+a grant that has already waited, the pick is refused. A refused batch pick is not made: the batch
 ends, with an empty reply if it has no beat, and local issue picks in the
 same cycle, so a steal request never takes an issue cycle from the victim. The
 queue is not blocked.
@@ -203,8 +203,9 @@ queue is not blocked.
 The decision differs from the tables only by refusing a descriptor that the
 tables would give the thief, in three cases: the flow's last work retires in
 the pick's cycle and the thief is not its kept owner, the flow's owner entry
-was replaced, or the flow meets the same-flow wait a second time (its
-descriptors in two classes picked locally in turn). The flags take 256 flops,
+was replaced, or the same-flow case meets a grant that has already waited (the
+flow's descriptors in two classes picked locally in turn, or a local refusal
+in the batch's queue that rewound it during the first wait). The flags take 256 flops,
 the owners 50, the head copies 10 and the wait one.
 
 Dispatcher
