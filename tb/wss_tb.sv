@@ -955,6 +955,7 @@ module wss_tb;
     audit_counters();
     for (int cls = 0; cls < 4; cls++)
       refused_steal_owner_served(cls);
+    steal_owner_replacement(4);
   endtask
 
   // refuse: a full class queue behind a head owned by a thief, and a refused steal
@@ -3059,6 +3060,101 @@ module wss_tb;
       fail($sformatf("%0d of 24 descriptors of flow %03h reached thief %0d, which owns it; cluster %0d refused it the rest",
                      on_owner, flow, owner, VICTIM));
     u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    drain(4000);
+    audit_counters();
+  endtask
+
+  // The victim's issue stage keeps the owners of four flows that thieves took at their head. A
+  // first batch takes the heads of four fresh class 2 flows, which fill every entry, and its
+  // thief holds them. A second batch takes two more fresh flows at their head, which replace the
+  // oldest entry and then the next one, and after three picks of the second flow it meets the
+  // first again. That flow's entry must still name the thief, so the whole batch of eight goes to
+  // one thief while every stolen descriptor is held.
+  task automatic steal_owner_replacement(input int victim);
+    int unsigned filled [4];
+    int unsigned replacing [8];
+    logic [10:0] first_flow;
+    logic [10:0] second_flow;
+    int unsigned waited;
+    int unsigned presented;
+    int first_thief;
+    int second_thief;
+    bit split;
+
+    core_reset(24);
+    wait_sweep();
+    configure(1'b1, 1, 1023);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_ready(8'(1 << victim), NEVER, 0, 1);
+    u_processors.hold = 1'b1;
+
+    // class 3 work fills the victim's dispatcher, so that its own issue picks nothing
+    for (int n = 0; n < 4; n++)
+      void'(u_classifier.push(hash_of(victim, 3 + 4 * n), 8'd1));
+    wait_intake(100);
+    cycles(20);
+
+    // first batch
+    for (int k = 0; k < 4; k++)
+      filled[k] = u_classifier.push(hash_of(victim, 70 + 4 * k), HOLD_HINT);
+    wait_intake(100);
+    cycles(10);
+    reg_write(REG_STEAL_HIGH, 32'd2);
+    waited = 0;
+    presented = 0;
+    while (presented < 4 && waited < 300) begin
+      @(negedge core_clk);
+      waited++;
+      presented = 0;
+      foreach (filled[k])
+        if (u_scoreboard.state_of[filled[k]] >= 2)
+          presented++;
+    end
+    reg_write(REG_STEAL_HIGH, 32'd1023);
+    first_thief = u_scoreboard.port_of[filled[0]] / 4;
+    split = 1'b0;
+    foreach (filled[k])
+      if (u_scoreboard.state_of[filled[k]] < 2 || u_scoreboard.port_of[filled[k]] / 4 != first_thief)
+        split = 1'b1;
+    if (split || first_thief == victim) begin
+      fail($sformatf("cluster %0d: the heads of four fresh flows did not all go to one thief in the first batch; the owner replacement case did not run",
+                     victim));
+      drain(4000);
+      return;
+    end
+
+    // second batch: first flow, second flow three times, first flow four times
+    first_flow = hash_of(victim, 86);
+    second_flow = hash_of(victim, 90);
+    for (int k = 0; k < 8; k++)
+      replacing[k] = u_classifier.push((k >= 1 && k <= 3) ? second_flow : first_flow, HOLD_HINT);
+    wait_intake(100);
+    cycles(10);
+    reg_write(REG_STEAL_HIGH, 32'd2);
+    waited = 0;
+    presented = 0;
+    while (presented < 8 && waited < 300) begin
+      @(negedge core_clk);
+      waited++;
+      presented = 0;
+      foreach (replacing[k])
+        if (u_scoreboard.state_of[replacing[k]] >= 2)
+          presented++;
+    end
+    reg_write(REG_STEAL_HIGH, 32'd1023);
+    second_thief = (u_scoreboard.state_of[replacing[0]] >= 2) ? u_scoreboard.port_of[replacing[0]] / 4 : -1;
+    presented = 0;
+    foreach (replacing[k])
+      if (u_scoreboard.state_of[replacing[k]] >= 2 && u_scoreboard.port_of[replacing[k]] / 4 == second_thief)
+        presented++;
+    note($sformatf("owner replacement on cluster %0d: first batch of 4 on thief %0d, %0d of 8 of the second batch on thief %0d",
+                   victim, first_thief, presented, second_thief));
+    if (second_thief < 0 || second_thief == victim)
+      fail($sformatf("cluster %0d: no thief took the head of flow %03h in the second batch; the owner replacement case did not run",
+                     victim, first_flow));
+    else if (presented != 8)
+      fail($sformatf("cluster %0d: thief %0d, which owns flow %03h, got %0d of the 8 descriptors of the second batch while the flow's first descriptor was held; its owner entry was replaced out of turn",
+                     victim, second_thief, first_flow, presented));
     drain(4000);
     audit_counters();
   endtask
