@@ -620,17 +620,27 @@ at the top, each above its bar. The survivors:
        in the cycle that clears ``batch_written[b]``, so a buffer with ``batch_written`` zero
        always has ``batch_complete`` clear, and the term never changes ``batch_buffer_free``
    * - top 0: bit 25 of ``u_cluster_4``'s status counter 1 stuck at 0
-     - open
+     - left: it needs 2^25 egress words on one cluster, at least 37 ms of simulated time, and the
+       counter has no preset
    * - top 4: the reset value of ``u_cluster_7.u_queues.queued_total`` made 1
-     - open
+     - left as equivalent, from the RTL (no proof): the total only sets the load level, which is
+       wrong for the first cycle after reset alone, while the sweep holds every cluster's request
+       low and no steal is outstanding
    * - top 25: the reset value of ``u_cluster_2.u_retire.source_pointer`` made 4
-     - open
+     - left: it changes only which of a crossbar and a port completion retires first at the first
+       arbitration after a reset, an order between two flows that the specification leaves free
    * - top 91 (control): the owner entries' replacement pointer of ``u_cluster_4`` never advances
-     - open
+     - caught by the ``order`` run's case on cluster 4: four flows fill the owner entries, and a
+       second batch on one of two replaced flows must bring all eight descriptors to the flow's
+       owner. Planted in cluster 4 of a copy of the RTL outside the repository: ``thief 1, which
+       owns flow 2b4, got 4 of the 8 descriptors of the second batch``; without it, 8 of 8
    * - top 99 (control): ``u_cluster_7``'s class 1 blocking bucket captured while the class is blocked
      - open
    * - top 109 (control): bit 1 of ``u_cluster_4.u_bist.flush_count`` stuck at 1
-     - open
+     - left: cluster 4's engine ends its flush two cycles early, but the top's done and flags wait
+       for all eight engines, so only the return of cluster 4's SRAMs to their functional ports
+       moves, in a run during which the specification allows no traffic (planted in a copy:
+       ``bist`` and ``registers`` pass)
 
 The bench's twelve runs took 56 s (partition) and 63 s (top) in CI at commit 174917f, beside a
 detailed route on 12 threads, against 34.5 s before the rate cases and the owner check (signoff
