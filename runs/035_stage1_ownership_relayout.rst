@@ -44,3 +44,28 @@ commit e408362):
 
 The count can exceed 1,000 by a few descriptors, because the dispatcher holds up to four picked
 descriptors across the window's edges and counter 3 is read a few cycles after each edge.
+
+Partition
+---------
+
+The run is ``make views THREADS=12 ROUTE_THREADS=12`` in a clone of main at commit e408362 in
+``/var/cache`` (``nene-wss/run35``), started at 15:14 UTC beside bench builds, the pipeline model
+and CI. The stage-1 check added 174 um2 to the synthesized cells (5,220.7 to 5,394.7 um2 with scan
+flops at the floorplan) and 224 flops to the scan chains (8,022 to 8,246), within the floorplan
+check's band:
+
+.. code-block:: text
+
+   place   34,037 cells  5,480.3 um2  56.5% utilization  setup +9.7 ps  hold -20.6 ps
+   cts     42,013 cells  6,243.5 um2                      setup +0.2 ps  hold -4.0 ps
+   grt     42,312 cells  6,268.3 um2  overflow 0          setup -0.3 ps  hold +8.1 ps
+   route   15:44 to 17:10, 1 h 26 min at 12 threads, violations 15308, 2436, 1527, 91, 10, 10, 0
+   final   setup -2.3 ps (pp_desc_ready[3] into its port's output register), hold +6.3 ps
+   final eco  267 cells to SLVT (26 kept for hold), 12 to RVT for hold: setup +9.0 ps, hold +6.3 ps
+
+The worst setup paths at every stage are the processors' ready inputs into the output buffers'
+registers, under their 66.6% port budget, as in run record 034; the issue stage's worst endpoint
+is at +12.8 ps at the final stage. The hold ECO then found one net of many loads with a long wire
+on setup paths under 10 ps, net5033 (``place5041/Y``, 35 loads, 51.0 ps of wire), and split it
+into three groups of 11 and 12 loads, each behind its own buffer, with no hold buffer needed. Its
+detailed route of the whole block started at 17:21.
