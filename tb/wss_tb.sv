@@ -49,6 +49,7 @@ module wss_tb;
   localparam int PERMUTED = 1;
   localparam int HOT = 2;
   localparam int POOL = 3;
+  localparam int SWEEP = 4;
 
   localparam int STEAL_LIMIT = 12;
   localparam int UNCONTENDED_STEAL = 10;
@@ -218,6 +219,7 @@ module wss_tb;
   logic [10:0] pool [$];
   logic [7:0] traffic_hint;
   int unsigned permute_index;
+  int unsigned sweep_index;
 
   byte egress_mode [CLUSTERS];
   int unsigned egress_percent [CLUSTERS];
@@ -249,6 +251,7 @@ module wss_tb;
     pool.delete();
     traffic_hint = 8'd0;
     permute_index = 0;
+    sweep_index = 0;
     reset_assert_cycle = 0;
     reset_release_cycle = 0;
     status_poll = 1'b0;
@@ -404,6 +407,10 @@ module wss_tb;
                                       : (hot_first_bucket + random_below(hot_buckets)) % 256);
         else
           hash = 11'(random_below(2048));
+      end
+      SWEEP: begin
+        hash = pool[sweep_index % pool.size()];
+        sweep_index++;
       end
       POOL: begin
         if (pool.size() > 0 && random_below(100) < pool_percent)
@@ -1097,6 +1104,7 @@ module wss_tb;
     int unsigned waited;
     int unsigned class2_base;
     int unsigned class3_base;
+    int unsigned longest;
     logic [31:0] refused_before;
     logic [31:0] refused_after;
 
@@ -1136,15 +1144,20 @@ module wss_tb;
     end
     note($sformatf("flow %03h is held on thief %0d with %0d descriptors", owned, u_scoreboard.port_of[ids[0]] / 4, stolen));
 
-    // the home's own issue meets the held flow and blocks class 1; classes 2 and 3 go on
+    // The home's own issue meets the held flow and blocks class 1, and classes 2 and 3 go on.
+    // Their traffic walks all 128 of their buckets in turn, so that none of their flows reaches
+    // the held flow's sequence. A retire of theirs then never matches the sequence that class 1
+    // waits for, and only the retire of the held flow itself can wake the queue.
     counter(home, REFUSED, refused_before);
     class2_base = u_scoreboard.class_presented[home][2];
     class3_base = u_scoreboard.class_presented[home][3];
     pool.delete();
-    for (int k = 0; k < 16; k++)
-      pool.push_back(hash_of(home, 2 + (k % 2) + 4 * k));
-    shape = POOL;
-    pool_percent = 100;
+    for (int k = 0; k < 64; k++) begin
+      pool.push_back(hash_of(home, 4 * k + 2));
+      pool.push_back(hash_of(home, 4 * k + 3));
+    end
+    shape = SWEEP;
+    sweep_index = 0;
     traffic_hint = 8'd6;
     u_processors.set_ready(8'(1 << home), ALWAYS, 100, 1);
     traffic_on = 1'b1;
@@ -1176,6 +1189,19 @@ module wss_tb;
     traffic_on = 1'b0;
     traffic_hint = 8'd0;
     drain(4000);
+
+    // one refusal in all: class 1 did not wake while the thief still held the flow
+    counter(home, REFUSED, refused_after);
+    if (refused_after - refused_before != 1)
+      fail($sformatf("cluster %0d refused %0d local issues of flow %03h in the whole case, expected 1",
+                     home, refused_after - refused_before, owned));
+    longest = 0;
+    foreach (pool[k])
+      if (u_scoreboard.flow_seq[pool[k]] > longest)
+        longest = u_scoreboard.flow_seq[pool[k]];
+    if (longest >= stolen)
+      fail($sformatf("a class 2 or 3 flow of cluster %0d reached sequence %0d, not below the %0d of flow %03h; the wake-up case did not run",
+                     home, longest, stolen, owned));
   endtask
 
   // grants that reach cluster 1 while the head of its fullest queue is read again after a local
