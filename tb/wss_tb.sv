@@ -1633,6 +1633,95 @@ module wss_tb;
 
   // backpressure: egress and completion crossbar back-pressure
 
+  // Every cluster fills its reorder window with chains that wait behind a stalled egress. The
+  // first descriptor of each of 24 flows runs for 220 cycles, long enough for the second one to
+  // take a window entry while the first is in flight. The first ones retire and the second ones
+  // are held until egress has stopped. Their completions then arrive in flow order, the first
+  // three fill the egress stage and the retire register, and the other 21 wait at once with their
+  // chain ready, to be picked one at a time when egress runs again. The case follows a core
+  // reset, after which every window hands out its entries in order, so that the waiting chains
+  // take the upper entries from entry 4 on.
+  task automatic chains_behind_stalled_egress();
+    localparam int FLOWS = 24;
+    localparam int BOUND = 64;
+    int unsigned first [CLUSTERS][FLOWS];
+    int unsigned second [CLUSTERS][FLOWS];
+    int unsigned waited;
+    int unsigned left;
+    int unsigned retired [CLUSTERS];
+    longint unsigned restart;
+
+    configure(1'b0, 4, 16);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.hold = 1'b1;
+    for (int k = 0; k < FLOWS; k++)
+      for (int c = 0; c < CLUSTERS; c++)
+        first[c][k] = u_classifier.push(hash_of(c, 4 * k), 8'd220);
+    for (int k = 0; k < FLOWS; k++)
+      for (int c = 0; c < CLUSTERS; c++)
+        second[c][k] = u_classifier.push(hash_of(c, 4 * k), HOLD_HINT);
+
+    // the first descriptors retire while the second ones are held
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      left = 0;
+      for (int c = 0; c < CLUSTERS; c++)
+        for (int k = 0; k < FLOWS; k++)
+          if (u_scoreboard.state_of[first[c][k]] != 4 || u_scoreboard.state_of[second[c][k]] != 2)
+            left++;
+    end while (left != 0 && waited < 1000);
+    if (left != 0) begin
+      fail($sformatf("%0d of %0d flows did not retire their first descriptor with the second one held; the waiting chain case did not run",
+                     left, CLUSTERS * FLOWS));
+      u_processors.hold = 1'b0;
+      drain(4000);
+      return;
+    end
+
+    // the held completions arrive behind the stalled egress
+    set_egress(8'hFF, NEVER, 0);
+    cycles(4);
+    u_processors.hold = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      left = 0;
+      for (int c = 0; c < CLUSTERS; c++)
+        for (int k = 0; k < FLOWS; k++)
+          if (u_scoreboard.state_of[second[c][k]] != 3)
+            left++;
+    end while (left != 0 && waited < 200);
+    cycles(10);
+    if (left != 0)
+      fail($sformatf("%0d held completions were not taken while egress was stalled", left));
+
+    // every waiting chain leaves within the bound
+    set_egress(8'hFF, ALWAYS, 100);
+    restart = now();
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      left = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        retired[c] = 0;
+        for (int k = 0; k < FLOWS; k++)
+          if (u_scoreboard.state_of[second[c][k]] == 4)
+            retired[c]++;
+        left += FLOWS - retired[c];
+      end
+    end while (left != 0 && waited < BOUND);
+    for (int c = 0; c < CLUSTERS; c++)
+      if (retired[c] != FLOWS)
+        fail($sformatf("cluster %0d retired %0d of %0d waiting chains within %0d cycles of its egress running again",
+                       c, retired[c], FLOWS, BOUND));
+    note($sformatf("%0d waiting chains left egress in %0d cycles", CLUSTERS * FLOWS - left, now() - restart));
+    drain(2000);
+  endtask
+
   task automatic test_backpressure();
     startup(1'b0);
     configure(1'b1, 8, 24);
@@ -1670,6 +1759,9 @@ module wss_tb;
     print_steal_counters();
     audit_counters();
     sram_fail_run(WITHDRAW, "backpressure");
+    core_reset(16);
+    wait_sweep();
+    chains_behind_stalled_egress();
   endtask
 
   // registers: AHB register map and responses
