@@ -613,7 +613,13 @@ at the top, each above its bar. The survivors:
        entry 0, and the list is read only while more than one window entry is free, so entry 23
        is written by a freed index before any read of it
    * - partition 22: ``u_retire.pending_first[4]`` stuck at 0 in the search for a waiting chain
-     - open: no run makes window entry 4 a waiting chain; a directed case is being written
+     - caught by the ``backpressure`` run's last case: after a core reset, 24 flows in every
+       cluster each hold a second descriptor in a window entry, the egress stops while their
+       completions arrive, and all 24 waiting chains must leave within 64 cycles of the egress
+       running again. The mutant drops entry 4 from the search's chain, so that the entry above
+       it is picked in the same cycle; no earlier run had entry 4 as the lowest of two waiting
+       chains. On signoff's mutated model: ``cluster 0 retired 23 of 24 waiting chains within 64
+       cycles of its egress running again``
    * - partition 95 (control): ``batch_complete[fill_buffer]`` stuck at 0 in ``u_dispatch.batch_buffer_free``
      - left as equivalent, from the RTL (no proof): ``batch_complete[b]`` is set only in a cycle in
        which ``batch_written[b]`` is nonzero or is written, and is cleared only by ``drain_done``
@@ -635,7 +641,12 @@ at the top, each above its bar. The survivors:
        owner. Planted in cluster 4 of a copy of the RTL outside the repository: ``thief 1, which
        owns flow 2b4, got 4 of the 8 descriptors of the second batch``; without it, 8 of 8
    * - top 99 (control): ``u_cluster_7``'s class 1 blocking bucket captured while the class is blocked
-     - open
+     - caught by the ``refuse`` run's blocked-class case on cluster 7, whose class 2 and 3 traffic
+       now walks all 128 of their buckets, so that only the retire of the held flow can wake class
+       1, with exactly one refusal over the case. Before, one of 16 repeating flows reached the
+       held sequence and woke the class within the 64-cycle bound by chance. On signoff's mutated
+       model: ``class 1 of cluster 7 was still blocked 64 cycles after the thief's work of flow
+       04f retired``
    * - top 109 (control): bit 1 of ``u_cluster_4.u_bist.flush_count`` stuck at 1
      - left: cluster 4's engine ends its flush two cycles early, but the top's done and flags wait
        for all eight engines, so only the return of cluster 4's SRAMs to their functional ports

@@ -53,9 +53,9 @@ placement +9.7 ps at 56.5% utilization, clock tree +0.2 ps and hold -4.0 ps, glo
 
 Open, with the reason: the partition's detailed route, final stage, views and signoff, then the
 top's layout and signoff on those views, the checks across both levels, the hand-off package and
-the release run; they follow in that order and take longer than one session. Survivors without a
-test: partition 22 (a waiting chain at window entry 4) and the top's 99 (a blocked class's
-bucket captured while blocked); the others are left with their reasons in that record. The bench's twelve runs take 56 s and 63 s in CI, over the 40 s
+the release run; they follow in that order and take longer than one session. The survivors of
+that draw have tests now (partition 22, top 91 and 99) or are left with their reasons in that
+record (partition 7, 13, 14 and 95, top 0, 4, 25 and 109). The bench's twelve runs take 56 s and 63 s in CI, over the 40 s
 that signoff asks for.
 
 Run records 033 and 034 laid both levels out from earlier RTL (before the kept refused flow, and
