@@ -590,7 +590,10 @@ section Issue pipeline). Its checks in the bench:
 
 Signoff's mutant draw in CI on a clean clone of commit 174917f (the stage-1 check's RTL of commit
 e408362 with its bench) caught 26 of 30 and 19 of 20 in the partition and 27 of 30 and 17 of 20
-at the top, each above its bar. The survivors:
+at the top, each above its bar. With the cases below for three of its survivors, CI on a clean
+clone of commit a5941a3 (the same RTL) caught 27 of 30 and 19 of 20 in the partition (survivors 7,
+13, 14 and 95) and 27 of 30 and 19 of 20 at the top (survivors 0, 4, 25 and 109). The survivors
+of the first of the two runs:
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +656,7 @@ at the top, each above its bar. The survivors:
        moves, in a run during which the specification allows no traffic (planted in a copy:
        ``bist`` and ``registers`` pass)
 
-The bench's twelve runs took 56 s (partition) and 63 s (top) in CI at commit 174917f, beside a
-detailed route on 12 threads, against 34.5 s before the rate cases and the owner check (signoff
+The bench's twelve runs took 56 s (partition) and 63 s (top) in CI at commit 174917f, and 51 s
+at both levels at commit a5941a3, beside a detailed route on 12 threads, against 34.5 s before the rate cases and the owner check (signoff
 notes that over 40 s slows gatesim and mutants). The ``refuse`` run ends at 39.3 us of simulated
 time, so its watchdog is 50 us; the other runs keep 40 us.

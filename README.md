@@ -40,11 +40,11 @@ plan alone (design review, cases P1 to P9); the bench with each defect's test an
 the check's flags against shadows of the tables; the Murphi pipeline model brought to it (342,970
 states, 162 s on 3 threads, no error, every cover point reached, its seven pipeline fault cases
 caught, `make model` and `make model-fault` outside CI); the interface specification, plan,
-protocol models and design review brought to it. CI on a clean clone of commit 174917f (that RTL and its bench) with an
-empty HOME, beside the partition's placement: 8 of 8 steps in about 21 minutes; coverage 100% of
-lines and branches at both levels; mutants 26 of 30 and 19 of 20 in the partition, 27 of 30 and
-17 of 20 at the top, each above its bar (survivors and their status in the record "Bench coverage
-and mutants").
+protocol models and design review brought to it. CI on a clean clone of commit a5941a3 (that RTL and the bench with the
+cases for the new draw's survivors) with an empty HOME, beside the partition's hold-ECO route:
+8 of 8 steps in 17 minutes; coverage 100% of lines and branches at both levels; mutants 27 of 30
+and 19 of 20 in the partition, 27 of 30 and 19 of 20 at the top (survivors and their status in
+the record "Bench coverage and mutants"). The bench's twelve runs took 51 s there.
 
 Run record 035 lays both levels out again from that RTL, in a clone of main at commit e408362 in
 `/var/cache` (`nene-wss/run35`, `make views THREADS=12 ROUTE_THREADS=12`). The partition:
@@ -55,8 +55,8 @@ Open, with the reason: the partition's detailed route, final stage, views and si
 top's layout and signoff on those views, the checks across both levels, the hand-off package and
 the release run; they follow in that order and take longer than one session. The survivors of
 that draw have tests now (partition 22, top 91 and 99) or are left with their reasons in that
-record (partition 7, 13, 14 and 95, top 0, 4, 25 and 109). The bench's twelve runs take 56 s and 63 s in CI, over the 40 s
-that signoff asks for.
+record (partition 7, 13, 14 and 95, top 0, 4, 25 and 109). The bench's twelve runs take 51 s in
+CI, over the 40 s that signoff asks for.
 
 Run records 033 and 034 laid both levels out from earlier RTL (before the kept refused flow, and
 with it); their partitions gave SIGNOFF PASS at commits 9c7b07d and b86faeb, and neither layout
