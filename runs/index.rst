@@ -679,3 +679,13 @@ the global router's total, DRC the detailed router's count.
      -
      - 6,268.3
      - e408362
+   * - 035_stage1_ownership_relayout (partition final stage before its hold ECO)
+     - wss_cluster
+     - final (hold ECO route running)
+     - +9.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,268.3
+     - e408362

@@ -49,7 +49,9 @@ the record "Bench coverage and mutants"). The bench's twelve runs took 51 s ther
 Run record 035 lays both levels out again from that RTL, in a clone of main at commit e408362 in
 `/var/cache` (`nene-wss/run35`, `make views THREADS=12 ROUTE_THREADS=12`). The partition:
 placement +9.7 ps at 56.5% utilization, clock tree +0.2 ps and hold -4.0 ps, global route
--0.3 ps and hold +8.1 ps with no overflow; its detailed route is running.
+-0.3 ps and hold +8.1 ps with no overflow, detailed route to 0 violations in 1 h 26 min, final
+stage +9.0 ps and hold +6.3 ps after the flavour ECO. The hold ECO split one long net of 35
+loads behind three buffers, and the route of the whole block that it needs is running.
 
 Open, with the reason: the partition's detailed route, final stage, views and signoff, then the
 top's layout and signoff on those views, the checks across both levels, the hand-off package and
