@@ -67,5 +67,17 @@ The worst setup paths at every stage are the processors' ready inputs into the o
 registers, under their 66.6% port budget, as in run record 034; the issue stage's worst endpoint
 is at +12.8 ps at the final stage. The hold ECO then found one net of many loads with a long wire
 on setup paths under 10 ps, net5033 (``place5041/Y``, 35 loads, 51.0 ps of wire), and split it
-into three groups of 11 and 12 loads, each behind its own buffer, with no hold buffer needed. Its
-detailed route of the whole block started at 17:21.
+into three groups of 11 and 12 loads, each behind its own buffer, with no hold buffer needed. The
+block was then routed again within its guides, and the later stages found nothing to mend:
+
+.. code-block:: text
+
+   hold eco route  17:21 to 18:37, 1 h 16 min, violations 15112, 2336, 1546, 86, 4, 4, 0
+   final eco       0 cells to SLVT, 2 to RVT for hold: setup +15.3 ps, hold +6.3 ps
+   final           42,315 cells, 6,268.7 um2 of cells, 7.4% SLVT, 62.7% of the core
+   corner eco      0 cells listed, setup +14.1 ps at SS, hold +6.3 ps at FF
+   slew eco        0 pin misses on 0 nets; no slew or capacitance miss at slow, typical, fast
+   views           LEF and Liberty at SS, TT and FF, each corner in a session of its own, 18:50
+
+The partition's signoff (``signoff run --record``) and own checks, and the top's flow on these
+views, were started at 18:51 and had not ended when the session closed.

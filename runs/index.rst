@@ -689,3 +689,13 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 6,268.3
      - e408362
+   * - 035_stage1_ownership_relayout (partition after its hold ECO, corner and slew ECO stages)
+     - wss_cluster
+     - views
+     - +14.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,268.7
+     - e408362

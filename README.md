@@ -50,11 +50,14 @@ Run record 035 lays both levels out again from that RTL, in a clone of main at c
 `/var/cache` (`nene-wss/run35`, `make views THREADS=12 ROUTE_THREADS=12`). The partition:
 placement +9.7 ps at 56.5% utilization, clock tree +0.2 ps and hold -4.0 ps, global route
 -0.3 ps and hold +8.1 ps with no overflow, detailed route to 0 violations in 1 h 26 min, final
-stage +9.0 ps and hold +6.3 ps after the flavour ECO. The hold ECO split one long net of 35
-loads behind three buffers, and the route of the whole block that it needs is running.
+stage +9.0 ps and hold +6.3 ps after the flavour ECO; the hold ECO split one long net of 35
+loads behind three buffers and routed the block again to 0 violations, after which the flow's
+timer reads setup +15.3 ps (+14.1 ps at SS in the corner ECO's check) and hold +6.3 ps at FF,
+with 42,315 cells and 6,268.7 um2, no slew or capacitance miss at any corner, and the partition's
+views were written at 18:50 UTC. Its signoff and the top's flow on those views were started
+then and are not finished.
 
-Open, with the reason: the partition's detailed route, final stage, views and signoff, then the
-top's layout and signoff on those views, the checks across both levels, the hand-off package and
+Open, with the reason: the partition's signoff, then the top's layout and signoff on its views, the checks across both levels, the hand-off package and
 the release run; they follow in that order and take longer than one session. The survivors of
 that draw have tests now (partition 22, top 91 and 99) or are left with their reasons in that
 record (partition 7, 13, 14 and 95, top 0, 4, 25 and 109). The bench's twelve runs take 51 s in
