@@ -79,5 +79,51 @@ block was then routed again within its guides, and the later stages found nothin
    slew eco        0 pin misses on 0 nets; no slew or capacitance miss at slow, typical, fast
    views           LEF and Liberty at SS, TT and FF, each corner in a session of its own, 18:50
 
-The partition's signoff (``signoff run --record``) and own checks, and the top's flow on these
-views, were started at 18:51 and had not ended when the session closed.
+Partition signoff
+-----------------
+
+``make -j2 signoff-cluster own-checks top-grt SIGNOFF_ARGS=--record THREADS=12
+ROUTE_THREADS=12`` in the same clone, moved to commit 8430d18 first (its RTL, constraints, flow
+and sign-off configuration are those of e408362; the bench has the cases for the survivors),
+started at 18:51:
+
+.. code-block:: text
+
+   SIGNOFF PASS wss_cluster: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run record 034
+     - run record 035
+   * - setup slack at SS
+     - +6.1 ps
+     - +14.1 ps
+   * - hold slack at FF (TT)
+     - +5.7 ps (+13.7 ps)
+     - +6.3 ps (+14.7 ps)
+   * - cells, cell area
+     - 41,836, 6,112.0 um2
+     - 42,315, 6,268.7 um2
+   * - synthesized cells, flops
+     - 32,600, 8,022
+     - 33,352, 8,246
+   * - power at the peak workload
+     - 21.17 mW
+     - 21.62 mW
+   * - IR drop
+     - 0.210%
+     - 0.210% (1.47 mV)
+   * - clock skew, port skew, clock slew
+     - 35.3 ps, 9.6 ps, 34.8 ps
+     - 37.6 ps, 18.5 ps, 28.3 ps
+   * - mutants (all, control), coverage
+     - 27 of 30, 19 of 20, 100%
+     - 27 of 30, 19 of 20, 100%
+
+The own checks passed after it in the same run: scan shift through the four chains (2,061 and
+2,062 flops, 0 of 256 bits wrong on each), the four-state run, and the SLVT share (7.4%).
+``runs/signoff.csv`` holds the run's figures (``--record``). The top's flow on the partition's
+views started beside it (synthesis and floorplan at 19:13) and had not reached its global route
+when the session closed.

@@ -699,3 +699,13 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 6,268.7
      - e408362
+   * - 035_stage1_ownership_relayout (partition signoff)
+     - wss_cluster
+     - signoff: SIGNOFF PASS, 27 checks
+     - +14.1
+     - 0
+     - +6.3
+     -
+     -
+     - 6,268.7
+     - 8430d18

@@ -54,10 +54,14 @@ stage +9.0 ps and hold +6.3 ps after the flavour ECO; the hold ECO split one lon
 loads behind three buffers and routed the block again to 0 violations, after which the flow's
 timer reads setup +15.3 ps (+14.1 ps at SS in the corner ECO's check) and hold +6.3 ps at FF,
 with 42,315 cells and 6,268.7 um2, no slew or capacitance miss at any corner, and the partition's
-views were written at 18:50 UTC. Its signoff and the top's flow on those views were started
-then and are not finished.
+views were written at 18:50 UTC. The partition then gave **SIGNOFF PASS** (27 checks passed, in
+the same clone moved to commit 8430d18, whose RTL, constraints and flow are e408362's): setup
++14.1 ps at SS, hold +6.3 ps at FF, 21.62 mW, 0.210% IR drop, mutants 27 of 30 and 19 of 20,
+coverage 100%; its scan shift (4 chains, 0 of 256 bits wrong on each), four-state and SLVT (7.4%)
+checks passed after it. `runs/signoff.csv` holds its figures. The top's flow on those views was
+started beside it and is not finished.
 
-Open, with the reason: the partition's signoff, then the top's layout and signoff on its views, the checks across both levels, the hand-off package and
+Open, with the reason: the top's layout and signoff on the partition's views, the checks across both levels, the hand-off package and
 the release run; they follow in that order and take longer than one session. The survivors of
 that draw have tests now (partition 22, top 91 and 99) or are left with their reasons in that
 record (partition 7, 13, 14 and 95, top 0, 4, 25 and 109). The bench's twelve runs take 51 s in
