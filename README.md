@@ -44,7 +44,9 @@ protocol models and design review brought to it. CI on a clean clone of commit a
 cases for the new draw's survivors) with an empty HOME, beside the partition's hold-ECO route:
 8 of 8 steps in 17 minutes; coverage 100% of lines and branches at both levels; mutants 27 of 30
 and 19 of 20 in the partition, 27 of 30 and 19 of 20 at the top (survivors and their status in
-the record "Bench coverage and mutants"). The bench's twelve runs took 51 s there.
+the record "Bench coverage and mutants"). The bench's twelve runs took 51 s there. CI on a clean
+clone of commit 26e73af, which adds only documents and run records to it, beside the top's
+placement: 8 of 8 steps in 13 min 29 s, with the same mutant figures.
 
 Run record 035 lays both levels out again from that RTL, in a clone of main at commit e408362 in
 `/var/cache` (`nene-wss/run35`, `make views THREADS=12 ROUTE_THREADS=12`). The partition:
