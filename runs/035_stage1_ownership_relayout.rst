@@ -125,5 +125,6 @@ started at 18:51:
 The own checks passed after it in the same run: scan shift through the four chains (2,061 and
 2,062 flops, 0 of 256 bits wrong on each), the four-state run, and the SLVT share (7.4%).
 ``runs/signoff.csv`` holds the run's figures (``--record``). The top's flow on the partition's
-views started beside it (synthesis from 18:51, floorplan to 19:01, placement from 19:01) and had
-not reached its global route when the session closed.
+views started beside it (synthesis from 18:51, floorplan to 19:01, placement from 19:01). Its
+placement was stopped at 19:30 with the session; the synthesized netlist and the floorplan are
+saved in the clone.
