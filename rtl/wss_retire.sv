@@ -64,21 +64,34 @@ module wss_retire
     .out_pop   (cx_pop)
   );
 
-  // completion arbitration
+  // completion arbitration: each cycle one head completion and one other completion, from
+  // different sources, so that a completion that only fills its window entry does not cost the
+  // retire slot the head completion that could retire in its place
   logic [SOURCES-1:0]            source_valid;
   logic [SOURCES-1:0][TAG_W-1:0] source_tag;
   logic [SOURCES-1:0][CPL_W-1:0] source_data;
-  logic [SOURCES-1:0]            source_request;
+  logic [SOURCES-1:0]            fill_request;
+  logic [SOURCES-1:0]            fill_grant;
+  logic [SOURCE_W-1:0]           fill_pointer;
+  logic [SOURCES-1:0]            head_request;
+  logic [SOURCES-1:0]            head_grant;
+  logic [SOURCE_W-1:0]           head_pointer;
   logic [SOURCES-1:0]            source_grant;
-  logic [SOURCE_W-1:0]           source_pointer;
   logic                          head_room;
   logic [SOURCES-1:0]            source_head_bits;
   logic                          head_pop;
 
+  // fill arrival register: completions that are not head completions
   logic             arrival_valid;
   logic [TAG_W-1:0] arrival_tag;
   logic [CPL_W-1:0] arrival_data;
-  logic             arrival_head;
+
+  // head arrival register
+  logic                head_arrival_valid;
+  logic [BUCKET_W-1:0] head_arrival_bucket;
+  logic [SEQ_W-1:0]    head_arrival_seq;
+  logic [CPL_W-1:0]    head_arrival_data;
+  logic                head_arrival_take;
 
   logic [HEAD_PTR_W:0] head_write_ptr;
   logic [HEAD_PTR_W:0] head_read_ptr;
@@ -95,34 +108,42 @@ module wss_retire
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_request
     assign source_head_bits[s] = source_tag[s][TAG_HEAD_BIT];
-    assign source_request[s]   = source_valid[s] & (~source_head_bits[s] | head_room);
+    assign fill_request[s]     = source_valid[s] & ~source_head_bits[s];
+    assign head_request[s]     = source_valid[s] & source_head_bits[s] & head_room;
   end
 
-  always_comb begin
+  // round robin from the pointer, for each lane
+  function automatic logic [SOURCES-1:0] round_robin(input logic [SOURCES-1:0] request,
+                                                      input logic [SOURCE_W-1:0] pointer);
     logic found;
-    found        = 1'b0;
-    source_grant = '0;
+    found       = 1'b0;
+    round_robin = '0;
     for (int i = 0; i < SOURCES; i++) begin
-      if (!found && i >= int'(source_pointer) && source_request[i]) begin
-        found           = 1'b1;
-        source_grant[i] = 1'b1;
+      if (!found && i >= int'(pointer) && request[i]) begin
+        found          = 1'b1;
+        round_robin[i] = 1'b1;
       end
     end
     for (int i = 0; i < SOURCES; i++) begin
-      if (!found && i < int'(source_pointer) && source_request[i]) begin
-        found           = 1'b1;
-        source_grant[i] = 1'b1;
+      if (!found && i < int'(pointer) && request[i]) begin
+        found          = 1'b1;
+        round_robin[i] = 1'b1;
       end
     end
-  end
+  endfunction
+
+  assign fill_grant   = round_robin(fill_request, fill_pointer);
+  assign head_grant   = round_robin(head_request, head_pointer);
+  assign source_grant = fill_grant | head_grant;
 
   assign cpl_take = source_grant[PORTS-1:0];
   assign cx_pop   = source_grant[PORTS];
 
-  // head completions in the queue or in the arrival register; a head completion is taken
+  // head completions in the queue or in the head arrival register; a head completion is taken
   // only while this leaves the queue room for it
-  assign source_head    = (source_grant & source_head_bits) != '0;
-  assign head_load_next = head_load + (HEAD_PTR_W + 1)'(source_head) - (HEAD_PTR_W + 1)'(head_pop);
+  assign source_head    = head_grant != '0;
+  assign head_load_next = head_load + (HEAD_PTR_W + 1)'(source_head) - (HEAD_PTR_W + 1)'(head_pop)
+                          - (HEAD_PTR_W + 1)'(head_arrival_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,13 +157,19 @@ module wss_retire
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      source_pointer <= '0;
-      arrival_valid  <= 1'b0;
+      fill_pointer       <= '0;
+      head_pointer       <= '0;
+      arrival_valid      <= 1'b0;
+      head_arrival_valid <= 1'b0;
     end else begin
-      arrival_valid <= source_grant != '0;
+      arrival_valid      <= fill_grant != '0;
+      head_arrival_valid <= head_grant != '0;
       for (int s = 0; s < SOURCES; s++) begin
-        if (source_grant[s]) begin
-          source_pointer <= SOURCE_W'((s + 1) % SOURCES);
+        if (fill_grant[s]) begin
+          fill_pointer <= SOURCE_W'((s + 1) % SOURCES);
+        end
+        if (head_grant[s]) begin
+          head_pointer <= SOURCE_W'((s + 1) % SOURCES);
         end
       end
     end
@@ -150,9 +177,14 @@ module wss_retire
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (source_grant[s]) begin
+      if (fill_grant[s]) begin
         arrival_tag  <= source_tag[s];
         arrival_data <= source_data[s];
+      end
+      if (head_grant[s]) begin
+        head_arrival_bucket <= source_tag[s][BUCKET_W-1:0];
+        head_arrival_seq    <= source_tag[s][TAG_SEQ_LSB +: SEQ_W];
+        head_arrival_data   <= source_data[s];
       end
     end
   end
@@ -165,9 +197,8 @@ module wss_retire
 
   assign arrival_bucket = arrival_tag[BUCKET_W-1:0];
   assign arrival_seq    = arrival_tag[TAG_SEQ_LSB +: SEQ_W];
-  assign arrival_head   = arrival_tag[TAG_HEAD_BIT];
   assign arrival_index  = arrival_tag[TAG_WIN_LSB +: WIN_IDX_W];
-  assign arrival_fill   = arrival_valid & ~arrival_head;
+  assign arrival_fill   = arrival_valid;
 
   // head completions waiting for the retire slot
   logic [KEY_W+CPL_W-1:0] head_entry [HEAD_DEPTH];
@@ -177,7 +208,8 @@ module wss_retire
   logic [SEQ_W-1:0]       head_seq;
   logic [CPL_W-1:0]       head_data;
 
-  assign head_push  = arrival_valid & arrival_head;
+  // a head completion that does not take the retire slot from its arrival register waits here
+  assign head_push  = head_arrival_valid & ~head_arrival_take;
   assign head_valid = head_count != '0;
   assign {head_bucket, head_seq, head_data} = head_entry[head_read_ptr[HEAD_PTR_W-1:0]];
 
@@ -196,7 +228,7 @@ module wss_retire
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= {arrival_bucket, arrival_seq, arrival_data};
+      value <= {head_arrival_bucket, head_arrival_seq, head_arrival_data};
     end
   end
 
@@ -271,6 +303,7 @@ module wss_retire
   logic                    pending_valid;
   logic [WINDOW_SIZE-1:0]  entry_select;
   logic [WINDOW_SIZE-1:0]  window_select;
+  logic [WINDOW_SIZE-1:0]  ready_select;
 
   for (genvar e = 0; e < WINDOW_SIZE; e++) begin : g_window
     logic             key_clk;
@@ -347,10 +380,13 @@ module wss_retire
     end
   end
 
-  // retire slot: chain from this retire, then a waiting chain, then a head completion
+  // retire slot: chain from this retire, then a waiting chain, then an arriving completion whose
+  // entry is marked to retire on arrival, then a waiting head completion, then an arriving one
   logic             take_direct;
   logic             take_pending;
+  logic             take_ready;
   logic             take_head;
+  logic             arrival_ready;
   logic             direct_arrival;
   logic             direct_any;
   logic [KEY_W-1:0] window_key;
@@ -361,11 +397,15 @@ module wss_retire
   assign retire_fire    = retire_valid & (egress_occupancy <= 2'd1);
   assign retire_slot    = ~retire_valid | retire_fire;
   assign direct_any     = entry_direct != '0;
-  assign take_direct    = retire_slot & direct_any;
-  assign take_pending   = retire_slot & ~direct_any & pending_valid;
-  assign take_head      = retire_slot & ~direct_any & ~pending_valid & head_valid;
-  assign head_pop       = take_head;
-  assign direct_arrival = (entry_direct & entry_arriving) != '0;
+  assign arrival_ready     = (entry_arriving & entry_ready) != '0;
+  assign take_direct       = retire_slot & direct_any;
+  assign take_pending      = retire_slot & ~direct_any & pending_valid;
+  assign take_ready        = retire_slot & ~direct_any & ~pending_valid & arrival_ready;
+  assign take_head         = retire_slot & ~direct_any & ~pending_valid & ~arrival_ready & head_valid;
+  assign head_arrival_take = retire_slot & ~direct_any & ~pending_valid & ~arrival_ready & ~head_valid &
+                             head_arrival_valid;
+  assign head_pop          = take_head;
+  assign direct_arrival    = (entry_direct & entry_arriving) != '0;
 
   // A waiting chain is picked one cycle ahead, so that the priority search stays off the retire path.
   // The picked entry stays pending until it retires, because only this path selects a pending entry.
@@ -381,7 +421,8 @@ module wss_retire
 
   // the data mux does not wait for the slot check
   assign window_select = entry_direct | (pending_pick & {WINDOW_SIZE{~direct_any}});
-  assign entry_select  = window_select & {WINDOW_SIZE{retire_slot}};
+  assign ready_select  = entry_arriving & entry_ready & {WINDOW_SIZE{take_ready}};
+  assign entry_select  = (window_select & {WINDOW_SIZE{retire_slot}}) | ready_select;
 
   always_comb begin
     window_key  = '0;
@@ -396,7 +437,8 @@ module wss_retire
     if (!rst_n) begin
       retire_valid <= 1'b0;
     end else begin
-      retire_valid <= take_direct | take_pending | take_head | (retire_valid & ~retire_fire);
+      retire_valid <= take_direct | take_pending | take_ready | take_head | head_arrival_take |
+                      (retire_valid & ~retire_fire);
     end
     if (take_direct) begin
       retire_seq  <= retire_next;
@@ -407,11 +449,21 @@ module wss_retire
       retire_seq    <= window_key[SEQ_W-1:0];
       retire_next   <= window_key[SEQ_W-1:0] + 1'b1;
       retire_data   <= window_data;
+    end else if (take_ready) begin
+      retire_bucket <= arrival_bucket;
+      retire_seq    <= arrival_seq;
+      retire_next   <= arrival_seq + 1'b1;
+      retire_data   <= arrival_data;
     end else if (take_head) begin
       retire_bucket <= head_bucket;
       retire_seq    <= head_seq;
       retire_next   <= head_seq + 1'b1;
       retire_data   <= head_data;
+    end else if (head_arrival_take) begin
+      retire_bucket <= head_arrival_bucket;
+      retire_seq    <= head_arrival_seq;
+      retire_next   <= head_arrival_seq + 1'b1;
+      retire_data   <= head_arrival_data;
     end
   end
 
@@ -438,7 +490,7 @@ module wss_retire
     if (!rst_n) begin
       freed_valid <= 1'b0;
     end else begin
-      freed_valid <= take_direct | take_pending;
+      freed_valid <= take_direct | take_pending | take_ready;
     end
     for (int e = 0; e < WINDOW_SIZE; e++) begin
       if (entry_select[e]) begin
@@ -520,10 +572,13 @@ module wss_retire
       assert (!arrival_fill || (entry_arriving & entry_reserved & ~entry_arrived) != '0);
       assert ((entry_match & (entry_match - 1'b1)) == '0);
       assert ((entry_select & (entry_select - 1'b1)) == '0);
-      assert ((source_grant & (source_grant - 1'b1)) == '0);
+      assert ((fill_grant & (fill_grant - 1'b1)) == '0);
+      assert ((head_grant & (head_grant - 1'b1)) == '0);
+      assert ((fill_grant & head_grant) == '0);
       assert (!head_push || head_count != (HEAD_PTR_W + 1)'(HEAD_DEPTH));
       assert ((pending_pick & ~entry_pending) == '0);
-      assert (head_load == head_count + (HEAD_PTR_W + 1)'(arrival_valid & arrival_head));
+      assert (head_load == head_count + (HEAD_PTR_W + 1)'(head_arrival_valid));
+      assert (!arrival_ready || (entry_arriving & entry_ready & ~entry_match) != '0);
     end
   end
 

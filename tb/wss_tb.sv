@@ -282,7 +282,7 @@ module wss_tb;
     u_processors.seed(seed);
     tck_run = (test_name != "reset_tap");
     // the refuse run ends at about 39 us
-    watchdog_ns = (test_name == "refuse") ? 50000.0 : 40000.0;
+    watchdog_ns = (test_name == "refuse") ? 50000.0 : (test_name == "order") ? 64000.0 : 40000.0;
 
     fork
       forever begin
@@ -963,6 +963,10 @@ module wss_tb;
     for (int cls = 0; cls < 4; cls++)
       refused_steal_owner_served(cls);
     steal_owner_replacement(4);
+    stolen_completions_out_of_order(7, 230, 250, 10, 30);
+    stolen_completions_out_of_order(2, 202, 218, 10, 30);
+    stolen_completions_out_of_order(5, 206, 242, 10, 30);
+    stolen_completions_out_of_order(7, 230, 250, 1, 3);
   endtask
 
   // refuse: a full class queue behind a head owned by a thief, and a refused steal
@@ -3677,6 +3681,11 @@ module wss_tb;
   localparam int FEED_BUCKETS = 200;
   int feed_victim;
   logic [10:0] feed_flow;
+  // a second class 2 flow, offered in turn with the first in blocks of FEED_BLOCK; the same
+  // hash as feed_flow gives one flow
+  localparam int FEED_BLOCK = 8;
+  logic [10:0] feed_flow_second;
+  int unsigned feed_block;
   int unsigned feed_flow_ids [$];
   int unsigned feed_other_ids [$];
   int unsigned feed_flow_accepted;
@@ -3741,7 +3750,8 @@ module wss_tb;
     // one offer at a time, the next decided once the last is taken
     if (feed_flow_accepted + feed_other_accepted == feed_flow_ids.size() + feed_other_ids.size()) begin
       if (feed_flow_waiting < FEED_FLOW_DEPTH) begin
-        feed_flow_ids.push_back(u_classifier.push(feed_flow, 8'd0));
+        feed_flow_ids.push_back(u_classifier.push((feed_block / FEED_BLOCK) % 2 == 0 ? feed_flow : feed_flow_second, 8'd0));
+        feed_block++;
       end else if (feed_other_waiting < FEED_OTHER_DEPTH) begin
         feed_other_ids.push_back(push_class(hash_of(feed_victim, feed_bucket), 2'd0));
         feed_bucket = (feed_bucket + 1) % FEED_BUCKETS;
@@ -3788,6 +3798,8 @@ module wss_tb;
 
     // the victim's queues fill while its processors wait
     feed_flow = hash_of(VICTIM, 230);
+    feed_flow_second = feed_flow;
+    feed_block = 0;
     feed_flow_ids.delete();
     feed_other_ids.delete();
     feed_flow_accepted = 0;
@@ -3867,6 +3879,116 @@ module wss_tb;
       fail($sformatf("with steal disabled cluster %0d presented %0d in the %0d-cycle window", VICTIM, presented, WINDOW));
     end
     drain(4000);
+    audit_counters();
+  endtask
+
+  // A victim whose stolen work comes back out of order. The victim's class 2 flows F and G are
+  // offered in blocks of eight, the idle clusters steal them in batches and complete each
+  // descriptor 10 to 30 cycles after accepting it, so their completions reach the victim's retire
+  // unit through the completion crossbar in the order in which the thieves finish, while the
+  // victim's own processors complete theirs in 1 to 3 cycles. The victim always has class 0 work,
+  // and its issue, with the descriptors that it sends in batches, must keep to the goal.
+  task automatic stolen_completions_out_of_order(input int victim, input int bucket_f, input int bucket_g,
+                                                 input int unsigned thief_low, input int unsigned thief_high);
+    localparam int RELEASE = 200;
+    localparam int WINDOW = 4028;
+    logic [31:0] sent_first;
+    logic [31:0] sent_last;
+    int unsigned presented_first;
+    int unsigned stolen_first;
+    int unsigned presented;
+    int unsigned stolen;
+    int unsigned sent;
+    int unsigned rate;
+    int unsigned waited;
+    longint unsigned first;
+
+    // the class 0 work comes from buckets below FEED_BUCKETS, so that F and G keep one class
+    if (bucket_f < FEED_BUCKETS || bucket_g < FEED_BUCKETS || bucket_f == bucket_g) begin
+      fail($sformatf("flows of buckets %0d and %0d: the out-of-order completion case needs two buckets from %0d up",
+                     bucket_f, bucket_g, FEED_BUCKETS));
+      return;
+    end
+    core_reset(24);
+    wait_sweep();
+    configure(1'b1, 4, 16);
+    u_processors.set_ready(8'hFF, ALWAYS, 100, 1);
+    u_processors.set_ready(8'(1 << victim), NEVER, 0, 1);
+    u_processors.set_latency(~8'(1 << victim), thief_low, thief_high);
+    u_processors.set_latency(8'(1 << victim), 1, 3);
+
+    // the victim's queues fill while its processors wait
+    feed_flow = hash_of(victim, bucket_f);
+    feed_flow_second = hash_of(victim, bucket_g);
+    feed_block = 0;
+    feed_flow_ids.delete();
+    feed_other_ids.delete();
+    feed_flow_accepted = 0;
+    feed_other_accepted = 0;
+    feed_flow_base = u_scoreboard.class_presented_for[victim][2];
+    feed_other_base = u_scoreboard.class_presented_for[victim][0];
+    feed_flow_waiting = 0;
+    feed_other_waiting = 0;
+    feed_bucket = 0;
+    feed_victim = victim;
+    waited = 0;
+    while ((feed_flow_waiting < 100 || feed_other_waiting < 30) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (feed_flow_waiting < 100 || feed_other_waiting < 30) begin
+      fail($sformatf("after %0d cycles %0d class 2 descriptors of flows %03h and %03h and %0d class 0 descriptors of cluster %0d waited; the out-of-order completion case did not run",
+                     waited, feed_flow_waiting, feed_flow, feed_flow_second, feed_other_waiting, victim));
+      feed_victim = -1;
+      drain(4000);
+      u_processors.set_latency(8'hFF, 1, 3);
+      return;
+    end
+    u_processors.set_ready(8'(1 << victim), ALWAYS, 100, 1);
+    first = now() + RELEASE;
+    while (now() < first)
+      @(negedge core_clk);
+
+    // counter 3 is read from both ends of the window, so both samples lag their edge alike
+    presented_first = u_scoreboard.presented_on[victim];
+    stolen_first = u_scoreboard.class_stolen_for[victim][2];
+    feed_flow_lowest = '1;
+    feed_other_lowest = '1;
+    feed_owner_changes = 0;
+    feed_owner = u_scoreboard.flow_owner[feed_flow];
+    feed_counting = 1'b1;
+    fork
+      begin
+        while (now() < first + WINDOW)
+          @(negedge core_clk);
+        presented = u_scoreboard.presented_on[victim] - presented_first;
+        stolen = u_scoreboard.class_stolen_for[victim][2] - stolen_first;
+        feed_counting = 1'b0;
+      end
+      begin
+        counter(victim, SENT, sent_first);
+        while (now() < first + WINDOW)
+          @(negedge core_clk);
+        counter(victim, SENT, sent_last);
+      end
+    join
+    feed_victim = -1;
+    sent = sent_last - sent_first;
+    rate = (presented + sent) * 1000 / WINDOW;
+    note($sformatf("stolen completions out of order, thieves %0d to %0d cycles: cluster %0d presented %0d and sent %0d in batches in %0d cycles (%0d per 1000); %0d of flows %03h and %03h presented on thieves; fewest waiting: %0d of class 2, %0d of class 0",
+                   thief_low, thief_high, victim, presented, sent, WINDOW, rate, stolen, feed_flow,
+                   feed_flow_second, feed_flow_lowest, feed_other_lowest));
+    if (sent < 100 || stolen < 100)
+      fail($sformatf("cluster %0d sent %0d descriptors in batches in the window and %0d of flows %03h and %03h were presented on thieves; the out-of-order completion case did not run",
+                     victim, sent, stolen, feed_flow, feed_flow_second));
+    if (feed_other_lowest == 0)
+      fail($sformatf("cluster %0d ran out of class 0 work in the window; the out-of-order completion case did not run",
+                     victim));
+    if (rate < GOAL_PER_KCYCLE)
+      fail($sformatf("cluster %0d issued %0d per 1000 cycles while its stolen work came back out of order (thieves %0d to %0d cycles), goal %0d",
+                     victim, rate, thief_low, thief_high, GOAL_PER_KCYCLE));
+    drain(4000);
+    u_processors.set_latency(8'hFF, 1, 3);
     audit_counters();
   endtask
 
