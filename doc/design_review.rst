@@ -157,8 +157,13 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - high
      - A non-head arrival only fills its window entry and can enter in the
        same cycle as a chained retire. Head completions that lose the retire
-       slot wait in a small queue.
-     - ``order`` at sustained rate (1,013 completions per 1,000 cycles); pipeline model
+       slot wait in a small queue. With one arrival a cycle, each arrival that
+       only fills its entry still left the slot empty, and a victim whose
+       stolen work came back out of order issued 960 per 1,000 cycles: the
+       pipeline takes a head completion and another completion each cycle,
+       and retires an arrival straight from its arrival register.
+     - ``order`` at sustained rate (1,013 completions per 1,000 cycles) and
+       ``stolen_completions_out_of_order``; pipeline model
    * - M2
      - Without the R bypass of the current cycle, a local pick refused in the
        cycle in which R reaches the blocking sequence blocks its queue on a

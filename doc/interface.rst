@@ -484,7 +484,9 @@ batch buffers and local work for the processor ports   batch buffer descriptors 
                                                        buffer first
 several ready processor ports                          round robin over the ports that were ready in the cycle
                                                        before and have room in their 8-entry tracking FIFO
-completions from four ports and the crossbar           round robin into the retire pipeline, one per cycle
+completions from four ports and the crossbar           two round robins into the retire pipeline: each cycle
+                                                       one head completion and one other completion, from
+                                                       different sources
 a chained retire and a head completion                 the chained retire takes the retire slot; the head
                                                        completion waits
 several thieves requesting                             the arbiter serves one victim choice per cycle; the order

@@ -228,15 +228,23 @@ Completion sequencer
 ~~~~~~~~~~~~~~~~~~~~
 
 Completions from the four ports and from the completion crossbar enter the
-retire pipeline, which retires one completion per cycle and can take one
-arriving completion in the same cycle. A head completion retires at once. Any
-other completion fills the window entry that issue reserved for it. On each
-retire of (b, s) the pipeline writes s + 1 to R and searches the window for
-(b, s + 1), including the entry that issue stage 2 reserves in the same cycle.
-An entry that holds its completion retires next; one that does not is marked
-to retire on arrival. A chained retire takes the retire slot before an
-arriving head completion, which waits in a small queue while non-head arrivals
-keep filling the window. The window has 24 entries.
+retire pipeline, which retires one completion per cycle. Each cycle it takes
+up to two arriving completions from different sources, each lane by its own
+round robin: one head completion and one other completion. A completion that
+only fills its window entry then does not cost the retire slot the head
+completion that could retire in its place; with one grant a cycle, a victim
+whose stolen work returns out of order issued only 960 per 1,000 cycles
+(record *Bench coverage and mutants*, section Defect tests). A head completion
+retires at once. Any other completion fills the window entry that issue
+reserved for it. On each retire of (b, s) the pipeline writes s + 1 to R and
+searches the window for (b, s + 1), including the entry that issue stage 2
+reserves in the same cycle. An entry that holds its completion retires next;
+one that does not is marked to retire on arrival, and retires straight from
+the arrival register when it comes. The retire slot takes, in this order, the
+chain of its own retire, a waiting chain, an arrival marked to retire, a
+queued head completion and an arriving head completion; a head completion that
+finds the slot taken waits in a queue of four while other arrivals keep
+filling the window. The window has 24 entries.
 
 Top units
 ---------

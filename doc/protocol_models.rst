@@ -20,9 +20,10 @@ for every descriptor that is not the oldest in flight of its flow. A thief
 requests a steal, the arbiter grants it, the home sends a batch that ends at
 the first refusal, when the queue runs empty or when the window is full after
 the first beat, and the thief serves its batch and returns each completion to
-the home. The home's retire unit takes one completion at a time, retires a
-head completion or fills the window entry, and retires in order with chained
-retires ahead of held head completions.
+the home. The home's retire unit takes one completion at a time (the design
+takes up to two a cycle, see the pipeline model), retires a head completion or
+fills the window entry, and retires in order with chained retires ahead of
+held head completions.
 
 A message that its receiver does not expect is an error: a batch beat at a
 thief with no steal outstanding or with a full buffer, a completion from a
@@ -87,6 +88,12 @@ The model has only the stalls and bypasses that the plan states:
   matches a reservation of (b, s + 1) made by stage 2 in the same cycle.
 * One completion retires per cycle, a ready window entry ahead of a held head
   completion, and a non-head completion fills its entry in any cycle.
+* One completion arrives per cycle. The design takes up to two, a head
+  completion and another one from different sources, and retires an arrival
+  straight from its arrival register when the slot is free; neither is in the
+  model, whose retire order they do not change. The bench's scoreboard checks
+  the order of every retired completion, and the order run's
+  ``stolen_completions_out_of_order`` case drives both lanes at once.
 * The egress port holds the retire register while it is not ready.
 
 The design review's R3 alignment (retire of (b, s) in the cycle of stage 2 of

@@ -483,8 +483,9 @@ loudly rather than pass. ``reset_tap`` now takes 33.2 us of its 40 us watchdog.
 Defect tests
 ------------
 
-Five defects of release 1.0's RTL, and the refused steals that the first two mends left costly,
-have a test each in the bench. The bench keeps the twelve runs that signoff allows, so each test runs
+Five defects of release 1.0's RTL, the refused steals that the first two mends left costly, and
+the retire slot that idled while a victim's stolen completions came back out of order, have a
+test each in the bench. The bench keeps the twelve runs that signoff allows, so each test runs
 at the end of the run nearest to it, after that run's own checks, from a core reset of its own
 where it needs a clean state. Each failed on the RTL before the mend (commit 499912e, and for the
 two later ``refuse`` rows the RTL of commit d2f9c2b) and passes after it (``make sim``, 12 of 12,
@@ -536,6 +537,18 @@ clone of commit 44f43e3):
      - 1,005 per 1,000 (890 presented, 144 sent, 9 owner changes) on the RTL of commit e408362
        (bench of commit 174917f); passed in signoff's bench check in CI on a clean clone of
        commit 174917f
+   * - ``order``
+     - a victim's class 2 flows F and G offered in blocks of eight while fewer than 110 class 2
+       descriptors wait, class 0 work of 200 other buckets while fewer than 40 wait; the other
+       28 processors ready, completing 10 to 30 cycles after accepting, the victim's in 1 to 3;
+       issue (presented plus counter 3) at least 995 per 1,000 over 4,028 cycles from 200
+       cycles after the victim's ports open, with at least 100 sent in batches and 100 of F and
+       G presented on thieves and class 0 work waiting throughout; victims 7, 2 and 5, and
+       victim 7 with thieves at 1 to 3 cycles
+     - 960, 962 and 964 per 1,000, and 996 with fast thieves, on the RTL of commit e408362
+       (``make sim`` with the bench of commit 840aa8a)
+     - 1,000, 1,001, 1,001 and 1,000 per 1,000 on the RTL of commit 840aa8a (``make sim``, 12
+       of 12 in 39.6 s)
    * - ``reset_core``
      - a descriptor and a completion offered in every cycle as ``core_rst_n`` falls, at three
        offsets after an edge; no ``cls_desc`` transfer at edge 4 or later and no ``pp_cpl``
@@ -659,4 +672,5 @@ of the first of the two runs:
 The bench's twelve runs took 56 s (partition) and 63 s (top) in CI at commit 174917f, and 51 s
 at both levels at commit a5941a3, beside a detailed route on 12 threads, against 34.5 s before the rate cases and the owner check (signoff
 notes that over 40 s slows gatesim and mutants). The ``refuse`` run ends at 39.3 us of simulated
-time, so its watchdog is 50 us; the other runs keep 40 us.
+time, so its watchdog is 50 us; the ``order`` run, with the four out-of-order completion cases
+of commit 840aa8a, ends at 45 us (40,300 cycles) and has 64 us; the other runs keep 40 us.
