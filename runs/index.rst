@@ -709,3 +709,23 @@ the global router's total, DRC the detailed router's count.
      -
      - 6,268.7
      - 8430d18
+   * - 037_retire_lanes_partition_trial (partition, flow of 20332ff)
+     - wss_cluster
+     - cts; grt stopped in its hold buffer rounds (197, 141, 151 pins)
+     - -14.7
+     - -236.6
+     - -25.4
+     -
+     -
+     - 6,413.8
+     - 20332ff
+   * - 037_retire_lanes_partition_trial (completion FIFO leaves fed one level higher, not committed)
+     - wss_cluster
+     - cts; grt stopped at GRT-0116 after its second hold buffer round
+     - -3.2
+     - -8.3
+     - -33.0
+     -
+     -
+     - 6,347.2
+     - 20332ff
