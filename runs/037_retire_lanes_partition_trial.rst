@@ -38,9 +38,12 @@ First attempt: the flow of commit 20332ff
    grt   hold buffers in rounds: 197, then 141, then 151 flop data pins under 6 ps of hold
 
 Run record 036 at the same stage: 42,013 cells, setup +0.2 ps, hold -4.0 ps; its global route
-needed no hold buffer. The tree explains the difference. The register tree now starts with two
-delay buffers and has one buffer level more; the clock arrival at the registers, in ps with the
-source latency:
+needed no hold buffer. The tree explains the difference. The tree of the clock gates' inputs (the
+tree builder's macro net, 112 sinks) has one H-tree level more than in run record 036 and two delay
+buffers (five buffers from ``core_clk`` to a window entry's clock gate, against three), and the
+register tree starts with two delay buffers to match it (eight buffers from ``core_clk`` to a
+completion FIFO flop, against six). The clock arrival at the registers, in ps with the source
+latency:
 
 .. list-table::
    :header-rows: 1
