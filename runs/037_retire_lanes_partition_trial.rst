@@ -97,6 +97,15 @@ hold moved to the registered ready inputs (``desc_ready_q``), and the remaining 
 the global route's rounds buffer at the flops' data pins, packed enough buffers around the
 processor ports' FIFOs to congest the global route. The attempt was stopped there.
 
+Two tree builder options, each alone on the flow of commit 20332ff
+----------------------------------------------------------------
+
+``-balance_levels`` (the builder warns that it is obsolete, CTS-0132) and ``-delay_buffer_derate 0``
+(no delay buffers for balancing the clock gates' tree against the registers) each gave the same
+tree as the first attempt, cell for cell (43,755 cells, setup -14.7 ps, hold -25.4 ps, the same
+arrivals), in ``make grt THREADS=3`` at 00:34 and 00:42 UTC; both runs were stopped at the start of
+the global route. The delay buffers on the two trees therefore do not come from that balancing.
+
 Cause and what a next run needs
 -------------------------------
 
