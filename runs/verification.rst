@@ -606,7 +606,10 @@ e408362 with its bench) caught 26 of 30 and 19 of 20 in the partition and 27 of 
 at the top, each above its bar. With the cases below for three of its survivors, CI on a clean
 clone of commit a5941a3 (the same RTL) caught 27 of 30 and 19 of 20 in the partition (survivors 7,
 13, 14 and 95) and 27 of 30 and 19 of 20 at the top (survivors 0, 4, 25 and 109). The survivors
-of the first of the two runs:
+of the first of the two runs, and of the draw on the RTL of commit 840aa8a (the retire unit's two
+arrival lanes), which signoff's lock, design, bench, mutant and coverage checks ran on the tree of
+commit 20332ff: 27 of 30 and 19 of 20 in the partition (survivors 7, 13, 14 and 95, the same
+mutants as before) and 27 of 30 and 19 of 20 at the top (survivors 0, 3, 4 and 107):
 
 .. list-table::
    :header-rows: 1
@@ -663,6 +666,17 @@ of the first of the two runs:
        held sequence and woke the class within the 64-cycle bound by chance. On signoff's mutated
        model: ``class 1 of cluster 7 was still blocked 64 cycles after the thief's work of flow
        04f retired``
+   * - top 3 (draw of 840aa8a): bit 7 of ``u_cluster_1``'s class 3 blocking bucket stuck at 1
+     - caught by the ``refuse`` run's blocked-class case, now run for class 1 on cluster 7 and for
+       class 3 on cluster 1, each on a bucket below 128 (commit of this row): the class 3 case
+       blocks cluster 1's class 3 on flow 059 (bucket 11) and must wake within 64 cycles of the
+       thief's work retiring. Planted in cluster 1 of a copy of the RTL outside the repository:
+       ``class 3 of cluster 1 was still blocked 64 cycles after the thief's work of flow 059
+       retired``; without it the run passes. Class 3 comes after both other classes in priority,
+       so their traffic starts 30 cycles after the processors open and stops when the thief's
+       work is released
+   * - top 107 (control, draw of 840aa8a): bit 1 of ``u_cluster_4.u_bist.flush_count`` stuck at 1
+     - left, as top 109 of the earlier draw (the same mutant), below
    * - top 109 (control): bit 1 of ``u_cluster_4.u_bist.flush_count`` stuck at 1
      - left: cluster 4's engine ends its flush two cycles early, but the top's done and flags wait
        for all eight engines, so only the return of cluster 4's SRAMs to their functional ports

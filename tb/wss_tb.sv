@@ -1084,7 +1084,8 @@ module wss_tb;
       fail("no steal request was raised against the victim's owned flow");
     if (received_after != received_before)
       fail($sformatf("%0d descriptors of a flow in flight on its home were stolen", received_after - received_before));
-    refuse_behind_other_classes();
+    refuse_behind_other_classes(7, 1, 9);
+    refuse_behind_other_classes(1, 3, 11);
     grant_on_reloading_head();
     audit_counters();
     refused_steal_rate();
@@ -1098,31 +1099,38 @@ module wss_tb;
     refused_steal_new_owner(1'b0);
   endtask
 
-  // a refused class 1 issue on cluster 7 while classes 2 and 3 issue behind it: the queue must
-  // wake once the thief's work of the flow has retired, with the other classes still issuing
-  task automatic refuse_behind_other_classes();
-    int home;
+  // A refused issue of a flow of the blocked class on the home while the two other classes of 1
+  // to 3 issue: the queue must wake once the thief's work of the flow has retired, with the other
+  // classes still issuing, and on no other retire. Run for class 1 on cluster 7 and for class 3,
+  // below both others in priority, on cluster 1, each with a bucket below 128.
+  task automatic refuse_behind_other_classes(input int home, input int blocked, input int bucket);
+    int filler [2];
     logic [10:0] owned;
     int unsigned ids [$];
     int unsigned stolen;
     int unsigned waited;
-    int unsigned class2_base;
-    int unsigned class3_base;
+    int unsigned filler_base [2];
     int unsigned longest;
     logic [31:0] refused_before;
     logic [31:0] refused_after;
 
-    home = 7;
-    owned = hash_of(home, 9);
+    if (bucket % 4 != blocked || blocked == 0) begin
+      fail($sformatf("bucket %0d is not of class %0d, or class 0 asked for; the blocked class case did not run",
+                     bucket, blocked));
+      return;
+    end
+    filler[0] = (blocked == 1) ? 2 : 1;
+    filler[1] = (blocked == 3) ? 2 : 3;
+    owned = hash_of(home, bucket);
     configure(1'b0, 4, 16);
     u_processors.hold = 1'b1;
     u_processors.set_ready(8'(1 << home), NEVER, 0, 1);
     u_processors.set_latency(8'hFF, 4, 12);
 
-    // class 3 work fills the dispatcher of the waiting processors, then a thief takes the first
-    // batch of the class 1 flow and holds it
+    // work of the other classes fills the dispatcher of the waiting processors, then a thief takes
+    // the first batch of the blocked class's flow and holds it
     for (int k = 0; k < 20; k++)
-      send(hash_of(home, 3 + 4 * k), 8'd0);
+      send(hash_of(home, filler[1] + 4 * k), 8'd0);
     cycles(30);
     for (int k = 0; k < 24; k++)
       ids.push_back(u_classifier.push(owned, HOLD_HINT));
@@ -1140,40 +1148,48 @@ module wss_tb;
     while (stolen < ids.size() && u_scoreboard.state_of[ids[stolen]] >= 2)
       stolen++;
     if (stolen == 0 || stolen == ids.size() || u_scoreboard.port_of[ids[0]] / 4 == home) begin
-      fail($sformatf("%0d of %0d descriptors of flow %03h stolen; the blocked class 1 case did not run",
-                     stolen, ids.size(), owned));
+      fail($sformatf("%0d of %0d descriptors of flow %03h stolen; the blocked class %0d case did not run",
+                     stolen, ids.size(), owned, blocked));
       u_processors.hold = 1'b0;
       drain(4000);
       return;
     end
     note($sformatf("flow %03h is held on thief %0d with %0d descriptors", owned, u_scoreboard.port_of[ids[0]] / 4, stolen));
 
-    // The home's own issue meets the held flow and blocks class 1, and classes 2 and 3 go on.
-    // Their traffic walks all 128 of their buckets in turn, so that none of their flows reaches
-    // the held flow's sequence. A retire of theirs then never matches the sequence that class 1
-    // waits for, and only the retire of the held flow itself can wake the queue.
+    // The home's own issue meets the held flow and blocks its class, and the two other classes
+    // go on. Their traffic walks all 128 of their buckets in turn, so that none of their flows
+    // reaches the held flow's sequence. A retire of theirs then never matches the sequence that
+    // the blocked class waits for, and only the retire of the held flow itself can wake the queue.
     counter(home, REFUSED, refused_before);
-    class2_base = u_scoreboard.class_presented[home][2];
-    class3_base = u_scoreboard.class_presented[home][3];
+    filler_base[0] = u_scoreboard.class_presented[home][filler[0]];
+    filler_base[1] = u_scoreboard.class_presented[home][filler[1]];
     pool.delete();
     for (int k = 0; k < 64; k++) begin
-      pool.push_back(hash_of(home, 4 * k + 2));
-      pool.push_back(hash_of(home, 4 * k + 3));
+      pool.push_back(hash_of(home, 4 * k + filler[0]));
+      pool.push_back(hash_of(home, 4 * k + filler[1]));
     end
     shape = SWEEP;
     sweep_index = 0;
     traffic_hint = 8'd6;
     u_processors.set_ready(8'(1 << home), ALWAYS, 100, 1);
+    // class 3 comes after both other classes in priority, so their traffic starts once its
+    // queue has met the held flow
+    if (blocked > filler[1])
+      cycles(30);
     traffic_on = 1'b1;
     cycles(100);
     counter(home, REFUSED, refused_after);
     if (refused_after - refused_before != 1)
       fail($sformatf("cluster %0d refused %0d local issues of flow %03h while its work was held, expected 1",
                      home, refused_after - refused_before, owned));
-    if (u_scoreboard.class_presented[home][2] == class2_base || u_scoreboard.class_presented[home][3] == class3_base)
-      fail($sformatf("cluster %0d did not serve classes 2 and 3 while class 1 was blocked", home));
+    if (u_scoreboard.class_presented[home][filler[0]] == filler_base[0] || u_scoreboard.class_presented[home][filler[1]] == filler_base[1])
+      fail($sformatf("cluster %0d did not serve classes %0d and %0d while class %0d was blocked", home,
+                     filler[0], filler[1], blocked));
 
-    // the thief's work retires while classes 2 and 3 still issue
+    // The thief's work retires while the other classes still issue. Class 3 comes after both of
+    // them in priority, so their traffic stops here and only their queued work goes on issuing.
+    if (blocked > filler[1])
+      traffic_on = 1'b0;
     u_processors.hold = 1'b0;
     waited = 0;
     while (u_scoreboard.state_of[ids[stolen - 1]] != 4 && waited < 1000) begin
@@ -1188,13 +1204,13 @@ module wss_tb;
     if (u_scoreboard.state_of[ids[stolen - 1]] != 4)
       fail($sformatf("the held work of flow %03h did not retire", owned));
     else if (u_scoreboard.state_of[ids[stolen]] < 2)
-      fail($sformatf("class 1 of cluster %0d was still blocked 64 cycles after the thief's work of flow %03h retired",
-                     home, owned));
+      fail($sformatf("class %0d of cluster %0d was still blocked 64 cycles after the thief's work of flow %03h retired",
+                     blocked, home, owned));
     traffic_on = 1'b0;
     traffic_hint = 8'd0;
     drain(4000);
 
-    // one refusal in all: class 1 did not wake while the thief still held the flow
+    // one refusal in all: the class did not wake while the thief still held the flow
     counter(home, REFUSED, refused_after);
     if (refused_after - refused_before != 1)
       fail($sformatf("cluster %0d refused %0d local issues of flow %03h in the whole case, expected 1",
@@ -1204,8 +1220,8 @@ module wss_tb;
       if (u_scoreboard.flow_seq[pool[k]] > longest)
         longest = u_scoreboard.flow_seq[pool[k]];
     if (longest >= stolen)
-      fail($sformatf("a class 2 or 3 flow of cluster %0d reached sequence %0d, not below the %0d of flow %03h; the wake-up case did not run",
-                     home, longest, stolen, owned));
+      fail($sformatf("a class %0d or %0d flow of cluster %0d reached sequence %0d, not below the %0d of flow %03h; the wake-up case did not run",
+                     filler[0], filler[1], home, longest, stolen, owned));
   endtask
 
   // grants that reach cluster 1 while the head of its fullest queue is read again after a local
