@@ -668,7 +668,7 @@ mutants as before) and 27 of 30 and 19 of 20 at the top (survivors 0, 3, 4 and 1
        04f retired``
    * - top 3 (draw of 840aa8a): bit 7 of ``u_cluster_1``'s class 3 blocking bucket stuck at 1
      - caught by the ``refuse`` run's blocked-class case, now run for class 1 on cluster 7 and for
-       class 3 on cluster 1, each on a bucket below 128 (commit of this row): the class 3 case
+       class 3 on cluster 1, each on a bucket below 128 (commit 9c3ebfa): the class 3 case
        blocks cluster 1's class 3 on flow 059 (bucket 11) and must wake within 64 cycles of the
        thief's work retiring. Planted in cluster 1 of a copy of the RTL outside the repository:
        ``class 3 of cluster 1 was still blocked 64 cycles after the thief's work of flow 059
