@@ -15,8 +15,8 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 Release 1.1 is release 1.0 with two read-only registers, `BIST_SRAM_FAIL_LOW` (0x020) and
 `BIST_SRAM_FAIL_HIGH` (0x024), which give the fail flag of each of the 48 SRAMs after a memory
-BIST run, the ID 0x57535302, and six defects of release 1.0 mended at their cause (interface
-specification and integration notes give the behaviour that now holds):
+BIST run, the ID 0x57535302, and seven defects mended at their cause (interface specification
+and integration notes give the behaviour that now holds):
 
 | defect in release 1.0 | mend | test |
 |---|---|---|
@@ -25,6 +25,7 @@ specification and integration notes give the behaviour that now holds):
 | `cls_desc_ready` and `pp_cpl_ready` took a transfer at the edge that resets the logic behind them | each is cleared one edge ahead of that logic | `reset_core` run |
 | `ahb_hreadyout` stayed low for two `hclk` edges after `hresetn` fell | `hresetn` sets it from its first edge | `reset_fabric` run |
 | after a core reset, BIST_STATUS could read done with no fail flag | the flags clear a cycle after done falls; the TAP takes them where the synchronized done rises and reports done only when a second sample confirms it | `registers` run |
+| a loaded victim whose stolen work came back out of order issued 958 to 966 per 1,000 cycles: its retire slot idled while completions waited (found after release 1.0, issue 41 item 2) | each cycle the retire pipeline takes a head completion and another completion from different sources, and retires an arrival straight from its arrival register (commit 840aa8a); **not yet in a layout** | `order` run (`stolen_completions_out_of_order`: 960, 962, 964 before, 1,000 to 1,001 after) |
 | the hand-off SDC of the shift and mbist modes did not load outside the repository | each mode's SDC is written by OpenSTA from the signed-off level, self-contained, and read back in a session of the package's files alone | `make handoff handoff-fault`, `tests/test_handoff_sdc.py` |
 
 Each test failed on the RTL before the mend and passes after it (record "Bench coverage and
