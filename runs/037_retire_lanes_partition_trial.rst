@@ -10,8 +10,9 @@ mutants*, section Defect tests). This record is the partition's layout from that
 reach detailed routing: the clock tree came out later at the processor ports than the flow's port
 timing allows, and two attempts were stopped. No layout carries the mend yet.
 
-The runs were made in a clone of main at commit 20332ff in ``/var/cache`` (``nene-wss/run36``), on a
-new machine (15 cores, 47 GB), beside run record 036.
+The runs were made in a clone of main in ``/var/cache`` (``nene-wss/run36``), on a new machine (15
+cores, 47 GB), beside run record 036: placement at commit 840aa8a, the later stages with the clone
+moved to commit 20332ff, which adds documents only.
 
 Synthesis and placement
 -----------------------

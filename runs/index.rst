@@ -729,3 +729,33 @@ the global router's total, DRC the detailed router's count.
      -
      - 6,347.2
      - 20332ff
+   * - 036_release_1_1_new_machine (partition after its hold ECO, corner and slew ECO stages)
+     - wss_cluster
+     - views
+     - +14.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,268.7
+     - 5eec5ec
+   * - 036_release_1_1_new_machine (partition signoff)
+     - wss_cluster
+     - signoff: SIGNOFF PASS, 27 checks
+     - +14.1
+     - 0
+     - +6.3
+     -
+     -
+     - 6,268.7
+     - 5eec5ec
+   * - 036_release_1_1_new_machine (top on the partition's views, corner ECO check)
+     - wss_top
+     - final
+     - +49.3
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 5,437.4
+     - 5eec5ec

@@ -608,7 +608,7 @@ clone of commit a5941a3 (the same RTL) caught 27 of 30 and 19 of 20 in the parti
 13, 14 and 95) and 27 of 30 and 19 of 20 at the top (survivors 0, 4, 25 and 109). The survivors
 of the first of the two runs, and of the draw on the RTL of commit 840aa8a (the retire unit's two
 arrival lanes), which signoff's lock, design, bench, mutant and coverage checks ran on the tree of
-commit 20332ff: 27 of 30 and 19 of 20 in the partition (survivors 7, 13, 14 and 95, the same
+commit 840aa8a: 27 of 30 and 19 of 20 in the partition (survivors 7, 13, 14 and 95, the same
 mutants as before) and 27 of 30 and 19 of 20 at the top (survivors 0, 3, 4 and 107). With the case
 for top 3, CI on a clean clone of commit 6c815ac with an empty HOME (8 of 8 steps, 02:04 to 02:20
 UTC on 2026-12-28, beside the top's detailed route) caught 27 of 30 and 19 of 20 in the partition

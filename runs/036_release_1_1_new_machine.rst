@@ -1,0 +1,75 @@
+Release 1.1 on a new machine: both levels of the RTL of commit e408362
+=====================================================================
+
+Run record 035 laid the partition out from the RTL of commit e408362 (release 1.0 with its two
+BIST registers and the mends of issue 41's items 1 and 3) and signed it off, and stopped the top
+in placement. Its clone did not survive the session: this machine is new (15 cores, 47 GB), and
+its build folder started empty. This run lays both levels out again from the same RTL, signs
+both off and runs the checks across both levels. Issue 41's item 2 (the retire slot) is mended
+in the RTL of commit 840aa8a, after e408362; its layout was tried in run record 037 and stopped,
+so this layout does not carry it.
+
+The run is ``make -j2 signoff SIGNOFF_ARGS=--record THREADS=12 ROUTE_THREADS=12`` in a clone of
+main at commit 5eec5ec in ``/var/cache`` (``nene-wss/run35r``; its RTL, constraints, flow and
+sign-off configuration are those of commit e408362, and its bench that of commit a5941a3), with an
+empty build folder, started at 22:30 UTC on 2026-12-27. From 23:21 to 23:54 it ran at the lowest
+priority beside run record 037's first attempt, which was then stopped.
+
+Partition
+---------
+
+The flow is deterministic at a fixed thread count, and every stage gave run record 035's figures:
+
+.. code-block:: text
+
+   synth      22:30 to 22:31   5,391.6 um2 of cells with scan flops at the floorplan
+   place      to 22:34         34,037 cells  5,480.3 um2  56.5%  setup +9.7 ps   hold -20.6 ps
+   cts        to 22:36         42,013 cells  6,243.5 um2  62.5%  setup +0.2 ps   hold -4.0 ps
+   grt        to 22:38         42,312 cells  6,268.3 um2  62.7%  setup -0.3 ps   hold +8.1 ps, overflow 0
+   route      22:38 to 23:37   59 min at 12 threads, 0 violations
+   final eco  267 cells to SLVT (26 kept for hold), 12 to RVT: setup +9.0 ps, hold +6.3 ps
+   hold eco   net5033 (place5041/Y, 35 loads, 51.0 ps of wire) split over three buffers
+   hold eco route  23:40 to 00:45, 1 h 05 min, 0 violations
+   final      42,315 cells, 6,268.7 um2, 7.4% SLVT, 62.7%: setup +15.3 ps, hold +6.3 ps
+   corner eco 0 cells listed: setup +14.1 ps at SS, hold +6.3 ps at FF
+   slew eco   0 pin misses; no slew or capacitance miss at slow, typical and fast
+   views      LEF and Liberty at SS, TT and FF, each corner in a session of its own, 00:53
+
+From synthesis to the views: 2 h 23 min, 2 h 4 min of it in the two detailed routes.
+
+Its signoff (``signoff-cluster`` inside the same make, from 00:53):
+
+.. code-block:: text
+
+   SIGNOFF PASS wss_cluster: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +14.1 ps at SS, hold +6.3 ps at FF, 21.62 mW, 243,128 um of wire, bench intake and
+dispatch 1,000 per 1,000, mutants 27 of 30 and 19 of 20, coverage 100%: every figure as in run
+record 035, and ``runs/signoff.csv`` written by ``--record`` is unchanged. In the clone the lock
+check is not applicable, since the locked limits lie beside the main checkout only; it passed at
+both levels in the main checkout (signoff's lock, design, bench, mutant and coverage checks on the
+tree of commit 840aa8a, from 22:57 UTC). The partition's own checks after
+it: ``SCAN SHIFT PASS`` (4 chains of 2,061 and 2,062 flops, 0 of 256 bits wrong on each),
+``XCHECK PASS``, SLVT 7.4% (``check_vt_share: PASS``).
+
+Top
+---
+
+On those views, inside the same make:
+
+.. code-block:: text
+
+   synth      00:53 to 00:54
+   floorplan  to 01:01   617.76 x 308.88 um, channels 11.976 um
+   place      to 01:20   33,045 cells  4,986.6 um2  58.2%  setup +67.5 ps  hold -1.1 ps
+   cts        to 01:23   36,386 cells  5,385.4 um2  58.4%  setup +5.9 ps   hold +10.0 ps
+   grt        to 01:28   36,571 cells  5,437.4 um2  58.4%  setup -4.4 ps   hold +10.0 ps, 72 hold buffers
+   route      01:28 to 02:30, 1 h 2 min at 12 threads (16 min of it beside CI), 23.6 GB at peak,
+              violations 12941, 2499, 1879, 19, 1, 0
+   final      36,571 cells, 5,437.4 um2, 9.6% SLVT: setup +8.9 ps, hold +2.1 ps (flow constraints)
+   final eco  0 cells swapped to SLVT
+   corner eco 0 cells listed: setup +49.3 ps at SS, hold +2.7 ps at FF; GDS at 02:35
+
+The flow's timer reads the top against ``constraints/wss_top.flow.sdc``, which holds the
+processors' ready inputs and ``egr_ready`` 45 ps over their budget; the corner ECO's check reads
+signoff's constraints at one corner at a time.

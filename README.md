@@ -35,40 +35,39 @@ in the RTL and both levels are laid out again from it. The ECO's patches, script
 design script, test and sign-off configuration stay in `eco/`, outside the build and CI; they run
 at commit 20cd551, where they lay in `mk/`, `scripts/`, `tests/` and `signoff/`.
 
-Done: the RTL of both levels with the registers and the mends, including the stage-1 ownership
-check of batch picks (commits 19124e1 and e408362), reviewed against the requirements and the
-plan alone (design review, cases P1 to P9); the bench with each defect's test and assertions of
-the check's flags against shadows of the tables; the Murphi pipeline model brought to it (342,970
-states, 162 s on 3 threads, no error, every cover point reached, its seven pipeline fault cases
-caught, `make model` and `make model-fault` outside CI); the interface specification, plan,
-protocol models and design review brought to it. CI on a clean clone of commit a5941a3 (that RTL and the bench with the
-cases for the new draw's survivors) with an empty HOME, beside the partition's hold-ECO route:
-8 of 8 steps in 17 minutes; coverage 100% of lines and branches at both levels; mutants 27 of 30
-and 19 of 20 in the partition, 27 of 30 and 19 of 20 at the top (survivors and their status in
-the record "Bench coverage and mutants"). The bench's twelve runs took 51 s there. CI on a clean
-clone of commit 26e73af, which adds only documents and run records to it, beside the top's
-placement: 8 of 8 steps in 13 min 29 s, with the same mutant figures.
+Done in the RTL and the bench: the registers and all seven mends, including the stage-1 ownership
+check of batch picks (commits 19124e1 and e408362, reviewed against the requirements and the plan
+alone, design review cases P1 to P9) and the retire pipeline's two arrival lanes (commit 840aa8a,
+issue 41 item 2); each defect's test; assertions of the stage-1 check's flags against shadows of
+the tables and of the arrival lanes; the Murphi pipeline model (342,970 states, no error, every
+cover point, its seven fault cases caught; `make model` and `make model-fault` outside CI), which
+still takes one completion per cycle where the design takes two. CI on a clean clone of commit
+6c815ac (the RTL of 840aa8a and the bench with the case for the new draw's survivor) with an empty
+HOME: 8 of 8 steps in 16 minutes, coverage 100% of lines and branches at both levels, mutants 27
+of 30 and 19 of 20 in the partition and 28 of 30 and 19 of 20 at the top (record "Bench coverage
+and mutants").
 
-Run record 035 lays both levels out again from that RTL, in a clone of main at commit e408362 in
-`/var/cache` (`nene-wss/run35`, `make views THREADS=12 ROUTE_THREADS=12`). The partition:
-placement +9.7 ps at 56.5% utilization, clock tree +0.2 ps and hold -4.0 ps, global route
--0.3 ps and hold +8.1 ps with no overflow, detailed route to 0 violations in 1 h 26 min, final
-stage +9.0 ps and hold +6.3 ps after the flavour ECO; the hold ECO split one long net of 35
-loads behind three buffers and routed the block again to 0 violations, after which the flow's
-timer reads setup +15.3 ps (+14.1 ps at SS in the corner ECO's check) and hold +6.3 ps at FF,
-with 42,315 cells and 6,268.7 um2, no slew or capacitance miss at any corner, and the partition's
-views were written at 18:50 UTC. The partition then gave **SIGNOFF PASS** (27 checks passed, in
-the same clone moved to commit 8430d18, whose RTL, constraints and flow are e408362's): setup
-+14.1 ps at SS, hold +6.3 ps at FF, 21.62 mW, 0.210% IR drop, mutants 27 of 30 and 19 of 20,
-coverage 100%; its scan shift (4 chains, 0 of 256 bits wrong on each), four-state and SLVT (7.4%)
-checks passed after it. `runs/signoff.csv` holds its figures. The top's flow on those views was
-started beside it and is not finished.
+**The last finished layout carries the RTL of commit e408362**: every mend but the retire
+pipeline's (item 2). Run record 036 laid it out on a new machine, in a clone of main at commit
+5eec5ec (`/var/cache/nene-wss/run35r`, `make -j2 signoff SIGNOFF_ARGS=--record THREADS=12
+ROUTE_THREADS=12`, from an empty build folder). The partition reproduced run record 035 stage by
+stage (detailed route 59 min, hold ECO route 1 h 05 min; final setup +15.3 ps and hold +6.3 ps on
+the flow's timer, 42,315 cells, 6,268.7 um2) and gave **SIGNOFF PASS** (27 checks): setup +14.1 ps
+at SS, hold +6.3 ps at FF, 21.62 mW, mutants 27 of 30 and 19 of 20, coverage 100%, with its scan
+shift (4 chains, 0 of 256 bits wrong on each), four-state and SLVT (7.4%) checks. TOP_RESULT
 
-Open, with the reason: the top's layout and signoff on the partition's views, the checks across both levels, the hand-off package and
-the release run; they follow in that order and take longer than one session. The survivors of
-that draw have tests now (partition 22, top 91 and 99) or are left with their reasons in that
-record (partition 7, 13, 14 and 95, top 0, 4, 25 and 109). The bench's twelve runs take 51 s in
-CI, over the 40 s that signoff asks for.
+The retire pipeline's mend is not in any layout. Run record 037 laid the partition out from its
+RTL and stopped at the global route: the clock tree came out with the 1,688 port registers 9 ps
+(FF) and 13 ps (SS) after the mean arrival of all registers, from which the port budgets count,
+and the processor inputs then needed more hold delay than their shared branches could take with
+setup kept (hold -25.4 ps and setup -14.7 ps after the tree; the global route's hold rounds did
+not converge). A layout that carries it needs the port registers' arrival brought back to that
+mean first (run record 037, section Cause).
+
+Open, with the reason: the retire pipeline's mend in a signed-off layout of both levels (above);
+OPEN_REST The survivors of the draw have tests (partition 22, top 3, 91 and 99) or are left with
+their reasons (partition 7, 13, 14 and 95, top 0, 4 and 107). The bench's twelve runs take 42 to
+51 s, over the 40 s that signoff asks for.
 
 Run records 033 and 034 laid both levels out from earlier RTL (before the kept refused flow, and
 with it); their partitions gave SIGNOFF PASS at commits 9c7b07d and b86faeb, and neither layout
@@ -144,8 +143,8 @@ Every figure is release 1.0's, from its release run (run record 028, commit 3507
 folder `rel8`): the partition's and the top's `signoff run --release`, and the project's own
 checks across both levels inside the same `make release`. Bench and mutant figures are those of
 the signoff runs; the record "Bench coverage and mutants" describes the bench, its coverage and
-the mutants. Release 1.1's layout is not signed off yet; its figures so far are in the section
-Release 1.1 and in run records 033 and 034.
+the mutants. Release 1.1's figures so far are in the section Release 1.1 and in run records 033
+to 037; no release run of release 1.1 has been made.
 
 | target | required | measured |
 |---|---|---|
@@ -208,7 +207,9 @@ the release run of that ECO, was stopped after its first start and was not resum
 defect mends below change both levels. The registers are now in the RTL with the mends, the ECO
 is outside the build, and run record 033 laid both levels out again from that RTL. Run record
 034 laid them out again after the issue stage's kept refused flow changed the partition's RTL,
-and run record 035 lays them out again after the stage-1 ownership check replaced it.
+and run record 035 laid out the partition after the stage-1 ownership check replaced it. Run
+record 036 laid both levels of that RTL out again on a new machine, and run record 037 tried the
+partition with the retire pipeline's two arrival lanes and stopped at its global route.
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
 except those of the section Release 1.1, which name their runs and commits.
