@@ -54,7 +54,10 @@ ROUTE_THREADS=12`, from an empty build folder). The partition reproduced run rec
 stage (detailed route 59 min, hold ECO route 1 h 05 min; final setup +15.3 ps and hold +6.3 ps on
 the flow's timer, 42,315 cells, 6,268.7 um2) and gave **SIGNOFF PASS** (27 checks): setup +14.1 ps
 at SS, hold +6.3 ps at FF, 21.62 mW, mutants 27 of 30 and 19 of 20, coverage 100%, with its scan
-shift (4 chains, 0 of 256 bits wrong on each), four-state and SLVT (7.4%) checks. TOP_RESULT
+shift (4 chains, 0 of 256 bits wrong on each), four-state and SLVT (7.4%) checks. The top was then laid out on the partition's views: detailed route 1 h 2 min to 0
+violations, 36,571 cells, 5,437.4 um2, setup +49.3 ps at SS and hold +2.7 ps at FF in the corner
+ECO's check of signoff's constraints; its signoff was started at 02:35 UTC and is not yet in this
+README.
 
 The retire pipeline's mend is not in any layout. Run record 037 laid the partition out from its
 RTL and stopped at the global route: the clock tree came out with the 1,688 port registers 9 ps
@@ -65,7 +68,9 @@ not converge). A layout that carries it needs the port registers' arrival brough
 mean first (run record 037, section Cause).
 
 Open, with the reason: the retire pipeline's mend in a signed-off layout of both levels (above);
-OPEN_REST The survivors of the draw have tests (partition 22, top 3, 91 and 99) or are left with
+the top's signoff on run record 036's partition views, the checks across both levels and the
+hand-off package of that build (each follows the one before); the release run of release 1.1
+(`make release` from a clean clone), not started. The survivors of the draw have tests (partition 22, top 3, 91 and 99) or are left with
 their reasons (partition 7, 13, 14 and 95, top 0, 4 and 107). The bench's twelve runs take 42 to
 51 s, over the 40 s that signoff asks for.
 
