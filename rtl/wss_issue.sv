@@ -608,6 +608,7 @@ module wss_issue
 
   // Shadows of the tables' sequences, for the assertions alone: every in-flight flag must equal
   // D differing from R, and a kept owner must be D's owner while the flow has work in flight.
+  // The flags have no reset and clear during the sweep, so the check starts when the sweep ends.
   logic [BUCKETS-1:0][SEQ_W-1:0] shadow_d;
   logic [BUCKETS-1:0][SEQ_W-1:0] shadow_r;
 
@@ -623,7 +624,7 @@ module wss_issue
     end
 
   always_ff @(posedge clk)
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && init_done) begin
       for (int b = 0; b < BUCKETS; b++)
         assert (busy[b] == (shadow_d[b] != shadow_r[b]));
       for (int e = 0; e < OWNED; e++)
