@@ -73,3 +73,27 @@ On those views, inside the same make:
 The flow's timer reads the top against ``constraints/wss_top.flow.sdc``, which holds the
 processors' ready inputs and ``egr_ready`` 45 ps over their budget; the corner ECO's check reads
 signoff's constraints at one corner at a time.
+
+Top signoff
+-----------
+
+The first top signoff, inside the make from 02:35, failed its gate-level runs: every one of the 24
+runs stopped at 2 ns on the issue stage's assertion that each in-flight flag equals D's sequence
+differing from R's (``wss_issue.sv``, in ``u_cluster_0``, 2, 3 and 6). At the top, signoff runs
+the bench on the top's netlist with the partitions in RTL and every flop started at random; the
+flags have no reset and are cleared by the sweep, while their shadows reset with ``rst_n``, so
+the assertion fired between the reset and the end of the sweep. The partition's own gate-level
+runs use its netlist, which has no assertions, and the RTL bench starts flops at zero, so neither
+had met it. Commit b24ccac starts the check when the sweep ends. The make was stopped at 02:50
+(the partition's signoff and own checks had passed; the top's own checks and the checks across
+both levels had not started).
+
+The clone was moved to commit f700325, which is 5eec5ec with b24ccac applied (``rtl/wss_issue.sv``
+alone), and the top's signoff was run again by hand with the make's command, ``signoff run
+signoff/wss_top.toml --record -D build=build -j 12 --out build/signoff/wss_top``, from 02:51.
+The layout was not rebuilt: its netlists come from the RTL before the change. The change is not
+free of synthesis: the partition synthesized from f700325 gives 33,204 cells against the layout's
+33,352 (``make build/wss_cluster/synth.v`` at 12 threads in a scratch clone; the same command at
+5eec5ec gives the layout's netlist byte for byte), since the assertion's enable changes the
+structure that ABC maps. Signoff's ``equiv`` check compares the changed RTL with the layout's
+netlists.

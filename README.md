@@ -45,7 +45,10 @@ still takes one completion per cycle where the design takes two. CI on a clean c
 6c815ac (the RTL of 840aa8a and the bench with the case for the new draw's survivor) with an empty
 HOME: 8 of 8 steps in 16 minutes, coverage 100% of lines and branches at both levels, mutants 27
 of 30 and 19 of 20 in the partition and 28 of 30 and 19 of 20 at the top (record "Bench coverage
-and mutants").
+and mutants"). Commit b24ccac, after it, starts the issue stage's in-flight flag assertion
+when the sweep ends (it fired in the top's gate-level runs, below); on its RTL the partition's
+placement is at 58.0% utilization with scan flops, the top of the floorplan check's band of 53 to
+58% (`make check-floorplan` at 3 and at 5 threads, both PASS).
 
 **The last finished layout carries the RTL of commit e408362**: every mend but the retire
 pipeline's (item 2). Run record 036 laid it out on a new machine, in a clone of main at commit
