@@ -97,3 +97,47 @@ free of synthesis: the partition synthesized from f700325 gives 33,204 cells aga
 5eec5ec gives the layout's netlist byte for byte), since the assertion's enable changes the
 structure that ABC maps. Signoff's ``equiv`` check compares the changed RTL with the layout's
 netlists.
+
+It ended at 03:43:
+
+.. code-block:: text
+
+   SIGNOFF FAIL wss_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FAIL  levels  wss_cluster: build/signoff/wss_cluster/report.json says PASS, but changed since: rtl/wss_issue.sv
+
+with setup +49.3 ps at SS, hold +2.7 ps at FF, 176.62 mW with the eight partitions, 906,250 um of
+wire, gate-level runs 24 of 24 and mutants passing. The one failed check is signoff's own guard
+that a hardened block's signoff is still that of its sources: the partition's signoff (00:53 to
+01:12) was made before the assertion change. The partition was signed off again on the changed
+RTL beside the top's run (``signoff run signoff/wss_cluster.toml -D build=build -j 3``, 02:52 to
+03:37, into a folder of its own):
+
+.. code-block:: text
+
+   SIGNOFF PASS wss_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with every figure as before and its record check against ``runs/signoff.csv`` passed. With that
+signoff in the partition's folder, ``signoff run signoff/wss_top.toml --only levels`` passes (1 of
+1). A full top signoff with it, about 50 minutes, was not run before the session's end, so **the
+top is not signed off**; the top's ``--record`` figures are left out of ``runs/signoff.csv``.
+
+Checks across both levels
+-------------------------
+
+``make -j3 flat-timing port-skew-levels ir-sum levels-faults THREADS=2`` in the same clone,
+03:22 to 03:44, on the two signoff folders (the top's of 02:51, the partition's of 00:53; the
+netlists and parasitics are the same in the partition's later signoff):
+
+.. code-block:: text
+
+   flat timing   func SS setup +11.6 ps (pp_desc_ready[29] into u_cluster_7), FF hold +6.9 ps;
+                 shift FF hold +8.0 ps, SS setup +3.1 ns; mbist as func; no failing endpoint: PASS
+   port skew     each partition's port registers within 9.4 ps of the mean of all (538.5 ps at SS),
+                 against 55.6 ps
+   static drop   at 1.25 times power: VDD 4.74 mV, VSS 5.09 mV, against 19 mV: PASS
+   fault cases   the port skew and drop scripts refused their doctored inputs
+
+Not run in this session: the top's own checks (scan shift through the 36 chains, four-state run,
+SLVT share, steal loop latency, the top's views), which ``make`` would reach only through the
+partition's stages again now that ``rtl/wss_issue.sv`` has changed; the hand-off package
+(``make handoff handoff-fault``); and the release run.

@@ -759,3 +759,23 @@ the global router's total, DRC the detailed router's count.
      - 0
      - 5,437.4
      - 5eec5ec
+   * - 036_release_1_1_new_machine (top signoff on f700325)
+     - wss_top
+     - signoff: SIGNOFF FAIL, 27 passed, levels failed (partition signoff older than its RTL)
+     - +49.3
+     - 0
+     - +2.7
+     -
+     -
+     - 5,437.4
+     - f700325
+   * - 036_release_1_1_new_machine (partition signoff on f700325)
+     - wss_cluster
+     - signoff: SIGNOFF PASS, 28 checks
+     - +14.1
+     - 0
+     - +6.3
+     -
+     -
+     - 6,268.7
+     - f700325

@@ -59,8 +59,16 @@ the flow's timer, 42,315 cells, 6,268.7 um2) and gave **SIGNOFF PASS** (27 check
 at SS, hold +6.3 ps at FF, 21.62 mW, mutants 27 of 30 and 19 of 20, coverage 100%, with its scan
 shift (4 chains, 0 of 256 bits wrong on each), four-state and SLVT (7.4%) checks. The top was then laid out on the partition's views: detailed route 1 h 2 min to 0
 violations, 36,571 cells, 5,437.4 um2, setup +49.3 ps at SS and hold +2.7 ps at FF in the corner
-ECO's check of signoff's constraints; its signoff was started at 02:35 UTC and is not yet in this
-README.
+ECO's check of signoff's constraints. Its signoff (on the clone moved to commit f700325, which is
+5eec5ec with b24ccac's assertion change applied; the layout was not rebuilt) passed 27 checks,
+setup +49.3 ps at SS, hold +2.7 ps at FF, 176.62 mW, gate-level runs 24 of 24, and **failed one**,
+`levels`: the partition's signoff was older than the changed `rtl/wss_issue.sv`. The partition was
+signed off again on the changed RTL (**SIGNOFF PASS**, 28 checks, the same figures), after which
+`--only levels` passes, but the top's full signoff was not run again before the session ended:
+**the top is not signed off**. The checks across both levels passed on those signoff folders:
+flat timing setup +11.6 ps at SS and hold +6.9 ps at FF with no failing endpoint in `func`,
+`shift` or `mbist`, port registers of all eight partitions within 9.4 ps of their mean (limit
+55.6 ps), summed static drop 4.74 mV (VDD) and 5.09 mV (VSS) at 1.25 times power (limit 19 mV).
 
 The retire pipeline's mend is not in any layout. Run record 037 laid the partition out from its
 RTL and stopped at the global route: the clock tree came out with the 1,688 port registers 9 ps
@@ -71,9 +79,11 @@ not converge). A layout that carries it needs the port registers' arrival brough
 mean first (run record 037, section Cause).
 
 Open, with the reason: the retire pipeline's mend in a signed-off layout of both levels (above);
-the top's signoff on run record 036's partition views, the checks across both levels and the
-hand-off package of that build (each follows the one before); the release run of release 1.1
-(`make release` from a clean clone), not started. The survivors of the draw have tests (partition 22, top 3, 91 and 99) or are left with
+a full top signoff of run record 036's layout with the partition's new signoff (about 50 minutes;
+the session ended first), the top's own checks (scan shift, four-state run, SLVT share, steal
+loop latency and its views, which `make` now reaches only through the partition's stages again),
+the hand-off package of that build, and the release run of release 1.1 (`make release` from a
+clean clone, about four hours here), not started. Issue 41 stays open. The survivors of the draw have tests (partition 22, top 3, 91 and 99) or are left with
 their reasons (partition 7, 13, 14 and 95, top 0, 4 and 107). The bench's twelve runs take 42 to
 51 s, over the 40 s that signoff asks for.
 
