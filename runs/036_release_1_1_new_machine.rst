@@ -137,7 +137,9 @@ netlists and parasitics are the same in the partition's later signoff):
    static drop   at 1.25 times power: VDD 4.74 mV, VSS 5.09 mV, against 19 mV: PASS
    fault cases   the port skew and drop scripts refused their doctored inputs
 
-Not run in this session: the top's own checks (scan shift through the 36 chains, four-state run,
-SLVT share, steal loop latency, the top's views), which ``make`` would reach only through the
-partition's stages again now that ``rtl/wss_issue.sv`` has changed; the hand-off package
-(``make handoff handoff-fault``); and the release run.
+The top's SLVT share, run by hand with the check's script on its final DEF at 03:46
+(``python3 scripts/check_vt_share.py build/wss_top/final.def``): 36,571 cells, 3,503 SLVT (9.6%),
+PASS. Not run in this session: the top's other own checks (scan shift through the 36 chains,
+four-state run, steal loop latency, the top's views), which ``make`` would reach only through the
+partition's stages again now that ``rtl/wss_issue.sv`` has changed; the hand-off package (``make
+handoff handoff-fault``, which refuses a build whose signoff failed); and the release run.

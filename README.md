@@ -80,8 +80,9 @@ mean first (run record 037, section Cause).
 
 Open, with the reason: the retire pipeline's mend in a signed-off layout of both levels (above);
 a full top signoff of run record 036's layout with the partition's new signoff (about 50 minutes;
-the session ended first), the top's own checks (scan shift, four-state run, SLVT share, steal
-loop latency and its views, which `make` now reaches only through the partition's stages again),
+the session ended first), the top's own checks but its SLVT share (9.6%, PASS): scan shift,
+four-state run, steal loop latency and its views, which `make` now reaches only through the
+partition's stages again,
 the hand-off package of that build, and the release run of release 1.1 (`make release` from a
 clean clone, about four hours here), not started. Issue 41 stays open. The survivors of the draw have tests (partition 22, top 3, 91 and 99) or are left with
 their reasons (partition 7, 13, 14 and 95, top 0, 4 and 107). The bench's twelve runs take 42 to
