@@ -50,8 +50,8 @@ when the sweep ends (it fired in the top's gate-level runs, below); on its RTL t
 placement is at 58.0% utilization with scan flops, the top of the floorplan check's band of 53 to
 58% (`make check-floorplan` at 3 and at 5 threads, both PASS).
 
-**The last finished layout carries the RTL of commit e408362**: every mend but the retire
-pipeline's (item 2). Run record 036 laid it out on a new machine, in a clone of main at commit
+**The newest layout of both levels carries the RTL of commit e408362** (GDS of both levels; the
+partition signed off, the top not): every mend but the retire pipeline's (item 2). Run record 036 laid it out on a new machine, in a clone of main at commit
 5eec5ec (`/var/cache/nene-wss/run35r`, `make -j2 signoff SIGNOFF_ARGS=--record THREADS=12
 ROUTE_THREADS=12`, from an empty build folder). The partition reproduced run record 035 stage by
 stage (detailed route 59 min, hold ECO route 1 h 05 min; final setup +15.3 ps and hold +6.3 ps on
@@ -79,8 +79,8 @@ not converge). A layout that carries it needs the port registers' arrival brough
 mean first (run record 037, section Cause).
 
 Open, with the reason: the retire pipeline's mend in a signed-off layout of both levels (above);
-a full top signoff of run record 036's layout with the partition's new signoff (about 50 minutes;
-the session ended first), the top's own checks but its SLVT share (9.6%, PASS): scan shift,
+a full top signoff of run record 036's layout with the partition's new signoff (about 50 minutes,
+not run before this session's end), the top's own checks but its SLVT share (9.6%, PASS): scan shift,
 four-state run, steal loop latency and its views, which `make` now reaches only through the
 partition's stages again,
 the hand-off package of that build, and the release run of release 1.1 (`make release` from a
