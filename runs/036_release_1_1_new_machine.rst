@@ -143,3 +143,8 @@ PASS. Not run in this session: the top's other own checks (scan shift through th
 four-state run, steal loop latency, the top's views), which ``make`` would reach only through the
 partition's stages again now that ``rtl/wss_issue.sv`` has changed; the hand-off package (``make
 handoff handoff-fault``, which refuses a build whose signoff failed); and the release run.
+
+The routed top, ``doc/wss_top_036_route.png``, was drawn by ``flow/wss_top/image.tcl`` from the
+top's final database (the command of ``make top-image``, run by hand at 03:46):
+
+.. image:: ../doc/wss_top_036_route.png
