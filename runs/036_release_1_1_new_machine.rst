@@ -88,7 +88,7 @@ had met it. Commit b24ccac starts the check when the sweep ends. The make was st
 (the partition's signoff and own checks had passed; the top's own checks and the checks across
 both levels had not started).
 
-The clone was moved to commit f700325, which is 5eec5ec with b24ccac applied (``rtl/wss_issue.sv``
+The clone was moved to commit f700325, a commit of the clone only: 5eec5ec with b24ccac applied (``rtl/wss_issue.sv``
 alone), and the top's signoff was run again by hand with the make's command, ``signoff run
 signoff/wss_top.toml --record -D build=build -j 12 --out build/signoff/wss_top``, from 02:51.
 The layout was not rebuilt: its netlists come from the RTL before the change. The change is not

@@ -59,7 +59,7 @@ the flow's timer, 42,315 cells, 6,268.7 um2) and gave **SIGNOFF PASS** (27 check
 at SS, hold +6.3 ps at FF, 21.62 mW, mutants 27 of 30 and 19 of 20, coverage 100%, with its scan
 shift (4 chains, 0 of 256 bits wrong on each), four-state and SLVT (7.4%) checks. The top was then laid out on the partition's views: detailed route 1 h 2 min to 0
 violations, 36,571 cells, 5,437.4 um2, setup +49.3 ps at SS and hold +2.7 ps at FF in the corner
-ECO's check of signoff's constraints. Its signoff (on the clone moved to commit f700325, which is
+ECO's check of signoff's constraints. Its signoff (on the clone moved to its own commit f700325, which is
 5eec5ec with b24ccac's assertion change applied; the layout was not rebuilt) passed 27 checks,
 setup +49.3 ps at SS, hold +2.7 ps at FF, 176.62 mW, gate-level runs 24 of 24, and **failed one**,
 `levels`: the partition's signoff was older than the changed `rtl/wss_issue.sv`. The partition was
