@@ -48,7 +48,9 @@ of 30 and 19 of 20 in the partition and 28 of 30 and 19 of 20 at the top (record
 and mutants"). Commit b24ccac, after it, starts the issue stage's in-flight flag assertion
 when the sweep ends (it fired in the top's gate-level runs, below); on its RTL the partition's
 placement is at 58.0% utilization with scan flops, the top of the floorplan check's band of 53 to
-58% (`make check-floorplan` at 3 and at 5 threads, both PASS).
+58% (`make check-floorplan` at 3 and at 5 threads, both PASS). CI on a clean clone of commit 6ce00cc (the code of b24ccac) with an empty
+HOME: 8 of 8 steps in 14 min 28 s, with the same mutant and coverage figures; the commits after
+it change documents and run records only.
 
 **The newest layout of both levels carries the RTL of commit e408362** (GDS of both levels; the
 partition signed off, the top not): every mend but the retire pipeline's (item 2). Run record 036 laid it out on a new machine, in a clone of main at commit
