@@ -166,11 +166,9 @@ proc report_stage {stage} {
   return $summary
 }
 
-# Clock arrival at each corner, source latency included, over all registers, the registers on
-# port paths and the given macro clock pins. Inputs in skip (the clock, static test inputs)
-# start no port path.
-proc report_clock_arrival {clock file skip macro_pins {notes {}}} {
-  lassign [::clock_arrival::measure $clock] name pins means
+# The registers on port paths: those that an input reaches, and those that reach an output, by
+# instance name. Inputs in skip (the clock, static test inputs) start no port path.
+proc port_registers {skip} {
   set inputs {}
   foreach port [all_inputs] {
     if {[get_full_name $port] ni $skip} {
@@ -188,6 +186,37 @@ proc report_clock_arrival {clock file skip macro_pins {notes {}}} {
       dict set port_registers [get_full_name [$pin instance]] 1
     }
   }
+  return $port_registers
+}
+
+# The port registers' mean clock arrival less that of all registers, in ps, at each corner: the
+# port budgets count from the mean of all registers (at_mean_arrival), so this offset is what the
+# port paths lose (inputs' hold, outputs' setup) or gain.
+proc port_register_offset {clock port_registers} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set sums {}
+  set count 0
+  dict for {pin corners} $pins {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      incr count
+      dict for {corner time} $corners {
+        dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+      }
+    }
+  }
+  set offsets {}
+  dict for {corner mean} $means {
+    dict set offsets $corner [expr {$count ? ([dict get $sums $corner] / $count - $mean) * 1e12 : 0.0}]
+  }
+  return $offsets
+}
+
+# Clock arrival at each corner, source latency included, over all registers, the registers on
+# port paths and the given macro clock pins. Inputs in skip (the clock, static test inputs)
+# start no port path.
+proc report_clock_arrival {clock file skip macro_pins {notes {}}} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set port_registers [port_registers $skip]
 
   set groups {}
   dict for {pin corners} $pins {

@@ -31,6 +31,105 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The port budgets count from the mean clock arrival of all registers, and every port register
+# hangs on the ungated register tree, while more than half of the registers sit behind the clock
+# gates. The tree builder balances the register tree against its own estimate of the gates'
+# trees and may start the register tree with delay buffers (delaybuf_*, between core_clk and
+# core_clk_regs). On the RTL of commit 840aa8a it put one there, and the ungated registers came
+# 14 ps (SS) after the gated ones: the port registers stood 9.6 ps (SS) and 6.3 ps (FF) after the
+# mean, every processor input needed that much more hold delay on branches shared with its setup
+# path, and hold repair at the tree and the global route did not converge. Each such delay buffer
+# is taken out where that brings the port registers' mean arrival nearer the mean of all
+# registers (summed over the corners), and put back otherwise; the offsets before and after are
+# in the arrival report.
+set port_register_set [port_registers {core_clk scan_en test_mode}]
+proc offset_sum {offsets} {
+  set sum 0.0
+  dict for {corner offset} $offsets {
+    set sum [expr {$sum + abs($offset)}]
+  }
+  return $sum
+}
+proc format_offsets {offsets} {
+  return [join [lmap {corner offset} $offsets {format "%s %+.1f ps" $corner $offset}] ", "]
+}
+# the buffer's loads onto its input net; the buffer and its output net are removed
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  set saved [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$output getName] [$input getName] $loads]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $saved
+}
+proc restore_buffer {saved} {
+  lassign $saved name master location output_name input_name loads
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set input [$block findNet $input_name]
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  foreach load $loads {
+    lassign $load load_inst load_pin
+    set iterm [[$block findInst $load_inst] findITerm $load_pin]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+set root_delay_buffers {}
+set root_net [$block findNet core_clk_regs]
+if {$root_net ne "NULL"} {
+  set root_driver ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root_driver [$iterm getInst]
+    }
+  }
+  while {$root_driver ne ""} {
+    set above ""
+    foreach iterm [[[$root_driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+        set above [$iterm getInst]
+      }
+    }
+    if {$above ne ""} {
+      lappend root_delay_buffers $above
+    }
+    set root_driver $above
+  }
+}
+set offsets [port_register_offset core_clk $port_register_set]
+set root_notes [list "port registers less all registers after the tree builder: [format_offsets $offsets]"]
+foreach inst $root_delay_buffers {
+  set name [$inst getName]
+  set saved [bypass_buffer $inst]
+  estimate_parasitics -placement
+  set trial [port_register_offset core_clk $port_register_set]
+  if {[offset_sum $trial] < [offset_sum $offsets]} {
+    lappend root_notes "register tree root delay buffer $name taken out: [format_offsets $trial]"
+    set offsets $trial
+  } else {
+    restore_buffer $saved
+    estimate_parasitics -placement
+    lappend root_notes "register tree root delay buffer $name kept: without it [format_offsets $trial]"
+  }
+}
+foreach note $root_notes {
+  puts "clock: $note"
+}
+
 # each SRAM clock pin on the leaf net of the ungated register tree whose buffer lies nearest to it
 proc pin_center {iterm} {
   set box [$iterm getBBox]
@@ -150,7 +249,7 @@ global_connect
 estimate_parasitics -placement
 
 report_clock_skew > [stage_path reports/cts_skew.txt]
-report_clock_arrival core_clk [stage_path reports/cts_arrival.txt] {core_clk scan_en test_mode} $sram_clocks $hung
+report_clock_arrival core_clk [stage_path reports/cts_arrival.txt] {core_clk scan_en test_mode} $sram_clocks [concat $root_notes $hung]
 report_paths_by_unit [stage_path reports/cts_paths.txt]
 report_stage cts
 save_block cts
