@@ -255,8 +255,10 @@ Test names are runs of the top-level testbench (``+test=NAME``).
      - the release run's record check on ``wss_top_eco1``. Run record 031:
        the first passing run of ``wss_top_eco1`` was recorded, 18 figures in
        ``runs/signoff.csv`` (commit c9c9268), and a ``--release`` run of the
-       same build passed its record check, 20 of 20; the release run from a
-       clean clone is still to come
+       same build passed its record check, 20 of 20. The ECO now runs only at
+       commit 20cd551, whose ``runs/signoff.csv`` keeps those 18 figures; the
+       record of later commits holds only the levels that ``make signoff``
+       builds, ``wss_cluster`` and ``wss_top``
    * - P1
      - A take and the flag-clearing retire of one bucket fall in one cycle (a
        local pick of (b, s + 1) in stage 2 with R reaching s + 1 by the

@@ -34,21 +34,3 @@ wss_top,setup_slack_ns,0.048506
 wss_top,synth_cells,24656
 wss_top,timed_endpoints,54001
 wss_top,wire_length_um,907930
-wss_top_eco1,bench_cycles,7992
-wss_top_eco1,bench_dispatch_per_kcycle,1000
-wss_top_eco1,bench_intake_per_kcycle,1000
-wss_top_eco1,bench_power_from_ns,3709
-wss_top_eco1,bench_power_to_ns,5931
-wss_top_eco1,cell_area_um2,5467.81
-wss_top_eco1,core_area_um2,189814
-wss_top_eco1,die_area_um2,190814
-wss_top_eco1,excepted_endpoints,1620
-wss_top_eco1,exceptions,17
-wss_top_eco1,hold_slack_ns,0.000282
-wss_top_eco1,max_delays_ns,18.111
-wss_top_eco1,period_ns,1.111
-wss_top_eco1,power_mw,172.274
-wss_top_eco1,setup_slack_ns,0.047776
-wss_top_eco1,synth_cells,24892
-wss_top_eco1,timed_endpoints,54001
-wss_top_eco1,wire_length_um,917008
