@@ -31,17 +31,14 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$tag \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The port budgets count from the mean clock arrival of all registers, and every port register
-# hangs on the ungated register tree, while more than half of the registers sit behind the clock
-# gates. The tree builder balances the register tree against its own estimate of the gates'
-# trees and may start the register tree with delay buffers (delaybuf_*, between core_clk and
-# core_clk_regs). On the RTL of commit 840aa8a it put one there, and the ungated registers came
-# 14 ps (SS) after the gated ones: the port registers stood 9.6 ps (SS) and 6.3 ps (FF) after the
-# mean, every processor input needed that much more hold delay on branches shared with its setup
-# path, and hold repair at the tree and the global route did not converge. Each such delay buffer
-# is taken out where that brings the port registers' mean arrival nearer the mean of all
-# registers (summed over the corners), and put back otherwise; the offsets before and after are
-# in the arrival report.
+# The port budgets count from the mean clock arrival of all registers. Every port register hangs
+# on the ungated register tree, while more than half of the registers sit behind the clock gates.
+# The tree builder balances the register tree against its own estimate of the gates' trees and
+# may start it with delay buffers (delaybuf_*, between core_clk and core_clk_regs), which set the
+# port registers after the mean: each processor input then needs that much more hold delay, on
+# branches it shares with its setup path. Each such delay buffer is taken out where that brings
+# the port registers' mean arrival nearer the mean of all registers (summed over the corners), and
+# put back otherwise; the arrival report gives the offsets before and after.
 set port_register_set [port_registers {core_clk scan_en test_mode}]
 proc offset_sum {offsets} {
   set sum 0.0
