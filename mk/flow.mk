@@ -101,9 +101,22 @@ grt: $(CLUSTER_BUILD)/grt.odb
 $(CLUSTER_BUILD)/grt.hash: $(CLUSTER_BUILD)/cts.odb FORCE
 	$(call content_stamp,$@,$< flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/repair.tcl flow/$(CLUSTER)/setup.tcl flow/$(CLUSTER)/global_route.tcl $(CLUSTER_SDC))
 
+# in rounds of a session each (global_route.tcl): a round that chooses flops for another saves
+# grt_round_N and its list; the last round saves grt
 $(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/grt.hash
-	$(call run_stage,$(CLUSTER),grt,$(OPENROAD) flow/$(CLUSTER)/global_route.tcl)
+	@rm -f $(CLUSTER_BUILD)/grt.odb $(CLUSTER_BUILD)/grt_round_*
+	@for round in 0 1 2 3; do \
+	  $(MAKE) --no-print-directory grt-round GRT_ROUND=$$round || exit 1; \
+	  if [ -f $(CLUSTER_BUILD)/grt.odb ]; then break; fi; \
+	  if [ ! -f $(CLUSTER_BUILD)/grt_round_$$round.odb ]; then echo "wss_cluster grt: round $$round saved nothing"; exit 1; fi; \
+	done
+	@test -f $@ || { echo "wss_cluster grt: no database after the last round"; exit 1; }
 	@cat $(CLUSTER_BUILD)/reports/grt_summary.txt
+
+.PHONY: grt-round
+grt-round:
+	$(call run_stage,$(CLUSTER),grt_round_$(GRT_ROUND),GRT_ROUND=$(GRT_ROUND) $(OPENROAD) flow/$(CLUSTER)/global_route.tcl)
+	@grep "^grt hold buffer: round .* flop data pins" $(CLUSTER_BUILD)/logs/grt_round_$(GRT_ROUND).log || true
 
 route: $(CLUSTER_BUILD)/route.odb
 

@@ -4,70 +4,37 @@ source flow/lib/stage.tcl
 source flow/wss_cluster/setup.tcl
 source flow/lib/repair.tcl
 
-open_block cts
-set_dont_use $dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_propagated_clock [all_clocks]
-
-# global route
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-global_route -congestion_iterations 50 -congestion_report_file [stage_path reports/grt_congestion.rpt] -verbose
-estimate_parasitics -global_routing
-report_wns > [stage_path reports/grt_before_repair.txt]
-report_tns >> [stage_path reports/grt_before_repair.txt]
-report_worst_slack -min >> [stage_path reports/grt_before_repair.txt]
-
-# repair against the routed wires, then the same routes updated where cells changed
-# Slew and capacitance keep a margin against the detailed route's wires (setup.tcl)
-global_route -start_incremental
-repair_design_margined
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_report_file [stage_path reports/grt_congestion_repair.rpt]
-estimate_parasitics -global_routing
-
-# Hold misses that repair leaves (RSZ-0064) sit on the processor ready inputs, where the setup and
-# hold paths share the input buffer: in run record 025 port 0's u_desc.out_data[53] stayed at
-# -5.2 ps here and needed a buffer after detailed routing, which cost a second detailed route of
-# the whole block. Such a flop gets its buffer here, at its data pin, where its own branch still
-# has setup to spare, and the block is routed globally again before detailed routing.
-# The target allows for the flow reading hold about 5 ps more optimistic than signoff, and the
-# setup minimum for the buffer's delay (about 8 ps at signoff, run record 025) and 2 ps for the
-# detailed route's wires. The path ends are read before any pin's slack, which would free them.
-# The repair after the buffers can take another flop's hold under the target: in the untouched
-# run of 222fd0e (run record 027) port 0's out_data[6] went to +3.0 ps hold with +13.2 ps setup
-# in that repair, kept +3.0 ps after detailed routing and took the hold ECO's whole-block route
-# (about an hour). Ends are therefore chosen again after each repair, up to three rounds.
+# The stage runs in rounds, each an openroad session of its own (GRT_ROUND 0 to 3, mk/flow.mk).
+# Each session routes the block in full once, ahead of its incremental repair: in one session, a
+# further full route followed by an incremental one stops the router on a negative edge usage
+# (GRT-0228 or GRT-0229, usage 65531 or 65535).
+# Hold misses that repair leaves (RSZ-0064) sit on the processor inputs, where the setup and hold
+# paths share the input buffer; a flop left so would need a buffer after detailed routing, which
+# costs a second detailed route of the whole block (the hold ECO). Such a flop gets its buffer
+# here, at its data pin, where its own branch still has setup to spare: round 0 repairs the tree's
+# database and chooses those flops, and each later round buffers the flops that the round before
+# chose, routes and repairs again and chooses anew, since the repair can take another flop's hold
+# under the target; three rounds at most. The target allows for the flow reading hold about 5 ps
+# more optimistically than signoff, and the setup minimum for the buffer's delay (about 8 ps at
+# signoff) and 2 ps for the detailed route's wires.
 set hold_buffer_target 6
 set hold_buffer_setup_min 10
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set hold_buffer_rounds 3
-set index 0
+set round $::env(GRT_ROUND)
+set block_name [expr {$round ? "grt_round_[expr {$round - 1}]" : "cts"}]
+
+open_block $block_name
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-for {set round 1} {$round <= $hold_buffer_rounds} {incr round} {
-  set hold_buffer_candidates {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_buffer_target -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if {[get_property $pin direction] eq "input" && ![llength [get_ports -quiet [get_full_name $pin]]]} {
-      lappend hold_buffer_candidates [get_full_name $pin] [get_property $path_end slack]
-    }
-  }
-  set hold_buffer_ends {}
-  foreach {name hold} $hold_buffer_candidates {
-    set setup [get_property [get_pins $name] slack_max]
-    if {$setup eq "INF" || $setup < $hold_buffer_setup_min} {
-      puts "grt hold buffer: round $round: $name hold [format %.1f $hold] ps left, setup $setup ps"
-      continue
-    }
-    lappend hold_buffer_ends $name
-  }
-  puts "grt hold buffer: round $round: [llength $hold_buffer_ends] flop data pins under $hold_buffer_target ps of hold"
-  if {![llength $hold_buffer_ends]} {
-    break
-  }
+
+if {$round} {
+  # the flops that the round before chose, each with a buffer at its data pin; only the buffers move
+  set channel [open [stage_path grt_round_[expr {$round - 1}].ends]]
+  set hold_buffer_ends [split [string trim [read $channel]] \n]
+  close $channel
   set moved {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -75,6 +42,7 @@ for {set round 1} {$round <= $hold_buffer_rounds} {incr round} {
       lappend moved $inst
     }
   }
+  set index [expr {$round * 1000}]
   foreach name $hold_buffer_ends {
     set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -103,23 +71,66 @@ for {set round 1} {$round <= $hold_buffer_rounds} {incr round} {
   }
   check_placement -verbose
   global_connect
-  # insert_buffer crashes with an incremental route open. An incremental route opened after the
-  # insertion kept the old segments of a net whose loads had moved to new buffers (GRT-0304), and
-  # with 185 buffers the repair's incremental route below then stopped on it (GRT-0703, run record
-  # 033), so the block is routed again in full. That moves the clock nets' routes (hold -11.9 ps
-  # between flops in a trial of this stage), which the hold repair below sees and mends.
-  global_route -congestion_iterations 50 -congestion_report_file [stage_path reports/grt_congestion_hold.rpt]
-  estimate_parasitics -global_routing
-  # the buffer costs its branch setup (about 26 ps of an RVT BUFx2 at SS), which repair takes
-  # from the cells before it, and hold repair then sees that nothing else went under its margin
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  global_route -end_incremental -congestion_report_file [stage_path reports/grt_congestion_hold_repair.rpt]
-  estimate_parasitics -global_routing
+}
+
+# global route of the whole block. insert_buffer crashes with an incremental route open, and an
+# incremental route opened after the insertion kept the old segments of a net whose loads had
+# moved to new buffers (GRT-0304); the full route moves the clock nets' routes, which the hold
+# repair below sees and mends.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set report_suffix [expr {$round ? "_round_$round" : ""}]
+global_route -congestion_iterations 50 -congestion_report_file [stage_path reports/grt_congestion$report_suffix.rpt] -verbose
+estimate_parasitics -global_routing
+if {!$round} {
+  report_wns > [stage_path reports/grt_before_repair.txt]
+  report_tns >> [stage_path reports/grt_before_repair.txt]
+  report_worst_slack -min >> [stage_path reports/grt_before_repair.txt]
+}
+
+# repair against the routed wires, then the same routes updated where cells changed. Slew and
+# capacitance keep a margin against the detailed route's wires (setup.tcl). After a round's
+# buffers, setup repair takes the buffer's cost (about 26 ps of an RVT BUFx2 at SS) from the cells
+# before it, and hold repair sees that nothing else went under its margin.
+global_route -start_incremental
+if {!$round} {
+  repair_design_margined
+}
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file [stage_path reports/grt_congestion_repair$report_suffix.rpt]
+estimate_parasitics -global_routing
+
+# the next round's flop data pins; the path ends are read before any pin's slack, which would
+# free them
+if {$round < $hold_buffer_rounds} {
+  set hold_buffer_candidates {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_buffer_target -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin direction] eq "input" && ![llength [get_ports -quiet [get_full_name $pin]]]} {
+      lappend hold_buffer_candidates [get_full_name $pin] [get_property $path_end slack]
+    }
+  }
+  set hold_buffer_ends {}
+  foreach {name hold} $hold_buffer_candidates {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup eq "INF" || $setup < $hold_buffer_setup_min} {
+      puts "grt hold buffer: round [expr {$round + 1}]: $name hold [format %.1f $hold] ps left, setup $setup ps"
+      continue
+    }
+    lappend hold_buffer_ends $name
+  }
+  puts "grt hold buffer: round [expr {$round + 1}]: [llength $hold_buffer_ends] flop data pins under $hold_buffer_target ps of hold"
+  if {[llength $hold_buffer_ends]} {
+    set channel [open [stage_path grt_round_$round.ends] w]
+    puts $channel [join $hold_buffer_ends \n]
+    close $channel
+    save_block grt_round_$round
+    puts "grt round $round: saved, next round $round + 1"
+    exit 0
+  }
 }
 
 # ASAP7's technology LEF has no antenna rules, so this stays a check
