@@ -4,10 +4,8 @@ source flow/lib/stage.tcl
 source flow/wss_cluster/setup.tcl
 source flow/lib/repair.tcl
 
-# The stage runs in rounds, each an openroad session of its own (GRT_ROUND 0 to 3, mk/flow.mk).
-# Each session routes the block in full once, ahead of its incremental repair: in one session, a
-# further full route followed by an incremental one stops the router on a negative edge usage
-# (GRT-0228 or GRT-0229, usage 65531 or 65535).
+# The stage runs in rounds, each an openroad session of its own that saves its database
+# (GRT_ROUND 0 to 3, mk/flow.mk), so that a round can be run again from the one before.
 # Hold misses that repair leaves (RSZ-0064) sit on the processor inputs, where the setup and hold
 # paths share the input buffer; a flop left so would need a buffer after detailed routing, which
 # costs a second detailed route of the whole block (the hold ECO). Such a flop gets its buffer
@@ -95,7 +93,14 @@ global_route -start_incremental
 if {!$round} {
   repair_design_margined
 }
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+# In a round after the first, setup repair leaves buffers in place: there its buffer removal, with
+# the incremental route open, takes an edge's usage below zero and stops the router (GRT-0228 or
+# GRT-0229, usage 65531 or 65535).
+if {$round} {
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement -verbose
