@@ -13,6 +13,18 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 ## Release 1.1 (in progress)
 
+**State at commit 0aba8ca (run record 038).** From a clean checkout, `make -j2 signoff` now runs
+every step (commits 95568e0, 4ae3c86 and 0699c01 mend the partition's clock tree root and the
+global route's stop, GRT-0228), but it does not sign off: 4 of its 14 steps fail on the layout of
+the current RTL. The partition's signoff fails its clock slew at TT (97.0 ps against 60 ps on 10
+clock pins of `u_dispatch.g_local[1]`), the four-state run finds `egr_valid` unknown after
+reset at both levels, and the top's signoff fails only its `levels` check, since the partition's
+failed. All other checks pass (partition setup +6.2 ps at SS, hold +6.3 ps at FF; top setup
++48.9 ps, hold +3.1 ps; flat timing, port skew across levels, summed drop, scan shift, SLVT,
+steal latency, views). `runs/signoff.csv` keeps older figures (partition of run record 035, top
+of run record 026) and no longer names `wss_top_eco1`. CI on a clean clone of 0699c01: 8 of 8
+steps. The text below this paragraph predates run record 038 where it says otherwise.
+
 Release 1.1 is release 1.0 with two read-only registers, `BIST_SRAM_FAIL_LOW` (0x020) and
 `BIST_SRAM_FAIL_HIGH` (0x024), which give the fail flag of each of the 48 SRAMs after a memory
 BIST run, the ID 0x57535302, and seven defects mended at their cause (interface specification
