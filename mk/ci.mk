@@ -1,15 +1,15 @@
 # steps of continuous integration; each one passes or fails on its own
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-lock-cluster ci-lock-top ci-model-tests ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt
+CI_STEPS := ci-lock-cluster ci-lock-top ci-model-tests ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt ci-xcheck
 
 # Threads of each step, which add up to 15 at any time. The lock steps and the partition's
 # placement start together, and the placement's share passes to the steps that read it.
 CI_THREADS ?= ci-placement:5 ci-lock-cluster:4 ci-lock-top:6 \
-  ci-early-top:2 ci-early-cluster:2 ci-place:1 ci-floorplan:1 ci-vt:1 ci-model-tests:1
+  ci-early-top:2 ci-early-cluster:2 ci-place:1 ci-floorplan:1 ci-vt:1 ci-model-tests:1 ci-xcheck:1
 ci_threads = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(CI_THREADS))),1)
 
 # steps that read the placed partition
-CI_PLACED := ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt
+CI_PLACED := ci-place ci-early-cluster ci-early-top ci-floorplan ci-vt ci-xcheck
 
 CI_RUNS := $(addprefix run-,$(CI_STEPS))
 
@@ -42,6 +42,7 @@ $(addprefix run-,$(CI_PLACED)): ci-placement
 run-ci-floorplan: | run-ci-place
 run-ci-vt: | run-ci-floorplan
 run-ci-model-tests: | run-ci-vt
+run-ci-xcheck: | run-ci-model-tests
 
 # Steps that read the placed partition take it as it stands (make -o). Every make that visits
 # the stage chain rewrites its hash stamps, and concurrent makes would race on them.
@@ -67,6 +68,11 @@ ci-lock-top:
 
 ci-model-tests:
 	python3 -m pytest -q tests
+
+# the four-state run after reset on the partition's synthesized netlist, and the same run with
+# the reset held unknown, which must be refused
+.PHONY: ci-xcheck
+ci-xcheck: xcheck xcheck-fault
 
 # the top's early check needs views of the partition; CI places the partition only, so its
 # views come from the placed database with estimated wires, in a folder of their own

@@ -81,7 +81,10 @@ module wss_retire
   logic [SOURCES-1:0]            source_head_bits;
   logic                          head_pop;
 
-  // fill arrival register: completions that are not head completions
+  // fill arrival register: completions that are not head completions. The tag is reset with
+  // arrival_valid: its window index reaches the next state of retire_valid (through
+  // arrival_ready), and in the gates that synthesis builds from it a four-state simulation does
+  // not see arrival_valid's mask.
   logic             arrival_valid;
   logic [TAG_W-1:0] arrival_tag;
   logic [CPL_W-1:0] arrival_data;
@@ -160,6 +163,7 @@ module wss_retire
       fill_pointer       <= '0;
       head_pointer       <= '0;
       arrival_valid      <= 1'b0;
+      arrival_tag        <= '0;
       head_arrival_valid <= 1'b0;
     end else begin
       arrival_valid      <= fill_grant != '0;
@@ -167,6 +171,7 @@ module wss_retire
       for (int s = 0; s < SOURCES; s++) begin
         if (fill_grant[s]) begin
           fill_pointer <= SOURCE_W'((s + 1) % SOURCES);
+          arrival_tag  <= source_tag[s];
         end
         if (head_grant[s]) begin
           head_pointer <= SOURCE_W'((s + 1) % SOURCES);
@@ -178,7 +183,6 @@ module wss_retire
   always_ff @(posedge clk) begin
     for (int s = 0; s < SOURCES; s++) begin
       if (fill_grant[s]) begin
-        arrival_tag  <= source_tag[s];
         arrival_data <= source_data[s];
       end
       if (head_grant[s]) begin

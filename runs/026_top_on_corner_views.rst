@@ -3,8 +3,8 @@ Both levels on the SRAM corner views: the top rebuilt on run 025's partition
 
 The top was rebuilt from synthesis on the partition of run record 025 (SRAM corner views,
 closed by the final stage's ECO), and both levels were judged by ``make signoff``. This run
-records the figures of that pass in ``runs/signoff.csv``; it is not the untouched run of the
-closure issue, since the partition's database was copied in from run 025's build.
+records the figures of that pass in ``runs/signoff.csv``; it is not the untouched run of
+release 1.0, since the partition's database was copied in from run 025's build.
 
 How it ran
 ----------
@@ -84,7 +84,7 @@ copied its layout at 09:01, before this, and judged run 025's database. The top'
 written afterwards from the same top database by ``make -o build/wss_top/final.odb -o
 build/wss_top/views.hash top-views`` (15:05 to 15:10), and the partition's final files were
 copied again from run 025's build, for the hand-off pages below. A run without ``-o`` does not
-meet this: the step is judged again in the untouched run of the closure issue.
+meet this: the step is judged again in the untouched run of release 1.0.
 
 Hand-off pages from this build
 ------------------------------

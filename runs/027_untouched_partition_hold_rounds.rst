@@ -1,7 +1,7 @@
 Untouched make signoff of 222fd0e: the partition signs off, and global-route hold buffers in rounds
 ======================================================================================================
 
-This run was to be the untouched ``make signoff`` of the closure issue. Every one of its 14 steps
+This run was to be the untouched ``make signoff`` of release 1.0. Every one of its 14 steps
 passed, both levels signed off inside it with the record check judged, and no step was started by
 hand; but its clone was moved to a later commit during the run (below), and it took 4 hours 59
 minutes, chiefly because the partition's hold ECO routed the whole block a second time. Commit
@@ -193,7 +193,7 @@ on VSS against 19 mV; the levels' fault cases refused.
    make signoff: every step passed                        (20:03, 4 h 59 min after the start)
 
 So every step of ``make signoff`` passed, with no step started by hand and the record check judged
-at both levels. What keeps this run from closing the untouched run of the closure issue is the
+at both levels. What keeps this run from closing the untouched run of release 1.0 is the
 fast-forward during the run, and that the closing commit's global route (8b63409) differs from
 the one that built this partition.
 

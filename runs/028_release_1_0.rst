@@ -1,7 +1,7 @@
 Release 1.0: make release of 3507388
 =====================================
 
-This is the release run of Nene-WSS 1.0 and the untouched ``make signoff`` of the closure issue:
+This is the release run of Nene-WSS 1.0 and the untouched ``make signoff`` of release 1.0:
 one command, from a clean clone of commit 3507388 with an empty build folder, with no step
 started, repeated or edited by hand, and no change to the clone during the run.
 
@@ -261,7 +261,7 @@ From a clean clone of one commit, with nothing started, repeated or changed by h
 release`` built both levels, signed both off under signoff's release bars with the record check
 judged against ``runs/signoff.csv`` (19 of 19 and 20 of 20), passed every own check across the
 levels, and wrote the hand-off package and its pages. This closes the untouched ``make signoff``
-of the closure issue and makes release 1.0.
+of release 1.0 and makes the release.
 
 It also shows the margins that the release stands on: hold +0.1 ps at FF at the top and flat,
 +3.8 ps in the partition; flat setup +4.8 ps at SS. The top's margin was taken by its final ECO's

@@ -2,11 +2,11 @@ Release 1.1 on a new machine: both levels of the RTL of commit e408362
 =====================================================================
 
 Run record 035 laid the partition out from the RTL of commit e408362 (release 1.0 with its two
-BIST registers and the mends of issue 41's items 1 and 3) and signed it off, and stopped the top
+BIST registers and the mends of the processor port opening and the refused steals) and signed it off, and stopped the top
 in placement. Its clone did not survive the session: this machine is new (15 cores, 47 GB), and
 its build folder started empty. This run lays both levels out again from the same RTL, signs
-both off and runs the checks across both levels. Issue 41's item 2 (the retire slot) is mended
-in the RTL of commit 840aa8a, after e408362; its layout was tried in run record 037 and stopped,
+both off and runs the checks across both levels. The retire slot's mend (a loaded victim whose
+stolen work came back out of order lost issue cycles) is in the RTL of commit 840aa8a, after e408362; its layout was tried in run record 037 and stopped,
 so this layout does not carry it.
 
 The run is ``make -j2 signoff SIGNOFF_ARGS=--record THREADS=12 ROUTE_THREADS=12`` in a clone of

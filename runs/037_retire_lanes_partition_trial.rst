@@ -1,7 +1,7 @@
 Retire unit's two arrival lanes: the partition's layout, stopped at the clock tree and global route
 ===================================================================================================
 
-Commit 840aa8a mends issue 41's item 2 in the retire unit: each cycle the completion arbiter takes a
+Commit 840aa8a mends the retire slot's idle cycles in the retire unit: each cycle the completion arbiter takes a
 head completion and another completion from different sources, and the retire slot takes an arrival
 straight from its arrival register (*Nene-WSS design plan*, section Completion sequencer). Its test,
 ``stolen_completions_out_of_order`` in the ``order`` run, gave 960, 962 and 964 per 1,000 on the RTL

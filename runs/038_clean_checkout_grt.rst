@@ -1,5 +1,5 @@
-Issue 44: make signoff from a clean checkout stopped at the partition's global route
-===================================================================================
+make signoff from a clean checkout stopped at the partition's global route
+==========================================================================
 
 From a clean checkout of commit 89408c7, ``make -j2 signoff`` stopped in the partition's global
 route stage with ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (92, 160)
@@ -24,7 +24,7 @@ At commit 89408c7 and 4 threads, 07:16 to 07:50 UTC on 2026-12-28:
            round 2's setup repair (repair_timing, first move UnbufferMove, incremental route open):
            [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (92, 160) usage=65531 limit=3300
 
-The stop and its edge are the issue's. Placement and the tree gave the same figures at 12
+The stop and its edge are those of the report of commit 89408c7's run. Placement and the tree gave the same figures at 12
 threads.
 
 First cause: the port registers clocked after the mean

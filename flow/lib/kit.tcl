@@ -80,6 +80,16 @@ proc read_kit_liberty {flavours macros roles {extra_libs {}}} {
   }
 }
 
+# Cut resistances for extraction, as sign-off's extraction sets them for the kit. The technology
+# LEF gives the cuts none, so without them the flow's extraction takes each via stack as a short:
+# a clock leaf net that the flow read well inside the slew limit read 97.0 ps at TT in sign-off
+# (run record 038).
+proc kit_cut_resistances {} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # wire parasitics of the platform, with the clock estimated on M5 where the tree is routed
 proc kit_wire_rc {} {
   source $::kit_platform/setRC.tcl

@@ -7,6 +7,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # The tree builder would give the SRAM clock pins a macro tree of their own, clocked well before
 # the flops around them. They are taken off the clock before the tree and hung on the register
@@ -156,6 +157,64 @@ proc reaches_port {net port} {
   }
   return 0
 }
+# The tree builder leaves a gated tree's leaf buffers on its branch points, which lie up to 21 um
+# from the centre of the registers they drive (the dispatch unit's g_local and g_batch trees).
+# Such a leaf wire, routed from M4 with a via stack down to each clock pin, gives the registers
+# more than the sign-off limit of 60 ps of clock slew at TT (97.0 ps on a leaf buffer 23 um from
+# its registers' centre, in run record 038's layout). Each leaf buffer more than
+# leaf_offset_limit from the centre of its register clock pins is moved there, with the dummy
+# loads that the tree builder hung beside it, and legalised with the rest below.
+set leaf_offset_limit 5.0
+set leaf_moves 0
+set leaf_offset_largest 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[$inst getMaster] getName]]} {
+      lassign [pin_center $iterm] pin_x pin_y
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+      incr sinks
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  lassign [pin_center $driver] driver_x driver_y
+  set shift_x [expr {int($sum_x / $sinks - $driver_x)}]
+  set shift_y [expr {int($sum_y / $sinks - $driver_y)}]
+  set offset [expr {(abs($shift_x) + abs($shift_y)) / double($dbu)}]
+  if {$offset <= $leaf_offset_limit} {
+    continue
+  }
+  foreach inst [list [$driver getInst] {*}$dummies] {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+    $inst setPlacementStatus PLACED
+  }
+  incr leaf_moves
+  set leaf_offset_largest [expr {max($leaf_offset_largest, $offset)}]
+}
+lappend root_notes [format "leaf buffers moved to the centre of their register clock pins: %d (largest offset %.1f um, limit %.1f um)" \
+  $leaf_moves $leaf_offset_largest $leaf_offset_limit]
+puts "clock: [lindex $root_notes end]"
+
 set leaves {}
 foreach net [$block getNets] {
   set driver [net_driver $net]
@@ -182,7 +241,6 @@ foreach net [$block getNets] {
 # slew) and read paths missed setup by 96.8 ps at SS on the build of run record 024, while paths
 # from flops into the SRAM kept 203 ps or more and read paths at FF hold 151 ps.
 set sram_buffer_master [$db findMaster BUFx[lindex $clock_buffer_sizes end]_ASAP7_75t_$tag]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set hung {}
 set sram_pins_by_inst {}
 foreach iterm $sram_clock_pins {

@@ -25,6 +25,7 @@ write_verilog [stage_path final.v]
 
 # extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
+kit_cut_resistances
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef [stage_path final.spef]
 foreach role {slow fast} {

@@ -79,6 +79,7 @@ save_block final
 write_verilog [stage_path final.v]
 
 define_process_corner -ext_model_index 0 X
+kit_cut_resistances
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef [stage_path final.spef]
 puts "hold eco route: routed, [llength $no_access] nets routed again for access"

@@ -81,6 +81,8 @@ set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # clock tree
 set clock_buffer_sizes {4 8 12}
+# sign-off's limit on clock-pin slew at typical for this kit, in ps
+set clock_slew_limit 60.0
 set sram_clock_pin_names {wclk rclk}
 set hold_margin 10
 # 8 ps of the constraints plus 25 ps at the SRAM clock pins

@@ -34,8 +34,27 @@ if {$step eq "check"} {
   set_propagated_clock [all_clocks]
   lassign [electrical_violations] pins unresolved
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > [stage_path reports/slew_eco_$role.txt]
-  if {[llength $pins] || $unresolved} {
-    puts "slew eco check: [llength $pins] pins over a slew or capacitance limit at $role ($unresolved names not found), listed in reports/slew_eco_$role.txt"
+  # sign-off's clock-pin slew limit holds at typical, at the clock pins of registers, latches and
+  # clock gates
+  set clock_over 0
+  if {$role eq "typical"} {
+    set clock_pins [all_registers -clock_pins]
+    set report [open [stage_path reports/slew_eco_clock_$role.txt] w]
+    set worst 0.0
+    foreach pin $clock_pins {
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $clock_slew_limit} {
+        puts $report [format "%s %.1f" [get_full_name $pin] $slew]
+        incr clock_over
+      }
+    }
+    close $report
+    puts [format "slew eco check: clock pin slew at %s at most %.1f ps (limit %.1f ps), %d of %d pins over, listed in reports/slew_eco_clock_%s.txt" \
+      $role $worst $clock_slew_limit $clock_over [llength $clock_pins] $role]
+  }
+  if {[llength $pins] || $unresolved || $clock_over} {
+    puts "slew eco check: [llength $pins] pins over a slew or capacitance limit at $role ($unresolved names not found), listed in reports/slew_eco_$role.txt; $clock_over clock pins over the clock slew limit"
     exit 1
   }
   puts "slew eco check: no slew or capacitance miss at $role"
@@ -128,6 +147,7 @@ if {$step eq "route"} {
   write_verilog [stage_path final.v]
 
   define_process_corner -ext_model_index 0 X
+  kit_cut_resistances
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef [stage_path final.spef]
   puts "slew eco route: routed to 0 violations, [llength $no_access] nets routed again for access"
