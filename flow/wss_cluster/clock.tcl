@@ -157,6 +157,77 @@ proc reaches_port {net port} {
   }
   return 0
 }
+# The tree builder builds each gated tree as an H-tree and hangs each register on one of its leaf
+# buffers, not always the nearest: one leaf of a g_batch entry's tree took registers 46 x 25 um
+# apart while the tree's other leaf buffers stood nearer to some of them, and its routed wire
+# reached 505 ps of clock slew at TT (run record 039). Each register on such a tree's leaves is
+# hung on the leaf buffer of the same tree nearest to its clock pin; the tree's depth, and so its
+# delay to every register, stays as built.
+proc register_clock_pin {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]}
+}
+proc farthest_register {net} {
+  lassign [pin_center [net_driver $net]] driver_x driver_y
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[register_clock_pin $iterm]} {
+      lassign [pin_center $iterm] x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  return $far
+}
+set gated_trees {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_\d+_\d+__leaf_(.+)$} [$net getName] -> tree] && [net_driver $net] ne ""} {
+    dict lappend gated_trees $tree $net
+  }
+}
+set rehung 0
+set far_before 0
+set far_after 0
+set most_registers 0
+dict for {tree nets} $gated_trees {
+  set drivers {}
+  foreach net $nets {
+    set far_before [expr {max($far_before, [farthest_register $net])}]
+    lappend drivers [list $net {*}[pin_center [net_driver $net]]]
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![register_clock_pin $iterm]} {
+        continue
+      }
+      lassign [pin_center $iterm] x y
+      set best ""
+      foreach driver $drivers {
+        lassign $driver leaf leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr rehung
+      }
+    }
+  }
+  foreach net $nets {
+    set far_after [expr {max($far_after, [farthest_register $net])}]
+    set count 0
+    foreach iterm [$net getITerms] {
+      incr count [register_clock_pin $iterm]
+    }
+    set most_registers [expr {max($most_registers, $count)}]
+  }
+}
+lappend root_notes [format "registers of %d gated trees (%d leaves) hung on their nearest leaf buffer: %d moved; farthest register from its leaf buffer %.1f um before, %.1f um after; at most %d registers a leaf" \
+  [dict size $gated_trees] [llength [concat {*}[dict values $gated_trees]]] $rehung [expr {$far_before / double($dbu)}] [expr {$far_after / double($dbu)}] $most_registers]
+puts "clock: [lindex $root_notes end]"
+
 # The tree builder leaves a gated tree's leaf buffers on its branch points, which lie up to 21 um
 # from the centre of the registers they drive (the dispatch unit's g_local and g_batch trees).
 # Such a leaf wire, routed from M4 with a via stack down to each clock pin, gives the registers
