@@ -1,9 +1,9 @@
 Release 1.1 on a new machine: both levels of the RTL of commit e408362
-=====================================================================
+======================================================================
 
 Run record 035 laid the partition out from the RTL of commit e408362 (release 1.0 with its two
-BIST registers and the mends of the processor port opening and the refused steals) and signed it off, and stopped the top
-in placement. Its clone did not survive the session: this machine is new (15 cores, 47 GB), and
+BIST registers and the mends of the processor port opening and the refused steals) and signed
+it off, and stopped the top in placement. Its clone did not survive the session: this machine is new (15 cores, 47 GB), and
 its build folder started empty. This run lays both levels out again from the same RTL, signs
 both off and runs the checks across both levels. The retire slot's mend (a loaded victim whose
 stolen work came back out of order lost issue cycles) is in the RTL of commit 840aa8a, after e408362; its layout was tried in run record 037 and stopped,

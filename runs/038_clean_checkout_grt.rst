@@ -148,3 +148,5 @@ Misses left open
   committed, since neither level passed; main's record keeps run record 035's partition and run
   record 026's top figures, which the current RTL does not meet within the record check's
   margin (partition synthesis 34,583 cells against 33,352).
+
+Run record 039 finds the causes of the first two misses and mends them.

@@ -779,3 +779,113 @@ the global router's total, DRC the detailed router's count.
      -
      - 6,268.7
      - f700325
+   * - 038_clean_checkout_grt (reproduction at 4 threads)
+     - wss_cluster
+     - cts; grt stopped at GRT-0228 in round 2's setup repair
+     - -19.9
+     - -271.7
+     - -21.5
+     -
+     -
+     - 6,436.0
+     - 89408c7
+   * - 038_clean_checkout_grt (register tree root delay buffer taken out)
+     - wss_cluster
+     - cts
+     - -2.1
+     - -2.7
+     - -9.1
+     -
+     -
+     - 6,401.6
+     - 4ae3c86
+   * - 038_clean_checkout_grt (make signoff)
+     - wss_cluster
+     - grt (rounds 0 and 1, 42 flops)
+     - -7.8
+     - -114.7
+     - +9.7
+     - 0
+     -
+     - 6,522.6
+     - 0699c01
+   * - 038_clean_checkout_grt (make signoff)
+     - wss_cluster
+     - final, corner ECO check
+     - +6.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,522.6
+     - 0699c01
+   * - 038_clean_checkout_grt (make signoff, partition signoff)
+     - wss_cluster
+     - signoff: SIGNOFF FAIL, clocks (slew at TT 97.0 ps)
+     - +6.2
+     - 0
+     - +6.3
+     -
+     -
+     - 6,522.6
+     - 0699c01
+   * - 038_clean_checkout_grt (make signoff)
+     - wss_top
+     - final
+     - +21.7
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 5,418.6
+     - 0699c01
+   * - 038_clean_checkout_grt (make signoff, top signoff)
+     - wss_top
+     - signoff: SIGNOFF FAIL, levels only
+     - +48.9
+     - 0
+     - +3.1
+     -
+     -
+     - 5,418.6
+     - 0699c01
+   * - 039_xcheck_clock_slew_mends (run A, make signoff)
+     - wss_cluster
+     - cts (140 leaf buffers centred)
+     - +0.2
+     - 0
+     - -20.2
+     -
+     -
+     - 6,392.9
+     - 91f21c7
+   * - 039_xcheck_clock_slew_mends (run A, make signoff)
+     - wss_cluster
+     - grt (rounds of 83, 47 and 26 flops)
+     - -0.4
+     - -0.6
+     - -2.2
+     - 0
+     -
+     - 6,687.0
+     - 91f21c7
+   * - 039_xcheck_clock_slew_mends (run A, make signoff)
+     - wss_cluster
+     - final, corner ECO check; slew ECO stopped (clock pins up to 505.5 ps at TT, signal pins up to 705.1 ps at SS)
+     - +13.5
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,687.0
+     - 91f21c7
+   * - 039_xcheck_clock_slew_mends (registers on their nearest leaf buffer)
+     - wss_cluster
+     - cts
+     - +0.1
+     - 0
+     - -20.3
+     -
+     -
+     - 6,389.9
+     - 312e67a

@@ -13,100 +13,67 @@ partition `wss_cluster` (eight instances, six 128x64 SRAMs each) and the top
 
 ## Release 1.1 (in progress)
 
-**State at commit 0aba8ca (run record 038).** From a clean checkout, `make -j2 signoff` now runs
-every step (commits 95568e0, 4ae3c86 and 0699c01 mend the partition's clock tree root and the
-global route's stop, GRT-0228), but it does not sign off: 4 of its 14 steps fail on the layout of
-the current RTL. The partition's signoff fails its clock slew at TT (97.0 ps against 60 ps on 10
-clock pins of `u_dispatch.g_local[1]`), the four-state run finds `egr_valid` unknown after
-reset at both levels, and the top's signoff fails only its `levels` check, since the partition's
-failed. All other checks pass (partition setup +6.2 ps at SS, hold +6.3 ps at FF; top setup
-+48.9 ps, hold +3.1 ps; flat timing, port skew across levels, summed drop, scan shift, SLVT,
-steal latency, views). `runs/signoff.csv` keeps older figures (partition of run record 035, top
-of run record 026) and no longer names `wss_top_eco1`. CI on a clean clone of 0699c01: 8 of 8
-steps. The text below this paragraph predates run record 038 where it says otherwise.
-
 Release 1.1 is release 1.0 with two read-only registers, `BIST_SRAM_FAIL_LOW` (0x020) and
 `BIST_SRAM_FAIL_HIGH` (0x024), which give the fail flag of each of the 48 SRAMs after a memory
-BIST run, the ID 0x57535302, and seven defects mended at their cause (interface specification
-and integration notes give the behaviour that now holds):
+BIST run, the ID 0x57535302, and eight defects mended at their cause (interface specification
+and integration notes give the behaviour that now holds). Each test below failed before its
+mend and passes after it (record "Bench coverage and mutants", section Defect tests):
 
-| defect in release 1.0 | mend | test |
+| defect | mend | test |
 |---|---|---|
 | a processor port that is not ready was given descriptors, two of which waited at it while other ports went idle | a port opens only on its `pp_desc_ready` of the cycle before, held in a register | `directed` run |
 | refused steals cut a loaded cluster's dispatch to 625 per 1,000 cycles, and to 958 to 972 per 1,000 once each thief in turn owned the flow at the head of the fullest queue | issue stage 1 applies the ownership rule to a batch pick before it takes the table read, from an in-flight flag per bucket and the owners of the flows that thieves took, so a refused grant only ends the batch and local issue keeps the cycle | `refuse` run (three rate cases) |
+| a loaded victim whose stolen work came back out of order issued 958 to 966 per 1,000 cycles: its retire slot idled while completions waited | each cycle the retire pipeline takes a head completion and another completion from different sources, and retires an arrival straight from its arrival register | `order` run (`stolen_completions_out_of_order`: 960, 962, 964 before, 1,000 to 1,001 after) |
+| with that mend, `egr_valid` was unknown from the third cycle after reset in the four-state run of the netlists (397 of 400 samples): the fill arrival tag had no reset, and its window index reaches `retire_valid` through gates in which a tag bit meets its complement | the tag is reset with its valid bit | `make xcheck` on the partition's synthesized netlist, CI step `ci-xcheck` (397 unknown samples before, none after) |
 | `cls_desc_ready` and `pp_cpl_ready` took a transfer at the edge that resets the logic behind them | each is cleared one edge ahead of that logic | `reset_core` run |
 | `ahb_hreadyout` stayed low for two `hclk` edges after `hresetn` fell | `hresetn` sets it from its first edge | `reset_fabric` run |
 | after a core reset, BIST_STATUS could read done with no fail flag | the flags clear a cycle after done falls; the TAP takes them where the synchronized done rises and reports done only when a second sample confirms it | `registers` run |
-| a loaded victim whose stolen work came back out of order issued 958 to 966 per 1,000 cycles: its retire slot idled while completions waited (found after release 1.0, issue 41 item 2) | each cycle the retire pipeline takes a head completion and another completion from different sources, and retires an arrival straight from its arrival register (commit 840aa8a); **not yet in a layout** | `order` run (`stolen_completions_out_of_order`: 960, 962, 964 before, 1,000 to 1,001 after) |
 | the hand-off SDC of the shift and mbist modes did not load outside the repository | each mode's SDC is written by OpenSTA from the signed-off level, self-contained, and read back in a session of the package's files alone | `make handoff handoff-fault`, `tests/test_handoff_sdc.py` |
 
-Each test failed on the RTL before the mend and passes after it (record "Bench coverage and
-mutants", section Defect tests). The registers were first made as an ECO on release 1.0's routed
-top (run records 029 to 031). The mends change the RTL of both levels, so the registers are now
-in the RTL and both levels are laid out again from it. The ECO's patches, scripts, make rules,
-design script, test and sign-off configuration stay in `eco/`, outside the build and CI; they run
-at commit 20cd551, where they lay in `mk/`, `scripts/`, `tests/` and `signoff/`.
+The flow changed with the new layout (run records 037 to 039): after the tree builder, the
+register tree's root delay buffer is taken out where it clocks the port registers after the mean
+arrival of all registers, from which the port budgets count; each gated tree's leaf buffer is
+moved to the centre of the registers it drives; the global route's hold buffer rounds run in
+sessions of their own, and those after the first repair setup without removing buffers; every
+extraction of the flow gives the cuts the resistance that sign-off's extraction gives them; and
+the slew ECO's check at TT fails on a register clock pin over sign-off's 60 ps.
 
-Done in the RTL and the bench: the registers and all seven mends, including the stage-1 ownership
-check of batch picks (commits 19124e1 and e408362, reviewed against the requirements and the plan
-alone, design review cases P1 to P9) and the retire pipeline's two arrival lanes (commit 840aa8a,
-issue 41 item 2); each defect's test; assertions of the stage-1 check's flags against shadows of
-the tables and of the arrival lanes; the Murphi pipeline model (342,970 states, no error, every
-cover point, its seven fault cases caught; `make model` and `make model-fault` outside CI), which
-still takes one completion per cycle where the design takes two. CI on a clean clone of commit
-6c815ac (the RTL of 840aa8a and the bench with the case for the new draw's survivor) with an empty
-HOME: 8 of 8 steps in 16 minutes, coverage 100% of lines and branches at both levels, mutants 27
-of 30 and 19 of 20 in the partition and 28 of 30 and 19 of 20 at the top (record "Bench coverage
-and mutants"). Commit b24ccac, after it, starts the issue stage's in-flight flag assertion
-when the sweep ends (it fired in the top's gate-level runs, below); on its RTL the partition's
-placement is at 58.0% utilization with scan flops, the top of the floorplan check's band of 53 to
-58% (`make check-floorplan` at 3 and at 5 threads, both PASS). CI on a clean clone of commit 6ce00cc (the code of b24ccac) with an empty
-HOME: 8 of 8 steps in 14 min 28 s, with the same mutant and coverage figures; the commits after
-it change documents and run records only.
+**State at commit 312e67a (run record 039).** The last layout of both levels that is signed off is
+release 1.0's (commit 3507388). The current RTL carries every mend above. Run record 038 laid
+both levels out from it (then without the arrival tag's reset) with `make -j2 signoff` from a
+clean checkout: every step ran and 4 of 14 failed, the four-state run at both levels, the
+partition's clock slew at TT (97.0 ps against 60 ps on 10 register clock pins) and the top's
+`levels` check, which follows the partition's signoff (top setup +48.9 ps at SS, hold +3.1 ps
+at FF). Run record 039 mends the four-state run at its cause and the clock slew in the flow
+(leaf buffers and the registers they drive, the cuts' resistance in the flow's extraction, and a
+clock slew check in the slew ECO stage); run B of run record 039, `make signoff` from a clean clone of commit 312e67a, is running at this commit.
 
-**The newest layout of both levels carries the RTL of commit e408362** (GDS of both levels; the
-partition signed off, the top not): every mend but the retire pipeline's (item 2). Run record 036 laid it out on a new machine, in a clone of main at commit
-5eec5ec (`/var/cache/nene-wss/run35r`, `make -j2 signoff SIGNOFF_ARGS=--record THREADS=12
-ROUTE_THREADS=12`, from an empty build folder). The partition reproduced run record 035 stage by
-stage (detailed route 59 min, hold ECO route 1 h 05 min; final setup +15.3 ps and hold +6.3 ps on
-the flow's timer, 42,315 cells, 6,268.7 um2) and gave **SIGNOFF PASS** (27 checks): setup +14.1 ps
-at SS, hold +6.3 ps at FF, 21.62 mW, mutants 27 of 30 and 19 of 20, coverage 100%, with its scan
-shift (4 chains, 0 of 256 bits wrong on each), four-state and SLVT (7.4%) checks. The top was then laid out on the partition's views: detailed route 1 h 2 min to 0
-violations, 36,571 cells, 5,437.4 um2, setup +49.3 ps at SS and hold +2.7 ps at FF in the corner
-ECO's check of signoff's constraints. Its signoff (on the clone moved to its own commit f700325, which is
-5eec5ec with b24ccac's assertion change applied; the layout was not rebuilt) passed 27 checks,
-setup +49.3 ps at SS, hold +2.7 ps at FF, 176.62 mW, gate-level runs 24 of 24, and **failed one**,
-`levels`: the partition's signoff was older than the changed `rtl/wss_issue.sv`. The partition was
-signed off again on the changed RTL (**SIGNOFF PASS**, 28 checks, the same figures), after which
-`--only levels` passes, but the top's full signoff was not run again before the session ended:
-**the top is not signed off**. The checks across both levels passed on those signoff folders:
-flat timing setup +11.6 ps at SS and hold +6.9 ps at FF with no failing endpoint in `func`,
-`shift` or `mbist`, port registers of all eight partitions within 9.4 ps of their mean (limit
-55.6 ps), summed static drop 4.74 mV (VDD) and 5.09 mV (VSS) at 1.25 times power (limit 19 mV).
+Open, with the reason: one `make signoff` from a clean checkout that signs off both levels
+(about five and a half hours here), not yet run on the current flow; `runs/signoff.csv` from
+that run (it still holds the partition figures of run record 035 and the top's of run record
+026, which the current RTL does not meet within the record check's margin, partition synthesis
+34,562 cells against 33,352, so an untouched `make signoff` fails its record check until then);
+the hand-off package of that build, with each mode's SDC read back outside the repository; and
+the release run of release 1.1 (`make release`). Until then every mend above is in the RTL with
+its test but in no signed-off layout of both levels.
 
-The retire pipeline's mend is not in any layout. Run record 037 laid the partition out from its
-RTL and stopped at the global route: the clock tree came out with the 1,688 port registers 9 ps
-(FF) and 13 ps (SS) after the mean arrival of all registers, from which the port budgets count,
-and the processor inputs then needed more hold delay than their shared branches could take with
-setup kept (hold -25.4 ps and setup -14.7 ps after the tree; the global route's hold rounds did
-not converge). A layout that carries it needs the port registers' arrival brought back to that
-mean first (run record 037, section Cause).
+The registers were first made as an ECO on release 1.0's routed top (run records 029 to 031). The
+ECO's patches, scripts, make rules, design script, test and sign-off configuration stay in
+`eco/`, outside the build and CI; they run at commit 20cd551, where they lay in `mk/`,
+`scripts/`, `tests/` and `signoff/`.
 
-Open, with the reason: the retire pipeline's mend in a signed-off layout of both levels (above);
-a full top signoff of run record 036's layout with the partition's new signoff (about 50 minutes,
-not run before this session's end), the top's own checks but its SLVT share (9.6%, PASS): scan shift,
-four-state run, steal loop latency and its views, which `make` now reaches only through the
-partition's stages again,
-the hand-off package of that build, and the release run of release 1.1 (`make release` from a
-clean clone, about four hours here), not started. Issue 41 stays open. The survivors of the draw have tests (partition 22, top 3, 91 and 99) or are left with
-their reasons (partition 7, 13, 14 and 95, top 0, 4 and 107). The bench's twelve runs take 42 to
-51 s, over the 40 s that signoff asks for.
+Known weaknesses of release 1.1 so far, written down and left as they are:
 
-Run records 033 and 034 laid both levels out from earlier RTL (before the kept refused flow, and
-with it); their partitions gave SIGNOFF PASS at commits 9c7b07d and b86faeb, and neither layout
-is the release's. Run record 034's slew ECO stage stays in the flow.
-
-Release 1.0 below stays the signed-off release.
+* Surviving mutants of the draw: partition 7, 13, 14 and 95, top 0, 4 and 107, with their
+  reasons (record "Bench coverage and mutants"); CI on commit 91f21c7 caught 27 of 30 and 19 of
+  20 in the partition and 28 of 30 and 19 of 20 at the top.
+* The bench's twelve runs take 42 to 51 s, over the 40 s that signoff asks for.
+* The Murphi pipeline model (`make model`, outside CI) takes one completion per cycle, where the
+  retire pipeline takes two.
+* Design review case P4 (a flow in two classes) has no directed case; the steal latency check
+  covers its bound without it.
+* The size of each unit (`doc/unit_breakdown.rst`) is from run record 024's synthesis, before
+  release 1.1's RTL.
 
 ## Release 1.0
 
@@ -177,7 +144,7 @@ folder `rel8`): the partition's and the top's `signoff run --release`, and the p
 checks across both levels inside the same `make release`. Bench and mutant figures are those of
 the signoff runs; the record "Bench coverage and mutants" describes the bench, its coverage and
 the mutants. Release 1.1's figures so far are in the section Release 1.1 and in run records 033
-to 037; no release run of release 1.1 has been made.
+to 039; no release run of release 1.1 has been made.
 
 | target | required | measured |
 |---|---|---|
@@ -234,15 +201,14 @@ both final netlists; the size of each unit (Nene-WSS design plan, section Size b
 route ECO script left outside `make` is removed, its steps kept in run record 014; the untouched
 `make signoff` from a clean clone, and release 1.0 with its hand-off package.
 
-The sixth pass (release 1.1, run records 029 to 034) is under way. Run records 029 to 031 built
+The sixth pass (release 1.1, run records 029 to 039) is under way. Run records 029 to 031 built
 release 1.1's registers as an ECO on release 1.0's routed top and signed it off; run record 032,
 the release run of that ECO, was stopped after its first start and was not resumed, since the
-defect mends below change both levels. The registers are now in the RTL with the mends, the ECO
-is outside the build, and run record 033 laid both levels out again from that RTL. Run record
-034 laid them out again after the issue stage's kept refused flow changed the partition's RTL,
-and run record 035 laid out the partition after the stage-1 ownership check replaced it. Run
-record 036 laid both levels of that RTL out again on a new machine, and run record 037 tried the
-partition with the retire pipeline's two arrival lanes and stopped at its global route.
+defect mends change both levels. Run records 033 to 036 laid both levels out again as the mends
+changed the RTL; run record 037 tried the partition with the retire pipeline's two arrival lanes
+and stopped at its global route; run record 038 found and mended that stop and ran `make
+signoff` from a clean checkout through every step, with 4 of 14 failing; run record 039 mends
+those failures and runs `make signoff` again (section Release 1.1).
 
 The figures of this README are those of run record 028 (commit 3507388, the release commit),
 except those of the section Release 1.1, which name their runs and commits.
