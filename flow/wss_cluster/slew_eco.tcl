@@ -206,8 +206,66 @@ dict for {name count} $nets {
     }
     lappend loads [list $iterm $x $y]
   }
+  # A clock net is not split here: a buffer on one branch would move its registers' clock. Its
+  # misses stay for the check step, which fails on them.
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "slew eco: clock net $name, $count pins over a limit: not split"
+    continue
+  }
+  # A net of few loads with a long wire to its far loads (run record 039: a BUFx3 to an SRAM pin
+  # beside it and a buffer 66 um away, 705 ps at SS): the loads farther from the driver than half
+  # the farthest get one buffer, halfway between the driver and their centre.
   if {[llength $loads] <= $split_group_size} {
-    error "slew eco: net $name has [llength $loads] loads; a split in groups of $split_group_size cannot mend it"
+    set driver_xy ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        if {$found} {
+          set driver_xy [list $driver_x $driver_y]
+        }
+      }
+    }
+    if {$driver_xy eq ""} {
+      error "slew eco: net $name has no placed driver"
+    }
+    lassign $driver_xy driver_x driver_y
+    set farthest 0
+    foreach load $loads {
+      lassign $load iterm x y
+      set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set members {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $farthest / 2} {
+        lappend members $load
+      }
+    }
+    set load_pins [lmap load $members {
+      set iterm [lindex $load 0]
+      get_pins [format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }]
+    set x [expr {($driver_x + [tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]) / 2}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members]) / 2}]
+    insert_buffer -buffer_cell $split_buffer -net [get_nets $name] -load_pins $load_pins \
+      -buffer_name slew_eco_split_$split_index -net_name slew_eco_split_net_$split_index
+    set buffer ""
+    foreach iterm [[[lindex $members 0 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [$buffer getMaster] ne [[ord::get_db] findMaster $split_buffer]} {
+      error "slew eco: no buffer inserted for the far loads of $name"
+    }
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set touched [[[$buffer findITerm Y] getNet] getName] 1
+    dict set touched $name 1
+    puts "slew eco: net $name, $count pins over a limit: [llength $members] of [llength $loads] loads on [$buffer getName], halfway from the driver"
+    incr split_index
+    continue
   }
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
@@ -247,6 +305,10 @@ dict for {name count} $nets {
   dict set touched $name 1
 }
 
+if {!$split_index} {
+  puts "slew eco: no net split"
+  exit
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
