@@ -120,12 +120,34 @@ The tree builder's own ``-sink_clustering_max_diameter`` was tried first at 20 u
 not committed): it changed the ungated register tree and left every gated tree as it was
 (farthest register 46.2 um).
 
-The signal misses were not investigated: ``place5443`` (BUFx3) drives an SRAM write data pin
-beside it and ``place5442`` 66 um away, both where the placement's repair put them (the two
-buffers stand at the same places in the placed, global-routed and final databases). The slew ECO splits only nets of more than 16
-loads.
+The signal misses: ``place5443`` (BUFx3) drives an SRAM write data pin beside it and
+``place5442`` 66 um away, both where the placement's repair put them (the two buffers stand at
+the same places in the placed, global-routed and final databases); why the flow's repair at
+placement and global route left that net was not found. The slew ECO split only nets of more
+than 16 loads and stopped on any other, on a clock net too.
 
-Run B: make signoff at 312e67a
-------------------------------
+Mend (commit b8816ae, ``flow/wss_cluster/slew_eco.tcl``): in a net of 16 loads or fewer, the
+loads farther from the driver than half the farthest get one buffer halfway between the driver
+and their centre; a clock net is not split, and its misses stay for the check step; with no net
+split the step ends without a new global route. On a copy of run A's final database, mend step
+only:
+
+.. code-block:: text
+
+   slew eco: 29 pin misses on 10 nets
+   slew eco: net net5435, 1 pins over a limit: 1 of 2 loads on slew_eco_split_019234, halfway from the driver
+   slew eco: clock net clknet_3_6__leaf_u_dispatch.g_batch\[1\].g_entry\[6\].gated_clk, 3 pins over a limit: not split
+   slew eco: net net6236, 13 pins over a limit: 38 loads in 3 groups
+   ...
+   slew eco: 11 buffers on 10 nets placed and routed globally, 20 nets without wires, saved for the detailed route
+
+Its detailed route and check were not run on that database.
+
+Run B: make signoff at 312e67a, with b8816ae's slew ECO
+-------------------------------------------------------
+
+The clone was made at 312e67a; at 18:17 UTC, during the partition's global route, it was moved
+to commit b8816ae, which changes only documents and ``flow/wss_cluster/slew_eco.tcl``, which
+no stage before the slew ECO reads.
 
 RUN_B

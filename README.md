@@ -32,11 +32,13 @@ mend and passes after it (record "Bench coverage and mutants", section Defect te
 
 The flow changed with the new layout (run records 037 to 039): after the tree builder, the
 register tree's root delay buffer is taken out where it clocks the port registers after the mean
-arrival of all registers, from which the port budgets count; each gated tree's leaf buffer is
-moved to the centre of the registers it drives; the global route's hold buffer rounds run in
+arrival of all registers, from which the port budgets count; each register of a gated tree
+hangs on the tree's nearest leaf buffer, and each leaf buffer stands at the centre of the
+registers it drives; the global route's hold buffer rounds run in
 sessions of their own, and those after the first repair setup without removing buffers; every
 extraction of the flow gives the cuts the resistance that sign-off's extraction gives them; and
-the slew ECO's check at TT fails on a register clock pin over sign-off's 60 ps.
+the slew ECO's check at TT fails on a register clock pin over sign-off's 60 ps, and its mend
+buffers a net of few loads halfway to its far loads.
 
 **State at commit 312e67a (run record 039).** The last layout of both levels that is signed off is
 release 1.0's (commit 3507388). The current RTL carries every mend above. Run record 038 laid
@@ -46,7 +48,7 @@ partition's clock slew at TT (97.0 ps against 60 ps on 10 register clock pins) a
 `levels` check, which follows the partition's signoff (top setup +48.9 ps at SS, hold +3.1 ps
 at FF). Run record 039 mends the four-state run at its cause and the clock slew in the flow
 (leaf buffers and the registers they drive, the cuts' resistance in the flow's extraction, and a
-clock slew check in the slew ECO stage); run B of run record 039, `make signoff` from a clean clone of commit 312e67a, is running at this commit.
+clock slew check in the slew ECO stage). RUN_B_STATE
 
 Open, with the reason: one `make signoff` from a clean checkout that signs off both levels
 (about five and a half hours here), not yet run on the current flow; `runs/signoff.csv` from
