@@ -150,4 +150,4 @@ The clone was made at 312e67a; at 18:17 UTC, during the partition's global route
 to commit b8816ae, which changes only documents and ``flow/wss_cluster/slew_eco.tcl``, which
 no stage before the slew ECO reads.
 
-RUN_B
+Run B was running when this was written.

@@ -48,7 +48,7 @@ partition's clock slew at TT (97.0 ps against 60 ps on 10 register clock pins) a
 `levels` check, which follows the partition's signoff (top setup +48.9 ps at SS, hold +3.1 ps
 at FF). Run record 039 mends the four-state run at its cause and the clock slew in the flow
 (leaf buffers and the registers they drive, the cuts' resistance in the flow's extraction, and a
-clock slew check in the slew ECO stage). RUN_B_STATE
+clock slew check in the slew ECO stage). Run B of run record 039, `make signoff` from a clean clone, was running when this was written; its result is not in this commit.
 
 Open, with the reason: one `make signoff` from a clean checkout that signs off both levels
 (about five and a half hours here), not yet run on the current flow; `runs/signoff.csv` from
