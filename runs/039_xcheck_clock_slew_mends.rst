@@ -150,4 +150,43 @@ The clone was made at 312e67a; at 18:17 UTC, during the partition's global route
 to commit b8816ae, which changes only documents and ``flow/wss_cluster/slew_eco.tcl``, which
 no stage before the slew ECO reads.
 
-Run B was running when this was written.
+.. code-block:: text
+
+   partition cts     43,415 cells, 6,389.9 um2, 63.7%, setup +0.1 ps, hold -20.3 ps; 585
+                     registers hung on their nearest leaf buffer, 147 leaf buffers centred
+   partition grt     rounds of 170, 112 and 23 flops; no overflow, 48,029 cells, 6,751.9 um2,
+                     66.5%, setup -0.3 ps (TNS -0.3 ps), hold +9.4 ps, SLVT 9.7%
+   partition route   18:48 to 19:46 UTC, 0 violations
+   partition final   corner ECO check setup +10.2 ps at SS, hold +6.5 ps at FF; hold ECO: 0
+                     flops; final report setup +9.9 ps, hold +6.3 ps, SLVT 9.8%
+   slew ECO check    (run by hand on the final database, before the slew ECO) TT: 6 register
+                     clock pins over 60 ps, up to 133.9 ps (u_dispatch.g_batch[0].g_entry[4] and
+                     g_batch[1].g_entry[5]); 100 signal pins over 320 ps, up to 707.0 ps
+   slew ECO          125 pin misses on 13 nets at the three corners; 19 buffers on 13 nets, 32
+                     nets without wires, detailed route started at 19:56 UTC
+
+The clock misses fell from 22 pins up to 505.5 ps (run A) to 6 pins up to 133.9 ps; they are
+still over the limit, and the slew ECO leaves clock nets alone, so the check after its route
+would fail. The run was stopped at 20:35 UTC during the slew ECO's detailed route, before the
+session's end; the partition's sign-off and every later step did not run. The signal misses
+grew (100 pins at TT against 18 in run A): among them the D pins of ``value[77]`` in all 16
+batch entries at 481 ps, on one net of 56 loads (``net4956``), and ``place5439`` and
+``place5457`` at about 700 ps, both on 2-pin nets from the placement's repair of the kind seen
+in run A. Whether the slew ECO's buffers mend them was not seen.
+
+Left open
+---------
+
+* Clock slew at TT in the partition: 6 register clock pins up to 133.9 ps on the batch
+  entries' gated trees (``signoff/pending``, row ``wss_cluster:clocks:slew/*``). Their
+  registers stand across the block beside their readers, so a leaf keeps registers up to 26 um
+  from its buffer even on the nearest leaf. Not tried: splitting such a leaf into two with a
+  copy of its buffer on the same parent net, which keeps every register at the tree's depth.
+* Signal slew after extraction with the cuts: nets from the placement's repair reach 700 ps,
+  and a net to the 16 batch entries 481 ps, which the flow's repair at placement and global
+  route did not see; the slew ECO's new buffers are not yet judged.
+* The gated trees' changes raised the global route's hold buffer rounds (170, 112 and 23 flops
+  in run B, 83, 47 and 26 in run A, 42 in run record 038) and the partition's cells at global
+  route (48,029 against 45,133).
+* ``make signoff`` from a clean checkout that signs off both levels was not reached; the
+  figures in ``runs/signoff.csv`` are still those of run records 035 and 026.

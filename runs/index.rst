@@ -889,3 +889,23 @@ the global router's total, DRC the detailed router's count.
      -
      - 6,389.9
      - 312e67a
+   * - 039_xcheck_clock_slew_mends (run B, make signoff)
+     - wss_cluster
+     - grt (rounds of 170, 112 and 23 flops)
+     - -0.3
+     - -0.3
+     - +9.4
+     - 0
+     -
+     - 6,751.9
+     - 312e67a
+   * - 039_xcheck_clock_slew_mends (run B, make signoff)
+     - wss_cluster
+     - final, corner ECO check; slew ECO check by hand: clock pins up to 133.9 ps at TT; stopped in the slew ECO's route
+     - +10.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,751.9
+     - b8816ae

@@ -40,24 +40,32 @@ extraction of the flow gives the cuts the resistance that sign-off's extraction 
 the slew ECO's check at TT fails on a register clock pin over sign-off's 60 ps, and its mend
 buffers a net of few loads halfway to its far loads.
 
-**State at commit 312e67a (run record 039).** The last layout of both levels that is signed off is
-release 1.0's (commit 3507388). The current RTL carries every mend above. Run record 038 laid
-both levels out from it (then without the arrival tag's reset) with `make -j2 signoff` from a
-clean checkout: every step ran and 4 of 14 failed, the four-state run at both levels, the
-partition's clock slew at TT (97.0 ps against 60 ps on 10 register clock pins) and the top's
-`levels` check, which follows the partition's signoff (top setup +48.9 ps at SS, hold +3.1 ps
-at FF). Run record 039 mends the four-state run at its cause and the clock slew in the flow
-(leaf buffers and the registers they drive, the cuts' resistance in the flow's extraction, and a
-clock slew check in the slew ECO stage). Run B of run record 039, `make signoff` from a clean clone, was running when this was written; its result is not in this commit.
+**State at commit b8816ae, the last change of code (run record 039).** The last layout of both
+levels that is signed off is release 1.0's (commit 3507388). The current RTL carries every mend
+above. Run record 038 laid both levels out from it (then without the arrival tag's reset) with
+`make -j2 signoff` from a clean checkout: every step ran and 4 of 14 failed, the four-state run at
+both levels, the partition's clock slew at TT (97.0 ps against 60 ps on 10 register clock pins)
+and the top's `levels` check, which follows the partition's signoff (top setup +48.9 ps at SS,
+hold +3.1 ps at FF). Run record 039 mends the four-state run at its cause and works on the clock
+slew in the flow (the registers of each gated tree on their nearest leaf buffer, leaf buffers
+centred, the cuts' resistance in the flow's extraction, and a clock slew check in the slew ECO
+stage). On that flow, `make signoff` from a clean clone (run record 039, run B) laid the partition
+out to its final database (0 route violations; setup +10.2 ps at SS, hold +6.5 ps at FF on the
+flow's timer) and was stopped in its slew ECO at the session's end, before sign-off. The
+four-state run on the synthesized netlist passes; the clock slew is not yet met: 6 register clock
+pins of the dispatch unit's batch entries read up to 133.9 ps at TT against 60 ps, and 100 signal
+pins read over 320 ps at TT (up to 707.0 ps), which the slew ECO was buffering when the run was
+stopped.
 
-Open, with the reason: one `make signoff` from a clean checkout that signs off both levels
-(about five and a half hours here), not yet run on the current flow; `runs/signoff.csv` from
-that run (it still holds the partition figures of run record 035 and the top's of run record
-026, which the current RTL does not meet within the record check's margin, partition synthesis
-34,562 cells against 33,352, so an untouched `make signoff` fails its record check until then);
-the hand-off package of that build, with each mode's SDC read back outside the repository; and
-the release run of release 1.1 (`make release`). Until then every mend above is in the RTL with
-its test but in no signed-off layout of both levels.
+Open, with the reason: the partition's clock slew at TT (above; `signoff/pending`, row
+`wss_cluster:clocks:slew/*`) and its signal slew after extraction (run record 039, section Left
+open); then one `make signoff` from a clean checkout that signs off both levels (about five and a
+half hours here); `runs/signoff.csv` from that run (it still holds the partition figures of run
+record 035 and the top's of run record 026, which the current RTL does not meet within the record
+check's margin, partition synthesis 34,562 cells against 33,352, so an untouched `make signoff`
+fails its record check until then); the hand-off package of that build, with each mode's SDC read
+back outside the repository; and the release run of release 1.1 (`make release`). Until then every
+mend above is in the RTL with its test but in no signed-off layout of both levels.
 
 The registers were first made as an ECO on release 1.0's routed top (run records 029 to 031). The
 ECO's patches, scripts, make rules, design script, test and sign-off configuration stay in
