@@ -180,8 +180,17 @@ Left open
 * Clock slew at TT in the partition: 6 register clock pins up to 133.9 ps on the batch
   entries' gated trees (``signoff/pending``, row ``wss_cluster:clocks:slew/*``). Their
   registers stand across the block beside their readers, so a leaf keeps registers up to 26 um
-  from its buffer even on the nearest leaf. Not tried: splitting such a leaf into two with a
-  copy of its buffer on the same parent net, which keeps every register at the tree's depth.
+  from its buffer even on the nearest leaf. The routed leaf wires lie on the signal layers, not
+  on M4 and above as the flow's ``set_routing_layers -clock`` asks: read from the final
+  databases' wires, the leaf of ``u_dispatch.g_batch[0].g_entry[4]`` with the 133.9 ps pins
+  (run B) has 86.3 um of M3, 35.5 um of M2 and 6.0 um of M4, with 51 V2 cuts, for registers
+  within 24 x 15 um of its buffer; run record 038's failing leaf of ``g_local[1]`` has 58.9 um
+  of M3, 11.4 um of M2 and 16.7 um of M4; the ungated tree's leaves lie on M2 and M3 too, and
+  only the nets between clock buffers on M4 and M5. The global router keeps the clock layers for
+  those nets between buffers alone. M2 and M3 carry about twice M4's resistance a micron in the
+  platform's figures (46 and 36 against 20 ohm). Not tried: a rule that keeps leaf wires on M4
+  and above or makes them wider, and splitting a wide leaf with a copy of its buffer on the same
+  parent net, which keeps every register at the tree's depth.
 * Signal slew after extraction with the cuts: nets from the placement's repair reach 700 ps,
   and a net to the 16 batch entries 481 ps, which the flow's repair at placement and global
   route did not see; the slew ECO's new buffers are not yet judged.

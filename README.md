@@ -58,7 +58,8 @@ pins read over 320 ps at TT (up to 707.0 ps), which the slew ECO was buffering w
 stopped.
 
 Open, with the reason: the partition's clock slew at TT (above; `signoff/pending`, row
-`wss_cluster:clocks:slew/*`) and its signal slew after extraction (run record 039, section Left
+`wss_cluster:clocks:slew/*`; its leaf wires are routed on M2 and M3, not on the clock layers
+from M4 up, run record 039, section Left open) and its signal slew after extraction (run record 039, section Left
 open); then one `make signoff` from a clean checkout that signs off both levels (about five and a
 half hours here); `runs/signoff.csv` from that run (it still holds the partition figures of run
 record 035 and the top's of run record 026, which the current RTL does not meet within the record
