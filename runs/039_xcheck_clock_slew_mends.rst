@@ -167,7 +167,7 @@ no stage before the slew ECO reads.
 
 The clock misses fell from 22 pins up to 505.5 ps (run A) to 6 pins up to 133.9 ps; they are
 still over the limit, and the slew ECO leaves clock nets alone, so the check after its route
-would fail. The run was stopped at 20:35 UTC during the slew ECO's detailed route, before the
+would fail. The run was stopped at 19:57 UTC during the slew ECO's detailed route, before the
 session's end; the partition's sign-off and every later step did not run. The signal misses
 grew (100 pins at TT against 18 in run A): among them the D pins of ``value[77]`` in all 16
 batch entries at 481 ps, on one net of 56 loads (``net4956``), and ``place5439`` and
